@@ -1,0 +1,431 @@
+Swath binner specification
+==========================
+
+The swath binner takes expanded mask figures, already sorted by swath, and bins
+them into per-tile record lists that four rasterizer pipes drain. A figure is a
+trapezoid with horizontal parallel sides. The top computes the figure's tile
+range with halo overlap and broadcasts it to eight identical binning partitions.
+Each partition owns a column band of the swath, cuts the figure into exact
+pieces per tile, and appends one 64-bit record per piece to the tile's linked
+list of eight-record pages. Four render ports request tiles and receive each
+tile's records in append order.
+
+The render chip carries two instances of the block, one per inspection channel.
+Each instance runs on its own core clock (``core_clk``, 900 MHz) and is
+configured over AHB-Lite on the fabric clock (``fab_clk``, 400 MHz,
+asynchronous).
+
+Port and register details are in the interface description. This document gives
+the behaviour, the arithmetic and the implementation plan.
+
+Terms
+-----
+
+=================  ==============================================================
+Term               Meaning
+=================  ==============================================================
+swath              8 tile rows of 64 pixels, ``W`` tile columns wide (8 to 64)
+tile               64 x 64 pixels, addressed by row ``r`` (0 to 7) and column ``c``
+band               the contiguous columns that one partition owns in one swath
+halo ``H``         0 to 15 pixels of overlap added around every tile window
+piece              the part of a figure between two horizontal cuts
+record             one piece in tile-local coordinates, 64 bits
+page               eight consecutive records of one tile
+=================  ==============================================================
+
+Coordinates and formats
+-----------------------
+
+Coordinates are swath-local. ``y`` is an integer pixel row and grows upward, so
+the bottom of a figure is its lowest row. ``x`` is fixed point in 1/8 pixel.
+An edge slope is fixed point in 1/8 pixel per row, so ``x`` at any integer row
+is exact and every horizontal cut gives an exact trapezoid.
+
+Figure (``fig_tdata``, 128 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =====  ======================================================
+Bits       Name   Meaning
+=========  =====  ======================================================
+10:0       y0     bottom row, signed, legal range -16 to 528
+21:11      y1     top row (exclusive), signed, legal range -16 to 528
+39:22      xl     left x at row y0, signed, 1/8 pixel
+57:40      xr     right x at row y0, signed, 1/8 pixel
+69:58      sl     left slope, signed, 1/8 pixel per row
+81:70      sr     right slope, signed, 1/8 pixel per row
+82         pol    polarity, copied into every record
+95:83      --     reserved, ignored
+127:96     id     figure id, kept for error reporting only
+=========  =====  ======================================================
+
+``fig_tlast`` marks the last figure of a swath. The source sends every figure
+that touches a swath's tile windows with that swath, so a figure within ``H``
+rows of a swath edge is sent with both swaths (y is then outside 0 to 511 in one
+of them, which the signed range allows).
+
+A figure with ``y1 = y0`` is a null figure. It appends nothing and exists to
+carry ``fig_tlast``. A swath without figures must be sent as one null figure
+with ``fig_tlast``, so that swath numbering stays aligned with the render side.
+
+The plan's 4-bit class field is dropped: no record has room for it and the
+render side does not use it. Its bits are part of the reserved field.
+
+Figure limit check
+~~~~~~~~~~~~~~~~~~
+
+The input stage computes the x values at ``y1``, ``xl1 = xl + sl*(y1-y0)`` and
+``xr1 = xr + sr*(y1-y0)``. A figure is rejected when any of these holds:
+
+* ``y0`` or ``y1`` lies outside -16 to 528;
+* ``y1 < y0``;
+* ``xl > xr`` or ``xl1 > xr1``.
+
+A rejected figure appends nothing, increments the rejected-figure counter, sets
+error bit ``REJECT`` and stores its id in ``REJECT_ID``. Its ``fig_tlast`` is
+kept, so a rejected last figure still ends the swath.
+
+Tile range
+~~~~~~~~~~
+
+A figure goes to every tile whose window ``[64c - H, 64c + 64 + H)`` in x and
+``[64r - H, 64r + 64 + H)`` in y it touches. The x extent is the bounding box
+``xmin = min(xl, xl1)``, ``xmax = max(xr, xr1)`` in 1/8 pixel. With ``>>`` an
+arithmetic shift (floor division):
+
+::
+
+   c0 = (xmin - 8H) >> 9          c1 = (xmax + 8H - 1) >> 9
+   r0 = (y0 - H) >> 6             r1 = (y1 + H - 1) >> 6
+
+Columns are then clipped to ``[0, W-1]`` and rows to ``[0, 7]``. If either range
+is empty after clipping, or the figure is null or rejected, the figure has no
+tiles. It is still broadcast, so that ``fig_tlast`` reaches every partition.
+
+Pieces
+~~~~~~
+
+For each tile row ``r`` from ``r0`` to ``r1`` the figure gives one piece::
+
+   yb = max(y0, 64r - H)          yt = min(y1, 64r + 64 + H)
+
+with ``yb < yt`` always. The split lane computes the four corner values
+``xl(yb)``, ``xr(yb)``, ``xl(yt)``, ``xr(yt)`` with ``x(y) = x0 + s*(y - y0)``
+(23 bits signed).
+
+For each tile column ``c`` of the partition's band from ``max(c0, band start)``
+to ``min(c1, band end)``, the piece is translated to tile-local x by subtracting
+``512c`` and clamped to the record range ``[-2048, 2047]`` (-256 to 255.875
+pixels). Clamping an edge is harmless when both of its ends lie beyond the same
+bound, because the edge then lies outside the tile window on that side. When an
+edge has only one end clamped, the record would change the shape inside the
+window. Such a piece is emitted row by row instead: one record of height 1 for
+each row ``k`` from ``yb`` to ``yt - 1``, with the four x values at rows ``k``
+and ``k + 1``. Every record is therefore exact at every integer row inside its
+tile window. Row-by-row emission is counted in the ``ROW_SPLIT`` counter. It
+needs an edge that moves more than about 170 pixels within one piece.
+
+Record (64 bits)
+~~~~~~~~~~~~~~~~
+
+=========  =======  ===============================================================
+Bits       Name     Meaning
+=========  =======  ===============================================================
+6:0        row      tile-local bottom row, ``yb - 64r + 16`` (1 to 94)
+13:7       height   ``yt - yb`` (1 to 94)
+25:14      xlb      left x at row yb, tile-local, signed, 1/8 pixel, clamped
+37:26      xrb      right x at row yb
+49:38      xlt      left x at row yt
+61:50      xrt      right x at row yt
+62         pol      polarity of the figure
+63         clamp    1 when any of the four x values was clamped
+=========  =======  ===============================================================
+
+Records of one tile come out in append order: figure order, and within a
+row-by-row piece, rising rows.
+
+Figure flow
+-----------
+
+The top accepts at most one figure per core cycle on ``fig_tvalid``/``fig_tready``.
+The input stage (``fig_in``) registers the beat, computes the x values at ``y1``
+and the tile range, and hands the result to the broadcast pipeline (``bcast``).
+The pipeline has one register stage per partition column along the spine, so
+partitions in column ``k`` (``u_part_k`` and ``u_part_{k+4}``) see a figure
+``k + 1`` cycles after it leaves the input stage.
+
+Each partition has a 16-entry input FIFO. The top holds one credit counter per
+partition, starting at 16, and takes one credit from every partition for each
+accepted beat. A partition returns a credit when its filter drops a beat, and
+when an entry leaves its FIFO. ``fig_tready`` is high when every counter is
+above zero, the core configuration is valid and the core is out of reset.
+
+The filter compares the figure's column range with the partition's band for
+that swath. The band travels with every broadcast beat on each partition's own
+``bc_band`` inputs, so figures of different swaths in one FIFO each keep the
+band of their own swath. A beat that hits, or that carries ``fig_tlast``, enters
+the FIFO. The entry keeps the local column range, the band start, the halo and
+the tlast flag.
+
+The split lane takes one FIFO entry at a time and emits one record per cycle.
+The append unit adds each record to its tile's list in the same cycle that it is
+offered. ``LANES`` (package ``swb_pkg``) is 1: every append costs exactly one
+access of the binning swath's single-port bank, so a second lane could not add
+append rate.
+
+Storage
+-------
+
+Each partition has two record banks (``fakeram_256x64``) and one overflow page
+pool (``fakeram_256x128``). Bank ``s mod 2`` holds swath ``s``.
+
+=============  ===============================================================
+Bank words     Use
+=============  ===============================================================
+0 to 63        staging word of local tile 0 to 63
+64 to 255      bank pages 0 to 23, eight records each, word ``64 + 8p + offset``
+=============  ===============================================================
+
+The pool holds pool pages 24 to 87 (page ``p`` at words ``4(p-24)`` to
+``4(p-24)+3``). A pool word holds the record at the even offset in bits 63:0 and
+the one at the odd offset in bits 127:64. The macros have no write mask, so the
+pool is written only in whole words. A record at an even offset of a pool page is
+written to the tile's staging word. The record at the next odd offset reads the
+staging word and writes both to the pool one cycle later. Every append is
+therefore exactly one bank access. The drain reads the last record of a tile
+from the staging word when it sits at an even offset of a pool page.
+
+The bucket table (64 entries in flops) holds head page, tail page and record
+count of each local tile of the binning swath. A link table in flops holds the
+next page of each page (24 entries per bank and 64 for the pool). Bank pages are
+taken in order from a counter that restarts with each swath. Pool pages come from
+a 64-entry free queue that starts full (pages 24 to 87 in order). The next page
+of each kind is always held in a register, so allocation is a select.
+
+A tile's list takes bank pages while the bank has free ones, then pool pages.
+When a new page is needed and neither kind is free, the partition holds its
+input until a drain returns pool pages. When the binning swath alone already
+holds every pool page, the record is dropped instead, counted in ``DROPPED``,
+and error bit ``DROP`` is set. Pool pages return to the free queue as the drain
+reads them.
+
+Back-to-back appends
+~~~~~~~~~~~~~~~~~~~~
+
+An append to the tile that was appended in the previous cycle must see the new
+tail and count. The bucket read forwards the previous cycle's update when the
+tile matches: read, compare, select, increment and page-full test stay inside
+one cycle.
+
+Swath and drain protocol
+------------------------
+
+* Binning of swath ``s`` ends in a partition when the beat with ``fig_tlast``
+  has been appended there. The partition then copies head and count of all 64
+  tiles into drain directory ``s mod 2`` in one cycle, clears the bucket table,
+  and reports ``st_loaded`` with the swath's record count. The top marks swath
+  ``s`` ready when all eight partitions have loaded it.
+* The directory of parity ``s mod 2`` is always free at that point, because
+  binning ``s`` could only start once swath ``s - 2`` had drained its bank.
+* Binning of swath ``s + 1`` waits, with its figures held in the FIFO, until swath
+  ``s - 1`` has drained in that partition. Swath ``s`` can be drained meanwhile,
+  so the render side sees no gap at a swath change.
+* Every tile of a ready swath is requested exactly once, in any order, by any
+  port. A request names the swath parity, the tile row and the column. The
+  answer is the tile's records in append order, with ``rd_rec_last`` on the last
+  one. An empty tile gives one beat with ``rd_rec_empty`` and ``rd_rec_last``.
+* A swath is drained in a partition when each of its tiles there has been
+  requested and streamed. The partition then reports ``st_drained``.
+* The top counts requests per parity. Requests of parity ``p`` belong to the
+  oldest swath of that parity until ``8W`` of them have been dispatched, and then
+  to the next one. A request whose swath is not ready waits at the head of its
+  own port and blocks only that port.
+* A second request for a tile gives one empty beat and sets error bit ``DUP``.
+  It still counts toward the ``8W`` requests of its swath, so a duplicate is a
+  render-side fault after which the swath boundary is lost until a core reset.
+* A column at or beyond ``W`` gives one empty beat and sets error bit ``RANGE``.
+  It does not count toward the ``8W``.
+
+Request routing and order
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port accepts a request while it has fewer than 12 outstanding (accepted and
+not yet answered with its last beat). The head of each port's queue is looked up
+in the band map of its swath and dispatched to the partition that owns the
+column, with the port number. A partition takes at most one request per cycle
+and has a 16-entry request queue with credits. When two port heads target one
+partition in the same cycle, the lower port number goes first.
+
+A partition serves requests in arrival order and returns the port number with
+each record. The crossbar keeps, per port, a queue of the partition ids of that
+port's requests and, per partition, a six-entry record buffer with credits. Port
+``q`` takes the head record of the partition that its oldest request went to,
+once that record carries port number ``q``. Each port dispatches in its own order
+and each partition serves in arrival order, so the oldest outstanding request is
+always at the head of both its port and its partition, and the scheme cannot
+deadlock.
+
+A partition streams at most one record per cycle, across tile boundaries too.
+Full output rate therefore needs the four ports to read tiles in different bands
+at a time. In the spread order, port ``q`` takes the columns ``qW/4`` to
+``(q+1)W/4 - 1``, which under an even map are the bands of partitions ``2q`` and
+``2q + 1``, and reaches one record per cycle per port. Plain raster order, with all four ports in one tile
+row, shares one or two bands and reaches 25 to 50%.
+
+Band map
+~~~~~~~~
+
+The map gives each partition a band of 1 to 8 columns. Bands are contiguous and
+in partition order: partition ``p`` owns columns ``start[p]`` to
+``start[p+1] - 1`` with ``start[0] = 0`` and ``start[8] = W``. After a core reset
+or a change of ``W``, the widths are even: ``W div 8`` each, plus one for the
+first ``W mod 8`` partitions.
+
+At each swath start the top takes the next map. With ``CTRL.REBALANCE`` set, the
+next map moves one column from the most occupied partition to the least
+occupied one (ties go to the lower partition number) when the most occupied
+holds more than twice the records of the least occupied. Occupancy is the
+record count that each partition reported for the last swath that all eight
+have loaded. A partition keeps at least one column and at most eight. The
+threshold keeps the map still under an even load, so that a spread request
+order stays spread. The map
+changes only where records are stored, never what a tile returns.
+
+The top keeps the map of every swath from its first beat until its last request
+has been dispatched, in a queue of four. A first beat that finds the queue full
+waits, which happens only after a run of very short swaths.
+
+Latency
+~~~~~~~
+
+=====  ==============  ================================================
+Cycle  Where           Step
+=====  ==============  ================================================
+0      top, east end   request accepted into the port register
+1      top, east end   band lookup and dispatch, registered
+2      spine           partition request input register
+3      partition       directory read, SRAM address register
+4      partition       SRAM read
+5      partition       record output register at the outer edge
+6      outer channel   crossbar record buffer
+7      top, east end   crossbar select into the port output register
+=====  ==============  ================================================
+
+``first_record_cycles`` counts core cycles from the edge that accepts a request
+to the edge that accepts its first beat, with ``rd_rec_ready`` high and no other
+traffic. The plan gives 8. The limit is 11.
+
+Throughput figures
+~~~~~~~~~~~~~~~~~~
+
+``in_rate_pct`` is the share of core cycles, between the first and the last
+accepted beat of the workload run, in which ``fig_tvalid`` and ``fig_tready``
+were both high, with the source always valid. ``out_rate_pct`` is the share of
+cycles, per port, between that port's first and last beat of the drain window,
+in which a beat was transferred, averaged over the four ports, with
+``rd_rec_ready`` always high and requests in spread order.
+
+Configuration
+-------------
+
+Registers sit on ``fab_clk``. Software writes ``WIDTH``, ``HALO`` and ``CTRL``
+and then writes ``COMMIT``. The fabric side copies the three into a committed
+set and sends the committed set to the core by a four-phase handshake. The core
+holds the received set as pending and applies it at the next swath start (the
+first beat after a ``fig_tlast``, or the first beat after a reset). A write to
+``WIDTH``, ``HALO`` or ``CTRL`` without a commit changes nothing in the core. A
+commit while a transfer is still in flight is taken after it.
+
+A commit with ``WIDTH`` outside 8 to 64 is refused with an AHB ERROR response and
+changes nothing.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in a wrapper. In ``test_mode`` the synchronizer is bypassed, so the
+reset pin drives the reset directly. Logic uses the synchronized reset
+synchronously. The core reset reaches the partitions through two register
+stages, and a partition registers it once more.
+
+* Core reset alone empties both swaths, the FIFOs and the queues, resets the
+  band map and clears the core's configuration-valid flag. ``fig_tready`` and
+  ``rd_req_ready`` stay low until a configuration has been applied. The fabric
+  side sees the core reset through a synchronizer and resends its committed set
+  by itself when the core comes out of reset, so no software action is needed.
+  An AHB access to a core status register while the core is in reset completes
+  with an ERROR response and never waits.
+* Fabric reset alone returns the registers to their defaults and clears the
+  committed-valid flag. The committed set itself has no reset, so a transfer in
+  flight never sees its data change and the core takes a consistent set. The
+  core keeps its applied configuration and goes on working. A new commit is
+  needed before the next configuration change, or the next core reset, can reach
+  the core.
+* Both resets together give the power-on state. ``fig_tready`` rises once
+  software has written a configuration and committed it.
+
+While a reset is asserted, and until its logic is ready, no port accepts a
+transfer: ``fig_tready``, ``rd_req_ready`` and ``rd_rec_valid`` are low in core
+reset, and in fabric reset the AHB slave ignores address phases, drives
+``ahb_hreadyout`` high and ``ahb_hresp`` OKAY.
+
+Each reset must be held low for at least 8 cycles of ``core_clk`` and 8 cycles
+of ``fab_clk`` with both clocks running. That covers the synchronizer (2), the
+reset pipeline into the partitions (3), the handshake flags on the other clock
+(2 cycles of that clock) and two more cycles.
+
+Clocks and test
+---------------
+
+=========  ==========  ==============================================
+Clock      Period      Where
+=========  ==========  ==============================================
+core_clk   1.111 ns    everything but the register file
+fab_clk    2.5 ns      AHB-Lite slave, registers, fabric side of CDC
+both       10 ns       scan shift (mode ``shift``)
+=========  ==========  ==============================================
+
+Root clock gates in the top stop each partition, the broadcast pipeline and the
+crossbar when they have nothing to do. A partition's gate is open while the
+partition reports busy, while any of its figure, request or record credits is
+out, and for 8 cycles after the last of these. The synchronized reset is ORed
+into every gate enable, root and fine, so reset reaches every register. Fine
+gates inside the partitions and the top are inserted by synthesis on register
+groups of 8 or more bits with a common enable.
+
+Full scan uses muxed-D flops (``SDFHx*``, which have only ``QN``, so chains
+invert). Chains stay inside one clock domain. Each partition has 16 chains and
+the top 16 of its own (14 on ``core_clk``, 2 on ``fab_clk``), no chain longer
+than 500 flops. In mode ``shift`` ``scan_en`` and ``test_mode`` are 1, and every
+clock gate is enabled by its test input, which is tied to ``scan_en``.
+
+Floorplan
+---------
+
+Partition: about 88 um wide by 141 um tall (aspect 1.6 to 1) for 54%
+utilization. The edge that faces the spine (bottom in R0) carries the broadcast,
+band, request, credit and status pins on M5. The outer edge carries the record
+pins at its east end and the scan pins. The pool sits on the west edge mirrored
+(MY) so that its pins face east. The two banks are stacked on the east edge
+(R0), pins facing west. Append logic sits near the spine edge and drain logic
+near the outer edge.
+
+Top: about 412 um by 318 um, two rows of four partitions. The north row is R0,
+the south row MX, so both present their spine edge to the spine. Partitions 0
+to 3 run west to east in the north row and 4 to 7 in the south row. Every top
+channel is at most 12 um wide. Figure input, AHB, clocks and resets are on the
+west edge near the spine, the render ports on the east edge near the spine, and
+scan pins on the north and south edges. Signals use M1 to M6 in a partition and
+M1 to M7 at the top. M8 and M9 carry power.
+
+Budgets
+-------
+
+* Timing: SS 0.63 V 100 C for setup with 5% OCV, FF for hold. Setup uncertainty
+  3% of each period, hold uncertainty 8 ps. Partition ports are registered on
+  both sides.
+* Static IR drop: 3% per rail, 0.8% inside a partition and 2.2% for the top grid.
+  The SRAMs count 4 mW (256x64) and 7 mW (256x128).
+* Skew: at most 100 ps between any two ``core_clk`` registers across the
+  hierarchy, judged by flat timing at SS and at FF.
+* SLVT at most 28% of cells, at each level and overall.
+* Idle standard-cell power at most 15% of full load.

@@ -1,0 +1,190 @@
+Swath binner units
+==================
+
+This note splits the block into RTL units and fixes the signals between them.
+One module is one file in ``rtl/``, named as the module. Sizes come from
+``swb_pkg``. Every unit uses ``core_clk`` (or ``fab_clk``) and an active-high
+synchronous reset ``rst`` made from the synchronized reset.
+
+Partition (swb_part)
+--------------------
+
+``swb_part`` registers its reset input once (``rst = ~core_rst_n`` delayed by one
+flop), instantiates the units below, and registers every output port.
+
+swb_part_filter
+~~~~~~~~~~~~~~~
+
+Band filter and the 16-entry input FIFO. A beat hits when it is not
+``bc_none`` and its column range ``[c0, c1]`` overlaps the band
+``[start, start + width - 1]``. A hit, or any beat with ``bc_last``, is written
+to the FIFO. A beat that is not written returns ``bc_credit`` in the next cycle;
+a FIFO entry returns it when it is read.
+
+FIFO entry to the lane (``fe_*``, valid/ready):
+
+==============  =====  ========================================================
+Signal          Width  Meaning
+==============  =====  ========================================================
+fe_valid        1      entry valid
+fe_ready        1      lane takes the entry
+fe_fig          83     bc_fig
+fe_r0, fe_r1    3, 3   tile rows
+fe_lc0, fe_lc1  3, 3   local columns, ``max(c0,start)-start`` and ``min(c1,end)-start``
+fe_start        6      band start (global column of local column 0)
+fe_width        3      band width minus 1
+fe_halo         4      halo
+fe_last         1      last beat of the swath
+fe_marker       1      no records (a last beat that did not hit)
+==============  =====  ========================================================
+
+swb_part_lane
+~~~~~~~~~~~~~
+
+The split lane. For each entry it walks tile rows ``r0`` to ``r1`` and, in each,
+local columns ``lc0`` to ``lc1``, and offers one record per cycle to the append
+unit. Piece corners come from four 12 x 10 multiplies, pipelined so that a
+figure with one piece per partition still flows at one figure per cycle. A piece
+that needs row-by-row emission (see the specification) is walked row by row
+with incremental x (add the slope each row). After the last record of a
+``fe_last`` entry (or for a marker) the lane offers an end token. It pulses
+``split`` once per piece that goes row by row.
+
+Record stream to the append unit (``ap_*``, valid/ready):
+
+==========  =====  ===========================================================
+Signal      Width  Meaning
+==========  =====  ===========================================================
+ap_valid    1      record or end token valid
+ap_ready    1      append takes it
+ap_end      1      end token: the swath's last record has been offered
+ap_tile     6      local tile, ``8 * row + local column``
+ap_width    3      band width minus 1 of the swath, valid with ap_end
+ap_rec      64     record
+==========  =====  ===========================================================
+
+swb_part_append, swb_part_drain, swb_part_mem
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``swb_part_append`` holds the bucket table, the link table, the bank page
+counter, the pool free queue and the drain directories' load. ``swb_part_drain``
+holds the request queue, the directories' served flags, the page walk, the
+output FIFO and the record credits. A directory's swath has drained in the
+partition once ``8 * width`` requests of its parity have been answered,
+duplicates included, with the width that the end token carried. ``swb_part_mem`` holds the three SRAM
+wrappers and the port arbitration: a bank is driven by the append unit while it
+is the binning bank and free, else by the drain; the pool takes a pending append
+pair write before a drain read. Their internal signals are the RTL author's
+choice, as long as the specification's behaviour holds at the partition ports.
+
+SRAM wrappers
+~~~~~~~~~~~~~
+
+``swb_sram_256x64`` and ``swb_sram_256x128`` instantiate ``fakeram_256x64`` and
+``fakeram_256x128`` (instances ``u_ram``). Ports: ``clk``, ``ce``, ``we``,
+``addr[7:0]``, ``wdata``, ``rdata``. Read data is valid in the cycle after the
+access. A write reads the old word, which nothing uses.
+
+Top (swb_top)
+-------------
+
+swb_rst_sync
+~~~~~~~~~~~~
+
+Reset synchronizer: two flops with asynchronous clear, released by the clock.
+``test_mode`` selects the raw reset pin. Output ``rst_n_sync``.
+
+swb_sync
+~~~~~~~~
+
+Two-flop synchronizer for one level signal, parameter ``RESET_VALUE``.
+
+swb_icg
+~~~~~~~
+
+Clock gate wrapper around ``ICGx1_ASAP7_75t_R`` (``CLK``, ``ENA``, ``SE``,
+``GCLK``). Ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``.
+
+swb_fig_in
+~~~~~~~~~~
+
+AXI4-Stream slave and the input pipeline: input register, x at ``y1`` (two
+12 x 10 multiplies), limit check and tile range, registered. It holds the
+applied configuration (width, halo, rebalance, ``cfg_valid``), applies a pending
+set at a swath start, and drives ``fig_tready``. Output beat to ``swb_bcast``
+(``ib_*``): ``ib_valid``, ``ib_fig[82:0]``, ``ib_rows[5:0]``, ``ib_cols[11:0]``,
+``ib_none``, ``ib_last``, ``ib_first`` (first beat of a swath), ``ib_halo``,
+and pulses ``reject`` with ``reject_id[31:0]`` and ``accepted``. The beat also
+carries ``ib_width[6:0]`` so that the band unit can allocate the swath's map.
+
+swb_band
+~~~~~~~~
+
+The map queue of four slots, indexed by swath number mod 4. A slot holds the
+eight band starts and ``W`` of one swath and a mask of the partitions that have
+loaded it. ``ib_first`` allocates the next slot with the next map; the slot's
+map is the one that ``swb_bcast`` sends with every beat of that swath
+(``band[p]``, 9 bits each). ``st_loaded[p]`` pulses set the mask bit of the
+slot that partition ``p`` loads next, and ``st_count[p]`` updates its
+occupancy. To ``swb_req_route`` it gives, per parity, the slot's readiness
+(mask full), its starts and ``W``. ``req_done[parity]`` frees that parity's slot.
+``map_full`` holds the input while no slot is free for a first beat.
+
+swb_bcast
+~~~~~~~~~
+
+The four-stage broadcast pipeline, one stage per partition column, and the FIFO
+credit counters. Partitions ``k`` and ``k + 4`` take their ``bc_*`` from stage
+``k``. ``bc_credit`` from each partition is registered at the partition's stage
+and counted. ``credit_ok`` tells ``swb_fig_in`` that every counter, after the
+beats it has already accepted, is above zero.
+
+swb_req_route
+~~~~~~~~~~~~~
+
+Port request registers, per-port request queues and outstanding counters,
+per-parity request counts, band lookup and dispatch with per-partition request
+credits. Per partition it drives ``rq_valid``, ``rq_tile``, ``rq_port`` from
+registers. At dispatch it pushes the partition id, or a range marker, into the
+crossbar's queue for that port (``xq_push[q]``, ``xq_part[q][2:0]``,
+``xq_range[q]``). ``tile_done[q]`` from the crossbar retires one outstanding
+request of port ``q``.
+
+swb_xbar
+~~~~~~~~
+
+The 8-to-4 record crossbar: per-partition record buffers of ``REC_CREDITS``
+entries with credit return, per-port queues of partition ids, and per-port
+output registers with a two-entry skid. Port ``q`` takes the head record of the
+partition named by its queue head once that record's port field is ``q``. A
+range marker at the head gives one empty beat with last. Pulses ``tile_done[q]``
+when port ``q`` takes a last beat, and ``range_err`` when it emits a range beat.
+
+swb_regs
+~~~~~~~~
+
+AHB-Lite slave and the register file on ``fab_clk``, and the fabric half of the
+configuration and status handshakes. Error bits from snapshot changes, the
+interrupt.
+
+swb_cdc
+~~~~~~~
+
+The core half of both handshakes: it takes the committed set into a pending set
+and hands it to ``swb_fig_in``; it captures a status snapshot from
+``swb_status`` for the fabric side. A core-ready flag (low in core reset) is
+synchronized to the fabric side.
+
+swb_status
+~~~~~~~~~~
+
+Core counters: figures accepted, swaths binned in all partitions, records
+dropped, duplicate and range requests, rejected figures and the last rejected
+id, and row-by-row pieces.
+
+swb_clk_ctrl
+~~~~~~~~~~~~
+
+Root clock gate enables for each partition, the broadcast pipeline and the
+crossbar, from busy flags and outstanding credits, held 8 cycles after the last
+activity, ORed with reset, and the ``swb_icg`` instances.
