@@ -237,8 +237,17 @@ Swath and drain protocol
   requested and streamed. The partition then reports ``st_drained``.
 * The top counts requests per parity. Requests of parity ``p`` belong to the
   oldest swath of that parity until ``8W`` of them have been dispatched, and then
-  to the next one. A request whose swath is not ready waits at the head of its
-  own port and blocks only that port.
+  to the next one. Requests of one parity are dispatched in the order they were
+  accepted (requests accepted in one cycle in port order), so the count always
+  names the swath that the render side meant, even when ports run a swath
+  apart. Requests of the other parity are free to pass them.
+* A request whose swath is not ready waits at the head of its own port and
+  blocks only that port, and younger requests of the same parity, which belong
+  to the same swath or a later one and could not be served either.
+* The render side requests swaths in order on each port, and asks for a tile of
+  swath ``s + 2`` only after every tile of swath ``s`` has been requested on some
+  port. A port may request swath ``s + 1`` while swath ``s`` is still being
+  requested elsewhere.
 * A second request for a tile gives one empty beat and sets error bit ``DUP``.
   It still counts toward the ``8W`` requests of its swath, so a duplicate is a
   render-side fault after which the swath boundary is lost until a core reset.

@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again by a second reading of the plan. Each
+finding below came with a failing case. The table gives the fix that the
+specification carries and the test or run that covers it. Bench runs are named
+by their plusargs (``+test=NAME``). No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Appends went only to bank pages and only full non-tail pages could
+       spill. A 64-column swath with one record per tile pins every bank page
+       as an open tail at tile 33, and the input stops for good.
+     - high
+     - Bank words 0 to 63 are staging words, 64 to 255 hold 24 pages. Any page,
+       tails included, may be in the pool. Even pool offsets go to the staging
+       word and the odd one writes the pair.
+     - ``capacity`` (segment 1: one record in each of 512 tiles; segment 2:
+       bank and pool full, drops), Murphi message model with more tiles than
+       bank pages
+   * - R2
+     - Requests named only row and column. A port that finished swath s early
+       asks for tile (0,0) of s+1, gets it from s as an empty duplicate, and
+       s+1 never drains.
+     - high
+     - Requests carry the swath parity. A request for a swath that is not ready
+       waits at the head of its own port. Requests of one parity are dispatched
+       in acceptance order (see M1).
+     - ``boundary`` (ports reach the swath end at different times and request
+       early), Murphi message model (three swaths, two ports)
+   * - R3
+     - One crossbar register per partition with registered credits gives one
+       record every four cycles.
+     - high
+     - Six-entry record buffer per partition at the crossbar, covering the round
+       trip.
+     - ``workload``: FIGURE out_rate_pct
+   * - R4
+     - Root and fine clock gates close when their activity clears, so an idle
+       partition sees no edge during reset and keeps random state.
+     - high
+     - The synchronized reset is ORed into every gate enable. The reset length
+       covers the pipeline into the partitions plus two cycles.
+     - ``resets`` (reset with partitions idle), gate-level simulation from
+       random starts, four-state simulation after reset
+   * - R5
+     - After a core reset alone ``fig_tready`` rose before the configuration was
+       reloaded, and after a fabric reset alone the core took the defaults.
+     - high
+     - A configuration-valid flag holds ``fig_tready`` and ``rd_req_ready`` low.
+       The fabric side resends its committed set after a core reset. The core
+       keeps its configuration after a fabric reset.
+     - ``resets`` (beat, request and AHB access in the first cycle after each
+       reset, each reset alone in mid-traffic, both together)
+   * - R6
+     - With four outstanding requests and one-record tiles a port gets four
+       beats in nine cycles.
+     - medium
+     - Twelve outstanding requests per port, deeper queues, dispatch of up to
+       four requests per cycle.
+     - ``workload`` and ``protocol`` (short tiles back to back)
+   * - R7
+     - y covered only 0 to 511, so figures in the halo of the next swath could
+       not be sent with it.
+     - medium
+     - Signed y over -16 to 528, boundary figures sent with both swaths, rows
+       clipped.
+     - ``boundary`` (H = 15, figures on both sides of each swath edge)
+   * - R8
+     - 80 x 128 um lands at 61 to 65% utilization before taps and repair.
+     - medium
+     - Plan 88 x 141 um. The first synthesis fixes the outline.
+     - first synthesis report and placed utilization from
+       ``scripts/check_floorplan.py``
+   * - R9
+     - The north channel carried 316 wires against about 330 usable tracks.
+     - medium
+     - Requests on the spine, broadcast trimmed, band sent per partition,
+       record pins at the east end of the outer edge.
+     - top global route: overflow and track use per channel (runs/)
+   * - R10
+     - A single-port bank cannot take two lanes' appends.
+     - medium
+     - Every append is one bank access. ``LANES`` = 1.
+     - ``workload``: FIGURE in_rate_pct with H = 15
+   * - R11
+     - Raster order shares one or two bands and reaches 25 to 50%.
+     - medium
+     - The interface states the spread order.
+     - ``workload`` (spread) and ``raster`` (FIGURE raster_out_rate_pct,
+       recorded)
+   * - R12
+     - A figure-level width check flags a long thin diagonal whose pieces fit.
+     - low
+     - The lane checks each piece.
+     - ``errors`` (a long 45 degree figure, and one that must go row by row)
+   * - R13
+     - A tree balanced at SS drifts about 30 ps at FF.
+     - low
+     - Skew judged by flat timing at SS and FF.
+     - flat timing script at both corners (first full pass)
+   * - R14
+     - An LVT clock gate is 21 to 39 ps slower than its SLVT twin, so the kit
+       update moves gated branches.
+     - low
+     - The ECO rechecks skew and hold across the hierarchy.
+     - post-ECO flat timing and sign-off (kit update)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two band maps cannot cover three overlapping swaths. A rebalance
+       between swath 5 and 6 sends a swath 5 request to the wrong partition.
+     - high
+     - The top keeps four map slots by swath number. Every broadcast beat
+       carries its own swath's band, and each FIFO entry keeps it.
+     - ``boundary`` (uneven load that rebalances between swaths)
+   * - S2
+     - A stopped partition clock loses record credits returned by the
+       crossbar, and the partition starves.
+     - high
+     - The partition's root gate stays open while any record credit is out,
+       and for 8 cycles after.
+     - ``workload`` and ``protocol`` with stalled ports
+   * - S3
+     - One drain directory forces an output gap at every swath change.
+     - medium
+     - Two directories, by parity. Swath s loads as soon as it is binned, and
+       binning of s+1 waits for s-1 to drain.
+     - ``workload``: FIGURE out_rate_pct
+   * - S4
+     - Saturating one end of a sloped edge changes the shape inside the tile.
+     - medium
+     - Such a piece is emitted row by row, so every record is exact at every
+       integer row of its tile window. Clamping stays only where an edge lies
+       wholly outside the range.
+     - ``errors``, model self-checks
+   * - S5
+     - An empty swath cannot be sent, so later swaths shift by one.
+     - medium
+     - A null figure (y1 = y0) carries ``fig_tlast`` and appends nothing. A
+       rejected figure keeps its ``fig_tlast``.
+     - ``boundary`` (empty swath), ``errors`` (rejected last figure)
+   * - S6
+     - The configuration reload after a core reset was undefined.
+     - medium
+     - The fabric side keeps a committed set, changed only by a commit, and
+       resends it after a core reset. After a fabric reset a new commit is
+       needed first.
+     - ``resets``, ``regs``
+   * - M1
+     - Found by the Murphi message model: with parity alone, port 0's first
+       request of swath 2 was dispatched before port 1's last request of swath
+       0, and was counted as swath 0.
+     - high
+     - Requests of one parity are dispatched in acceptance order. The render
+       side asks for swath s+2 only after every tile of s has been requested.
+     - Murphi message model, ``boundary``
