@@ -149,7 +149,7 @@ Column at or beyond WIDTH                  one empty beat, RANGE set, not counte
 Request for a swath that is not ready      waits at the head of its port, blocks only that
                                            port
 Append while the pool is read by a drain   the pool write goes first, the drain read waits
-                                           one cycle
+                                           while pair writes come back to back
 AHB status read during core reset          ERROR response, no wait
 Register write without commit              no effect on the core
 Commit during a transfer                   ERROR response, nothing changes

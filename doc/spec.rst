@@ -80,6 +80,7 @@ The input stage computes the x values at ``y1``, ``xl1 = xl + sl*(y1-y0)`` and
 * ``y1 < y0``;
 * ``xl > xr`` or ``xl1 > xr1``.
 
+The check comes first, so a null figure that breaks a limit is rejected too.
 A rejected figure appends nothing, increments the rejected-figure counter, sets
 error bit ``REJECT`` and stores its id in ``REJECT_ID``. Its ``fig_tlast`` is
 kept, so a rejected last figure still ends the swath.
@@ -116,13 +117,18 @@ For each tile column ``c`` of the partition's band from ``max(c0, band start)``
 to ``min(c1, band end)``, the piece is translated to tile-local x by subtracting
 ``512c`` and clamped to the record range ``[-2048, 2047]`` (-256 to 255.875
 pixels). Clamping an edge is harmless when both of its ends lie beyond the same
-bound, because the edge then lies outside the tile window on that side. When an
-edge has only one end clamped, the record would change the shape inside the
-window. Such a piece is emitted row by row instead: one record of height 1 for
-each row ``k`` from ``yb`` to ``yt - 1``, with the four x values at rows ``k``
-and ``k + 1``. Every record is therefore exact at every integer row inside its
-tile window. Row-by-row emission is counted in the ``ROW_SPLIT`` counter. It
-needs an edge that moves more than about 170 pixels within one piece.
+bound, because the edge then lies outside the tile window on that side. When
+the two ends of either edge differ in clamp state (below the range, inside it,
+above it), the record would change the shape inside the window. Such a piece is
+emitted row by row instead: one record of height 1 for each row ``k`` from
+``yb`` to ``yt - 1``, with the four x values at rows ``k`` and ``k + 1``. Every
+record is therefore exact at every integer row inside its tile window. The
+``ROW_SPLITS`` counter counts each tile piece that goes row by row. It needs an
+edge that moves more than about 170 pixels within one piece.
+
+The column range comes from the figure's bounding box, so a sloped figure also
+gives records in tiles that its piece in that tile row does not reach. Such a
+record lies outside its tile window and draws nothing there.
 
 Record (64 bits)
 ~~~~~~~~~~~~~~~~
@@ -137,7 +143,7 @@ Bits       Name     Meaning
 49:38      xlt      left x at row yt
 61:50      xrt      right x at row yt
 62         pol      polarity of the figure
-63         clamp    1 when any of the four x values was clamped
+63         clamp    1 when any of the four x values was clamped, harmless or not
 =========  =======  ===============================================================
 
 Records of one tile come out in append order: figure order, and within a
@@ -203,7 +209,10 @@ of each kind is always held in a register, so allocation is a select.
 
 A tile's list takes bank pages while the bank has free ones, then pool pages.
 When a new page is needed and neither kind is free, the partition holds its
-input until a drain returns pool pages. When the binning swath alone already
+input until a drain returns pool pages. To keep the allocation out of the
+one-cycle loop, the input is already held while fewer than three pages are
+free and an older swath still holds pool pages. Which records are stored does
+not change. When the binning swath alone already
 holds every pool page, the record is dropped instead, counted in ``DROPPED``,
 and error bit ``DROP`` is set. Pool pages return to the free queue as the drain
 reads them.
@@ -233,8 +242,9 @@ Swath and drain protocol
   port. A request names the swath parity, the tile row and the column. The
   answer is the tile's records in append order, with ``rd_rec_last`` on the last
   one. An empty tile gives one beat with ``rd_rec_empty`` and ``rd_rec_last``.
-* A swath is drained in a partition when each of its tiles there has been
-  requested and streamed. The partition then reports ``st_drained``.
+* A swath is drained in a partition when ``8 x`` its band width requests have
+  been answered there, duplicates included. The partition then reports
+  ``st_drained``, always in load order.
 * The top counts requests per parity. Requests of parity ``p`` belong to the
   oldest swath of that parity until ``8W`` of them have been dispatched, and then
   to the next one. Requests of one parity are dispatched in the order they were
@@ -377,6 +387,14 @@ transfer: ``fig_tready``, ``rd_req_ready`` and ``rd_rec_valid`` are low in core
 reset, and in fabric reset the AHB slave ignores address phases, drives
 ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY.
 
+A reset ends for its logic two rising edges of its clock after the pin rises,
+when the synchronizer releases. The AHB slave takes transfers from the third
+rising ``fab_clk`` edge after ``fab_rst_n`` rises, and ignores one made earlier
+(OKAY, read data 0). The fabric side sees a core reset through a synchronizer,
+so a core status read gets ERROR from about two ``fab_clk`` cycles after
+``core_rst_n`` falls until about three core and three fabric cycles after it
+rises.
+
 Each reset must be held low for at least 8 cycles of ``core_clk`` and 8 cycles
 of ``fab_clk`` with both clocks running. That covers the synchronizer (2), the
 reset pipeline into the partitions (3), the handshake flags on the other clock
@@ -438,3 +456,28 @@ Budgets
   hierarchy, judged by flat timing at SS and at FF.
 * SLVT at most 28% of cells, at each level and overall.
 * Idle standard-cell power at most 15% of full load.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/murphi`` (``make model``) check the protocol at
+the smallest size at which requests collide. Rumur explores every interleaving.
+
+* The message model has two partitions with two tiles each, one bank page per
+  bank and one pool page of two records, two ports, three swaths and up to
+  three records a swath. It checks that every record read is the one stored
+  there, that each port gets its tiles whole and in its own order, that every
+  request reaches the swath that the port meant, and that nothing deadlocks.
+  It found that parity alone misroutes a request when ports run two swaths
+  apart, which led to dispatch in acceptance order within a parity and to the
+  render side's rule on swath ``s + 2``. A tile is drained and taken as one step,
+  so beat-level interleaving, credits and the band map are left out. Queues are
+  one entry deep.
+* The append model steps the append pipeline cycle by cycle: bucket read with
+  forwarding of the previous cycle's update, page allocation from held
+  registers, staging writes and pool pair writes one cycle later, and drain
+  reads that yield the pool port. Three tiles, one bank page, three pool pages
+  of two records and eight appends. It checks every list after the pipeline
+  empties. Without the forwarding it fails. A drain read can wait one cycle for
+  each tile that has an open pool page, when odd appends of different tiles
+  come back to back.
