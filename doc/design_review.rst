@@ -36,8 +36,8 @@ First review
        s+1 never drains.
      - high
      - Requests carry the swath parity. A request for a swath that is not ready
-       waits at the head of its own port. Requests of one parity are dispatched
-       in acceptance order (see M1).
+       waits at the head of its own port. The render side asks for swath s+2
+       only after s is answered (see M1).
      - ``boundary`` (ports reach the swath end at different times and request
        early), Murphi message model (three swaths, two ports)
    * - R3
@@ -175,6 +175,6 @@ Second review
        request of swath 2 was dispatched before port 1's last request of swath
        0, and was counted as swath 0.
      - high
-     - Requests of one parity are dispatched in acceptance order. The render
-       side asks for swath s+2 only after every tile of s has been requested.
-     - Murphi message model, ``boundary``
+     - The render side asks for swath s+2 only after every tile of s has been
+       answered. Swath s+2 cannot bin before s drains, so no rate is lost.
+     - Murphi message model (fails without the rule), ``boundary``

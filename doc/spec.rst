@@ -247,17 +247,16 @@ Swath and drain protocol
   ``st_drained``, always in load order.
 * The top counts requests per parity. Requests of parity ``p`` belong to the
   oldest swath of that parity until ``8W`` of them have been dispatched, and then
-  to the next one. Requests of one parity are dispatched in the order they were
-  accepted (requests accepted in one cycle in port order), so the count always
-  names the swath that the render side meant, even when ports run a swath
-  apart. Requests of the other parity are free to pass them.
-* A request whose swath is not ready waits at the head of its own port and
-  blocks only that port, and younger requests of the same parity, which belong
-  to the same swath or a later one and could not be served either.
-* The render side requests swaths in order on each port, and asks for a tile of
-  swath ``s + 2`` only after every tile of swath ``s`` has been requested on some
-  port. A port may request swath ``s + 1`` while swath ``s`` is still being
-  requested elsewhere.
+  to the next one. A request whose swath is not ready waits at the head of its
+  own port and blocks only that port.
+* The render side requests swaths in order on each port. It may request swath
+  ``s + 1`` while swath ``s`` is still being requested on other ports, but asks
+  for a tile of swath ``s + 2`` only after every tile of swath ``s`` has been
+  answered (its last beat taken). Swath ``s + 2`` cannot be binned before swath
+  ``s`` has drained anyway, so the rule costs no rate, and it keeps a request of
+  swath ``s + 2`` from being counted into swath ``s``, which has the same parity.
+* Within the last four requests of a swath, requests of that parity are
+  dispatched one per cycle, lowest port first, so the ``8W``-th is exact.
 * A second request for a tile gives one empty beat and sets error bit ``DUP``.
   It still counts toward the ``8W`` requests of its swath, so a duplicate is a
   render-side fault after which the swath boundary is lost until a core reset.
@@ -468,9 +467,10 @@ the smallest size at which requests collide. Rumur explores every interleaving.
   three records a swath. It checks that every record read is the one stored
   there, that each port gets its tiles whole and in its own order, that every
   request reaches the swath that the port meant, and that nothing deadlocks.
-  It found that parity alone misroutes a request when ports run two swaths
-  apart, which led to dispatch in acceptance order within a parity and to the
-  render side's rule on swath ``s + 2``. A tile is drained and taken as one step,
+  It found that parity alone misroutes a request when one port asks for swath
+  ``s + 2`` while another still holds an undispatched request of swath ``s``,
+  which led to the render side's rule on swath ``s + 2``. The model's ports keep
+  that rule and never all leave a swath with tiles still unrequested. A tile is drained and taken as one step,
   so beat-level interleaving, credits and the band map are left out. Queues are
   one entry deep.
 * The append model steps the append pipeline cycle by cycle: bucket read with

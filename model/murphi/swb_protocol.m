@@ -93,6 +93,7 @@ var
   in_swath: swath_n;                     -- swath the source is sending
   stored: array [swath_t] of array [gtile_t] of count_t;  -- ghost: records stored per tile
   next_tile: array [swath_t] of 0..PARTS*LTILES;   -- tiles of the swath asked for so far
+  taken: array [swath_t] of 0..PARTS*LTILES;       -- tiles of the swath answered so far
   port_swath: array [port_t] of swath_n; -- ghost: lowest swath a port may still request
   portq: array [port_t] of array [0..PORTQ-1] of req_t;    -- accepted, not yet dispatched
   portq_n: array [port_t] of 0..PORTQ;
@@ -100,8 +101,6 @@ var
   xq_n: array [port_t] of 0..PORTQ;
   xbuf: array [part_t] of array [0..XBUF-1] of beat_t;
   xbuf_n: array [part_t] of 0..XBUF;
-  order: array [parity_t] of array [0..PORTS*PORTQ-1] of port_t;  -- acceptance order per parity
-  order_n: array [parity_t] of 0..PORTS*PORTQ;
   req_swath: array [parity_t] of swath_n;
   req_count: array [parity_t] of 0..PARTS*LTILES;
 
@@ -307,7 +306,7 @@ endruleset;
 ruleset q: port_t; s: swath_t do
   rule "port requests a tile"
     next_tile[s] < PARTS * LTILES & portq_n[q] + xq_n[q] < PORTQ & s >= port_swath[q] &
-    (s < 2 | next_tile[s-2] = PARTS * LTILES) &
+    (s < 2 | taken[s-2] = PARTS * LTILES) &
     forall u: swath_t do
       u >= s | next_tile[u] = PARTS * LTILES |
       exists r: port_t do r != q & port_swath[r] <= u endexists
@@ -317,7 +316,7 @@ ruleset q: port_t; s: swath_t do
   begin
     -- Tiles of a swath are handed out in a fixed order to whichever port asks;
     -- a port asks for swaths in its own order, and for swath s + 2 only once
-    -- every tile of swath s has been asked for. The last port able to ask for
+    -- every tile of swath s has been answered. The last port able to ask for
     -- an unfinished swath does not leave it.
     g := next_tile[s];
     next_tile[s] := next_tile[s] + 1;
@@ -327,20 +326,15 @@ ruleset q: port_t; s: swath_t do
     portq[q][portq_n[q]].tile := g;
     portq[q][portq_n[q]].port := q;
     portq_n[q] := portq_n[q] + 1;
-    order[s % 2][order_n[s % 2]] := q;
-    order_n[s % 2] := order_n[s % 2] + 1;
   end;
 endruleset;
 
 ruleset q: port_t do
   rule "dispatch"
     portq_n[q] > 0 &
-    order[portq[q][0].parity][0] = q &
     swath_ready(req_swath[portq[q][0].parity]) &
     part[portq[q][0].tile / LTILES].rq_n < RQ
   ==>
-  -- one parity is dispatched in acceptance order, so the count per parity
-  -- always names the swath that the port meant
   var r: req_t;
       p: part_t;
       par: parity_t;
@@ -358,11 +352,6 @@ ruleset q: port_t do
     endfor;
     undefine portq[q][PORTQ-1];
     portq_n[q] := portq_n[q] - 1;
-    for i: 0..PORTS*PORTQ-1 do
-      if i + 1 < order_n[par] then order[par][i] := order[par][i+1]; else undefine order[par][i]; endif;
-    endfor;
-    undefine order[par][PORTS*PORTQ-1];
-    order_n[par] := order_n[par] - 1;
     req_count[par] := req_count[par] + 1;
     if req_count[par] = PARTS * LTILES then
       req_count[par] := 0;
@@ -468,6 +457,7 @@ ruleset q: port_t do
     assert b.data.swath = r.swath & b.data.tile = r.tile % LTILES "tile out of order";
     assert b.data.index = stored[r.swath][r.tile] "tile lost records";
     assert b.empty = (stored[r.swath][r.tile] = 0) "empty flag wrong";
+    taken[r.swath] := taken[r.swath] + 1;
     for i: 0..PORTQ-1 do
       if i + 1 < xq_n[q] then xq[q][i] := xq[q][i+1]; else undefine xq[q][i]; endif;
     endfor;
@@ -509,6 +499,7 @@ begin
   for s: swath_t do
     sent[s] := 0;
     next_tile[s] := 0;
+    taken[s] := 0;
     for g: gtile_t do
       stored[s][g] := 0;
     endfor;
@@ -525,9 +516,6 @@ begin
     undefine xbuf[p];
     xbuf_n[p] := 0;
   endfor;
-  undefine order;
-  order_n[0] := 0;
-  order_n[1] := 0;
   req_swath[0] := 0;
   req_swath[1] := 1;
   req_count[0] := 0;

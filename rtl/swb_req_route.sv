@@ -1,0 +1,398 @@
+// Render request ports, band lookup and dispatch to the partitions.
+module swb_req_route
+  import swb_pkg::*;
+(
+  input  logic                             core_clk,
+  input  logic                             rst,
+  input  logic                             cfg_valid,
+
+  // RENDER REQUESTS
+  input  logic [PORTS-1:0]                 rd_req_valid,
+  output logic [PORTS-1:0]                 rd_req_ready,
+  input  logic [PORTS-1:0][9:0]            rd_req_tile,
+
+  // BAND MAP PER PARITY
+  input  logic [1:0]                       req_ready,
+  input  logic [1:0][PARTS-1:0][5:0]       req_starts,
+  input  logic [1:0][6:0]                  req_width,
+  output logic [1:0]                       req_done,
+
+  // PARTITION REQUESTS
+  output logic [PARTS-1:0]                 rq_valid,
+  output logic [PARTS-1:0][6:0]            rq_tile,
+  output logic [PARTS-1:0][1:0]            rq_port,
+  input  logic [PARTS-1:0]                 rq_credit,
+  output logic [PARTS-1:0]                 rq_busy,     // request credits out
+
+  // CROSSBAR QUEUES
+  output logic [PORTS-1:0]                 xq_push,
+  output logic [PORTS-1:0][2:0]            xq_part,
+  output logic [PORTS-1:0]                 xq_range,
+  input  logic [PORTS-1:0]                 tile_done,
+
+  output logic                             busy         // requests outstanding
+);
+
+  localparam int BODY = PORT_OUTSTANDING - 1;
+  localparam int QUEUE_INDEX_W = $clog2(BODY);
+  localparam int QUEUE_COUNT_W = $clog2(PORT_OUTSTANDING + 1);
+
+  logic [PORTS-1:0]            port_busy;
+  logic [PORTS-1:0]            head_valid;
+  logic [PORTS-1:0]            head_parity;
+  logic [PORTS-1:0]            out_of_range;
+  logic [PORTS-1:0][PARTS-1:0] target;          // one-hot partition
+  logic [PORTS-1:0][6:0]       dispatch_tile;   // parity, row and local column
+  logic [PORTS-1:0]            live;
+  logic [PORTS-1:0]            eligible;
+  logic [PORTS-1:0][PARTS-1:0] want;
+  logic [PORTS-1:0][PARTS-1:0] grant;
+  logic [PARTS-1:0][PORTS-1:0] grant_by_part;
+  logic [PARTS-1:0]            granted;
+  logic [PORTS-1:0]            take;            // head leaves this cycle
+  logic [PORTS-1:0]            counted;         // last cycle's dispatches that count
+  logic [PORTS-1:0]            counted_parity;
+
+  logic [1:0]                  active;
+  logic [1:0]                  plenty;
+  logic [1:0]                  some;
+  logic [1:0][PARTS-1:0][5:0]  starts;
+  logic [1:0][6:0]             width;
+  logic [PARTS-1:0]            credit_ok;
+
+  assign busy = port_busy != '0;
+
+  for (genvar q = 0; q < PORTS; q++) begin : g_port
+
+    // OUTSTANDING AND READY
+    logic                     ready_flag;
+    logic [QUEUE_COUNT_W-1:0] outstanding;
+    logic [QUEUE_COUNT_W-1:0] after_done;
+    logic                     accept;
+
+    // The ready flag is a register so that the port sees no path from the
+    // request inputs. The rst term only matters in the cycle that rst rises.
+    assign rd_req_ready[q] = ready_flag & ~rst;
+    assign accept = rd_req_valid[q] & rd_req_ready[q];
+    assign after_done = outstanding - QUEUE_COUNT_W'(tile_done[q]);
+    assign port_busy[q] = outstanding != '0;
+
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        outstanding <= '0;
+        ready_flag <= 1'b0;
+      end
+      else begin
+        outstanding <= after_done + QUEUE_COUNT_W'(accept);
+        if (accept)
+          ready_flag <= cfg_valid & (after_done < QUEUE_COUNT_W'(PORT_OUTSTANDING - 1));
+        else
+          ready_flag <= cfg_valid & (after_done < QUEUE_COUNT_W'(PORT_OUTSTANDING));
+      end
+    end
+
+    // REQUEST QUEUE
+    // The head register is the port register whenever the queue is empty, so a
+    // request on an idle port is looked up in the cycle after it is accepted.
+    logic                     valid;
+    logic [9:0]               tile;
+    logic [9:0]               body [BODY];
+    logic [QUEUE_INDEX_W-1:0] body_read;
+    logic [QUEUE_INDEX_W-1:0] body_write;
+    logic [QUEUE_COUNT_W-1:0] body_count;
+    logic                     load;
+    logic                     body_pop;
+    logic                     body_push;
+
+    assign load = ~valid | take[q];
+    assign body_pop = load & (body_count != '0);
+    assign body_push = accept & ~(load & (body_count == '0));
+
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+        body_read <= '0;
+        body_write <= '0;
+        body_count <= '0;
+      end
+      else begin
+        if (load)
+          valid <= (body_count != '0) | accept;
+        if (body_pop)
+          body_read <= (body_read == QUEUE_INDEX_W'(BODY - 1)) ? '0 : body_read + 1'b1;
+        if (body_push)
+          body_write <= (body_write == QUEUE_INDEX_W'(BODY - 1)) ? '0 : body_write + 1'b1;
+        body_count <= body_count + QUEUE_COUNT_W'(body_push) - QUEUE_COUNT_W'(body_pop);
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (body_pop)
+        tile <= body[body_read];
+      else if (load & accept)
+        tile <= rd_req_tile[q];
+      if (body_push)
+        body[body_write] <= rd_req_tile[q];
+    end
+
+    assign head_valid[q] = valid;
+    assign head_parity[q] = tile[9];
+
+    // BAND LOOKUP
+    logic [5:0] column;
+    logic [PARTS-1:0][5:0] map;
+    logic [PARTS-1:0][2:0] map_low;
+    logic [PARTS-1:0] at_or_above;
+    logic [2:0]       start_low;
+    logic [2:0]       index;
+
+    assign column = tile[5:0];
+    assign map = tile[9] ? starts[1] : starts[0];
+    assign out_of_range[q] = {1'b0, column} >= (tile[9] ? width[1] : width[0]);
+
+    // Starts rise with the partition number, so the owner is the last
+    // partition whose start is not above the column.
+    assign at_or_above[0] = 1'b1;
+    for (genvar p = 1; p < PARTS; p++) begin : g_compare
+      assign at_or_above[p] = column >= map[p];
+    end
+    for (genvar p = 0; p < PARTS; p++) begin : g_map_low
+      assign map_low[p] = map[p][2:0];
+    end
+    for (genvar p = 0; p < PARTS - 1; p++) begin : g_owner
+      assign target[q][p] = at_or_above[p] & ~at_or_above[p + 1];
+    end
+    assign target[q][PARTS-1] = at_or_above[PARTS-1];
+
+    always_comb begin
+      index = '0;
+      start_low = '0;
+      for (int p = 0; p < PARTS; p++) begin
+        if (target[q][p]) begin
+          index = 3'(p);
+          start_low = map_low[p];
+        end
+      end
+    end
+
+    // Bands are at most eight wide, so three bits of the difference suffice.
+    assign dispatch_tile[q] = {tile[9:6], column[2:0] - start_low};
+
+    // DISPATCH REGISTERS
+    logic       push;
+    logic       push_counted;
+    logic [2:0] push_part;
+    logic       push_range;
+    logic       push_parity;
+
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        push <= 1'b0;
+        push_counted <= 1'b0;
+      end
+      else begin
+        push <= take[q];
+        push_counted <= take[q] & ~out_of_range[q];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (take[q]) begin
+        push_part <= index;
+        push_range <= out_of_range[q];
+        push_parity <= tile[9];
+      end
+    end
+
+    assign xq_push[q] = push;
+    assign xq_part[q] = push_part;
+    assign xq_range[q] = push_range;
+    assign counted[q] = push_counted;
+    assign counted_parity[q] = push_parity;
+
+    // CHECKS
+    always @(posedge core_clk) begin
+      if (~rst) begin
+        a_body_room: assert (~body_push | body_pop | (body_count < QUEUE_COUNT_W'(BODY)));
+        a_done_outstanding: assert (~tile_done[q] | (outstanding != '0));
+        a_outstanding_limit: assert (outstanding <= QUEUE_COUNT_W'(PORT_OUTSTANDING));
+      end
+    end
+  end
+
+  // SWATH STATE PER PARITY
+  // A parity is active from the cycle after its swath is ready until its 8W-th
+  // request has been dispatched. The map and width are copied at activation,
+  // and the band unit must show the parity not ready once before the next swath
+  // of that parity can become active.
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    logic       active_flag;
+    logic       wait_low;
+    logic [9:0] remaining;    // before last cycle's dispatches
+    logic [2:0] pending;
+    logic [9:0] left;
+    logic       start;
+    logic       done;
+    logic [PARTS-1:0][5:0] map_copy;
+    logic [6:0] width_copy;
+
+    always_comb begin
+      pending = '0;
+      for (int q = 0; q < PORTS; q++)
+        pending += 3'(counted[q] & (counted_parity[q] == 1'(p)));
+    end
+
+    assign left = remaining - 10'(pending);
+    assign start = ~active_flag & ~wait_low & req_ready[p];
+    assign active[p] = active_flag;
+    assign req_done[p] = done;
+    assign starts[p] = map_copy;
+    assign width[p] = width_copy;
+    assign plenty[p] = left >= 10'd4;
+    assign some[p] = left != '0;
+
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        active_flag <= 1'b0;
+        wait_low <= 1'b0;
+        remaining <= '0;
+        done <= 1'b0;
+      end
+      else begin
+        done <= active_flag & (pending != '0) & (left == '0);
+        if (active_flag) begin
+          remaining <= left;
+          if (left == '0) begin
+            active_flag <= 1'b0;
+            wait_low <= 1'b1;
+          end
+        end
+        else if (wait_low) begin
+          if (~req_ready[p])
+            wait_low <= 1'b0;
+        end
+        else if (start) begin
+          active_flag <= 1'b1;
+          remaining <= {req_width[p], 3'b000};
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (start) begin
+        map_copy <= req_starts[p];
+        width_copy <= req_width[p];
+      end
+    end
+  end
+
+  // ARBITRATION
+  // Near the end of a swath only one request of its parity is dispatched per
+  // cycle, the lowest port first, so that the 8W-th request is exact.
+  always_comb begin
+    for (int q = 0; q < PORTS; q++)
+      live[q] = head_valid[q] & active[head_parity[q]] & some[head_parity[q]];
+
+    for (int q = 0; q < PORTS; q++) begin
+      logic first;
+
+      first = 1'b1;
+      for (int lower = 0; lower < PORTS; lower++)
+        if (lower < q)
+          first &= ~(live[lower] & (head_parity[lower] == head_parity[q]));
+      eligible[q] = live[q] & (plenty[head_parity[q]] | first);
+      want[q] = (eligible[q] & ~out_of_range[q]) ? target[q] : '0;
+    end
+
+    for (int q = 0; q < PORTS; q++) begin
+      logic [PARTS-1:0] blocked;
+
+      blocked = '0;
+      for (int lower = 0; lower < PORTS; lower++)
+        if (lower < q)
+          blocked |= want[lower];
+      grant[q] = want[q] & credit_ok & ~blocked;
+      take[q] = eligible[q] & (out_of_range[q] | (grant[q] != '0));
+    end
+
+    granted = '0;
+    for (int q = 0; q < PORTS; q++)
+      granted |= grant[q];
+  end
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+
+    // REQUEST CREDITS
+    logic       credit_return;
+    logic [4:0] credit_count;
+    logic       credit_left;
+
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        credit_return <= 1'b0;
+        credit_count <= 5'(RQ_DEPTH);
+        credit_left <= 1'b1;
+      end
+      else begin
+        credit_return <= rq_credit[p];
+        credit_count <= credit_count - 5'(granted[p]) + 5'(credit_return);
+        credit_left <= credit_return | (credit_count >= 5'd2) | ((credit_count == 5'd1) & ~granted[p]);
+      end
+    end
+
+    assign credit_ok[p] = credit_left;
+    assign rq_busy[p] = credit_count != 5'(RQ_DEPTH);
+
+    // PARTITION REQUEST REGISTERS
+    for (genvar q = 0; q < PORTS; q++) begin : g_grant
+      assign grant_by_part[p][q] = grant[q][p];
+    end
+
+    logic [PORTS-1:0] by_port;
+    logic [6:0]       next_tile;
+    logic [1:0]       next_port;
+    logic             request_valid;
+    logic [6:0]       request_tile;
+    logic [1:0]       request_port;
+
+    assign by_port = grant_by_part[p];
+
+    always_comb begin
+      next_tile = '0;
+      next_port = '0;
+      for (int q = 0; q < PORTS; q++) begin
+        if (by_port[q]) begin
+          next_tile = dispatch_tile[q];
+          next_port = 2'(q);
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (rst)
+        request_valid <= 1'b0;
+      else
+        request_valid <= granted[p];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (granted[p]) begin
+        request_tile <= next_tile;
+        request_port <= next_port;
+      end
+    end
+
+    assign rq_valid[p] = request_valid;
+    assign rq_tile[p] = request_tile;
+    assign rq_port[p] = request_port;
+
+    // CHECKS
+    always @(posedge core_clk) begin
+      if (~rst) begin
+        a_credit: assert (~granted[p] | (credit_count != '0));
+        a_credit_limit: assert (credit_count <= 5'(RQ_DEPTH));
+      end
+    end
+  end
+
+endmodule
