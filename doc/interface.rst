@@ -60,7 +60,9 @@ rd_rec_empty    out  4      empty beat (empty tile, duplicate or out-of-range re
 
 ``rd_req_ready[q]`` is high while port ``q`` has fewer than 12 requests
 outstanding, the configuration is valid and the core is out of reset. A request
-is outstanding from the cycle it is accepted until its last beat is taken.
+is outstanding from the cycle it is accepted until the cycle after its last beat
+is taken, so ``rd_req_ready`` can fall for one cycle when a twelfth request and a
+last beat meet on one edge.
 ``rd_rec_valid`` stays high, with data held, until the beat is taken.
 
 AHB-Lite slave
@@ -113,10 +115,13 @@ Offset   Name        Access  Reset       Fields
                                          (a committed set exists since the fabric reset)
 0x014    IRQ_EN      RW      0           [3:0] interrupt enable per ERROR bit
 0x018    ERROR       W1C     0           [0] DROP, [1] DUP, [2] RANGE, [3] REJECT
-0x020    STATUS      RO      --          [0] CFG_VALID, [1] IDLE, [4:2] swaths ready,
-                                         [15:8] applied WIDTH, [19:16] applied HALO
+0x020    STATUS      RO      --          [0] CFG_VALID, [1] IDLE (every root clock gate
+                                         closed), [4:2] swaths loaded in every partition
+                                         and not yet fully requested, [15:8] applied
+                                         WIDTH, [19:16] applied HALO
 0x024    FIGURES     RO      --          beats accepted, 32 bits, wraps
-0x028    SWATHS      RO      --          swaths binned in all partitions, 16 bits, wraps
+0x028    SWATHS      RO      --          swaths loaded in all eight partitions, 16 bits,
+                                         wraps
 0x02C    DROPPED     RO      --          records dropped, 16 bits, wraps
 0x030    DUPS        RO      --          duplicate requests, 16 bits, wraps
 0x034    RANGES      RO      --          out-of-range requests, 16 bits, wraps
@@ -125,12 +130,16 @@ Offset   Name        Access  Reset       Fields
 0x040    ROW_SPLITS  RO      --          pieces emitted row by row, 16 bits, wraps
 =======  ==========  ======  ==========  ======================================================
 
+Reserved bits read 0. A read whose address phase falls in the data phase of a
+write to the same register returns the new value.
+
 Registers from 0x020 on are core status. The core sends a snapshot of them to the
 fabric side continuously, through a four-phase handshake, so a read returns a
 value at most about 12 ``fab_clk`` cycles old. A core reset clears the core's
 counters. ``ERROR`` bits are set on the fabric side when a snapshot shows that
-the matching counter has changed, and are cleared by writing 1. Counter
-snapshots taken across a core reset do not set ``ERROR`` bits.
+the matching counter has changed, and are cleared by writing 1. The first
+snapshot after a core or fabric reset is not compared, so a reset never sets an
+``ERROR`` bit.
 
 Where requests meet
 -------------------
@@ -157,7 +166,10 @@ Commit mid-swath                           applied at the next swath start
 Core reset mid-swath                       both swaths and all queues emptied; outstanding
                                            requests are dropped and never answered
 Fabric reset mid-transfer                  the core keeps its applied configuration and
-                                           takes the committed set that was in flight
+                                           takes the committed set that was in flight; a
+                                           reset in the cycle right after the COMMIT write
+                                           may also cancel the transfer, so the core keeps
+                                           its old set; it never mixes the two
 =========================================  =================================================
 
 Partition ports (swb_part)

@@ -348,8 +348,12 @@ Configuration
 Registers sit on ``fab_clk``. Software writes ``WIDTH``, ``HALO`` and ``CTRL``
 and then writes ``COMMIT``. The fabric side copies the three into a committed
 set and sends the committed set to the core by a four-phase handshake. The core
-holds the received set as pending and applies it at the next swath start (the
-first beat after a ``fig_tlast``, or the first beat after a reset). A write to
+holds the received set as pending and applies it at the next swath start. The
+block is at a swath start after a reset and from the acceptance of a
+``fig_tlast`` beat until the next beat is accepted, and a pending set is applied
+as soon as the block is there, so ``STATUS`` shows the new width right after the
+last beat of a swath when the set was already pending. ``fig_tready`` is low for
+the two cycles of the apply. A write to
 ``WIDTH``, ``HALO`` or ``CTRL`` without a commit changes nothing in the core. A
 commit while a transfer is still in flight is taken after it.
 

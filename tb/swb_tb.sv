@@ -1,0 +1,2050 @@
+// Self-checking testbench of the swath binner top level.
+`timescale 1ns/1ps
+
+module swb_tb;
+
+  // REGISTER MAP
+  localparam bit [11:0] ID_ADDR = 12'h000;
+  localparam bit [11:0] CTRL_ADDR = 12'h004;
+  localparam bit [11:0] WIDTH_ADDR = 12'h008;
+  localparam bit [11:0] HALO_ADDR = 12'h00C;
+  localparam bit [11:0] COMMIT_ADDR = 12'h010;
+  localparam bit [11:0] IRQ_EN_ADDR = 12'h014;
+  localparam bit [11:0] ERROR_ADDR = 12'h018;
+  localparam bit [11:0] STATUS_ADDR = 12'h020;
+  localparam bit [11:0] FIGURES_ADDR = 12'h024;
+  localparam bit [11:0] SWATHS_ADDR = 12'h028;
+  localparam bit [11:0] DROPPED_ADDR = 12'h02C;
+  localparam bit [11:0] DUPS_ADDR = 12'h030;
+  localparam bit [11:0] RANGES_ADDR = 12'h034;
+  localparam bit [11:0] REJECTS_ADDR = 12'h038;
+  localparam bit [11:0] REJECT_ID_ADDR = 12'h03C;
+  localparam bit [11:0] ROW_SPLITS_ADDR = 12'h040;
+  localparam bit [31:0] ID_VALUE = 32'h5357_4201;
+
+  localparam int DROP_BIT = 0;
+  localparam int DUP_BIT = 1;
+  localparam int RANGE_BIT = 2;
+  localparam int REJECT_BIT = 3;
+
+  // REQUEST ORDERS
+  localparam int SPREAD = 0;
+  localparam int RASTER = 1;
+  localparam int UNEVEN = 2;
+  localparam int SHARED = 3;
+
+  localparam int OUTSTANDING = 12;
+  localparam int STALL_CYCLES = 20000;
+  localparam longint MAX_CYCLES = 64'd1500000;
+
+  // Inputs change this long after the sampling edge, so that flops on gated
+  // clocks, which see the edge a few deltas late, never take the new value.
+  localparam real CORE_SKEW = 0.1;
+  localparam real FAB_SKEW = 0.3;
+
+  // CLOCKS
+  real core_period = 1.111;
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.377;
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #0.913;
+    forever begin
+      fab_clk = 1'b1;
+      #1.25;
+      fab_clk = 1'b0;
+      #1.25;
+    end
+  end
+
+  // DESIGN
+  logic core_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [143:0] scan_in = '0;
+  logic [143:0] scan_out;
+
+  logic fig_tvalid = 1'b0;
+  logic fig_tready;
+  logic [127:0] fig_tdata = '0;
+  logic fig_tlast = 1'b0;
+
+  logic [3:0] rd_req_valid = '0;
+  logic [3:0] rd_req_ready;
+  logic [39:0] rd_req_tile = '0;
+  logic [3:0] rd_rec_valid;
+  logic [3:0] rd_rec_ready = 4'hF;
+  logic [255:0] rd_rec_data;
+  logic [3:0] rd_rec_last;
+  logic [3:0] rd_rec_empty;
+
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic ahb_irq;
+
+  bit hready_block = 1'b0;                 // another slave holds the bus
+  assign ahb_hready = ahb_hreadyout & ~hready_block;
+
+  swb_top dut (.*);
+
+  // FAILURE
+  bit failed = 1'b0;
+  longint cycle = 0;
+  longint last_progress = 0;
+
+  task automatic fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (%0.3f ns, core cycle %0d)", reason, $realtime, cycle);
+      $finish;
+    end
+  endtask
+
+  // CASE DATA
+  string case_dir = "tests/cases";
+  bit [127:0] fig_data[$];
+  bit fig_last[$];
+  int fig_swath[$];
+  bit fig_reject[$];
+  int fig_records[$];
+  int fig_splits[$];
+  int swath_first_fig[$];
+  int swath_figs[$];
+  int swath_width[$];
+  int swath_halo[$];
+  int swath_rebalance[$];
+  bit swath_new_config[$];
+  int swath_listed[$];
+  int swath_stored[$];
+  int swath_dropped[$];
+  int segment_first_swath[$];
+  int segment_swaths[$];
+  bit [63:0] records[$];
+  int tile_first[$];                       // 512 per swath, index row * 64 + column
+  int tile_count[$];
+  bit tile_listed[$];
+
+  function automatic int new_segment();
+    segment_first_swath.push_back(swath_width.size());
+    segment_swaths.push_back(0);
+    return segment_swaths.size() - 1;
+  endfunction
+
+  function automatic int new_swath(int segment, int width, int halo, int rebalance, bit new_config);
+    int gs;
+    gs = swath_width.size();
+    swath_first_fig.push_back(fig_data.size());
+    swath_figs.push_back(0);
+    swath_width.push_back(width);
+    swath_halo.push_back(halo);
+    swath_rebalance.push_back(rebalance);
+    swath_new_config.push_back(new_config);
+    swath_listed.push_back(0);
+    swath_stored.push_back(0);
+    swath_dropped.push_back(0);
+    for (int t = 0; t < 512; t++) begin
+      tile_first.push_back(0);
+      tile_count.push_back(0);
+      tile_listed.push_back(1'b0);
+    end
+    segment_swaths[segment]++;
+    return gs;
+  endfunction
+
+  function automatic void add_figure(int gs, bit [127:0] data, bit last);
+    fig_data.push_back(data);
+    fig_last.push_back(last);
+    fig_swath.push_back(gs);
+    fig_reject.push_back(1'b0);
+    fig_records.push_back(0);
+    fig_splits.push_back(0);
+    swath_figs[gs]++;
+  endfunction
+
+  // Synthetic swaths carry only null or rejected figures, so every tile is empty.
+  function automatic int empty_swath(int segment, int width, int halo, int rebalance);
+    int gs;
+    gs = new_swath(segment, width, halo, rebalance, 1'b0);
+    for (int r = 0; r < 8; r++)
+      for (int c = 0; c < width; c++)
+        tile_listed[gs * 512 + r * 64 + c] = 1'b1;
+    swath_listed[gs] = 8 * width;
+    return gs;
+  endfunction
+
+  // FIGURE ARITHMETIC
+  function automatic int signed_field(bit [127:0] data, int lsb, int width);
+    bit [31:0] value;
+    value = 32'(data >> lsb);
+    value = value << (32 - width);
+    return $signed(value) >>> (32 - width);
+  endfunction
+
+  function automatic bit [127:0] make_figure(int y0, int y1, int xl, int xr, int sl, int sr, bit pol, bit [31:0] id);
+    bit [127:0] data;
+    data = '0;
+    data[10:0] = y0[10:0];
+    data[21:11] = y1[10:0];
+    data[39:22] = xl[17:0];
+    data[57:40] = xr[17:0];
+    data[69:58] = sl[11:0];
+    data[81:70] = sr[11:0];
+    data[82] = pol;
+    data[127:96] = id;
+    return data;
+  endfunction
+
+  function automatic bit figure_rejected(bit [127:0] data);
+    int y0;
+    int y1;
+    int xl1;
+    int xr1;
+    y0 = signed_field(data, 0, 11);
+    y1 = signed_field(data, 11, 11);
+    xl1 = signed_field(data, 22, 18) + signed_field(data, 58, 12) * (y1 - y0);
+    xr1 = signed_field(data, 40, 18) + signed_field(data, 70, 12) * (y1 - y0);
+    if (y0 < -16 || y0 > 528 || y1 < -16 || y1 > 528)
+      return 1'b1;
+    if (y1 < y0)
+      return 1'b1;
+    return signed_field(data, 22, 18) > signed_field(data, 40, 18) || xl1 > xr1;
+  endfunction
+
+  function automatic int clamp_side(int x);
+    if (x < -2048)
+      return -1;
+    if (x > 2047)
+      return 1;
+    return 0;
+  endfunction
+
+  // records and row splits of one figure, before drops
+  function automatic void figure_pieces(bit [127:0] data, int width, int halo, output int produced, output int splits);
+    int y0, y1, xl, xr, sl, sr, xl1, xr1;
+    int c0, c1, r0, r1, yb, yt;
+    int lb, rb, lt, rt;
+    produced = 0;
+    splits = 0;
+    y0 = signed_field(data, 0, 11);
+    y1 = signed_field(data, 11, 11);
+    xl = signed_field(data, 22, 18);
+    xr = signed_field(data, 40, 18);
+    sl = signed_field(data, 58, 12);
+    sr = signed_field(data, 70, 12);
+    if (figure_rejected(data) || y1 == y0)
+      return;
+    xl1 = xl + sl * (y1 - y0);
+    xr1 = xr + sr * (y1 - y0);
+    c0 = ((xl < xl1 ? xl : xl1) - 8 * halo) >>> 9;
+    c1 = ((xr > xr1 ? xr : xr1) + 8 * halo - 1) >>> 9;
+    r0 = (y0 - halo) >>> 6;
+    r1 = (y1 + halo - 1) >>> 6;
+    if (c0 < 0) c0 = 0;
+    if (c1 > width - 1) c1 = width - 1;
+    if (r0 < 0) r0 = 0;
+    if (r1 > 7) r1 = 7;
+    for (int r = r0; r <= r1; r++) begin
+      yb = y0 > 64 * r - halo ? y0 : 64 * r - halo;
+      yt = y1 < 64 * r + 64 + halo ? y1 : 64 * r + 64 + halo;
+      if (yb >= yt)
+        continue;
+      for (int c = c0; c <= c1; c++) begin
+        lb = xl + sl * (yb - y0) - 512 * c;
+        rb = xr + sr * (yb - y0) - 512 * c;
+        lt = xl + sl * (yt - y0) - 512 * c;
+        rt = xr + sr * (yt - y0) - 512 * c;
+        if (clamp_side(lb) != clamp_side(lt) || clamp_side(rb) != clamp_side(rt)) begin
+          produced += yt - yb;
+          splits++;
+        end else begin
+          produced++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void finish_swath(int gs);
+    int produced;
+    int splits;
+    int total;
+    total = 0;
+    for (int f = swath_first_fig[gs]; f < swath_first_fig[gs] + swath_figs[gs]; f++) begin
+      fig_reject[f] = figure_rejected(fig_data[f]);
+      figure_pieces(fig_data[f], swath_width[gs], swath_halo[gs], produced, splits);
+      fig_records[f] = produced;
+      fig_splits[f] = splits;
+      total += produced;
+    end
+    swath_stored[gs] = 0;
+    for (int t = 0; t < 512; t++)
+      swath_stored[gs] += tile_count[gs * 512 + t];
+    swath_dropped[gs] = total - swath_stored[gs];
+  endfunction
+
+  // CASE FILES
+  task automatic load_cases(string name, output int first_segment, output int segments);
+    string path;
+    string line;
+    int fd;
+    int line_no;
+    int seg;
+    int swath_in_segment;
+    int width;
+    int halo;
+    int rebalance;
+    bit new_config;
+    int pending_records;
+    int last_value;
+    bit [127:0] data;
+    bit [63:0] value;
+    int s, r, c, n, gs;
+    path = {case_dir, "/", name, ".txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    first_segment = segment_swaths.size();
+    seg = -1;
+    swath_in_segment = 0;
+    width = -1;
+    halo = 0;
+    rebalance = 0;
+    new_config = 1'b0;
+    pending_records = 0;
+    line_no = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      void'($fgets(line, fd));
+      line_no++;
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n" || line[0] == " ")
+        continue;
+      if (line[0] != "R" && pending_records != 0)
+        fail($sformatf("%s:%0d: %0d records missing before this line", path, line_no, pending_records));
+      if (line[0] != "C" && line[0] != "S" && seg < 0) begin
+        seg = new_segment();
+        swath_in_segment = 0;
+      end
+      case (line[0])
+        "C": begin
+          if ($sscanf(line, "C %d %d %d", width, halo, rebalance) != 3)
+            fail($sformatf("%s:%0d: bad C line", path, line_no));
+          new_config = 1'b1;
+        end
+        "S": begin
+          seg = new_segment();
+          swath_in_segment = 0;
+          new_config = 1'b1;
+        end
+        "F": begin
+          if ($sscanf(line, "F %d %h", last_value, data) != 2)
+            fail($sformatf("%s:%0d: bad F line", path, line_no));
+          if (width < 0)
+            fail($sformatf("%s:%0d: figure before any configuration", path, line_no));
+          while (segment_swaths[seg] <= swath_in_segment) begin
+            void'(new_swath(seg, width, halo, rebalance, new_config));
+            new_config = 1'b0;
+          end
+          gs = segment_first_swath[seg] + swath_in_segment;
+          add_figure(gs, data, last_value != 0);
+          if (last_value != 0)
+            swath_in_segment++;
+        end
+        "E": begin
+          if ($sscanf(line, "E %d %d %d %d", s, r, c, n) != 4)
+            fail($sformatf("%s:%0d: bad E line", path, line_no));
+          while (segment_swaths[seg] <= s) begin
+            void'(new_swath(seg, width, halo, rebalance, new_config));
+            new_config = 1'b0;
+          end
+          gs = segment_first_swath[seg] + s;
+          if (r < 0 || r > 7 || c < 0 || c >= swath_width[gs] || tile_listed[gs * 512 + r * 64 + c])
+            fail($sformatf("%s:%0d: bad or repeated tile", path, line_no));
+          tile_listed[gs * 512 + r * 64 + c] = 1'b1;
+          tile_first[gs * 512 + r * 64 + c] = records.size();
+          tile_count[gs * 512 + r * 64 + c] = n;
+          swath_listed[gs]++;
+          pending_records = n;
+        end
+        "R": begin
+          if ($sscanf(line, "R %h", value) != 1 || pending_records == 0)
+            fail($sformatf("%s:%0d: unexpected R line", path, line_no));
+          records.push_back(value);
+          pending_records--;
+        end
+        default: fail($sformatf("%s:%0d: unknown line", path, line_no));
+      endcase
+    end
+    $fclose(fd);
+    if (pending_records != 0)
+      fail($sformatf("%s: records missing at the end", path));
+    segments = segment_swaths.size() - first_segment;
+    for (int g = segment_first_swath[first_segment]; g < swath_width.size(); g++) begin
+      if (swath_listed[g] != 8 * swath_width[g])
+        fail($sformatf("%s: swath %0d lists %0d tiles, not %0d", path, g, swath_listed[g], 8 * swath_width[g]));
+      if (swath_figs[g] == 0 || !fig_last[swath_first_fig[g] + swath_figs[g] - 1])
+        fail($sformatf("%s: swath %0d does not end with tlast", path, g));
+      finish_swath(g);
+      if (swath_dropped[g] < 0)
+        fail($sformatf("%s: swath %0d lists %0d more records than its figures make", path, g, -swath_dropped[g]));
+    end
+    if (segments == 0)
+      fail($sformatf("%s: no segment", path));
+  endtask
+
+  // BENCH STATE
+  int core_reset_edges = 0;
+  int fab_reset_edges = 0;
+  bit core_checks_on = 1'b0;
+  bit fab_checks_on = 1'b0;
+
+  // Configuration as the bench believes the design holds it
+  bit committed_valid = 1'b0;
+  int committed_width = 0;
+  int committed_halo = 0;
+  int committed_rebalance = 0;
+  bit core_cfg_known = 1'b0;
+  int core_width = 0;
+  int core_halo = 0;
+  int core_rebalance = 0;
+  bit core_cfg_valid = 1'b0;               // a beat may be taken
+  int model_ctrl = 1;
+  int model_width = 64;
+  int model_halo = 0;
+  int model_irq_en = 0;
+
+  // Expected core counters since the last core reset
+  longint exp_figures = 0;
+  int exp_swaths = 0;
+  int exp_dropped = 0;
+  int exp_dups = 0;
+  int exp_ranges = 0;
+  int exp_rejects = 0;
+  int exp_splits = 0;
+  bit [31:0] exp_reject_id = '0;
+  bit reject_seen = 1'b0;
+  bit [3:0] exp_error = '0;
+  int last_width = 0;
+  int last_halo = 0;
+  bit swath_left_open = 1'b0;              // a tile was skipped after a duplicate
+
+  // Figure side
+  int cur_fig = -1;
+  int figs_accepted = 0;
+  int swaths_sent = 0;
+  bit in_measure = 1'b0;
+  longint valid_cycles = 0;
+  longint valid_first = 0;
+  longint valid_last = 0;
+  longint in_beats = 0;
+  int swaths_ready_seen = 0;
+
+  // Render ports
+  int req_word[4][$];
+  int req_gs[4][$];
+  int req_core[4][$];
+  int req_first[4][$];
+  int req_count[4][$];
+  bit req_counted[4][$];
+  longint port_accept_cycle[4][$];
+  int port_next[4] = '{0, 0, 0, 0};
+  int port_accepted[4] = '{0, 0, 0, 0};
+  int port_answered[4] = '{0, 0, 0, 0};
+  int port_beat[4] = '{0, 0, 0, 0};
+  int out_prev[4] = '{0, 0, 0, 0};
+  int out_prev2[4] = '{0, 0, 0, 0};
+  bit held_valid[4] = '{0, 0, 0, 0};
+  bit [63:0] held_data[4];
+  bit held_last[4];
+  bit held_empty[4];
+  int cs_requests[int];
+  int cs_answered[int];
+  int cs_accepted[int];
+  int config_edges = 0;
+
+  bit latency_measure = 1'b0;
+  int worst_latency = 0;
+  bit out_measure = 1'b0;
+  longint out_first[int];
+  longint out_last[int];
+  longint out_beats[int];
+
+  // Segment runner controls
+  int run_order = SPREAD;
+  bit run_gate_ready = 1'b0;
+  bit run_backpressure = 1'b0;
+  bit run_bubbles = 1'b0;
+  bit run_send_figures = 1'b1;
+  bit run_errors = 1'b0;
+  int run_hold_swath = -1;
+  bit run_abort = 1'b0;
+  bit run_active = 1'b0;
+  bit ports_done = 1'b0;
+  bit poll_on = 1'b0;
+  bit poll_active = 1'b0;
+
+  function automatic string tile_name(int word);
+    return $sformatf("parity %0d row %0d column %0d", word >> 9, (word >> 6) & 7, word & 63);
+  endfunction
+
+  // CORE RESET TAKES EFFECT
+  function automatic void core_reset_acted();
+    for (int q = 0; q < 4; q++) begin
+      port_answered[q] = port_accepted[q];
+      port_beat[q] = 0;
+      held_valid[q] = 1'b0;
+      out_prev[q] = 0;
+      out_prev2[q] = 0;
+    end
+    cs_requests.delete();
+    cs_answered.delete();
+    cs_accepted.delete();
+    config_edges = 0;
+    swaths_sent = 0;
+    swaths_ready_seen = 0;
+    exp_figures = 0;
+    exp_swaths = 0;
+    exp_dropped = 0;
+    exp_dups = 0;
+    exp_ranges = 0;
+    exp_rejects = 0;
+    exp_splits = 0;
+    reject_seen = 1'b0;
+    last_width = 0;
+    swath_left_open = 1'b0;
+  endfunction
+
+  // ACCEPTED FIGURE
+  function automatic void figure_taken(int f);
+    int gs;
+    figs_accepted++;
+    if (f < 0)
+      return;
+    gs = fig_swath[f];
+    exp_figures++;
+    exp_splits += fig_splits[f];
+    if (fig_reject[f]) begin
+      exp_rejects++;
+      exp_reject_id = fig_data[f][127:96];
+      reject_seen = 1'b1;
+      exp_error[REJECT_BIT] = 1'b1;
+    end
+    if (fig_last[f]) begin
+      swaths_sent++;
+      exp_swaths++;
+      exp_dropped += swath_dropped[gs];
+      if (swath_dropped[gs] != 0)
+        exp_error[DROP_BIT] = 1'b1;
+      last_width = swath_width[gs];
+      last_halo = swath_halo[gs];
+    end
+  endfunction
+
+  // RECORD BEAT TAKEN
+  task automatic take_beat(int q);
+    int i;
+    int n;
+    int k;
+    int key;
+    bit [63:0] data;
+    bit last;
+    bit empty;
+    i = port_answered[q];
+    n = req_count[q][i];
+    k = port_beat[q];
+    data = rd_rec_data[q * 64 +: 64];
+    last = rd_rec_last[q];
+    empty = rd_rec_empty[q];
+    if (k == 0 && latency_measure) begin
+      if (cycle - port_accept_cycle[q][i] > worst_latency)
+        worst_latency = int'(cycle - port_accept_cycle[q][i]);
+    end
+    if (n == 0) begin
+      if (!empty || !last || data != '0)
+        fail($sformatf("port %0d, %s: expected one empty beat, got empty %0b last %0b data %h",
+                       q, tile_name(req_word[q][i]), empty, last, data));
+    end else begin
+      if (empty)
+        fail($sformatf("port %0d, %s: empty beat for a tile of %0d records", q, tile_name(req_word[q][i]), n));
+      if (data != records[req_first[q][i] + k])
+        fail($sformatf("port %0d, %s, record %0d of %0d: got %h, expected %h",
+                       q, tile_name(req_word[q][i]), k, n, data, records[req_first[q][i] + k]));
+      if (last != (k == n - 1))
+        fail($sformatf("port %0d, %s: rd_rec_last %0b on record %0d of %0d", q, tile_name(req_word[q][i]), last, k, n));
+    end
+    if (out_measure && req_counted[q][i]) begin
+      key = q * 65536 + req_gs[q][i];
+      if (!out_first.exists(key)) begin
+        out_first[key] = cycle;
+        out_beats[key] = 0;
+      end
+      out_last[key] = cycle;
+      out_beats[key]++;
+    end
+    if (last) begin
+      port_answered[q]++;
+      port_beat[q] = 0;
+      if (req_counted[q][i])
+        cs_answered[req_core[q][i]]++;
+    end else begin
+      port_beat[q]++;
+    end
+    last_progress = cycle;
+  endtask
+
+  // CORE MONITOR
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!core_rst_n)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+    if (core_reset_edges >= 2) begin
+      core_checks_on = 1'b1;
+      if (fig_tready)
+        fail("fig_tready high in core reset");
+      if (rd_req_ready != 4'b0)
+        fail("rd_req_ready high in core reset");
+      if (rd_rec_valid != 4'b0)
+        fail("rd_rec_valid high in core reset");
+      if (core_reset_edges == 2)
+        core_reset_acted();
+    end else if (core_checks_on) begin
+      core_monitor();
+    end
+    if (cycle - last_progress > STALL_CYCLES)
+      fail("no transfer on any port for too long");
+    if (cycle > MAX_CYCLES)
+      fail("run too long");
+  end
+
+  task automatic core_monitor();
+    int outstanding;
+    int answered_before;
+    // figures
+    if (fig_tvalid)
+      valid_cycles++;
+    if (fig_tvalid && fig_tready) begin
+      if (!core_cfg_valid)
+        fail("figure beat taken before a configuration was committed");
+      if (in_measure) begin
+        if (in_beats == 0)
+          valid_first = valid_cycles;
+        valid_last = valid_cycles;
+        in_beats++;
+      end
+      figure_taken(cur_fig);
+      last_progress = cycle;
+    end
+    if (!core_rst_n)
+      config_edges = 0;
+    else if (config_edges > 0)
+      config_edges++;
+    else if (fig_tready)
+      config_edges = 1;
+
+    for (int q = 0; q < 4; q++) begin
+      // requests
+      outstanding = port_accepted[q] - port_answered[q];
+      answered_before = port_answered[q];
+      if (rd_req_valid[q] && rd_req_ready[q]) begin
+        if (outstanding >= OUTSTANDING)
+          fail($sformatf("port %0d took a request with %0d outstanding", q, outstanding));
+        if (port_accepted[q] >= req_word[q].size() || rd_req_tile[q * 10 +: 10] != 10'(req_word[q][port_accepted[q]]))
+          fail($sformatf("port %0d took a request that was not offered", q));
+        else if (req_counted[q][port_accepted[q]])
+          cs_accepted[req_core[q][port_accepted[q]]]++;
+        port_accept_cycle[q].push_back(cycle);
+        port_accepted[q]++;
+        last_progress = cycle;
+      end
+      if (config_edges >= 3 && out_prev[q] < OUTSTANDING && out_prev2[q] < OUTSTANDING && !rd_req_ready[q])
+        fail($sformatf("rd_req_ready[%0d] low with %0d requests outstanding", q, out_prev[q]));
+
+      // records
+      if (held_valid[q] && core_rst_n) begin
+        if (!rd_rec_valid[q])
+          fail($sformatf("rd_rec_valid[%0d] dropped before the beat was taken", q));
+        else if (rd_rec_data[q * 64 +: 64] != held_data[q] || rd_rec_last[q] != held_last[q] || rd_rec_empty[q] != held_empty[q])
+          fail($sformatf("port %0d beat changed while stalled", q));
+      end
+      if (rd_rec_valid[q]) begin
+        if (port_answered[q] >= port_accepted[q])
+          fail($sformatf("record beat on port %0d without a request", q));
+        else if (rd_rec_ready[q])
+          take_beat(q);
+      end
+      held_valid[q] = rd_rec_valid[q] && !rd_rec_ready[q];
+      held_data[q] = rd_rec_data[q * 64 +: 64];
+      held_last[q] = rd_rec_last[q];
+      held_empty[q] = rd_rec_empty[q];
+      // The count may drop one cycle after the last beat.
+      out_prev2[q] = out_prev[q];
+      out_prev[q] = port_accepted[q] - answered_before;
+    end
+  endtask
+
+  // FABRIC MONITOR
+  int ahb_phase = 0;                       // 0 no data phase, 1 first data cycle, 2 second ERROR cycle
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n)
+      fab_reset_edges++;
+    else
+      fab_reset_edges = 0;
+    if (fab_reset_edges >= 2) begin
+      fab_checks_on = 1'b1;
+      ahb_phase = 0;
+      if (!ahb_hreadyout || ahb_hresp)
+        fail("AHB slave not ready and OKAY in fabric reset");
+      if (ahb_irq)
+        fail("ahb_irq high in fabric reset");
+    end else if (fab_checks_on) begin
+      case (ahb_phase)
+        0: if (!ahb_hreadyout || ahb_hresp)
+             fail("AHB response outside a data phase");
+        1: if (ahb_hreadyout && ahb_hresp)
+             fail("one-cycle AHB ERROR response");
+           else if (!ahb_hreadyout && !ahb_hresp)
+             fail("wait state on an AHB transfer");
+        default: if (!ahb_hreadyout || !ahb_hresp)
+             fail("AHB ERROR response not finished in its second cycle");
+      endcase
+      if (ahb_phase == 1 && !ahb_hreadyout)
+        ahb_phase = 2;
+      else if (ahb_hsel && ahb_htrans[1] && ahb_hready)
+        ahb_phase = 1;
+      else
+        ahb_phase = 0;
+    end
+  end
+
+  // SYNC POINTS
+  task automatic sync_core();
+    @(posedge core_clk);
+    #CORE_SKEW;
+  endtask
+
+  task automatic sync_fab();
+    @(posedge fab_clk);
+    #FAB_SKEW;
+  endtask
+
+  task automatic core_cycles(int n);
+    repeat (n) @(posedge core_clk);
+    #CORE_SKEW;
+  endtask
+
+  // AHB MASTER
+  bit ahb_busy = 1'b0;
+
+  task automatic ahb_get();
+    while (ahb_busy)
+      @(posedge fab_clk);
+    ahb_busy = 1'b1;
+    sync_fab();
+  endtask
+
+  task automatic ahb_put();
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_raw(bit write, bit [11:0] addr, bit [2:0] size, bit [31:0] wdata,
+                         output bit [31:0] rdata, output bit error);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    do
+      @(posedge fab_clk);
+    while (!ahb_hready);
+    #FAB_SKEW;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'($urandom);
+    ahb_hwrite = 1'($urandom);
+    ahb_hwdata = wdata;
+    @(posedge fab_clk);
+    while (!ahb_hreadyout)
+      @(posedge fab_clk);
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    last_progress = cycle;
+    #FAB_SKEW;
+    ahb_hwdata = $urandom;
+  endtask
+
+  task automatic ahb_access(bit write, bit [11:0] addr, bit [2:0] size, bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error);
+    ahb_get();
+    ahb_raw(write, addr, size, wdata, rdata, error);
+    ahb_put();
+  endtask
+
+  task automatic ahb_read(bit [11:0] addr, output bit [31:0] data, output bit error);
+    ahb_access(1'b0, addr, 3'd2, 32'd0, data, error);
+  endtask
+
+  task automatic read_expect(bit [11:0] addr, bit [31:0] value, bit [31:0] mask, string what);
+    bit [31:0] data;
+    bit error;
+    ahb_read(addr, data, error);
+    if (error)
+      fail($sformatf("%s: read of 0x%03h got ERROR", what, addr));
+    else if ((data & mask) != (value & mask))
+      fail($sformatf("%s: read 0x%03h gave %h, expected %h under mask %h", what, addr, data, value, mask));
+  endtask
+
+  task automatic write_expect(bit [11:0] addr, bit [31:0] value, bit error_expected, string what);
+    bit [31:0] data;
+    bit error;
+    ahb_access(1'b1, addr, 3'd2, value, data, error);
+    if (error != error_expected)
+      fail($sformatf("%s: write of 0x%03h got %s", what, addr, error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic access_error(bit write, bit [11:0] addr, bit [2:0] size, string what);
+    bit [31:0] data;
+    bit error;
+    ahb_access(write, addr, size, $urandom, data, error);
+    if (!error)
+      fail($sformatf("%s: %s of 0x%03h size %0d got OKAY", what, write ? "write" : "read", addr, size));
+  endtask
+
+  task automatic check_irq(string what);
+    repeat (4) @(posedge fab_clk);
+    if (ahb_irq != |(exp_error & 4'(model_irq_en)))
+      fail($sformatf("%s: ahb_irq %0b with ERROR %b and IRQ_EN %b", what, ahb_irq, exp_error, 4'(model_irq_en)));
+  endtask
+
+  // CONFIGURATION
+  task automatic wait_commit_done();
+    bit [31:0] data;
+    bit error;
+    for (int i = 0; i < 200; i++) begin
+      ahb_read(COMMIT_ADDR, data, error);
+      if (error)
+        fail("COMMIT read got ERROR");
+      if (!data[0]) begin
+        if (!data[1])
+          fail("COMMIT.VALID clear after a commit");
+        return;
+      end
+    end
+    fail("COMMIT.BUSY never cleared");
+  endtask
+
+  task automatic configure(int width, int halo, int rebalance);
+    write_expect(WIDTH_ADDR, width, 1'b0, "WIDTH");
+    write_expect(HALO_ADDR, halo, 1'b0, "HALO");
+    write_expect(CTRL_ADDR, rebalance, 1'b0, "CTRL");
+    write_expect(COMMIT_ADDR, 32'd1, 1'b0, "COMMIT");
+    model_width = width;
+    model_halo = halo;
+    model_ctrl = rebalance;
+    committed_valid = 1'b1;
+    committed_width = width;
+    committed_halo = halo;
+    committed_rebalance = rebalance;
+    core_cfg_known = 1'b1;
+    core_width = width;
+    core_halo = halo;
+    core_rebalance = rebalance;
+    core_cfg_valid = 1'b1;
+    wait_commit_done();
+  endtask
+
+  task automatic ensure_config(int gs);
+    if (core_cfg_known && core_width == swath_width[gs] && core_halo == swath_halo[gs] && core_rebalance == swath_rebalance[gs])
+      return;
+    configure(swath_width[gs], swath_halo[gs], swath_rebalance[gs]);
+  endtask
+
+  // RESETS
+  task automatic status_probe();
+    bit [31:0] data;
+    bit error;
+    repeat (4) @(posedge fab_clk);
+    #FAB_SKEW;
+    ahb_raw(1'b0, STATUS_ADDR, 3'd2, 32'd0, data, error);
+    if (!error)
+      fail("STATUS read in core reset got OKAY");
+  endtask
+
+  task automatic first_access(bit core, bit fab);
+    bit [31:0] data;
+    bit error;
+    if (core)
+      sync_fab();
+    ahb_raw(1'b0, core && !fab ? STATUS_ADDR : ID_ADDR, 3'd2, 32'd0, data, error);
+    if (error && !(core && !fab))
+      fail("ID read in the first cycle after a reset got ERROR");
+    ahb_put();
+  endtask
+
+  // Holds the reset pins low for 8 cycles of both clocks, the minimum length,
+  // and returns at the release, one skew after an edge of the reset's clock.
+  task automatic apply_reset(bit core, bit fab, bit have_bus);
+    if (!have_bus)
+      ahb_get();
+    if (core) begin
+      run_abort = 1'b1;
+      core_rst_n = 1'b0;
+      if (fab || !committed_valid)
+        core_cfg_valid = 1'b0;
+    end
+    if (fab)
+      fab_rst_n = 1'b0;
+    fork
+      repeat (8) @(posedge core_clk);
+      repeat (8) @(posedge fab_clk);
+      if (core && !fab)
+        status_probe();
+      if (core)
+        for (int i = 0; i < 200 && (run_active || poll_active); i++)
+          @(posedge core_clk);
+    join
+    if (core && (run_active || poll_active))
+      fail("traffic did not stop at the core reset");
+    if (core) begin
+      fig_tvalid = 1'b0;
+      rd_req_valid = '0;
+      rd_rec_ready = 4'hF;
+      cur_fig = -1;
+      run_abort = 1'b0;
+      sync_core();
+    end else begin
+      #FAB_SKEW;
+    end
+    if (fab) begin
+      committed_valid = 1'b0;
+      model_ctrl = 1;
+      model_width = 64;
+      model_halo = 0;
+      model_irq_en = 0;
+      exp_error = '0;
+    end
+    if (core && fab)
+      core_cfg_known = 1'b0;
+    else if (core) begin
+      core_cfg_known = committed_valid;
+      core_width = committed_width;
+      core_halo = committed_halo;
+      core_rebalance = committed_rebalance;
+    end
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    fork
+      first_access(core, fab);
+    join_none
+  endtask
+
+  // FIGURE DRIVER
+  task automatic offer_figure(int f);
+    cur_fig = f;
+    fig_tdata = fig_data[f];
+    fig_tlast = fig_last[f];
+    fig_tvalid = 1'b1;
+  endtask
+
+  task automatic idle_figure();
+    fig_tvalid = 1'b0;
+    cur_fig = -1;
+    fig_tdata = {$urandom, $urandom, $urandom, $urandom};
+    fig_tlast = 1'($urandom);
+  endtask
+
+  task automatic send_figure(int f);
+    int target;
+    target = figs_accepted + 1;
+    offer_figure(f);
+    do begin
+      sync_core();
+      if (run_abort)
+        return;
+    end while (figs_accepted < target);
+    idle_figure();
+  endtask
+
+  task automatic drive_figures(int seg, int base);
+    int gs;
+    int target;
+    for (int s = 0; s < segment_swaths[seg]; s++) begin
+      gs = segment_first_swath[seg] + s;
+      if (s == 0 || swath_new_config[gs]) begin
+        idle_figure();
+        ensure_config(gs);
+        if (!core_rst_n)
+          return;
+      end
+      if (gs == run_hold_swath) begin
+        idle_figure();
+        while (cs_answered[base + s - 1] < cs_requests[base + s - 1]) begin
+          sync_core();
+          if (run_abort)
+            return;
+        end
+        if (port_accepted[3] == 0)
+          fail("port 3 took no request for a swath that was not ready");
+        if (port_answered[3] != 0 || port_beat[3] != 0)
+          fail("port 3 got records of a swath that was not ready");
+      end
+      for (int f = swath_first_fig[gs]; f < swath_first_fig[gs] + swath_figs[gs]; f++) begin
+        while (run_bubbles && $urandom_range(3) == 0) begin
+          idle_figure();
+          sync_core();
+          if (run_abort)
+            return;
+        end
+        target = figs_accepted + 1;
+        offer_figure(f);
+        do begin
+          sync_core();
+          if (run_abort) begin
+            idle_figure();
+            return;
+          end
+        end while (figs_accepted < target);
+      end
+    end
+    idle_figure();
+  endtask
+
+  // REQUEST LISTS
+  function automatic void add_request(int q, int gs, int n, int r, int c, bit dup);
+    bit counted;
+    counted = c < swath_width[gs];
+    req_word[q].push_back(((n & 1) << 9) | (r << 6) | c);
+    req_gs[q].push_back(gs);
+    req_core[q].push_back(n);
+    req_first[q].push_back(counted ? tile_first[gs * 512 + r * 64 + c] : 0);
+    req_count[q].push_back(counted && !dup ? tile_count[gs * 512 + r * 64 + c] : 0);
+    req_counted[q].push_back(counted);
+  endfunction
+
+  function automatic void insert_request(int q, int at, int gs, int n, int r, int c);
+    bit counted;
+    counted = c < swath_width[gs];
+    req_word[q].insert(at, ((n & 1) << 9) | (r << 6) | c);
+    req_gs[q].insert(at, gs);
+    req_core[q].insert(at, n);
+    req_first[q].insert(at, 0);
+    req_count[q].insert(at, 0);
+    req_counted[q].insert(at, counted);
+  endfunction
+
+  function automatic int pick_port(int order, int width, int r, int c, int k);
+    int u;
+    case (order)
+      RASTER: return k % 4;
+      UNEVEN: begin
+        u = $urandom_range(9);
+        return u < 1 ? 0 : (u < 3 ? 1 : (u < 6 ? 2 : 3));
+      end
+      SHARED: return (c >= width / 2 ? 2 : 0) + (r & 1);
+      default: return (4 * c) / width;
+    endcase
+  endfunction
+
+  // After a duplicate, one tile of the same column stays unrequested, so that
+  // the partition that owns the column still sees 8 requests per column.
+  function automatic void add_errors(int gs, int n);
+    int width;
+    int c;
+    int skip_row;
+    int dup_row;
+    int key;
+    int at;
+    int q;
+    width = swath_width[gs];
+    c = width - 1;
+    skip_row = 0;
+    for (int r = 1; r < 8; r++)
+      if (tile_count[gs * 512 + r * 64 + c] < tile_count[gs * 512 + skip_row * 64 + c])
+        skip_row = r;
+    dup_row = (skip_row + 1) % 8;
+    for (int p = 0; p < 4; p++)
+      for (int i = req_word[p].size() - 1; i >= 0; i--) begin
+        key = req_word[p][i];
+        if (req_gs[p][i] == gs && ((key >> 6) & 7) == skip_row && (key & 63) == c) begin
+          req_word[p].delete(i);
+          req_gs[p].delete(i);
+          req_core[p].delete(i);
+          req_first[p].delete(i);
+          req_count[p].delete(i);
+          req_counted[p].delete(i);
+        end
+      end
+    q = 0;
+    at = 0;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < req_word[p].size(); i++) begin
+        key = req_word[p][i];
+        if (req_gs[p][i] == gs && ((key >> 6) & 7) == dup_row && (key & 63) == c) begin
+          q = p;
+          at = i + 1;
+        end
+      end
+    insert_request(q, at, gs, n, dup_row, c);
+    exp_dups++;
+    exp_error[DUP_BIT] = 1'b1;
+    if (width < 64) begin
+      insert_request(q, at + 1, gs, n, 3, width);
+      exp_ranges++;
+      if (width < 63) begin
+        insert_request(q, at + 2, gs, n, 6, 63);
+        exp_ranges++;
+      end
+      exp_error[RANGE_BIT] = 1'b1;
+    end
+    swath_left_open = 1'b1;
+  endfunction
+
+  task automatic build_requests(int seg, int base);
+    int gs;
+    int n;
+    int width;
+    int k;
+    int q;
+    for (int p = 0; p < 4; p++) begin
+      req_word[p].delete();
+      req_gs[p].delete();
+      req_core[p].delete();
+      req_first[p].delete();
+      req_count[p].delete();
+      req_counted[p].delete();
+      port_accept_cycle[p].delete();
+      port_next[p] = 0;
+      port_accepted[p] = 0;
+      port_answered[p] = 0;
+      port_beat[p] = 0;
+      held_valid[p] = 1'b0;
+      out_prev[p] = 0;
+      out_prev2[p] = 0;
+    end
+    for (int s = 0; s < segment_swaths[seg]; s++) begin
+      gs = segment_first_swath[seg] + s;
+      n = base + s;
+      width = swath_width[gs];
+      cs_requests[n] = 8 * width;
+      cs_answered[n] = 0;
+      cs_accepted[n] = 0;
+      k = 0;
+      if (run_order == SHARED) begin
+        for (int c = 0; c < width; c++)
+          for (int r = 0; r < 8; r++) begin
+            q = pick_port(SHARED, width, r, c, k);
+            if (q == 3 && gs + 1 == run_hold_swath)
+              q = 2;
+            add_request(q, gs, n, r, c, 1'b0);
+          end
+      end else if (run_order == SPREAD) begin
+        for (int p = 0; p < 4; p++)
+          for (int r = 0; r < 8; r++)
+            for (int c = (p * width) / 4; c < ((p + 1) * width) / 4; c++)
+              add_request(p, gs, n, r, c, 1'b0);
+      end else begin
+        for (int r = 0; r < 8; r++)
+          for (int c = 0; c < width; c++) begin
+            add_request(pick_port(run_order, width, r, c, k), gs, n, r, c, 1'b0);
+            k++;
+          end
+      end
+      if (run_errors && s == segment_swaths[seg] - 1)
+        add_errors(gs, n);
+    end
+  endtask
+
+  // REQUEST AND READY DRIVERS
+  function automatic bit request_allowed(int q, int i);
+    int n;
+    n = req_core[q][i];
+    if (cs_requests.exists(n - 2) && cs_accepted[n - 2] < cs_requests[n - 2])
+      return 1'b0;
+    if (run_gate_ready && swaths_ready_seen <= n)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic port_driver(int q);
+    int i;
+    while (port_next[q] < req_word[q].size()) begin
+      i = port_next[q];
+      while (!request_allowed(q, i) || (run_bubbles && $urandom_range(7) == 0)) begin
+        rd_req_valid[q] = 1'b0;
+        rd_req_tile[q * 10 +: 10] = 10'($urandom);
+        sync_core();
+        if (run_abort)
+          return;
+      end
+      rd_req_tile[q * 10 +: 10] = 10'(req_word[q][i]);
+      rd_req_valid[q] = 1'b1;
+      do begin
+        sync_core();
+        if (run_abort) begin
+          rd_req_valid[q] = 1'b0;
+          return;
+        end
+      end while (port_accepted[q] <= i);
+      port_next[q]++;
+    end
+    rd_req_valid[q] = 1'b0;
+  endtask
+
+  task automatic ready_driver();
+    while (!ports_done && !run_abort) begin
+      if (run_backpressure)
+        rd_rec_ready = 4'($urandom) | 4'($urandom);
+      sync_core();
+    end
+    rd_rec_ready = 4'hF;
+  endtask
+
+  task automatic wait_answers();
+    bit done;
+    do begin
+      done = 1'b1;
+      for (int q = 0; q < 4; q++)
+        if (port_answered[q] < req_word[q].size())
+          done = 1'b0;
+      if (!done)
+        sync_core();
+    end while (!done && !run_abort);
+  endtask
+
+  // SEGMENT RUNNER
+  // Called one skew after a core edge. Returns when every figure has been
+  // taken and every request answered, or at a core reset.
+  task automatic run_segment(int seg, int base);
+    run_active = 1'b1;
+    ports_done = 1'b0;
+    build_requests(seg, base);
+    fork
+      begin
+        fork
+          if (run_send_figures)
+            drive_figures(seg, base);
+          port_driver(0);
+          port_driver(1);
+          port_driver(2);
+          port_driver(3);
+        join
+        wait_answers();
+        ports_done = 1'b1;
+      end
+      ready_driver();
+    join
+    rd_req_valid = '0;
+    run_active = 1'b0;
+  endtask
+
+  task automatic swaths_poller();
+    bit [31:0] data;
+    bit error;
+    poll_active = 1'b1;
+    while (poll_on && !run_abort) begin
+      ahb_read(SWATHS_ADDR, data, error);
+      if (error && !run_abort)
+        fail("SWATHS read got ERROR");
+      else if (!run_abort)
+        swaths_ready_seen = data[15:0];
+    end
+    poll_active = 1'b0;
+  endtask
+
+  task automatic wait_swath_ready(int n);
+    bit [31:0] data;
+    bit error;
+    for (int i = 0; i < 3000; i++) begin
+      ahb_read(SWATHS_ADDR, data, error);
+      if (error)
+        fail("SWATHS read got ERROR");
+      if (int'(data[15:0]) > n)
+        return;
+    end
+    fail($sformatf("swath %0d never became ready", n));
+  endtask
+
+  // COUNTER CHECK
+  task automatic check_counters(string where);
+    bit [31:0] data;
+    bit error;
+    repeat (40) @(posedge fab_clk);
+    read_expect(FIGURES_ADDR, 32'(exp_figures), 32'hFFFF_FFFF, {where, ", FIGURES"});
+    read_expect(SWATHS_ADDR, exp_swaths, 32'h0000_FFFF, {where, ", SWATHS"});
+    read_expect(DROPPED_ADDR, exp_dropped, 32'h0000_FFFF, {where, ", DROPPED"});
+    read_expect(DUPS_ADDR, exp_dups, 32'h0000_FFFF, {where, ", DUPS"});
+    read_expect(RANGES_ADDR, exp_ranges, 32'h0000_FFFF, {where, ", RANGES"});
+    read_expect(REJECTS_ADDR, exp_rejects, 32'h0000_FFFF, {where, ", REJECTS"});
+    read_expect(ROW_SPLITS_ADDR, exp_splits, 32'h0000_FFFF, {where, ", ROW_SPLITS"});
+    if (reject_seen)
+      read_expect(REJECT_ID_ADDR, exp_reject_id, 32'hFFFF_FFFF, {where, ", REJECT_ID"});
+    ahb_read(STATUS_ADDR, data, error);
+    if (error)
+      fail({where, ", STATUS read got ERROR"});
+    if (!data[0])
+      fail({where, ", STATUS.CFG_VALID clear"});
+    if (!swath_left_open && !data[1])
+      fail({where, ", STATUS.IDLE clear after the traffic"});
+    if (!swath_left_open && data[4:2] != 0)
+      fail($sformatf("%s, STATUS shows %0d swaths ready after the drain", where, data[4:2]));
+    if (last_width != 0 && (data[15:8] != last_width || data[19:16] != last_halo))
+      fail($sformatf("%s, STATUS applied width %0d halo %0d, expected %0d and %0d", where, data[15:8], data[19:16], last_width, last_halo));
+    read_expect(ERROR_ADDR, exp_error, 32'hFFFF_FFFF, {where, ", ERROR"});
+    check_irq({where, ", interrupt"});
+    if (exp_error != 0) begin
+      write_expect(ERROR_ADDR, 32'hF, 1'b0, {where, ", ERROR clear"});
+      exp_error = '0;
+      read_expect(ERROR_ADDR, 32'd0, 32'hFFFF_FFFF, {where, ", ERROR after clear"});
+      check_irq({where, ", interrupt after clear"});
+    end
+  endtask
+
+  // RUN HELPERS
+  task automatic reset_all();
+    apply_reset(1'b1, 1'b1, 1'b0);
+    repeat (20) @(posedge fab_clk);
+    sync_core();
+  endtask
+
+  task automatic run_plain(int seg);
+    sync_core();
+    run_segment(seg, swaths_sent);
+  endtask
+
+  task automatic set_run(int order, bit gate_ready, bit backpressure, bit bubbles);
+    run_order = order;
+    run_gate_ready = gate_ready;
+    run_backpressure = backpressure;
+    run_bubbles = bubbles;
+    run_send_figures = 1'b1;
+    run_errors = 1'b0;
+    run_hold_swath = -1;
+  endtask
+
+  function automatic int segment_requests(int seg);
+    int total;
+    total = 0;
+    for (int s = 0; s < segment_swaths[seg]; s++)
+      total += 8 * swath_width[segment_first_swath[seg] + s];
+    return total;
+  endfunction
+
+  function automatic int answered_total();
+    return port_answered[0] + port_answered[1] + port_answered[2] + port_answered[3];
+  endfunction
+
+  // segment in the background, a third answered
+  task automatic start_midway(int seg);
+    int goal;
+    goal = segment_requests(seg) / 3 + 1;
+    fork
+      run_segment(seg, swaths_sent);
+    join_none
+    #0;
+    while (run_active && answered_total() < goal)
+      sync_core();
+    core_cycles($urandom_range(7));
+  endtask
+
+  function automatic int empty_segment(int width, int halo, int rebalance);
+    int seg;
+    seg = new_segment();
+    void'(empty_swath(seg, width, halo, rebalance));
+    add_figure(segment_first_swath[seg], '0, 1'b1);
+    finish_swath(segment_first_swath[seg]);
+    return seg;
+  endfunction
+
+  // TESTS
+  task automatic test_stream(bit raster);
+    int first;
+    int count;
+    longint start_cycle;
+    real in_rate;
+    real out_rate;
+    real port_rate;
+    longint window;
+    longint beats;
+    int key;
+    load_cases("workload", first, count);
+    reset_all();
+    start_cycle = cycle;
+    for (int seg = first; seg < first + count; seg++) begin
+      set_run(raster ? RASTER : SPREAD, 1'b1, 1'b0, 1'b0);
+      ensure_config(segment_first_swath[seg]);
+      in_measure = 1'b1;
+      out_measure = 1'b1;
+      poll_on = 1'b1;
+      fork
+        swaths_poller();
+      join_none
+      run_plain(seg);
+      poll_on = 1'b0;
+      while (poll_active)
+        @(posedge fab_clk);
+      in_measure = 1'b0;
+      out_measure = 1'b0;
+      check_counters($sformatf("workload segment %0d", seg - first));
+    end
+
+    // Each port's window for a swath runs from its first to its last beat of
+    // that swath, counted inclusively. Requests of a swath start only once
+    // SWATHS shows it loaded in every partition, so the windows hold no wait
+    // for binning. The gap while a port waits for the next swath is outside
+    // every window.
+    out_rate = 0.0;
+    for (int q = 0; q < 4; q++) begin
+      window = 0;
+      beats = 0;
+      for (int gs = segment_first_swath[first]; gs < swath_width.size(); gs++) begin
+        key = q * 65536 + gs;
+        if (out_first.exists(key)) begin
+          window += out_last[key] - out_first[key] + 1;
+          beats += out_beats[key];
+        end
+      end
+      port_rate = window == 0 ? 0.0 : 100.0 * beats / window;
+      out_rate += port_rate / 4.0;
+    end
+    in_rate = valid_last == valid_first && in_beats == 0 ? 0.0 : 100.0 * in_beats / (valid_last - valid_first + 1);
+    if (!raster) begin
+      $display("FIGURE in_rate_pct %0.2f", in_rate);
+      $display("FIGURE out_rate_pct %0.2f", out_rate);
+      $display("FIGURE cycles %0d", cycle - start_cycle);
+    end else begin
+      $display("FIGURE raster_out_rate_pct %0.2f", out_rate);
+    end
+  endtask
+
+  task automatic test_latency();
+    int first;
+    int count;
+    int base;
+    int gs;
+    int q;
+    int i;
+    load_cases("latency", first, count);
+    reset_all();
+    set_run(RASTER, 1'b0, 1'b0, 1'b0);
+    for (int seg = first; seg < first + count; seg++) begin
+      base = swaths_sent;
+      build_requests(seg, base);
+      for (int s = 0; s < segment_swaths[seg]; s++) begin
+        gs = segment_first_swath[seg] + s;
+        if (s == 0 || swath_new_config[gs])
+          ensure_config(gs);
+        sync_core();
+        for (int f = swath_first_fig[gs]; f < swath_first_fig[gs] + swath_figs[gs]; f++)
+          send_figure(f);
+        wait_swath_ready(base + s);
+        core_cycles(20);
+        latency_measure = 1'b1;
+        for (int k = 0; k < 8 * swath_width[gs]; k++) begin
+          q = k % 4;
+          i = port_next[q];
+          rd_req_tile[q * 10 +: 10] = 10'(req_word[q][i]);
+          rd_req_valid[q] = 1'b1;
+          do
+            sync_core();
+          while (port_accepted[q] <= i);
+          rd_req_valid[q] = 1'b0;
+          while (port_answered[q] <= i)
+            sync_core();
+          port_next[q]++;
+          core_cycles(2);
+        end
+        latency_measure = 1'b0;
+      end
+      check_counters($sformatf("latency segment %0d", seg - first));
+    end
+    $display("FIGURE first_record_cycles %0d", worst_latency);
+    if (worst_latency > 11)
+      fail($sformatf("first record after %0d cycles, limit 11", worst_latency));
+  endtask
+
+  task automatic test_idle();
+    int seg;
+    seg = empty_segment(16, 4, 1);
+    reset_all();
+    set_run(SPREAD, 1'b0, 1'b0, 1'b0);
+    run_plain(seg);
+    check_counters("before idle");
+    core_cycles(50);
+    $display("FIGURE idle_start_ns %0.3f", $realtime);
+    for (int i = 0; i < 2000; i++) begin
+      sync_core();
+      if (!fig_tready || rd_rec_valid != 0 || rd_req_ready != 4'hF || ahb_irq || !ahb_hreadyout)
+        fail("ports moved while the block was idle");
+      last_progress = cycle;
+    end
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    seg = empty_segment(16, 4, 1);
+    run_plain(seg);
+    check_counters("after idle");
+  endtask
+
+  function automatic int next_matching(int first, int count, int seg);
+    int candidate;
+    int gs;
+    for (int i = 1; i <= count; i++) begin
+      candidate = first + (seg + i - first) % count;
+      gs = segment_first_swath[candidate];
+      if (core_cfg_known && swath_width[gs] == core_width && swath_halo[gs] == core_halo && swath_rebalance[gs] == core_rebalance)
+        return candidate;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_resets();
+    int first;
+    int count;
+    int seg;
+    int sweep;
+    int transfer_cycles;
+    int alt;
+    int check_seg;
+    bit [31:0] data;
+    bit error;
+    int width[2];
+    int halo[2];
+    load_cases("resets", first, count);
+    seg = first;
+
+    // power-on
+    reset_all();
+    set_run(SPREAD, 1'b0, 1'b1, 1'b1);
+    run_plain(seg);
+    check_counters("after power-on reset");
+
+    // core reset alone in mid-traffic, back without a commit
+    seg = first + (seg + 1 - first) % count;
+    start_midway(seg);
+    apply_reset(1'b1, 1'b0, 1'b0);
+    seg = next_matching(first, count, seg);
+    if (seg < 0) begin
+      fail("resets case has no segment with the committed configuration");
+      return;
+    end
+    run_segment(seg, 0);
+    check_counters("after core reset");
+
+    // fabric reset alone in mid-traffic, the segment goes on
+    seg = first + (seg + 1 - first) % count;
+    start_midway(seg);
+    sync_fab();
+    apply_reset(1'b0, 1'b1, 1'b0);
+    read_expect(CTRL_ADDR, 32'h1, 32'hFFFF_FFFF, "CTRL after fabric reset");
+    read_expect(WIDTH_ADDR, 32'd64, 32'hFFFF_FFFF, "WIDTH after fabric reset");
+    read_expect(HALO_ADDR, 32'd0, 32'hFFFF_FFFF, "HALO after fabric reset");
+    read_expect(COMMIT_ADDR, 32'd0, 32'hFFFF_FFFF, "COMMIT after fabric reset");
+    read_expect(IRQ_EN_ADDR, 32'd0, 32'hFFFF_FFFF, "IRQ_EN after fabric reset");
+    while (run_active)
+      sync_core();
+    check_counters("after fabric reset");
+
+    // the core keeps its configuration without a commit
+    seg = next_matching(first, count, seg);
+    if (seg < 0) begin
+      fail("resets case has no segment with the applied configuration");
+      return;
+    end
+    run_plain(seg);
+    check_counters("second segment after fabric reset");
+
+    // a core reset after a fabric reset finds no committed set
+    apply_reset(1'b0, 1'b1, 1'b0);
+    repeat (20) @(posedge fab_clk);
+    apply_reset(1'b1, 1'b0, 1'b0);
+    offer_figure(swath_first_fig[segment_first_swath[seg]]);
+    for (int i = 0; i < 300; i++) begin
+      sync_core();
+      if (fig_tready || rd_req_ready != 0)
+        fail("core configured itself after a fabric reset cleared the committed set");
+    end
+    idle_figure();
+    configure(swath_width[segment_first_swath[seg]], swath_halo[segment_first_swath[seg]],
+              swath_rebalance[segment_first_swath[seg]]);
+    run_plain(seg);
+    check_counters("after core reset with no committed set");
+
+    // both resets in mid-traffic, configured concurrently with the first beat
+    seg = first + (seg + 1 - first) % count;
+    start_midway(seg);
+    apply_reset(1'b1, 1'b1, 1'b0);
+    seg = first + (seg + 1 - first) % count;
+    core_cfg_known = 1'b1;
+    core_width = swath_width[segment_first_swath[seg]];
+    core_halo = swath_halo[segment_first_swath[seg]];
+    core_rebalance = swath_rebalance[segment_first_swath[seg]];
+    fork
+      run_segment(seg, 0);
+      begin
+        repeat (6) @(posedge fab_clk);
+        configure(core_width, core_halo, core_rebalance);
+      end
+    join
+    check_counters("after both resets");
+
+    // transfer length
+    width[0] = core_width;
+    halo[0] = core_halo;
+    width[1] = core_width == 24 ? 20 : 24;
+    halo[1] = core_halo == 9 ? 5 : 9;
+    write_expect(WIDTH_ADDR, width[0], 1'b0, "WIDTH");
+    write_expect(HALO_ADDR, halo[0], 1'b0, "HALO");
+    write_expect(CTRL_ADDR, 32'd0, 1'b0, "CTRL");
+    ahb_get();
+    ahb_raw(1'b1, COMMIT_ADDR, 3'd2, 32'd1, data, error);
+    transfer_cycles = 0;
+    do begin
+      ahb_raw(1'b0, COMMIT_ADDR, 3'd2, 32'd0, data, error);
+      transfer_cycles += 2;
+    end while (data[0] && transfer_cycles < 400);
+    ahb_put();
+    if (transfer_cycles >= 400)
+      fail("COMMIT.BUSY never cleared");
+    committed_valid = 1'b1;
+
+    // fabric reset at each cycle offset of a configuration transfer
+    alt = 1;
+    for (sweep = 0; sweep <= transfer_cycles + 2 && sweep < 24; sweep++) begin
+      write_expect(WIDTH_ADDR, width[alt], 1'b0, "WIDTH");
+      write_expect(HALO_ADDR, halo[alt], 1'b0, "HALO");
+      write_expect(CTRL_ADDR, 32'd0, 1'b0, "CTRL");
+      ahb_get();
+      ahb_raw(1'b1, COMMIT_ADDR, 3'd2, 32'd1, data, error);
+      if (error)
+        fail("COMMIT in the sweep got ERROR");
+      repeat (sweep) sync_fab();
+      apply_reset(1'b0, 1'b1, 1'b1);
+      repeat (40) @(posedge fab_clk);
+      sync_core();
+      check_seg = empty_segment(8, 0, 0);
+      send_figure(swath_first_fig[segment_first_swath[check_seg]]);
+      repeat (40) @(posedge fab_clk);
+      ahb_read(STATUS_ADDR, data, error);
+      if (error)
+        fail("STATUS read in the sweep got ERROR");
+      if (data[15:8] == width[alt] && data[19:16] == halo[alt]) begin
+        core_width = width[alt];
+        core_halo = halo[alt];
+      end else if (sweep == 0 && data[15:8] == width[1 - alt] && data[19:16] == halo[1 - alt]) begin
+        core_width = width[1 - alt];
+        core_halo = halo[1 - alt];
+      end else begin
+        fail($sformatf("fabric reset %0d cycles into a transfer: core applied width %0d halo %0d, committed %0d and %0d",
+                       sweep, data[15:8], data[19:16], width[alt], halo[alt]));
+      end
+      core_rebalance = 0;
+      swath_width[segment_first_swath[check_seg]] = core_width;
+      swath_halo[segment_first_swath[check_seg]] = core_halo;
+      last_width = core_width;
+      last_halo = core_halo;
+      set_run(SPREAD, 1'b0, 1'b0, 1'b0);
+      run_send_figures = 1'b0;
+      sync_core();
+      run_segment(check_seg, swaths_sent - 1);
+      alt = core_width == width[1] ? 0 : 1;
+    end
+    check_counters("after the fabric reset sweep");
+
+    // back to the case data
+    seg = first + (seg + 1 - first) % count;
+    set_run(SPREAD, 1'b0, 1'b1, 1'b1);
+    core_cfg_known = 1'b0;
+    run_plain(seg);
+    check_counters("after the sweep");
+  endtask
+
+  task automatic check_rw(string what);
+    read_expect(CTRL_ADDR, model_ctrl, 32'hFFFF_FFFF, {what, ", CTRL"});
+    read_expect(WIDTH_ADDR, model_width, 32'hFFFF_FFFF, {what, ", WIDTH"});
+    read_expect(HALO_ADDR, model_halo, 32'hFFFF_FFFF, {what, ", HALO"});
+    read_expect(IRQ_EN_ADDR, model_irq_en, 32'hFFFF_FFFF, {what, ", IRQ_EN"});
+  endtask
+
+  task automatic write_model(bit [11:0] addr, bit [31:0] value);
+    write_expect(addr, value, 1'b0, $sformatf("write 0x%03h", addr));
+    case (addr)
+      CTRL_ADDR: model_ctrl = value & 32'h1;
+      WIDTH_ADDR: model_width = value & 32'h7F;
+      HALO_ADDR: model_halo = value & 32'hF;
+      IRQ_EN_ADDR: model_irq_en = value & 32'hF;
+      default: ;
+    endcase
+  endtask
+
+  task automatic test_regs();
+    int seg;
+    int gs0;
+    int gs1;
+    bit [11:0] status_regs[9];
+
+    // rejected, null and reconfigured swaths
+    seg = new_segment();
+    gs0 = empty_swath(seg, 8, 2, 0);
+    add_figure(gs0, make_figure(40, 20, 0, 100, 0, 0, 1'b0, 32'h0BAD_0001), 1'b0);
+    add_figure(gs0, make_figure(100, 100, 10, 20, 0, 0, 1'b1, 32'h0000_0011), 1'b0);
+    add_figure(gs0, make_figure(0, 30, 900, 100, 0, 0, 1'b0, 32'h0BAD_0002), 1'b1);
+    finish_swath(gs0);
+    gs1 = empty_swath(seg, 20, 5, 1);
+    add_figure(gs1, make_figure(10, 10, 0, 0, 0, 0, 1'b0, 32'h0000_0021), 1'b1);
+    finish_swath(gs1);
+
+    // defaults with a beat waiting
+    reset_all();
+    fork
+      send_figure(swath_first_fig[gs0]);
+    join_none
+    read_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    check_rw("reset values");
+    read_expect(COMMIT_ADDR, 32'd0, 32'hFFFF_FFFF, "COMMIT reset value");
+    read_expect(ERROR_ADDR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
+    read_expect(STATUS_ADDR, 32'h2, 32'h1F, "STATUS before configuration");
+    read_expect(FIGURES_ADDR, 32'd0, 32'hFFFF_FFFF, "FIGURES reset value");
+    read_expect(SWATHS_ADDR, 32'd0, 32'hFFFF, "SWATHS reset value");
+    read_expect(DROPPED_ADDR, 32'd0, 32'hFFFF, "DROPPED reset value");
+    read_expect(DUPS_ADDR, 32'd0, 32'hFFFF, "DUPS reset value");
+    read_expect(RANGES_ADDR, 32'd0, 32'hFFFF, "RANGES reset value");
+    read_expect(REJECTS_ADDR, 32'd0, 32'hFFFF, "REJECTS reset value");
+    read_expect(ROW_SPLITS_ADDR, 32'd0, 32'hFFFF, "ROW_SPLITS reset value");
+    if (ahb_irq)
+      fail("ahb_irq high after reset");
+
+    // read and write fields
+    write_model(CTRL_ADDR, 32'hFFFF_FFFF);
+    write_model(WIDTH_ADDR, 32'hFFFF_FFFF);
+    write_model(HALO_ADDR, 32'hFFFF_FFFF);
+    write_model(IRQ_EN_ADDR, 32'hFFFF_FFF0);
+    check_rw("all ones");
+    write_model(CTRL_ADDR, 32'hFFFF_FFFE);
+    write_model(WIDTH_ADDR, 32'h0000_0055);
+    write_model(HALO_ADDR, 32'h0000_000A);
+    write_model(IRQ_EN_ADDR, 32'h0000_0005);
+    check_rw("pattern");
+    write_model(IRQ_EN_ADDR, 32'h0);
+    write_expect(ERROR_ADDR, 32'hF, 1'b0, "ERROR clear with no bit set");
+    read_expect(ERROR_ADDR, 32'd0, 32'hFFFF_FFFF, "ERROR");
+
+    // a read in the data phase of a write sees the write
+    ahb_get();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = WIDTH_ADDR;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(posedge fab_clk);
+    #FAB_SKEW;
+    ahb_hwdata = 32'h2A;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = WIDTH_ADDR;
+    ahb_htrans = 2'b10;
+    @(posedge fab_clk);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail("pipelined write got no OKAY");
+    #FAB_SKEW;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge fab_clk);
+    if (ahb_hrdata != 32'h2A)
+      fail($sformatf("read after a pipelined write gave %h", ahb_hrdata));
+    #FAB_SKEW;
+    ahb_put();
+    model_width = 32'h2A;
+
+    // no transfer: IDLE, BUSY, hsel low, hready low
+    ahb_get();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_haddr = CTRL_ADDR;
+    ahb_hwrite = 1'b1;
+    sync_fab();
+    ahb_hwdata = 32'h1;
+    ahb_htrans = 2'b01;
+    sync_fab();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    sync_fab();
+    ahb_hsel = 1'b1;
+    hready_block = 1'b1;
+    sync_fab();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    hready_block = 1'b0;
+    sync_fab();
+    ahb_put();
+    check_rw("after cycles with no transfer");
+
+    // illegal accesses
+    access_error(1'b0, 12'h01C, 3'd2, "hole");
+    access_error(1'b1, 12'h01C, 3'd2, "hole");
+    access_error(1'b0, 12'h044, 3'd2, "past the map");
+    access_error(1'b1, 12'h044, 3'd2, "past the map");
+    access_error(1'b0, 12'hFFC, 3'd2, "top of the space");
+    access_error(1'b1, 12'h005, 3'd2, "unaligned");
+    access_error(1'b0, 12'h00A, 3'd2, "unaligned");
+    access_error(1'b1, 12'h00B, 3'd2, "unaligned");
+    access_error(1'b1, CTRL_ADDR, 3'd0, "byte size");
+    access_error(1'b1, WIDTH_ADDR, 3'd1, "halfword size");
+    access_error(1'b1, HALO_ADDR, 3'd3, "doubleword size");
+    access_error(1'b0, ID_ADDR, 3'd0, "byte size");
+    access_error(1'b1, ID_ADDR, 3'd2, "read-only");
+    status_regs = '{STATUS_ADDR, FIGURES_ADDR, SWATHS_ADDR, DROPPED_ADDR, DUPS_ADDR, RANGES_ADDR,
+                    REJECTS_ADDR, REJECT_ID_ADDR, ROW_SPLITS_ADDR};
+    foreach (status_regs[i])
+      access_error(1'b1, status_regs[i], 3'd2, "read-only");
+    check_rw("after illegal accesses");
+    read_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+
+    // refused commits
+    write_model(WIDTH_ADDR, 7);
+    access_error(1'b1, COMMIT_ADDR, 3'd2, "commit with width 7");
+    write_model(WIDTH_ADDR, 65);
+    access_error(1'b1, COMMIT_ADDR, 3'd2, "commit with width 65");
+    write_model(WIDTH_ADDR, 8);
+    write_expect(COMMIT_ADDR, 32'd0, 1'b0, "COMMIT write of 0");
+    read_expect(COMMIT_ADDR, 32'd0, 32'hFFFF_FFFF, "COMMIT after refused commits");
+    check_rw("after refused commits");
+    if (fig_tready)
+      fail("fig_tready high with no committed configuration");
+
+    // commit, and a second commit while the first is in flight
+    write_model(HALO_ADDR, 2);
+    write_model(CTRL_ADDR, 0);
+    write_expect(COMMIT_ADDR, 32'd1, 1'b0, "COMMIT");
+    core_cfg_valid = 1'b1;
+    access_error(1'b1, COMMIT_ADDR, 3'd2, "commit while BUSY");
+    wait_commit_done();
+    committed_valid = 1'b1;
+    committed_width = 8;
+    committed_halo = 2;
+    committed_rebalance = 0;
+    core_cfg_known = 1'b1;
+    core_width = 8;
+    core_halo = 2;
+    core_rebalance = 0;
+
+    // a write without commit and a commit in mid-swath wait for the next swath
+    sync_core();
+    while (figs_accepted == 0)
+      sync_core();
+    send_figure(swath_first_fig[gs0] + 1);
+    repeat (20) @(posedge fab_clk);
+    read_expect(STATUS_ADDR, (2 << 16) | (8 << 8) | 1, 32'hFFFF_FF01, "STATUS in the first swath");
+    write_model(WIDTH_ADDR, 20);
+    write_model(HALO_ADDR, 5);
+    write_model(CTRL_ADDR, 1);
+    repeat (20) @(posedge fab_clk);
+    read_expect(STATUS_ADDR, (2 << 16) | (8 << 8) | 1, 32'hFFFF_FF01, "STATUS after a write without commit");
+    write_expect(COMMIT_ADDR, 32'd1, 1'b0, "COMMIT in mid-swath");
+    wait_commit_done();
+    committed_width = 20;
+    committed_halo = 5;
+    committed_rebalance = 1;
+    core_width = 20;
+    core_halo = 5;
+    core_rebalance = 1;
+    repeat (20) @(posedge fab_clk);
+    read_expect(STATUS_ADDR, (2 << 16) | (8 << 8) | 1, 32'hFFFF_FF01, "STATUS after a commit in mid-swath");
+    sync_core();
+    send_figure(swath_first_fig[gs0] + 2);
+    repeat (40) @(posedge fab_clk);
+    read_expect(STATUS_ADDR, (2 << 16) | (8 << 8) | (1 << 2) | 1, 32'hFFFF_FF1D, "STATUS with one swath ready");
+    sync_core();
+    send_figure(swath_first_fig[gs1]);
+    repeat (40) @(posedge fab_clk);
+    read_expect(STATUS_ADDR, (5 << 16) | (20 << 8) | 1, 32'hFFFF_FF01, "STATUS in the second swath");
+
+    // requests with a duplicate and out-of-range columns
+    set_run(SPREAD, 1'b0, 1'b1, 1'b1);
+    run_send_figures = 1'b0;
+    run_errors = 1'b1;
+    sync_core();
+    build_requests(seg, 0);
+    run_errors = 1'b0;
+    run_active = 1'b1;
+    ports_done = 1'b0;
+    fork
+      begin
+        fork
+          port_driver(0);
+          port_driver(1);
+          port_driver(2);
+          port_driver(3);
+        join
+        wait_answers();
+        ports_done = 1'b1;
+      end
+      ready_driver();
+    join
+    run_active = 1'b0;
+
+    // interrupt follows ERROR and IRQ_EN
+    repeat (40) @(posedge fab_clk);
+    read_expect(ERROR_ADDR, 32'hE, 32'hFFFF_FFFF, "ERROR after the error traffic");
+    check_irq("IRQ_EN 0");
+    write_model(IRQ_EN_ADDR, 32'h2);
+    check_irq("IRQ_EN DUP");
+    write_expect(ERROR_ADDR, 32'h2, 1'b0, "ERROR clear of DUP");
+    exp_error[DUP_BIT] = 1'b0;
+    read_expect(ERROR_ADDR, 32'hC, 32'hFFFF_FFFF, "ERROR after DUP clear");
+    check_irq("after DUP clear");
+    write_model(IRQ_EN_ADDR, 32'h1);
+    check_irq("IRQ_EN DROP");
+    write_model(IRQ_EN_ADDR, 32'h8);
+    check_irq("IRQ_EN REJECT");
+    write_expect(ERROR_ADDR, 32'h0, 1'b0, "ERROR write of 0");
+    read_expect(ERROR_ADDR, 32'hC, 32'hFFFF_FFFF, "ERROR after a write of 0");
+    check_irq("after a write of 0");
+    write_expect(ERROR_ADDR, 32'hF, 1'b0, "ERROR clear");
+    exp_error = '0;
+    read_expect(ERROR_ADDR, 32'h0, 32'hFFFF_FFFF, "ERROR after clear");
+    check_irq("after clear");
+    write_model(IRQ_EN_ADDR, 32'h0);
+    check_counters("after the error traffic");
+
+    // long core reset: status reads fail without wait, registers still work
+    ahb_get();
+    run_abort = 1'b1;
+    core_rst_n = 1'b0;
+    ahb_put();
+    repeat (10) @(posedge fab_clk);
+    foreach (status_regs[i])
+      access_error(1'b0, status_regs[i], 3'd2, "status read in core reset");
+    read_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID in core reset");
+    write_model(IRQ_EN_ADDR, 32'hF);
+    check_rw("in core reset");
+    sync_core();
+    run_abort = 1'b0;
+    core_rst_n = 1'b1;
+    core_cfg_valid = 1'b1;
+    core_cfg_known = 1'b1;
+    repeat (60) @(posedge fab_clk);
+    read_expect(STATUS_ADDR, 32'h3, 32'h1F, "STATUS after core reset");
+    read_expect(ERROR_ADDR, 32'h0, 32'hFFFF_FFFF, "ERROR after core reset");
+    check_irq("after core reset");
+    write_model(IRQ_EN_ADDR, 32'h0);
+    check_counters("after core reset");
+
+    // the committed set came back by itself
+    seg = empty_segment(20, 5, 1);
+    set_run(SPREAD, 1'b0, 1'b0, 1'b0);
+    run_plain(seg);
+    check_counters("after reload");
+  endtask
+
+  task automatic test_capacity();
+    int first;
+    int count;
+    load_cases("capacity", first, count);
+    if (count < 2)
+      fail("capacity case needs two segments");
+    for (int seg = first; seg < first + count; seg++) begin
+      reset_all();
+      write_model(IRQ_EN_ADDR, 32'h1);
+      set_run(SPREAD, 1'b0, seg > first, 1'b0);
+      run_plain(seg);
+      if (seg == first + 1 && exp_dropped == 0)
+        fail("capacity segment 2 drops no record");
+      check_counters($sformatf("capacity segment %0d", seg - first + 1));
+    end
+  endtask
+
+  task automatic test_boundary();
+    int first;
+    int count;
+    load_cases("boundary", first, count);
+    reset_all();
+    for (int seg = first; seg < first + count; seg++) begin
+      set_run(UNEVEN, 1'b0, 1'b1, 1'b1);
+      run_plain(seg);
+      check_counters($sformatf("boundary segment %0d", seg - first));
+    end
+  endtask
+
+  task automatic test_errors();
+    int first;
+    int count;
+    load_cases("errors", first, count);
+    reset_all();
+    for (int seg = first; seg < first + count; seg++) begin
+      set_run(seg % 2 == 0 ? SPREAD : UNEVEN, 1'b0, 1'b1, 1'b1);
+      run_errors = 1'b1;
+      run_plain(seg);
+      run_errors = 1'b0;
+      check_counters($sformatf("errors segment %0d", seg - first));
+      apply_reset(1'b1, 1'b0, 1'b0);
+      repeat (20) @(posedge fab_clk);
+    end
+  endtask
+
+  task automatic test_protocol();
+    int first;
+    int count;
+    bit held;
+    load_cases("protocol", first, count);
+    reset_all();
+    held = 1'b0;
+    for (int seg = first; seg < first + count; seg++) begin
+      set_run(SHARED, 1'b0, 1'b1, 1'b1);
+      if (segment_swaths[seg] >= 2 && !held) begin
+        run_hold_swath = segment_first_swath[seg] + 1;
+        held = 1'b1;
+      end
+      run_plain(seg);
+      check_counters($sformatf("protocol segment %0d", seg - first));
+    end
+    if (!held)
+      fail("protocol case has no segment of two swaths for the blocked port");
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    void'($value$plusargs("cases=%s", case_dir));
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    case (test)
+      "workload": test_stream(1'b0);
+      "raster": test_stream(1'b1);
+      "latency": test_latency();
+      "idle": test_idle();
+      "resets": test_resets();
+      "regs": test_regs();
+      "capacity": test_capacity();
+      "boundary": test_boundary();
+      "errors": test_errors();
+      "protocol": test_protocol();
+      default: fail({"unknown test ", test});
+    endcase
+    core_cycles(20);
+    if (rd_rec_valid != 0)
+      fail("record beat left after the run");
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
