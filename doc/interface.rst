@@ -20,9 +20,9 @@ fab_clk          in   1      fabric clock, 400 MHz, asynchronous to core_clk
 fab_rst_n        in   1      fabric reset, active low, asynchronous assert
 scan_en          in   1      scan shift enable, 0 in mission mode
 test_mode        in   1      bypasses the reset synchronizers, 0 in mission mode
-scan_in          in   144    chain inputs: 16 per partition (partition p uses 16p to
-                             16p+15), then 14 top core chains and 2 top fabric chains
-scan_out         out  144    chain outputs, same order
+scan_in          in   214    chain inputs: 24 per partition (partition p uses 24p to
+                             24p+23), then 20 top core chains and 2 top fabric chains
+scan_out         out  214    chain outputs, same order
 ===============  ===  =====  ==========================================================
 
 Figure stream (AXI4-Stream slave)
@@ -185,8 +185,8 @@ core_clk       in   1      gated core clock
 core_rst_n     in   1      synchronized core reset, active low, synchronous
 scan_en        in   1      scan shift enable
 test_mode      in   1      test mode
-scan_in        in   16     chain inputs
-scan_out       out  16     chain outputs
+scan_in        in   24     chain inputs
+scan_out       out  24     chain outputs
 bc_valid       in   1      broadcast beat valid
 bc_fig         in   83     fig_tdata[82:0]
 bc_rows        in   6      [5:3] r1, [2:0] r0

@@ -423,9 +423,10 @@ gates inside the partitions and the top are inserted by synthesis on register
 groups of 8 or more bits with a common enable.
 
 Full scan uses muxed-D flops (``SDFHx*``, which have only ``QN``, so chains
-invert). Chains stay inside one clock domain. Each partition has 16 chains and
-the top 16 of its own (14 on ``core_clk``, 2 on ``fab_clk``), no chain longer
-than 500 flops. In mode ``shift`` ``scan_en`` and ``test_mode`` are 1, and every
+invert). Chains stay inside one clock domain. Each partition has 24 chains and
+the top 22 of its own (20 on ``core_clk``, 2 on ``fab_clk``), no chain longer
+than 500 flops. The first synthesis gave about 9,900 flops a partition, so 20
+chains is the least that keeps a chain under 500, and 24 leaves room. In mode ``shift`` ``scan_en`` and ``test_mode`` are 1, and every
 clock gate is enabled by its test input, which is tied to ``scan_en``.
 
 Floorplan

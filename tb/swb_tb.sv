@@ -73,8 +73,8 @@ module swb_tb;
   logic fab_rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [143:0] scan_in = '0;
-  logic [143:0] scan_out;
+  logic [213:0] scan_in = '0;
+  logic [213:0] scan_out;
 
   logic fig_tvalid = 1'b0;
   logic fig_tready;
@@ -444,8 +444,13 @@ module swb_tb;
   bit [31:0] exp_reject_id = '0;
   bit reject_seen = 1'b0;
   bit [3:0] exp_error = '0;
-  int last_width = 0;
-  int last_halo = 0;
+  bit at_swath_start = 1'b1;               // reset, or a tlast beat and no beat since
+  bit applied_known = 1'b0;
+  int applied_width = 0;
+  int applied_halo = 0;
+  bit pending_known = 1'b0;
+  int pending_width = 0;
+  int pending_halo = 0;
   bit swath_left_open = 1'b0;              // a tile was skipped after a duplicate
 
   // Figure side
@@ -453,11 +458,9 @@ module swb_tb;
   int figs_accepted = 0;
   int swaths_sent = 0;
   bit in_measure = 1'b0;
-  longint valid_cycles = 0;
-  longint valid_first = 0;
-  longint valid_last = 0;
+  longint in_first = 0;
+  longint in_last = 0;
   longint in_beats = 0;
-  int swaths_ready_seen = 0;
 
   // Render ports
   int req_word[4][$];
@@ -472,14 +475,12 @@ module swb_tb;
   int port_answered[4] = '{0, 0, 0, 0};
   int port_beat[4] = '{0, 0, 0, 0};
   int out_prev[4] = '{0, 0, 0, 0};
-  int out_prev2[4] = '{0, 0, 0, 0};
   bit held_valid[4] = '{0, 0, 0, 0};
   bit [63:0] held_data[4];
   bit held_last[4];
   bit held_empty[4];
   int cs_requests[int];
   int cs_answered[int];
-  int cs_accepted[int];
   int config_edges = 0;
 
   bit latency_measure = 1'b0;
@@ -491,7 +492,6 @@ module swb_tb;
 
   // Segment runner controls
   int run_order = SPREAD;
-  bit run_gate_ready = 1'b0;
   bit run_backpressure = 1'b0;
   bit run_bubbles = 1'b0;
   bit run_send_figures = 1'b1;
@@ -500,8 +500,6 @@ module swb_tb;
   bit run_abort = 1'b0;
   bit run_active = 1'b0;
   bit ports_done = 1'b0;
-  bit poll_on = 1'b0;
-  bit poll_active = 1'b0;
 
   function automatic string tile_name(int word);
     return $sformatf("parity %0d row %0d column %0d", word >> 9, (word >> 6) & 7, word & 63);
@@ -514,14 +512,11 @@ module swb_tb;
       port_beat[q] = 0;
       held_valid[q] = 1'b0;
       out_prev[q] = 0;
-      out_prev2[q] = 0;
     end
     cs_requests.delete();
     cs_answered.delete();
-    cs_accepted.delete();
     config_edges = 0;
     swaths_sent = 0;
-    swaths_ready_seen = 0;
     exp_figures = 0;
     exp_swaths = 0;
     exp_dropped = 0;
@@ -530,14 +525,37 @@ module swb_tb;
     exp_rejects = 0;
     exp_splits = 0;
     reject_seen = 1'b0;
-    last_width = 0;
     swath_left_open = 1'b0;
+    at_swath_start = 1'b1;
+    applied_known = 1'b0;
+    pending_known = 1'b0;
+  endfunction
+
+  // A set that reaches the core at a swath start is applied at once, and one
+  // that arrives in mid-swath is applied when the swath's tlast beat is taken.
+  function automatic void set_delivered(int width, int halo);
+    if (at_swath_start || !applied_known) begin
+      applied_known = 1'b1;
+      applied_width = width;
+      applied_halo = halo;
+      pending_known = 1'b0;
+    end else begin
+      pending_known = 1'b1;
+      pending_width = width;
+      pending_halo = halo;
+    end
   endfunction
 
   // ACCEPTED FIGURE
-  function automatic void figure_taken(int f);
+  function automatic void figure_taken(int f, bit last);
     int gs;
     figs_accepted++;
+    at_swath_start = last;
+    if (last && pending_known) begin
+      applied_width = pending_width;
+      applied_halo = pending_halo;
+      pending_known = 1'b0;
+    end
     if (f < 0)
       return;
     gs = fig_swath[f];
@@ -555,8 +573,6 @@ module swb_tb;
       exp_dropped += swath_dropped[gs];
       if (swath_dropped[gs] != 0)
         exp_error[DROP_BIT] = 1'b1;
-      last_width = swath_width[gs];
-      last_halo = swath_halo[gs];
     end
   endfunction
 
@@ -639,21 +655,18 @@ module swb_tb;
   end
 
   task automatic core_monitor();
-    int outstanding;
     int answered_before;
     // figures
-    if (fig_tvalid)
-      valid_cycles++;
     if (fig_tvalid && fig_tready) begin
       if (!core_cfg_valid)
         fail("figure beat taken before a configuration was committed");
       if (in_measure) begin
         if (in_beats == 0)
-          valid_first = valid_cycles;
-        valid_last = valid_cycles;
+          in_first = cycle;
+        in_last = cycle;
         in_beats++;
       end
-      figure_taken(cur_fig);
+      figure_taken(cur_fig, fig_tlast);
       last_progress = cycle;
     end
     if (!core_rst_n)
@@ -665,21 +678,20 @@ module swb_tb;
 
     for (int q = 0; q < 4; q++) begin
       // requests
-      outstanding = port_accepted[q] - port_answered[q];
       answered_before = port_answered[q];
+      if (config_edges >= 3 && rd_req_ready[q] != (out_prev[q] < OUTSTANDING))
+        fail($sformatf("rd_req_ready[%0d] is %0b with %0d requests outstanding", q, rd_req_ready[q], out_prev[q]));
+      if (!core_cfg_valid && rd_req_ready[q])
+        fail($sformatf("rd_req_ready[%0d] high with no configuration", q));
       if (rd_req_valid[q] && rd_req_ready[q]) begin
-        if (outstanding >= OUTSTANDING)
-          fail($sformatf("port %0d took a request with %0d outstanding", q, outstanding));
+        if (out_prev[q] >= OUTSTANDING)
+          fail($sformatf("port %0d took a request with %0d outstanding", q, out_prev[q]));
         if (port_accepted[q] >= req_word[q].size() || rd_req_tile[q * 10 +: 10] != 10'(req_word[q][port_accepted[q]]))
           fail($sformatf("port %0d took a request that was not offered", q));
-        else if (req_counted[q][port_accepted[q]])
-          cs_accepted[req_core[q][port_accepted[q]]]++;
         port_accept_cycle[q].push_back(cycle);
         port_accepted[q]++;
         last_progress = cycle;
       end
-      if (config_edges >= 3 && out_prev[q] < OUTSTANDING && out_prev2[q] < OUTSTANDING && !rd_req_ready[q])
-        fail($sformatf("rd_req_ready[%0d] low with %0d requests outstanding", q, out_prev[q]));
 
       // records
       if (held_valid[q] && core_rst_n) begin
@@ -698,8 +710,7 @@ module swb_tb;
       held_data[q] = rd_rec_data[q * 64 +: 64];
       held_last[q] = rd_rec_last[q];
       held_empty[q] = rd_rec_empty[q];
-      // The count may drop one cycle after the last beat.
-      out_prev2[q] = out_prev[q];
+      // A request stays outstanding in the cycle after its last beat.
       out_prev[q] = port_accepted[q] - answered_before;
     end
   endtask
@@ -816,6 +827,15 @@ module swb_tb;
       fail($sformatf("%s: read 0x%03h gave %h, expected %h under mask %h", what, addr, data, value, mask));
   endtask
 
+  // A negative width leaves the width and halo fields unchecked.
+  task automatic status_expect(bit idle, int swaths, int width, int halo, string what);
+    bit [31:0] value;
+    bit [31:0] mask;
+    value = {12'd0, 4'(halo), 8'(width), 3'd0, 3'(swaths), idle, core_cfg_valid};
+    mask = width < 0 ? 32'hFFF0_00FF : 32'hFFFF_FFFF;
+    read_expect(STATUS_ADDR, value, mask, what);
+  endtask
+
   task automatic write_expect(bit [11:0] addr, bit [31:0] value, bit error_expected, string what);
     bit [31:0] data;
     bit error;
@@ -873,6 +893,7 @@ module swb_tb;
     core_rebalance = rebalance;
     core_cfg_valid = 1'b1;
     wait_commit_done();
+    set_delivered(width, halo);
   endtask
 
   task automatic ensure_config(int gs);
@@ -922,10 +943,10 @@ module swb_tb;
       if (core && !fab)
         status_probe();
       if (core)
-        for (int i = 0; i < 200 && (run_active || poll_active); i++)
+        for (int i = 0; i < 200 && run_active; i++)
           @(posedge core_clk);
     join
-    if (core && (run_active || poll_active))
+    if (core && run_active)
       fail("traffic did not stop at the core reset");
     if (core) begin
       fig_tvalid = 1'b0;
@@ -952,6 +973,8 @@ module swb_tb;
       core_width = committed_width;
       core_halo = committed_halo;
       core_rebalance = committed_rebalance;
+      if (committed_valid)
+        set_delivered(committed_width, committed_halo);
     end
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
@@ -1141,7 +1164,6 @@ module swb_tb;
       port_beat[p] = 0;
       held_valid[p] = 1'b0;
       out_prev[p] = 0;
-      out_prev2[p] = 0;
     end
     for (int s = 0; s < segment_swaths[seg]; s++) begin
       gs = segment_first_swath[seg] + s;
@@ -1149,7 +1171,6 @@ module swb_tb;
       width = swath_width[gs];
       cs_requests[n] = 8 * width;
       cs_answered[n] = 0;
-      cs_accepted[n] = 0;
       k = 0;
       if (run_order == SHARED) begin
         for (int c = 0; c < width; c++)
@@ -1177,14 +1198,11 @@ module swb_tb;
   endtask
 
   // REQUEST AND READY DRIVERS
+  // Swath s + 2 waits until every tile of swath s has its last beat taken.
   function automatic bit request_allowed(int q, int i);
     int n;
     n = req_core[q][i];
-    if (cs_requests.exists(n - 2) && cs_accepted[n - 2] < cs_requests[n - 2])
-      return 1'b0;
-    if (run_gate_ready && swaths_ready_seen <= n)
-      return 1'b0;
-    return 1'b1;
+    return !cs_requests.exists(n - 2) || cs_answered[n - 2] >= cs_requests[n - 2];
   endfunction
 
   task automatic port_driver(int q);
@@ -1259,20 +1277,6 @@ module swb_tb;
     run_active = 1'b0;
   endtask
 
-  task automatic swaths_poller();
-    bit [31:0] data;
-    bit error;
-    poll_active = 1'b1;
-    while (poll_on && !run_abort) begin
-      ahb_read(SWATHS_ADDR, data, error);
-      if (error && !run_abort)
-        fail("SWATHS read got ERROR");
-      else if (!run_abort)
-        swaths_ready_seen = data[15:0];
-    end
-    poll_active = 1'b0;
-  endtask
-
   task automatic wait_swath_ready(int n);
     bit [31:0] data;
     bit error;
@@ -1292,12 +1296,12 @@ module swb_tb;
     bit error;
     repeat (40) @(posedge fab_clk);
     read_expect(FIGURES_ADDR, 32'(exp_figures), 32'hFFFF_FFFF, {where, ", FIGURES"});
-    read_expect(SWATHS_ADDR, exp_swaths, 32'h0000_FFFF, {where, ", SWATHS"});
-    read_expect(DROPPED_ADDR, exp_dropped, 32'h0000_FFFF, {where, ", DROPPED"});
-    read_expect(DUPS_ADDR, exp_dups, 32'h0000_FFFF, {where, ", DUPS"});
-    read_expect(RANGES_ADDR, exp_ranges, 32'h0000_FFFF, {where, ", RANGES"});
-    read_expect(REJECTS_ADDR, exp_rejects, 32'h0000_FFFF, {where, ", REJECTS"});
-    read_expect(ROW_SPLITS_ADDR, exp_splits, 32'h0000_FFFF, {where, ", ROW_SPLITS"});
+    read_expect(SWATHS_ADDR, 32'(16'(exp_swaths)), 32'hFFFF_FFFF, {where, ", SWATHS"});
+    read_expect(DROPPED_ADDR, 32'(16'(exp_dropped)), 32'hFFFF_FFFF, {where, ", DROPPED"});
+    read_expect(DUPS_ADDR, 32'(16'(exp_dups)), 32'hFFFF_FFFF, {where, ", DUPS"});
+    read_expect(RANGES_ADDR, 32'(16'(exp_ranges)), 32'hFFFF_FFFF, {where, ", RANGES"});
+    read_expect(REJECTS_ADDR, 32'(16'(exp_rejects)), 32'hFFFF_FFFF, {where, ", REJECTS"});
+    read_expect(ROW_SPLITS_ADDR, 32'(16'(exp_splits)), 32'hFFFF_FFFF, {where, ", ROW_SPLITS"});
     if (reject_seen)
       read_expect(REJECT_ID_ADDR, exp_reject_id, 32'hFFFF_FFFF, {where, ", REJECT_ID"});
     ahb_read(STATUS_ADDR, data, error);
@@ -1305,12 +1309,14 @@ module swb_tb;
       fail({where, ", STATUS read got ERROR"});
     if (!data[0])
       fail({where, ", STATUS.CFG_VALID clear"});
+    if (data[7:5] != 0 || data[31:20] != 0)
+      fail($sformatf("%s, STATUS reserved bits set in %h", where, data));
     if (!swath_left_open && !data[1])
       fail({where, ", STATUS.IDLE clear after the traffic"});
     if (!swath_left_open && data[4:2] != 0)
       fail($sformatf("%s, STATUS shows %0d swaths ready after the drain", where, data[4:2]));
-    if (last_width != 0 && (data[15:8] != last_width || data[19:16] != last_halo))
-      fail($sformatf("%s, STATUS applied width %0d halo %0d, expected %0d and %0d", where, data[15:8], data[19:16], last_width, last_halo));
+    if (applied_known && (data[15:8] != applied_width || data[19:16] != applied_halo))
+      fail($sformatf("%s, STATUS applied width %0d halo %0d, expected %0d and %0d", where, data[15:8], data[19:16], applied_width, applied_halo));
     read_expect(ERROR_ADDR, exp_error, 32'hFFFF_FFFF, {where, ", ERROR"});
     check_irq({where, ", interrupt"});
     if (exp_error != 0) begin
@@ -1333,9 +1339,8 @@ module swb_tb;
     run_segment(seg, swaths_sent);
   endtask
 
-  task automatic set_run(int order, bit gate_ready, bit backpressure, bit bubbles);
+  task automatic set_run(int order, bit backpressure, bit bubbles);
     run_order = order;
-    run_gate_ready = gate_ready;
     run_backpressure = backpressure;
     run_bubbles = bubbles;
     run_send_figures = 1'b1;
@@ -1392,28 +1397,21 @@ module swb_tb;
     reset_all();
     start_cycle = cycle;
     for (int seg = first; seg < first + count; seg++) begin
-      set_run(raster ? RASTER : SPREAD, 1'b1, 1'b0, 1'b0);
+      set_run(raster ? RASTER : SPREAD, 1'b0, 1'b0);
       ensure_config(segment_first_swath[seg]);
       in_measure = 1'b1;
       out_measure = 1'b1;
-      poll_on = 1'b1;
-      fork
-        swaths_poller();
-      join_none
       run_plain(seg);
-      poll_on = 1'b0;
-      while (poll_active)
-        @(posedge fab_clk);
       in_measure = 1'b0;
       out_measure = 1'b0;
       check_counters($sformatf("workload segment %0d", seg - first));
     end
 
-    // Each port's window for a swath runs from its first to its last beat of
-    // that swath, counted inclusively. Requests of a swath start only once
-    // SWATHS shows it loaded in every partition, so the windows hold no wait
-    // for binning. The gap while a port waits for the next swath is outside
-    // every window.
+    // Output rate per port is its beats over the sum of its windows, one
+    // window per swath from the port's first to its last beat of that swath,
+    // both ends counted. Requests go out early and wait for their swath, so a
+    // window never starts before the swath is loaded. The four port rates are
+    // then averaged.
     out_rate = 0.0;
     for (int q = 0; q < 4; q++) begin
       window = 0;
@@ -1428,7 +1426,7 @@ module swb_tb;
       port_rate = window == 0 ? 0.0 : 100.0 * beats / window;
       out_rate += port_rate / 4.0;
     end
-    in_rate = valid_last == valid_first && in_beats == 0 ? 0.0 : 100.0 * in_beats / (valid_last - valid_first + 1);
+    in_rate = in_beats == 0 ? 0.0 : 100.0 * in_beats / (in_last - in_first + 1);
     if (!raster) begin
       $display("FIGURE in_rate_pct %0.2f", in_rate);
       $display("FIGURE out_rate_pct %0.2f", out_rate);
@@ -1447,7 +1445,7 @@ module swb_tb;
     int i;
     load_cases("latency", first, count);
     reset_all();
-    set_run(RASTER, 1'b0, 1'b0, 1'b0);
+    set_run(RASTER, 1'b0, 1'b0);
     for (int seg = first; seg < first + count; seg++) begin
       base = swaths_sent;
       build_requests(seg, base);
@@ -1488,7 +1486,7 @@ module swb_tb;
     int seg;
     seg = empty_segment(16, 4, 1);
     reset_all();
-    set_run(SPREAD, 1'b0, 1'b0, 1'b0);
+    set_run(SPREAD, 1'b0, 1'b0);
     run_plain(seg);
     check_counters("before idle");
     core_cycles(50);
@@ -1534,7 +1532,7 @@ module swb_tb;
 
     // power-on
     reset_all();
-    set_run(SPREAD, 1'b0, 1'b1, 1'b1);
+    set_run(SPREAD, 1'b1, 1'b1);
     run_plain(seg);
     check_counters("after power-on reset");
 
@@ -1660,9 +1658,10 @@ module swb_tb;
       core_rebalance = 0;
       swath_width[segment_first_swath[check_seg]] = core_width;
       swath_halo[segment_first_swath[check_seg]] = core_halo;
-      last_width = core_width;
-      last_halo = core_halo;
-      set_run(SPREAD, 1'b0, 1'b0, 1'b0);
+      applied_known = 1'b1;
+      applied_width = core_width;
+      applied_halo = core_halo;
+      set_run(SPREAD, 1'b0, 1'b0);
       run_send_figures = 1'b0;
       sync_core();
       run_segment(check_seg, swaths_sent - 1);
@@ -1672,7 +1671,7 @@ module swb_tb;
 
     // back to the case data
     seg = first + (seg + 1 - first) % count;
-    set_run(SPREAD, 1'b0, 1'b1, 1'b1);
+    set_run(SPREAD, 1'b1, 1'b1);
     core_cfg_known = 1'b0;
     run_plain(seg);
     check_counters("after the sweep");
@@ -1722,7 +1721,7 @@ module swb_tb;
     check_rw("reset values");
     read_expect(COMMIT_ADDR, 32'd0, 32'hFFFF_FFFF, "COMMIT reset value");
     read_expect(ERROR_ADDR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
-    read_expect(STATUS_ADDR, 32'h2, 32'h1F, "STATUS before configuration");
+    status_expect(1'b1, 0, -1, 0, "STATUS before configuration");
     read_expect(FIGURES_ADDR, 32'd0, 32'hFFFF_FFFF, "FIGURES reset value");
     read_expect(SWATHS_ADDR, 32'd0, 32'hFFFF, "SWATHS reset value");
     read_expect(DROPPED_ADDR, 32'd0, 32'hFFFF, "DROPPED reset value");
@@ -1837,6 +1836,7 @@ module swb_tb;
     core_cfg_valid = 1'b1;
     access_error(1'b1, COMMIT_ADDR, 3'd2, "commit while BUSY");
     wait_commit_done();
+    set_delivered(8, 2);
     committed_valid = 1'b1;
     committed_width = 8;
     committed_halo = 2;
@@ -1852,14 +1852,15 @@ module swb_tb;
       sync_core();
     send_figure(swath_first_fig[gs0] + 1);
     repeat (20) @(posedge fab_clk);
-    read_expect(STATUS_ADDR, (2 << 16) | (8 << 8) | 1, 32'hFFFF_FF01, "STATUS in the first swath");
+    status_expect(1'b1, 0, 8, 2, "STATUS in the first swath");
     write_model(WIDTH_ADDR, 20);
     write_model(HALO_ADDR, 5);
     write_model(CTRL_ADDR, 1);
     repeat (20) @(posedge fab_clk);
-    read_expect(STATUS_ADDR, (2 << 16) | (8 << 8) | 1, 32'hFFFF_FF01, "STATUS after a write without commit");
+    status_expect(1'b1, 0, 8, 2, "STATUS after a write without commit");
     write_expect(COMMIT_ADDR, 32'd1, 1'b0, "COMMIT in mid-swath");
     wait_commit_done();
+    set_delivered(20, 5);
     committed_width = 20;
     committed_halo = 5;
     committed_rebalance = 1;
@@ -1867,18 +1868,18 @@ module swb_tb;
     core_halo = 5;
     core_rebalance = 1;
     repeat (20) @(posedge fab_clk);
-    read_expect(STATUS_ADDR, (2 << 16) | (8 << 8) | 1, 32'hFFFF_FF01, "STATUS after a commit in mid-swath");
+    status_expect(1'b1, 0, 8, 2, "STATUS after a commit in mid-swath");
     sync_core();
     send_figure(swath_first_fig[gs0] + 2);
     repeat (40) @(posedge fab_clk);
-    read_expect(STATUS_ADDR, (2 << 16) | (8 << 8) | (1 << 2) | 1, 32'hFFFF_FF1D, "STATUS with one swath ready");
+    status_expect(1'b1, 1, 20, 5, "STATUS with one swath ready");
     sync_core();
     send_figure(swath_first_fig[gs1]);
     repeat (40) @(posedge fab_clk);
-    read_expect(STATUS_ADDR, (5 << 16) | (20 << 8) | 1, 32'hFFFF_FF01, "STATUS in the second swath");
+    status_expect(1'b1, 2, 20, 5, "STATUS with two swaths ready");
 
     // requests with a duplicate and out-of-range columns
-    set_run(SPREAD, 1'b0, 1'b1, 1'b1);
+    set_run(SPREAD, 1'b1, 1'b1);
     run_send_figures = 1'b0;
     run_errors = 1'b1;
     sync_core();
@@ -1941,8 +1942,9 @@ module swb_tb;
     core_rst_n = 1'b1;
     core_cfg_valid = 1'b1;
     core_cfg_known = 1'b1;
+    set_delivered(20, 5);
     repeat (60) @(posedge fab_clk);
-    read_expect(STATUS_ADDR, 32'h3, 32'h1F, "STATUS after core reset");
+    status_expect(1'b1, 0, 20, 5, "STATUS after core reset");
     read_expect(ERROR_ADDR, 32'h0, 32'hFFFF_FFFF, "ERROR after core reset");
     check_irq("after core reset");
     write_model(IRQ_EN_ADDR, 32'h0);
@@ -1950,7 +1952,7 @@ module swb_tb;
 
     // the committed set came back by itself
     seg = empty_segment(20, 5, 1);
-    set_run(SPREAD, 1'b0, 1'b0, 1'b0);
+    set_run(SPREAD, 1'b0, 1'b0);
     run_plain(seg);
     check_counters("after reload");
   endtask
@@ -1964,7 +1966,7 @@ module swb_tb;
     for (int seg = first; seg < first + count; seg++) begin
       reset_all();
       write_model(IRQ_EN_ADDR, 32'h1);
-      set_run(SPREAD, 1'b0, seg > first, 1'b0);
+      set_run(SPREAD, seg > first, 1'b0);
       run_plain(seg);
       if (seg == first + 1 && exp_dropped == 0)
         fail("capacity segment 2 drops no record");
@@ -1978,7 +1980,7 @@ module swb_tb;
     load_cases("boundary", first, count);
     reset_all();
     for (int seg = first; seg < first + count; seg++) begin
-      set_run(UNEVEN, 1'b0, 1'b1, 1'b1);
+      set_run(UNEVEN, 1'b1, 1'b1);
       run_plain(seg);
       check_counters($sformatf("boundary segment %0d", seg - first));
     end
@@ -1990,13 +1992,25 @@ module swb_tb;
     load_cases("errors", first, count);
     reset_all();
     for (int seg = first; seg < first + count; seg++) begin
-      set_run(seg % 2 == 0 ? SPREAD : UNEVEN, 1'b0, 1'b1, 1'b1);
+      set_run(seg % 2 == 0 ? SPREAD : UNEVEN, 1'b1, 1'b1);
       run_errors = 1'b1;
       run_plain(seg);
       run_errors = 1'b0;
       check_counters($sformatf("errors segment %0d", seg - first));
+
+      // fabric reset with counters set
+      apply_reset(1'b0, 1'b1, 1'b0);
+      repeat (60) @(posedge fab_clk);
+      read_expect(ERROR_ADDR, 32'd0, 32'hFFFF_FFFF, "ERROR after a fabric reset");
+      read_expect(DUPS_ADDR, 32'(16'(exp_dups)), 32'hFFFF_FFFF, "DUPS after a fabric reset");
+      core_cfg_known = 1'b0;
+      ensure_config(segment_first_swath[seg]);
+
+      // core reset clears the counters
       apply_reset(1'b1, 1'b0, 1'b0);
-      repeat (20) @(posedge fab_clk);
+      repeat (60) @(posedge fab_clk);
+      read_expect(ERROR_ADDR, 32'd0, 32'hFFFF_FFFF, "ERROR after a core reset");
+      read_expect(DUPS_ADDR, 32'd0, 32'hFFFF_FFFF, "DUPS after a core reset");
     end
   endtask
 
@@ -2008,7 +2022,7 @@ module swb_tb;
     reset_all();
     held = 1'b0;
     for (int seg = first; seg < first + count; seg++) begin
-      set_run(SHARED, 1'b0, 1'b1, 1'b1);
+      set_run(SHARED, 1'b1, 1'b1);
       if (segment_swaths[seg] >= 2 && !held) begin
         run_hold_swath = segment_first_swath[seg] + 1;
         held = 1'b1;

@@ -1,0 +1,91 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 4
+SIGNOFF ?= signoff
+
+STAMP = $(PYTHON) scripts/stage_stamp.py
+
+.PHONY: all ci bench model part-synth part-floorplan part-place part-early part-picture top-synth clean-part
+
+all: part-place
+
+# STAGE STAMPS
+# $(call stage,NAME,OUTPUTS,INPUTS,SETTINGS,COMMAND) reruns COMMAND only when the
+# content of INPUTS or SETTINGS differs from the last successful run.
+define stage
+	@if $(STAMP) check $(PART_WORK)/stamps/$(1) --outputs $(2) --inputs $(3) --settings '$(4)'; then \
+	  echo "$(1): inputs unchanged, nothing to do"; \
+	else \
+	  $(5) && $(STAMP) write $(PART_WORK)/stamps/$(1); \
+	fi
+endef
+
+# PARTITION
+PART_WORK = build/flow/swb_part
+PART_CONFIG = flow/swb_part/config.mk
+PART_RESULTS = $(PART_WORK)/results/asap7/swb_part/base
+PART_RTL = rtl/swb_pkg.sv $(sort $(wildcard rtl/swb_part*.sv)) $(sort $(wildcard rtl/swb_sram_*.sv))
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on make's command line.
+# DFFHQx4 has no scan twin.
+PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+PART_ORFS = $(MAKE) --no-print-directory -C $(PART_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) WORK_HOME=. NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(PART_DONT_USE)' $(if $(PART_RTL_OVERRIDE),PART_RTL='$(PART_RTL_OVERRIDE)')
+PART_SETTINGS = $(PART_DONT_USE) $(PART_RTL_OVERRIDE)
+
+comma := ,
+SYNTH_INPUTS = $(or $(PART_RTL_OVERRIDE),$(PART_RTL)) flow/synth.tcl flow/sdc/swb_part.sdc \
+  $(PART_CONFIG)@SOURCES$(comma)LIBRARIES$(comma)SYNTHESIS
+FLOORPLAN_INPUTS = $(PART_WORK)/stamps/synth $(wildcard flow/floorplan/swb_part_*.tcl) \
+  flow/scan/swap_scan_flops.tcl $(PART_CONFIG)@FLOORPLAN
+PLACE_INPUTS = $(PART_WORK)/stamps/floorplan flow/scan/stitch_scan_chains.tcl flow/connect_supplies.tcl \
+  $(PART_CONFIG)@PLACEMENT$(comma)REPAIR
+
+part-synth:
+	@mkdir -p $(PART_WORK)
+	$(call stage,synth,$(PART_RESULTS)/1_synth.odb,$(SYNTH_INPUTS),$(PART_SETTINGS),\
+	  $(PART_ORFS) clean_synth && $(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+part-floorplan: part-synth
+	$(call stage,floorplan,$(PART_RESULTS)/2_floorplan.odb,$(FLOORPLAN_INPUTS),$(PART_SETTINGS),\
+	  $(PART_ORFS) clean_floorplan && $(PART_ORFS) do-floorplan)
+
+part-place: part-floorplan
+	$(call stage,place,$(PART_RESULTS)/3_place.odb,$(PLACE_INPUTS),$(PART_SETTINGS),\
+	  $(PART_ORFS) clean_place && $(PART_ORFS) do-place)
+
+part-early: part-place
+	$(SIGNOFF) run signoff/swb_part.toml --early $(PART_RESULTS)/3_place.odb
+
+PICTURE_LEFS = asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef
+
+part-picture: part-place
+	DB_FILE=$(PART_RESULTS)/3_place.odb DEF_FILE=$(PART_WORK)/3_place.def openroad -no_init -exit flow/write_def.tcl
+	LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LEF_FILES='$(PICTURE_LEFS)' DEF_FILE=$(PART_WORK)/3_place.def \
+	  PNG_FILE=build/flow/swb_part_placed.png klayout -zz -r scripts/layout_image.py
+
+clean-part:
+	rm -rf $(PART_WORK)
+
+# TOP
+# The top netlist with the partitions as black boxes is not built yet.
+top-synth:
+	@echo "top-synth: the top synthesis flow does not exist yet" >&2
+	@exit 1
+
+# SIGN-OFF AND CI
+# Mutants join this list once the testbench passes, and coverage at RTL freeze.
+CI_SIGNOFF_CHECKS = lock,design,bench
+
+bench:
+	$(SIGNOFF) run signoff/swb_top.toml --only lock,design,bench
+
+ci:
+	CI_SIGNOFF_CHECKS=$(CI_SIGNOFF_CHECKS) NUM_CORES=$(NUM_CORES) bash scripts/ci_checks.sh
+
+# MODELS
+model:
+	@test -d model/murphi || { echo "model: model/murphi does not exist" >&2; exit 1; }
+	$(MAKE) -C model/murphi

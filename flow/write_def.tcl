@@ -1,0 +1,2 @@
+read_db $::env(DB_FILE)
+write_def $::env(DEF_FILE)
