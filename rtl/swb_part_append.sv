@@ -81,9 +81,21 @@ module swb_part_append
   logic [REC_W-1:0]       u_rec;
   logic [PAGE_W-1:0]      u_read_tail;
   logic [COUNT_W-1:0]     u_read_count;
-  logic                   u_same;
-  logic [PAGE_W-1:0]      forward_tail;
-  logic [COUNT_W-1:0]     forward_count;
+  logic                   u_read_need;          // count at a page boundary
+  logic                   u_read_empty;
+  logic                   u_same;               // same tile as the record one ahead
+
+  // TABLE WRITE STAGE
+  logic                   t_valid;
+  logic [5:0]             t_tile;
+  logic [PAGE_W-1:0]      t_tail;
+  logic [COUNT_W-1:0]     t_count;
+  logic                   t_need;
+  logic                   t_empty;
+  logic                   t_head;
+  logic                   t_link;
+  logic [PAGE_W-1:0]      t_link_page;
+  logic [PAGE_W-1:0]      t_new_page;
 
   // WRITE STAGES
   logic                   w_valid;
@@ -102,11 +114,16 @@ module swb_part_append
   logic                   take;
   logic                   ending;
   logic                   record;
+  logic                   bypass;
+  logic [PAGE_W-1:0]      read_tail;
+  logic [COUNT_W-1:0]     read_count;
   logic [PAGE_W-1:0]      current_tail;
   logic [COUNT_W-1:0]     current_count;
+  logic                   current_empty;
   logic [2:0]             offset;
   logic                   need_page;
   logic                   bank_free;
+  logic                   page_ready;
   logic [PAGE_W-1:0]      new_page;
   logic                   store;
   logic                   take_bank;
@@ -134,65 +151,93 @@ module swb_part_append
     end
   end
 
-  // The table write of the record now in the update stage lands at this
-  // edge, so the read below misses it and u_same selects the forwarded copy.
+  // BUCKET READ
+  // The record in the update stage is forwarded by u_same one cycle later.
+  // The one in the table write stage lands at this edge, so the read takes
+  // its values instead of the table.
+  assign bypass = t_valid && (ap_tile == t_tile);
+  assign read_tail = bypass ? t_tail : tail[ap_tile];
+  assign read_count = bypass ? t_count : count[ap_tile];
+
   always_ff @(posedge clk) begin
     if (take) begin
       u_end <= ap_end;
       u_width <= ap_width;
       u_tile <= ap_tile;
       u_rec <= ap_rec;
-      u_read_tail <= tail[ap_tile];
-      u_read_count <= count[ap_tile];
+      u_read_tail <= read_tail;
+      u_read_count <= read_count;
+      u_read_need <= (read_count[2:0] == 3'd0);
+      u_read_empty <= (read_count == '0);
       u_same <= u_valid && (ap_tile == u_tile);
     end
   end
 
   // UPDATE
+  // Only the bucket state of the tile and the held next pages are in the
+  // one-cycle loop. Table, head and link writes follow a cycle later.
   assign record = u_valid && !u_end;
-  assign current_tail = u_same ? forward_tail : u_read_tail;
-  assign current_count = u_same ? forward_count : u_read_count;
+  assign current_tail = u_same ? t_tail : u_read_tail;
+  assign current_count = u_same ? t_count : u_read_count;
+  assign current_empty = u_same ? t_empty : u_read_empty;
+  assign need_page = u_same ? t_need : u_read_need;
   assign offset = current_count[2:0];
-  assign need_page = (offset == 3'd0);
   assign bank_free = !bank_next[5];
+  assign page_ready = bank_free || pool_next_valid;
   assign new_page = bank_free ? {1'b0, bank_next} : {1'b1, pool_next};
-  assign drop = record && need_page && !bank_free && !pool_next_valid;
+  assign drop = record && need_page && !page_ready;
   assign store = record && !drop;
   assign take_bank = store && need_page && bank_free;
   assign take_pool = store && need_page && !bank_free;
   assign next_tail = need_page ? new_page : current_tail;
   assign next_count = current_count + 1'b1;
 
+  // TABLE WRITE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t_valid <= 1'b0;
+    end else begin
+      t_valid <= record;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (record) begin
-      forward_tail <= store ? next_tail : current_tail;
-      forward_count <= store ? next_count : current_count;
+      t_tile <= u_tile;
+      t_tail <= store ? next_tail : current_tail;
+      t_count <= store ? next_count : current_count;
+      t_need <= store ? (offset == 3'd7) : need_page;
+      t_empty <= current_empty && !store;
+      t_head <= store && current_empty;
+      t_link <= store && need_page && !current_empty;
+      t_link_page <= current_tail;
+      t_new_page <= new_page;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || load) begin
       count <= '0;
-    end else if (store) begin
-      count[u_tile] <= next_count;
+    end else if (t_valid) begin
+      count[t_tile] <= t_count;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store) begin
-      tail[u_tile] <= next_tail;
+    if (t_valid) begin
+      tail[t_tile] <= t_tail;
     end
-    if (store && current_count == '0) begin
-      head[u_tile] <= new_page;
+    if (t_valid && t_head) begin
+      head[t_tile] <= t_new_page;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store && need_page && current_count != '0) begin
-      if (current_tail[6]) begin
-        link_pool[current_tail[5:0]] <= new_page;
+    if (t_valid && t_link) begin
+      if (t_link_page[6]) begin
+        link_pool[t_link_page[5:0]] <= t_new_page;
       end else begin
-        link_bank[binning_parity][current_tail[4:0]] <= new_page;
+        link_bank[binning_parity][t_link_page[4:0]] <= t_new_page;
       end
     end
   end
@@ -252,7 +297,7 @@ module swb_part_append
   assign pool_write_next = p_valid;
 
   // SWATH END
-  assign load = ending && !w_valid && !p_valid && !pair_valid;
+  assign load = ending && !t_valid && !w_valid && !p_valid && !pair_valid;
   assign load_parity = binning_parity;
   assign load_width = u_width;
   assign load_records = records;
@@ -277,7 +322,7 @@ module swb_part_append
       if (take_pool) begin
         pool_owned <= pool_owned + 1'b1;
       end
-      if (store) begin
+      if (w_valid) begin
         records <= records + 1'b1;
       end
     end
@@ -359,7 +404,7 @@ module swb_part_append
     end
   end
 
-  assign busy = u_valid || w_valid || p_valid || pair_valid;
+  assign busy = u_valid || t_valid || w_valid || p_valid || pair_valid;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) !take_bank || (bank_next >= 6'd8 && bank_next <= 6'd31));

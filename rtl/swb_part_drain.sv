@@ -60,7 +60,11 @@ module swb_part_drain
     logic               parity;
     logic [5:0]         tile;
     logic [PAGE_W-1:0]  page;
-    logic [COUNT_W-1:0] count;
+    logic [COUNT_W-1:0] left;                // records after the first
+    logic [1:0]         source;              // of the first beat
+    logic [7:0]         addr;                // of the first beat
+    logic               walk;                // more than one record
+    logic               free;                // the first beat frees a pool page
   } request_t;
 
   typedef struct packed {
@@ -75,7 +79,19 @@ module swb_part_drain
   logic [COUNT_W-1:0]      dir_count [2*TILES];
   logic [2*TILES-1:0]      served;
 
-  // REQUEST QUEUE
+  // LOOKUP REGISTER
+  logic                    look_valid;
+  logic [1:0]              look_port;
+  logic                    look_parity;
+  logic [5:0]              look_tile;
+  logic [PAGE_W-1:0]       look_page;
+  logic [COUNT_W-1:0]      look_count;
+  logic                    look_zero;
+  logic                    look_single;
+
+  // HEAD REGISTER AND QUEUE
+  logic                    hold_valid;
+  request_t                hold;
   request_t [RQ_DEPTH-1:0] queue;
   logic [3:0]              queue_read;
   logic [3:0]              queue_write;
@@ -88,8 +104,10 @@ module swb_part_drain
   logic                    walk_parity;
   logic [5:0]              walk_tile;
   logic [PAGE_W-1:0]       walk_page;
+  logic [PAGE_W-1:0]       walk_link;             // next page of walk_page
   logic [2:0]              walk_offset;
   logic [COUNT_W-1:0]      walk_left;             // records still to issue
+  logic                    walk_last;
 
   // READ PIPELINE
   logic                    a_valid;
@@ -111,6 +129,7 @@ module swb_part_drain
   logic [1:0]              out_read;
   logic [1:0]              out_write;
   logic [2:0]              out_count;
+  logic [2:0]              inflight;              // beats issued and not yet sent
   logic [2:0]              credits;
 
   // SWATH DRAIN
@@ -122,17 +141,13 @@ module swb_part_drain
   logic [PAGE_W-1:0]       lookup_page;
   logic [COUNT_W-1:0]      lookup_count;
   logic                    lookup_dup;
-  request_t                lookup;
+  logic                    look_pool;
+  request_t                look_entry;
   logic                    queue_empty;
   logic                    head_valid;
   request_t                head;
-  logic                    head_pool;
-  logic                    head_zero;
-  logic                    head_single;
-  logic [1:0]              head_source;
-  logic [7:0]              head_addr;
+  logic                    hold_load;
   logic                    walk_pool;
-  logic                    walk_last;
   logic [1:0]              walk_source;
   logic [7:0]              walk_addr;
   logic                    space;
@@ -159,9 +174,9 @@ module swb_part_drain
     end
   end
 
-  // LOOKUP ON ARRIVAL
+  // LOOKUP
   // The entry is read as a one-hot AND-OR so that no request bit drives
-  // the select of a 128-way mux tree on the path to the address register.
+  // the select of a 128-way mux tree.
   assign lookup_select = (2*TILES)'(1) << rq_tile;
 
   always_comb begin
@@ -174,11 +189,6 @@ module swb_part_drain
   end
 
   assign lookup_dup = |(served & lookup_select);
-  assign lookup.port = rq_port;
-  assign lookup.parity = rq_tile[6];
-  assign lookup.tile = rq_tile[5:0];
-  assign lookup.page = lookup_page;
-  assign lookup.count = lookup_dup ? '0 : lookup_count;
   assign dup = rq_valid && lookup_dup;
 
   always_ff @(posedge clk) begin
@@ -194,58 +204,78 @@ module swb_part_drain
     end
   end
 
-  // QUEUE HEAD, BYPASSED WHEN EMPTY
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_valid <= 1'b0;
+    end else begin
+      look_valid <= rq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rq_valid) begin
+      look_port <= rq_port;
+      look_parity <= rq_tile[6];
+      look_tile <= rq_tile[5:0];
+      look_page <= lookup_page;
+      look_count <= lookup_count;
+      look_zero <= (lookup_count == '0) || lookup_dup;
+      look_single <= (lookup_count == COUNT_W'(1)) && !lookup_dup;
+    end
+  end
+
+  // FIRST READ OF A REQUEST
+  assign look_pool = look_page[6];
+  assign look_entry.port = look_port;
+  assign look_entry.parity = look_parity;
+  assign look_entry.tile = look_tile;
+  assign look_entry.page = look_page;
+  assign look_entry.left = look_count - 1'b1;
+  assign look_entry.walk = !look_zero && !look_single;
+  assign look_entry.free = look_pool && look_single;
+  assign look_entry.addr = !look_pool ? {look_page[4:0], 3'b000} :
+                           look_single ? {2'b00, look_tile} :
+                           {look_page[5:0], 2'b00};
+
+  always_comb begin
+    if (look_zero) begin
+      look_entry.source = SRC_ZERO;
+    end else if (look_pool && !look_single) begin
+      look_entry.source = SRC_POOL;
+    end else begin
+      look_entry.source = SRC_BANK;
+    end
+  end
+
+  // HEAD REGISTER AND QUEUE
+  // The queue always has an entry in the head register ahead of it, so the
+  // issue decision sees a 2-way select and not the 16-way queue read. An
+  // idle partition issues straight from the lookup register.
   assign queue_empty = (queue_count == '0);
-  assign head_valid = rq_valid || !queue_empty;
-  assign head = queue_empty ? lookup : queue[queue_read];
+  assign head_valid = hold_valid || look_valid;
+  assign head = hold_valid ? hold : look_entry;
 
-  assign head_pool = head.page[6];
-  assign head_zero = (head.count == '0);
-  assign head_single = (head.count == COUNT_W'(1));
-  assign head_addr = !head_pool ? {head.page[4:0], 3'b000} :
-                     head_single ? {2'b00, head.tile} :
-                     {head.page[5:0], 2'b00};
+  assign enqueue = look_valid && hold_valid && !(issue_head && queue_empty);
+  assign dequeue = hold_valid && issue_head && !queue_empty;
+  assign hold_load = hold_valid ? issue_head : (look_valid && !issue_head);
 
-  always_comb begin
-    if (head_zero) begin
-      head_source = SRC_ZERO;
-    end else if (head_pool && !head_single) begin
-      head_source = SRC_POOL;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end else if (hold_valid) begin
+      if (issue_head) begin
+        hold_valid <= !queue_empty || look_valid;
+      end
     end else begin
-      head_source = SRC_BANK;
+      hold_valid <= look_valid && !issue_head;
     end
   end
 
-  // WALK BEAT
-  // A pool page is read in pairs. The last record of a tile sits in the
-  // staging word when it falls on an even offset of a pool page.
-  assign walk_pool = walk_page[6];
-  assign walk_last = (walk_left == COUNT_W'(1));
-  assign walk_addr = !walk_pool ? {walk_page[4:0], walk_offset} :
-                     walk_last ? {2'b00, walk_tile} :
-                     {walk_page[5:0], walk_offset[2:1]};
-
-  always_comb begin
-    if (walk_high) begin
-      walk_source = SRC_HIGH;
-    end else if (walk_pool && !walk_last) begin
-      walk_source = SRC_POOL;
-    end else begin
-      walk_source = SRC_BANK;
+  always_ff @(posedge clk) begin
+    if (hold_load) begin
+      hold <= queue_empty ? look_entry : queue[queue_read];
     end
   end
-
-  // ISSUE
-  // The count is conservative so that every read in flight has a FIFO slot
-  // whatever the credits do.
-  assign space = (out_count + {2'b00, a_valid} + {2'b00, d_valid}) < 3'(OUT_DEPTH);
-  assign issue_walk = walk_active && space && !(walk_source == SRC_POOL && pool_write_next);
-  assign issue_head = !walk_active && head_valid && space && !(head_source == SRC_POOL && pool_write_next);
-  assign issue = issue_walk || issue_head;
-  assign source = walk_active ? walk_source : head_source;
-  assign rq_credit = issue_head;
-  assign enqueue = rq_valid && !(queue_empty && issue_head);
-  assign dequeue = issue_head && !queue_empty;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -267,14 +297,41 @@ module swb_part_drain
     end
   end
 
-  // The slot past the tail is written on every request, so its enable
-  // does not wait for the bypass decision. A bypassed request leaves the
+  // The slot past the tail is written on every lookup, so its enable does
+  // not wait for the issue decision. An entry that goes elsewhere leaves the
   // write pointer where it is and the slot is reused.
   always_ff @(posedge clk) begin
-    if (rq_valid) begin
-      queue[queue_write] <= lookup;
+    if (look_valid) begin
+      queue[queue_write] <= look_entry;
     end
   end
+
+  // WALK BEAT
+  // A pool page is read in pairs. The last record of a tile sits in the
+  // staging word when it falls on an even offset of a pool page.
+  assign walk_pool = walk_page[6];
+  assign walk_addr = !walk_pool ? {walk_page[4:0], walk_offset} :
+                     walk_last ? {2'b00, walk_tile} :
+                     {walk_page[5:0], walk_offset[2:1]};
+
+  always_comb begin
+    if (walk_high) begin
+      walk_source = SRC_HIGH;
+    end else if (walk_pool && !walk_last) begin
+      walk_source = SRC_POOL;
+    end else begin
+      walk_source = SRC_BANK;
+    end
+  end
+
+  // ISSUE
+  // Every read in flight has a FIFO slot whatever the credits do.
+  assign space = inflight < 3'(OUT_DEPTH);
+  assign issue_walk = walk_active && space && !(walk_source == SRC_POOL && pool_write_next);
+  assign issue_head = !walk_active && head_valid && space && !(head.source == SRC_POOL && pool_write_next);
+  assign issue = issue_walk || issue_head;
+  assign source = walk_active ? walk_source : head.source;
+  assign rq_credit = issue_head;
 
   // WALKER
   always_ff @(posedge clk) begin
@@ -282,38 +339,49 @@ module swb_part_drain
       walk_active <= 1'b0;
     end else if (issue_walk && walk_last) begin
       walk_active <= 1'b0;
-    end else if (issue_head && !head_zero && !head_single) begin
+    end else if (issue_head && head.walk) begin
       walk_active <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_head) begin
-      walk_high <= (head_source == SRC_POOL);
+      walk_high <= (head.source == SRC_POOL);
       walk_port <= head.port;
       walk_parity <= head.parity;
       walk_tile <= head.tile;
       walk_page <= head.page;
       walk_offset <= 3'd1;
-      walk_left <= head.count - 1'b1;
+      walk_left <= head.left;
+      walk_last <= (head.left == COUNT_W'(1));
     end else if (issue_walk) begin
       walk_high <= (walk_source == SRC_POOL);
       walk_offset <= walk_offset + 1'b1;
       walk_left <= walk_left - 1'b1;
+      walk_last <= (walk_left == COUNT_W'(2));
       if (walk_offset == 3'd7) begin
-        walk_page <= link_next;
+        walk_page <= walk_link;
       end
     end
   end
 
+  // The link of a page is read ahead while its records go out, which takes
+  // the link table off the page step. A walk reaches offset 7 at least six
+  // cycles after it enters a page.
   assign link_parity = walk_parity;
   assign link_page = walk_page;
+
+  always_ff @(posedge clk) begin
+    if (walk_active) begin
+      walk_link <= link_next;
+    end
+  end
 
   // FREED POOL PAGES
   // A page is returned once its last beat is issued, so the pool read of its
   // last pair is ahead of any later write to it.
   assign walk_free = issue_walk && walk_pool && (walk_offset == 3'd7 || walk_last);
-  assign head_free = issue_head && head_pool && head_single;
+  assign head_free = issue_head && head.free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -354,10 +422,10 @@ module swb_part_drain
         a_parity <= walk_parity;
         read_addr <= walk_addr;
       end else begin
-        a_last <= head_zero || head_single;
+        a_last <= !head.walk;
         a_port <= head.port;
         a_parity <= head.parity;
-        read_addr <= head_addr;
+        read_addr <= head.addr;
       end
     end
   end
@@ -413,6 +481,7 @@ module swb_part_drain
       out_read <= '0;
       out_write <= '0;
       out_count <= '0;
+      inflight <= '0;
       credits <= 3'(REC_CREDITS);
       rec_valid <= 1'b0;
       rec_last <= 1'b0;
@@ -428,6 +497,11 @@ module swb_part_drain
       case ({out_push, out_pop})
         2'b10: out_count <= out_count + 1'b1;
         2'b01: out_count <= out_count - 1'b1;
+        default: ;
+      endcase
+      case ({issue, send})
+        2'b10: inflight <= inflight + 1'b1;
+        2'b01: inflight <= inflight - 1'b1;
         default: ;
       endcase
       case ({rec_credit, send})
@@ -479,11 +553,13 @@ module swb_part_drain
     end
   end
 
-  assign busy = rq_valid || !queue_empty || walk_active || a_valid || d_valid ||
+  assign busy = rq_valid || look_valid || hold_valid || walk_active || a_valid || d_valid ||
                 out_count != '0 || rec_valid || free_valid || drained;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !enqueue || queue_count < 5'(RQ_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) !look_valid || queue_count < 5'(RQ_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) queue_empty || hold_valid);
+  assert property (@(posedge clk) disable iff (rst) inflight == out_count + {2'b00, a_valid} + {2'b00, d_valid});
   assert property (@(posedge clk) disable iff (rst) !out_push || out_count < 3'(OUT_DEPTH));
   assert property (@(posedge clk) disable iff (rst) !rec_credit || credits < 3'(REC_CREDITS) || send);
   assert property (@(posedge clk) disable iff (rst) !bank_read[0] || loaded[0]);

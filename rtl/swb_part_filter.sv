@@ -108,8 +108,11 @@ module swb_part_filter
   logic           read;
   entry_t         read_entry;
 
+  // Every beat is written to the slot past the tail, so the band test reaches
+  // only the write pointer and not the enables of the whole FIFO. A credit is
+  // out for every beat, so that slot is always free.
   always_ff @(posedge clk) begin
-    if (write) begin
+    if (bc_valid) begin
       entries[write_ptr[PTR_W-1:0]] <= write_entry;
     end
   end
@@ -177,7 +180,7 @@ module swb_part_filter
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst && write) begin
+    if (!rst && bc_valid) begin
       assert (write_ptr != {~read_ptr[PTR_W], read_ptr[PTR_W-1:0]});
     end
   end

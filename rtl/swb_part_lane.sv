@@ -32,11 +32,16 @@ module swb_part_lane
 );
 
   localparam int DY_W = 10;               // row distance from y0, 0 to 544
-  localparam int HALF_W = DY_W / 2;
-  localparam int PART_W = S_W + HALF_W;   // slope times one half of the row distance
+  localparam int DIGITS = DY_W / 2;       // radix-4 digits of the row distance
+  localparam int S3_W = S_W + 2;          // three times a slope
   localparam int FIELD_W = 7;             // record row and height
 
   typedef logic signed [XP_W-1:0] position_t;
+
+  typedef struct packed {
+    position_t sum;
+    position_t carry;
+  } carry_save_t;
 
   typedef enum logic [1:0] {
     MODE_PIECE,
@@ -52,6 +57,42 @@ module swb_part_lane
 
   function automatic logic out_of_range(input position_t x);
     return (x < position_t'(REC_X_MIN)) || (x > position_t'(REC_X_MAX));
+  endfunction
+
+  function automatic carry_save_t compress(input position_t a, input position_t b, input position_t c);
+    return '{sum: a ^ b ^ c, carry: ((a & b) | (a & c) | (b & c)) <<< 1};
+  endfunction
+
+  // x at a row distance from the figure corner, less the column base, in
+  // carry-save form. One radix-4 digit of the distance selects 0, 1, 2 or 3
+  // times the slope, so the seven operands need no carry chain here.
+  function automatic carry_save_t corner_sum(input logic signed [S_W-1:0] slope, input logic signed [S3_W-1:0] slope3,
+                                          input logic [DY_W-1:0] distance, input position_t x, input position_t base);
+    position_t   part [DIGITS];
+    carry_save_t low_digits;
+    carry_save_t high_digits;
+    carry_save_t mixed;
+    carry_save_t products;
+    carry_save_t result;
+    for (int k = 0; k < DIGITS; k++) begin
+      case (distance[2*k +: 2])
+        2'd0: part[k] = '0;
+        2'd1: part[k] = position_t'(slope);
+        2'd2: part[k] = position_t'(slope) <<< 1;
+        default: part[k] = position_t'(slope3);
+      endcase
+      part[k] = part[k] <<< (2 * k);
+    end
+
+    low_digits = compress(part[0], part[1], part[2]);
+    high_digits = compress(part[3], part[4], x);
+    mixed = compress(low_digits.sum, low_digits.carry, high_digits.sum);
+    products = compress(mixed.sum, mixed.carry, high_digits.carry);
+    result = compress(products.sum, products.carry, ~base);
+
+    // The carry LSB is free and completes the negation of base.
+    result.carry[0] = 1'b1;
+    return result;
   endfunction
 
   function automatic logic [REC_X_W-1:0] clamp_x(input position_t x);
@@ -116,6 +157,8 @@ module swb_part_lane
   // ROW SPAN
   logic signed [Y_W-1:0] entry_y0;
   logic signed [Y_W-1:0] entry_y1;
+  logic signed [S_W-1:0] entry_sl;
+  logic signed [S_W-1:0] entry_sr;
   logic signed [Y_W-1:0] window_bottom;
   logic signed [Y_W-1:0] window_top;
   logic [3:0]            next_row;
@@ -131,6 +174,8 @@ module swb_part_lane
 
   assign entry_y0 = entry_fig[FIG_Y0_LSB +: Y_W];
   assign entry_y1 = entry_fig[FIG_Y1_LSB +: Y_W];
+  assign entry_sl = entry_fig[FIG_SL_LSB +: S_W];
+  assign entry_sr = entry_fig[FIG_SR_LSB +: S_W];
   assign next_row = {1'b0, entry_row} + 4'd1;
 
   // The halo is below 64, so the upper window edge is a plain concatenation.
@@ -173,6 +218,8 @@ module swb_part_lane
   logic signed [X_W-1:0] span_xr;
   logic signed [S_W-1:0] span_sl;
   logic signed [S_W-1:0] span_sr;
+  logic signed [S3_W-1:0] span_sl3;
+  logic signed [S3_W-1:0] span_sr3;
   logic                  span_pol;
   logic [DY_W-1:0]       span_bottom;
   logic [DY_W-1:0]       span_top;
@@ -197,8 +244,10 @@ module swb_part_lane
       span_first_column <= entry_start + {3'b000, entry_lc0};
       span_xl <= entry_fig[FIG_XL_LSB +: X_W];
       span_xr <= entry_fig[FIG_XR_LSB +: X_W];
-      span_sl <= entry_fig[FIG_SL_LSB +: S_W];
-      span_sr <= entry_fig[FIG_SR_LSB +: S_W];
+      span_sl <= entry_sl;
+      span_sr <= entry_sr;
+      span_sl3 <= S3_W'(entry_sl) + (S3_W'(entry_sl) <<< 1);
+      span_sr3 <= S3_W'(entry_sr) + (S3_W'(entry_sr) <<< 1);
       span_pol <= entry_fig[FIG_POL_BIT];
       span_bottom <= span_bottom_next;
       span_top <= span_top_next;
@@ -207,8 +256,6 @@ module swb_part_lane
   end
 
   // PRODUCT STAGE
-  // Each 12 x 10 product is taken as two 12 x 5 parts here and summed with
-  // the x offset in the corner stage.
   logic                     product_valid;
   logic                     product_end;
   logic                     product_marker;
@@ -221,28 +268,14 @@ module swb_part_lane
   logic                     product_pol;
   logic [FIELD_W-1:0]       product_row;
   logic [FIELD_W-1:0]       product_height;
-  position_t                product_offset_l;
-  logic signed [PART_W-1:0] product_lb_low;
-  logic signed [PART_W-1:0] product_lb_high;
-  logic signed [PART_W-1:0] product_rb_low;
-  logic signed [PART_W-1:0] product_rb_high;
-  logic signed [PART_W-1:0] product_lt_low;
-  logic signed [PART_W-1:0] product_lt_high;
-  logic signed [PART_W-1:0] product_rt_low;
-  logic signed [PART_W-1:0] product_rt_high;
-  position_t                product_offset_r;
+  carry_save_t              product_lb;
+  carry_save_t              product_rb;
+  carry_save_t              product_lt;
+  carry_save_t              product_rt;
 
-  logic signed [HALF_W:0] bottom_low;
-  logic signed [HALF_W:0] bottom_high;
-  logic signed [HALF_W:0] top_low;
-  logic signed [HALF_W:0] top_high;
   position_t              column_base;
   logic [FIELD_W-1:0]     span_height;
 
-  assign bottom_low = $signed({1'b0, span_bottom[HALF_W-1:0]});
-  assign bottom_high = $signed({1'b0, span_bottom[DY_W-1:HALF_W]});
-  assign top_low = $signed({1'b0, span_top[HALF_W-1:0]});
-  assign top_high = $signed({1'b0, span_top[DY_W-1:HALF_W]});
   assign column_base = $signed({8'd0, span_first_column, 9'd0});
   assign span_height = FIELD_W'(span_top - span_bottom);
 
@@ -267,16 +300,10 @@ module swb_part_lane
       product_pol <= span_pol;
       product_row <= span_row;
       product_height <= span_height;
-      product_offset_l <= XP_W'(span_xl) - column_base;
-      product_offset_r <= XP_W'(span_xr) - column_base;
-      product_lb_low <= span_sl * bottom_low;
-      product_lb_high <= span_sl * bottom_high;
-      product_rb_low <= span_sr * bottom_low;
-      product_rb_high <= span_sr * bottom_high;
-      product_lt_low <= span_sl * top_low;
-      product_lt_high <= span_sl * top_high;
-      product_rt_low <= span_sr * top_low;
-      product_rt_high <= span_sr * top_high;
+      product_lb <= corner_sum(span_sl, span_sl3, span_bottom, XP_W'(span_xl), column_base);
+      product_rb <= corner_sum(span_sr, span_sr3, span_bottom, XP_W'(span_xr), column_base);
+      product_lt <= corner_sum(span_sl, span_sl3, span_top, XP_W'(span_xl), column_base);
+      product_rt <= corner_sum(span_sr, span_sr3, span_top, XP_W'(span_xr), column_base);
     end
   end
 
@@ -319,10 +346,10 @@ module swb_part_lane
       corner_pol <= product_pol;
       corner_row <= product_row;
       corner_height <= product_height;
-      corner_lb <= product_offset_l + (XP_W'(product_lb_high) <<< HALF_W) + XP_W'(product_lb_low);
-      corner_rb <= product_offset_r + (XP_W'(product_rb_high) <<< HALF_W) + XP_W'(product_rb_low);
-      corner_lt <= product_offset_l + (XP_W'(product_lt_high) <<< HALF_W) + XP_W'(product_lt_low);
-      corner_rt <= product_offset_r + (XP_W'(product_rt_high) <<< HALF_W) + XP_W'(product_rt_low);
+      corner_lb <= product_lb.sum + product_lb.carry;
+      corner_rb <= product_rb.sum + product_rb.carry;
+      corner_lt <= product_lt.sum + product_lt.carry;
+      corner_rt <= product_rt.sum + product_rt.carry;
     end
   end
 
