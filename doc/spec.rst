@@ -161,9 +161,14 @@ partitions in column ``k`` (``u_part_k`` and ``u_part_{k+4}``) see a figure
 
 Each partition has a 16-entry input FIFO. The top holds one credit counter per
 partition, starting at 16, and takes one credit from every partition for each
-accepted beat. A partition returns a credit when its filter drops a beat, and
-when an entry leaves its FIFO. ``fig_tready`` is high when every counter is
-above zero, the core configuration is valid and the core is out of reset.
+accepted beat. Two cycles later the input stage knows the beat's column range,
+and the top gives the credit straight back to every partition whose band the
+beat misses (unless it carries ``fig_tlast``). A partition returns a credit only
+when an entry leaves its FIFO. A credit for a miss is therefore out for two
+cycles instead of the whole round trip along the spine, and nearly all 16
+entries are left to absorb bursts of hits. ``fig_tready`` is high when every
+counter is above zero, the core configuration is valid and the core is out of
+reset.
 
 The filter compares the figure's column range with the partition's band for
 that swath. The band travels with every broadcast beat on each partition's own
@@ -221,9 +226,11 @@ Back-to-back appends
 ~~~~~~~~~~~~~~~~~~~~
 
 An append to the tile that was appended in the previous cycle must see the new
-tail and count. The bucket read forwards the previous cycle's update when the
-tile matches: read, compare, select, increment and page-full test stay inside
-one cycle.
+tail and count. The one-cycle loop holds only the tile's bucket state and the
+held next pages: read, compare with the previous tile, select the forwarded
+entry, increment and page-full test stay inside one cycle. Table, head and link
+writes happen a stage later, so a record two behind takes its entry from that
+write stage when the tile matches.
 
 Swath and drain protocol
 ------------------------
@@ -321,16 +328,20 @@ Cycle  Where           Step
 0      top, east end   request accepted into the port register
 1      top, east end   band lookup and dispatch, registered
 2      spine           partition request input register
-3      partition       directory read, SRAM address register
-4      partition       SRAM read
-5      partition       record output register at the outer edge
-6      outer channel   crossbar record buffer
-7      top, east end   crossbar select into the port output register
+3      partition       directory read into the lookup register
+4      partition       SRAM address register
+5      partition       SRAM read
+6      partition       record output register at the outer edge
+7      outer channel   crossbar record buffer
+8      top, east end   crossbar select into the port output register
 =====  ==============  ================================================
+
+The lookup register takes the 128-way directory read off the SRAM issue path.
+It uses one of the three spare cycles of the plan.
 
 ``first_record_cycles`` counts core cycles from the edge that accepts a request
 to the edge that accepts its first beat, with ``rd_rec_ready`` high and no other
-traffic. The plan gives 8. The limit is 11.
+traffic. The table gives 9, which the latency run measures. The limit is 11.
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~

@@ -138,6 +138,37 @@ module swb_bcast
     end
   end
 
+  // REFUNDS
+  // Every accepted beat takes a credit from all partitions, but a partition
+  // keeps only beats that hit its band or carry the tlast. The top knows the
+  // band and the column range here, so it gives back the credit of every other
+  // partition at once instead of waiting for the round trip along the spine.
+  // The filters apply the same test and return credits only for FIFO reads.
+  logic [PARTS-1:0][BAND_W-1:0]   ib_band;
+  logic [PARTS-1:0]               refund;
+
+  for (genvar j = 0; j < COLUMNS; j++) begin : ib_map
+    assign ib_band[j] = ib_first ? first_band[j] : stage[0].band[2*j];
+    assign ib_band[j+COLUMNS] = ib_first ? first_band[j+COLUMNS] : stage[0].band[2*j+1];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      refund <= '0;
+    end
+    else begin
+      for (int p = 0; p < PARTS; p++) begin
+        logic [5:0] band_start;
+        logic [5:0] band_end;
+        logic       hit;
+        band_start = ib_band[p][5:0];
+        band_end = ib_band[p][5:0] + {3'b000, ib_band[p][8:6]};
+        hit = ib_last | (~ib_none & (ib_cols[5:0] <= band_end) & (ib_cols[11:6] >= band_start));
+        refund[p] <= ib_valid & ~hit;
+      end
+    end
+  end
+
   // CREDIT COUNTERS
   // A beat takes its credit one cycle after the handshake (accepted), so
   // credit_ok is precomputed for both outcomes of the current cycle and the
@@ -152,7 +183,7 @@ module swb_bcast
     ok_after_take = 1'b1;
     ok_without_take = 1'b1;
     for (int p = 0; p < PARTS; p++) begin
-      credit_next[p] = credit_count[p] + CREDIT_W'(credit_return[p]) - CREDIT_W'(accepted);
+      credit_next[p] = credit_count[p] + CREDIT_W'(credit_return[p]) + CREDIT_W'(refund[p]) - CREDIT_W'(accepted);
       ok_without_take &= credit_next[p] != '0;
       ok_after_take &= credit_next[p] > CREDIT_W'(1);
     end
@@ -174,7 +205,7 @@ module swb_bcast
       for (int p = 0; p < PARTS; p++)
         credit_count[p] <= CREDIT_W'(FIFO_DEPTH);
     end
-    else if (accepted | (|credit_return)) begin
+    else if (accepted | (|credit_return) | (|refund)) begin
       credit_count <= credit_next;
     end
   end
@@ -188,7 +219,7 @@ module swb_bcast
 
   always_comb begin
     for (int p = 0; p < PARTS; p++)
-      credit_out[p] = credit_return[p] | (credit_count[p] != CREDIT_W'(FIFO_DEPTH));
+      credit_out[p] = credit_return[p] | refund[p] | (credit_count[p] != CREDIT_W'(FIFO_DEPTH));
   end
 
 endmodule

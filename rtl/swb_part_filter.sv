@@ -56,7 +56,6 @@ module swb_part_filter
   logic [5:0] band_end;
   logic       hit;
   logic       write;
-  logic       drop;
   entry_t     write_entry;
 
   assign first_column = bc_cols[5:0];
@@ -69,7 +68,6 @@ module swb_part_filter
 
   assign hit = !bc_none && (first_column <= band_end) && (last_column >= band_start);
   assign write = bc_valid && (hit || bc_last);
-  assign drop = bc_valid && !write;
 
   // LOCAL COLUMN RANGE
   logic [2:0] low_offset;
@@ -106,13 +104,17 @@ module swb_part_filter
   logic [PTR_W:0] write_ptr;
   logic [PTR_W:0] read_ptr;
   logic           read;
+  logic           full;
   entry_t         read_entry;
 
   // Every beat is written to the slot past the tail, so the band test reaches
-  // only the write pointer and not the enables of the whole FIFO. A credit is
-  // out for every beat, so that slot is always free.
+  // only the write pointer and not the enables of the whole FIFO. The top gives
+  // back the credit of a beat that misses the band, so a miss may arrive while
+  // the FIFO is full and must then leave the head entry alone.
+  assign full = write_ptr == {~read_ptr[PTR_W], read_ptr[PTR_W-1:0]};
+
   always_ff @(posedge clk) begin
-    if (bc_valid) begin
+    if (bc_valid && !full) begin
       entries[write_ptr[PTR_W-1:0]] <= write_entry;
     end
   end
@@ -151,37 +153,20 @@ module swb_part_filter
   assign busy = fe_valid;
 
   // CREDIT RETURN
-  // A drop and a read can fall in one cycle while bc_credit carries one
-  // credit per cycle, so the second one waits in owed_credits.
-  logic [PTR_W:0] owed_credits;
-  logic           owed_any;
-  logic           credit_next;
-
-  assign owed_any = owed_credits != '0;
-  assign credit_next = drop || read || owed_any;
-
+  // Only entries that leave the FIFO return a credit. The top refunds dropped
+  // beats itself with the same band test.
   always_ff @(posedge clk) begin
     if (rst) begin
       bc_credit <= 1'b0;
     end else begin
-      bc_credit <= credit_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      owed_credits <= '0;
-    end else if (drop && read) begin
-      owed_credits <= owed_credits + 1'b1;
-    end else if (!drop && !read && owed_any) begin
-      owed_credits <= owed_credits - 1'b1;
+      bc_credit <= read;
     end
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst && bc_valid) begin
-      assert (write_ptr != {~read_ptr[PTR_W], read_ptr[PTR_W-1:0]});
+    if (!rst && write) begin
+      assert (!full);
     end
   end
 

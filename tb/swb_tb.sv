@@ -238,11 +238,30 @@ module swb_tb;
     return 0;
   endfunction
 
-  // records and row splits of one figure, before drops
-  function automatic void figure_pieces(bit [127:0] data, int width, int halo, output int produced, output int splits);
+  function automatic bit [11:0] clamp_x(int x);
+    if (x < -2048)
+      return 12'h800;
+    if (x > 2047)
+      return 12'h7FF;
+    return 12'(x);
+  endfunction
+
+  function automatic bit [63:0] make_record(int r, int yb, int yt, int lb, int rb, int lt, int rt, bit pol);
+    bit clamped;
+    clamped = clamp_side(lb) != 0 || clamp_side(rb) != 0 || clamp_side(lt) != 0 || clamp_side(rt) != 0;
+    return {clamped, pol, clamp_x(rt), clamp_x(lt), clamp_x(rb), clamp_x(lb), 7'(yt - yb), 7'(yb - 64 * r + 16)};
+  endfunction
+
+  bit [63:0] own_lists[int][$];           // lists of the bench's own swaths, by gs * 512 + row * 64 + column
+
+  // Records and row splits of one figure, before drops. With keep_gs set,
+  // the records are also added to own_lists.
+  function automatic void figure_pieces(bit [127:0] data, int width, int halo, output int produced, output int splits,
+                                        input int keep_gs = -1);
     int y0, y1, xl, xr, sl, sr, xl1, xr1;
     int c0, c1, r0, r1, yb, yt;
     int lb, rb, lt, rt;
+    int key;
     produced = 0;
     splits = 0;
     y0 = signed_field(data, 0, 11);
@@ -273,11 +292,18 @@ module swb_tb;
         rb = xr + sr * (yb - y0) - 512 * c;
         lt = xl + sl * (yt - y0) - 512 * c;
         rt = xr + sr * (yt - y0) - 512 * c;
+        key = keep_gs * 512 + r * 64 + c;
         if (clamp_side(lb) != clamp_side(lt) || clamp_side(rb) != clamp_side(rt)) begin
           produced += yt - yb;
           splits++;
+          if (keep_gs >= 0)
+            for (int k = yb; k < yt; k++)
+              own_lists[key].push_back(make_record(r, k, k + 1, xl + sl * (k - y0) - 512 * c, xr + sr * (k - y0) - 512 * c,
+                                                   xl + sl * (k + 1 - y0) - 512 * c, xr + sr * (k + 1 - y0) - 512 * c, data[82]));
         end else begin
           produced++;
+          if (keep_gs >= 0)
+            own_lists[key].push_back(make_record(r, yb, yt, lb, rb, lt, rt, data[82]));
         end
       end
     end
@@ -299,6 +325,30 @@ module swb_tb;
     for (int t = 0; t < 512; t++)
       swath_stored[gs] += tile_count[gs * 512 + t];
     swath_dropped[gs] = total - swath_stored[gs];
+  endfunction
+
+  // OWN SWATHS
+  function automatic void own_figure(int gs, bit [127:0] data, bit last);
+    int produced;
+    int splits;
+    add_figure(gs, data, last);
+    figure_pieces(data, swath_width[gs], swath_halo[gs], produced, splits, gs);
+  endfunction
+
+  function automatic void seal_swath(int gs);
+    int t;
+    for (int r = 0; r < 8; r++)
+      for (int c = 0; c < swath_width[gs]; c++) begin
+        t = gs * 512 + r * 64 + c;
+        tile_listed[t] = 1'b1;
+        tile_first[t] = records.size();
+        tile_count[t] = own_lists.exists(t) ? own_lists[t].size() : 0;
+        for (int i = 0; i < tile_count[t]; i++)
+          records.push_back(own_lists[t][i]);
+        own_lists.delete(t);
+      end
+    swath_listed[gs] = 8 * swath_width[gs];
+    finish_swath(gs);
   endfunction
 
   // CASE FILES
@@ -866,6 +916,8 @@ module swb_tb;
       ahb_read(COMMIT_ADDR, data, error);
       if (error)
         fail("COMMIT read got ERROR");
+      if (data[31:2] != 0)
+        fail($sformatf("COMMIT reserved bits set in %h", data));
       if (!data[0]) begin
         if (!data[1])
           fail("COMMIT.VALID clear after a commit");
@@ -913,14 +965,36 @@ module swb_tb;
       fail("STATUS read in core reset got OKAY");
   endtask
 
+  // After a fabric reset, ID reads are offered on the first three fab_clk
+  // edges. The synchronizer releases on the second, so the slave ignores the
+  // first two and answers the third.
   task automatic first_access(bit core, bit fab);
     bit [31:0] data;
     bit error;
-    if (core)
+    if (!fab) begin
       sync_fab();
-    ahb_raw(1'b0, core && !fab ? STATUS_ADDR : ID_ADDR, 3'd2, 32'd0, data, error);
-    if (error && !(core && !fab))
-      fail("ID read in the first cycle after a reset got ERROR");
+      ahb_raw(1'b0, STATUS_ADDR, 3'd2, 32'd0, data, error);
+      ahb_put();
+      return;
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = ID_ADDR;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    @(posedge fab_clk);
+    for (int edge_no = 2; edge_no <= 4; edge_no++) begin
+      @(posedge fab_clk);
+      if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != (edge_no == 4 ? ID_VALUE : 32'd0))
+        fail($sformatf("ID read on fab_clk edge %0d after the fabric reset: ready %0b resp %0b data %h",
+                       edge_no - 1, ahb_hreadyout, ahb_hresp, ahb_hrdata));
+      if (edge_no == 3) begin
+        #FAB_SKEW;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+    end
+    #FAB_SKEW;
     ahb_put();
   endtask
 
@@ -956,7 +1030,7 @@ module swb_tb;
       run_abort = 1'b0;
       sync_core();
     end else begin
-      #FAB_SKEW;
+      sync_fab();
     end
     if (fab) begin
       committed_valid = 1'b0;
@@ -1090,48 +1164,51 @@ module swb_tb;
     endcase
   endfunction
 
-  // After a duplicate, one tile of the same column stays unrequested, so that
-  // the partition that owns the column still sees 8 requests per column.
+  // Every column gets one duplicate, and one tile of the same column stays
+  // unrequested, so that the partition that owns the column still sees 8
+  // requests per column.
   function automatic void add_errors(int gs, int n);
     int width;
-    int c;
     int skip_row;
     int dup_row;
     int key;
     int at;
     int q;
     width = swath_width[gs];
-    c = width - 1;
-    skip_row = 0;
-    for (int r = 1; r < 8; r++)
-      if (tile_count[gs * 512 + r * 64 + c] < tile_count[gs * 512 + skip_row * 64 + c])
-        skip_row = r;
-    dup_row = (skip_row + 1) % 8;
-    for (int p = 0; p < 4; p++)
-      for (int i = req_word[p].size() - 1; i >= 0; i--) begin
-        key = req_word[p][i];
-        if (req_gs[p][i] == gs && ((key >> 6) & 7) == skip_row && (key & 63) == c) begin
-          req_word[p].delete(i);
-          req_gs[p].delete(i);
-          req_core[p].delete(i);
-          req_first[p].delete(i);
-          req_count[p].delete(i);
-          req_counted[p].delete(i);
+    for (int c = 0; c < width; c++) begin
+      skip_row = 0;
+      for (int r = 1; r < 8; r++)
+        if (tile_count[gs * 512 + r * 64 + c] < tile_count[gs * 512 + skip_row * 64 + c])
+          skip_row = r;
+      dup_row = (skip_row + 1) % 8;
+      for (int p = 0; p < 4; p++)
+        for (int i = req_word[p].size() - 1; i >= 0; i--) begin
+          key = req_word[p][i];
+          if (req_gs[p][i] == gs && ((key >> 6) & 7) == skip_row && (key & 63) == c) begin
+            req_word[p].delete(i);
+            req_gs[p].delete(i);
+            req_core[p].delete(i);
+            req_first[p].delete(i);
+            req_count[p].delete(i);
+            req_counted[p].delete(i);
+          end
         end
-      end
-    q = 0;
-    at = 0;
-    for (int p = 0; p < 4; p++)
-      for (int i = 0; i < req_word[p].size(); i++) begin
-        key = req_word[p][i];
-        if (req_gs[p][i] == gs && ((key >> 6) & 7) == dup_row && (key & 63) == c) begin
-          q = p;
-          at = i + 1;
+      q = 0;
+      at = 0;
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < req_word[p].size(); i++) begin
+          key = req_word[p][i];
+          if (req_gs[p][i] == gs && ((key >> 6) & 7) == dup_row && (key & 63) == c) begin
+            q = p;
+            at = i + 1;
+          end
         end
-      end
-    insert_request(q, at, gs, n, dup_row, c);
-    exp_dups++;
+      insert_request(q, at, gs, n, dup_row, c);
+      exp_dups++;
+    end
     exp_error[DUP_BIT] = 1'b1;
+
+    // out of range, after the last duplicate
     if (width < 64) begin
       insert_request(q, at + 1, gs, n, 3, width);
       exp_ranges++;
@@ -1957,9 +2034,53 @@ module swb_tb;
     check_counters("after reload");
   endtask
 
+  // Three records in every tile of a 64-column swath, appended in rounds of
+  // one figure per tile row. The right end is pulled in by up to three
+  // columns, so that most figures end inside a band.
+  function automatic int rounds_segment(bit falling);
+    int seg;
+    int gs;
+    int r;
+    int trim;
+    seg = new_segment();
+    gs = new_swath(seg, 64, 0, 0, 1'b1);
+    for (int k = 0; k < 3; k++)
+      for (int i = 0; i < 8; i++) begin
+        r = falling ? 7 - i : i;
+        trim = (r + k) % 4;
+        own_figure(gs, make_figure(64 * r + 2 * k + 1, 64 * r + 2 * k + 21, 0, 512 * (64 - trim) - 1, 0, 0, k[0], 32'(100 + 8 * k + r)),
+                   k == 2 && i == 7);
+      end
+    seal_swath(gs);
+    return seg;
+  endfunction
+
+  // Three 8-column swaths with 80 records in every tile. Each swath needs 56
+  // pool pages per partition, so the next one waits for pages that the drain
+  // hands back.
+  function automatic int pool_segment();
+    int seg;
+    int gs;
+    int xl;
+    seg = new_segment();
+    for (int s = 0; s < 3; s++) begin
+      gs = new_swath(seg, 8, 0, 0, s == 0);
+      for (int f = 0; f < 80; f++)
+        for (int h = 0; h < 2; h++)
+          for (int c = 0; c < 8; c++) begin
+            xl = 512 * c + 2 * ((f + 7 * s) % 40);
+            own_figure(gs, make_figure(256 * h, 256 * h + 256, xl, xl + 16 + f, 1, 1, 1'((f + s) & 1), 32'(s * 4096 + f * 16 + h * 8 + c)),
+                       f == 79 && h == 1 && c == 7);
+          end
+      seal_swath(gs);
+    end
+    return seg;
+  endfunction
+
   task automatic test_capacity();
     int first;
     int count;
+    int seg;
     load_cases("capacity", first, count);
     if (count < 2)
       fail("capacity case needs two segments");
@@ -1972,6 +2093,22 @@ module swb_tb;
         fail("capacity segment 2 drops no record");
       check_counters($sformatf("capacity segment %0d", seg - first + 1));
     end
+
+    // one pool page per tile, tails past page 31 in both halves of the table
+    for (int falling = 0; falling < 2; falling++) begin
+      seg = rounds_segment(falling);
+      reset_all();
+      set_run(SPREAD, 1'b0, 1'b0);
+      run_plain(seg);
+      check_counters($sformatf("three rounds, falling %0d", falling));
+    end
+
+    // pool pages handed back and taken again
+    seg = pool_segment();
+    reset_all();
+    set_run(SPREAD, 1'b0, 1'b0);
+    run_plain(seg);
+    check_counters("pool reuse");
   endtask
 
   task automatic test_boundary();
