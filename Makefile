@@ -5,7 +5,8 @@ SIGNOFF ?= signoff
 
 STAMP = $(PYTHON) scripts/stage_stamp.py
 
-.PHONY: all ci bench model part-synth part-floorplan part-place part-early part-picture top-synth clean-part
+.PHONY: all ci bench model part-synth part-floorplan part-place part-early part-picture top-synth clean-part \
+  part-cts part-route part-final part-abstract part-signoff
 
 all: part-place
 
@@ -66,14 +67,44 @@ part-picture: part-place
 	LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef LEF_FILES='$(PICTURE_LEFS)' DEF_FILE=$(PART_WORK)/3_place.def \
 	  PNG_FILE=build/flow/swb_part_placed.png klayout -zz -r scripts/layout_image.py
 
+# PARTITION BACK END
+# From the tree on, the flow's metrics are skipped and the hooks report instead.
+# scan_en reaches the clock through every ICG ahead of the ports' -reference_pin,
+# where report_checks -from is known not to finish.
+PART_BACK_ORFS = $(PART_ORFS) SKIP_REPORT_METRICS=1
+PART_BACK_SETTINGS = $(PART_SETTINGS) SKIP_REPORT_METRICS=1
+
+CTS_INPUTS = $(PART_WORK)/stamps/place $(wildcard flow/cts/*.tcl) flow/sdc/swb_part.sdc \
+  '$(PART_CONFIG)@CLOCK TREE$(comma)REPAIR'
+ROUTE_INPUTS = $(PART_WORK)/stamps/cts $(wildcard flow/route/*.tcl) $(PART_CONFIG)@ROUTING$(comma)REPAIR
+FINAL_INPUTS = $(PART_WORK)/stamps/route $(PART_CONFIG)@FINISHING
+
+part-cts: part-place
+	$(call stage,cts,$(PART_RESULTS)/4_cts.odb,$(CTS_INPUTS),$(PART_BACK_SETTINGS),\
+	  $(PART_BACK_ORFS) clean_cts && $(PART_BACK_ORFS) do-cts)
+
+part-route: part-cts
+	$(call stage,route,$(PART_RESULTS)/5_route.odb,$(ROUTE_INPUTS),$(PART_BACK_SETTINGS),\
+	  $(PART_BACK_ORFS) clean_route && $(PART_BACK_ORFS) do-route)
+
+part-final: part-route
+	$(call stage,final,$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds,$(FINAL_INPUTS),$(PART_BACK_SETTINGS),\
+	  $(PART_BACK_ORFS) clean_finish && $(PART_BACK_ORFS) do-finish && $(PART_BACK_ORFS) do-gds)
+
+# ABSTRACT
+# The top's abstract target already takes the most advanced partition
+# database, so once 6_final.odb exists it writes the routed views.
+part-abstract: part-final
+	$(MAKE) --no-print-directory -f flow/top.mk top-abstract PART_RESULTS=$(PART_RESULTS)
+
+part-signoff: part-final
+	$(SIGNOFF) run signoff/swb_part.toml
+
 clean-part:
 	rm -rf $(PART_WORK)
 
 # TOP
-# The top netlist with the partitions as black boxes is not built yet.
-top-synth:
-	@echo "top-synth: the top synthesis flow does not exist yet" >&2
-	@exit 1
+include flow/top.mk
 
 # SIGN-OFF AND CI
 # Mutants join this list once the testbench passes, and coverage at RTL freeze.

@@ -78,7 +78,12 @@
     "fakeram_256x128"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/swb_top/config.mk",
+    "sdc": [
+      "flow/sdc/swb_top.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -1,0 +1,28 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2 in the channels, M7 straps over the whole die, and the
+# M8 and M9 mesh that carries the supply, with the block pins on M9.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# The default V8 arrays break the deck's cut spacing, so the cut pitch is set.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# The partitions bring their supply out as M6 pins across their full width,
+# so the top M7 straps only need vias down to them. The default V6 arrays
+# stand too close for the deck's V6 spacing, so the cut pitch is set.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells swb_part \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

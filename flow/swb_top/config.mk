@@ -1,0 +1,64 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR = $(PROJECT_DIR)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = swb_top
+export DESIGN_NICKNAME = swb_top
+
+# SOURCES
+# The partition is a black box here, known only by its abstract views.
+PART_RTL_FILES = $(wildcard $(PROJECT_DIR)/rtl/swb_part*.sv $(PROJECT_DIR)/rtl/swb_sram_*.sv)
+TOP_RTL ?= $(PROJECT_DIR)/rtl/swb_pkg.sv \
+  $(filter-out $(PART_RTL_FILES) %/swb_pkg.sv, $(sort $(wildcard $(PROJECT_DIR)/rtl/swb_*.sv)))
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = $(FLOW_DIR)/sdc/swb_top.sdc
+export SWB_SDC = $(SDC_FILE)
+
+# LIBRARIES
+PART_VIEWS ?= $(PROJECT_DIR)/build/flow/swb_part_abstract
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PART_VIEWS)/swb_part.lef
+export ADDITIONAL_LIBS = $(PART_VIEWS)/swb_part_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/swb_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/swb_part_fast.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS = -noabc
+export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE :=
+
+# FLOORPLAN
+# Two rows of four partitions with channels of at most TOP_CHANNEL um all round.
+# The die follows the partition outline in the abstract LEF. Columns step in
+# whole sites and M5 tracks (0.432 um) and rows in whole rows (0.27 um), so
+# the channels come out a little under TOP_CHANNEL.
+export TOP_CHANNEL = 12
+PART_SIZE = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(PART_VIEWS)/swb_part.lef)
+TOP_DIE = $(shell echo $(PART_SIZE) | awk -v c=$(TOP_CHANNEL) '{ \
+  edge = int(c / 0.432) * 0.432; pitch = int(($$1 + c) / 0.432) * 0.432; \
+  row_gap = int(c / 0.27) * 0.27; \
+  printf "%.3f %.3f", 2 * edge + 3 * pitch + $$1, 2 * $$2 + 3 * row_gap }')
+CORE_EDGE = 1.08
+export DIE_AREA = 0 0 $(TOP_DIE)
+export CORE_AREA = $(CORE_EDGE) $(CORE_EDGE) \
+  $(shell echo $(TOP_DIE) | awk '{printf "%.3f %.3f", $$1 - $(CORE_EDGE), $$2 - $(CORE_EDGE)}')
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan/swb_top_floorplan.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_DIR)/floorplan/swb_top_tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/floorplan/swb_top_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

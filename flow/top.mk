@@ -1,0 +1,87 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 4
+SIGNOFF ?= signoff
+OPENROAD ?= openroad
+
+STAMP = $(PYTHON) scripts/stage_stamp.py
+comma := ,
+
+PART_RESULTS ?= build/flow/swb_part/results/asap7/swb_part/base
+PART_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: top-abstract top-synth top-floorplan top-place top-early clean-top
+
+# STAGE STAMPS
+# $(call top_stage,STAMP,OUTPUTS,INPUTS,SETTINGS,COMMAND) reruns COMMAND only
+# when the content of INPUTS or SETTINGS differs from the last successful run.
+define top_stage
+	@if $(STAMP) check $(1) --outputs $(2) --inputs $(3) --settings '$(4)'; then \
+	  echo "$(notdir $(1)): inputs unchanged, nothing to do"; \
+	else \
+	  $(5) && $(STAMP) write $(1) --inputs $(3) --settings '$(4)'; \
+	fi
+endef
+
+# PARTITION ABSTRACT
+# Views come from the most advanced partition database, unless ABSTRACT_DB names one.
+ABSTRACT_WORK = build/flow/swb_part_abstract
+ABSTRACT_DB ?= $(firstword $(wildcard $(addprefix $(PART_RESULTS)/,6_final.odb 4_cts.odb 3_place.odb 2_floorplan.odb)))
+ABSTRACT_VIEWS = $(ABSTRACT_WORK)/swb_part.lef \
+  $(foreach corner,slow typical fast,$(ABSTRACT_WORK)/swb_part_$(corner).lib)
+ABSTRACT_INPUTS = $(ABSTRACT_DB) $(wildcard flow/abstract/*)
+ABSTRACT_ENV = FLOW_HOME=$(FLOW_HOME) ABSTRACT_DB=$(abspath $(ABSTRACT_DB)) \
+  ABSTRACT_SPEF=$(abspath $(basename $(ABSTRACT_DB)).spef) \
+  ABSTRACT_SDC=$(CURDIR)/flow/abstract/swb_part_views.sdc
+ABSTRACT_OPENROAD = $(OPENROAD) -no_init -exit -threads $(NUM_CORES)
+
+# write_timing_model with several corners loaded gives every view the slow
+# clock-to-output, so each corner gets a session of its own. The flow uses
+# the slow and fast views, sign-off the typical one too.
+define abstract_views
+(cd $(ABSTRACT_WORK) && \
+$(ABSTRACT_ENV) ABSTRACT_LEF=swb_part.lef $(ABSTRACT_OPENROAD) $(CURDIR)/flow/abstract/write_lef.tcl > lef.log 2>&1 && \
+$(ABSTRACT_ENV) ABSTRACT_CORNER=slow ABSTRACT_LIB=swb_part_slow.lib $(ABSTRACT_OPENROAD) $(CURDIR)/flow/abstract/write_timing.tcl > slow.log 2>&1 && \
+$(ABSTRACT_ENV) ABSTRACT_CORNER=typical ABSTRACT_LIB=swb_part_typical.lib $(ABSTRACT_OPENROAD) $(CURDIR)/flow/abstract/write_timing.tcl > typical.log 2>&1 && \
+$(ABSTRACT_ENV) ABSTRACT_CORNER=fast ABSTRACT_LIB=swb_part_fast.lib $(ABSTRACT_OPENROAD) $(CURDIR)/flow/abstract/write_timing.tcl > fast.log 2>&1 && \
+grep -h FLW-0930 slow.log typical.log fast.log)
+endef
+
+top-abstract:
+	@test -n "$(ABSTRACT_DB)" || { echo "top-abstract: no partition database in $(PART_RESULTS)" >&2; exit 1; }
+	@mkdir -p $(ABSTRACT_WORK)
+	$(call top_stage,$(ABSTRACT_WORK)/stamps/views,$(ABSTRACT_VIEWS),$(ABSTRACT_INPUTS),$(abspath $(ABSTRACT_DB)),$(abstract_views))
+
+# TOP
+TOP_WORK = build/flow/swb_top
+TOP_CONFIG = flow/swb_top/config.mk
+TOP_RESULTS = $(TOP_WORK)/results/asap7/swb_top/base
+TOP_RTL = rtl/swb_pkg.sv $(filter-out rtl/swb_pkg.sv rtl/swb_part% rtl/swb_sram_%,$(sort $(wildcard rtl/swb_*.sv)))
+TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=. NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(PART_DONT_USE)'
+
+TOP_SYNTH_INPUTS = $(TOP_RTL) flow/synth.tcl flow/sdc/swb_top.sdc $(ABSTRACT_WORK)/swb_part_slow.lib \
+  $(TOP_CONFIG)@SOURCES$(comma)LIBRARIES$(comma)SYNTHESIS
+TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/stamps/synth $(ABSTRACT_VIEWS) $(wildcard flow/floorplan/swb_top_*.tcl) \
+  $(TOP_CONFIG)@FLOORPLAN
+TOP_PLACE_INPUTS = $(TOP_WORK)/stamps/floorplan $(TOP_CONFIG)@PLACEMENT flow/swb_top/report_place.tcl
+
+top-synth: top-abstract
+	@mkdir -p $(TOP_WORK)
+	$(call top_stage,$(TOP_WORK)/stamps/synth,$(TOP_RESULTS)/1_synth.odb,$(TOP_SYNTH_INPUTS),$(PART_DONT_USE),\
+	  $(TOP_ORFS) clean_synth && $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+top-floorplan: top-synth
+	$(call top_stage,$(TOP_WORK)/stamps/floorplan,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_FLOORPLAN_INPUTS),$(PART_DONT_USE),\
+	  $(TOP_ORFS) clean_floorplan && $(TOP_ORFS) do-floorplan)
+
+top-place: top-floorplan
+	$(call top_stage,$(TOP_WORK)/stamps/place,$(TOP_RESULTS)/3_place.odb,$(TOP_PLACE_INPUTS),$(PART_DONT_USE),\
+	  $(TOP_ORFS) clean_place && $(TOP_ORFS) do-place && $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/swb_top/report_place.tcl)
+
+top-early: top-place
+	$(SIGNOFF) run signoff/swb_top.toml --early $(TOP_RESULTS)/3_place.odb
+
+clean-top:
+	rm -rf $(TOP_WORK) $(ABSTRACT_WORK)
