@@ -107,8 +107,8 @@ clean-part:
 include flow/top.mk
 
 # SIGN-OFF AND CI
-# Mutants join this list once the testbench passes, and coverage at RTL freeze.
-CI_SIGNOFF_CHECKS = lock,design,bench
+# Coverage joins this list at RTL freeze.
+CI_SIGNOFF_CHECKS = lock,design,bench,mutants
 
 bench:
 	$(SIGNOFF) run signoff/swb_top.toml --only lock,design,bench

@@ -1,0 +1,76 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at
+the slow corner for setup and the fast corner for hold, in ps. Area is the
+standard-cell and macro area of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - part-place-1
+     - swb_part
+     - placement
+     - +166
+     - 0
+     - -12.7
+     - --
+     - --
+     - 8,428 (synthesis)
+     - `swb_part_place_1.rst`
+   * - top-place-1
+     - swb_top
+     - placement
+     - -182
+     - -58,600 (flow mode)
+     - -5.2
+     - --
+     - --
+     - 5,097 (top cells, synthesis)
+     - `swb_top_place_1.rst`
+   * - bench-1
+     - swb_top RTL
+     - bench (signoff --only lock,design,bench)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - below
+   * - mutants-1
+     - swb_top RTL
+     - mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - below
+
+Bench and mutants
+-----------------
+
+``bench-1`` at commit 93538a5: all ten runs pass; in_rate_pct 100,
+out_rate_pct 100, raster_out_rate_pct 92.02, first_record_cycles 9. The run
+before the credit refund (commit e69946a) gave in_rate_pct 99.32: a miss held
+its partition's FIFO credit for the whole round trip along the spine, so
+bursts of hits to one partition emptied its credits.
+
+``mutants-1`` (``signoff run signoff/swb_top.toml --only mutants``, RTL of
+22:10, 775 s): 27 of 30 caught over all modules, 17 of 20 in control logic.
+Survivors: a bit of an append tail-table entry stuck at 0, the fabric-side
+resend request, the lane's column-split flag, a lane pipeline enable, the lane
+skid width register and the append's fresh-page flag. The bench is being
+sharpened against them.
