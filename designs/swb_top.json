@@ -75,7 +75,8 @@
   "model": "model/swb_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "swb_part"
   ],
   "platform": "asap7",
   "flow": {

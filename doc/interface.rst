@@ -63,7 +63,9 @@ outstanding, the configuration is valid and the core is out of reset. A request
 is outstanding from the cycle it is accepted until the cycle after its last beat
 is taken, so ``rd_req_ready`` can fall for one cycle when a twelfth request and a
 last beat meet on one edge.
-``rd_rec_valid`` stays high, with data held, until the beat is taken.
+``rd_req_ready`` rises within three cycles of ``fig_tready`` after the first
+configuration. ``rd_rec_valid`` stays high, with data held, until the beat is
+taken.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -130,7 +132,9 @@ Offset   Name        Access  Reset       Fields
 0x040    ROW_SPLITS  RO      --          pieces emitted row by row, 16 bits, wraps
 =======  ==========  ======  ==========  ======================================================
 
-Reserved bits read 0. A read whose address phase falls in the data phase of a
+Reserved bits read 0. Before the first configuration, STATUS shows the reset
+values of WIDTH and HALO (64 and 0) with CFG_VALID low. A core reset alone
+leaves the ERROR bits as they are. A read whose address phase falls in the data phase of a
 write to the same register returns the new value.
 
 Registers from 0x020 on are core status. The core sends a snapshot of them to the

@@ -348,10 +348,13 @@ Throughput figures
 
 ``in_rate_pct`` is the share of core cycles, between the first and the last
 accepted beat of the workload run, in which ``fig_tvalid`` and ``fig_tready``
-were both high, with the source always valid. ``out_rate_pct`` is the share of
-cycles, per port, between that port's first and last beat of the drain window,
-in which a beat was transferred, averaged over the four ports, with
-``rd_rec_ready`` always high and requests in spread order.
+were both high, with the source always valid. ``out_rate_pct`` counts, per port and
+per swath, the cycles from that port's first beat of the swath to its last
+one, sums the beats and the cycles over the swaths, takes the share of cycles
+with a beat, and averages the shares over the four ports. The render side keeps
+twelve requests in flight on every port, in spread order, with
+``rd_rec_ready`` always high. Waiting for a swath to be binned lies outside
+every window.
 
 Configuration
 -------------

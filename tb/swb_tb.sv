@@ -1164,9 +1164,9 @@ module swb_tb;
     endcase
   endfunction
 
-  // Every column gets one duplicate, and one tile of the same column stays
-  // unrequested, so that the partition that owns the column still sees 8
-  // requests per column.
+  // Every column gets one duplicate, of its fullest tile, and its emptiest
+  // tile stays unrequested, so that the partition that owns the column still
+  // sees 8 requests per column.
   function automatic void add_errors(int gs, int n);
     int width;
     int skip_row;
@@ -1181,6 +1181,9 @@ module swb_tb;
         if (tile_count[gs * 512 + r * 64 + c] < tile_count[gs * 512 + skip_row * 64 + c])
           skip_row = r;
       dup_row = (skip_row + 1) % 8;
+      for (int r = 0; r < 8; r++)
+        if (r != skip_row && tile_count[gs * 512 + r * 64 + c] > tile_count[gs * 512 + dup_row * 64 + c])
+          dup_row = r;
       for (int p = 0; p < 4; p++)
         for (int i = req_word[p].size() - 1; i >= 0; i--) begin
           key = req_word[p][i];
@@ -2034,23 +2037,47 @@ module swb_tb;
     check_counters("after reload");
   endtask
 
-  // Three records in every tile of a 64-column swath, appended in rounds of
-  // one figure per tile row. The right end is pulled in by up to three
-  // columns, so that most figures end inside a band.
-  function automatic int rounds_segment(bit falling);
+  // A 64-column swath that fills all 88 pages of every partition. Filler
+  // figures in one tile row take the 24 bank pages and the first 32 pool pages,
+  // so the tiles of four other rows start on pool pages 56 to 87 and take a
+  // second record through their tail. The right end of those figures is pulled
+  // in by up to three columns, so that most of them end inside a band.
+  function automatic int tail_segment(bit low_rows);
     int seg;
     int gs;
+    int filler_row;
+    int y0;
     int r;
-    int trim;
     seg = new_segment();
     gs = new_swath(seg, 64, 0, 0, 1'b1);
-    for (int k = 0; k < 3; k++)
-      for (int i = 0; i < 8; i++) begin
-        r = falling ? 7 - i : i;
-        trim = (r + k) % 4;
-        own_figure(gs, make_figure(64 * r + 2 * k + 1, 64 * r + 2 * k + 21, 0, 512 * (64 - trim) - 1, 0, 0, k[0], 32'(100 + 8 * k + r)),
-                   k == 2 && i == 7);
+    filler_row = low_rows ? 7 : 0;
+    for (int j = 0; j < 56; j++) begin
+      y0 = 64 * filler_row + j % 40;
+      own_figure(gs, make_figure(y0, y0 + 1 + j % 23, j, 32767, 0, 0, j[0], 32'(200 + j)), 1'b0);
+    end
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < 4; i++) begin
+        r = low_rows ? i : 4 + i;
+        own_figure(gs, make_figure(64 * r + 2 * k + 1, 64 * r + 2 * k + 21, 0, 512 * (64 - (r + k) % 4) - 1, 0, 0, k[0],
+                                   32'(100 + 8 * k + r)),
+                   k == 1 && i == 3);
       end
+    seal_swath(gs);
+    return seg;
+  endfunction
+
+  // One piece in every band whose right edge leaves the record range, so it
+  // goes row by row.
+  function automatic int split_segment();
+    int seg;
+    int gs;
+    int c;
+    seg = new_segment();
+    gs = new_swath(seg, 64, 0, 0, 1'b1);
+    for (int p = 0; p < 8; p++) begin
+      c = 8 * p + 1;
+      own_figure(gs, make_figure(64 * p, 64 * p + 64, 512 * c, 512 * c + 2000, 0, 4, p[0], 32'(300 + p)), p == 7);
+    end
     seal_swath(gs);
     return seg;
   endfunction
@@ -2094,14 +2121,19 @@ module swb_tb;
       check_counters($sformatf("capacity segment %0d", seg - first + 1));
     end
 
-    // one pool page per tile, tails past page 31 in both halves of the table
-    for (int falling = 0; falling < 2; falling++) begin
-      seg = rounds_segment(falling);
+    // every page taken, late tails in both halves of the table
+    for (int low_rows = 0; low_rows < 2; low_rows++) begin
+      seg = tail_segment(low_rows);
       reset_all();
       set_run(SPREAD, 1'b0, 1'b0);
       run_plain(seg);
-      check_counters($sformatf("three rounds, falling %0d", falling));
+      check_counters($sformatf("late tails, low rows %0d", low_rows));
     end
+
+    seg = split_segment();
+    set_run(SPREAD, 1'b0, 1'b0);
+    run_plain(seg);
+    check_counters("row splits in every band");
 
     // pool pages handed back and taken again
     seg = pool_segment();
