@@ -141,9 +141,11 @@ Second review
      - A stopped partition clock loses record credits returned by the
        crossbar, and the partition starves.
      - high
-     - The partition's root gate stays open while any record credit is out,
-       and for 8 cycles after.
-     - ``workload`` and ``protocol`` with stalled ports
+     - The partition's root gate stays open while any record credit or any
+       render request is out, and for 8 cycles after.
+     - ``protocol``: port 0 is held stalled for 400 cycles with records in
+       the crossbar; with the gate enable cut to busy and figure and request
+       credits only, the run hangs and ``workload`` loses records
    * - S3
      - One drain directory forces an output gap at every swath change.
      - medium

@@ -543,6 +543,7 @@ module swb_tb;
   // Segment runner controls
   int run_order = SPREAD;
   bit run_backpressure = 1'b0;
+  bit run_long_stall = 1'b0;
   bit run_bubbles = 1'b0;
   bit run_send_figures = 1'b1;
   bit run_errors = 1'b0;
@@ -1310,10 +1311,17 @@ module swb_tb;
     rd_req_valid[q] = 1'b0;
   endtask
 
+  // A long stall of port 0 lets every partition go idle, so their root clock
+  // gates close while record credits are still out in the crossbar.
   task automatic ready_driver();
+    int cycle;
+    cycle = 0;
     while (!ports_done && !run_abort) begin
       if (run_backpressure)
         rd_rec_ready = 4'($urandom) | 4'($urandom);
+      if (run_long_stall && cycle >= 200 && cycle < 600)
+        rd_rec_ready[0] = 1'b0;
+      cycle++;
       sync_core();
     end
     rd_rec_ready = 4'hF;
@@ -1426,6 +1434,7 @@ module swb_tb;
     run_send_figures = 1'b1;
     run_errors = 1'b0;
     run_hold_swath = -1;
+    run_long_stall = 1'b0;
   endtask
 
   function automatic int segment_requests(int seg);
@@ -2192,6 +2201,7 @@ module swb_tb;
     held = 1'b0;
     for (int seg = first; seg < first + count; seg++) begin
       set_run(SHARED, 1'b1, 1'b1);
+      run_long_stall = seg == first;
       if (segment_swaths[seg] >= 2 && !held) begin
         run_hold_swath = segment_first_swath[seg] + 1;
         held = 1'b1;
