@@ -29,9 +29,6 @@ module swb_xbar
   output logic [PORTS-1:0]              rd_rec_empty
 );
 
-  localparam int REC_BODY = REC_CREDITS - 2;      // beside the input and head registers
-  localparam int REC_INDEX_W = $clog2(REC_BODY);
-  localparam int REC_COUNT_W = $clog2(REC_CREDITS + 1);
   localparam int QUEUE_BODY = PORT_OUTSTANDING - 1;
   localparam int QUEUE_INDEX_W = $clog2(QUEUE_BODY);
   localparam int QUEUE_COUNT_W = $clog2(QUEUE_BODY + 1);
@@ -40,7 +37,7 @@ module swb_xbar
     logic [REC_W-1:0] data;
     logic             last;
     logic             empty;
-    logic [1:0]       port;
+    logic [PORTS-1:0] port;                       // one-hot
   } record_t;
 
   typedef struct packed {
@@ -49,93 +46,98 @@ module swb_xbar
     logic             empty;
   } beat_t;
 
-  logic [PARTS-1:0]            front_valid;
-  record_t [PARTS-1:0]         front_record;
-  logic [PARTS-1:0]            take;
+  record_t [PARTS-1:0]         front_record;    // port field zero for no record
   logic [PORTS-1:0]            pull;
   logic [PORTS-1:0]            pull_record;     // pull from a partition, not a range beat
   logic [PORTS-1:0][2:0]       pull_part;
   logic [PARTS-1:0][PORTS-1:0] pull_by_part;
 
   // RECORD BUFFERS
-  // The input register is one of the six entries. While the head is empty the
-  // ports read the input register directly, which keeps the buffer out of the
-  // latency. When the body is full the input register holds its record, and no
-  // new record can arrive because every credit is then in use.
+  // A pull is registered and the head leaves one cycle later, so the port
+  // select and the buffer shift never share a cycle. While the pop is pending
+  // the ports see the entry behind the head.
   for (genvar p = 0; p < PARTS; p++) begin : g_part
-    logic                   in_valid;
-    record_t                in_record;
+    record_t                entry [REC_CREDITS];
+    logic [REC_CREDITS-1:0] filled;               // entry 0 is the head
+    logic                   pop_pending;
+    logic [REC_CREDITS-2:0] shift;                // pop_pending per entry
+    logic                   take;
+    logic [REC_CREDITS-1:0] kept;
+    logic [REC_CREDITS-1:0] write;
+    logic [REC_CREDITS-1:0] filled_next;
+    record_t                arriving;
+    record_t                head;
     logic                   head_valid;
-    record_t                head_record;
-    record_t                body [REC_BODY];
-    logic [REC_INDEX_W-1:0] body_read;
-    logic [REC_INDEX_W-1:0] body_write;
-    logic [REC_COUNT_W-1:0] body_count;
-    logic                   body_full;
-    logic                   body_pop;
-    logic                   body_push;
-    logic                   head_from_input;
-    logic                   input_leaves;
-    logic                   credit;
 
     for (genvar q = 0; q < PORTS; q++) begin : g_pull
       assign pull_by_part[p][q] = pull_record[q] & (pull_part[q] == 3'(p));
     end
 
-    assign take[p] = pull_by_part[p] != '0;
-    assign front_valid[p] = head_valid | in_valid;
-    assign front_record[p] = head_valid ? head_record : in_record;
+    // FRONT SEEN BY THE PORTS
+    assign head = pop_pending ? entry[1] : entry[0];
+    assign head_valid = pop_pending ? filled[1] : filled[0];
+    assign front_record[p].data = head.data;
+    assign front_record[p].last = head.last;
+    assign front_record[p].empty = head.empty;
+    assign front_record[p].port = head_valid ? head.port : '0;
 
-    assign body_full = body_count == REC_COUNT_W'(REC_BODY);
-    assign body_pop = head_valid & take[p] & (body_count != '0);
-    assign head_from_input = in_valid & (head_valid ? take[p] & (body_count == '0) : ~take[p]);
-    assign body_push = in_valid & head_valid & ~(take[p] & (body_count == '0)) & (~body_full | take[p]);
-    assign input_leaves = in_valid & (~head_valid | take[p] | ~body_full);
+    // SHIFT AND PUSH
+    assign kept = pop_pending ? filled >> 1 : filled;
+    assign write[0] = rec_valid[p] & ~kept[0];
+    for (genvar i = 1; i < REC_CREDITS; i++) begin : g_write
+      assign write[i] = rec_valid[p] & ~kept[i] & kept[i - 1];
+    end
+    assign filled_next = kept | write;
 
+    assign arriving.data = rec_data[p];
+    assign arriving.last = rec_last[p];
+    assign arriving.empty = rec_empty[p];
+    assign arriving.port = PORTS'(1) << rec_port[p];
+
+    assign take = pull_by_part[p] != '0;
+
+    // The pop is registered once for the ports and once per entry, so that no
+    // single register drives the whole buffer.
     always_ff @(posedge core_clk) begin
       if (rst) begin
-        in_valid <= 1'b0;
-        head_valid <= 1'b0;
-        body_read <= '0;
-        body_write <= '0;
-        body_count <= '0;
-        credit <= 1'b0;
+        filled <= '0;
+        pop_pending <= 1'b0;
+        shift <= '0;
       end
       else begin
-        in_valid <= rec_valid[p] | (in_valid & ~input_leaves);
-        if (head_valid)
-          head_valid <= ~take[p] | (body_count != '0) | in_valid;
-        else
-          head_valid <= in_valid & ~take[p];
-        if (body_pop)
-          body_read <= (body_read == REC_INDEX_W'(REC_BODY - 1)) ? '0 : body_read + 1'b1;
-        if (body_push)
-          body_write <= (body_write == REC_INDEX_W'(REC_BODY - 1)) ? '0 : body_write + 1'b1;
-        body_count <= body_count + REC_COUNT_W'(body_push) - REC_COUNT_W'(body_pop);
-        credit <= take[p];
+        filled <= filled_next;
+        pop_pending <= take;
+        shift <= {(REC_CREDITS - 1){take}} & filled_next[REC_CREDITS-1:1];
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      if (rec_valid[p])
-        in_record <= {rec_data[p], rec_last[p], rec_empty[p], rec_port[p]};
-      if (body_pop)
-        head_record <= body[body_read];
-      else if (head_from_input)
-        head_record <= in_record;
-      if (body_push)
-        body[body_write] <= in_record;
+    for (genvar i = 0; i < REC_CREDITS; i++) begin : g_entry
+      if (i < REC_CREDITS - 1) begin : g_shift
+        always_ff @(posedge core_clk) begin
+          if (write[i])
+            entry[i] <= arriving;
+          else if (shift[i])
+            entry[i] <= entry[i + 1];
+        end
+      end
+      else begin : g_last
+        always_ff @(posedge core_clk) begin
+          if (write[i])
+            entry[i] <= arriving;
+        end
+      end
     end
 
-    assign rec_credit[p] = credit;
-    assign rec_busy[p] = in_valid | head_valid | credit;
+    assign rec_credit[p] = pop_pending;
+    assign rec_busy[p] = filled[0];
 
     // CHECKS
     always @(posedge core_clk) begin
       if (~rst) begin
-        a_buffer_room: assert (REC_COUNT_W'(in_valid) + REC_COUNT_W'(head_valid) + body_count <= REC_COUNT_W'(REC_CREDITS));
-        a_body_room: assert (~body_push | body_pop | ~body_full);
-        a_input_free: assert (~rec_valid[p] | ~in_valid | input_leaves);
+        a_buffer_room: assert (~rec_valid[p] | ~kept[REC_CREDITS - 1]);
+        a_pop_head: assert (~pop_pending | filled[0]);
+        a_shift: assert (shift == ({(REC_CREDITS - 1){pop_pending}} & filled[REC_CREDITS-1:1]));
+        a_one_pull: assert ((pull_by_part[p] & (pull_by_part[p] - 1'b1)) == '0);
       end
     end
   end
@@ -196,7 +198,7 @@ module swb_xbar
     logic [1:0] stage_count;
 
     assign candidate = front_record[part];
-    assign match = front_valid[part] & (candidate.port == 2'(q));
+    assign match = candidate.port[q];
     assign pull[q] = valid & (stage_count != 2'd3) & (range | match);
     assign pull_record[q] = pull[q] & ~range;
     assign pull_part[q] = part;
@@ -285,7 +287,6 @@ module swb_xbar
     // CHECKS
     always @(posedge core_clk) begin
       if (~rst) begin
-        a_port_field: assert (~pull[q] | range | (candidate.port == 2'(q)));
         a_queue_room: assert (~body_push | body_pop | (body_count < QUEUE_COUNT_W'(QUEUE_BODY)));
       end
     end
