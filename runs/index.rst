@@ -38,6 +38,26 @@ standard-cell and macro area of the level.
      - --
      - 5,097 (top cells, synthesis)
      - `swb_top_place_1.rst`
+   * - part-place-2
+     - swb_part
+     - placement
+     - +236 (func), +72 (flow)
+     - 0
+     - -15.3
+     - --
+     - --
+     - 57.5% of 15,444
+     - `swb_part_place_2.rst`
+   * - top-place-2
+     - swb_top
+     - placement
+     - -156
+     - -4,510
+     - -5.2
+     - --
+     - --
+     - 5,890 (top cells)
+     - `swb_top_place_2.rst`
    * - bench-1
      - swb_top RTL
      - bench (signoff --only lock,design,bench)
@@ -68,9 +88,16 @@ before the credit refund (commit e69946a) gave in_rate_pct 99.32: a miss held
 its partition's FIFO credit for the whole round trip along the spine, so
 bursts of hits to one partition emptied its credits.
 
-``mutants-1`` (``signoff run signoff/swb_top.toml --only mutants``, RTL of
-22:10, 775 s): 27 of 30 caught over all modules, 17 of 20 in control logic.
-Survivors: a bit of an append tail-table entry stuck at 0, the fabric-side
-resend request, the lane's column-split flag, a lane pipeline enable, the lane
-skid width register and the append's fresh-page flag. The bench is being
-sharpened against them.
+``mutants-1`` (``signoff run signoff/swb_top.toml --only mutants``, 775 s):
+27 of 30 caught over all modules, 17 of 20 in control logic. Survivors: a bit
+of an append tail-table entry stuck at 0, the fabric-side resend request, the
+lane's column-split flag, a lane pipeline enable, the lane skid width register
+and the append's fresh-page flag.
+
+``mutants-2`` after the bench gained its own swaths for page reuse, pool
+tails, band ends and row splits in every partition: 29 of 30 and 18 of 20. In
+the clean-clone CI run of 81f7668 the mutants check passed in 603 s. The
+survivors left are the one-cycle length of COMMIT.BUSY (swb_regs, not fixed by
+the specification to the cycle), a lane corner-register enable whose data is
+gated by its valid flag, and the lane's skid width load, for which no input
+was found that reaches it.

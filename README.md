@@ -15,27 +15,29 @@ around a top spine.
 The design is **not signed off**. Closed so far: the specification, the
 protocol models, the RTL, the testbench and the flow through placement at both
 levels. Open: clock trees, routing, sign-off at every level, the kit update and
-its ECO. Figures below come from commit `9a0842a` and the runs named with them.
+its ECO. Figures below come from commit `f559c2d` (run records in `runs/` name
+their own commits).
 
 ## Targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +166 ps, top -182 ps, both at placement | part-place-1, top-place-1 |
-| Hold at FF | slack >= 0 | -12.7 ps (partition), -5.2 ps (top), before any tree or hold repair | part-place-1, top-place-1 |
-| Fabric clock | 2.5 ns, asynchronous | constrained; no path reported failing | top-place-1 |
-| Scan shift | 10 ns, chains <= 500 flops | partition +3.9 ns setup at placement; 24 chains of about 413 flops each since 99e6f28 (the run measured 619 with 16) | part-place-1 |
-| Setup / hold uncertainty | 3% / 8 ps | in both SDCs; early sign-off sdc check passes | part-place-1 |
-| Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC, early sign-off sdc check passes on a scratch copy of the current configuration | top-place-1 |
-| Partition utilization, aspect | 54%, 1.6:1 | 54.9% before scan, 59.1% placed; 1.599 | part-place-1 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +236 ps, top -156 ps (crossbar), both at placement | part-place-2, top-place-2 |
+| Hold at FF | slack >= 0 | -15.3 ps (partition), -5.2 ps (top), before any tree or hold repair | part-place-2, top-place-2 |
+| Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-2 |
+| Scan shift | 10 ns, chains <= 500 flops | partition +4.0 ns setup at placement, 24 chains, longest 403 flops; top chains not stitched yet | part-place-2 |
+| Setup / hold uncertainty | 3% / 8 ps | in both SDCs; early sign-off sdc check passes at both levels | CI run of 81f7668 |
+| Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | CI run of 81f7668 |
+| Partition utilization, aspect | 54%, 1.6:1 | 54.9% before scan, 57.5% placed; 1.599 | part-place-2 |
 | Top channels | <= 12 um | 11.664 to 11.88 um | top-place-1 |
-| SLVT share | <= 28% of cells | partition 5.1% placed, top 9.5% synthesized | part-place-1, top-place-1 |
+| SLVT share | <= 28% of cells | partition 5.1% placed (part-place-1), top 9.5% synthesized (top-place-1); no script counts it yet | part-place-1, top-place-1 |
 | Core skew across the hierarchy | <= 100 ps | not measured (no clock tree yet) | -- |
 | Idle power | <= 15% of full load | not measured | -- |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | not measured | -- |
-| Request to first record | <= 11 cycles | 9 | bench, workload and latency runs at 93538a5 |
-| Input rate | one figure per cycle | in_rate_pct 100 | bench, workload run at 93538a5 |
-| Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | bench at 93538a5 |
+| Request to first record | <= 11 cycles | 9 | bench, latency run at f559c2d |
+| Input rate | one figure per cycle | in_rate_pct 100 | bench, workload run at f559c2d |
+| Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | bench at f559c2d |
+| Testbench strength | 26 of 30 and 14 of 20 mutants | 29 of 30, 18 of 20 | mutants-2 |
 | Size | about 230,000 placed cells, 24 SRAMs | partition about 39,000 synthesized (plan 27,000), top 36,796 (plan 14,000): about 350,000 in all; 24 SRAMs | part-place-1, top-place-1 |
 | Kit update ECO | every target met, <= 10% cells changed | not started | -- |
 
@@ -79,7 +81,11 @@ inputs changes.
 ## Open items
 
 - Clock trees, routing and full sign-off at both levels.
-- The top misses setup by 182 ps at placement in the crossbar's select path.
-- The top placement predates the partition's 24 chains and must be rebuilt.
+- The top misses setup by 156 ps at placement in the crossbar's pull path,
+  which crosses the die twice (runs/swb_top_place_2.rst); the goal at
+  placement is -56 ps.
+- The top's own scan chains are not swapped or stitched.
+- The partition's planned size (27,000 cells) and the top's (14,000) are far
+  below what the RTL needs; the locked size settings are twice the estimates.
 - Skew, idle power, IR drop and flat timing scripts are not written.
 - The kit update and its ECO.
