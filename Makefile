@@ -76,8 +76,8 @@ PART_BACK_SETTINGS = $(PART_SETTINGS) SKIP_REPORT_METRICS=1
 
 CTS_INPUTS = $(PART_WORK)/stamps/place $(wildcard flow/cts/*.tcl) flow/sdc/swb_part.sdc \
   '$(PART_CONFIG)@CLOCK TREE$(comma)REPAIR'
-ROUTE_INPUTS = $(PART_WORK)/stamps/cts $(wildcard flow/route/*.tcl) $(PART_CONFIG)@ROUTING$(comma)REPAIR
-FINAL_INPUTS = $(PART_WORK)/stamps/route $(PART_CONFIG)@FINISHING
+ROUTE_INPUTS = $(PART_WORK)/stamps/cts flow/route/pre_detail_route.tcl $(PART_CONFIG)@ROUTING$(comma)REPAIR
+FINAL_INPUTS = $(PART_WORK)/stamps/route flow/route/final_corners.tcl $(PART_CONFIG)@FINISHING
 
 part-cts: part-place
 	$(call stage,cts,$(PART_RESULTS)/4_cts.odb,$(CTS_INPUTS),$(PART_BACK_SETTINGS),\
@@ -92,10 +92,10 @@ part-final: part-route
 	  $(PART_BACK_ORFS) clean_finish && $(PART_BACK_ORFS) do-finish && $(PART_BACK_ORFS) do-gds)
 
 # ABSTRACT
-# The top's abstract target already takes the most advanced partition
-# database, so once 6_final.odb exists it writes the routed views.
+# The top's abstract target takes the most advanced partition database, which
+# it finds when make starts, so it runs in a make of its own after part-final.
 part-abstract: part-final
-	$(MAKE) --no-print-directory -f flow/top.mk top-abstract PART_RESULTS=$(PART_RESULTS)
+	$(MAKE) --no-print-directory top-abstract
 
 part-signoff: part-final
 	$(SIGNOFF) run signoff/swb_part.toml

@@ -101,3 +101,9 @@ survivors left are the one-cycle length of COMMIT.BUSY (swb_regs, not fixed by
 the specification to the cycle), a lane corner-register enable whose data is
 gated by its valid flag, and the lane's skid width load, for which no input
 was found that reaches it.
+
+At the last commit of the session (f559c2d plus documents), ``signoff run
+signoff/swb_top.toml --only lock,design,bench,mutants`` passed: all ten bench
+runs, mutants 29 of 30 and 18 of 20, in 758 s for the mutants. ``signoff run
+signoff/swb_top.toml --early`` on the top netlist of run ``top-place-2``
+passed exceptions, constrained and sdc.

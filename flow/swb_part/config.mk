@@ -56,6 +56,20 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan/stitch_scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export SCAN_CHAIN_LIMIT = 500
 
+# CLOCK TREE
+# The stock repair after the tree runs on the SDC as read with ideal clocks.
+# It is skipped, and the POST hook reads the SDC again and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SWB_PART_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl
+
+# ROUTING
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/pre_detail_route.tcl
+
+# FINISHING
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/route/final_corners.tcl
+
 # REPAIR
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
