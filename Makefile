@@ -70,13 +70,13 @@ part-picture: part-place
 # PARTITION BACK END
 # From the tree on, the flow's metrics are skipped and the hooks report instead.
 # scan_en reaches the clock through every ICG ahead of the ports' -reference_pin,
-# where report_checks -from is known not to finish.
+# where report_checks -from may never finish.
 PART_BACK_ORFS = $(PART_ORFS) SKIP_REPORT_METRICS=1
 PART_BACK_SETTINGS = $(PART_SETTINGS) SKIP_REPORT_METRICS=1
 
 CTS_INPUTS = $(PART_WORK)/stamps/place $(wildcard flow/cts/*.tcl) flow/sdc/swb_part.sdc \
   '$(PART_CONFIG)@CLOCK TREE$(comma)REPAIR'
-ROUTE_INPUTS = $(PART_WORK)/stamps/cts flow/route/pre_detail_route.tcl $(PART_CONFIG)@ROUTING$(comma)REPAIR
+ROUTE_INPUTS = $(PART_WORK)/stamps/cts flow/route/fastroute.tcl flow/route/pre_detail_route.tcl $(PART_CONFIG)@ROUTING$(comma)REPAIR
 FINAL_INPUTS = $(PART_WORK)/stamps/route flow/route/final_corners.tcl $(PART_CONFIG)@FINISHING
 
 part-cts: part-place

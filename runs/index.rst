@@ -58,6 +58,16 @@ standard-cell and macro area of the level.
      - --
      - 5,890 (top cells)
      - `swb_top_place_2.rst`
+   * - part-route-1
+     - swb_part (RTL of 99e6f28)
+     - global route; detailed route stopped unfinished
+     - +0.2
+     - --
+     - +13.3
+     - 0
+     - 15,510 markers after the first pass
+     - 67% utilization
+     - `swb_part_first_route.rst`
    * - bench-1
      - swb_top RTL
      - bench (signoff --only lock,design,bench)

@@ -45,8 +45,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 941 "[llength $leaves] ungated leaves in the register tree."
 
 # RAM CLOCK PINS
-foreach entry $::ram_clock_pins {
-  lassign $entry ram_name old_net_name
+foreach ram_name $::ram_clock_pins {
   set pin [[$block findInst $ram_name] findITerm clk]
   lassign [center [$pin getBBox]] pin_x pin_y
   set best ""

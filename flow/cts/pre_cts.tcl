@@ -14,7 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend ::ram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
   $pin disconnect
+  lappend ::ram_clock_pins [$inst getName]
 }
 utl::info FLW 940 "Took [llength $::ram_clock_pins] RAM clock pins off the clock net."

@@ -65,6 +65,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl
 
 # ROUTING
+export FASTROUTE_TCL = $(FLOW_DIR)/route/fastroute.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/pre_detail_route.tcl
 
 # FINISHING
