@@ -76,7 +76,7 @@ PART_BACK_SETTINGS = $(PART_SETTINGS) SKIP_REPORT_METRICS=1
 
 CTS_INPUTS = $(PART_WORK)/stamps/place $(wildcard flow/cts/*.tcl) flow/sdc/swb_part.sdc \
   '$(PART_CONFIG)@CLOCK TREE$(comma)REPAIR'
-ROUTE_INPUTS = $(PART_WORK)/stamps/cts flow/route/fastroute.tcl flow/route/pre_detail_route.tcl $(PART_CONFIG)@ROUTING$(comma)REPAIR
+ROUTE_INPUTS = $(PART_WORK)/stamps/cts flow/route/fastroute.tcl $(PART_CONFIG)@ROUTING$(comma)REPAIR
 FINAL_INPUTS = $(PART_WORK)/stamps/route flow/route/final_corners.tcl $(PART_CONFIG)@FINISHING
 
 part-cts: part-place

@@ -404,6 +404,11 @@ transfer: ``fig_tready``, ``rd_req_ready`` and ``rd_rec_valid`` are low in core
 reset, and in fabric reset the AHB slave ignores address phases, drives
 ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY.
 
+Outputs that a reset defines hold their reset values from the second rising
+edge of its clock with the pin low: a pin that is already low at power-on
+asserts the synchronizer only at the first edge, and the logic takes the reset
+at the next. Before that the outputs are undefined.
+
 A reset ends for its logic two rising edges of its clock after the pin rises,
 when the synchronizer releases. The AHB slave takes transfers from the third
 rising ``fab_clk`` edge after ``fab_rst_n`` rises, and ignores one made earlier

@@ -45,6 +45,16 @@ module swb_part_append
   output logic                           busy
 );
 
+  // Simulation only: the checks start once the reset has acted, since the
+  // state before it is undefined. Synthesis removes the checks, and with
+  // them this flag.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // Page code: bit 6 marks a pool page with its index in 5:0. A bank page
   // carries its word page 8 to 31, so record word 64 + 8p + offset is just
   // {code[4:0], offset} and no adder sits behind the allocation.
@@ -407,11 +417,11 @@ module swb_part_append
   assign busy = u_valid || t_valid || w_valid || p_valid || pair_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !take_bank || (bank_next >= 6'd8 && bank_next <= 6'd31));
-  assert property (@(posedge clk) disable iff (rst) !take_pool || pool_next_valid);
-  assert property (@(posedge clk) disable iff (rst) pool_next_valid == (pool_free != '0));
-  assert property (@(posedge clk) disable iff (rst) pool_free + pool_owned <= 7'(POOL_PAGES));
-  assert property (@(posedge clk) disable iff (rst) !queue_push || queue_count < 7'(POOL_PAGES));
-  assert property (@(posedge clk) disable iff (rst) !store || !bank_loaded[binning_parity]);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !take_bank || (bank_next >= 6'd8 && bank_next <= 6'd31));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !take_pool || pool_next_valid);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) pool_next_valid == (pool_free != '0));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) pool_free + pool_owned <= 7'(POOL_PAGES));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !queue_push || queue_count < 7'(POOL_PAGES));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !store || !bank_loaded[binning_parity]);
 
 endmodule

@@ -47,6 +47,16 @@ module swb_part_drain
   output logic                           busy
 );
 
+  // Simulation only: the checks start once the reset has acted, since the
+  // state before it is undefined. Synthesis removes the checks, and with
+  // them this flag.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   localparam int OUT_DEPTH = 4;
 
   // BEAT SOURCES
@@ -557,13 +567,13 @@ module swb_part_drain
                 out_count != '0 || rec_valid || free_valid || drained;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !look_valid || queue_count < 5'(RQ_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) queue_empty || hold_valid);
-  assert property (@(posedge clk) disable iff (rst) inflight == out_count + {2'b00, a_valid} + {2'b00, d_valid});
-  assert property (@(posedge clk) disable iff (rst) !out_push || out_count < 3'(OUT_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !rec_credit || credits < 3'(REC_CREDITS) || send);
-  assert property (@(posedge clk) disable iff (rst) !bank_read[0] || loaded[0]);
-  assert property (@(posedge clk) disable iff (rst) !bank_read[1] || loaded[1]);
-  assert property (@(posedge clk) disable iff (rst) !load || !loaded[load_parity]);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !look_valid || queue_count < 5'(RQ_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) queue_empty || hold_valid);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) inflight == out_count + {2'b00, a_valid} + {2'b00, d_valid});
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !out_push || out_count < 3'(OUT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !rec_credit || credits < 3'(REC_CREDITS) || send);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !bank_read[0] || loaded[0]);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !bank_read[1] || loaded[1]);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !load || !loaded[load_parity]);
 
 endmodule

@@ -33,6 +33,16 @@ module swb_part_filter
   output logic                busy
 );
 
+  // Simulation only: the checks start once the reset has acted, since the
+  // state before it is undefined. Synthesis removes the checks, and with
+  // them this flag.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   typedef struct packed {
     logic [BC_FIG_W-1:0] fig;
     logic [2:0]          r0;
@@ -165,7 +175,7 @@ module swb_part_filter
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst && write) begin
+    if (!rst && checks_on && write) begin
       assert (!full);
     end
   end

@@ -25,6 +25,16 @@ module swb_part_mem
   output logic [2*REC_W-1:0]      pool_rdata
 );
 
+  // Simulation only: the checks start once the reset has acted, since the
+  // state before it is undefined. Synthesis removes the checks, and with
+  // them this flag.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   logic [1:0] append_owner;
   logic [1:0] bank_ce;
   logic [1:0] bank_we;
@@ -74,9 +84,9 @@ module swb_part_mem
   );
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !append_req || append_owner[append_parity]);
-  assert property (@(posedge clk) disable iff (rst) !(drain_bank_read[0] && append_owner[0]));
-  assert property (@(posedge clk) disable iff (rst) !(drain_bank_read[1] && append_owner[1]));
-  assert property (@(posedge clk) disable iff (rst) !(pair_we && drain_pool_read));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !append_req || append_owner[append_parity]);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(drain_bank_read[0] && append_owner[0]));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(drain_bank_read[1] && append_owner[1]));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(pair_we && drain_pool_read));
 
 endmodule

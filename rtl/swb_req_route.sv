@@ -33,6 +33,16 @@ module swb_req_route
   output logic                             busy         // requests outstanding
 );
 
+  // Simulation only: the checks start once the reset has acted, since the
+  // state before it is undefined. Synthesis removes the checks, and with
+  // them this flag.
+  bit checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   localparam int BODY = PORT_OUTSTANDING - 1;
   localparam int QUEUE_INDEX_W = $clog2(BODY);
   localparam int QUEUE_COUNT_W = $clog2(PORT_OUTSTANDING + 1);
@@ -212,7 +222,7 @@ module swb_req_route
 
     // CHECKS
     always @(posedge core_clk) begin
-      if (~rst) begin
+      if (~rst & checks_on) begin
         a_body_room: assert (~body_push | body_pop | (body_count < QUEUE_COUNT_W'(BODY)));
         a_done_outstanding: assert (~tile_done[q] | (outstanding != '0));
         a_outstanding_limit: assert (outstanding <= QUEUE_COUNT_W'(PORT_OUTSTANDING));
@@ -388,7 +398,7 @@ module swb_req_route
 
     // CHECKS
     always @(posedge core_clk) begin
-      if (~rst) begin
+      if (~rst & checks_on) begin
         a_credit: assert (~granted[p] | (credit_count != '0));
         a_credit_limit: assert (credit_count <= 5'(RQ_DEPTH));
       end

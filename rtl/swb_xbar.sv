@@ -29,6 +29,16 @@ module swb_xbar
   output logic [PORTS-1:0]              rd_rec_empty
 );
 
+  // Simulation only: the checks start once the reset has acted, since the
+  // state before it is undefined. Synthesis removes the checks, and with
+  // them this flag.
+  bit checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   localparam int QUEUE_BODY = PORT_OUTSTANDING - 1;
   localparam int QUEUE_INDEX_W = $clog2(QUEUE_BODY);
   localparam int QUEUE_COUNT_W = $clog2(QUEUE_BODY + 1);
@@ -133,7 +143,7 @@ module swb_xbar
 
     // CHECKS
     always @(posedge core_clk) begin
-      if (~rst) begin
+      if (~rst & checks_on) begin
         a_buffer_room: assert (~rec_valid[p] | ~kept[REC_CREDITS - 1]);
         a_pop_head: assert (~pop_pending | filled[0]);
         a_shift: assert (shift == ({(REC_CREDITS - 1){pop_pending}} & filled[REC_CREDITS-1:1]));
@@ -286,7 +296,7 @@ module swb_xbar
 
     // CHECKS
     always @(posedge core_clk) begin
-      if (~rst) begin
+      if (~rst & checks_on) begin
         a_queue_room: assert (~body_push | body_pop | (body_count < QUEUE_COUNT_W'(QUEUE_BODY)));
       end
     end

@@ -686,13 +686,17 @@ module swb_tb;
       core_reset_edges++;
     else
       core_reset_edges = 0;
+    // The synchronizer asserts at the first edge with the pin low when the
+    // pin was already low at power-on, and the outputs take their reset
+    // values at the second. This monitor reads the values from before the
+    // edge, so it judges them from the third edge on.
     if (core_reset_edges >= 2) begin
       core_checks_on = 1'b1;
-      if (fig_tready)
+      if (core_reset_edges >= 3 && fig_tready)
         fail("fig_tready high in core reset");
-      if (rd_req_ready != 4'b0)
+      if (core_reset_edges >= 3 && rd_req_ready != 4'b0)
         fail("rd_req_ready high in core reset");
-      if (rd_rec_valid != 4'b0)
+      if (core_reset_edges >= 3 && rd_rec_valid != 4'b0)
         fail("rd_rec_valid high in core reset");
       if (core_reset_edges == 2)
         core_reset_acted();
@@ -777,9 +781,10 @@ module swb_tb;
     if (fab_reset_edges >= 2) begin
       fab_checks_on = 1'b1;
       ahb_phase = 0;
-      if (!ahb_hreadyout || ahb_hresp)
+      // Judged from the third edge, as in the core monitor.
+      if (fab_reset_edges >= 3 && (!ahb_hreadyout || ahb_hresp))
         fail("AHB slave not ready and OKAY in fabric reset");
-      if (ahb_irq)
+      if (fab_reset_edges >= 3 && ahb_irq)
         fail("ahb_irq high in fabric reset");
     end else if (fab_checks_on) begin
       case (ahb_phase)

@@ -66,11 +66,15 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl
 
 # ROUTING
 export FASTROUTE_TCL = $(FLOW_DIR)/route/fastroute.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/pre_detail_route.tcl
+# Fill and decaps go in after detailed routing, at the flow's own fill step:
+# placed before it (run part-route-1) they left the router 15,510 markers after
+# its first pass. Their M1 obstructions lie inside the cells, and the router's
+# wires start on M2.
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/route/final_corners.tcl
 
 # REPAIR
-export HOLD_SLACK_MARGIN = 15
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
