@@ -32,15 +32,17 @@ def write_models(directory, flop_delay_ns=None):
     text = "\n".join(read(os.path.join(CELL_DIR, name)) for name in CELL_FILES)
 
     # Only RVT models ship. Each other flavour is the same text under its own
-    # suffix, and the UDPs may be defined once only.
-    primitives = "\n".join(PRIMITIVE.findall(text))
+    # suffix. Every file repeats the UDPs, which may be defined once only.
+    primitives = {}
+    for body in PRIMITIVE.findall(text):
+        primitives.setdefault(body.split("(")[0].split()[1], body)
     cells = PRIMITIVE.sub("", text)
     if flop_delay_ns is not None:
         cells = FLOP_OUTPUT.sub(rf"\1buf #({flop_delay_ns}) (\2, \3);", cells)
     flavours = [cells.replace("_ASAP7_75t_R", f"_ASAP7_75t_{vt}") for vt in THRESHOLDS]
     cell_path = os.path.join(directory, "asap7_cells.v")
     with open(cell_path, "w") as handle:
-        handle.write(primitives + "\n" + "\n".join(flavours))
+        handle.write("\n".join(primitives.values()) + "\n" + "\n".join(flavours))
 
     # Icarus cannot parse the RAM models' specify blocks, which hold only
     # zero delays and timing checks.
