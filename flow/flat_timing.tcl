@@ -81,7 +81,7 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 puts "flat_timing: worst_slack $side [format %.1f [worst_slack -$side]]"
 puts "flat_timing: total_negative_slack $side [format %.1f [total_negative_slack -$side]]"
-report_checks -path_delay $side -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+report_checks -path_delay $side -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} -digits 1 \
   > $::env(FLAT_REPORTS)/${corner}_paths.rpt
 report_clock_latency -clock core_clk > $::env(FLAT_REPORTS)/${corner}_latency.rpt
 

@@ -68,6 +68,16 @@ standard-cell and macro area of the level.
      - 15,510 markers after the first pass
      - 67% utilization
      - `swb_part_first_route.rst`
+   * - flat-1
+     - swb_top flat, eight copies of swb_part
+     - top placed (top-place-2), partition tree (part-route-1); estimated parasitics
+     - -11,724
+     - -13,657,575
+     - -7,540
+     - --
+     - --
+     - --
+     - `sim_checks_1.rst`
    * - bench-1
      - swb_top RTL
      - bench (signoff --only lock,design,bench)

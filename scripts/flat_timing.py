@@ -4,6 +4,7 @@ import re
 import subprocess
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SKEW_LIMIT_PS = 100.0
 FIGURE = re.compile(r"^flat_timing: (\w+)\s*(.*)$")
 
@@ -24,7 +25,8 @@ def session(args, corner):
                        FLAT_BLOCK_SPEF=args.block_spef or "",
                        FLAT_SDC=args.sdc,
                        FLAT_REPORTS=reports)
-    command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", "flow/flat_timing.tcl"]
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+               os.path.join(ROOT, "flow", "flat_timing.tcl")]
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment,
@@ -114,9 +116,9 @@ def main():
                 unannotated, loaded, partial = (int(field) for field in annotation[:3])
                 good = loaded == 0 and partial == 0
                 failed += not good
+                examples = f" ({' '.join(annotation[3:])})" if loaded else ""
                 print(f"{'PASS' if good else 'FAIL'}  flat parasitics ({corner}): {unannotated} drivers "
-                      f"without parasitics, {loaded} of them with loads {' '.join(annotation[3:])}, "
-                      f"{partial} partly annotated")
+                      f"without parasitics, {loaded} of them with loads{examples}, {partial} partly annotated")
 
         if slack is None or tns is None:
             print(f"FAIL  flat {check} ({corner}): no slack in {detail}")

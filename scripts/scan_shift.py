@@ -6,6 +6,8 @@ import sys
 
 from cell_models import write_models
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
 # Flops get a clock-to-output delay in the run-time models. With zero-delay
 # cells, a flop behind more clock buffers or a gate than the flop before it in
 # the chain would take the new value in the same edge.
@@ -37,8 +39,11 @@ def trace(verdicts, db, work, name, timeout, block_tables=()):
     netlist = os.path.join(work, f"{name}.v")
     table = os.path.join(work, f"{name}_chains.txt")
     log = os.path.join(work, f"{name}_chains.log")
-    command = ["openroad", "-no_init", "-threads", "1", "-exit", "-python", "scripts/scan_chains.py",
-               "--db", db, "--netlist", netlist, "--table", table]
+    for stale in (netlist, table):
+        if os.path.exists(stale):
+            os.remove(stale)
+    command = ["openroad", "-no_init", "-threads", "1", "-exit", "-python",
+               os.path.join(ROOT, "scripts", "scan_chains.py"), "--db", db, "--netlist", netlist, "--table", table]
     for entry in block_tables:
         command += ["--block-table", entry]
     error = run(command, log, timeout)
@@ -106,7 +111,8 @@ def main():
     models = write_models(os.path.join(args.work, "models"), FLOP_DELAY_NS)
     image = os.path.join(args.work, "scan.vvp")
     defines = ["-DSCAN_TOP"] if top == "swb_top" else []
-    sources = ["tb/swb_scan_tb.sv", netlist] + ([block_netlist] if block_netlist else []) + models
+    bench = os.path.join(ROOT, "tb", "swb_scan_tb.sv")
+    sources = [bench, netlist] + ([block_netlist] if block_netlist else []) + models
     error = run(["iverilog", "-g2012", *defines, "-s", "swb_scan_tb", "-o", image] + sources,
                 os.path.join(args.work, "iverilog.log"), args.timeout)
     if error:

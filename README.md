@@ -58,6 +58,9 @@ off. `make model` also needs Debian's `rumur`.
 | `make bench` | `signoff run signoff/swb_top.toml --only lock,design,bench` |
 | `make part-place`, `make -f flow/top.mk top-place` | each level through placement |
 | `make model` | the Murphi protocol models, outside CI |
+| `make reset-check` | four-state simulation of the RTL in Icarus: no control output unknown from the second edge of each reset to 100 cycles after release |
+| `make scan-part`, `make scan-top` | chains traced in the final database and shifted through every one at once in Icarus (`SCAN_PART_DB`, `SCAN_TOP_DB` name others) |
+| `make flat-timing` | the top and eight partition copies timed flat with their SPEFs: setup at SS, hold at FF, core_clk skew at both |
 | `python3 model/test_swb_model.py` | the reference model's self-checks |
 | `python3 model/gen_cases.py --check` | the bench's case files against their generator |
 
@@ -87,5 +90,6 @@ inputs changes.
 - The top's own scan chains are not swapped or stitched.
 - The partition's planned size (27,000 cells) and the top's (14,000) are far
   below what the RTL needs; the locked size settings are twice the estimates.
-- Skew, idle power, IR drop and flat timing scripts are not written.
+- Idle power and IR drop scripts are not written, and flat timing waits for
+  the routed databases.
 - The kit update and its ECO.
