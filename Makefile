@@ -76,7 +76,16 @@ PART_BACK_SETTINGS = $(PART_SETTINGS) SKIP_REPORT_METRICS=1
 
 CTS_INPUTS = $(PART_WORK)/stamps/place $(wildcard flow/cts/*.tcl) flow/sdc/swb_part.sdc \
   '$(PART_CONFIG)@CLOCK TREE$(comma)REPAIR'
-ROUTE_INPUTS = $(PART_WORK)/stamps/cts flow/route/fastroute.tcl $(PART_CONFIG)@ROUTING$(comma)REPAIR
+ROUTE_INPUTS = $(PART_WORK)/stamps/cts flow/route/fastroute.tcl flow/route/clear_markers.tcl \
+  $(PART_CONFIG)@ROUTING$(comma)REPAIR
+
+# Fill after detailed routing is plain filler in every Vt. Decaps carry M1
+# obstructions that can break spacing to the router's M1 patches when placed
+# after it, and placed before it (run part-route-1) they left the router
+# 15,510 markers after its first pass. The platform appends its decaps to
+# FILL_CELLS, so the list is given on make's command line.
+PART_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 FINAL_INPUTS = $(PART_WORK)/stamps/route flow/route/final_corners.tcl $(PART_CONFIG)@FINISHING
 
 part-cts: part-place
@@ -84,8 +93,8 @@ part-cts: part-place
 	  $(PART_BACK_ORFS) clean_cts && $(PART_BACK_ORFS) do-cts)
 
 part-route: part-cts
-	$(call stage,route,$(PART_RESULTS)/5_route.odb,$(ROUTE_INPUTS),$(PART_BACK_SETTINGS),\
-	  $(PART_BACK_ORFS) clean_route && $(PART_BACK_ORFS) do-route)
+	$(call stage,route,$(PART_RESULTS)/5_route.odb,$(ROUTE_INPUTS),$(PART_BACK_SETTINGS) $(PART_FILL),\
+	  $(PART_BACK_ORFS) clean_route && $(PART_BACK_ORFS) FILL_CELLS='$(PART_FILL)' do-route)
 
 part-final: part-route
 	$(call stage,final,$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds,$(FINAL_INPUTS),$(PART_BACK_SETTINGS),\

@@ -66,11 +66,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts/post_cts.tcl
 
 # ROUTING
 export FASTROUTE_TCL = $(FLOW_DIR)/route/fastroute.tcl
-# Fill goes in after detailed routing, at the flow's own fill step, and is
-# plain filler. Decaps carry M1 obstructions that can break spacing to the
-# router's M1 patches when placed after it, and placed before it (run
-# part-route-1) they left the router 15,510 markers after its first pass.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/clear_markers.tcl
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/route/final_corners.tcl
