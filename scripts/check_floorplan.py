@@ -213,6 +213,36 @@ def follow_chain(start_net, unstitched):
     return flops
 
 
+# Before the clock tree a clock pin reaches its port through clock gates and
+# buffers only; scan_en reaches the clock gates through buffers only.
+def source_port(net, through):
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        bterms = list(net.getBTerms())
+        if bterms:
+            return bterms[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        pin = through(inst.getMaster().getName())
+        if pin is None or inst.findITerm(pin) is None:
+            return None
+        net = inst.findITerm(pin).getNet()
+    return None
+
+
+def clock_through(master):
+    if master.startswith("ICG"):
+        return "CLK"
+    return "A" if master.startswith(("BUF", "INV", "HB")) else None
+
+
+def buffer_through(master):
+    return "A" if master.startswith(("BUF", "HB")) else None
+
+
 def check_chains(report, block, settings):
     limit = int(settings["SCAN_CHAIN_LIMIT"])
     scan_flops = {inst.getName() for inst in block.getInsts()
@@ -220,20 +250,47 @@ def check_chains(report, block, settings):
     unstitched = set(scan_flops)
     ports = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[")),
                    key=lambda bterm: int(re.search(r"\[(\d+)\]", bterm.getName()).group(1)))
-    lengths = []
-    for bterm in ports:
-        lengths.append(len(follow_chain(bterm.getNet(), unstitched)))
+    chains = [(bterm.getName(), follow_chain(bterm.getNet(), unstitched)) for bterm in ports]
+    lengths = [len(flops) for _, flops in chains]
     report.check("chains stitched", bool(ports) and not unstitched,
                  f"{len(ports)} chains hold {len(scan_flops) - len(unstitched)} of {len(scan_flops)} scan flops")
     report.check("chain length", bool(lengths) and max(lengths) <= limit,
                  f"longest {max(lengths) if lengths else 0}, limit {limit}")
+
+    mixed = []
+    clocks = set()
+    for name, flops in chains:
+        sources = {source_port(block.findInst(flop).findITerm("CLK").getNet(), clock_through)
+                   for flop in flops}
+        clocks |= sources
+        if len(sources) > 1 or None in sources:
+            mixed.append(f"{name} ({sorted(str(source) for source in sources)})")
+    report.check("chain clocks", not mixed,
+                 f"every chain on one clock, {sorted(str(clock) for clock in clocks)} in all" if not mixed
+                 else f"{len(mixed)} chains mix or lose clocks, first {mixed[:3]}")
+
+    # The first stage of a synchronizer wrapper must not drive a scan port.
+    ends = [f"{name} ends on {flops[-1]}" for name, flops in chains
+            if flops and re.search(r"\.sync_stage(\$|$)", flops[-1])]
+    report.check("chain ends", not ends,
+                 "no chain ends on a synchronizer's first stage" if not ends else "; ".join(ends[:3]))
+
+    gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
+    loose = [inst.getName() for inst in gates
+             if source_port(inst.findITerm("SE").getNet(), buffer_through) != "scan_en"]
+    report.check("clock gate test enables", not loose,
+                 f"all {len(gates)} on scan_en" if not loose
+                 else f"{len(loose)} of {len(gates)} not on scan_en, first {loose[:3]}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
     parser.add_argument("--db", required=True)
+    parser.add_argument("--checks", default="area,macros,pins,layers,chains",
+                        help="comma-separated groups; the top has only its chains checked here")
     args = parser.parse_args()
+    groups = args.checks.split(",")
 
     settings = read_settings(args.config)
     database = odb.dbDatabase.create()
@@ -241,11 +298,18 @@ def main():
     block = database.getChip().getBlock()
 
     report = Report()
-    check_area(report, block, settings)
-    check_macros(report, block, settings)
-    check_pins(report, block)
-    check_layers(report, block, settings)
-    check_chains(report, block, settings)
+    checks = {
+        "area": lambda: check_area(report, block, settings),
+        "macros": lambda: check_macros(report, block, settings),
+        "pins": lambda: check_pins(report, block),
+        "layers": lambda: check_layers(report, block, settings),
+        "chains": lambda: check_chains(report, block, settings),
+    }
+    unknown = [group for group in groups if group not in checks]
+    if unknown:
+        parser.error(f"unknown check groups {unknown}")
+    for group in groups:
+        checks[group]()
     print(f"floorplan: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
