@@ -252,7 +252,7 @@ def check_chains(report, block, settings):
                    key=lambda bterm: int(re.search(r"\[(\d+)\]", bterm.getName()).group(1)))
     chains = [(bterm.getName(), follow_chain(bterm.getNet(), unstitched)) for bterm in ports]
     lengths = [len(flops) for _, flops in chains]
-    report.check("chains stitched", bool(ports) and not unstitched,
+    report.check("chains stitched", bool(ports) and bool(scan_flops) and not unstitched,
                  f"{len(ports)} chains hold {len(scan_flops) - len(unstitched)} of {len(scan_flops)} scan flops")
     report.check("chain length", bool(lengths) and max(lengths) <= limit,
                  f"longest {max(lengths) if lengths else 0}, limit {limit}")
