@@ -58,6 +58,16 @@ foreach term [$part_master getMTerms] {
     incr part_chains
   }
 }
+set partitions [llength [lsearch -all [lmap inst [$block getInsts] {$inst getMaster}] $part_master]]
+
+# Synthesis against a view with fewer partition chains leaves the extra scan
+# ports unconnected without a warning, so the counts must agree here.
+set scan_ports [llength [get_ports scan_in*]]
+set top_chains [expr {$::env(SCAN_CORE_CHAINS) + $::env(SCAN_FAB_CHAINS)}]
+if {$scan_ports != $partitions * $part_chains + $top_chains} {
+  utl::error FLW 952 "$scan_ports scan ports, but $partitions partitions of $part_chains chains and $top_chains top chains"
+}
+
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $part_master} {

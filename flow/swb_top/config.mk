@@ -56,8 +56,27 @@ export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(FLOW_DIR)/floorplan/swb_top_tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/floorplan/swb_top_pdn.tcl
 
+# The top's own scan chains follow the partitions' chains on the scan ports.
+export SCAN_CORE_CHAINS = 20
+export SCAN_FAB_CHAINS = 2
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/swb_top/post_floorplan.tcl
+
+# The crossbar's select loop is fenced in the east end of the spine and its
+# output stages in the east strip. A column at the die edge stays outside the
+# fences for the render port buffers, which belong to no group.
+export XBAR_FENCE_UTILIZATION = 50
+export XBAR_FENCE_PORT_COLUMN = 2.16
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# The congestion estimate counts the partitions' obstructions as overflow
+# (78% of the tiles, the partitions' share of the core), so routability mode
+# only inflates cells. Congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/swb_top/stitch_scan_chains.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/swb_top/drop_fences.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export SCAN_CHAIN_LIMIT = 500
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15

@@ -10,6 +10,7 @@ COLORS = {
     "tap": 0x606060,
     "cell": 0x40c040,
     "flop": 0xe0a020,
+    "crossbar_flop": 0xe040e0,
     "clock_gate": 0xff3030,
     "pin": 0xffffff,
 }

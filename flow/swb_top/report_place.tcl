@@ -69,6 +69,8 @@ foreach inst [$block getInsts] {
     set kind partition
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set kind tap
+  } elseif {[regexp {^(DFF|SDF|ASYNC)} $name] && [string match u_xbar.* [$inst getName]]} {
+    set kind crossbar_flop
   } elseif {[regexp {^(DFF|SDF|ASYNC)} $name]} {
     set kind flop
   } elseif {[string match ICG* $name]} {
