@@ -58,6 +58,16 @@ standard-cell and macro area of the level.
      - --
      - 5,890 (top cells)
      - `swb_top_place_2.rst`
+   * - top-place-3
+     - swb_top (scan, crossbar fences)
+     - placement
+     - -26.7
+     - -84.6
+     - -0.3
+     - --
+     - --
+     - 6,679 (top cells)
+     - `swb_top_place_3.rst`
    * - part-route-1
      - swb_part (RTL of 99e6f28)
      - global route; detailed route stopped unfinished
