@@ -1,7 +1,10 @@
 # MARKER REPAIR
 # Nets that the router leaves with a marker lose their wires and are routed
-# again with every other wire held. Run part-route-3 ended its iterations
-# with one M4 spacing marker between a bank's read data and the other bank.
+# again on their own guides, with every other wire held. Run part-route-3
+# ended its iterations with one M4 spacing marker between a bank's read data
+# and the other bank. Global routing is not redone: incremental global
+# routing in a later session rerouted enough nets that the router found 494
+# new markers.
 proc marker_nets {report} {
   set names {}
   if {![file exists $report]} {
@@ -28,7 +31,6 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   utl::info FLW 950 "Marker repair round $round: [llength $names] nets, [join $names { }]"
-  global_route -start_incremental
   foreach name $names {
     set net [$marker_block findNet $name]
     if {$net eq "NULL" || $net eq ""} {
@@ -41,7 +43,6 @@ for {set round 1} {$round <= 3} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
   detailed_route -output_drc $marker_report -verbose 1
 }
 set left [llength [marker_nets $marker_report]]
