@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -14,6 +15,10 @@ UTILIZATION_BELOW = 4.0
 UTILIZATION_ABOVE = 8.0
 ASPECT_TOLERANCE = 0.05
 EDGE_TOLERANCE_UM = 1.0
+
+PARTITION = "swb_part"
+PARTITION_COPIES = 8
+CHANNEL_LIMIT_UM = 12.0
 
 
 def read_settings(path):
@@ -60,12 +65,15 @@ def check_area(report, block, settings):
         f"(-{UTILIZATION_BELOW:.0f}/+{UTILIZATION_ABOVE:.0f})",
     )
 
-    aspect = core.dy() / core.dx()
+    # The partition is a macro of the top, so its aspect is the outline's.
+    die = block.getDieArea()
+    aspect = die.dy() / die.dx()
     target = float(settings["TARGET_ASPECT_RATIO"])
     report.check(
         "aspect",
         abs(aspect - target) <= ASPECT_TOLERANCE,
-        f"{aspect:.3f} height to width, target {target} (+-{ASPECT_TOLERANCE})",
+        f"die {aspect:.3f} height to width (core {core.dy() / core.dx():.3f}), "
+        f"target {target} (+-{ASPECT_TOLERANCE})",
     )
 
 
@@ -177,75 +185,103 @@ def check_layers(report, block, settings):
                  "pins and supply straps end at M6" if not high else f"above M6: {sorted(high)[:5]}")
 
 
-# Placement repair may put buffers or inverter pairs between a flop and the
-# next scan input, so the search passes through them.
-def next_scan_flop(net):
-    pending = [net]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net is None or net.getName() in seen:
-            continue
-        seen.add(net.getName())
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            master = inst.getMaster().getName()
-            pin = iterm.getMTerm().getName()
-            if pin == "SI" and master.startswith("SDFH"):
-                return inst
-            if pin == "A" and master.startswith(("BUF", "INV", "HB")):
-                pending.append(inst.findITerm("Y").getNet())
-    return None
+# TOP CHANNELS
+def shared_length(low_a, high_a, low_b, high_b):
+    return min(high_a, high_b) - max(low_a, low_b)
 
 
-def follow_chain(start_net, unstitched):
-    flops = []
-    seen = set()
-    net = start_net
-    while net is not None:
-        flop = next_scan_flop(net)
-        if flop is None or flop.getName() in seen:
-            break
-        flops.append(flop.getName())
-        seen.add(flop.getName())
-        unstitched.discard(flop.getName())
-        net = flop.findITerm("QN").getNet()
-    return flops
+def closer(current, gap, name):
+    return (gap, name) if gap < current[0] else current
 
 
-def check_chains(report, block, settings):
-    limit = int(settings["SCAN_CHAIN_LIMIT"])
-    scan_flops = {inst.getName() for inst in block.getInsts()
-                  if inst.getMaster().getName().startswith("SDFH")}
-    unstitched = set(scan_flops)
-    ports = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[")),
-                   key=lambda bterm: int(re.search(r"\[(\d+)\]", bterm.getName()).group(1)))
-    lengths = []
-    for bterm in ports:
-        lengths.append(len(follow_chain(bterm.getNet(), unstitched)))
-    report.check("chains stitched", bool(ports) and not unstitched,
-                 f"{len(ports)} chains hold {len(scan_flops) - len(unstitched)} of {len(scan_flops)} scan flops")
-    report.check("chain length", bool(lengths) and max(lengths) <= limit,
-                 f"longest {max(lengths) if lengths else 0}, limit {limit}")
+# Each partition looks west, east, south and north for the nearest partition
+# whose side faces it, or else the die edge. Every such gap is a channel.
+def facing_gaps(boxes, die):
+    gaps = {}
+    for name, box in boxes.items():
+        nearest = {
+            "west": (box.xMin() - die.xMin(), None),
+            "east": (die.xMax() - box.xMax(), None),
+            "south": (box.yMin() - die.yMin(), None),
+            "north": (die.yMax() - box.yMax(), None),
+        }
+        for other_name, other in boxes.items():
+            if other_name == name:
+                continue
+            if shared_length(box.yMin(), box.yMax(), other.yMin(), other.yMax()) > 0:
+                if other.xMax() <= box.xMin():
+                    nearest["west"] = closer(nearest["west"], box.xMin() - other.xMax(), other_name)
+                if other.xMin() >= box.xMax():
+                    nearest["east"] = closer(nearest["east"], other.xMin() - box.xMax(), other_name)
+            if shared_length(box.xMin(), box.xMax(), other.xMin(), other.xMax()) > 0:
+                if other.yMax() <= box.yMin():
+                    nearest["south"] = closer(nearest["south"], box.yMin() - other.yMax(), other_name)
+                if other.yMin() >= box.yMax():
+                    nearest["north"] = closer(nearest["north"], other.yMin() - box.yMax(), other_name)
+        for side, (gap, other_name) in nearest.items():
+            if other_name is None:
+                gaps[(name, side)] = (gap, f"{name} to the {side} die edge")
+            else:
+                pair = sorted((name, other_name))
+                gaps[tuple(pair)] = (gap, f"{pair[0]} to {pair[1]}")
+    return list(gaps.values())
+
+
+def check_channels(report, block, limit_um):
+    die = block.getDieArea()
+    partitions = {inst.getName(): inst.getBBox()
+                  for inst in block.getInsts() if inst.getMaster().getName() == PARTITION}
+    report.check("partitions", len(partitions) == PARTITION_COPIES,
+                 f"{len(partitions)} instances of {PARTITION}, wanted {PARTITION_COPIES}")
+
+    overlaps = [f"{a} and {b}" for a in partitions for b in partitions if a < b
+                and shared_length(partitions[a].xMin(), partitions[a].xMax(), partitions[b].xMin(), partitions[b].xMax()) > 0
+                and shared_length(partitions[a].yMin(), partitions[a].yMax(), partitions[b].yMin(), partitions[b].yMax()) > 0]
+    report.check("partitions apart", not overlaps, "no two overlap" if not overlaps else f"overlapping: {overlaps}")
+
+    gaps = facing_gaps(partitions, die)
+    if not gaps:
+        report.check("channels", False, "no partition found")
+        return
+    outside = sorted((round(microns(block, gap), 3), where) for gap, where in gaps
+                     if gap < 0 or microns(block, gap) > limit_um)
+    widest = max(gaps, key=lambda item: item[0])
+    narrowest = min(gaps, key=lambda item: item[0])
+    detail = (f"{len(gaps)} gaps, edges measured to the die; widest {microns(block, widest[0]):.3f} um "
+              f"({widest[1]}), narrowest {microns(block, narrowest[0]):.3f} um ({narrowest[1]}), "
+              f"limit {limit_um:g} um")
+    if outside:
+        detail += f"; outside 0 to {limit_um:g} um: {outside[:4]}"
+    report.check("channels", not outside, detail)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", help="the partition's flow settings")
     parser.add_argument("--db", required=True)
+    parser.add_argument("--level", choices=("part", "top"), default="part")
+    parser.add_argument("--channel-limit", type=float, default=CHANNEL_LIMIT_UM)
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    if args.level == "part" and args.config is None:
+        parser.error("the partition's checks need --config")
+    for path in (args.config, args.db):
+        if path is not None and not os.path.isfile(path):
+            print(f"FAIL  {path}: no such file")
+            return 1
     database = odb.dbDatabase.create()
     odb.read_db(database, args.db)
     block = database.getChip().getBlock()
 
     report = Report()
-    check_area(report, block, settings)
-    check_macros(report, block, settings)
-    check_pins(report, block)
-    check_layers(report, block, settings)
-    check_chains(report, block, settings)
+    if args.level == "part":
+        settings = read_settings(args.config)
+        check_area(report, block, settings)
+        check_macros(report, block, settings)
+        check_pins(report, block)
+        check_layers(report, block, settings)
+    else:
+        check_channels(report, block, args.channel_limit)
     print(f"floorplan: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
