@@ -47,8 +47,9 @@ step "partition placed" make --no-print-directory part-place
 step "flow logs" flow_logs_clean
 step "placed database" env PLACED_DB=$PART_RESULTS/3_place.odb PART_SDC=flow/sdc/swb_part.sdc \
   $OPENROAD flow/check_placed.tcl
-step "floorplan and scan targets" $OPENROAD -python scripts/check_floorplan.py \
+step "floorplan targets" $OPENROAD -python scripts/check_floorplan.py \
   --config flow/swb_part/config.mk --db $PART_RESULTS/3_place.odb
+step "scan chains" $OPENROAD -python scripts/check_scan.py --db $PART_RESULTS/3_place.odb
 
 # EARLY SIGN-OFF
 step "partition early sign-off" signoff run signoff/swb_part.toml --early $PART_RESULTS/3_place.odb
