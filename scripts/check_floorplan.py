@@ -51,17 +51,25 @@ def check_area(report, block, settings):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     used = 0.0
+    macros = 0.0
+    repeaters = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() in ("CORE_WELLTAP",) or master.isFiller():
             continue
-        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        used += area
+        if master.isBlock():
+            macros += area
+        elif master.getName().startswith(("BUF", "HB")):
+            repeaters += area
     utilization = 100.0 * used / core_area
     target = float(settings["TARGET_UTILIZATION"])
     report.check(
         "utilization",
         target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
-        f"{utilization:.1f}% of {core_area:.0f} um2, target {target:.0f}% "
+        f"{utilization:.1f}% of {core_area:.0f} um2 (macros {macros:.0f}, buffers {repeaters:.0f}, "
+        f"other cells {used - macros - repeaters:.0f} um2), target {target:.0f}% "
         f"(-{UTILIZATION_BELOW:.0f}/+{UTILIZATION_ABOVE:.0f})",
     )
 
