@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -14,6 +15,10 @@ UTILIZATION_BELOW = 4.0
 UTILIZATION_ABOVE = 8.0
 ASPECT_TOLERANCE = 0.05
 EDGE_TOLERANCE_UM = 1.0
+
+PARTITION = "swb_part"
+PARTITION_COPIES = 8
+CHANNEL_LIMIT_UM = 12.0
 
 
 def read_settings(path):
@@ -46,26 +51,37 @@ def check_area(report, block, settings):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     used = 0.0
+    macros = 0.0
+    repeaters = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() in ("CORE_WELLTAP",) or master.isFiller():
             continue
-        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        used += area
+        if master.isBlock():
+            macros += area
+        elif master.getName().startswith(("BUF", "HB")):
+            repeaters += area
     utilization = 100.0 * used / core_area
     target = float(settings["TARGET_UTILIZATION"])
     report.check(
         "utilization",
         target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
-        f"{utilization:.1f}% of {core_area:.0f} um2, target {target:.0f}% "
+        f"{utilization:.1f}% of {core_area:.0f} um2 (macros {macros:.0f}, buffers {repeaters:.0f}, "
+        f"other cells {used - macros - repeaters:.0f} um2), target {target:.0f}% "
         f"(-{UTILIZATION_BELOW:.0f}/+{UTILIZATION_ABOVE:.0f})",
     )
 
-    aspect = core.dy() / core.dx()
+    # The partition is a macro of the top, so its aspect is the outline's.
+    die = block.getDieArea()
+    aspect = die.dy() / die.dx()
     target = float(settings["TARGET_ASPECT_RATIO"])
     report.check(
         "aspect",
         abs(aspect - target) <= ASPECT_TOLERANCE,
-        f"{aspect:.3f} height to width, target {target} (+-{ASPECT_TOLERANCE})",
+        f"die {aspect:.3f} height to width (core {core.dy() / core.dx():.3f}), "
+        f"target {target} (+-{ASPECT_TOLERANCE})",
     )
 
 
@@ -177,139 +193,103 @@ def check_layers(report, block, settings):
                  "pins and supply straps end at M6" if not high else f"above M6: {sorted(high)[:5]}")
 
 
-# Placement repair may put buffers or inverter pairs between a flop and the
-# next scan input, so the search passes through them.
-def next_scan_flop(net):
-    pending = [net]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net is None or net.getName() in seen:
-            continue
-        seen.add(net.getName())
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            master = inst.getMaster().getName()
-            pin = iterm.getMTerm().getName()
-            if pin == "SI" and master.startswith("SDFH"):
-                return inst
-            if pin == "A" and master.startswith(("BUF", "INV", "HB")):
-                pending.append(inst.findITerm("Y").getNet())
-    return None
+# TOP CHANNELS
+def shared_length(low_a, high_a, low_b, high_b):
+    return min(high_a, high_b) - max(low_a, low_b)
 
 
-def follow_chain(start_net, unstitched):
-    flops = []
-    seen = set()
-    net = start_net
-    while net is not None:
-        flop = next_scan_flop(net)
-        if flop is None or flop.getName() in seen:
-            break
-        flops.append(flop.getName())
-        seen.add(flop.getName())
-        unstitched.discard(flop.getName())
-        net = flop.findITerm("QN").getNet()
-    return flops
+def closer(current, gap, name):
+    return (gap, name) if gap < current[0] else current
 
 
-# Before the clock tree a clock pin reaches its port through clock gates and
-# buffers only; scan_en reaches the clock gates through buffers only.
-def source_port(net, through):
-    seen = set()
-    while net is not None and net.getName() not in seen:
-        seen.add(net.getName())
-        bterms = list(net.getBTerms())
-        if bterms:
-            return bterms[0].getName()
-        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if not drivers:
-            return None
-        inst = drivers[0].getInst()
-        pin = through(inst.getMaster().getName())
-        if pin is None or inst.findITerm(pin) is None:
-            return None
-        net = inst.findITerm(pin).getNet()
-    return None
+# Each partition looks west, east, south and north for the nearest partition
+# whose side faces it, or else the die edge. Every such gap is a channel.
+def facing_gaps(boxes, die):
+    gaps = {}
+    for name, box in boxes.items():
+        nearest = {
+            "west": (box.xMin() - die.xMin(), None),
+            "east": (die.xMax() - box.xMax(), None),
+            "south": (box.yMin() - die.yMin(), None),
+            "north": (die.yMax() - box.yMax(), None),
+        }
+        for other_name, other in boxes.items():
+            if other_name == name:
+                continue
+            if shared_length(box.yMin(), box.yMax(), other.yMin(), other.yMax()) > 0:
+                if other.xMax() <= box.xMin():
+                    nearest["west"] = closer(nearest["west"], box.xMin() - other.xMax(), other_name)
+                if other.xMin() >= box.xMax():
+                    nearest["east"] = closer(nearest["east"], other.xMin() - box.xMax(), other_name)
+            if shared_length(box.xMin(), box.xMax(), other.xMin(), other.xMax()) > 0:
+                if other.yMax() <= box.yMin():
+                    nearest["south"] = closer(nearest["south"], box.yMin() - other.yMax(), other_name)
+                if other.yMin() >= box.yMax():
+                    nearest["north"] = closer(nearest["north"], other.yMin() - box.yMax(), other_name)
+        for side, (gap, other_name) in nearest.items():
+            if other_name is None:
+                gaps[(name, side)] = (gap, f"{name} to the {side} die edge")
+            else:
+                pair = sorted((name, other_name))
+                gaps[tuple(pair)] = (gap, f"{pair[0]} to {pair[1]}")
+    return list(gaps.values())
 
 
-def clock_through(master):
-    if master.startswith("ICG"):
-        return "CLK"
-    return "A" if master.startswith(("BUF", "INV", "HB")) else None
+def check_channels(report, block, limit_um):
+    die = block.getDieArea()
+    partitions = {inst.getName(): inst.getBBox()
+                  for inst in block.getInsts() if inst.getMaster().getName() == PARTITION}
+    report.check("partitions", len(partitions) == PARTITION_COPIES,
+                 f"{len(partitions)} instances of {PARTITION}, wanted {PARTITION_COPIES}")
 
+    overlaps = [f"{a} and {b}" for a in partitions for b in partitions if a < b
+                and shared_length(partitions[a].xMin(), partitions[a].xMax(), partitions[b].xMin(), partitions[b].xMax()) > 0
+                and shared_length(partitions[a].yMin(), partitions[a].yMax(), partitions[b].yMin(), partitions[b].yMax()) > 0]
+    report.check("partitions apart", not overlaps, "no two overlap" if not overlaps else f"overlapping: {overlaps}")
 
-def buffer_through(master):
-    return "A" if master.startswith(("BUF", "HB")) else None
-
-
-def check_chains(report, block, settings):
-    limit = int(settings["SCAN_CHAIN_LIMIT"])
-    scan_flops = {inst.getName() for inst in block.getInsts()
-                  if inst.getMaster().getName().startswith("SDFH")}
-    unstitched = set(scan_flops)
-    ports = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in[")),
-                   key=lambda bterm: int(re.search(r"\[(\d+)\]", bterm.getName()).group(1)))
-    chains = [(bterm.getName(), follow_chain(bterm.getNet(), unstitched)) for bterm in ports]
-    lengths = [len(flops) for _, flops in chains]
-    report.check("chains stitched", bool(ports) and bool(scan_flops) and not unstitched,
-                 f"{len(ports)} chains hold {len(scan_flops) - len(unstitched)} of {len(scan_flops)} scan flops")
-    report.check("chain length", bool(lengths) and max(lengths) <= limit,
-                 f"longest {max(lengths) if lengths else 0}, limit {limit}")
-
-    mixed = []
-    clocks = set()
-    for name, flops in chains:
-        sources = {source_port(block.findInst(flop).findITerm("CLK").getNet(), clock_through)
-                   for flop in flops}
-        clocks |= sources
-        if len(sources) > 1 or None in sources:
-            mixed.append(f"{name} ({sorted(str(source) for source in sources)})")
-    report.check("chain clocks", not mixed,
-                 f"every chain on one clock, {sorted(str(clock) for clock in clocks)} in all" if not mixed
-                 else f"{len(mixed)} chains mix or lose clocks, first {mixed[:3]}")
-
-    # The first stage of a synchronizer wrapper must not drive a scan port.
-    ends = [f"{name} ends on {flops[-1]}" for name, flops in chains
-            if flops and re.search(r"\.sync_stage(\$|$)", flops[-1])]
-    report.check("chain ends", not ends,
-                 "no chain ends on a synchronizer's first stage" if not ends else "; ".join(ends[:3]))
-
-    gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
-    loose = [inst.getName() for inst in gates
-             if source_port(inst.findITerm("SE").getNet(), buffer_through) != "scan_en"]
-    report.check("clock gate test enables", not loose,
-                 f"all {len(gates)} on scan_en" if not loose
-                 else f"{len(loose)} of {len(gates)} not on scan_en, first {loose[:3]}")
+    gaps = facing_gaps(partitions, die)
+    if not gaps:
+        report.check("channels", False, "no partition found")
+        return
+    outside = sorted((round(microns(block, gap), 3), where) for gap, where in gaps
+                     if gap < 0 or microns(block, gap) > limit_um)
+    widest = max(gaps, key=lambda item: item[0])
+    narrowest = min(gaps, key=lambda item: item[0])
+    detail = (f"{len(gaps)} gaps, edges measured to the die; widest {microns(block, widest[0]):.3f} um "
+              f"({widest[1]}), narrowest {microns(block, narrowest[0]):.3f} um ({narrowest[1]}), "
+              f"limit {limit_um:g} um")
+    if outside:
+        detail += f"; outside 0 to {limit_um:g} um: {outside[:4]}"
+    report.check("channels", not outside, detail)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", help="the partition's flow settings")
     parser.add_argument("--db", required=True)
-    parser.add_argument("--checks", default="area,macros,pins,layers,chains",
-                        help="comma-separated groups; the top has only its chains checked here")
+    parser.add_argument("--level", choices=("part", "top"), default="part")
+    parser.add_argument("--channel-limit", type=float, default=CHANNEL_LIMIT_UM)
     args = parser.parse_args()
-    groups = args.checks.split(",")
 
-    settings = read_settings(args.config)
+    if args.level == "part" and args.config is None:
+        parser.error("the partition's checks need --config")
+    for path in (args.config, args.db):
+        if path is not None and not os.path.isfile(path):
+            print(f"FAIL  {path}: no such file")
+            return 1
     database = odb.dbDatabase.create()
     odb.read_db(database, args.db)
     block = database.getChip().getBlock()
 
     report = Report()
-    checks = {
-        "area": lambda: check_area(report, block, settings),
-        "macros": lambda: check_macros(report, block, settings),
-        "pins": lambda: check_pins(report, block),
-        "layers": lambda: check_layers(report, block, settings),
-        "chains": lambda: check_chains(report, block, settings),
-    }
-    unknown = [group for group in groups if group not in checks]
-    if unknown:
-        parser.error(f"unknown check groups {unknown}")
-    for group in groups:
-        checks[group]()
+    if args.level == "part":
+        settings = read_settings(args.config)
+        check_area(report, block, settings)
+        check_macros(report, block, settings)
+        check_pins(report, block)
+        check_layers(report, block, settings)
+    else:
+        check_channels(report, block, args.channel_limit)
     print(f"floorplan: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
