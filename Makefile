@@ -86,7 +86,8 @@ ROUTE_INPUTS = $(PART_WORK)/stamps/cts flow/route/fastroute.tcl flow/route/clear
 # FILL_CELLS, so the list is given on make's command line.
 PART_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
-FINAL_INPUTS = $(PART_WORK)/stamps/route flow/route/final_corners.tcl $(PART_CONFIG)@FINISHING
+FINAL_INPUTS = $(PART_WORK)/stamps/route flow/route/final_corners.tcl flow/route/final_eco.tcl \
+  $(PART_CONFIG)@FINISHING
 
 part-cts: part-place
 	$(call stage,cts,$(PART_RESULTS)/4_cts.odb,$(CTS_INPUTS),$(PART_BACK_SETTINGS),\
@@ -97,8 +98,15 @@ part-route: part-cts
 	  $(PART_BACK_ORFS) clean_route && $(PART_BACK_ORFS) FILL_CELLS='$(PART_FILL)' do-route)
 
 part-final: part-route
-	$(call stage,final,$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds,$(FINAL_INPUTS),$(PART_BACK_SETTINGS),\
-	  $(PART_BACK_ORFS) clean_finish && $(PART_BACK_ORFS) do-finish && $(PART_BACK_ORFS) do-gds)
+	$(call stage,final,$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds,$(FINAL_INPUTS),$(PART_BACK_SETTINGS) $(PART_FILL),\
+	  $(PART_BACK_ORFS) clean_finish && $(PART_BACK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  rm -f $(PART_RESULTS)/6_1_fill_eco.odb && \
+	  $(PART_BACK_ORFS) FILL_CELLS='$(PART_FILL)' run RUN_SCRIPT=$(CURDIR)/flow/route/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	  mv $(PART_RESULTS)/6_1_fill_eco.odb $(PART_RESULTS)/6_1_fill.odb && \
+	  $(PART_BACK_ORFS) do-6_report && $(PART_BACK_ORFS) do-gds)
+
+# The finishing stage repairs on the routed database what sign-off of run
+# part-route-3 found (flow/route/final_eco.tcl) before its report and GDS.
 
 # ABSTRACT
 # The top's abstract target takes the most advanced partition database, which

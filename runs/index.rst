@@ -78,6 +78,36 @@ standard-cell and macro area of the level.
      - 15,510 markers after the first pass
      - 67% utilization
      - `swb_part_first_route.rst`
+   * - part-route-2
+     - swb_part (RTL of 872431e)
+     - clock tree; stopped in hold repair (RSZ-0060)
+     - +186 (placed)
+     - 0
+     - -39.9 after 8,037 buffers
+     - --
+     - --
+     - 58% placed
+     - `swb_part_route_2.rst`
+   * - part-route-3
+     - swb_part (RTL of 872431e)
+     - routed, finished, GDS
+     - +124.4 (signed off)
+     - 0
+     - -21.9 (SS), -7.5 (FF)
+     - 0
+     - 1 router marker
+     - 65.2% routed
+     - `swb_part_route_2.rst`
+   * - part-signoff-1
+     - swb_part, database of part-route-3
+     - full sign-off run
+     - +124.4
+     - 0
+     - -21.9
+     - 0
+     - 1 router marker, kit deck clean
+     - 7,189 (cells), 65.2%
+     - `swb_part_route_2.rst`
    * - flat-1
      - swb_top flat, eight copies of swb_part
      - top placed (top-place-2), partition tree (part-route-1); estimated parasitics

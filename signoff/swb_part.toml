@@ -61,3 +61,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
 reason = "the flops are swapped for muxed-D scan flops after floorplan, the chains are stitched after global placement, and every clock gate test enable is joined to scan_en"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset already synchronized from the top, whose synchronizers test_mode bypasses, so its own test_mode pin belongs to the scan interface and drives nothing inside"

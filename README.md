@@ -10,40 +10,46 @@ AHB-Lite on a 400 MHz fabric clock. The target is ASAP7 at 900 MHz: eight
 copies of one partition (three SRAMs each, 24 in all) in two rows of four
 around a top spine.
 
-![Top placement, run top-place-1](runs/swb_top_place_1.png)
+![Routed partition, run part-route-3](runs/swb_part_route_3.png)
 
 The design is **not signed off**. Closed so far: the specification, the
-protocol models, the RTL, the testbench and the flow through placement at both
-levels. Open: clock trees, routing, sign-off at every level, the kit update and
-its ECO. Figures below come from commit `f559c2d` (run records in `runs/` name
-their own commits).
+protocol models, the RTL, the testbench, placement at both levels at 900 MHz,
+and a routed partition with its GDS and a first full sign-off run. Open: the
+partition's last misses (one hold path, scan enable slew, four unbuffered scan
+inputs, one router marker), the top's clock tree and routing, sign-off of the
+top, RTL freeze, the kit update and its ECO. Figures below come from the runs
+that the table names, all on the RTL of commit `872431e`; run records in
+`runs/` name their own commits.
 
 ## Targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +236 ps, top -156 ps (crossbar), both at placement | part-place-2, top-place-2 |
-| Hold at FF | slack >= 0 | -15.3 ps (partition), -5.2 ps (top), before any tree or hold repair | part-place-2, top-place-2 |
-| Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-2 |
-| Scan shift | 10 ns, chains <= 500 flops | partition +4.0 ns setup at placement, 24 chains, longest 403 flops; top chains not stitched yet | part-place-2 |
-| Setup / hold uncertainty | 3% / 8 ps | in both SDCs; early sign-off sdc check passes at both levels | CI run of 81f7668 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +124.4 ps routed and extracted (sign-off); top -26.7 ps at placement | part-signoff-1, top-place-3 |
+| Hold at FF and SS | slack >= 0 | partition -21.9 ps (SS), -7.5 ps (FF), one scan input path; top -0.3 ps at placement | part-signoff-1, top-place-3 |
+| Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-3 |
+| Scan shift | 10 ns, chains <= 500 flops | partition +3.9 ns setup (sign-off), 24 chains, longest 403 flops; top chains stitched at placement | part-signoff-1, top-place-3 |
+| Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | part-signoff-1 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | CI run of 81f7668 |
-| Partition utilization, aspect | 54%, 1.6:1 | 54.9% before scan, 57.5% placed; 1.599 | part-place-2 |
+| Partition utilization, aspect | 54%, 1.6:1 | 57.4% placed, 65.2% routed; die 1.586 (core 1.599) | part-route-3, part-signoff-1 |
 | Top channels | <= 12 um | 11.664 to 11.88 um | top-place-1 |
-| SLVT share | <= 28% of cells | partition 5.1% placed (part-place-1), top 9.5% synthesized (top-place-1); no script counts it yet | part-place-1, top-place-1 |
-| Core skew across the hierarchy | <= 100 ps | not measured (no clock tree yet) | -- |
-| Idle power | <= 15% of full load | not measured | -- |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | not measured | -- |
-| Request to first record | <= 11 cycles | 9 | bench, latency run at f559c2d |
-| Input rate | one figure per cycle | in_rate_pct 100 | bench, workload run at f559c2d |
-| Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | bench at f559c2d |
-| Testbench strength | 26 of 30 and 14 of 20 mutants | 29 of 30, 18 of 20 | mutants-2 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition about 39,000 synthesized (plan 27,000), top 36,796 (plan 14,000): about 350,000 in all; 24 SRAMs | part-place-1, top-place-1 |
+| SLVT share | <= 28% of cells | partition 5.1% placed (part-place-1), top 9.5% synthesized (top-place-1); `scripts/check_slvt.py` not yet run on a final database | part-place-1, top-place-1 |
+| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; across the hierarchy not measured (no top tree yet) | part-signoff-1 |
+| Idle power | <= 15% of full load | not measured; partition workload power 31.1 mW (21.8 mW of it RAMs) | part-signoff-1 |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% | part-signoff-1 |
+| Request to first record | <= 11 cycles | 9 | bench at 872431e |
+| Input rate | one figure per cycle | in_rate_pct 100 | bench at 872431e |
+| Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | bench at 872431e |
+| Testbench strength | 26 of 30 and 14 of 20 mutants | top 29 of 30, 18 of 20 (mutants-2); partition 100% and 85% | mutants-2, part-signoff-1 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches (partition run) | part-signoff-1 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,881 placed after routing (plan 27,000); top 54,723 placed with taps (plan 14,000); 24 SRAMs | part-signoff-1, top-place-3 |
 | Kit update ECO | every target met, <= 10% cells changed | not started | -- |
 
 The cell counts are above the plan's estimates because the partition holds
-about 9,900 flops where the plan counted 5,200, and the crossbar's record
-buffers alone are 3,264 flops. Nothing was cut or padded to meet the estimate.
+about 9,700 flops where the plan counted 5,200, and the crossbar's record
+buffers alone are 3,264 flops. Hold repair after the partition's tree added
+6,681 delay cells, most of them on scan links. Nothing was cut or padded to
+meet the estimate.
 
 ## Building and testing
 
@@ -56,11 +62,15 @@ off. `make model` also needs Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: bench and mutants by `signoff`, the partition through placement with its log, database and floorplan checks, early sign-off at both levels |
 | `make bench` | `signoff run signoff/swb_top.toml --only lock,design,bench` |
-| `make part-place`, `make -f flow/top.mk top-place` | each level through placement |
+| `make part-place`, `make top-place` | each level through placement |
+| `make part-cts`, `make part-route`, `make part-final` | the partition's tree, routing, and the finishing stage (repair on the routed database, report, GDS) |
+| `make top-abstract` | the partition's LEF and timing views (slow, typical, fast, one session each) from its most advanced database |
+| `make part-signoff` | `signoff run signoff/swb_part.toml` on the finished partition |
 | `make model` | the Murphi protocol models, outside CI |
 | `make reset-check` | four-state simulation of the RTL in Icarus: no control output unknown from the second edge of each reset to 100 cycles after release |
 | `make scan-part`, `make scan-top` | chains traced in the final database and shifted through every one at once in Icarus (`SCAN_PART_DB`, `SCAN_TOP_DB` name others) |
 | `make flat-timing` | the top and eight partition copies timed flat with their SPEFs: setup at SS, hold at FF, core_clk skew at both |
+| `scripts/check_slvt.py`, `scripts/check_floorplan.py`, `scripts/check_scan.py` | SLVT share, floorplan targets, scan chains on a database (run under `openroad -python`) |
 | `python3 model/test_swb_model.py` | the reference model's self-checks |
 | `python3 model/gen_cases.py --check` | the bench's case files against their generator |
 
@@ -83,13 +93,17 @@ inputs changes.
 
 ## Open items
 
-- Clock trees, routing and full sign-off at both levels.
-- The top misses setup by 156 ps at placement in the crossbar's pull path,
-  which crosses the die twice (runs/swb_top_place_2.rst); the goal at
-  placement is -56 ps.
-- The top's own scan chains are not swapped or stitched.
+- Partition: the hold path from `scan_in[0]`, the scan enable's slew at the
+  clock gates, four scan inputs without a buffer and the router's one marker
+  (`signoff/pending`, runs/swb_part_route_2.rst). The finishing stage's repair
+  script is meant for them and is not yet in a routed database.
+- Partition: three control mutants survive (runs/swb_part_route_2.rst).
+- Top: clock tree, routing and sign-off. It is placed within the goal
+  (-26.7 ps, runs/swb_top_place_3.rst).
+- Flat timing and core skew across the hierarchy, the top's scan shift
+  simulation, SLVT share on final databases and idle power all wait for the
+  routed top. No idle power script exists yet.
+- RTL freeze is not declared.
 - The partition's planned size (27,000 cells) and the top's (14,000) are far
   below what the RTL needs; the locked size settings are twice the estimates.
-- Idle power and IR drop scripts are not written, and flat timing waits for
-  the routed databases.
 - The kit update and its ECO.
