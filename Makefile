@@ -86,7 +86,7 @@ ROUTE_INPUTS = $(PART_WORK)/stamps/cts flow/route/fastroute.tcl flow/route/clear
 # FILL_CELLS, so the list is given on make's command line.
 PART_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
-FINAL_INPUTS = $(PART_WORK)/stamps/route flow/route/final_corners.tcl flow/route/final_eco.tcl \
+FINAL_INPUTS = $(PART_WORK)/stamps/route flow/route/final_corners.tcl flow/route/final_extract.tcl flow/route/final_eco.tcl \
   $(PART_CONFIG)@FINISHING
 
 part-cts: part-place
@@ -101,6 +101,7 @@ part-final: part-route
 	$(call stage,final,$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds,$(FINAL_INPUTS),$(PART_BACK_SETTINGS) $(PART_FILL),\
 	  $(PART_BACK_ORFS) clean_finish && $(PART_BACK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
 	  rm -f $(PART_RESULTS)/6_1_fill_eco.odb && \
+	  $(PART_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route/final_extract.tcl RUN_LOG_NAME_STEM=6_0_extract && \
 	  $(PART_BACK_ORFS) FILL_CELLS='$(PART_FILL)' run RUN_SCRIPT=$(CURDIR)/flow/route/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	  mv $(PART_RESULTS)/6_1_fill_eco.odb $(PART_RESULTS)/6_1_fill.odb && \
 	  $(PART_BACK_ORFS) do-6_report && $(PART_BACK_ORFS) do-gds)

@@ -1,6 +1,7 @@
 #!/bin/bash
 set -u
 
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 PART_RESULTS=build/flow/swb_part/results/asap7/swb_part/base
 PART_LOGS=build/flow/swb_part/logs/asap7/swb_part/base
 OPENROAD="openroad -no_init -threads ${NUM_CORES:-4} -exit"

@@ -36,9 +36,8 @@ source $::env(SWB_PART_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_work/eco_before.spef
+# From flow/route/final_extract.tcl, since extraction in this session would
+# drop the router's patches from the database that it writes.
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_work/eco_before.spef
 }

@@ -33,7 +33,7 @@ that the table names, all on the RTL of commit `872431e`; run records in
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | CI run of 81f7668 |
 | Partition utilization, aspect | 54%, 1.6:1 | 57.4% placed, 65.2% routed; die 1.586 (core 1.599) | part-route-3, part-signoff-1 |
 | Top channels | <= 12 um | 11.664 to 11.88 um | top-place-1 |
-| SLVT share | <= 28% of cells | partition 5.1% placed (part-place-1), top 9.5% synthesized (top-place-1); `scripts/check_slvt.py` not yet run on a final database | part-place-1, top-place-1 |
+| SLVT share | <= 28% of cells | partition 4.15% of logic cells (routed), top 4.02% (placed), whole design 4.14% (`scripts/check_slvt.py`); the top figure is not final | part-route-3, top-place-3 |
 | Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; across the hierarchy not measured (no top tree yet) | part-signoff-1 |
 | Idle power | <= 15% of full load | not measured; partition workload power 31.1 mW (21.8 mW of it RAMs) | part-signoff-1 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% | part-signoff-1 |
