@@ -105,6 +105,7 @@ clean-part:
 
 # TOP
 include flow/top.mk
+include flow/checks.mk
 
 # SIGN-OFF AND CI
 # Coverage joins this list at RTL freeze.

@@ -462,7 +462,8 @@ near the outer edge.
 Top: about 412 um by 318 um, two rows of four partitions. The north row is R0,
 the south row MX, so both present their spine edge to the spine. Partitions 0
 to 3 run west to east in the north row and 4 to 7 in the south row. Every top
-channel is at most 12 um wide. Figure input, AHB, clocks and resets are on the
+channel is at most 12 um wide, between two partitions and from a partition to
+the die edge. Figure input, AHB, clocks and resets are on the
 west edge near the spine, the render ports on the east edge near the spine, and
 scan pins on the north and south edges. Signals use M1 to M6 in a partition and
 M1 to M7 at the top. M8 and M9 carry power.
@@ -477,8 +478,15 @@ Budgets
   The SRAMs count 4 mW (256x64) and 7 mW (256x128).
 * Skew: at most 100 ps between any two ``core_clk`` registers across the
   hierarchy, judged by flat timing at SS and at FF.
-* SLVT at most 28% of cells, at each level and overall.
-* Idle standard-cell power at most 15% of full load.
+* SLVT at most 28% of the logic cells, at each level and over the whole block
+  (the top and eight partition copies). Taps, fill and decap are left out,
+  because the fill step picks their threshold to suit their neighbours.
+* Idle standard-cell power at most 15% of full load, at the typical corner and
+  without the SRAMs. Idle is the testbench's idle window. Full load is the
+  workload run from the edge that takes its first figure to the edge that takes
+  its last record. Both runs are simulated on the final netlists of the top and
+  all eight partitions, and every pin, gated clocks included, takes its
+  activity from the simulation.
 
 Protocol models
 ---------------

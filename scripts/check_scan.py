@@ -178,7 +178,7 @@ def check_level(report, block, chains, limit, modules, hardened):
     found = {path: find_register(block, path) for path in expected}
     absent = [path for path, inst in found.items() if inst is None]
     last_flops = {order[-1]: port for port, (order, length, end) in chains.items() if order}
-    ending = [f"{inst.getName()} ends {last_flops[inst.getName()]}"
+    ending = [f"{inst.getName()} ends the chain from {last_flops[inst.getName()]}"
               for inst in found.values() if inst is not None and inst.getName() in last_flops]
     report.check(f"{level} synchronizer first stages", not absent and not ending,
                  f"{len(expected) - len(absent)} of {len(expected)} found in the database, "
