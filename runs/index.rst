@@ -88,6 +88,16 @@ standard-cell and macro area of the level.
      - --
      - --
      - below
+   * - checks-1
+     - swb_part (872431e, global route), swb_top (top-place-2)
+     - target checks (make checks)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 64.7% utilization (partition)
+     - `checks_1.rst`
 
 Bench and mutants
 -----------------

@@ -134,7 +134,7 @@ def main():
                 and len(rows) == 2 * wanted and min(coverage) >= MIN_ANNOTATED_PCT)
         report.check(
             f"{level} activity", good,
-            f"{len(scopes)} copies ({wanted} wanted), windows {', '.join(windows)}; "
+            f"{len(scopes)} {'copy' if len(scopes) == 1 else 'copies'} ({wanted} wanted), windows {', '.join(windows)}; "
             f"at least {min(coverage):.1f}% of pins annotated from the simulation "
             f"(wanted {MIN_ANNOTATED_PCT:g}%), parasitics {rows[0]['parasitics']}")
 
