@@ -124,6 +124,7 @@ clean-part:
 # TOP
 include flow/top.mk
 include flow/sim.mk
+include flow/checks.mk
 
 # SIGN-OFF AND CI
 # Coverage joins this list at RTL freeze.
