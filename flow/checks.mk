@@ -95,11 +95,13 @@ $(POWER_WORK)/workload.vcd: $(POWER_WORK)/workload.log
 
 POWER_REPORT = FLOW_HOME=$(FLOW_HOME) POWER_WORK=$(POWER_WORK) POWER_WINDOWS="idle workload"
 
-$(POWER_WORK)/power_swb_part.tsv: $(POWER_WORK)/idle.vcd $(POWER_WORK)/workload.vcd flow/power/report_power.tcl
+$(POWER_WORK)/power_swb_part.tsv: $(CHECK_PART_DB) $(POWER_WORK)/idle.vcd $(POWER_WORK)/workload.vcd \
+  flow/power/report_power.tcl
 	$(POWER_REPORT) POWER_DB=$(CHECK_PART_DB) POWER_EXTRA_LIBS= POWER_SCOPES="$(POWER_PART_SCOPES)" \
 	  POWER_OUT=$@ $(POWER_OPENROAD) flow/power/report_power.tcl > $@.log 2>&1
 
-$(POWER_WORK)/power_swb_top.tsv: $(POWER_WORK)/idle.vcd $(POWER_WORK)/workload.vcd flow/power/report_power.tcl
+$(POWER_WORK)/power_swb_top.tsv: $(CHECK_TOP_DB) $(CHECK_PART_LIB) $(POWER_WORK)/idle.vcd $(POWER_WORK)/workload.vcd \
+  flow/power/report_power.tcl
 	$(POWER_REPORT) POWER_DB=$(CHECK_TOP_DB) POWER_EXTRA_LIBS=$(CHECK_PART_LIB) POWER_SCOPES=swb_tb/dut \
 	  POWER_OUT=$@ $(POWER_OPENROAD) flow/power/report_power.tcl > $@.log 2>&1
 

@@ -22,6 +22,17 @@ Synchronizer first stages   7 of 7 found, none ends a chain                     
 Idle share                  3.70% (3.746 of 101.340 mW)                         pass
 ==========================  ==================================================  ========
 
+While the run went on, the build of 872431e reached its final partition
+database. Its netlist, taps, fill and decap aside, equals the one after global
+route, so the same dumps serve it. On that database (``make check-idle-power``
+with ``CHECK_PART_DB`` set to it and ``-o build/power/swb_part.v``, so that
+the equal netlist did not rebuild the simulation) the partition is extracted,
+and its full load
+falls from 85.430 to 77.500 mW, which gives an idle share of 4.01% (3.746 of
+93.410 mW). The SLVT share, utilization and chains are the same there. Taps, fill
+and decap make 184,924 of its 229,805 cells, and with them its SLVT share is
+4.48%.
+
 Utilization
 -----------
 
@@ -87,8 +98,7 @@ then took about an hour at 2 threads, most of it compiling the trace code.
 Not checked
 -----------
 
-* The final databases, and extracted parasitics, which the report script uses
-  once the database is routed.
+* The final top database, and parasitics extracted at the top.
 * Leakage at the slow corner, where the idle share would be higher.
 * The other eight bench runs on these netlists. With the partition of
   ``part-route-1`` the latency and regs runs failed in the same way as the
