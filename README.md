@@ -35,7 +35,7 @@ that the table names, all on the RTL of commit `872431e`; run records in
 | Top channels | <= 12 um | 11.664 to 11.88 um | top-place-1 |
 | SLVT share | <= 28% of cells | partition 4.15% of logic cells (routed), top 4.02% (placed), whole design 4.14% (`scripts/check_slvt.py`); the top figure is not final | part-route-3, top-place-3 |
 | Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; across the hierarchy not measured (no top tree yet) | part-signoff-1 |
-| Idle power | <= 15% of full load | 3.70% (3.746 of 101.340 mW, standard cells, typical), partition after global route and top placed, not final databases | checks-1 |
+| Idle power | <= 15% of full load | 4.01% over the whole design (3.746 of 93.410 mW, standard cells, typical) with the routed partition of part-route-3 and the placed top; the top alone is at 19.7%, from its ungated registers | checks-1 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% | part-signoff-1 |
 | Request to first record | <= 11 cycles | 9 | bench at 872431e |
 | Input rate | one figure per cycle | in_rate_pct 100 | bench at 872431e |
