@@ -150,3 +150,45 @@ The misses:
 - ``record``: no row in ``runs/signoff.csv`` yet.
 
 Each of the first three is the subject of the finishing stage's repair below.
+
+Finishing-stage repair
+----------------------
+
+``flow/route/final_eco.tcl`` runs between the finishing stage's fill copy and
+its report, on the routed database, with parasitics from
+``flow/route/final_extract.tcl``. It buffers every switching input port whose
+net meets anything but one buffer or delay cell, repairs slew and hold with the
+delay cells freed, legalizes, takes the wires off every net whose pins changed
+or whose cells moved and off the marker nets, and routes them again.
+
+The attempts so far, each on a copy of this run's ``6_1_fill.odb`` at 8 to 10
+threads:
+
+- ``insert_buffer`` crashed (signal 11) on nets driven by a port, both with
+  ``-net`` and with ``-load_pins``. The buffers are now made in the database.
+- The first working port test counted only ``BUF`` cells as a port's buffer
+  and buffered 143 ports, where sign-off had named four. Hold repair had put
+  ``HB`` delay cells on the others, and these count too.
+- Extraction in the same session dropped the router's patches from the
+  database, and the router then counted 497,308 markers in its first pass.
+  Extraction now runs in a session of its own.
+- With all three fixed, the repair buffered 4 ports, found 2 slew and 6 hold
+  violations, and took the wires off 41 nets. ``repair_design`` did not see the
+  scan enable's 410 ps even with a 290 ps limit set for the session, so that
+  miss is unlikely to clear this way. Its router pass was at 517 markers at
+  70% of the first pass when this record was written, and no repaired
+  database has reached sign-off.
+
+What was not done
+-----------------
+
+- No database repaired by the finishing stage has been signed off, so the
+  figures above are the router's own database with its marker.
+- The marker hook and the finishing stage have only run in sessions of their
+  own, never inside make.
+- The top has not been placed on this partition's views yet.
+- Flat timing, the scan shift simulation and the idle power check were not run
+  on this database within this record.
+
+.. image:: swb_part_route_3.png
+   :width: 250
