@@ -187,8 +187,11 @@ What was not done
 - The marker hook and the finishing stage have only run in sessions of their
   own, never inside make.
 - The top has not been placed on this partition's views yet.
-- Flat timing, the scan shift simulation and the idle power check were not run
-  on this database within this record.
+- Flat timing waits for the top. The scan shift simulation (``make
+  scan-part``) passed on this run's ``6_final.odb``: 24 chains, 9,662 flops,
+  longest 403, every output following its input after exactly its length. The
+  idle power check ran with this partition and the placed top (run
+  ``checks-1``).
 
 .. image:: swb_part_route_3.png
    :width: 250
