@@ -28,7 +28,7 @@ that the table names, all on the RTL of commit `872431e`; run records in
 | Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +124.4 ps routed and extracted (sign-off); top -26.7 ps at placement | part-signoff-1, top-place-3 |
 | Hold at FF and SS | slack >= 0 | partition -21.9 ps (SS), -7.5 ps (FF), one scan input path; top -0.3 ps at placement | part-signoff-1, top-place-3 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition +3.9 ns setup (sign-off), 24 chains, longest 403 flops; top chains stitched at placement | part-signoff-1, top-place-3 |
+| Scan shift | 10 ns, chains <= 500 flops | partition +3.9 ns setup (sign-off), 24 chains, longest 403 flops, every chain shifts in simulation of the routed netlist (`make scan-part`); top chains stitched at placement | part-signoff-1, top-place-3 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | part-signoff-1 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | CI run of 81f7668 |
 | Partition utilization, aspect | 54%, 1.6:1 | 57.4% placed, 65.2% routed, above the script's band of 50 to 62% (hold buffers); die 1.586 (core 1.599) | part-route-3, part-signoff-1, checks-1 |
