@@ -28,15 +28,14 @@ foreach inst [$block getInsts] {
 # output stages (skid and output registers and the data select) are fenced in
 # the east strip beside the render pins. The four tail entries of each buffer
 # only shift toward the head, so they stay free and settle between the
-# partitions' record pins and the heads. Synthesis packs each buffer two
-# entries to a word, so word entry[0] holds the two heads.
+# partitions' record pins and the heads.
 proc register_group {name} {
   set name [string map {\\ {}} $name]
   if {![string match u_xbar.* $name]} {
     return ""
   }
-  if {[regexp {^u_xbar\.g_part\[\d+\]\.entry\[(\d+)\]} $name -> word]} {
-    return [expr {$word == 0 ? "xbar_select" : ""}]
+  if {[regexp {^u_xbar\.g_part\[\d+\]\.entry} $name]} {
+    return entry
   }
   if {[regexp {^u_xbar\.(g_port\[\d+\]\.skid_|rd_rec_)} $name]} {
     return xbar_output
@@ -53,15 +52,70 @@ proc cell_area {inst} {
   expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
 
-# A clock gate goes with its registers when they all belong to one group.
+# Registers whose outputs reach the inputs of START through logic alone.
+# Clock and scan pins are not followed: scan_en alone reaches every flop.
+proc registers_feeding {start} {
+  set found [dict create]
+  set seen [dict create]
+  set pending $start
+  while {$pending ne {}} {
+    set inst [lindex $pending end]
+    set pending [lreplace $pending end end]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isInputSignal] || $net eq "NULL" || [[$pin getMTerm] getName] in {CLK SE SI}
+          || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        if {![$driver isOutputSignal] || [[$cell getMaster] isBlock]} {
+          continue
+        }
+        if {[is_sequential $cell]} {
+          dict set found [$cell getName] 1
+        } else {
+          lappend pending $cell
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# HEAD ENTRIES
+# Synthesis packs the buffer entries into words unevenly (two entries to a
+# word in some buffers, one in others), so the heads are found as the entries
+# that the rest of the crossbar reads, and not by name.
 set owner [dict create]
 set registers {}
+set readers {}
 foreach inst [$block getInsts] {
   if {[is_sequential $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
-    dict set owner [$inst getName] [register_group [$inst getName]]
+    set group [register_group [$inst getName]]
+    dict set owner [$inst getName] $group
     lappend registers $inst
+    if {$group in {xbar_select xbar_output}} {
+      lappend readers $inst
+    }
   }
 }
+set heads 0
+dict for {name found} [registers_feeding $readers] {
+  if {[dict exists $owner $name] && [dict get $owner $name] eq "entry"} {
+    dict set owner $name xbar_select
+    incr heads
+  }
+}
+dict for {name group} $owner {
+  if {$group eq "entry"} {
+    dict set owner $name ""
+  }
+}
+utl::info FLW 963 "$heads record buffer head bits found"
+
+# A clock gate goes with its registers when they all belong to one group.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -79,8 +133,7 @@ foreach inst [$block getInsts] {
 }
 
 # Synthesis flattens the top, so the logic is found by tracing back from the
-# registers. A cell joins a group when every register it feeds is in that
-# group. Clock and scan pins are not followed: scan_en alone reaches every flop.
+# registers. A cell joins a group when every register it feeds is in that group.
 set starts [dict create]
 foreach register $registers {
   dict lappend starts [dict get $owner [$register getName]] $register
