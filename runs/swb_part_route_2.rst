@@ -175,9 +175,9 @@ threads:
 - With all three fixed, the repair buffered 4 ports, found 2 slew and 6 hold
   violations, and took the wires off 41 nets. ``repair_design`` did not see the
   scan enable's 410 ps even with a 290 ps limit set for the session, so that
-  miss is unlikely to clear this way. Its router pass was at 517 markers at
-  70% of the first pass when this record was written, and no repaired
-  database has reached sign-off.
+  miss is unlikely to clear this way. Its router ended its first pass at 816
+  markers and was at 619 by 80% of its second, 45 minutes in at 10 threads,
+  when work stopped. No repaired database has reached sign-off.
 
 What was not done
 -----------------
