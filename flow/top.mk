@@ -10,7 +10,7 @@ comma := ,
 PART_RESULTS ?= build/flow/swb_part/results/asap7/swb_part/base
 PART_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-early clean-top
+.PHONY: top-abstract top-synth top-floorplan top-place top-early top-cts top-grt top-route top-final clean-top
 
 # STAGE STAMPS
 # $(call top_stage,STAMP,OUTPUTS,INPUTS,SETTINGS,COMMAND) reruns COMMAND only
@@ -83,6 +83,36 @@ top-place: top-floorplan
 
 top-early: top-place
 	$(SIGNOFF) run signoff/swb_top.toml --early $(TOP_RESULTS)/3_place.odb
+
+# TOP BACK END
+# As in the partition, the flow's metrics are skipped from the tree on and the
+# hooks report instead.
+TOP_BACK_ORFS = $(TOP_ORFS) SKIP_REPORT_METRICS=1
+TOP_BACK_SETTINGS = $(PART_DONT_USE) SKIP_REPORT_METRICS=1
+
+TOP_CTS_INPUTS = $(TOP_WORK)/stamps/place flow/swb_top/pre_cts.tcl flow/swb_top/post_cts.tcl flow/sdc/swb_top.sdc \
+  '$(TOP_CONFIG)@CLOCK TREE$(comma)REPAIR'
+TOP_ROUTE_INPUTS = $(TOP_WORK)/stamps/cts flow/swb_top/fastroute.tcl flow/swb_top/report_channels.tcl \
+  $(TOP_CONFIG)@ROUTING$(comma)REPAIR
+TOP_FINAL_INPUTS = $(TOP_WORK)/stamps/route flow/swb_top/pre_final_report.tcl flow/route/final_corners.tcl \
+  $(TOP_CONFIG)@FINISHING
+
+top-cts: top-place
+	$(call top_stage,$(TOP_WORK)/stamps/cts,$(TOP_RESULTS)/4_cts.odb,$(TOP_CTS_INPUTS),$(TOP_BACK_SETTINGS),\
+	  $(TOP_BACK_ORFS) clean_cts && $(TOP_BACK_ORFS) do-cts)
+
+# Global route alone, to judge the channels before the detailed route.
+top-grt: top-cts
+	$(call top_stage,$(TOP_WORK)/stamps/grt,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_ROUTE_INPUTS),$(TOP_BACK_SETTINGS),\
+	  $(TOP_BACK_ORFS) clean_route && $(TOP_BACK_ORFS) do-grt)
+
+top-route: top-cts
+	$(call top_stage,$(TOP_WORK)/stamps/route,$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_INPUTS),$(TOP_BACK_SETTINGS),\
+	  $(TOP_BACK_ORFS) clean_route && $(TOP_BACK_ORFS) do-route)
+
+top-final: top-route
+	$(call top_stage,$(TOP_WORK)/stamps/final,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds,$(TOP_FINAL_INPUTS),$(TOP_BACK_SETTINGS),\
+	  $(TOP_BACK_ORFS) clean_finish && $(TOP_BACK_ORFS) do-finish && $(TOP_BACK_ORFS) do-gds)
 
 clean-top:
 	rm -rf $(TOP_WORK) $(ABSTRACT_WORK)

@@ -78,6 +78,24 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/swb_top/drop_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export SCAN_CHAIN_LIMIT = 500
 
+# CLOCK TREE
+# The stock repair after the tree runs on the SDC as read with ideal clocks.
+# It is skipped, and the POST hook reads the SDC again and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/swb_top/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/swb_top/post_cts.tcl
+
+# ROUTING
+# The floorplan stage stores these layer settings in the database, and the
+# route stage sources them again so that it follows the file.
+export FASTROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/report_channels.tcl
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/swb_top/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/route/final_corners.tcl
+
 # REPAIR
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

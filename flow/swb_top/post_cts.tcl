@@ -1,0 +1,23 @@
+# CONSTRAINTS
+# The stage read its SDC with ideal clocks. Sourcing it again with the tree
+# built propagates the clocks and moves the port budgets to the mean arrival.
+set ::clock_tree_built 1
+source $::env(SWB_SDC)
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+# The partitions' clock pins are sinks whose own insertion delay comes from
+# the abstract's Liberty (min and max clock tree path).
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency -clocks core_clk
+report_tns -max
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators

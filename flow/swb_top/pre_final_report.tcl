@@ -1,0 +1,4 @@
+# The platform gives M8 and M9 no resistance, which stops the grid analysis
+# (PSM-0021). They take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4E-03
+set_layer_rc -layer M9 -resistance 8.9E-03
