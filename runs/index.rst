@@ -68,6 +68,36 @@ standard-cell and macro area of the level.
      - --
      - 6,679 (top cells)
      - `swb_top_place_3.rst`
+   * - top-place-4
+     - swb_top (partition clock-tree views)
+     - placement
+     - -88.1
+     - -3,632
+     - -16.5
+     - --
+     - --
+     - 6,723 (top cells)
+     - `swb_top_cts_1.rst`
+   * - top-cts-1
+     - swb_top
+     - clock tree (stock builder, 622 ps skew)
+     - -425.7
+     - -1,162,000 (flow mode)
+     - -170.6
+     - --
+     - --
+     - --
+     - `swb_top_cts_1.rst`
+   * - top-grt-1
+     - swb_top
+     - global route stopped unconverged after 95 iterations
+     - --
+     - --
+     - --
+     - 46,360 tracks in the first 20,000 gcells
+     - --
+     - --
+     - `swb_top_cts_1.rst`
    * - part-route-1
      - swb_part (RTL of 99e6f28)
      - global route; detailed route stopped unfinished

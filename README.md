@@ -10,28 +10,28 @@ AHB-Lite on a 400 MHz fabric clock. The target is ASAP7 at 900 MHz: eight
 copies of one partition (three SRAMs each, 24 in all) in two rows of four
 around a top spine.
 
-![Top placement, run top-place-1](runs/swb_top_place_1.png)
+![Top placement, run top-place-3](runs/swb_top_place_3.png)
 
 The design is **not signed off**. Closed so far: the specification, the
 protocol models, the RTL, the testbench and the flow through placement at both
-levels. Open: clock trees, routing, sign-off at every level, the kit update and
-its ECO. Figures below come from commit `f559c2d` (run records in `runs/` name
-their own commits).
+levels, with scan at both. Open: the top's clock tree, routing, sign-off at
+every level, the kit update and its ECO. Each figure below names its run, and
+the run records in `runs/` name their commits.
 
 ## Targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +236 ps, top -156 ps (crossbar), both at placement | part-place-2, top-place-2 |
-| Hold at FF | slack >= 0 | -15.3 ps (partition), -5.2 ps (top), before any tree or hold repair | part-place-2, top-place-2 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +236 ps at placement; top -26.7 ps at placement on the placed partition's views, -88.1 ps on its clock-tree views (crossbar loop), -425.7 ps after the first top tree | part-place-2, top-place-3, top-place-4, top-cts-1 |
+| Hold at FF | slack >= 0 | -15.3 ps (partition) and -0.3 ps (top) at placement; top -170.6 ps after its first tree and hold repair | part-place-2, top-place-3, top-cts-1 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-2 |
-| Scan shift | 10 ns, chains <= 500 flops | partition +4.0 ns setup at placement, 24 chains, longest 403 flops; top chains not stitched yet | part-place-2 |
+| Scan shift | 10 ns, chains <= 500 flops | partition +4.0 ns setup at placement, 24 chains, longest 403 flops; top 20 core and 2 fabric chains, longest 442 flops, shift not timed | part-place-2, top-place-3 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; early sign-off sdc check passes at both levels | CI run of 81f7668 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | CI run of 81f7668 |
 | Partition utilization, aspect | 54%, 1.6:1 | 54.9% before scan, 57.5% placed; 1.599 | part-place-2 |
 | Top channels | <= 12 um | 11.664 to 11.88 um | top-place-1 |
 | SLVT share | <= 28% of cells | partition 5.1% placed (part-place-1), top 9.5% synthesized (top-place-1); no script counts it yet | part-place-1, top-place-1 |
-| Core skew across the hierarchy | <= 100 ps | not measured (no clock tree yet) | -- |
+| Core skew across the hierarchy | <= 100 ps | top alone 622 ps with the stock tree (flop latency 372 to 994 ps, partition pins 621 to 662 ps) | top-cts-1 |
 | Idle power | <= 15% of full load | not measured | -- |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | not measured | -- |
 | Request to first record | <= 11 cycles | 9 | bench, latency run at f559c2d |
@@ -81,10 +81,12 @@ inputs changes.
 ## Open items
 
 - Clock trees, routing and full sign-off at both levels.
-- The top misses setup by 156 ps at placement in the crossbar's pull path,
-  which crosses the die twice (runs/swb_top_place_2.rst); the goal at
-  placement is -56 ps.
-- The top's own scan chains are not swapped or stitched.
+- The crossbar's one-cycle loop (buffer head, port select, pull, port queue
+  pop) misses the placement goal of -56 ps by up to 32 ps, depending on the
+  netlist (runs/swb_top_place_3.rst, runs/swb_top_cts_1.rst).
+- The top's clock tree needs its own trunk to the root clock gates; the stock
+  tree leaves 622 ps of skew (runs/swb_top_cts_1.rst).
+- The top's global route overflows in the spine and the east strip.
 - The partition's planned size (27,000 cells) and the top's (14,000) are far
   below what the RTL needs; the locked size settings are twice the estimates.
 - Skew, idle power, IR drop and flat timing scripts are not written.
