@@ -25,8 +25,8 @@ that the table names, all on the RTL of commit `872431e`; run records in
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +124.4 ps routed and extracted (sign-off); top -26.7 ps at placement | part-signoff-1, top-place-3 |
-| Hold at FF and SS | slack >= 0 | partition -21.9 ps (SS), -7.5 ps (FF), one scan input path; top -0.3 ps at placement | part-signoff-1, top-place-3 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +124.4 ps routed and extracted (sign-off); top -26.7 ps at placement on the placed partition's views, -88.1 ps on its clock-tree views (crossbar loop, goal -56 ps), -425.7 ps after the first top tree | part-signoff-1, top-place-3, top-place-4, top-cts-1 |
+| Hold at FF and SS | slack >= 0 | partition -21.9 ps (SS), -7.5 ps (FF), one scan input path; top -0.3 ps at placement, -170.6 ps after its first tree and hold repair | part-signoff-1, top-place-3, top-cts-1 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-3 |
 | Scan shift | 10 ns, chains <= 500 flops | partition +3.9 ns setup (sign-off), 24 chains, longest 403 flops, every chain shifts in simulation of the routed netlist (`make scan-part`); top chains stitched at placement | part-signoff-1, top-place-3 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | part-signoff-1 |
@@ -34,7 +34,7 @@ that the table names, all on the RTL of commit `872431e`; run records in
 | Partition utilization, aspect | 54%, 1.6:1 | 57.4% placed, 65.2% routed, above the script's band of 50 to 62% (hold buffers); die 1.586 (core 1.599) | part-route-3, part-signoff-1, checks-1 |
 | Top channels | <= 12 um | 11.664 to 11.88 um | top-place-1 |
 | SLVT share | <= 28% of cells | partition 4.15% of logic cells (routed), top 4.02% (placed), whole design 4.14% (`scripts/check_slvt.py`); the top figure is not final | part-route-3, top-place-3 |
-| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; across the hierarchy not measured (no top tree yet) | part-signoff-1 |
+| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; top alone 622 ps with the stock tree (flop latency 372 to 994 ps, partition pins 621 to 662 ps); flat timing not run | part-signoff-1, top-cts-1 |
 | Idle power | <= 15% of full load | 4.01% over the whole design (3.746 of 93.410 mW, standard cells, typical) with the routed partition of part-route-3 and the placed top; the top alone is at 19.7%, from its ungated registers | checks-1 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% | part-signoff-1 |
 | Request to first record | <= 11 cycles | 9 | bench at 872431e |
@@ -99,8 +99,17 @@ inputs changes.
   (`signoff/pending`, runs/swb_part_route_2.rst). The finishing stage's repair
   script is meant for them and is not yet in a routed database.
 - Partition: three control mutants survive (runs/swb_part_route_2.rst).
-- Top: clock tree, routing and sign-off. It is placed within the goal
-  (-26.7 ps, runs/swb_top_place_3.rst).
+- Top: the crossbar's one-cycle loop (buffer head, port select, pull, port
+  queue load) met the placement goal on the placed partition's views (-26.7
+  ps, runs/swb_top_place_3.rst) but not on the clock-tree views (-88.1 ps,
+  top-place-4). An RTL change is proposed: hold each port queue's next
+  partition id in a register ahead of time. Not started.
+- Top: the stock tree gives 622 ps of skew and its hold repair reaches the
+  buffer limit; the root clock gates need their own trunk. Global route did
+  not converge (46,360 tracks of overflow in the first 20,000 cells, most of
+  it the crossbar's record buses over the partitions), so a buffer's six
+  entries must stay together (runs/swb_top_cts_1.rst). No top routing,
+  GDS or sign-off yet.
 - Flat timing and core skew across the hierarchy, the top's scan shift
   simulation, and SLVT share and idle power on final databases all wait for
   the routed top.
