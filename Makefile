@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 STAMP = $(PYTHON) scripts/stage_stamp.py
 
 .PHONY: all ci bench model part-synth part-floorplan part-place part-early part-picture top-synth clean-part \
-  part-cts part-route part-final part-abstract part-signoff
+  part-cts part-route part-final part-abstract part-signoff top-signoff signoff
 
 all: part-place
 
@@ -132,6 +132,26 @@ CI_SIGNOFF_CHECKS = lock,design,bench,mutants
 
 bench:
 	$(SIGNOFF) run signoff/swb_top.toml --only lock,design,bench
+
+# Full rebuild and sign-off of both levels, then the project's own checks.
+# Each level's sign-off run is recorded. A level's database is needed before
+# the next step can start, while a failing check only fails the target at the
+# end, so that every figure is measured.
+SIGNOFF_FAILED = build/signoff_failed.txt
+
+top-signoff: top-final
+	$(SIGNOFF) run signoff/swb_top.toml --record
+
+signoff:
+	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory part-final
+	$(SIGNOFF) run signoff/swb_part.toml --record || echo swb_part >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory top-final
+	$(SIGNOFF) run signoff/swb_top.toml --record || echo swb_top >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks || echo checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory sim-checks || echo sim-checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "signoff: every level and check passed"
 
 ci:
 	CI_SIGNOFF_CHECKS=$(CI_SIGNOFF_CHECKS) NUM_CORES=$(NUM_CORES) bash scripts/ci_checks.sh

@@ -160,6 +160,21 @@ partition named by its queue head once that record's port field is ``q``. A
 range marker at the head gives one empty beat with last. Pulses ``tile_done[q]``
 when port ``q`` takes a last beat, and ``range_err`` when it emits a range beat.
 
+The pull of one cycle decides the buffer heads and port queue heads of the
+next, so this select is a one-cycle loop across the crossbar. It is kept short
+in three ways:
+
+- each buffer keeps its front's port and last flag in registers of their own,
+  and the pull only selects between the two candidates for the next front;
+- each port queue holds its head and the entry behind it in registers, with
+  the head's partition also kept one-hot, so a pop switches between two
+  registers and never waits on the queue body's read;
+- the output stage's data places load whenever a pulled beat would land there,
+  so the pull drives only the stage count and the flags.
+
+The head, the entry behind it and a body of ten entries hold the 12 outstanding
+requests of a port.
+
 swb_regs
 ~~~~~~~~
 

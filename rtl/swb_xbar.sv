@@ -39,7 +39,7 @@ module swb_xbar
       checks_on <= 1'b1;
   end
 
-  localparam int QUEUE_BODY = PORT_OUTSTANDING - 1;
+  localparam int QUEUE_BODY = PORT_OUTSTANDING - 2;
   localparam int QUEUE_INDEX_W = $clog2(QUEUE_BODY);
   localparam int QUEUE_COUNT_W = $clog2(QUEUE_BODY + 1);
 
@@ -57,9 +57,12 @@ module swb_xbar
   } beat_t;
 
   record_t [PARTS-1:0]         front_record;    // port field zero for no record
+  logic [PARTS-1:0][PORTS-1:0] front_port;      // registered copy for the select loop
+  logic [PARTS-1:0]            front_last;
+  logic [PORTS-1:0][PARTS-1:0] front_port_by_port;
+  logic [PORTS-1:0][PARTS-1:0] pull_select;     // one-hot partition of each port's head
   logic [PORTS-1:0]            pull;
   logic [PORTS-1:0]            pull_record;     // pull from a partition, not a range beat
-  logic [PORTS-1:0][2:0]       pull_part;
   logic [PARTS-1:0][PORTS-1:0] pull_by_part;
 
   // RECORD BUFFERS
@@ -80,7 +83,8 @@ module swb_xbar
     logic                   head_valid;
 
     for (genvar q = 0; q < PORTS; q++) begin : g_pull
-      assign pull_by_part[p][q] = pull_record[q] & (pull_part[q] == 3'(p));
+      assign pull_by_part[p][q] = pull_record[q] & pull_select[q][p];
+      assign front_port_by_port[q][p] = front_port[p][q];
     end
 
     // FRONT SEEN BY THE PORTS
@@ -105,6 +109,31 @@ module swb_xbar
     assign arriving.port = PORTS'(1) << rec_port[p];
 
     assign take = pull_by_part[p] != '0;
+
+    // LOOP FRONT
+    // The port and last flag of the next cycle's front are registered here,
+    // with the late pull only selecting between the two candidates, so that
+    // the ports' select loop starts at a register with a small load.
+    logic [PORTS-1:0] port_next_0;
+    logic [PORTS-1:0] port_next_1;
+    logic             last_next_0;
+    logic             last_next_1;
+
+    assign port_next_0 = ~filled_next[0] ? '0 : write[0] ? arriving.port : shift[0] ? entry[1].port : entry[0].port;
+    assign port_next_1 = ~filled_next[1] ? '0 : write[1] ? arriving.port : shift[1] ? entry[2].port : entry[1].port;
+    assign last_next_0 = write[0] ? arriving.last : shift[0] ? entry[1].last : entry[0].last;
+    assign last_next_1 = write[1] ? arriving.last : shift[1] ? entry[2].last : entry[1].last;
+
+    always_ff @(posedge core_clk) begin
+      if (rst)
+        front_port[p] <= '0;
+      else
+        front_port[p] <= take ? port_next_1 : port_next_0;
+    end
+
+    always_ff @(posedge core_clk) begin
+      front_last[p] <= take ? last_next_1 : last_next_0;
+    end
 
     // The pop is registered once for the ports and once per entry, so that no
     // single register drives the whole buffer.
@@ -148,6 +177,8 @@ module swb_xbar
         a_pop_head: assert (~pop_pending | filled[0]);
         a_shift: assert (shift == ({(REC_CREDITS - 1){pop_pending}} & filled[REC_CREDITS-1:1]));
         a_one_pull: assert ((pull_by_part[p] & (pull_by_part[p] - 1'b1)) == '0);
+        a_front_port: assert (front_port[p] == front_record[p].port);
+        a_front_last: assert (~head_valid | (front_last[p] == head.last));
       end
     end
   end
@@ -155,32 +186,55 @@ module swb_xbar
   for (genvar q = 0; q < PORTS; q++) begin : g_port
 
     // PORT QUEUE
+    // The head and the entry behind it are registers, so that a pop only
+    // switches the head between two registers and never waits on the body's
+    // read.
     logic                     valid;
     logic                     range;
     logic [2:0]               part;
+    logic                     next_valid;
+    logic                     next_range;
+    logic [2:0]               next_part;
     logic [3:0]               body [QUEUE_BODY];
     logic [QUEUE_INDEX_W-1:0] body_read;
     logic [QUEUE_INDEX_W-1:0] body_write;
     logic [QUEUE_COUNT_W-1:0] body_count;
     logic                     pop;
     logic                     load;
+    logic                     next_load;
     logic                     body_pop;
     logic                     body_push;
+    logic                     head_range;
+    logic [2:0]               head_part;
+    logic                     behind_range;
+    logic [2:0]               behind_part;
 
     assign load = ~valid | pop;
-    assign body_pop = load & (body_count != '0);
-    assign body_push = xq_push[q] & ~(load & (body_count == '0));
+    assign next_load = next_valid ? pop : valid & ~pop & xq_push[q];
+    assign body_pop = next_valid & pop & (body_count != '0);
+    assign body_push = xq_push[q] & next_valid & ~(pop & (body_count == '0));
+
+    assign {head_range, head_part} = next_valid ? {next_range, next_part} : {xq_range[q], xq_part[q]};
+    assign {behind_range, behind_part} = (next_valid & (body_count != '0)) ? body[body_read] : {xq_range[q], xq_part[q]};
 
     always_ff @(posedge core_clk) begin
       if (rst) begin
         valid <= 1'b0;
+        next_valid <= 1'b0;
+        pull_select[q] <= '0;
         body_read <= '0;
         body_write <= '0;
         body_count <= '0;
       end
       else begin
-        if (load)
-          valid <= (body_count != '0) | xq_push[q];
+        if (load) begin
+          valid <= next_valid | xq_push[q];
+          pull_select[q] <= PARTS'(1) << head_part;
+        end
+        if (next_valid)
+          next_valid <= ~pop | (body_count != '0) | xq_push[q];
+        else
+          next_valid <= valid & ~pop & xq_push[q];
         if (body_pop)
           body_read <= (body_read == QUEUE_INDEX_W'(QUEUE_BODY - 1)) ? '0 : body_read + 1'b1;
         if (body_push)
@@ -190,10 +244,10 @@ module swb_xbar
     end
 
     always_ff @(posedge core_clk) begin
-      if (body_pop)
-        {range, part} <= body[body_read];
-      else if (load & xq_push[q])
-        {range, part} <= {xq_range[q], xq_part[q]};
+      if (load)
+        {range, part} <= {head_range, head_part};
+      if (next_load)
+        {next_range, next_part} <= {behind_range, behind_part};
       if (body_push)
         body[body_write] <= {xq_range[q], xq_part[q]};
     end
@@ -202,19 +256,22 @@ module swb_xbar
     // A beat is pulled only while the output stage has room for it even if the
     // current beat is not taken, so rd_rec_ready never reaches back into the
     // buffers. Three places (output register and skid) hold the full rate.
+    // Match and last come from the registered loop fronts through the one-hot
+    // select, and the record's fields through the binary one.
     record_t    candidate;
     logic       match;
+    logic       candidate_last;
     beat_t      pulled;
     logic [1:0] stage_count;
 
     assign candidate = front_record[part];
-    assign match = candidate.port[q];
+    assign match = (pull_select[q] & front_port_by_port[q]) != '0;
+    assign candidate_last = (pull_select[q] & front_last) != '0;
     assign pull[q] = valid & (stage_count != 2'd3) & (range | match);
     assign pull_record[q] = pull[q] & ~range;
-    assign pull_part[q] = part;
     assign pop = pull[q] & pulled.last;
 
-    assign pulled.last = range | candidate.last;
+    assign pulled.last = range | candidate_last;
     assign pulled.empty = range | candidate.empty;
     assign pulled.data = pulled.empty ? '0 : candidate.data;
 
@@ -234,10 +291,7 @@ module swb_xbar
     logic       out_load_if_taken;
     logic       out_load_if_kept;
     beat_t      out_if_taken;
-    logic       first_load_if_taken;
-    logic       first_load_if_kept;
     beat_t      first_if_taken;
-    logic       second_load_if_kept;
 
     assign rd_rec_valid[q] = out_valid & ~rst;
     assign rd_rec_data[q] = out_beat.data;
@@ -252,10 +306,7 @@ module swb_xbar
     assign out_load_if_taken = (stage_count >= 2'd2) | pull[q];
     assign out_load_if_kept = (stage_count == 2'd0) & pull[q];
     assign out_if_taken = (stage_count >= 2'd2) ? skid_first : pulled;
-    assign first_load_if_taken = (stage_count == 2'd3) | ((stage_count == 2'd2) & pull[q]);
-    assign first_load_if_kept = (stage_count == 2'd1) & pull[q];
     assign first_if_taken = (stage_count == 2'd3) ? skid_second : pulled;
-    assign second_load_if_kept = (stage_count == 2'd2) & pull[q];
 
     always_ff @(posedge core_clk) begin
       if (rst) begin
@@ -285,12 +336,15 @@ module swb_xbar
       end
     end
 
+    // The data places load whenever a pulled beat would land there, pulled or
+    // not, so that the pull does not drive their enables. A place loaded
+    // without a pull stays empty by stage_count.
     always_ff @(posedge core_clk) begin
-      if (taken ? out_load_if_taken : out_load_if_kept)
+      if (taken | (stage_count == 2'd0))
         out_beat.data <= taken ? out_if_taken.data : pulled.data;
-      if (taken ? first_load_if_taken : first_load_if_kept)
+      if (taken ? (stage_count >= 2'd2) : (stage_count == 2'd1))
         skid_first <= taken ? first_if_taken : pulled;
-      if (~taken & second_load_if_kept)
+      if (~taken & (stage_count == 2'd2))
         skid_second <= pulled;
     end
 
@@ -298,6 +352,8 @@ module swb_xbar
     always @(posedge core_clk) begin
       if (~rst & checks_on) begin
         a_queue_room: assert (~body_push | body_pop | (body_count < QUEUE_COUNT_W'(QUEUE_BODY)));
+        a_queue_order: assert ((~next_valid | valid) & ((body_count == '0) | next_valid));
+        a_queue_select: assert (~valid | (pull_select[q] == (PARTS'(1) << part)));
       end
     end
   end

@@ -545,6 +545,7 @@ module swb_tb;
   bit run_backpressure = 1'b0;
   bit run_long_stall = 1'b0;
   bit run_bubbles = 1'b0;
+  bit run_sparse = 1'b0;                 // a long random gap before each request
   bit run_send_figures = 1'b1;
   bit run_errors = 1'b0;
   int run_hold_swath = -1;
@@ -1295,6 +1296,15 @@ module swb_tb;
     int i;
     while (port_next[q] < req_word[q].size()) begin
       i = port_next[q];
+      // Sparse requests keep each port's queue one to three deep, so that
+      // requests join it in the cycles that its head leaves.
+      if (run_sparse)
+        repeat ($urandom_range(15)) begin
+          rd_req_valid[q] = 1'b0;
+          sync_core();
+          if (run_abort)
+            return;
+        end
       while (!request_allowed(q, i) || (run_bubbles && $urandom_range(7) == 0)) begin
         rd_req_valid[q] = 1'b0;
         rd_req_tile[q * 10 +: 10] = 10'($urandom);
@@ -1440,6 +1450,7 @@ module swb_tb;
     run_errors = 1'b0;
     run_hold_swath = -1;
     run_long_stall = 1'b0;
+    run_sparse = 1'b0;
   endtask
 
   function automatic int segment_requests(int seg);
@@ -2164,6 +2175,7 @@ module swb_tb;
     reset_all();
     for (int seg = first; seg < first + count; seg++) begin
       set_run(UNEVEN, 1'b1, 1'b1);
+      run_sparse = 1'b1;
       run_plain(seg);
       check_counters($sformatf("boundary segment %0d", seg - first));
     end
