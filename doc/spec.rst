@@ -326,22 +326,25 @@ Latency
 Cycle  Where           Step
 =====  ==============  ================================================
 0      top, east end   request accepted into the port register
-1      top, east end   band lookup and dispatch, registered
-2      spine           partition request input register
-3      partition       directory read into the lookup register
-4      partition       SRAM address register
-5      partition       SRAM read
-6      partition       record output register at the outer edge
-7      outer channel   crossbar record buffer
-8      top, east end   crossbar select into the port output register
+1      top, east end   request queue head
+2      top, east end   band lookup and dispatch, registered
+3      spine           partition request input register
+4      partition       directory read into the lookup register
+5      partition       SRAM address register
+6      partition       SRAM read
+7      partition       record output register at the outer edge
+8      outer channel   crossbar record buffer
+9      top, east end   crossbar select into the port output register
 =====  ==============  ================================================
 
 The lookup register takes the 128-way directory read off the SRAM issue path.
-It uses one of the three spare cycles of the plan.
+The port register in front of the request queue keeps the render request
+inputs, which arrive 560 ps into the cycle, away from the queue and the
+outstanding count. The two use two of the three spare cycles of the plan.
 
 ``first_record_cycles`` counts core cycles from the edge that accepts a request
 to the edge that accepts its first beat, with ``rd_rec_ready`` high and no other
-traffic. The table gives 9, which the latency run measures. The limit is 11.
+traffic. The table gives 10, which the latency run measures. The limit is 11.
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~

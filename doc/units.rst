@@ -150,6 +150,14 @@ crossbar's queue for that port (``xq_push[q]``, ``xq_part[q][2:0]``,
 ``xq_range[q]``). ``tile_done[q]`` from the crossbar retires one outstanding
 request of port ``q``.
 
+The dispatch of one cycle changes the request counts that the next cycle's
+arbitration reads. So that the arbitration starts from registers, each parity
+keeps registered flags of its remaining count being at least 1 to 8, and the
+pending dispatches of the last cycle (at most four) only select among them.
+The render request inputs arrive 560 ps into the cycle, so they only load the
+port register and the ready flag. The queue, the outstanding count and the
+lookup work from the port register.
+
 swb_xbar
 ~~~~~~~~
 

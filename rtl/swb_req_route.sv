@@ -74,18 +74,42 @@ module swb_req_route
 
   for (genvar q = 0; q < PORTS; q++) begin : g_port
 
-    // OUTSTANDING AND READY
+    // PORT REGISTER
+    // Every accepted request goes into the port register first, so that the
+    // request inputs, which arrive late in the cycle, reach only this register
+    // and the ready flag.
     logic                     ready_flag;
-    logic [QUEUE_COUNT_W-1:0] outstanding;
-    logic [QUEUE_COUNT_W-1:0] after_done;
     logic                     accept;
+    logic                     in_valid;
+    logic [9:0]               in_tile;
 
     // The ready flag is a register so that the port sees no path from the
     // request inputs. The rst term only matters in the cycle that rst rises.
     assign rd_req_ready[q] = ready_flag & ~rst;
     assign accept = rd_req_valid[q] & rd_req_ready[q];
+
+    always_ff @(posedge core_clk) begin
+      if (rst)
+        in_valid <= 1'b0;
+      else
+        in_valid <= accept;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (accept)
+        in_tile <= rd_req_tile[q];
+    end
+
+    // OUTSTANDING AND READY
+    // The count holds the requests past the port register, so a port's total
+    // is outstanding plus in_valid.
+    logic [QUEUE_COUNT_W-1:0] outstanding;
+    logic [QUEUE_COUNT_W-1:0] after_done;
+    logic [QUEUE_COUNT_W-1:0] total_before;
+
     assign after_done = outstanding - QUEUE_COUNT_W'(tile_done[q]);
-    assign port_busy[q] = outstanding != '0;
+    assign total_before = after_done + QUEUE_COUNT_W'(in_valid);
+    assign port_busy[q] = (outstanding != '0) | in_valid;
 
     always_ff @(posedge core_clk) begin
       if (rst) begin
@@ -93,17 +117,18 @@ module swb_req_route
         ready_flag <= 1'b0;
       end
       else begin
-        outstanding <= after_done + QUEUE_COUNT_W'(accept);
+        outstanding <= total_before;
         if (accept)
-          ready_flag <= cfg_valid & (after_done < QUEUE_COUNT_W'(PORT_OUTSTANDING - 1));
+          ready_flag <= cfg_valid & (total_before < QUEUE_COUNT_W'(PORT_OUTSTANDING - 1));
         else
-          ready_flag <= cfg_valid & (after_done < QUEUE_COUNT_W'(PORT_OUTSTANDING));
+          ready_flag <= cfg_valid & (total_before < QUEUE_COUNT_W'(PORT_OUTSTANDING));
       end
     end
 
     // REQUEST QUEUE
-    // The head register is the port register whenever the queue is empty, so a
-    // request on an idle port is looked up in the cycle after it is accepted.
+    // The head register takes the port register's request when the queue is
+    // empty, so a request on an idle port is looked up two cycles after it is
+    // accepted.
     logic                     valid;
     logic [9:0]               tile;
     logic [9:0]               body [BODY];
@@ -116,7 +141,7 @@ module swb_req_route
 
     assign load = ~valid | take[q];
     assign body_pop = load & (body_count != '0);
-    assign body_push = accept & ~(load & (body_count == '0));
+    assign body_push = in_valid & ~(load & (body_count == '0));
 
     always_ff @(posedge core_clk) begin
       if (rst) begin
@@ -127,7 +152,7 @@ module swb_req_route
       end
       else begin
         if (load)
-          valid <= (body_count != '0) | accept;
+          valid <= (body_count != '0) | in_valid;
         if (body_pop)
           body_read <= (body_read == QUEUE_INDEX_W'(BODY - 1)) ? '0 : body_read + 1'b1;
         if (body_push)
@@ -136,13 +161,16 @@ module swb_req_route
       end
     end
 
+    // Every request is written at the body's free place, so that the late
+    // take does not reach the body's enables. The place only counts as
+    // filled when the request does not go straight to the head.
     always_ff @(posedge core_clk) begin
       if (body_pop)
         tile <= body[body_read];
-      else if (load & accept)
-        tile <= rd_req_tile[q];
-      if (body_push)
-        body[body_write] <= rd_req_tile[q];
+      else if (load & in_valid)
+        tile <= in_tile;
+      if (in_valid)
+        body[body_write] <= in_tile;
     end
 
     assign head_valid[q] = valid;
@@ -225,7 +253,7 @@ module swb_req_route
       if (~rst & checks_on) begin
         a_body_room: assert (~body_push | body_pop | (body_count < QUEUE_COUNT_W'(BODY)));
         a_done_outstanding: assert (~tile_done[q] | (outstanding != '0));
-        a_outstanding_limit: assert (outstanding <= QUEUE_COUNT_W'(PORT_OUTSTANDING));
+        a_outstanding_limit: assert (outstanding + QUEUE_COUNT_W'(in_valid) <= QUEUE_COUNT_W'(PORT_OUTSTANDING));
       end
     end
   end
@@ -239,6 +267,8 @@ module swb_req_route
     logic       active_flag;
     logic       wait_low;
     logic [9:0] remaining;    // before last cycle's dispatches
+    logic [8:1] at_least;     // remaining >= index
+    logic [9:0] remaining_next;
     logic [2:0] pending;
     logic [9:0] left;
     logic       start;
@@ -258,20 +288,41 @@ module swb_req_route
     assign req_done[p] = done;
     assign starts[p] = map_copy;
     assign width[p] = width_copy;
-    assign plenty[p] = left >= 10'd4;
-    assign some[p] = left != '0;
+    assign remaining_next = active_flag ? left : start ? {req_width[p], 3'b000} : remaining;
+
+    // The arbitration reads plenty and some early in the cycle, so they come
+    // from registered comparisons of remaining, picked by the pending count
+    // (at most four), and not from left.
+    logic plenty_left;
+    logic some_left;
+
+    always_comb begin
+      case (pending)
+        3'd0: {plenty_left, some_left} = {at_least[4], at_least[1]};
+        3'd1: {plenty_left, some_left} = {at_least[5], at_least[2]};
+        3'd2: {plenty_left, some_left} = {at_least[6], at_least[3]};
+        3'd3: {plenty_left, some_left} = {at_least[7], at_least[4]};
+        default: {plenty_left, some_left} = {at_least[8], at_least[5]};
+      endcase
+    end
+
+    assign plenty[p] = plenty_left;
+    assign some[p] = some_left;
 
     always_ff @(posedge core_clk) begin
       if (rst) begin
         active_flag <= 1'b0;
         wait_low <= 1'b0;
         remaining <= '0;
+        at_least <= '0;
         done <= 1'b0;
       end
       else begin
         done <= active_flag & (pending != '0) & (left == '0);
+        remaining <= remaining_next;
+        for (int k = 1; k <= 8; k++)
+          at_least[k] <= remaining_next >= 10'(k);
         if (active_flag) begin
-          remaining <= left;
           if (left == '0) begin
             active_flag <= 1'b0;
             wait_low <= 1'b1;
@@ -281,10 +332,8 @@ module swb_req_route
           if (~req_ready[p])
             wait_low <= 1'b0;
         end
-        else if (start) begin
+        else if (start)
           active_flag <= 1'b1;
-          remaining <= {req_width[p], 3'b000};
-        end
       end
     end
 
@@ -292,6 +341,15 @@ module swb_req_route
       if (start) begin
         map_copy <= req_starts[p];
         width_copy <= req_width[p];
+      end
+    end
+
+    // CHECKS
+    always @(posedge core_clk) begin
+      if (~rst & checks_on) begin
+        a_pending: assert (pending <= 3'd4);
+        for (int k = 1; k <= 8; k++)
+          a_at_least: assert (at_least[k] == (remaining >= 10'(k)));
       end
     end
   end

@@ -188,7 +188,9 @@ module swb_xbar
     // PORT QUEUE
     // The head and the entry behind it are registers, so that a pop only
     // switches the head between two registers and never waits on the body's
-    // read.
+    // read. Every push is written at the body's free place, and the place
+    // only counts as filled when the entry does not go to the head or next
+    // register, so the pop does not reach the body's enables.
     logic                     valid;
     logic                     range;
     logic [2:0]               part;
@@ -248,7 +250,7 @@ module swb_xbar
         {range, part} <= {head_range, head_part};
       if (next_load)
         {next_range, next_part} <= {behind_range, behind_part};
-      if (body_push)
+      if (xq_push[q])
         body[body_write] <= {xq_range[q], xq_part[q]};
     end
 
