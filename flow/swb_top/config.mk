@@ -82,8 +82,28 @@ export SCAN_CHAIN_LIMIT = 500
 # The stock repair after the tree runs on the SDC as read with ideal clocks.
 # It is skipped, and the POST hook reads the SDC again and repairs.
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS = 1
+# Level balancing across the clock gates took the stock tree's register
+# spread from 282 to 212 ps at the slow corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# The POST hook then delays every early subtree of the top's registers up to
+# the latest one, in steps of one trim buffer ahead of the subtree's driver.
+# TOP_TRIM_STEP is set just above that buffer's delay at the slow corner.
+export TOP_TRIM_BUFFER = BUFx4f_ASAP7_75t_L
+export TOP_TRIM_STEP = 20
+export TOP_TRIM_TOLERANCE = 10
 export PRE_CTS_TCL = $(FLOW_DIR)/swb_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/swb_top/post_cts.tcl
+# The partitions' root gates get a trunk of their own after the tree, with
+# repeaters at most TOP_TRUNK_SEGMENT um apart. Delay buffers then centre the
+# partitions' register latency on the top's within TOP_TRUNK_TOLERANCE ps.
+# Each partition gate stands TOP_GATE_CLEARANCE um from its partition's edge,
+# beyond the rows halo.
+export TOP_GATE_CLEARANCE = 1.08
+export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_TRUNK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export TOP_TRUNK_SEGMENT = 80
+export TOP_TRUNK_TOLERANCE = 10
 
 # ROUTING
 # The floorplan stage stores these layer settings in the database, and the

@@ -1,3 +1,16 @@
+# REGISTER TREE TRIM
+# The trim and the trunk measure propagated arrivals. The SDC is sourced only
+# after them, because its port budgets take their reference pin from the
+# registers' mean arrival, and OpenSTA cannot replace an input delay that has
+# a reference pin.
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_trim.tcl]
+
+# PARTITION TRUNK
+source [file join [file dirname [info script]] clock_trunk.tcl]
+detailed_placement
+global_connect
+
 # CONSTRAINTS
 # The stage read its SDC with ideal clocks. Sourcing it again with the tree
 # built propagates the clocks and moves the port budgets to the mean arrival.

@@ -86,3 +86,24 @@ foreach {name box} $channels {
 }
 close $report
 utl::info FLW 971 "Channel track use written to [file tail $::env(REPORTS_DIR)]/5_1_channels.txt"
+
+# GCELL MAP
+# Capacity and usage per gcell and direction, for the congestion picture.
+set map [open $::env(REPORTS_DIR)/5_1_gcells.csv w]
+puts $map "x0_um,y0_um,x1_um,y1_um,horizontal_capacity,horizontal_usage,vertical_capacity,vertical_usage"
+for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+    set totals [dict create HORIZONTAL {0 0} VERTICAL {0 0}]
+    foreach layer $layers {
+      lassign [dict get $totals [$layer getDirection]] capacity usage
+      dict set totals [$layer getDirection] [list [expr {$capacity + [$grid getCapacity $layer $i $j]}] \
+        [expr {$usage + [$grid getUsage $layer $i $j]}]]
+    }
+    puts $map [format "%.3f,%.3f,%.3f,%.3f,%s,%s" \
+      [ord::dbu_to_microns [lindex $xs $i]] [ord::dbu_to_microns [lindex $ys $j]] \
+      [ord::dbu_to_microns [lindex $xs [expr {$i + 1}]]] [ord::dbu_to_microns [lindex $ys [expr {$j + 1}]]] \
+      [join [dict get $totals HORIZONTAL] ,] [join [dict get $totals VERTICAL] ,]]
+  }
+}
+close $map
+utl::info FLW 972 "Gcell capacity and usage written to [file tail $::env(REPORTS_DIR)]/5_1_gcells.csv"

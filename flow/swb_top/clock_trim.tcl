@@ -1,0 +1,120 @@
+set ::trim_master [[ord::get_db] findMaster $::env(TOP_TRIM_BUFFER)]
+if {$::trim_master eq "NULL"} {
+  utl::error FLW 957 "No trim buffer master $::env(TOP_TRIM_BUFFER)"
+}
+
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  expr {![string match ICG* $master] && $master ne "swb_part" && [$inst findITerm CLK] ne "NULL"}
+}
+
+# Latest register arrival (rising, slow corner) under every clock net of
+# the top's core_clk tree, found by walking down from NET.
+proc latest_below {net latest children} {
+  upvar $latest result
+  upvar $children below
+  set worst -1e9
+  set nets {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_register $inst] && [[$pin getMTerm] getName] eq "CLK"} {
+      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      set worst [expr {max($worst, $arrival)}]
+    } elseif {[string match BUF* $master] || ([string match ICG* $master] && [[$pin getMTerm] getName] eq "CLK")} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      set child [$output getNet]
+      if {$child ne "NULL"} {
+        lappend nets $child
+        set worst [expr {max($worst, [latest_below $child result below])}]
+      }
+    }
+  }
+  set result($net) $worst
+  set below($net) $nets
+  return $worst
+}
+
+# A chain of COUNT trim buffers ahead of the input of NET's driver, so that
+# each trim buffer drives one input and its delay stays the same.
+proc trim_chain {net count} {
+  set driver [[net_driver $net] getInst]
+  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  set source [$input getNet]
+  lassign [$driver getLocation] x y
+  $input disconnect
+  for {set step 1} {$step <= $count} {incr step} {
+    incr ::trim_count
+    set inst [odb::dbInst_create [ord::get_db_block] $::trim_master clk_trim_$::trim_count]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create [ord::get_db_block] clk_trim_$::trim_count]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $output
+    set source $output
+  }
+  $input connect $source
+}
+
+# Walks down from NET and delays every subtree whose latest register is
+# more than the tolerance early, by whole trim buffers, as high up as it can.
+# STEP is set above a trim buffer's delay, so that rounds approach the target
+# from below and never pass it.
+proc trim_down {net shift target step tolerance latest children} {
+  upvar $latest result
+  upvar $children below
+  if {$result($net) < -1e8} {
+    return
+  }
+  if {[net_driver $net] eq ""} {
+    foreach child $below($net) {
+      trim_down $child $shift $target $step $tolerance result below
+    }
+    return
+  }
+  set early [expr {$target - $result($net) - $shift}]
+  if {$early > $tolerance} {
+    set count [expr {int($early / $step)}]
+    if {$count > 0} {
+      trim_chain $net $count
+      set shift [expr {$shift + $count * $step}]
+    }
+  }
+  foreach child $below($net) {
+    trim_down $child $shift $target $step $tolerance result below
+  }
+}
+
+# ROUNDS
+# The top's registers are brought up to the latest one, because the builder's
+# delay chains can only be added to. Each round measures again, since the
+# step of a trim buffer depends on its load.
+set ::trim_count 0
+set root_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+set step $::env(TOP_TRIM_STEP)
+set tolerance $::env(TOP_TRIM_TOLERANCE)
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  array unset latest
+  array unset children
+  set target [latest_below $root_net latest children]
+  set before $::trim_count
+  trim_down $root_net 0 $target $step $tolerance latest children
+  utl::info FLW 958 "Trim round $round: latest register at [format %.1f $target] ps, [expr {$::trim_count - $before}] trim buffers added"
+  if {$::trim_count == $before} {
+    break
+  }
+}
