@@ -98,6 +98,36 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_cts_1.rst`
+   * - top-place-5
+     - swb_top (routed partition views)
+     - placement
+     - -107.6
+     - -1,186
+     - -20.2
+     - --
+     - --
+     - 6,724 (top cells)
+     - `swb_top_cts_2.rst`
+   * - top-cts-2
+     - swb_top
+     - clock tree with trunk and trim (spread 77.9 ps slow, 88.8 ps fast, before repair); hold repair not finished
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_cts_2.rst`
+   * - top-grt-2
+     - swb_top (top-place-5, scratch session)
+     - global route with congestion, 15 extra iterations
+     - --
+     - --
+     - --
+     - 257,405 tracks (M2 111,167, M3 60,417, M4 55,709)
+     - --
+     - --
+     - `swb_top_cts_2.rst`
    * - part-route-1
      - swb_part (RTL of 99e6f28)
      - global route; detailed route stopped unfinished

@@ -20,12 +20,15 @@ def write_png(path, width, height, pixels):
         png.write(chunk(b"IEND", b""))
 
 
-def colour(capacity, usage):
-    # Gcells without capacity in a direction are partitions: grey. Others run
-    # from dark blue (empty) through green and yellow to red (full), and
+def colour(capacity, usage, blocked):
+    # The router counts obstructed tracks as used, so a gcell that is exactly
+    # full in both directions lies under a partition: grey. Others run from
+    # dark blue (empty) through green and yellow to red (full), and
     # overflowing gcells are white.
+    if blocked:
+        return (96, 96, 96)
     if capacity <= 0:
-        return (96, 96, 96) if usage <= 0 else (255, 255, 255)
+        return (255, 255, 255) if usage > 0 else (96, 96, 96)
     share = usage / capacity
     if share > 1.0:
         return (255, 255, 255)
@@ -62,7 +65,9 @@ def main():
             capacity = cell[f"{direction}_capacity"]
             usage = cell[f"{direction}_usage"]
             overflow[direction] += max(0.0, usage - capacity)
-            rgb = colour(capacity, usage)
+            blocked = all(cell[f"{side}_usage"] == cell[f"{side}_capacity"] > 0
+                          for side in ("horizontal", "vertical"))
+            rgb = colour(capacity, usage, blocked)
             x0 = offset + int(cell["x0_um"] * args.scale)
             x1 = offset + max(int(cell["x1_um"] * args.scale), int(cell["x0_um"] * args.scale) + 1)
             y0 = height - max(int(cell["y1_um"] * args.scale), int(cell["y0_um"] * args.scale) + 1)
