@@ -110,10 +110,10 @@ standard-cell and macro area of the level.
      - `swb_top_cts_2.rst`
    * - top-cts-2
      - swb_top
-     - clock tree with trunk and trim (spread 77.9 ps slow, 88.8 ps fast, before repair); hold repair not finished
-     - --
-     - --
-     - --
+     - clock tree with trunk and trim (spread 78.4 ps slow, 85.6 ps fast; 2,774 hold buffers)
+     - -518.0 (flow), -446.4 (func)
+     - -1,106,000 (flow)
+     - -33.2 (flow), +15.0 (func)
      - --
      - --
      - --

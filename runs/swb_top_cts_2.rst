@@ -32,8 +32,8 @@ the 99 clock gates on ``core_clk`` a tree of their own. It builds an H-tree
 of three to four BUFx24 levels below every gate, even for 64 sinks, and then
 balances the ungated registers with a chain of 23 delay buffers. The
 register latency is 680 to 962 ps at the slow corner. With
-``-balance_levels`` it is 749 to 961 ps, and that option is now in
-``CTS_ARGS``. The delay chains can only be lengthened, so
+``-balance_levels`` it is 749 to 961 ps (scratch session), and that option
+is now in ``CTS_ARGS``. The delay chains can only be lengthened, so
 ``clock_trim.tcl`` walks down the tree and puts trim buffers (BUFx4f) ahead
 of the driver of every subtree whose latest register is early. The buffers
 are placed as high in the tree as they serve. Inserted between a driver and
@@ -56,44 +56,72 @@ parasitics with the clock wires on M5, and reports the rising-edge arrival
 at every ``core_clk`` register. Registers are grouped by root gate, and each
 partition's registers are given as its pin arrival plus the view's clock
 tree path. The script fails when the spread exceeds the specification's
-100 ps. On the tree of the scratch run with the same scripts (trim and trunk
-applied, before timing repair)::
+100 ps. Run ``top-cts-2`` is ``make top-cts`` at the committed scripts, and
+the figures are on its ``4_cts.odb`` after repair::
 
-   SPREAD_DB=... SPREAD_CORNER=slow openroad -no_init -exit -threads 4 scripts/clock_spread.tcl
+   SPREAD_DB=build/flow/swb_top/results/asap7/swb_top/base/4_cts.odb SPREAD_CORNER=slow \
+     openroad -no_init -exit -threads 4 scripts/clock_spread.tcl
 
 =======================  ======  ===============  ===============
 Group                    Sinks   Slow (ps)        Fast (ps)
 =======================  ======  ===============  ===============
-top, broadcast gate      672     840.0 to 869.9   514.6 to 536.0
-top, crossbar gate       4,528   794.3 to 870.8   477.3 to 550.5
-top, ungated             3,633   840.7 to 871.3   521.1 to 566.1
-partition pins           8       570.3 to 571.3   335.6 to 336.4
-partition registers      view    793.5 to 867.3   477.8 to 531.4
-**whole spread**                 **77.9**         **88.8**
+top, broadcast gate      672     851.5 to 870.9   517.4 to 540.2
+top, crossbar gate       4,528   795.8 to 872.1   491.7 to 564.7
+top, ungated             3,633   837.0 to 872.3   524.5 to 566.8
+partition pins           8       576.7 to 578.1   339.1 to 340.0
+partition registers      view    799.8 to 874.1   481.3 to 535.0
+**whole spread**                 **78.4**         **85.6**
 =======================  ======  ===============  ===============
 
-Before the trim and the trunk, the top's registers alone spread over 212 ps
-(stock tree with level balancing). In ``top-cts-1`` the spread was 622 ps.
-The script failed as it should on ``3_place.odb`` ("has no clock tree
-buffers") and with ``SPREAD_LIMIT_PS=50`` on the same tree ("spread 77.9 ps
-exceeds 50 ps at slow").
+With one trim only, repair and legalization moved crossbar registers and
+leaf buffers, and the spread after repair was 116.3 ps at the slow corner
+(95.7 ps fast). The POST hook therefore trims again after the setup repair
+(190, 21, 1 and 1 buffers in four rounds) and repairs hold once more. Before
+the trim and the trunk, the top's registers alone spread over 212 ps (stock
+tree with level balancing). In ``top-cts-1`` the spread was 622 ps. The
+script failed as it should on ``3_place.odb`` ("has no clock tree buffers")
+and with ``SPREAD_LIMIT_PS=50`` on a trimmed tree ("spread 77.9 ps exceeds
+50 ps at slow").
 
-Hold
-~~~~
+Hold and setup
+~~~~~~~~~~~~~~
+
+The HB delay cells are freed for the repair, as in the partition. Hold
+repair fits: 2,461 buffers after the first trim and 313 after the second,
+against 7,254 and then ``RSZ-0060`` in ``top-cts-1``::
+
+   [INFO RSZ-0046] Found 7461 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2461 hold buffers.
+   [INFO RSZ-0046] Found 395 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 313 hold buffers.
+
+==============================  ===========  ==================
+Figure (top-cts-2)              Flow mode    Mission mode
+==============================  ===========  ==================
+Worst setup slack (slow)        -518.0 ps    -446.4 ps
+Total negative slack            -1,106 ns    -52.9 ns
+Worst hold slack (fast)         -33.2 ps     +15.0 ps
+==============================  ===========  ==================
+
+The mission-mode figures come from a separate session on the same database
+with ``SIGNOFF_MODE=func`` and placement parasitics. Its failing endpoints
+are the enables of the fine clock gates (``_64422_/ENA`` and its clone, then
+``_64421_`` to ``_64424_`` and ``_64463_`` to ``_64465_``). A gate is clocked
+ahead of its registers by the subtree below it, while its enable comes from
+registers at the full latency, so the clock gating check loses that subtree
+delay. In flow mode ``scan_en`` is also timed as a 1.1 ns input against the
+registers' mean arrival (about 960 ps after the port), and its buffer tree to
+every SE pin and to the partition gates (clocked at 578 ps) fails by up to
+518 ps. That path is held still by case analysis in both sign-off modes.
 
 The tree is deep. Every register sits about 960 ps after the port at the
-slow corner, and the 5% derates on the paths that are not shared add about
-90 ps of hold pessimism between registers in different subtrees. The scan
-hops (QN to SI) fail hold almost everywhere. The ``make top-cts`` run found
-7,476 endpoints with hold violations after the trim. Hold repair was still
-running at the end of the session (see below). The cure is a shallower
-tree: the fine gates each drive 60 to 70 registers and could drive them
-through one upsized gate and a single buffer level. That requires building
-the gated nets with ``-clk_nets`` and balancing them with the same trim.
-
-That ``make top-cts`` run sourced the SDC before the trim and the trunk, so
-its port budgets took their reference pins from the registers before the
-trim. The committed POST hook sources the SDC after them.
+slow corner (in a session with both corners and the 5% derates), because the
+builder gives each of the 175 gated nets an H-tree of three or four BUFx24
+levels. The next step is a shallow tree below the fine gates (one buffer
+level for their 60 to 70 registers), which shortens the gating checks and
+the latency that the derates act on. Listing every gated net in
+``-clk_nets`` did not do that: the builder still added about 420 delay
+buffers, and the registers spread from 800 to 1,044 ps.
 
 Global route
 ------------
@@ -142,8 +170,8 @@ What was not done
   strip and gap 3, where the vertical layers and M7 over the partitions
   serve, with each buffer's entries kept together there. No placement with
   such fences was run.
-- The tree has not passed hold repair with a buffer count that fits, and the
-  latency (960 ps at the slow corner) is too deep. Flat timing was not run.
-  The spread above comes from the scratch tree before repair, with placement
-  parasitics.
+- Setup fails on the fine clock gates' enables in mission mode (-446.4 ps),
+  and the latency (about 960 ps at the slow corner) is too deep. Flat timing
+  was not run, so the spread is this script's estimate with placement
+  parasitics and the partitions' views, not sign-off's figure.
 - Neither top-route nor top-final was run.

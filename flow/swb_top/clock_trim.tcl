@@ -102,7 +102,9 @@ proc trim_down {net shift target step tolerance latest children} {
 # The top's registers are brought up to the latest one, because the builder's
 # delay chains can only be added to. Each round measures again, since the
 # step of a trim buffer depends on its load.
-set ::trim_count 0
+if {![info exists ::trim_count]} {
+  set ::trim_count 0
+}
 set root_net [[[ord::get_db_block] findBTerm core_clk] getNet]
 set step $::env(TOP_TRIM_STEP)
 set tolerance $::env(TOP_TRIM_TOLERANCE)

@@ -18,8 +18,23 @@ set ::clock_tree_built 1
 source $::env(SWB_SDC)
 
 # REPAIR
+# As in the partition, the HB delay cells are freed for this repair, since
+# the platform bars every xp cell and plain buffers run out first.
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 30
+detailed_placement
+
+# SECOND TRIM
+# Repair and legalization move registers and leaf buffers. In the first run
+# with one trim this left crossbar registers 36 ps earlier than before repair
+# (spread 116.3 ps at the slow corner), so the tree is trimmed again and hold
+# is repaired once more.
+source [file join [file dirname [info script]] clock_trim.tcl]
+detailed_placement
+global_connect
+estimate_parasitics -placement
+repair_timing_helper -hold -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 

@@ -47,3 +47,4 @@ if {$gates != 8} {
   utl::error FLW 945 "Found $gates partition clock gates, expected 8"
 }
 utl::info FLW 946 "Took the 8 partition clock gates off the clock net and placed them at their partitions' clock pins."
+
