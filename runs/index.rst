@@ -108,6 +108,66 @@ standard-cell and macro area of the level.
      - --
      - 6,724 (top cells)
      - `swb_top_cts_2.rst`
+   * - top-place-6
+     - swb_top (f1a7746, crossbar loop registered)
+     - placement
+     - -120.3
+     - -1,483
+     - -20.0
+     - --
+     - --
+     - 6,782 (top cells)
+     - `swb_top_place_6.rst`
+   * - top-place-7
+     - swb_top (f1a7746, router fenced east)
+     - placement
+     - -137.0
+     - -10,610
+     - -19.6
+     - --
+     - --
+     - 6,866 (top cells)
+     - `swb_top_place_6.rst`
+   * - top-place-8
+     - swb_top (c9cd747, router fenced east)
+     - placement
+     - -182.9
+     - -21,056
+     - -17.4
+     - --
+     - --
+     - 6,916 (top cells)
+     - `swb_top_place_6.rst`
+   * - top-place-9
+     - swb_top (c9cd747, router port register)
+     - placement
+     - -80.7
+     - -743
+     - -20.3
+     - --
+     - --
+     - 6,839 (top cells)
+     - `swb_top_place_6.rst`
+   * - top-place-10
+     - swb_top (c9cd747, router fenced west)
+     - placement
+     - -434.7
+     - -51,812
+     - -20.2
+     - --
+     - --
+     - 6,857 (top cells)
+     - `swb_top_place_6.rst`
+   * - top-place-11
+     - swb_top (b76acdc, as top-place-9)
+     - placement
+     - -80.7
+     - -743
+     - -20.3
+     - --
+     - --
+     - 6,839 (top cells)
+     - `swb_top_place_6.rst`
    * - top-cts-2
      - swb_top
      - clock tree with trunk and trim (spread 78.4 ps slow, 85.6 ps fast; 2,774 hold buffers)
