@@ -306,12 +306,13 @@ global_route -end_incremental
 # The router can stop with DRT-1231 on a pin without an access point, on a net
 # that was not touched. That net loses its wires too and the router runs
 # again, at most three times. Threads are pinned, since the router's memory
-# grows with them (19 GB at 10).
+# grows with them (19 GB at 10). Run part-route-3 spent its passes from the
+# ninth to the 64th on one marker, so a route stops after 20.
 set_thread_count 8
 proc route_with_retry {report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {tee -variable output [list detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1]} message]} {
+    if {![catch {tee -variable output [list detailed_route -output_drc $report -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1]} message]} {
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
@@ -330,6 +331,20 @@ proc route_with_retry {report} {
   error "detailed_route stopped with DRT-1231 three times"
 }
 
+# The router reads the clock tree's routed wires back under their
+# non-default rule (double spacing) and then flags 555 M1 and M2 spacings
+# between their pin connections and the rails, which it can never clear (run
+# part-final-1, first pass). The rules are taken off the nets for the route
+# and put back after it. The tree's wires stay as the route stage left them.
+set rules [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set rules [$net getName] [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 968 "[dict size $rules] nets route without their non-default rule."
+
 set drc_report $eco_work/eco_drc.rpt
 route_with_retry $drc_report
 
@@ -344,6 +359,9 @@ if {[llength $names] > 0} {
     }
   }
   route_with_retry $drc_report
+}
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
 }
 set left [llength [marker_nets $drc_report]]
 if {$left > 0} {
