@@ -16,11 +16,13 @@ set eco_db_out [expr {[info exists ::env(ECO_DB_OUT)] ? $::env(ECO_DB_OUT) : "$:
 set eco_work [expr {[info exists ::env(ECO_WORK)] ? $::env(ECO_WORK) : $::env(OBJECTS_DIR)}]
 set eco_fill [expr {[info exists ::env(ECO_FILL_CELLS)] ? $::env(ECO_FILL_CELLS) : $::env(FILL_CELLS)}]
 
+# Names stay as the router prints them. The database keeps the backslashes
+# of escaped brackets too.
 proc marker_nets {report} {
   set names {}
   set handle [open $report]
   foreach token [regexp -all -inline {net:\S+} [read $handle]] {
-    set name [string map {\\ {}} [string range $token 4 end]]
+    set name [string range $token 4 end]
     if {$name ni $names} {
       lappend names $name
     }
@@ -320,9 +322,8 @@ proc route_with_retry {report} {
       error $message
     }
     foreach {line pin} $pins {
-      set name [string map {\\ {}} $pin]
-      set net [[$block findITerm $name] getNet]
-      utl::warn FLW 965 "Attempt $attempt: no access point on $name, so net [$net getName] loses its wires."
+      set net [[$block findITerm $pin] getNet]
+      utl::warn FLW 965 "Attempt $attempt: no access point on $pin, so net [$net getName] loses its wires."
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
