@@ -138,6 +138,26 @@ standard-cell and macro area of the level.
      - 1 router marker, kit deck clean
      - 7,189 (cells), 65.2%
      - `swb_part_route_2.rst`
+   * - part-final-1
+     - swb_part, database of part-route-3
+     - finishing repair; router stopped by hand in its third pass
+     - --
+     - --
+     - +5.3 (session, before routing)
+     - --
+     - 557 markers after the second pass
+     - --
+     - `swb_part_final_1.rst`
+   * - part-final-2
+     - swb_part, database of part-route-3
+     - finishing repair; router stopped with DRT-1231 in its third pass
+     - --
+     - --
+     - +5.3 (session, before routing)
+     - --
+     - 2 markers after the second pass
+     - --
+     - `swb_part_final_1.rst`
    * - flat-1
      - swb_top flat, eight copies of swb_part
      - top placed (top-place-2), partition tree (part-route-1); estimated parasitics
