@@ -120,5 +120,14 @@ What was not done
 - The stage stops when the router's marker report is missing: run with
   ``REPORTS_DIR`` on an empty folder, the script ended at once with
   ``couldn't open ".../5_route_drc.rpt"`` and make failed.
-- Whether the DRT-1231 retry clears the stop is not known yet.
-  ``part-final-3`` was started with it.
+- ``part-final-3`` (commit a966f13) took the marker net's wires off too
+  (9 nets), ended its first pass at 208 markers and its second at 2, and
+  stopped on the same DRT-1231 in its third. The retry then found the pin::
+
+     [WARNING FLW-0965] Attempt 1: no access point on u_drain.served\[88\]$_SDFF_PP0_/SI, so net _01890_ loses its wires.
+
+  and the router started again from its first pass. One of the two markers is
+  the M4 spacing of ``u_mem.u_bank_1.rdata[0]`` at 82.62 78.72 um, which came
+  back after the net was routed anew, so it is likely to need more than a
+  reroute. The other is a recheck on ``eco_scan_enable_net_5``. The run had not
+  ended when this record was written.
