@@ -139,6 +139,17 @@ def capacity():
     for figure in others:
         figures.insert(case.rng.randrange(len(figures)), figure)
     case.swath(figures)
+
+    # swath 2 waits for the bank that swath 0 still holds, behind a piece
+    # that goes row by row in every column
+    case.segment(8, 0, 0)
+    case.swath([strip(case.rng, column, (0, 7)) for _ in range(20) for column in range(8)])
+    case.swath([null_figure()])
+    case.swath([
+        Figure(0, 64, 0, 8 * 64 * PX, 64, 64, 1),
+        Figure(70, 134, 8 * 64 * PX, 12 * 64 * PX, -64, -32),
+    ] + [small_figure(case.rng, (64 * c + 2, 64 * c + 62), (140, 500), (2, 20), (2, 20))
+         for c in range(8)])
     return case
 
 
