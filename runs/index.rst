@@ -168,6 +168,16 @@ standard-cell and macro area of the level.
      - --
      - 6,839 (top cells)
      - `swb_top_place_6.rst`
+   * - top-cts-3
+     - swb_top (b76acdc, top-place-11)
+     - clock tree with trunk and trim (spread 77.0 ps slow, 117.7 ps fast)
+     - -704.6 (flow)
+     - --
+     - -70.3 (flow)
+     - --
+     - --
+     - --
+     - `swb_top_place_6.rst`
    * - top-cts-2
      - swb_top
      - clock tree with trunk and trim (spread 78.4 ps slow, 85.6 ps fast; 2,774 hold buffers)
@@ -311,6 +321,14 @@ survivors left are the one-cycle length of COMMIT.BUSY (swb_regs, not fixed by
 the specification to the cycle), a lane corner-register enable whose data is
 gated by its valid flag, and the lane's skid width load, for which no input
 was found that reaches it.
+
+``mutants-3`` at commit c9cd747 (``signoff run signoff/swb_top.toml --only
+lock,design,bench,mutants -j 2``, 1,432 s of mutants): 29 of 30 and 18 of 20
+caught. Survivors: the fabric side's configuration resend (``u_regs.cfg_drop``),
+a lane corner register's enable and the lane's skid width load. The boundary
+run's sparse requests were added for a crossbar queue mutant found by hand
+(a request pushed both into the next register and the body), which passed the
+bench before and fails it now.
 
 At the last commit of the session (f559c2d plus documents), ``signoff run
 signoff/swb_top.toml --only lock,design,bench,mutants`` passed: all ten bench

@@ -113,6 +113,48 @@ The same endpoints passed in other runs (the crossbar's write path was -13 ps
 in ``top-place-6``, the dispatch loop -32 ps), so the slack of these long
 paths moves by 50 to 70 ps between placements of nearly the same netlist.
 
+A register at each record buffer's input
+----------------------------------------
+
+We tried a landing register at each record buffer's input, so that the wire
+from the partition's outer record pin to the head entries starts at a
+register. On the bench it gave ``first_record_cycles`` 11 (the limit) and
+``out_rate_pct`` 99.98, under the goal of 100: the extra cycle lengthens the
+record credit loop, and the six credits then no longer cover it. The change
+was not kept, and no placement was run with it.
+
+Clock tree on this placement
+----------------------------
+
+``top-cts-3``: ``make top-cts NUM_CORES=4`` at commit b76acdc on the placement
+of ``top-place-11``, with the trunk to the partitions' root gates and the trim
+of ``swb_top_cts_2.rst``. The stage took 23.6 minutes::
+
+   [INFO FLW-0946] Took the 8 partition clock gates off the clock net and placed them at their partitions' clock pins.
+   [INFO FLW-0958] Trim round 1: latest register at 1186.4 ps, 325 trim buffers added
+   [INFO FLW-0952] Partition clock trunk from core_clk to 8 gates built.
+   [INFO FLW-0956] Latency centres 7.5 ps apart after 27 delay buffers
+   worst slack max -704.63
+   worst slack min -70.31
+
+``scripts/clock_spread.tcl`` on its database, one corner a session, with
+estimated parasitics:
+
+==============================  ==================  ==================
+Group                           SS (ps)             FF (ps)
+==============================  ==================  ==================
+top, broadcast gate (672)       1065.7 to 1076.6    651.2 to 667.4
+top, crossbar gate (4,604)      1022.7 to 1080.6    615.0 to 683.9
+top, ungated (3,693)            1052.5 to 1080.7    658.8 to 726.4
+partition registers             1025.6 to 1099.7    608.7 to 662.4
+whole spread                    77.0 (passes)       117.7 (fails)
+==============================  ==================  ==================
+
+The tree is about 300 ps deeper than in ``top-cts-2``, and the fast corner's
+spread is over the 100 ps target, since the trim balances at the slow corner
+only. Setup after the tree (-704.6 ps, flow SDC) is far from closed, as in
+``top-cts-2``. The stage is not run further.
+
 What is still open
 ------------------
 

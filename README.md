@@ -13,20 +13,22 @@ around a top spine.
 ![Routed partition, run part-route-3](runs/swb_part_route_3.png)
 
 The design is **not signed off**. Closed so far: the specification, the
-protocol models, the RTL, the testbench, placement at both levels at 900 MHz,
-and a routed partition with its GDS and a first full sign-off run. Open: the
+protocol models, the RTL, the testbench, the partition placed, routed and
+finished with its GDS and a first full sign-off run, and the top placed at
+900 MHz. Open: the top's placement goal (-80.7 ps against -56 ps), the
 partition's last misses (one hold path, scan enable slew, four unbuffered scan
-inputs, one router marker), the top's clock tree and routing, sign-off of the
-top, RTL freeze, the kit update and its ECO. Figures below come from the runs
-that the table names, all on the RTL of commit `872431e`; run records in
-`runs/` name their own commits.
+inputs, one router marker), the top's clock tree at the fast corner, its
+routing and sign-off, RTL freeze, the kit update and its ECO. Partition figures
+come from runs on the RTL of commit `872431e` (the partition's RTL has not
+changed since). Top figures come from runs on commit `c9cd747` or later, as
+the table says. Run records in `runs/` name their own commits.
 
 ## Targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +124.4 ps routed and extracted (sign-off); top -26.7 ps at placement on the placed partition's views, -88.1 ps on its clock-tree views (crossbar loop, goal -56 ps), -425.7 ps after the first top tree | part-signoff-1, top-place-3, top-place-4, top-cts-1 |
-| Hold at FF and SS | slack >= 0 | partition -21.9 ps (SS), -7.5 ps (FF), one scan input path; top -0.3 ps at placement, -170.6 ps after its first tree and hold repair | part-signoff-1, top-place-3, top-cts-1 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +124.4 ps routed and extracted (sign-off); top -80.7 ps at placement on the routed partition's views (goal -56 ps, missed; partition 7's record valid to a buffer's head entries, and the request router's dispatch loop), -704.6 ps after the top tree | part-signoff-1, top-place-9 and -11 at c9cd747/b76acdc, top-cts-3 |
+| Hold at FF and SS | slack >= 0 | partition -21.9 ps (SS), -7.5 ps (FF), one scan input path; top -20.3 ps at placement, -70.3 ps after its tree and hold repair | part-signoff-1, top-place-9, top-cts-3 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-3 |
 | Scan shift | 10 ns, chains <= 500 flops | partition +3.9 ns setup (sign-off), 24 chains, longest 403 flops, every chain shifts in simulation of the routed netlist (`make scan-part`); top chains stitched at placement | part-signoff-1, top-place-3 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | part-signoff-1 |
@@ -34,15 +36,15 @@ that the table names, all on the RTL of commit `872431e`; run records in
 | Partition utilization, aspect | 54%, 1.6:1 | 57.4% placed, 65.2% routed, above the script's band of 50 to 62% (hold buffers); die 1.586 (core 1.599) | part-route-3, part-signoff-1, checks-1 |
 | Top channels | <= 12 um | 11.664 to 11.88 um | top-place-1 |
 | SLVT share | <= 28% of cells | partition 4.15% of logic cells (routed), top 4.02% (placed), whole design 4.14% (`scripts/check_slvt.py`); the top figure is not final | part-route-3, top-place-3 |
-| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; top alone 622 ps with the stock tree (flop latency 372 to 994 ps, partition pins 621 to 662 ps); flat timing not run | part-signoff-1, top-cts-1 |
+| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; top and partition registers together (`scripts/clock_spread.tcl`, estimated parasitics, partition view latency) 77.0 ps at SS, 117.7 ps at FF with the trunk to the partition gates and the trim; flat timing with extracted parasitics not run | part-signoff-1, top-cts-3 |
 | Idle power | <= 15% of full load | 4.01% over the whole design (3.746 of 93.410 mW, standard cells, typical) with the routed partition of part-route-3 and the placed top; the top alone is at 19.7%, from its ungated registers | checks-1 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% | part-signoff-1 |
-| Request to first record | <= 11 cycles | 9 | bench at 872431e |
-| Input rate | one figure per cycle | in_rate_pct 100 | bench at 872431e |
-| Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | bench at 872431e |
-| Testbench strength | 26 of 30 and 14 of 20 mutants | top 29 of 30, 18 of 20 (mutants-2); partition 100% and 85% | mutants-2, part-signoff-1 |
+| Request to first record | <= 11 cycles | 10 (the request router's port register took one spare cycle) | bench at c9cd747 |
+| Input rate | one figure per cycle | in_rate_pct 100 | bench at c9cd747 |
+| Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | bench at c9cd747 |
+| Testbench strength | 26 of 30 and 14 of 20 mutants | top 29 of 30, 18 of 20 (mutants-3); partition 100% and 85% | mutants-3 at c9cd747, part-signoff-1 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches (partition run) | part-signoff-1 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,881 placed after routing (plan 27,000); top 54,723 placed with taps (plan 14,000); 24 SRAMs | part-signoff-1, top-place-3 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,881 placed after routing (plan 27,000); top 55,879 placed with taps (plan 14,000); 24 SRAMs | part-signoff-1, top-place-9 |
 | Kit update ECO | every target met, <= 10% cells changed | not started | -- |
 
 The cell counts are above the plan's estimates because the partition holds
@@ -66,6 +68,7 @@ off. `make model` also needs Debian's `rumur`.
 | `make part-cts`, `make part-route`, `make part-final` | the partition's tree, routing, and the finishing stage (repair on the routed database, report, GDS) |
 | `make top-abstract` | the partition's LEF and timing views (slow, typical, fast, one session each) from its most advanced database |
 | `make part-signoff` | `signoff run signoff/swb_part.toml` on the finished partition |
+| `make signoff` | the full rebuild of both levels to GDS, recorded sign-off runs of both, then `make checks` and `make sim-checks`; it fails at the end if any of them failed |
 | `make checks` | the project's own target scripts on the final databases: SLVT share, partition utilization and aspect, top channels, scan chains, idle power |
 | `make model` | the Murphi protocol models, outside CI |
 | `make reset-check` | four-state simulation of the RTL in Icarus: no control output unknown from the second edge of each reset to 100 cycles after release |
@@ -94,23 +97,34 @@ inputs changes.
 
 ## Open items
 
+- Top placement goal (-56 ps): missed at -80.7 ps (top-place-9, repeated
+  exactly by top-place-11) after four different changes (crossbar fences,
+  the crossbar's registered select loop, the request router's port register
+  and flags, fences for the router). The worst paths are partition 7's record
+  valid from its outer edge to its buffer's head entries in the spine, and
+  port 3's dispatch loop in the request router (-51.9 ps). A landing register
+  at each buffer's input cost the output rate (99.98%), so it was not kept
+  (runs/swb_top_place_6.rst).
 - Partition: the hold path from `scan_in[0]`, the scan enable's slew at the
   clock gates, four scan inputs without a buffer and the router's one marker
-  (`signoff/pending`, runs/swb_part_route_2.rst). The finishing stage's repair
-  script is meant for them and is not yet in a routed database.
-- Partition: three control mutants survive (runs/swb_part_route_2.rst).
-- Top: the crossbar's one-cycle loop (buffer head, port select, pull, port
-  queue load) met the placement goal on the placed partition's views (-26.7
-  ps, runs/swb_top_place_3.rst) but not on the clock-tree views (-88.1 ps,
-  top-place-4). An RTL change is proposed: hold each port queue's next
-  partition id in a register ahead of time. Not started.
-- Top: the stock tree gives 622 ps of skew and its hold repair reaches the
-  buffer limit; the root clock gates need their own trunk. Global route did
-  not converge (46,360 tracks of overflow in the first 20,000 cells, most of
-  it the crossbar's record buses over the partitions), so a buffer's six
-  entries must stay together (runs/swb_top_cts_1.rst). No top routing,
-  GDS or sign-off yet.
-- Flat timing and core skew across the hierarchy, the top's scan shift
+  (`signoff/pending`). The finishing stage's repair (runs/swb_part_final_1.rst)
+  buffers the ports, splits the scan enable and fixes hold before routing, but
+  no repaired database has been finished yet. The marker on
+  `u_mem.u_bank_1.rdata[0]` returns after a reroute and likely needs more room
+  beside bank 0's RAM. The route stage's stamp is stale (its marker hook
+  changed after part-route-3), so `make part-final` alone would route again.
+- Partition: two control mutants survive that the top bench cannot reach (a
+  partition-internal busy term, and a staging-word write that nothing reads).
+  The third is now caught by a capacity case with a row walk held by the
+  append.
+- Top clock tree: the trunk and trim keep the spread at 77.0 ps at SS but
+  117.7 ps at FF, the tree is about 1.1 ns deep at SS, and setup after it is
+  -704.6 ps (runs/swb_top_place_6.rst, runs/swb_top_cts_2.rst).
+- Top global route does not converge: the spine lacks horizontal tracks for
+  the crossbar's record buses while the partitions block M1 to M6. The
+  crossbar needs to move out of the spine into the east strip
+  (runs/swb_top_cts_2.rst). No top routing, GDS or sign-off yet.
+- Flat timing and core skew with extracted parasitics, the top's scan shift
   simulation, and SLVT share and idle power on final databases all wait for
   the routed top.
 - The routed partition is above the utilization band (65.2% against 50 to
