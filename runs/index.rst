@@ -330,6 +330,18 @@ run's sparse requests were added for a crossbar queue mutant found by hand
 (a request pushed both into the next register and the body), which passed the
 bench before and fails it now.
 
+Of the three control mutants that survived ``part-signoff-1``, the lane's
+row-walk step (``swb_part_lane.sv``, the ``rows_lb`` condition stuck at 1) is
+caught since commit d5c88b1: a third capacity segment makes swath 2 wait for
+swath 0's bank while every column's first piece walks row by row, and the
+mutant then gives wrong row records. The other two do not change any top
+output in the ten runs (traced cycle by cycle in scratch simulations): the
+lane's busy term only shortens the partition's ``st_busy``, which the figure
+credit masks at the top, and the append's staging write on a pair access
+writes a word that the drain never reads afterwards. Catching the first needs
+a bench at the partition's ports. The partition's mutants have not been run
+again since.
+
 At the last commit of the session (f559c2d plus documents), ``signoff run
 signoff/swb_top.toml --only lock,design,bench,mutants`` passed: all ten bench
 runs, mutants 29 of 30 and 18 of 20, in 758 s for the mutants. ``signoff run
