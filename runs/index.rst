@@ -258,6 +258,16 @@ standard-cell and macro area of the level.
      - 2 markers after the second pass
      - --
      - `swb_part_final_1.rst`
+   * - part-final-4
+     - swb_part (332b95b, finishing repair)
+     - finished database and GDS
+     - --
+     - --
+     - --
+     - --
+     - 4 router markers on 2 nets
+     - --
+     - `swb_part_final_1.rst`
    * - flat-1
      - swb_top flat, eight copies of swb_part
      - top placed (top-place-2), partition tree (part-route-1); estimated parasitics

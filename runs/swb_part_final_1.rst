@@ -131,3 +131,31 @@ What was not done
   back after the net was routed anew, so it is likely to need more than a
   reroute. The other is a recheck on ``eco_scan_enable_net_5``. The run had not
   ended when this record was written.
+
+Finished database
+-----------------
+
+``part-final-3`` was ended with its session. ``part-final-4`` is the same
+command at commit 332b95b (``make -o part-route part-final NUM_CORES=8``,
+1 h 14.6 min, 17.6 GB peak). It met the same DRT-1231, retried, and ended
+its router at four markers on two nets, then wrote the report and the GDS::
+
+   [INFO DRT-0199]   Number of violations = 4.
+   Viol/Layer          M2     M4
+   Metal Spacing        0      3
+   [WARNING FLW-0967] 2 nets still have router markers.
+
+=============================================  ==============================
+Marker                                         Where
+=============================================  ==============================
+M4 spacing, ``u_mem.u_bank_1.rdata[0]``        against bank 0's RAM, 82.62
+(three)                                        78.72 um
+Recheck, ``eco_scan_enable_net_5``             M2, 52.45 59.35 um
+=============================================  ==============================
+
+The M4 marker is the one of ``part-route-3``, so a reroute does not clear it.
+The pin of bank 1 lies 24 nm from bank 0's obstruction, and the fix is more
+room between the two RAMs or a blockage that keeps the wire off that side.
+The recheck is on one of the new scan enable nets. The flow's final report
+(``6_corners.rpt``) shows setup and hold met in every corner it times. Sign-off
+of this database is ``part-signoff-2``.
