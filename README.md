@@ -105,13 +105,13 @@ inputs changes.
   port 3's dispatch loop in the request router (-51.9 ps). A landing register
   at each buffer's input cost the output rate (99.98%), so it was not kept
   (runs/swb_top_place_6.rst).
-- Partition: the hold path from `scan_in[0]`, the scan enable's slew at the
-  clock gates, four scan inputs without a buffer and the router's one marker
-  (`signoff/pending`). The finishing stage's repair (runs/swb_part_final_1.rst)
-  buffers the ports, splits the scan enable and fixes hold before routing, but
-  no repaired database has been finished yet. The marker on
-  `u_mem.u_bank_1.rdata[0]` returns after a reroute and likely needs more room
-  beside bank 0's RAM. The route stage's stamp is stale (its marker hook
+- Partition: the finishing stage's repair (runs/swb_part_final_1.rst)
+  buffers the four scan inputs, splits the scan enable and fixes the hold
+  path before routing. Its run part-final-4 finished a database and GDS with
+  four router markers on two nets; the M4 marker on `u_mem.u_bank_1.rdata[0]`
+  against bank 0's RAM returns after every reroute and needs more room beside
+  that RAM. The misses of part-signoff-1 stay in `signoff/pending` until this
+  database is signed off. The route stage's stamp is stale (its marker hook
   changed after part-route-3), so `make part-final` alone would route again.
 - Partition: two control mutants survive that the top bench cannot reach (a
   partition-internal busy term, and a staging-word write that nothing reads).
