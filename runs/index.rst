@@ -268,6 +268,16 @@ standard-cell and macro area of the level.
      - 4 router markers on 2 nets
      - --
      - `swb_part_final_1.rst`
+   * - part-signoff-2
+     - swb_part (part-final-4)
+     - sign-off, not ended at the stop
+     - slack passes
+     - --
+     - hold passes
+     - --
+     - 4 router markers
+     - --
+     - `swb_part_final_1.rst`
    * - flat-1
      - swb_top flat, eight copies of swb_part
      - top placed (top-place-2), partition tree (part-route-1); estimated parasitics

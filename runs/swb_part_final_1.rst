@@ -159,3 +159,24 @@ room between the two RAMs or a blockage that keeps the wire off that side.
 The recheck is on one of the new scan enable nets. The flow's final report
 (``6_corners.rpt``) shows setup and hold met in every corner it times. Sign-off
 of this database is ``part-signoff-2``.
+
+Sign-off of the finished database
+---------------------------------
+
+``part-signoff-2``: ``signoff run signoff/swb_part.toml --record -j 10`` on the
+database of ``part-final-4``, from commit 3074fc6. When this record was
+written it had not ended (mutants, power, IR, routing, levels, goals and the
+record were still running). The checks it had reported::
+
+   FAIL  electrical   13 of 14 items passed, 174 s
+           fail pending/*: nothing fails under the pending row swb_part:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 178 s
+           fail pending/*: nothing fails under the pending row swb_part:slack: remove the row
+   PASS  corners, lvs, macros, exceptions, constrained, clocks, sdc, coverage,
+         equiv, bench, drc, gatesim, rtl, placement, size, structure, design,
+         crossings, grid, parasitics
+
+So the repair cleared the hold miss on ``scan_in[0]``, the scan enable's slew
+and the unbuffered scan inputs, and the two pending rows are removed. The
+routing row stays for the four markers, and the record row until a whole run
+is recorded.

@@ -28,7 +28,7 @@ the table says. Run records in `runs/` name their own commits.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +124.4 ps routed and extracted (sign-off); top -80.7 ps at placement on the routed partition's views (goal -56 ps, missed; partition 7's record valid to a buffer's head entries, and the request router's dispatch loop), -704.6 ps after the top tree | part-signoff-1, top-place-9 and -11 at c9cd747/b76acdc, top-cts-3 |
-| Hold at FF and SS | slack >= 0 | partition -21.9 ps (SS), -7.5 ps (FF), one scan input path; top -20.3 ps at placement, -70.3 ps after its tree and hold repair | part-signoff-1, top-place-9, top-cts-3 |
+| Hold at FF and SS | slack >= 0 | partition: the slack check passes after the finishing repair (part-signoff-2; part-signoff-1 had -21.9 ps at SS on one scan input path); top -20.3 ps at placement, -70.3 ps after its tree and hold repair | part-signoff-1, top-place-9, top-cts-3 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-3 |
 | Scan shift | 10 ns, chains <= 500 flops | partition +3.9 ns setup (sign-off), 24 chains, longest 403 flops, every chain shifts in simulation of the routed netlist (`make scan-part`); top chains stitched at placement | part-signoff-1, top-place-3 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | part-signoff-1 |
@@ -110,8 +110,11 @@ inputs changes.
   path before routing. Its run part-final-4 finished a database and GDS with
   four router markers on two nets; the M4 marker on `u_mem.u_bank_1.rdata[0]`
   against bank 0's RAM returns after every reroute and needs more room beside
-  that RAM. The misses of part-signoff-1 stay in `signoff/pending` until this
-  database is signed off. The route stage's stamp is stale (its marker hook
+  that RAM. Its sign-off run part-signoff-2 had passed slack
+  (the scan input hold path included), electrical (scan enable slew, port
+  buffers), drc, lvs, equiv, gatesim, bench and coverage when the stop came,
+  with the rest of its checks still running; the markers stay in
+  `signoff/pending`. The route stage's stamp is stale (its marker hook
   changed after part-route-3), so `make part-final` alone would route again.
 - Partition: two control mutants survive that the top bench cannot reach (a
   partition-internal busy term, and a staging-word write that nothing reads).
