@@ -16,8 +16,8 @@ The design is **not signed off**. Closed so far: the specification, the
 protocol models, the RTL, the testbench, the partition placed, routed and
 finished with its GDS and a first full sign-off run, and the top placed at
 900 MHz. Open: the top's placement goal (-80.7 ps against -56 ps), the
-partition's last misses (one hold path, scan enable slew, four unbuffered scan
-inputs, one router marker), the top's clock tree at the fast corner, its
+partition's router markers beside a RAM and its first recorded sign-off
+run, the top's clock tree at the fast corner, its
 routing and sign-off, RTL freeze, the kit update and its ECO. Partition figures
 come from runs on the RTL of commit `872431e` (the partition's RTL has not
 changed since). Top figures come from runs on commit `c9cd747` or later, as
