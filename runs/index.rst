@@ -270,10 +270,10 @@ standard-cell and macro area of the level.
      - `swb_part_final_1.rst`
    * - part-signoff-2
      - swb_part (part-final-4)
-     - sign-off, not ended at the stop
-     - slack passes
+     - sign-off: 23 passed, routing open, three stale pending rows
+     - +124.6
      - --
-     - hold passes
+     - +6.1
      - --
      - 4 router markers
      - --

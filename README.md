@@ -16,8 +16,7 @@ The design is **not signed off**. Closed so far: the specification, the
 protocol models, the RTL, the testbench, the partition placed, routed and
 finished with its GDS and a first full sign-off run, and the top placed at
 900 MHz. Open: the top's placement goal (-80.7 ps against -56 ps), the
-partition's router markers beside a RAM and its first recorded sign-off
-run, the top's clock tree at the fast corner, its
+partition's router markers beside a RAM, the top's clock tree at the fast corner, its
 routing and sign-off, RTL freeze, the kit update and its ECO. Partition figures
 come from runs on the RTL of commit `872431e` (the partition's RTL has not
 changed since). Top figures come from runs on commit `c9cd747` or later, as
@@ -110,11 +109,9 @@ inputs changes.
   path before routing. Its run part-final-4 finished a database and GDS with
   four router markers on two nets; the M4 marker on `u_mem.u_bank_1.rdata[0]`
   against bank 0's RAM returns after every reroute and needs more room beside
-  that RAM. Its sign-off run part-signoff-2 had passed slack
-  (the scan input hold path included), electrical (scan enable slew, port
-  buffers), drc, lvs, equiv, gatesim, bench and coverage when the stop came,
-  with the rest of its checks still running; the markers stay in
-  `signoff/pending`. The route stage's stamp is stale (its marker hook
+  that RAM. Its recorded sign-off run part-signoff-2 (`runs/signoff.csv`)
+  passed every check but routing, which is open on the markers' pending row
+  (setup +124.6 ps, hold +6.1 ps, power 31.1 mW). The route stage's stamp is stale (its marker hook
   changed after part-route-3), so `make part-final` alone would route again.
 - Partition: two control mutants survive that the top bench cannot reach (a
   partition-internal busy term, and a staging-word write that nothing reads).
