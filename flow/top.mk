@@ -92,23 +92,26 @@ TOP_BACK_SETTINGS = $(PART_DONT_USE) SKIP_REPORT_METRICS=1
 
 TOP_CTS_INPUTS = $(TOP_WORK)/stamps/place flow/swb_top/pre_cts.tcl flow/swb_top/post_cts.tcl flow/swb_top/clock_trunk.tcl flow/swb_top/clock_trim.tcl flow/sdc/swb_top.sdc \
   '$(TOP_CONFIG)@CLOCK TREE$(comma)REPAIR'
-TOP_ROUTE_INPUTS = $(TOP_WORK)/stamps/cts flow/swb_top/fastroute.tcl flow/swb_top/report_channels.tcl \
+TOP_GRT_INPUTS = $(TOP_WORK)/stamps/cts flow/swb_top/fastroute.tcl flow/swb_top/report_channels.tcl \
   $(TOP_CONFIG)@ROUTING$(comma)REPAIR
+TOP_ROUTE_INPUTS = $(TOP_WORK)/stamps/grt flow/route/clear_markers.tcl
 TOP_FINAL_INPUTS = $(TOP_WORK)/stamps/route flow/swb_top/pre_final_report.tcl flow/route/final_corners.tcl \
+  $(PART_RESULTS)/6_final.gds \
   $(TOP_CONFIG)@FINISHING
 
 top-cts: top-place
 	$(call top_stage,$(TOP_WORK)/stamps/cts,$(TOP_RESULTS)/4_cts.odb,$(TOP_CTS_INPUTS),$(TOP_BACK_SETTINGS),\
 	  $(TOP_BACK_ORFS) clean_cts && $(TOP_BACK_ORFS) do-cts)
 
-# Global route alone, to judge the channels before the detailed route.
+# Global route is a stage of its own, so that the channels are judged
+# before the detailed route starts from its database.
 top-grt: top-cts
-	$(call top_stage,$(TOP_WORK)/stamps/grt,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_ROUTE_INPUTS),$(TOP_BACK_SETTINGS),\
+	$(call top_stage,$(TOP_WORK)/stamps/grt,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_GRT_INPUTS),$(TOP_BACK_SETTINGS),\
 	  $(TOP_BACK_ORFS) clean_route && $(TOP_BACK_ORFS) do-grt)
 
-top-route: top-cts
+top-route: top-grt
 	$(call top_stage,$(TOP_WORK)/stamps/route,$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_INPUTS),$(TOP_BACK_SETTINGS),\
-	  $(TOP_BACK_ORFS) clean_route && $(TOP_BACK_ORFS) do-route)
+	  $(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 top-final: top-route
 	$(call top_stage,$(TOP_WORK)/stamps/final,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds,$(TOP_FINAL_INPUTS),$(TOP_BACK_SETTINGS),\

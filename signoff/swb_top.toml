@@ -17,6 +17,7 @@ sdc = ["flow/sdc/swb_top.sdc"]
 [[macro]]
 name = "swb_part"
 lef = "build/flow/swb_part_abstract/swb_part.lef"
+gds = "build/flow/swb_part/results/asap7/swb_part/base/6_final.gds"
 lib = { slow = "build/flow/swb_part_abstract/swb_part_slow.lib", typical = "build/flow/swb_part_abstract/swb_part_typical.lib", fast = "build/flow/swb_part_abstract/swb_part_fast.lib" }
 
 [[macro]]

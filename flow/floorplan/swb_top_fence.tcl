@@ -8,12 +8,14 @@ set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) 
 set east_edge [$core xMin]
 set north_bottom [$core yMax]
 set south_top [$core yMin]
+set column_edges {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   set east_edge [expr {max($east_edge, [$box xMax])}]
+  lappend column_edges [$box xMin] [$box xMax]
   if {[$box yMin] > $die_middle} {
     set north_bottom [expr {min($north_bottom, [$box yMin])}]
   } else {
@@ -22,25 +24,43 @@ foreach inst [$block getInsts] {
 }
 
 # GROUPS
-# The select loop of the crossbar (port queues, match and pull, the record
-# buffers' pop control and their two head entries) is fenced in the east end
-# of the spine, so that it stays within one short stretch of channel. The
-# output stages (skid and output registers and the data select) are fenced in
-# the east strip beside the render pins. The four tail entries of each buffer
-# only shift toward the head, so they stay free and settle between the
-# partitions' record pins and the heads.
-proc register_group {name} {
+# The crossbar is placed in bit slices. The partitions obstruct M1 to M6 and
+# the top has no horizontal layer above them, so the record buses can only
+# gather in a vertical channel. Held in the spine, the select and its buses
+# overflowed the spine's horizontal tracks at global route; held whole in the
+# gap east of the third partition column, the eight-way data select of every
+# port overflowed the gap's vertical tracks. In a slice, every buffer entry,
+# port select and output place of a few record data bits sit together, so the
+# select's wires stay inside the slice and only the record buses and the
+# select controls run along the channel. Slices fill the gap column and the
+# east strip. The control of the crossbar (loop fronts, fill and shift state,
+# port queues, flags) is fenced in the spine between the two.
+proc data_bit {name} {
   set name [string map {\\ {}} $name]
-  if {![string match u_xbar.* $name]} {
+  # Buffer entries: a record is data, last, empty and a one-hot port (70
+  # bits). Synthesis packs some buffers two entries to a word.
+  if {[regexp {^u_xbar\.g_part\[\d+\]\.entry\[\d+\]\[(\d+)\]} $name -> index]} {
+    return [expr {$index % 70 - 6}]
+  }
+  # Skid places: data, last and empty (66 bits).
+  if {[regexp {^u_xbar\.g_port\[\d+\]\.skid_(first|second)\[(\d+)\]} $name -> place index]} {
+    return [expr {$index % 66 - 2}]
+  }
+  if {[regexp {^u_xbar\.rd_rec_data\[(\d+)\]} $name -> index]} {
+    return [expr {$index % 64}]
+  }
+  return -1
+}
+
+proc register_group {name} {
+  if {![string match u_xbar.* [string map {\\ {}} $name]]} {
     return ""
   }
-  if {[regexp {^u_xbar\.g_part\[\d+\]\.entry} $name]} {
-    return entry
+  set bit [data_bit $name]
+  if {$bit < 0} {
+    return xbar_control
   }
-  if {[regexp {^u_xbar\.(g_port\[\d+\]\.skid_|rd_rec_)} $name]} {
-    return xbar_output
-  }
-  return xbar_select
+  return "xbar_slice_[expr {$bit / $::env(XBAR_SLICE_BITS)}]"
 }
 
 proc is_sequential {inst} {
@@ -52,68 +72,15 @@ proc cell_area {inst} {
   expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
 
-# Registers whose outputs reach the inputs of START through logic alone.
-# Clock and scan pins are not followed: scan_en alone reaches every flop.
-proc registers_feeding {start} {
-  set found [dict create]
-  set seen [dict create]
-  set pending $start
-  while {$pending ne {}} {
-    set inst [lindex $pending end]
-    set pending [lreplace $pending end end]
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {![$pin isInputSignal] || $net eq "NULL" || [[$pin getMTerm] getName] in {CLK SE SI}
-          || [dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach driver [$net getITerms] {
-        set cell [$driver getInst]
-        if {![$driver isOutputSignal] || [[$cell getMaster] isBlock]} {
-          continue
-        }
-        if {[is_sequential $cell]} {
-          dict set found [$cell getName] 1
-        } else {
-          lappend pending $cell
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# HEAD ENTRIES
-# Synthesis packs the buffer entries into words unevenly (two entries to a
-# word in some buffers, one in others), so the heads are found as the entries
-# that the rest of the crossbar reads, and not by name.
+# REGISTERS
 set owner [dict create]
 set registers {}
-set readers {}
 foreach inst [$block getInsts] {
   if {[is_sequential $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
-    set group [register_group [$inst getName]]
-    dict set owner [$inst getName] $group
+    dict set owner [$inst getName] [register_group [$inst getName]]
     lappend registers $inst
-    if {$group in {xbar_select xbar_output}} {
-      lappend readers $inst
-    }
   }
 }
-set heads 0
-dict for {name found} [registers_feeding $readers] {
-  if {[dict exists $owner $name] && [dict get $owner $name] eq "entry"} {
-    dict set owner $name xbar_select
-    incr heads
-  }
-}
-dict for {name group} $owner {
-  if {$group eq "entry"} {
-    dict set owner $name ""
-  }
-}
-utl::info FLW 963 "$heads record buffer head bits found"
 
 # A clock gate goes with its registers when they all belong to one group.
 foreach inst [$block getInsts] {
@@ -163,7 +130,7 @@ dict for {group pending} $starts {
   }
 }
 
-set members [dict create xbar_select {} xbar_output {}]
+set members [dict create]
 foreach register $registers {
   set group [dict get $owner [$register getName]]
   if {$group ne ""} {
@@ -186,27 +153,57 @@ dict for {group insts} $members {
 }
 
 # FENCES
-# The east strip runs the full core height, short of a column at the die
-# edge that stays free for the render port buffers, which belong to no group.
-# The spine arm is as long as the select loop needs at the set utilization.
-# The global placer bounds a fence by its bounding box and ignores the
-# partitions inside it, so each fence is a single rectangle in a channel.
-set strip [list [expr {$east_edge + $halo_x}] [$core yMin] \
-  [expr {[$core xMax] - [ord::microns_to_dbu $::env(XBAR_FENCE_PORT_COLUMN)]}] [$core yMax]]
-set spine_bottom [expr {$south_top + $halo_y}]
-set spine_top [expr {$north_bottom - $halo_y}]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set arm_area [expr {[dict get $member_area xbar_select] * 100.0 / $::env(XBAR_FENCE_UTILIZATION)}]
-set arm_length [expr {int(ceil($arm_area / [ord::dbu_to_microns [expr {$spine_top - $spine_bottom}]] \
-  / [ord::dbu_to_microns $site_width])) * $site_width}]
-set arm [list [expr {[lindex $strip 0] - $arm_length}] $spine_bottom [lindex $strip 0] $spine_top]
+# The gap column and the east strip run the full core height, the strip short
+# of a column at the die edge that stays free for the render port buffers.
+# Slices stack from the spine outward in both columns, so that the ports'
+# output bits lie nearest the render pins. The global placer bounds a fence
+# by its bounding box and ignores the partitions inside it, so each fence is
+# a single rectangle in a channel.
+set column_edges [lsort -integer -unique $column_edges]
+if {[llength $column_edges] != 8} {
+  utl::error FLW 964 "Expected four partition columns, found edges at $column_edges"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gap [list [expr {[lindex $column_edges 5] + $halo_x}] [expr {[lindex $column_edges 6] - $halo_x}]]
+set strip [list [expr {$east_edge + $halo_x}] \
+  [expr {[$core xMax] - [ord::microns_to_dbu $::env(XBAR_FENCE_PORT_COLUMN)]}]]
+set slices [expr {64 / $::env(XBAR_SLICE_BITS)}]
+set gap_slices $::env(XBAR_GAP_SLICES)
+set core_rows [expr {([$core yMax] - [$core yMin]) / $row_height}]
+set spine_row [expr {(($south_top + $north_bottom) / 2 - [$core yMin]) / $row_height}]
+set boxes [dict create]
+foreach {first count columns} [list 0 $gap_slices $gap $gap_slices [expr {$slices - $gap_slices}] $strip] {
+  lassign $columns x0 x1
+  # Slice k of a column: even k above the spine, odd k below, nearest first.
+  set above [expr {($count + 1) / 2}]
+  set below [expr {$count / 2}]
+  set rows_above [expr {($core_rows - $spine_row) / $above}]
+  set rows_below [expr {$spine_row / max($below, 1)}]
+  for {set k 0} {$k < $count} {incr k} {
+    set step [expr {$k / 2}]
+    if {$k % 2 == 0} {
+      set y0 [expr {[$core yMin] + ($spine_row + $step * $rows_above) * $row_height}]
+      set y1 [expr {$y0 + $rows_above * $row_height}]
+    } else {
+      set y1 [expr {[$core yMin] + ($spine_row - $step * $rows_below) * $row_height}]
+      set y0 [expr {$y1 - $rows_below * $row_height}]
+    }
+    dict set boxes "xbar_slice_[expr {$first + $k}]" [list $x0 $y0 $x1 $y1]
+  }
+}
+dict set boxes xbar_control [list [expr {[lindex $column_edges 6] + $halo_x}] [expr {$south_top + $halo_y}] \
+  [expr {[lindex $column_edges 7] - $halo_x}] [expr {$north_bottom - $halo_y}]]
 
-foreach {group box} [list xbar_select $arm xbar_output $strip] {
+dict for {group box} $boxes {
+  if {![dict exists $members $group]} {
+    utl::error FLW 965 "Fence $group has no members"
+  }
   lassign $box x0 y0 x1 y1
   set area [expr {[ord::dbu_to_microns [expr {$x1 - $x0}]] * [ord::dbu_to_microns [expr {$y1 - $y0}]]}]
   set utilization [expr {100.0 * [dict get $member_area $group] / $area}]
-  if {$utilization > $::env(XBAR_FENCE_UTILIZATION)} {
-    utl::error FLW 962 [format "Fence %s would be %.0f%% full, over %s%%" $group $utilization $::env(XBAR_FENCE_UTILIZATION)]
+  set limit [expr {$group eq "xbar_control" ? $::env(XBAR_CONTROL_UTILIZATION) : $::env(XBAR_FENCE_UTILIZATION)}]
+  if {$utilization > $limit} {
+    utl::error FLW 962 [format "Fence %s would be %.0f%% full, over %s%%" $group $utilization $limit]
   }
   set region [odb::dbRegion_create $block $group]
   $region setRegionType EXCLUSIVE

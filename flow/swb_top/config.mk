@@ -61,10 +61,16 @@ export SCAN_CORE_CHAINS = 20
 export SCAN_FAB_CHAINS = 2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/swb_top/post_floorplan.tcl
 
-# The crossbar's select loop is fenced in the east end of the spine and its
-# output stages in the east strip. A column at the die edge stays outside the
-# fences for the render port buffers, which belong to no group.
+# The crossbar is fenced in slices of XBAR_SLICE_BITS record data bits, the
+# first XBAR_GAP_SLICES of them in the gap east of the third partition column
+# and the rest in the east strip, with its control in the spine between. A
+# column at the die edge stays outside the fences for the render port
+# buffers, which belong to no group.
+export XBAR_SLICE_BITS = 4
+export XBAR_GAP_SLICES = 9
 export XBAR_FENCE_UTILIZATION = 50
+# The spine between the two columns is the only room beside both.
+export XBAR_CONTROL_UTILIZATION = 60
 export XBAR_FENCE_PORT_COLUMN = 2.16
 
 # PLACEMENT
@@ -111,8 +117,12 @@ export TOP_TRUNK_TOLERANCE = 10
 export FASTROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/report_channels.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/clear_markers.tcl
 
 # FINISHING
+# The partitions' layout comes from the finished partition's GDS.
+PART_GDS ?= $(PROJECT_DIR)/build/flow/swb_part/results/asap7/swb_part/base/6_final.gds
+export ADDITIONAL_GDS = $(PART_GDS)
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/swb_top/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/route/final_corners.tcl
 
