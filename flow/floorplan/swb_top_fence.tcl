@@ -7,7 +7,9 @@ set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
 set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 set east_edge [$core xMin]
 set north_bottom [$core yMax]
+set north_top [$core yMin]
 set south_top [$core yMin]
+set south_bottom [$core yMax]
 set column_edges {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -18,8 +20,10 @@ foreach inst [$block getInsts] {
   lappend column_edges [$box xMin] [$box xMax]
   if {[$box yMin] > $die_middle} {
     set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    set north_top [expr {max($north_top, [$box yMax])}]
   } else {
     set south_top [expr {max($south_top, [$box yMax])}]
+    set south_bottom [expr {min($south_bottom, [$box yMin])}]
   }
 }
 
@@ -153,46 +157,70 @@ dict for {group insts} $members {
 }
 
 # FENCES
-# The gap column and the east strip run the full core height, the strip short
-# of a column at the die edge that stays free for the render port buffers.
-# Slices stack from the spine outward in both columns, so that the ports'
-# output bits lie nearest the render pins. The global placer bounds a fence
-# by its bounding box and ignores the partitions inside it, so each fence is
-# a single rectangle in a channel.
+# The control sits in the gap column, centred on the spine, so that it is
+# beside every slice and leaves the spine's tracks to the buses. Slices fill
+# the rest of the gap column, the east strip (short of a column at the die
+# edge that stays free for the render port buffers), and the north and south
+# channels over the third and fourth partition columns, where the record
+# buses of their rows arrive. The global placer bounds a fence by its
+# bounding box and ignores the partitions inside it, so each fence is a
+# single rectangle in a channel.
 set column_edges [lsort -integer -unique $column_edges]
 if {[llength $column_edges] != 8} {
   utl::error FLW 964 "Expected four partition columns, found edges at $column_edges"
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set gap [list [expr {[lindex $column_edges 5] + $halo_x}] [expr {[lindex $column_edges 6] - $halo_x}]]
-set strip [list [expr {$east_edge + $halo_x}] \
-  [expr {[$core xMax] - [ord::microns_to_dbu $::env(XBAR_FENCE_PORT_COLUMN)]}]]
-set slices [expr {64 / $::env(XBAR_SLICE_BITS)}]
-set gap_slices $::env(XBAR_GAP_SLICES)
-set core_rows [expr {([$core yMax] - [$core yMin]) / $row_height}]
-set spine_row [expr {(($south_top + $north_bottom) / 2 - [$core yMin]) / $row_height}]
-set boxes [dict create]
-foreach {first count columns} [list 0 $gap_slices $gap $gap_slices [expr {$slices - $gap_slices}] $strip] {
-  lassign $columns x0 x1
-  # Slice k of a column: even k above the spine, odd k below, nearest first.
-  set above [expr {($count + 1) / 2}]
-  set below [expr {$count / 2}]
-  set rows_above [expr {($core_rows - $spine_row) / $above}]
-  set rows_below [expr {$spine_row / max($below, 1)}]
+proc row_above {y} {
+  upvar core core row_height row_height
+  expr {[$core yMin] + int(ceil(double($y - [$core yMin]) / $row_height)) * $row_height}
+}
+proc row_below {y} {
+  upvar core core row_height row_height
+  expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}
+}
+set gap_x0 [expr {[lindex $column_edges 5] + $halo_x}]
+set gap_x1 [expr {[lindex $column_edges 6] - $halo_x}]
+set strip_x0 [expr {$east_edge + $halo_x}]
+set strip_x1 [expr {[$core xMax] - [ord::microns_to_dbu $::env(XBAR_FENCE_PORT_COLUMN)]}]
+set outer_x0 [expr {[lindex $column_edges 4] + $halo_x}]
+set outer_x1 [expr {[lindex $column_edges 7] - $halo_x}]
+set north_y0 [row_above [expr {$north_top + $halo_y}]]
+set south_y1 [row_below [expr {$south_bottom - $halo_y}]]
+
+# Control: as tall as its cells need at the control utilization.
+set control_area [expr {[dict get $member_area xbar_control] * 100.0 / $::env(XBAR_CONTROL_UTILIZATION)}]
+set control_rows [expr {int(ceil($control_area / [ord::dbu_to_microns [expr {$gap_x1 - $gap_x0}]] \
+  / [ord::dbu_to_microns $row_height] / 2.0))}]
+set spine_middle [row_below [expr {($south_top + $north_bottom) / 2}]]
+set control_y0 [expr {$spine_middle - $control_rows * $row_height}]
+set control_y1 [expr {$spine_middle + $control_rows * $row_height}]
+set boxes [dict create xbar_control [list $gap_x0 $control_y0 $gap_x1 $control_y1]]
+
+# Slices: each area is cut into equal parts along its long side.
+set areas [list \
+  [list $gap_x0 $control_y1 $gap_x1 $north_y0] $::env(XBAR_GAP_SLICES) \
+  [list $gap_x0 $south_y1 $gap_x1 $control_y0] $::env(XBAR_GAP_SLICES) \
+  [list $strip_x0 [$core yMin] $strip_x1 [$core yMax]] $::env(XBAR_STRIP_SLICES) \
+  [list $outer_x0 $north_y0 $outer_x1 [$core yMax]] $::env(XBAR_OUTER_SLICES) \
+  [list $outer_x0 [$core yMin] $outer_x1 $south_y1] $::env(XBAR_OUTER_SLICES)]
+set slice 0
+foreach {area count} $areas {
+  lassign $area x0 y0 x1 y1
   for {set k 0} {$k < $count} {incr k} {
-    set step [expr {$k / 2}]
-    if {$k % 2 == 0} {
-      set y0 [expr {[$core yMin] + ($spine_row + $step * $rows_above) * $row_height}]
-      set y1 [expr {$y0 + $rows_above * $row_height}]
+    if {$y1 - $y0 > $x1 - $x0} {
+      set rows [expr {($y1 - $y0) / $row_height}]
+      set box [list $x0 [expr {$y0 + $rows * $k / $count * $row_height}] \
+        $x1 [expr {$y0 + $rows * ($k + 1) / $count * $row_height}]]
     } else {
-      set y1 [expr {[$core yMin] + ($spine_row - $step * $rows_below) * $row_height}]
-      set y0 [expr {$y1 - $rows_below * $row_height}]
+      set box [list [expr {$x0 + ($x1 - $x0) * $k / $count}] $y0 [expr {$x0 + ($x1 - $x0) * ($k + 1) / $count}] $y1]
     }
-    dict set boxes "xbar_slice_[expr {$first + $k}]" [list $x0 $y0 $x1 $y1]
+    dict set boxes xbar_slice_$slice $box
+    incr slice
   }
 }
-dict set boxes xbar_control [list [expr {[lindex $column_edges 6] + $halo_x}] [expr {$south_top + $halo_y}] \
-  [expr {[lindex $column_edges 7] - $halo_x}] [expr {$north_bottom - $halo_y}]]
+if {$slice * $::env(XBAR_SLICE_BITS) != 64} {
+  utl::error FLW 966 "$slice slices of $::env(XBAR_SLICE_BITS) bits do not cover the 64 record data bits"
+}
 
 dict for {group box} $boxes {
   if {![dict exists $members $group]} {

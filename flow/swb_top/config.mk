@@ -61,16 +61,18 @@ export SCAN_CORE_CHAINS = 20
 export SCAN_FAB_CHAINS = 2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/swb_top/post_floorplan.tcl
 
-# The crossbar is fenced in slices of XBAR_SLICE_BITS record data bits, the
-# first XBAR_GAP_SLICES of them in the gap east of the third partition column
-# and the rest in the east strip, with its control in the spine between. A
-# column at the die edge stays outside the fences for the render port
-# buffers, which belong to no group.
+# The crossbar is fenced in slices of XBAR_SLICE_BITS record data bits:
+# XBAR_GAP_SLICES above and as many below its control in the gap east of the
+# third partition column, XBAR_STRIP_SLICES in the east strip, and
+# XBAR_OUTER_SLICES in each of the north and south channels over the third
+# and fourth columns. A column at the die edge stays outside the fences for
+# the render port buffers, which belong to no group.
 export XBAR_SLICE_BITS = 4
-export XBAR_GAP_SLICES = 9
+export XBAR_GAP_SLICES = 3
+export XBAR_STRIP_SLICES = 4
+export XBAR_OUTER_SLICES = 3
 export XBAR_FENCE_UTILIZATION = 50
-# The spine between the two columns is the only room beside both.
-export XBAR_CONTROL_UTILIZATION = 60
+export XBAR_CONTROL_UTILIZATION = 45
 export XBAR_FENCE_PORT_COLUMN = 2.16
 
 # PLACEMENT
