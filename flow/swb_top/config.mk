@@ -83,9 +83,23 @@ export SCAN_CHAIN_LIMIT = 500
 # It is skipped, and the POST hook reads the SDC again and repairs.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS = 1
-# Level balancing across the clock gates took the stock tree's register
-# spread from 282 to 212 ps at the slow corner.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# The PRE hook adds -clk_nets with the clock ports' nets and the root gates'
+# nets, which are all that the builder sees.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+# Every other clock gate gets a local tree of its own before the build. Its
+# registers are split into groups of at most TOP_LOCAL_SINKS within a half
+# perimeter of TOP_LOCAL_REACH um, one TOP_LOCAL_BUFFER a group, and a gate
+# whose registers fit one group drives them itself.
+export TOP_LOCAL_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_LOCAL_SINKS = 24
+export TOP_LOCAL_REACH = 40
+export TOP_LOCAL_FANOUT = 8
+# After the build, each gate goes back on a net of its parent's tree within
+# TOP_HANG_REACH um, at most TOP_HANG_LOADS gates a net, or through repeaters.
+# TOP_HANG_WIRE (ps a um) estimates the delay of the branch to the gate.
+export TOP_HANG_REACH = 40
+export TOP_HANG_LOADS = 8
+export TOP_HANG_WIRE = 0.6
 # The POST hook then delays every early subtree of the top's registers up to
 # the latest one, in steps of one trim buffer ahead of the subtree's driver.
 # TOP_TRIM_STEP is set just above that buffer's delay at the slow corner.

@@ -1,3 +1,6 @@
+# CLOCK GATES
+source [file join [file dirname [info script]] clock_hang.tcl]
+
 # REGISTER TREE TRIM
 # The trim and the trunk measure propagated arrivals. The SDC is sourced only
 # after them, because its port budgets take their reference pin from the
