@@ -101,7 +101,9 @@ proc trim_down {net shift target step tolerance latest children} {
 # ROUNDS
 # The top's registers are brought up to the latest one, because the builder's
 # delay chains can only be added to. Each round measures again, since the
-# step of a trim buffer depends on its load.
+# step of a trim buffer depends on its load. The chains are legalized before
+# that, because a chain of 26 buffers stacked at one point grew by about
+# 180 ps at the slow corner once legalization spread it out (top-cts-5).
 if {![info exists ::trim_count]} {
   set ::trim_count 0
 }
@@ -119,4 +121,5 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$::trim_count == $before} {
     break
   }
+  detailed_placement
 }

@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 
 # PARTITION TRUNK
 source [file join [file dirname [info script]] clock_trunk.tcl]
+source [file join [file dirname [info script]] clock_centre.tcl]
 detailed_placement
 global_connect
 
@@ -31,9 +32,10 @@ detailed_placement
 # SECOND TRIM
 # Repair and legalization move registers and leaf buffers. In the first run
 # with one trim this left crossbar registers 36 ps earlier than before repair
-# (spread 116.3 ps at the slow corner), so the tree is trimmed again and hold
-# is repaired once more.
+# (spread 116.3 ps at the slow corner), so the tree is trimmed again, the
+# partitions are centred on it again, and hold is repaired once more.
 source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] clock_centre.tcl]
 detailed_placement
 global_connect
 estimate_parasitics -placement
