@@ -138,7 +138,7 @@ set order {}
 foreach parent_name [dict keys $parents] {
   set parent [$block findNet $parent_name]
   if {$parent eq "NULL"} {
-    utl::error FLW 963 "Parent clock net $parent_name is gone after the tree"
+    utl::error FLW 976 "Parent clock net $parent_name is gone after the tree"
   }
   set source [driver_pin $parent]
   if {$source ne "" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
@@ -156,7 +156,7 @@ foreach parent_name $order {
   foreach name [dict get $parents $parent_name] {
     set gate [$block findInst $name]
     if {$gate eq "NULL"} {
-      utl::error FLW 963 "Clock gate $name is gone after the tree"
+      utl::error FLW 976 "Clock gate $name is gone after the tree"
     }
     lappend gates $gate
   }
@@ -179,7 +179,7 @@ foreach parent_name $order {
   set nets {}
   set target [tree_nets $parent nets]
   if {[llength $nets] == 0} {
-    utl::error FLW 966 "Parent clock net $parent_name has no tree to hang its gates on"
+    utl::error FLW 979 "Parent clock net $parent_name has no tree to hang its gates on"
   }
   set arrival [dict create]
   foreach net $nets {
@@ -235,6 +235,6 @@ foreach parent_name $order {
   foreach probe $probes {
     delete_clock [get_clocks $probe]
   }
-  utl::info FLW 964 [format "%d clock gates back on %s, target %.1f ps from its source" [llength $gates] $parent_name $target]
+  utl::info FLW 977 [format "%d clock gates back on %s, target %.1f ps from its source" [llength $gates] $parent_name $target]
 }
-utl::info FLW 965 "$hung clock gates back on their trees, $repeated of them through $::repeater_count repeaters."
+utl::info FLW 978 "$hung clock gates back on their trees, $repeated of them through $::repeater_count repeaters."

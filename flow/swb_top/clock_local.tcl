@@ -1,6 +1,6 @@
 set ::local_master [[ord::get_db] findMaster $::env(TOP_LOCAL_BUFFER)]
 if {$::local_master eq "NULL"} {
-  utl::error FLW 960 "No local clock buffer master $::env(TOP_LOCAL_BUFFER)"
+  utl::error FLW 973 "No local clock buffer master $::env(TOP_LOCAL_BUFFER)"
 }
 set ::local_size $::env(TOP_LOCAL_SINKS)
 set ::local_reach [ord::microns_to_dbu $::env(TOP_LOCAL_REACH)]

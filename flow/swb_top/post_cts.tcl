@@ -26,6 +26,13 @@ source $::env(SWB_SDC)
 # the platform bars every xp cell and plain buffers run out first.
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 estimate_parasitics -placement
+
+# The fine gates moved to their registers, so their enable and test nets
+# got longer. In top-cts-6 they reached 560 ps of slew against the limit of
+# 320 ps, and repair_timing does not fix slew.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 

@@ -56,7 +56,7 @@ foreach inst $wire_buffers {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
-utl::info FLW 961 "Removed [llength $wire_buffers] placement buffers from the clock nets."
+utl::info FLW 974 "Removed [llength $wire_buffers] placement buffers from the clock nets."
 
 # PARTITION CLOCK GATES
 # Each partition's root gate drives only the partition's clock pin, and the
@@ -140,5 +140,5 @@ foreach net $build_nets {
   lappend names [$net getName]
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $names]]
-utl::info FLW 962 "Took [dict size $::gate_parents] clock gates off the clock nets, $::local_count local buffers, gates by levels below: $local_levels. The builder gets: $names"
+utl::info FLW 975 "Took [dict size $::gate_parents] clock gates off the clock nets, $::local_count local buffers, gates by levels below: $local_levels. The builder gets: $names"
 
