@@ -178,6 +178,36 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_place_6.rst`
+   * - top-cts-4
+     - swb_top (placement with the select loop in the third gap, scratch)
+     - clock tree, gates hung by levels; stopped after the trunk (top registers 457 to 947 ps)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_cts_4.rst`
+   * - top-cts-5
+     - swb_top (as top-cts-4)
+     - clock tree, gates hung by delay (spread 321.7 ps slow, 247.4 ps fast)
+     - -742.2 (flow), -341.8 (func)
+     - -1,515,000 (flow)
+     - -26.6 (flow), -12.4 (func)
+     - --
+     - --
+     - --
+     - `swb_top_cts_4.rst`
+   * - top-cts-6
+     - swb_top (as top-cts-4)
+     - clock tree, trim legalized, partitions centred twice (646 to 721 ps slow, spread 75.0 ps slow, 68.2 ps fast; 7,392 hold buffers)
+     - -353.1 (flow), -310.8 (func)
+     - -817,600 (flow)
+     - +15.0 (flow), +15.0 (func)
+     - --
+     - --
+     - --
+     - `swb_top_cts_4.rst`
    * - top-cts-2
      - swb_top
      - clock tree with trunk and trim (spread 78.4 ps slow, 85.6 ps fast; 2,774 hold buffers)

@@ -128,8 +128,8 @@ proc repeat_to {net point gate_x gate_y distance segment row_height} {
 # own registers and of every gate's earliest reach. Each gate then goes on
 # the net within reach that brings its registers latest without passing the
 # target, so that the trim only adds a little from above, or else on its
-# earliest net through repeaters. Root gates' children come
-# first, since they set the root gates' own delay.
+# earliest net through repeaters. Root gates' children come first, since
+# they set the root gates' own delay.
 set parents [dict create]
 dict for {name parent_name} $::gate_parents {
   dict lappend parents $parent_name $name
