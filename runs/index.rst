@@ -208,6 +208,16 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_cts_4.rst`
+   * - top-cts-7
+     - swb_top (as top-cts-4)
+     - top-cts-6 with repair_design after the tree (spread 75.1 ps slow, 68.2 ps fast; 5 slew violators)
+     - -352.9 (flow), -310.8 (func)
+     - -897,400 (flow)
+     - +15.0 (flow), +15.0 (func)
+     - --
+     - --
+     - --
+     - `swb_top_cts_4.rst`
    * - top-cts-2
      - swb_top
      - clock tree with trunk and trim (spread 78.4 ps slow, 85.6 ps fast; 2,774 hold buffers)

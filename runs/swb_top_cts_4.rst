@@ -23,7 +23,8 @@ Runs ``top-cts-4`` to ``top-cts-6`` are scratch runs of the cts stage
 finished with the crossbar's select loop fenced in the gap between the third
 and fourth partition columns. That placement is not the one of ``top-cts-3``
 (``top-place-11``), so the slack figures of the two differ also by
-placement. Run ``top-cts-7`` is described at the end.
+placement. Run ``top-cts-7`` repeats ``top-cts-6`` with one change, described after
+the table.
 
 Tree structure
 --------------
@@ -110,33 +111,48 @@ Before and after
 ----------------
 
 Mission mode is a separate session on the same database with
-``SIGNOFF_MODE=func``, both corners and placement parasitics, as in
-``swb_top_cts_2.rst``. It was not run on ``top-cts-3``.
+``SIGNOFF_MODE=func``, both corners and placement parasitics, as in the run
+record *Top clock tree across the hierarchy, and the global route's
+overflow*. It was not run on ``top-cts-3``.
 
-====================================  =================  =================  =================
-Figure                                top-cts-3          top-cts-5          top-cts-6
-====================================  =================  =================  =================
-Latency at SS (all registers)         1,022.7 to 1,099.7  749.6 to 1,071.3  645.7 to 720.7
-Latency at FF (all registers)         608.7 to 726.4     452.4 to 699.8     387.0 to 455.2
-Spread SS / FF                        77.0 / 117.7       321.7 / 247.4      75.0 / 68.2
-Builder clock buffers (dummy loads)   1,382 (669)        128 (99)           128 (99)
-Builder delay buffers                 234                0                  0
-Local, repeater and isolation bufs    --                 760 + 191          760 + 104
-Trim buffers                          799                4,271              1,879
-Hold buffers (two repairs)            15 (RSZ-0064)      3,345 + 482        7,190 + 202
-Worst setup, flow SDC                 -704.6             -742.2             -353.1
-Worst hold, flow SDC                  -70.3              -26.6              +15.0
-Worst setup, mission mode             not run            -341.8             -310.8
-Worst hold, mission mode              not run            -12.4              +15.0
-====================================  =================  =================  =================
+====================================  ==================  ================  ===============  ===============
+Figure                                top-cts-3           top-cts-5         top-cts-6        top-cts-7
+====================================  ==================  ================  ===============  ===============
+Latency at SS (all registers)         1,022.7 to 1,099.7  749.6 to 1,071.3  645.7 to 720.7   645.7 to 720.7
+Latency at FF (all registers)         608.7 to 726.4      452.4 to 699.8    387.0 to 455.2   387.0 to 455.2
+Spread SS / FF                        77.0 / 117.7        321.7 / 247.4     75.0 / 68.2      75.1 / 68.2
+Builder clock buffers (dummy loads)   1,382 (669)         128 (99)          128 (99)         128 (99)
+Builder delay buffers                 234                 0                 0                0
+Local, repeater and isolation bufs    --                  760 + 191         760 + 104        760 + 104
+Trim buffers                          799                 4,271             1,879            1,879
+Hold buffers (two repairs)            15 (RSZ-0064)       3,345 + 482       7,190 + 202      7,190 + 200
+Pins over the slew limit              73                  not counted       144              5
+Worst setup, flow SDC                 -704.6              -742.2            -353.1           -352.9
+Worst hold, flow SDC                  -70.3               -26.6             +15.0            +15.0
+Worst setup, mission mode             not run             -341.8            -310.8           -310.8
+Worst hold, mission mode              not run             -12.4             +15.0            +15.0
+====================================  ==================  ================  ===============  ===============
 
 All latencies are at the rising edge in ps, from ``clock_spread.tcl``.
 Buffer counts are instance counts by name in ``4_cts.odb``.
 
+Moving the fine gates to their registers lengthened their enable and test
+nets. In ``top-cts-6`` the flow's slew check reported 144 pins over the
+320 ps limit, against 73 in ``top-cts-3``. 77 of them were enable or test
+pins of clock gates, up to 562.5 ps on ``_65799_/ENA``. For ``top-cts-7`` the
+POST hook runs ``repair_design`` ahead of the setup repair::
+
+   [INFO RSZ-0034] Found 36 slew violations.
+   [INFO RSZ-0038] Inserted 65 buffers in 36 nets.
+
+The tree is the same as in ``top-cts-6`` (the stages before repair are
+identical), and the slew violators fell to five.
+
 In ``top-cts-6`` the worst mission-mode endpoints are crossbar record
 buffer entries (``u_xbar.g_part[4].entry[2][23]``, -310.8 ps) and the enable
 of one fine gate (``_65799_/ENA``, -204.3 ps, against -446.4 ps for the
-worst enable in ``top-cts-2``).
+worst enable in ``top-cts-2``). In ``top-cts-7`` the five worst endpoints
+are all crossbar entries.
 
 What failed or is still open
 ----------------------------
@@ -151,14 +167,15 @@ What failed or is still open
   and fine gates whose registers spread over two channels), and the
   ungated tree, which arrives at about 260 ps by itself, is raised to it by
   chains.
-- Moving the fine gates to their registers lengthened their enable and test
-  nets. The flow's slew check reported 144 pins over the 320 ps limit,
-  against 73 in ``top-cts-3``. 77 of them are enable or test pins of clock
-  gates, up to 644.6 ps on ``u_clk_ctrl.part_gate[3].u_icg.u_icg/ENA`` and
-  562.5 ps on ``_65799_/ENA``. The POST hook now runs ``repair_design`` before the
-  setup repair. That change is run ``top-cts-7``.
+- Five pins stay over the slew limit in ``top-cts-7``. Two are the
+  ``test_mode`` input and its first load (644 ps), which ``repair_design``
+  leaves alone because the flow SDC holds the port by case analysis. The
+  other three exceed the limit by less than 1 ps.
 - The spread is this script's estimate with placement parasitics and the
   partitions' views. Flat timing with extracted parasitics, global route and
   sign-off were not run on these databases.
 - Clock gate cloning, which would serve the gates with registers in two
   channels, was not tried.
+- The mission-mode failures left are data paths into the crossbar's record
+  buffer entries (-310.8 ps, 48.6 ns in all in ``top-cts-7``). They were not
+  traced here.
