@@ -32,8 +32,12 @@ Tree structure
 The PRE hook now does the following before the build:
 
 - Wire buffers that placement put on the clock nets are taken out. This
-  placement had none (``Removed 0 placement buffers``), unlike
-  ``top-place-11``, which had three on every path.
+  placement had none (``Removed 0 placement buffers``). The two BUFx6f that
+  still stand at the head of every path (``wire13253``, ``wire13252``) come
+  from the builder's own long-wire repair (``RSZ-0047``, ``RSZ-0048``) on
+  the 164 um from the port to the tree's root, so the three in
+  ``top-cts-3`` were most likely the builder's too. The database of
+  ``top-place-11`` was not checked.
 - Every clock gate leaves the clock net. The partitions' root gates go to
   the trunk as before.
 - The broadcast and crossbar root gates keep their output nets, and the
