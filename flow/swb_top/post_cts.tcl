@@ -1,3 +1,6 @@
+# CLOCK GATES
+source [file join [file dirname [info script]] clock_hang.tcl]
+
 # REGISTER TREE TRIM
 # The trim and the trunk measure propagated arrivals. The SDC is sourced only
 # after them, because its port budgets take their reference pin from the
@@ -8,6 +11,7 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 
 # PARTITION TRUNK
 source [file join [file dirname [info script]] clock_trunk.tcl]
+source [file join [file dirname [info script]] clock_centre.tcl]
 detailed_placement
 global_connect
 
@@ -22,15 +26,23 @@ source $::env(SWB_SDC)
 # the platform bars every xp cell and plain buffers run out first.
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 estimate_parasitics -placement
+
+# The fine gates moved to their registers, so their enable and test nets
+# got longer. In top-cts-6 they reached 560 ps of slew against the limit of
+# 320 ps, and repair_timing does not fix slew.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 
 # SECOND TRIM
 # Repair and legalization move registers and leaf buffers. In the first run
 # with one trim this left crossbar registers 36 ps earlier than before repair
-# (spread 116.3 ps at the slow corner), so the tree is trimmed again and hold
-# is repaired once more.
+# (spread 116.3 ps at the slow corner), so the tree is trimmed again, the
+# partitions are centred on it again, and hold is repaired once more.
 source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] clock_centre.tcl]
 detailed_placement
 global_connect
 estimate_parasitics -placement
