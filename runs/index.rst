@@ -238,6 +238,96 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_cts_2.rst`
+   * - top-place-12
+     - swb_top (f03a3ba and the gap-column fence)
+     - placement
+     - -162.3
+     - -3,224
+     - -16.6
+     - --
+     - --
+     - 6,786 (top cells)
+     - `swb_top_grt_1.rst`
+   * - top-cts-8
+     - swb_top (top-place-12)
+     - clock tree of top-cts-3 (latest register 1,088.7 ps; 8,779 hold buffers)
+     - -707.8 (flow)
+     - --
+     - +9.9 (flow)
+     - --
+     - --
+     - --
+     - `swb_top_grt_1.rst`
+   * - top-grt-3
+     - swb_top (top-cts-8)
+     - global route, stopped at extra iteration 15 of 30
+     - --
+     - --
+     - --
+     - at least 16,222 H and 20,321 V (capped report)
+     - --
+     - --
+     - `swb_top_grt_1.rst`
+   * - top-place-13
+     - swb_top (85d111d, crossbar slices)
+     - placement
+     - -121.0
+     - -16,955
+     - -20.0
+     - --
+     - --
+     - 6,853 (top cells)
+     - `swb_top_grt_1.rst`
+   * - top-cts-9
+     - swb_top (top-place-13)
+     - clock tree of top-cts-3 (latest register 850.4 ps; 1,989 hold buffers)
+     - -453.2 (flow)
+     - --
+     - +12.6 (flow)
+     - --
+     - --
+     - --
+     - `swb_top_grt_1.rst`
+   * - top-grt-4
+     - swb_top (top-cts-9)
+     - global route, stopped at extra iteration 25 of 30
+     - --
+     - --
+     - --
+     - at least 89,824 H and 44,383 V (capped report)
+     - --
+     - --
+     - `swb_top_grt_1.rst`
+   * - top-place-14
+     - swb_top (164c443, control in the gap)
+     - placement
+     - -482.6
+     - -250,983
+     - -20.3
+     - --
+     - --
+     - 7,087 (top cells)
+     - `swb_top_grt_1.rst`
+   * - top-cts-10
+     - swb_top (top-place-14)
+     - clock tree of top-cts-3 (latest register 917.9 ps; 9,493 hold buffers)
+     - -535.7 (flow)
+     - --
+     - +14.5 (flow)
+     - --
+     - --
+     - --
+     - `swb_top_grt_1.rst`
+   * - top-grt-5
+     - swb_top (top-cts-10)
+     - global route, report at extra iteration 10 of 30
+     - --
+     - --
+     - --
+     - at least 44,907 H and 20,279 V (capped report)
+     - --
+     - --
+     - `swb_top_grt_1.rst`
    * - part-route-1
      - swb_part (RTL of 99e6f28)
      - global route; detailed route stopped unfinished
