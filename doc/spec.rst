@@ -459,7 +459,9 @@ utilization. The edge that faces the spine (bottom in R0) carries the broadcast,
 band, request, credit and status pins on M5. The outer edge carries the record
 pins at its east end and the scan pins. The pool sits on the west edge mirrored
 (MY) so that its pins face east. The two banks are stacked on the east edge
-(R0), pins facing west. Append logic sits near the spine edge and drain logic
+(R0), pins facing west, with 2.16 um between them (one step of the macro origin
+grid). Bank 1's lowest read data pin lies 48 nm above its bottom edge on M4,
+and with no gap its wire met bank 0's obstruction in every route. Append logic sits near the spine edge and drain logic
 near the outer edge.
 
 Top: about 412 um by 318 um, two rows of four partitions. The north row is R0,

@@ -30,14 +30,20 @@ set stack_bottom [snap_y [expr {($core_bottom + $core_top - $pool_height) / 2}]]
 place_macro -macro_name [[lindex $pool 0] getName] -location [list $core_left $stack_bottom] -orientation $::env(POOL_ORIENTATION)
 
 # BANKS
-# East edge, stacked, unmirrored so that their pins face west.
+# East edge, stacked with a gap, unmirrored so that their pins face west.
+# Bank 0 starts level with the pool. A stack centred on the pool would sit
+# half a grid step lower, so it cannot be centred exactly.
 set banks [macros_of fakeram_256x64]
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set bank_left [expr {floor(($core_right - $bank_width) / 0.054) * 0.054}]
+set bank_gap $::env(BANK_GAP)
+if {abs([snap_y $bank_gap] - $bank_gap) > 0.001} {
+  utl::error FLW 904 "BANK_GAP $bank_gap um is off the 2.16 um origin grid."
+}
 set y $stack_bottom
 foreach bank $banks {
   place_macro -macro_name [$bank getName] -location [list $bank_left $y] -orientation $::env(BANK_ORIENTATION)
-  set y [expr {$y + $bank_height}]
+  set y [expr {$y + $bank_height + $bank_gap}]
 }

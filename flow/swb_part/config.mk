@@ -42,6 +42,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan/swap_scan_flops.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/swb_part_macros.tcl
 export POOL_ORIENTATION = MY
 export BANK_ORIENTATION = R0
+# Bank 1's rd_out[0] pin lies 48 nm above its bottom edge on M4. Stacked flush,
+# its wire met bank 0's M4 obstruction in every route, so the banks stand one
+# origin step apart.
+export BANK_GAP = 2.16
 export TARGET_UTILIZATION = 54
 export TARGET_ASPECT_RATIO = 1.6
 export MACRO_PLACE_HALO = 2 2
