@@ -133,11 +133,13 @@ def check_macros(report, block, settings):
         )
     if len(banks) == 2:
         lower, upper = sorted((inst.getBBox() for inst in banks), key=lambda box: box.yMin())
+        gap = upper.yMin() - lower.yMax()
+        wanted = round(float(settings["BANK_GAP"]) * block.getDbUnitsPerMicron())
         report.check(
             "banks stacked",
-            lower.xMin() == upper.xMin() and lower.yMax() <= upper.yMin(),
+            lower.xMin() == upper.xMin() and gap == wanted,
             f"x {microns(block, lower.xMin()):.2f} and {microns(block, upper.xMin()):.2f} um, "
-            f"gap {microns(block, upper.yMin() - lower.yMax()):.2f} um",
+            f"gap {microns(block, gap):.2f} um (settings {settings['BANK_GAP']})",
         )
 
 
