@@ -278,6 +278,36 @@ standard-cell and macro area of the level.
      - 4 router markers
      - --
      - `swb_part_final_1.rst`
+   * - part-route-4
+     - swb_part (559d2dc, banks 2.16 um apart)
+     - placed, tree, routed
+     - +69.9 placed, +0.5 after the tree (flow)
+     - 0
+     - -14.5 placed, +9.8 after the tree (flow)
+     - 0
+     - 0 router markers
+     - 65% routed (10,061)
+     - `swb_part_final_2.rst`
+   * - part-final-5
+     - swb_part (559d2dc, part-route-4)
+     - finished database and GDS
+     - +16.5 (flow)
+     - 0
+     - +5.0 (FF)
+     - --
+     - 0 router markers
+     - --
+     - `swb_part_final_2.rst`
+   * - part-signoff-3
+     - swb_part (part-final-5)
+     - SIGNOFF PASS, 26 checks passed
+     - +64.7
+     - --
+     - +5.0
+     - --
+     - 0 router markers, kit deck clean
+     - 7,190 (cells), 65.2%
+     - `swb_part_final_2.rst`
    * - flat-1
      - swb_top flat, eight copies of swb_part
      - top placed (top-place-2), partition tree (part-route-1); estimated parasitics
