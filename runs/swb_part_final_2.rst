@@ -167,9 +167,11 @@ machine also ran a top-level job at the same time.
 What was not run
 ----------------
 
-- ``make scan-part``, ``make checks`` and flat timing were not run on this
-  database. The floorplan check alone was run on ``6_final.odb``, and it still
-  fails on utilization (64.7%, with the band at 50 to 62%), as listed in
+- ``make scan-part`` passed on ``6_final.odb`` (24 chains, 9,662 flops,
+  longest 403, every output following its input after exactly its length).
+- ``make checks`` and flat timing were not run on this database. The
+  floorplan check alone was run on ``6_final.odb``, and it still fails on
+  utilization (64.7%, with the band at 50 to 62%), as listed in
   ``signoff/pending``.
 - The top was not placed again on the new partition views.
 
