@@ -27,12 +27,15 @@ The banks are now placed ``BANK_GAP`` (2.16 um) apart, one step of the macro
 origin grid, so bank 1's pins stay on the M4 tracks. Bank 0 stays level with
 the pool at 36.72 um. A stack centred on the pool would start at 35.64 um,
 half a grid step off, so exact centring is not possible and we kept bank 0's
-position and its pins as they were. The macro script stops with ``FLW-0904``
-when the gap is off the grid (tried with 1.0 um in a scratch session on the
-main build's floorplan)::
+position and its pins as they were. The macro step of ``part-route-4``
+placed them so::
 
    [INFO MPL-0035] Macro u_mem.u_bank_0.u_ram placed. Bounding box (82.620um, 36.720um), (99.340um, 78.720um). Orientation R0
    [INFO MPL-0035] Macro u_mem.u_bank_1.u_ram placed. Bounding box (82.620um, 80.880um), (99.340um, 122.880um). Orientation R0
+
+The macro script stops with ``FLW-0904`` when the gap is off the grid. We saw
+it do so with a gap of 1.0 um in a scratch OpenROAD run on the main build's
+floorplan.
 
 We checked that the rest of the floorplan agrees with the new position:
 
