@@ -320,14 +320,24 @@ standard-cell and macro area of the level.
      - `swb_top_grt_1.rst`
    * - top-grt-5
      - swb_top (top-cts-10)
-     - global route, report at extra iteration 10 of 30
+     - global route, stopped after extra iteration 25 of 30
      - --
      - --
      - --
-     - at least 44,907 H and 20,279 V (capped report)
+     - at least 45,998 H and 23,342 V (capped report)
      - --
      - --
      - `swb_top_grt_1.rst`
+   * - cov-top-1
+     - swb_top (f03a3ba)
+     - bench and coverage (``signoff run signoff/swb_top.toml --only lock,design,bench,coverage -j 2``, 4.5 min): 99.6% of lines, 99.2% of branches
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - part-route-1
      - swb_part (RTL of 99e6f28)
      - global route; detailed route stopped unfinished

@@ -59,7 +59,7 @@ top-grt-3       -162.3    55,801      1,089     8,779      15 of 30           16
 (top-place-12)
 top-grt-4       -121.0    55,378      850       1,989      25 of 30           89,824 / 44,383
 (top-place-13)
-top-grt-5       -482.6    56,267      918       9,493      10 of 30           44,907 / 20,279
+top-grt-5       -482.6    56,267      918       9,493      25 of 30           45,998 / 23,342
 (top-place-14)
 ==============  ========  ==========  ========  =========  =================  ===================
 

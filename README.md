@@ -10,40 +10,42 @@ AHB-Lite on a 400 MHz fabric clock. The target is ASAP7 at 900 MHz: eight
 copies of one partition (three SRAMs each, 24 in all) in two rows of four
 around a top spine.
 
-![Routed partition, run part-route-3](runs/swb_part_route_3.png)
+![Finished partition, run part-final-5](runs/swb_part_final_2.png)
 
 The design is **not signed off**. Closed so far: the specification, the
-protocol models, the RTL, the testbench, the partition placed, routed and
-finished with its GDS and a first full sign-off run, and the top placed at
-900 MHz. Open: the top's placement goal (-80.7 ps against -56 ps), the
-partition's router markers beside a RAM, the top's clock tree at the fast corner, its
-routing and sign-off, RTL freeze, the kit update and its ECO. Partition figures
-come from runs on the RTL of commit `872431e` (the partition's RTL has not
-changed since). Top figures come from runs on commit `c9cd747` or later, as
-the table says. Run records in `runs/` name their own commits.
+protocol models, the RTL, the testbench, and the partition, which is placed,
+routed, finished with its GDS and signed off (`SIGNOFF PASS` in run
+part-signoff-3). The top is placed and has a clock tree at 900 MHz, but its
+global route still overflows (runs/swb_top_grt_1.rst). Open: the top's
+placement goal (-80.7 ps against -56 ps), its routing, GDS and sign-off,
+flat timing, RTL freeze, the kit update and its ECO. Partition figures come
+from runs on the RTL of commit `872431e` (the partition's RTL has not changed
+since) and the flow of commit `559d2dc`. Top figures come from runs on
+commit `c9cd747` or later, as the table says. Run records in `runs/` name
+their own commits.
 
 ## Targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +124.4 ps routed and extracted (sign-off); top -80.7 ps at placement on the routed partition's views (goal -56 ps, missed; partition 7's record valid to a buffer's head entries, and the request router's dispatch loop), -704.6 ps after the top tree | part-signoff-1, top-place-9 and -11 at c9cd747/b76acdc, top-cts-3 |
-| Hold at FF and SS | slack >= 0 | partition: the slack check passes after the finishing repair (part-signoff-2; part-signoff-1 had -21.9 ps at SS on one scan input path); top -20.3 ps at placement, -70.3 ps after its tree and hold repair | part-signoff-1, top-place-9, top-cts-3 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +64.7 ps routed and extracted (sign-off; worst path the `rq_valid` input behind a hold delay cell); top -80.7 ps at placement on the routed partition's views (goal -56 ps, missed; partition 7's record valid to a buffer's head entries, and the request router's dispatch loop), -310.8 ps in mission mode after the shallower tree; the bit-sliced crossbar placements gave -121.0 and -482.6 ps | part-signoff-3, top-place-9 and -11 at c9cd747/b76acdc, top-cts-7, top-place-13 and -14 |
+| Hold at FF and SS | slack >= 0 | partition +5.0 ps (sign-off); top -20.3 ps at placement, +15.0 ps after the shallower tree and 7,390 hold buffers (flow, placement parasitics) | part-signoff-3, top-place-9, top-cts-7 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition +3.9 ns setup (sign-off), 24 chains, longest 403 flops, every chain shifts in simulation of the routed netlist (`make scan-part`); top chains stitched at placement | part-signoff-1, top-place-3 |
-| Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | part-signoff-1 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); top chains stitched at placement, no shift simulation of the top | part-signoff-3, part-final-5, top-place-3 |
+| Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | CI run of 81f7668 |
-| Partition utilization, aspect | 54%, 1.6:1 | 57.4% placed, 65.2% routed, above the script's band of 50 to 62% (hold buffers); die 1.586 (core 1.599) | part-route-3, part-signoff-1, checks-1 |
+| Partition utilization, aspect | 54%, 1.6:1 | 65.2% routed (64.7% by `scripts/check_floorplan.py`), above the script's band of 50 to 62% (hold and repair cells); die 1.586 (core 1.599) | part-final-5, checks-1 |
 | Top channels | <= 12 um | 11.664 to 11.88 um | top-place-1 |
 | SLVT share | <= 28% of cells | partition 4.15% of logic cells (routed), top 4.02% (placed), whole design 4.14% (`scripts/check_slvt.py`); the top figure is not final | part-route-3, top-place-3 |
-| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; top and partition registers together (`scripts/clock_spread.tcl`, estimated parasitics, partition view latency) 77.0 ps at SS, 117.7 ps at FF with the trunk to the partition gates and the trim; flat timing with extracted parasitics not run | part-signoff-1, top-cts-3 |
+| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; top and partition registers together (`scripts/clock_spread.tcl`, placement parasitics, partition view latency) 75.1 ps at SS and 68.2 ps at FF with the shallower tree (latency 646 to 721 ps at SS, was 1,023 to 1,100); flat timing with extracted parasitics not run | part-signoff-1, top-cts-7 |
 | Idle power | <= 15% of full load | 4.01% over the whole design (3.746 of 93.410 mW, standard cells, typical) with the routed partition of part-route-3 and the placed top; the top alone is at 19.7%, from its ungated registers | checks-1 |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% | part-signoff-1 |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%) | part-signoff-3 |
 | Request to first record | <= 11 cycles | 10 (the request router's port register took one spare cycle) | bench at c9cd747 |
 | Input rate | one figure per cycle | in_rate_pct 100 | bench at c9cd747 |
 | Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | bench at c9cd747 |
 | Testbench strength | 26 of 30 and 14 of 20 mutants | top 29 of 30, 18 of 20 (mutants-3); partition 100% and 85% | mutants-3 at c9cd747, part-signoff-1 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches (partition run) | part-signoff-1 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,881 placed after routing (plan 27,000); top 55,879 placed with taps (plan 14,000); 24 SRAMs | part-signoff-1, top-place-9 |
+| Coverage | 90% of lines and branches | whole design from the top bench 99.6% of lines, 99.2% of branches; partition run 99.4% and 98.9% | cov-top-1 at f03a3ba, part-signoff-1 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,854 placed after routing (plan 27,000); top 55,879 placed with taps (plan 14,000); 24 SRAMs | part-signoff-3, top-place-9 |
 | Kit update ECO | every target met, <= 10% cells changed | not started | -- |
 
 The cell counts are above the plan's estimates because the partition holds
@@ -103,33 +105,30 @@ inputs changes.
   valid from its outer edge to its buffer's head entries in the spine, and
   port 3's dispatch loop in the request router (-51.9 ps). A landing register
   at each buffer's input cost the output rate (99.98%), so it was not kept
-  (runs/swb_top_place_6.rst).
-- Partition: the finishing stage's repair (runs/swb_part_final_1.rst)
-  buffers the four scan inputs, splits the scan enable and fixes the hold
-  path before routing. Its run part-final-4 finished a database and GDS with
-  four router markers on two nets; the M4 marker on `u_mem.u_bank_1.rdata[0]`
-  against bank 0's RAM returns after every reroute and needs more room beside
-  that RAM. Its recorded sign-off run part-signoff-2 (`runs/signoff.csv`)
-  passed every check but routing, which is open on the markers' pending row
-  (setup +124.6 ps, hold +6.1 ps, power 31.1 mW). The route stage's stamp is stale (its marker hook
-  changed after part-route-3), so `make part-final` alone would route again.
+  (runs/swb_top_place_6.rst). The placements that followed for routing are
+  worse (-121.0 to -482.6 ps, runs/swb_top_grt_1.rst).
+- Top global route does not converge. The partitions block M1 to M6 and the
+  top has no horizontal layer above them, so all horizontal wiring shares
+  three 12 um channels. Three crossbar placements were judged at global
+  route (the select in the gap column, bit slices with their control in the
+  spine, bit slices with the control in the gap): each overflowed where the
+  spine held the densest logic (runs/swb_top_grt_1.rst). The next attempt
+  must take the other top logic out of the spine as well. No top detailed
+  route, GDS or sign-off yet.
+- Top clock tree: the shallower tree of runs/swb_top_cts_4.rst (merged, not
+  yet run by the flow on a current placement) meets the spread target by its
+  estimate, but needs 7,390 hold buffers, and mission-mode setup after it is
+  -310.8 ps on crossbar entries.
+- Flat timing and core skew with extracted parasitics, the top's scan shift
+  simulation, and SLVT share, channels, chains and idle power on final
+  databases all wait for the routed top.
+- The finished partition is above the utilization band (64.7% against 50 to
+  62%) because of its hold and repair cells. Its setup margin is +64.7 ps,
+  half of the previous build's, on the `rq_valid` input behind a hold delay
+  cell (runs/swb_part_final_2.rst).
 - Partition: two control mutants survive that the top bench cannot reach (a
   partition-internal busy term, and a staging-word write that nothing reads).
-  The third is now caught by a capacity case with a row walk held by the
-  append.
-- Top clock tree: the trunk and trim keep the spread at 77.0 ps at SS but
-  117.7 ps at FF, the tree is about 1.1 ns deep at SS, and setup after it is
-  -704.6 ps (runs/swb_top_place_6.rst, runs/swb_top_cts_2.rst).
-- Top global route does not converge: the spine lacks horizontal tracks for
-  the crossbar's record buses while the partitions block M1 to M6. The
-  crossbar needs to move out of the spine into the east strip
-  (runs/swb_top_cts_2.rst). No top routing, GDS or sign-off yet.
-- Flat timing and core skew with extracted parasitics, the top's scan shift
-  simulation, and SLVT share and idle power on final databases all wait for
-  the routed top.
-- The routed partition is above the utilization band (65.2% against 50 to
-  62%), because of the hold delay cells.
-- RTL freeze is not declared.
+- RTL freeze is not declared, since the top has not routed.
 - The partition's planned size (27,000 cells) and the top's (14,000) are far
   below what the RTL needs; the locked size settings are twice the estimates.
 - The kit update and its ECO.
