@@ -105,9 +105,11 @@ top-cts: top-place
 	  $(TOP_BACK_ORFS) clean_cts && $(TOP_BACK_ORFS) do-cts)
 
 # Global route is a stage of its own, so that the channels are judged
-# before the detailed route starts from its database.
+# before the detailed route starts from its database. The flow's clean step
+# leaves the congestion reports of the last run, so they go first.
 top-grt: top-cts
 	$(call top_stage,$(TOP_WORK)/stamps/grt,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_GRT_INPUTS),$(TOP_BACK_SETTINGS),\
+	  rm -f $(TOP_WORK)/reports/asap7/swb_top/base/congestion-*.rpt && \
 	  $(TOP_BACK_ORFS) clean_route && $(TOP_BACK_ORFS) do-grt)
 
 top-route: top-grt
