@@ -57,7 +57,17 @@ proc data_bit {name} {
 }
 
 proc register_group {name} {
-  if {![string match u_xbar.* [string map {\\ {}} $name]]} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^u_(fig_in|cdc|regs|status)\.} $name]} {
+    return input_stage
+  }
+  if {[string match u_band.* $name]} {
+    return band_map
+  }
+  if {[string match u_req_route.* $name]} {
+    return request_router
+  }
+  if {![string match u_xbar.* $name]} {
     return ""
   }
   set bit [data_bit $name]
@@ -218,6 +228,18 @@ foreach {area count} $areas {
     incr slice
   }
 }
+# Input stage, band map and request router: the input stage (figure input,
+# registers and their crossing) in the west strip beside its pins, the band
+# map in the gap east of the first partition column, and the request router
+# in the gap east of the second. They filled the spine before, which left it
+# too few tracks for the buses that must pass along it (top-grt-5).
+dict set boxes input_stage [list [expr {[$core xMin] + [ord::microns_to_dbu $::env(XBAR_FENCE_PORT_COLUMN)]}] \
+  [$core yMin] [expr {[lindex $column_edges 0] - $halo_x}] [$core yMax]]
+dict set boxes band_map [list [expr {[lindex $column_edges 1] + $halo_x}] [$core yMin] \
+  [expr {[lindex $column_edges 2] - $halo_x}] [$core yMax]]
+dict set boxes request_router [list [expr {[lindex $column_edges 3] + $halo_x}] [$core yMin] \
+  [expr {[lindex $column_edges 4] - $halo_x}] [$core yMax]]
+
 if {$slice * $::env(XBAR_SLICE_BITS) != 64} {
   utl::error FLW 966 "$slice slices of $::env(XBAR_SLICE_BITS) bits do not cover the 64 record data bits"
 }
