@@ -103,7 +103,13 @@ proc local_tree {gate} {
     set pins [local_level $net $pins $::local_size $::local_reach]
     set levels 1
     while {[llength $pins] > $::local_fanout} {
-      set pins [local_level $net $pins $::local_fanout [expr {3 * $::local_reach}]]
+      # Registers spread along a whole channel can leave every group at one
+      # pin, so the level would never shrink. It is then grouped by count.
+      set reach [expr {3 * $::local_reach}]
+      if {[llength [split_pins $pins $::local_fanout $reach]] >= [llength $pins]} {
+        set reach 1e12
+      }
+      set pins [local_level $net $pins $::local_fanout $reach]
       incr levels
     }
     lassign [pins_box $pins] x0 y0 x1 y1
