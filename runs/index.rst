@@ -328,6 +328,16 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_grt_1.rst`
+   * - top-place-15
+     - swb_top (3a58c63, input stage, band map and router fenced)
+     - placement
+     - -826.2
+     - -856,761
+     - -25.1
+     - --
+     - --
+     - 7,570 (top cells)
+     - `swb_top_grt_1.rst`
    * - cov-top-1
      - swb_top (f03a3ba)
      - bench and coverage (``signoff run signoff/swb_top.toml --only lock,design,bench,coverage -j 2``, 4.5 min): 99.6% of lines, 99.2% of branches

@@ -88,6 +88,28 @@ Partition outputs look 200 to 300 ps late at placement in every run, because
 the views' clock-to-output includes the partition's own tree while the top's
 clocks are ideal.
 
+Fourth placement
+----------------
+
+``top-place-15`` (commit 3a58c63, on the views of the partition of
+``part-final-5``) keeps the slices of ``top-place-14`` and also fences the
+input stage (figure input, registers, their crossing and status) in the west
+strip at 43%, the band map in the gap east of the first column and the
+request router in the gap east of the second, each over the full core
+height::
+
+   [INFO FLW-0960] Fence input_stage: 7099 cells, 1131 um2, x 3.24 to 10.66 um, y 1.08 to 353.16 um, 43% utilization
+   [INFO FLW-0960] Fence band_map: 3573 cells, 648 um2, x 113.10 to 122.98 um, y 1.08 to 353.16 um, 19% utilization
+   [INFO FLW-0960] Fence request_router: 3682 cells, 596 um2, x 225.42 to 235.30 um, y 1.08 to 353.16 um, 17% utilization
+
+The spine is then sparse (``swb_top_place_15.png``), but placement timing is
+far off: -826.2 ps worst setup, -856.8 ns total, 3,020 failing endpoints,
+58,236 top cells. Its tree stage with the shallower tree of
+``swb_top_cts_4.rst`` did not end: the local-tree step kept adding one-pin
+levels for gates whose registers now spread along a whole channel, and it
+was stopped after 40 minutes. The step now groups such a level by count
+(commit after 3a58c63), and the tree and global route were started again.
+
 Cause and what follows
 ----------------------
 
