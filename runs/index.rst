@@ -338,6 +338,26 @@ standard-cell and macro area of the level.
      - --
      - 7,570 (top cells)
      - `swb_top_grt_1.rst`
+   * - top-cts-11
+     - swb_top (789c3be, top-place-15)
+     - shallower tree of swb_top_cts_4.rst (top registers 927 to 996 ps; 2,094 hold buffers)
+     - -746.7 (flow)
+     - --
+     - -48.5 (flow)
+     - --
+     - --
+     - --
+     - `swb_top_grt_1.rst`
+   * - top-grt-6
+     - swb_top (top-cts-11)
+     - global route, report at extra iteration 5 of 30, still running at the record
+     - --
+     - --
+     - --
+     - at least 14,914 H and 13,649 V (capped report)
+     - --
+     - --
+     - `swb_top_grt_1.rst`
    * - cov-top-1
      - swb_top (f03a3ba)
      - bench and coverage (``signoff run signoff/swb_top.toml --only lock,design,bench,coverage -j 2``, 4.5 min): 99.6% of lines, 99.2% of branches

@@ -108,7 +108,17 @@ far off: -826.2 ps worst setup, -856.8 ns total, 3,020 failing endpoints,
 ``swb_top_cts_4.rst`` did not end: the local-tree step kept adding one-pin
 levels for gates whose registers now spread along a whole channel, and it
 was stopped after 40 minutes. The step now groups such a level by count
-(commit after 3a58c63), and the tree and global route were started again.
+(commit 789c3be). With it, ``top-cts-11`` put the top's registers at 927 to
+996 ps at the slow corner, inserted 2,094 hold buffers and ended at -746.7 ps
+setup and -48.5 ps hold (flow SDC, placement parasitics). Its global route,
+``top-grt-6``, wrote this report after five extra iterations::
+
+   Horizontal congestion 14,914, vertical congestion 13,649 (20,000 gcells listed)
+
+That is the lowest of the four attempts at the same point (top-grt-5 had
+45,998 and 23,342 at its 25th), and the overflow is spread along the spine
+with no hot spot. The run was still going when this record was written, so
+whether it converges is not known.
 
 Cause and what follows
 ----------------------

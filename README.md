@@ -112,9 +112,12 @@ inputs changes.
   three 12 um channels. Three crossbar placements were judged at global
   route (the select in the gap column, bit slices with their control in the
   spine, bit slices with the control in the gap): each overflowed where the
-  spine held the densest logic (runs/swb_top_grt_1.rst). The next attempt
-  must take the other top logic out of the spine as well. No top detailed
-  route, GDS or sign-off yet.
+  spine held the densest logic. A fourth placement (top-place-15) also fences
+  the input stage, band map and request router out of the spine. Its global
+  route (top-grt-6) had the lowest overflow of the four after five extra
+  iterations (at least 28,563 tracks, spread along the spine) and had not
+  ended when this was written; its placement slack is -826.2 ps
+  (runs/swb_top_grt_1.rst). No top detailed route, GDS or sign-off yet.
 - Top clock tree: the shallower tree of runs/swb_top_cts_4.rst (merged, not
   yet run by the flow on a current placement) meets the spread target by its
   estimate, but needs 7,390 hold buffers, and mission-mode setup after it is
