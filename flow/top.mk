@@ -66,7 +66,8 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) flow/synth.tcl flow/sdc/swb_top.sdc $(ABSTRACT_WOR
 TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/stamps/synth $(ABSTRACT_VIEWS) $(wildcard flow/floorplan/swb_top_*.tcl) \
   flow/swb_top/post_floorplan.tcl flow/swb_top/swap_scan_flops.tcl $(TOP_CONFIG)@FLOORPLAN
 TOP_PLACE_INPUTS = $(TOP_WORK)/stamps/floorplan $(TOP_CONFIG)@PLACEMENT flow/swb_top/report_place.tcl \
-  flow/swb_top/stitch_scan_chains.tcl flow/swb_top/drop_fences.tcl flow/connect_supplies.tcl
+  flow/swb_top/stitch_scan_chains.tcl flow/swb_top/drop_fences.tcl flow/swb_top/channel_cells.tcl \
+  flow/connect_supplies.tcl
 
 top-synth: top-abstract
 	@mkdir -p $(TOP_WORK)

@@ -229,16 +229,27 @@ foreach {area count} $areas {
   }
 }
 # Input stage, band map and request router: the input stage (figure input,
-# registers and their crossing) in the west strip beside its pins, the band
-# map in the gap east of the first partition column, and the request router
-# in the gap east of the second. They filled the spine before, which left it
-# too few tracks for the buses that must pass along it (top-grt-5).
+# registers and their crossing) in the west strip beside its pins, and the
+# band map above the spine and the request router below it in the gap east
+# of the second partition column. They filled the spine before, which left
+# it too few tracks for the buses that must pass along it (top-grt-5). The
+# band map's request starts and widths (114 bits) feed the router, and
+# fenced one gap apart they were 169 of the 1,424 nets across the second
+# column (top-place-16). Each is only as tall as its cells need, since the
+# router's tile registers fan out to the whole router, and both end at the
+# partition rows, since the crossing with the spine overflowed when they
+# filled it (top-place-18).
 dict set boxes input_stage [list [expr {[$core xMin] + [ord::microns_to_dbu $::env(XBAR_FENCE_PORT_COLUMN)]}] \
   [$core yMin] [expr {[lindex $column_edges 0] - $halo_x}] [$core yMax]]
-dict set boxes band_map [list [expr {[lindex $column_edges 1] + $halo_x}] [$core yMin] \
-  [expr {[lindex $column_edges 2] - $halo_x}] [$core yMax]]
-dict set boxes request_router [list [expr {[lindex $column_edges 3] + $halo_x}] [$core yMin] \
-  [expr {[lindex $column_edges 4] - $halo_x}] [$core yMax]]
+set logic_x0 [expr {[lindex $column_edges 3] + $halo_x}]
+set logic_x1 [expr {[lindex $column_edges 4] - $halo_x}]
+foreach {group side y_start} [list band_map 1 [row_above $north_bottom] request_router -1 [row_below $south_top]] {
+  set area [expr {[dict get $member_area $group] * 100.0 / $::env(TOP_LOGIC_UTILIZATION)}]
+  set rows [expr {int(ceil($area / [ord::dbu_to_microns [expr {$logic_x1 - $logic_x0}]] \
+    / [ord::dbu_to_microns $row_height]))}]
+  set y_end [expr {$y_start + $side * $rows * $row_height}]
+  dict set boxes $group [list $logic_x0 [expr {min($y_start, $y_end)}] $logic_x1 [expr {max($y_start, $y_end)}]]
+}
 
 if {$slice * $::env(XBAR_SLICE_BITS) != 64} {
   utl::error FLW 966 "$slice slices of $::env(XBAR_SLICE_BITS) bits do not cover the 64 record data bits"
@@ -251,7 +262,8 @@ dict for {group box} $boxes {
   lassign $box x0 y0 x1 y1
   set area [expr {[ord::dbu_to_microns [expr {$x1 - $x0}]] * [ord::dbu_to_microns [expr {$y1 - $y0}]]}]
   set utilization [expr {100.0 * [dict get $member_area $group] / $area}]
-  set limit [expr {$group eq "xbar_control" ? $::env(XBAR_CONTROL_UTILIZATION) : $::env(XBAR_FENCE_UTILIZATION)}]
+  set limit [expr {$group eq "xbar_control" ? $::env(XBAR_CONTROL_UTILIZATION) : \
+    $group in {band_map request_router} ? $::env(TOP_LOGIC_UTILIZATION) : $::env(XBAR_FENCE_UTILIZATION)}]
   if {$utilization > $limit} {
     utl::error FLW 962 [format "Fence %s would be %.0f%% full, over %s%%" $group $utilization $limit]
   }

@@ -46,7 +46,17 @@ set west [port_names {ahb_* fab_clk fab_rst_n test_mode scan_en core_rst_n core_
 place_side_pins [lreverse $west] $die_left $spine_y
 
 # EAST EDGE
-place_side_pins [port_names {rd_*}] $die_right $spine_y
+# The request pins sit in the middle, at the spine, because the requests
+# run along it to the request router. Placed at one end they entered the
+# east strip up to 70 um from the spine, and their repeaters were placed
+# straight across the fourth partition column (top-place-17).
+set records [port_names {rd_rec_*}]
+set middle [expr {[llength $records] / 2}]
+set east [concat [lrange $records 0 [expr {$middle - 1}]] [port_names {rd_req_*}] [lrange $records $middle end]]
+if {[llength $east] != [llength [get_ports rd_*]]} {
+  utl::error FLW 953 "East edge pins [llength $east] do not cover the [llength [get_ports rd_*]] render port pins"
+}
+place_side_pins $east $die_right $spine_y
 
 # NORTH AND SOUTH EDGES
 # Each partition chain comes out straight above or below its pin on the

@@ -74,6 +74,9 @@ export XBAR_OUTER_SLICES = 3
 export XBAR_FENCE_UTILIZATION = 50
 export XBAR_CONTROL_UTILIZATION = 45
 export XBAR_FENCE_PORT_COLUMN = 2.16
+# The band map and the request router are fenced above and below the spine
+# in the gap east of the second column, at this utilization.
+export TOP_LOGIC_UTILIZATION = 45
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -81,6 +84,12 @@ export PLACE_DENSITY = 0.60
 # (78% of the tiles, the partitions' share of the core), so routability mode
 # only inflates cells. Congestion is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Buffers that timing-driven placement keeps are placed while the cells are
+# still spread, and in a 12 um channel the density keeps them from passing
+# one another later. Record buses then ran back and forth along the channels
+# (top-place-16), so its buffers are dropped and the resize step buffers the
+# final placement.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/swb_top/stitch_scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/swb_top/drop_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl

@@ -13,3 +13,5 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 utl::info FLW 961 "Dropped the fences of $members cells before legalization"
+
+source [file join [file dirname [info script]] channel_cells.tcl]
