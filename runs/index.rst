@@ -478,6 +478,96 @@ standard-cell and macro area of the level.
      - 0 router markers, kit deck clean
      - 7,190 (cells), 65.2%
      - `swb_part_final_2.rst`
+   * - part-signoff-4
+     - swb_part (rebuilt from 21a9d7c into an empty build folder, 8 threads)
+     - SIGNOFF PASS, 27 checks passed, every figure as part-signoff-3
+     - +64.7
+     - --
+     - +5.0
+     - --
+     - 0 router markers
+     - 7,190 (cells), 65.2%
+     - `swb_top_grt_2.rst`
+   * - top-place-16
+     - swb_top (21a9d7c, partition tree views)
+     - placement; probe top-grt-7 (placement alone, 10 extra iterations)
+     - --
+     - --
+     - --
+     - 157,980
+     - --
+     - --
+     - `swb_top_grt_2.rst`
+   * - top-place-17
+     - swb_top (placer buffers dropped, band map and router in one gap fence)
+     - placement; probe top-grt-8
+     - -365.8
+     - -133,864
+     - -22.3
+     - 69,247
+     - --
+     - 7,598 (top cells)
+     - `swb_top_grt_2.rst`
+   * - top-place-18
+     - swb_top (band map above, router below the spine)
+     - placement; probe top-grt-9
+     - -384.1
+     - -124,466
+     - -22.8
+     - 66,152
+     - --
+     - 7,576 (top cells)
+     - `swb_top_grt_2.rst`
+   * - top-place-19
+     - swb_top (fences off the spine crossing, request pins at the spine)
+     - placement; probe top-grt-10
+     - -368.4
+     - -135,094
+     - -22.6
+     - 59,459
+     - --
+     - 7,601 (top cells)
+     - `swb_top_grt_2.rst`
+   * - top-place-20, -21
+     - swb_top (top-place-19 legalized again, buffers over partitions moved to channels)
+     - legalization; probes top-grt-11 and -12
+     - --
+     - --
+     - --
+     - 53,449 (nearer channel), 43,309 (toward the source)
+     - --
+     - --
+     - `swb_top_grt_2.rst`
+   * - top-place-22
+     - swb_top (d8ce4b3 with channel_cells.tcl of the next commit, finished partition's views)
+     - placement; probe top-grt-13
+     - -398.8
+     - -161,948
+     - -28.2
+     - 43,404
+     - --
+     - 7,597 (top cells)
+     - `swb_top_grt_2.rst`
+   * - top-place-23
+     - swb_top (TOP_LOGIC_FENCES = channels)
+     - placement; probe top-grt-14
+     - -476.7
+     - -198,103
+     - -28.1
+     - 36,142
+     - --
+     - 7,890 (top cells)
+     - `swb_top_grt_2.rst`
+   * - top-place-24
+     - swb_top (as 23, XBAR_CONTROL_UTILIZATION = 35, loads' columns; not kept)
+     - placement; probe top-grt-15
+     - -755.1
+     - -573,779
+     - -27.9
+     - 35,683
+     - --
+     - 7,891 (top cells)
+     - `swb_top_grt_2.rst`
    * - flat-1
      - swb_top flat, eight copies of swb_part
      - top placed (top-place-2), partition tree (part-route-1); estimated parasitics

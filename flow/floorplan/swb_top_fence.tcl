@@ -241,14 +241,26 @@ foreach {area count} $areas {
 # filled it (top-place-18).
 dict set boxes input_stage [list [expr {[$core xMin] + [ord::microns_to_dbu $::env(XBAR_FENCE_PORT_COLUMN)]}] \
   [$core yMin] [expr {[lindex $column_edges 0] - $halo_x}] [$core yMax]]
-set logic_x0 [expr {[lindex $column_edges 3] + $halo_x}]
-set logic_x1 [expr {[lindex $column_edges 4] - $halo_x}]
-foreach {group side y_start} [list band_map 1 [row_above $north_bottom] request_router -1 [row_below $south_top]] {
-  set area [expr {[dict get $member_area $group] * 100.0 / $::env(TOP_LOGIC_UTILIZATION)}]
-  set rows [expr {int(ceil($area / [ord::dbu_to_microns [expr {$logic_x1 - $logic_x0}]] \
-    / [ord::dbu_to_microns $row_height]))}]
-  set y_end [expr {$y_start + $side * $rows * $row_height}]
-  dict set boxes $group [list $logic_x0 [expr {min($y_start, $y_end)}] $logic_x1 [expr {max($y_start, $y_end)}]]
+# With TOP_LOGIC_FENCES = channels, both go instead to the north and south
+# channels over the first two columns, which leaves the spine crossing at
+# the second gap free but lengthens their paths to the partitions.
+if {$::env(TOP_LOGIC_FENCES) eq "channels"} {
+  set logic_x0 [expr {[lindex $column_edges 0] + $halo_x}]
+  set logic_x1 [expr {[lindex $column_edges 3] - $halo_x}]
+  dict set boxes band_map [list $logic_x0 $north_y0 $logic_x1 [$core yMax]]
+  dict set boxes request_router [list $logic_x0 [$core yMin] $logic_x1 $south_y1]
+} elseif {$::env(TOP_LOGIC_FENCES) eq "gap"} {
+  set logic_x0 [expr {[lindex $column_edges 3] + $halo_x}]
+  set logic_x1 [expr {[lindex $column_edges 4] - $halo_x}]
+  foreach {group side y_start} [list band_map 1 [row_above $north_bottom] request_router -1 [row_below $south_top]] {
+    set area [expr {[dict get $member_area $group] * 100.0 / $::env(TOP_LOGIC_UTILIZATION)}]
+    set rows [expr {int(ceil($area / [ord::dbu_to_microns [expr {$logic_x1 - $logic_x0}]] \
+      / [ord::dbu_to_microns $row_height]))}]
+    set y_end [expr {$y_start + $side * $rows * $row_height}]
+    dict set boxes $group [list $logic_x0 [expr {min($y_start, $y_end)}] $logic_x1 [expr {max($y_start, $y_end)}]]
+  }
+} else {
+  utl::error FLW 980 "TOP_LOGIC_FENCES is $::env(TOP_LOGIC_FENCES), not gap or channels"
 }
 
 if {$slice * $::env(XBAR_SLICE_BITS) != 64} {

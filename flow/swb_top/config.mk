@@ -75,7 +75,9 @@ export XBAR_FENCE_UTILIZATION = 50
 export XBAR_CONTROL_UTILIZATION = 45
 export XBAR_FENCE_PORT_COLUMN = 2.16
 # The band map and the request router are fenced above and below the spine
-# in the gap east of the second column, at this utilization.
+# in the gap east of the second column (gap), at this utilization, or in the
+# north and south channels over the first two columns (channels).
+export TOP_LOGIC_FENCES = gap
 export TOP_LOGIC_UTILIZATION = 45
 
 # PLACEMENT
