@@ -568,6 +568,26 @@ standard-cell and macro area of the level.
      - --
      - 7,891 (top cells)
      - `swb_top_grt_2.rst`
+   * - top-cts-12
+     - swb_top (6320c10, top-place-22)
+     - tree (top registers 1,062.5 to 1,147.0 ps; about 7,900 trim, 3,804 local and 1,626 hold buffers)
+     - -776.7 (flow)
+     - -3,447,453 (flow)
+     - -90.3 (flow)
+     - --
+     - --
+     - 65,888 cells
+     - `swb_top_grt_2.rst`
+   * - top-grt-16
+     - swb_top (top-cts-12)
+     - global route, stopped at extra iteration 10 of 30 (not converging)
+     - --
+     - --
+     - --
+     - at least 12,856 H and 15,056 V (capped report; 13,621 and 14,680 at iteration 5)
+     - --
+     - --
+     - `swb_top_grt_2.rst`
    * - flat-1
      - swb_top flat, eight copies of swb_part
      - top placed (top-place-2), partition tree (part-route-1); estimated parasitics
