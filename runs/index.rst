@@ -588,6 +588,16 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_grt_2.rst`
+   * - top-place-25
+     - swb_top (6320c10 with a crossbar clock gate copy for each fence group; not kept)
+     - placement, tree stopped after its first trim round (5,510 trim buffers, gates hung at 1,433.7 ps)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_grt_2.rst`
    * - flat-1
      - swb_top flat, eight copies of swb_part
      - top placed (top-place-2), partition tree (part-route-1); estimated parasitics

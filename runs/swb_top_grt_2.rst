@@ -154,4 +154,15 @@ What is left
   the same probe after the tree.
 - Hold after the tree (-90.3 ps) and setup (-776.7 ps) are far from closed.
 
+The tree's latest register in ``top-cts-12`` (``u_xbar.g_part[2].entry[3][66]``,
+1,147 ps) is clocked by a crossbar gate in the control fence at the spine,
+whose registers lie in a south channel slice 170 um away: the branch runs
+down through a chain of local buffers, and ten trim buffers sit in it. A
+scratch run (``top-place-25``, not kept) gave each crossbar gate a copy for
+every fence group it drives (1,016 copies). Local buffers fell from 3,804 to
+186, but the gates' hang target on ``core_clk`` rose from 857.0 to
+1,433.7 ps and the first trim round added 5,510 buffers, so the run was
+stopped in the tree step. Why the builder's tree on ``core_clk`` slowed was
+not found.
+
 No top detailed route, GDS or sign-off has been run.
