@@ -473,6 +473,16 @@ west edge near the spine, the render ports on the east edge near the spine, and
 scan pins on the north and south edges. Signals use M1 to M6 in a partition and
 M1 to M7 at the top. M8 and M9 carry power.
 
+The partitions leave the top no horizontal layer of its own over them (M7 runs
+vertically), so every horizontal top wire would have to share the three 12 um
+channels. The partition's view therefore obstructs M1 to M5 over its whole
+outline but gives M6 only as the routed partition's own shapes, its supply
+straps and signal wires. The finished partition that part-signoff-4 signed
+off leaves 1,179 of its 2,489 M6 tracks (47%) free from edge to edge, and the
+top routes horizontal wires over the partitions in them. A partition change that adds M6 wires then needs a new
+view and the top's routes over it checked again; the flat DRC of the top's GDS
+covers both levels' shapes together.
+
 Budgets
 -------
 

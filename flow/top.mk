@@ -61,7 +61,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=. NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(PART_DONT_USE)'
 
+# The synthesis stage's database reads the partition's LEF, and the later
+# stages take the partition's master from that database.
 TOP_SYNTH_INPUTS = $(TOP_RTL) flow/synth.tcl flow/sdc/swb_top.sdc $(ABSTRACT_WORK)/swb_part_slow.lib \
+  $(ABSTRACT_WORK)/swb_part.lef \
   $(TOP_CONFIG)@SOURCES$(comma)LIBRARIES$(comma)SYNTHESIS
 TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/stamps/synth $(ABSTRACT_VIEWS) $(wildcard flow/floorplan/swb_top_*.tcl) \
   flow/swb_top/post_floorplan.tcl flow/swb_top/swap_scan_flops.tcl $(TOP_CONFIG)@FLOORPLAN
