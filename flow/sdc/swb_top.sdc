@@ -109,6 +109,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+if {$mode eq "flow"} {
+  # The flow's own mode times the shift paths at the mission period, so
+  # scan_en, which reaches every scan flop and clock gate through a tree of
+  # about 15 buffers, failed by 776.7 ps there (top-cts-12) and drew the
+  # setup repair. Its paths exist in no sign-off mode at that period: func
+  # holds scan_en at 0 by case analysis, and shift times it against the
+  # 10 ns period with the same 40% input budget, which leaves 6 ns. This
+  # bound gives the flow the shift mode's setup requirement; hold is
+  # unchanged, so shift paths still get hold repair.
+  set_max_delay [expr {0.60 * 10000.0}] -from [get_ports scan_en]
+}
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$fab_outside -max [expr {0.40 * $fab_period}] $fab_scan_inputs
