@@ -70,9 +70,11 @@ proc trim_chain {net count} {
 }
 
 # Walks down from NET and delays every subtree whose latest register is
-# more than the tolerance early, by whole trim buffers, as high up as it can.
-# STEP is set above a trim buffer's delay, so that rounds approach the target
-# from below and never pass it.
+# more than the tolerance early, by whole trim buffers, as high up as it can,
+# until it is within the tolerance of the target. STEP is set above a trim
+# buffer's delay and the tolerance at least one step, so that rounds approach
+# the target from below and never pass it: COUNT buffers delay by less than
+# COUNT steps, which is less than EARLY - TOLERANCE + STEP.
 proc trim_down {net shift target step tolerance latest children} {
   upvar $latest result
   upvar $children below
@@ -87,7 +89,7 @@ proc trim_down {net shift target step tolerance latest children} {
   }
   set early [expr {$target - $result($net) - $shift}]
   if {$early > $tolerance} {
-    set count [expr {int($early / $step)}]
+    set count [expr {int(ceil(($early - $tolerance) / $step))}]
     if {$count > 0} {
       trim_chain $net $count
       set shift [expr {$shift + $count * $step}]
@@ -99,8 +101,8 @@ proc trim_down {net shift target step tolerance latest children} {
 }
 
 # ROUNDS
-# The top's registers are brought up to the latest one, because the builder's
-# delay chains can only be added to. Each round measures again, since the
+# The top's registers are brought up to within the tolerance of the latest
+# one, because the builder's delay chains can only be added to. Each round measures again, since the
 # step of a trim buffer depends on its load. The chains are legalized before
 # that, because a chain of 26 buffers stacked at one point grew by about
 # 180 ps at the slow corner once legalization spread it out (top-cts-5).
@@ -110,6 +112,9 @@ if {![info exists ::trim_count]} {
 set root_net [[[ord::get_db_block] findBTerm core_clk] getNet]
 set step $::env(TOP_TRIM_STEP)
 set tolerance $::env(TOP_TRIM_TOLERANCE)
+if {$tolerance < $step} {
+  utl::error FLW 982 "TOP_TRIM_TOLERANCE ($tolerance ps) is below TOP_TRIM_STEP ($step ps), so a trim could pass the latest register"
+}
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   array unset latest

@@ -119,12 +119,17 @@ export TOP_LOCAL_FANOUT = 8
 export TOP_HANG_REACH = 40
 export TOP_HANG_LOADS = 8
 export TOP_HANG_WIRE = 0.6
-# The POST hook then delays every early subtree of the top's registers up to
-# the latest one, in steps of one trim buffer ahead of the subtree's driver.
-# TOP_TRIM_STEP is set just above that buffer's delay at the slow corner.
+# The POST hook then delays every subtree of the top's registers that is
+# more than TOP_TRIM_TOLERANCE ps early against the latest one, until it is
+# within that band, in steps of one trim buffer ahead of the subtree's
+# driver. TOP_TRIM_STEP is set just above that buffer's delay at the slow
+# corner. A band of 10 ps took about 7,900 trim buffers in top-cts-12, and
+# each round's latest register rose (870.4 to 1,104.1 ps over eight rounds),
+# since the buffers themselves became the latest once legalized. The core
+# skew target is 100 ps, and the partitions' registers span about 70 ps.
 export TOP_TRIM_BUFFER = BUFx4f_ASAP7_75t_L
 export TOP_TRIM_STEP = 20
-export TOP_TRIM_TOLERANCE = 10
+export TOP_TRIM_TOLERANCE = 40
 export PRE_CTS_TCL = $(FLOW_DIR)/swb_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/swb_top/post_cts.tcl
 # The partitions' root gates get a trunk of their own after the tree, with
