@@ -2,6 +2,9 @@ set ::trim_master [[ord::get_db] findMaster $::env(TOP_TRIM_BUFFER)]
 if {$::trim_master eq "NULL"} {
   utl::error FLW 957 "No trim buffer master $::env(TOP_TRIM_BUFFER)"
 }
+if {$::env(TOP_TRIM_TOLERANCE) < $::env(TOP_TRIM_STEP)} {
+  utl::error FLW 982 "TOP_TRIM_TOLERANCE ($::env(TOP_TRIM_TOLERANCE) ps) is below TOP_TRIM_STEP ($::env(TOP_TRIM_STEP) ps), so a trim could pass the latest register"
+}
 
 proc net_driver {net} {
   foreach pin [$net getITerms] {
@@ -112,9 +115,6 @@ if {![info exists ::trim_count]} {
 set root_net [[[ord::get_db_block] findBTerm core_clk] getNet]
 set step $::env(TOP_TRIM_STEP)
 set tolerance $::env(TOP_TRIM_TOLERANCE)
-if {$tolerance < $step} {
-  utl::error FLW 982 "TOP_TRIM_TOLERANCE ($tolerance ps) is below TOP_TRIM_STEP ($step ps), so a trim could pass the latest register"
-}
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   array unset latest
