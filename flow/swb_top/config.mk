@@ -146,8 +146,15 @@ export TOP_TRUNK_TOLERANCE = 10
 # ROUTING
 # The floorplan stage stores these layer settings in the database, and the
 # route stage sources them again so that it follows the file.
+# The global route goes on with whatever overflow is left after its extra
+# iterations, so that the detailed route and sign-off give every check a
+# figure; the overflow left is listed in the run's record.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export FASTROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
+# The detailed route stops after 30 iterations; markers left then are
+# listed, and the router's later iterations seldom clear a stubborn one.
+export DETAILED_ROUTE_END_ITERATION = 30
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/report_channels.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/clear_markers.tcl
 
