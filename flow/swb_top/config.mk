@@ -148,8 +148,11 @@ export TOP_TRUNK_TOLERANCE = 10
 # route stage sources them again so that it follows the file.
 # The global route goes on with whatever overflow is left after its extra
 # iterations, so that the detailed route and sign-off give every check a
-# figure; the overflow left is listed in the run's record.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# figure; the overflow left is listed in the run's record. With 30 extra
+# iterations (top-grt-18, stopped at the 19th) the vertical overflow fell
+# only from 13,380 to 11,671 tracks between the 10th and the 15th, at up to
+# four minutes an iteration, so the route stops after 10.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export FASTROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
 # The detailed route stops after 30 iterations; markers left then are
