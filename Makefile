@@ -127,8 +127,9 @@ include flow/sim.mk
 include flow/checks.mk
 
 # SIGN-OFF AND CI
-# Coverage joins this list at RTL freeze.
-CI_SIGNOFF_CHECKS = lock,design,bench,mutants
+# Coverage is in the list from RTL freeze on (about two and a half minutes at
+# four threads, run cov-top-2).
+CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 
 bench:
 	$(SIGNOFF) run signoff/swb_top.toml --only lock,design,bench

@@ -64,7 +64,7 @@ off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants by `signoff`, the partition through placement with its log, database and floorplan checks, early sign-off at both levels |
+| `make ci` | the test command: bench, mutants and coverage by `signoff`, the partition through placement with its log, database and floorplan checks, early sign-off at both levels |
 | `make bench` | `signoff run signoff/swb_top.toml --only lock,design,bench` |
 | `make part-place`, `make top-place` | each level through placement |
 | `make part-cts`, `make part-route`, `make part-final` | the partition's tree, routing, and the finishing stage (repair on the routed database, report, GDS) |
