@@ -154,7 +154,7 @@ export TOP_TRUNK_TOLERANCE = 10
 # four minutes an iteration, so the route stops after 10.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export FASTROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/pre_global_route.tcl
 # The detailed route stops after 30 iterations; markers left then are
 # listed, and the router's later iterations seldom clear a stubborn one.
 export DETAILED_ROUTE_END_ITERATION = 30
