@@ -16,3 +16,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 983 "Cleared the non-default rule of [llength $cleared] clock nets: $cleared"
+
+# INCREMENTAL ROUTES
+# The stage's incremental routes after repair call global_route without the
+# stage's arguments, and each call sets the router's congestion setting
+# afresh, so with overflow left they would stop the stage. Every call in
+# this stage therefore allows congestion, as the stage's own route does.
+if {[info commands ::swb_stock_global_route] eq ""} {
+  rename ::global_route ::swb_stock_global_route
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      set args [linsert $args 0 -allow_congestion]
+    }
+    uplevel 1 [list ::swb_stock_global_route {*}$args]
+  }
+}
