@@ -100,7 +100,7 @@ TOP_CTS_INPUTS = $(TOP_WORK)/stamps/place flow/swb_top/pre_cts.tcl flow/swb_top/
 TOP_GRT_INPUTS = $(TOP_WORK)/stamps/cts flow/swb_top/fastroute.tcl flow/swb_top/pre_global_route.tcl \
   flow/swb_top/report_channels.tcl \
   $(TOP_CONFIG)@ROUTING$(comma)REPAIR
-TOP_ROUTE_INPUTS = $(TOP_WORK)/stamps/grt flow/route/clear_markers.tcl
+TOP_ROUTE_INPUTS = $(TOP_WORK)/stamps/grt flow/route/clear_markers.tcl '$(TOP_CONFIG)@DETAILED ROUTE'
 TOP_FINAL_INPUTS = $(TOP_WORK)/stamps/route flow/swb_top/pre_final_report.tcl flow/route/final_corners.tcl \
   $(PART_RESULTS)/6_final.gds \
   $(TOP_CONFIG)@FINISHING

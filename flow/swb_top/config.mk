@@ -161,6 +161,13 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/report_channels.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/clear_markers.tcl
 
+# DETAILED ROUTE
+# The first full pass stops the detailed route after its third iteration,
+# which overrides the limit under ROUTING. The global route of top-grt-21
+# left 17,938 tracks of overflow, and in the partition, which had none, the
+# first three iterations took an hour at 8 threads.
+export DETAILED_ROUTE_END_ITERATION = 3
+
 # FINISHING
 # The partitions' layout comes from the finished partition's GDS.
 PART_GDS ?= $(PROJECT_DIR)/build/flow/swb_part/results/asap7/swb_part/base/6_final.gds
