@@ -598,6 +598,76 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_grt_2.rst`
+   * - top-grt-17
+     - swb_top (top-place-22's flow, partition view with M6 as routed; scratch)
+     - probe: global route of the placement alone, 10 extra iterations
+     - --
+     - --
+     - --
+     - 6,179
+     - --
+     - --
+     - `swb_top_route_1.rst`
+   * - top-place-27
+     - swb_top (67deee6: new view, flow-mode scan_en bound)
+     - placement
+     - -450.5
+     - -163,693
+     - -28.3
+     - --
+     - --
+     - 56,657 top cells
+     - `swb_top_route_1.rst`
+   * - top-cts-13
+     - swb_top (top-place-27, trim band 40 ps)
+     - tree (top registers 832.0 to 878.5 ps; 3,473 trim, 3,709 local and 8,329 hold buffers)
+     - -233.1 (flow)
+     - -57,218 (flow)
+     - +15.0 (flow)
+     - --
+     - --
+     - --
+     - `swb_top_route_1.rst`
+   * - top-grt-18
+     - swb_top (top-cts-13, 30 extra iterations)
+     - global route, stopped at extra iteration 19 (vertical overflow 13,380 at iteration 10, 11,671 at 15)
+     - --
+     - --
+     - --
+     - 13,351 listed at iteration 15
+     - --
+     - --
+     - `swb_top_route_1.rst`
+   * - top-grt-19
+     - swb_top (top-cts-13, 10 extra iterations)
+     - global route, stopped: the router dropped the clock roots' non-default rules one net at a time, 10 iterations each
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_route_1.rst`
+   * - top-grt-21
+     - swb_top (fd365be, top-cts-13)
+     - global route with overflow left, repair
+     - -287.7 before repair
+     - -62,006 before repair
+     - --
+     - 17,938 (M7 12,459)
+     - --
+     - --
+     - `swb_top_route_1.rst`
+   * - cov-top-2
+     - swb_top RTL (80c8901)
+     - coverage (signoff --only coverage)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 99.6% lines, 99.2% branches
+     - README
    * - flat-1
      - swb_top flat, eight copies of swb_part
      - top placed (top-place-2), partition tree (part-route-1); estimated parasitics
