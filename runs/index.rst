@@ -634,7 +634,7 @@ standard-cell and macro area of the level.
      - --
      - --
      - --
-     - 13,351 listed at iteration 15
+     - 13,654 listed at iteration 15
      - --
      - --
      - `swb_top_route_1.rst`

@@ -114,3 +114,42 @@ ps) and after the tree are the crossbar's record buffer enables: for example
 slices, which are fenced in the third gap, the east strip and the north and
 south channels over the third and fourth columns, through about 15 buffers
 and two AO21 gates at up to 255 ps of slew.
+
+Global route (top-grt-18 to -21)
+--------------------------------
+
+``top-grt-18`` ran 30 extra iterations on ``top-cts-13``. Its capped
+reports listed 2,167 horizontal and 14,090 vertical tracks of overflow at
+the 5th extra iteration, 1,688 and 13,380 at the 10th and 1,983 and 11,671
+at the 15th, with iterations taking up to four minutes; it was stopped at
+the 19th, and the stage now runs 10 extra iterations and goes on with the
+overflow left (``-allow_congestion``). ``top-grt-19`` then showed that with
+congestion left the router drops the tree builder's non-default rule from
+one clock root net at a time and runs all its extra iterations again for
+each (``GRT-0273``; ten such nets); it was stopped after the second. The
+stage's new PRE hook clears those rules (``FLW-0983``). ``top-grt-20`` was
+stopped after three minutes, because the flow's incremental routes after
+repair call ``global_route`` without the stage's arguments and would have
+stopped on the overflow; the hook now adds ``-allow_congestion`` to every
+call in the stage.
+
+``top-grt-21`` (commit ``fd365be``), final report of the first route::
+
+   M2    618590  217903  35.23%  2 / 0 / 149
+   M3    936983  351735  37.54%  0 / 6 / 253
+   M4    939001  296285  31.55%  6 / 1 / 1329
+   M5    847102  283428  33.46%  1 / 5 / 2469
+   M6   1419380  213091  15.01%  4 / 1 / 1279
+   M7   2113955  211184   9.99%  1 / 8 / 12459
+   Total 6875011 1573626 22.89% 14 / 21 / 17938
+
+The vertical overflow (12,627 tracks in the final congestion report) lay
+over the third and fourth partition columns (x = 280 to 400 um, all
+heights), where the crossbar's record slices in the north and south
+channels and the east strip exchange enables and data with its control in
+the third gap, and in the second gap at the spine (x = 200 to 240 um,
+y = 120 to 180 um, 1,312 tracks), where the band map and router cross. Over
+a partition the only vertical layer is M7. The nets most often listed were
+local clock buffers (``clk_local_2639`` in 79 gcells) and repair buffers.
+Setup at global route before the stage's repair was -287.7 ps (977
+endpoints, the worst a clock gate enable).
