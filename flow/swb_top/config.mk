@@ -153,6 +153,10 @@ export TOP_TRUNK_TOLERANCE = 10
 # only from 13,380 to 11,671 tracks between the 10th and the 15th, at up to
 # four minutes an iteration, so the route stops after 10.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The stage's repair after the route is skipped in this first pass: in
+# top-grt-21 its setup repair ran 40 minutes on 977 endpoints without
+# moving the worst slack (-287.7 ps), and was stopped.
+export SKIP_INCREMENTAL_REPAIR = 1
 export FASTROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/pre_global_route.tcl
 # The detailed route stops after 30 iterations; markers left then are
