@@ -157,6 +157,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # top-grt-21 its setup repair ran 40 minutes on 977 endpoints without
 # moving the worst slack (-287.7 ps), and was stopped.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna diode cell (GRT-0246), and with overflow left the
+# stage's antenna repair left no global route behind it, so the parasitic
+# estimate after it stopped the stage (EST-0005, top-grt-22).
+export SKIP_ANTENNA_REPAIR = 1
 export FASTROUTE_TCL = $(FLOW_DIR)/swb_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/pre_global_route.tcl
 # The detailed route stops after 30 iterations; markers left then are
