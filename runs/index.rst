@@ -650,11 +650,31 @@ standard-cell and macro area of the level.
      - `swb_top_route_1.rst`
    * - top-grt-21
      - swb_top (fd365be, top-cts-13)
-     - global route with overflow left, repair
+     - global route with overflow left; the stage's setup repair stopped after 40 minutes with no gain
      - -287.7 before repair
      - -62,006 before repair
      - --
      - 17,938 (M7 12,459)
+     - --
+     - --
+     - `swb_top_route_1.rst`
+   * - top-grt-22
+     - swb_top (8236bfd, top-cts-13, no repair after the route)
+     - global route, then stopped by EST-0005 after the antenna repair
+     - --
+     - --
+     - --
+     - 17 minutes, 60,541 nets routed with congestion
+     - --
+     - --
+     - `swb_top_route_1.rst`
+   * - top-grt-23
+     - swb_top (3a23343, no antenna repair at global route)
+     - running when recorded
+     - --
+     - --
+     - --
+     - --
      - --
      - --
      - `swb_top_route_1.rst`

@@ -153,3 +153,47 @@ a partition the only vertical layer is M7. The nets most often listed were
 local clock buffers (``clk_local_2639`` in 79 gcells) and repair buffers.
 Setup at global route before the stage's repair was -287.7 ps (977
 endpoints, the worst a clock gate enable).
+
+The stage's setup repair after ``top-grt-21``'s route ran 40 minutes on
+977 endpoints without moving the worst slack (-287.7 ps to -287.8 ps), and
+was stopped; the first pass skips that repair (``SKIP_INCREMENTAL_REPAIR``).
+``top-grt-22`` then routed again (17 minutes for 10 extra iterations,
+60,541 nets) and stopped in its last step::
+
+   [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+   [INFO ANT-0002] Found 0 net violations.
+   Estimate parasitics...
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The kit has no antenna diode cell, and with overflow left the antenna
+repair left no global route behind it, so the stage now skips it
+(``SKIP_ANTENNA_REPAIR``). ``top-grt-23`` (commit ``3a23343``) was running
+when these records were written.
+
+Not done in this pass
+---------------------
+
+No top detailed route, GDS or sign-off run yet; the detailed route is set to
+stop after its third iteration. Flat timing, the top's scan shift and the
+target checks on a final top database wait for it. The timing repair after
+global route is skipped, so the route starts from the tree's timing.
+
+What the misses need next
+-------------------------
+
+- Vertical overflow on M7 over the third and fourth columns: the crossbar's
+  slices in the north and south channels exchange enables and data with its
+  control in the third gap across a partition's height. Keeping each
+  slice's enables local (a register stage a slice) or moving the outer
+  slices into the east strip and the third gap would shorten those runs;
+  neither was tried.
+- Setup: the crossbar's record buffer enables fan out to all sixteen slices
+  (-450.5 ps at placement, -233.1 ps after the tree), and clock gate enables
+  lose the depth of the tree below their gate.
+- The partition's own flow SDC also times ``scan_en`` and ``test_mode`` at
+  the mission period in the flow's mode. Its repair buffered those trees for
+  1.1 ns, which adds to the partition's 64.7% utilization; a partition
+  rebuild with the same bound was not run.
+- The partition's view now leaves its M6 open where the routed partition has
+  no shapes, so any partition change that adds M6 wires (the kit update's
+  ECO too) needs a new view and the top's routes over it checked again.
