@@ -24,8 +24,9 @@ flat timing, RTL freeze, the kit update and its ECO. Partition figures come
 from runs on the RTL of commit `872431e` (the partition's RTL has not
 changed since) and the flow of commit `559d2dc`. Top figures come from runs
 on commit `c9cd747` or later, as the table says; the latest top runs
-(top-place-27, top-cts-13, top-grt-21) are on commits `f75d2bf` to
-`fd365be`. Run records in `runs/` name their own commits.
+(top-place-27, top-cts-13, top-grt-21 and -22) are on commits `f75d2bf`
+to `8236bfd`, and the global route `top-grt-23` of commit `3a23343` was
+running when this was written. Run records in `runs/` name their own commits.
 
 ## Targets
 
@@ -135,6 +136,13 @@ inputs changes.
 - Flat timing and core skew with extracted parasitics, the top's scan shift
   simulation, and SLVT share, channels, chains and idle power on final
   databases all wait for the routed top.
+- The partition's flow SDC, like the top's before commit `d6f814b`, times
+  `scan_en` and `test_mode` at the mission period in the flow's own mode,
+  so its repair buffered those trees for 1.1 ns; that adds to its
+  utilization. A rebuild with the same bound has not been run.
+- The partition's view leaves M6 open where the routed partition has no
+  shapes, so a partition change that adds M6 wires (the kit update's ECO
+  too) needs a new view and the top's routes over it checked again.
 - The finished partition is above the utilization band (64.7% against 50 to
   62%) because of its hold and repair cells. Its setup margin is +64.7 ps,
   half of the previous build's, on the `rq_valid` input behind a hold delay
