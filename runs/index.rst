@@ -670,11 +670,11 @@ standard-cell and macro area of the level.
      - `swb_top_route_1.rst`
    * - top-grt-23
      - swb_top (3a23343, no antenna repair at global route)
-     - running when recorded
+     - global route with overflow left, database written (5_1_grt.odb); no detailed route started
      - --
      - --
      - --
-     - --
+     - 17,938 (as top-grt-21)
      - --
      - --
      - `swb_top_route_1.rst`

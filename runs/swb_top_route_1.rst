@@ -167,8 +167,9 @@ was stopped; the first pass skips that repair (``SKIP_INCREMENTAL_REPAIR``).
 
 The kit has no antenna diode cell, and with overflow left the antenna
 repair left no global route behind it, so the stage now skips it
-(``SKIP_ANTENNA_REPAIR``). ``top-grt-23`` (commit ``3a23343``) was running
-when these records were written.
+(``SKIP_ANTENNA_REPAIR``). ``top-grt-23`` (commit ``3a23343``) finished
+the stage and wrote its database, with the same 17,938 tracks of overflow
+as ``top-grt-21``; no detailed route was started in this session.
 
 Not done in this pass
 ---------------------

@@ -25,8 +25,9 @@ from runs on the RTL of commit `872431e` (the partition's RTL has not
 changed since) and the flow of commit `559d2dc`. Top figures come from runs
 on commit `c9cd747` or later, as the table says; the latest top runs
 (top-place-27, top-cts-13, top-grt-21 and -22) are on commits `f75d2bf`
-to `8236bfd`, and the global route `top-grt-23` of commit `3a23343` was
-running when this was written. Run records in `runs/` name their own commits.
+to `8236bfd`, and the global route `top-grt-23` of commit `3a23343`
+finished with 17,938 tracks of overflow left; no top detailed route has
+run. Run records in `runs/` name their own commits.
 
 ## Targets
 
