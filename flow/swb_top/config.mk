@@ -170,11 +170,16 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/swb_top/report_channels.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/clear_markers.tcl
 
 # DETAILED ROUTE
-# The first full pass stops the detailed route after its third iteration,
-# which overrides the limit under ROUTING. The global route of top-grt-21
-# left 17,938 tracks of overflow, and in the partition, which had none, the
-# first three iterations took an hour at 8 threads.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The first full pass stops the detailed route after iteration 5, which
+# overrides the limit under ROUTING. The global route of top-grt-21 left
+# 17,938 tracks of overflow. In top-route-1 (12 threads) iterations 0 to 3
+# took 27, 30, 8 and 6 minutes and left 28,476, 3,476, 2,509 and 560
+# markers. Its marker repair round (clear_markers.tcl) then ran a whole new
+# detailed route: its iteration 0 took 17 minutes and found 4,354 markers,
+# with no iteration limit, so the run was stopped. The top therefore skips
+# the marker repair hook, and the markers left go to sign-off's DRC.
+export DETAILED_ROUTE_END_ITERATION = 5
+export POST_DETAIL_ROUTE_TCL =
 
 # FINISHING
 # The partitions' layout comes from the finished partition's GDS.
