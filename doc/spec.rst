@@ -483,6 +483,30 @@ top routes horizontal wires over the partitions in them. A partition change that
 view and the top's routes over it checked again; the flat DRC of the top's GDS
 covers both levels' shapes together.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ``c9cd747``, the last commit that
+changed ``rtl/`` (the partition's RTL last changed at ``872431e``). The first
+full pass took that RTL through routing, GDS and sign-off at both levels.
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and its commit message names that reason. CI runs the coverage
+check with the bench.
+
+The freeze uses these outlines, in um, from the flow's configuration:
+
+==========  ===================  ==========================================
+Level       Die                  Core
+==========  ===================  ==========================================
+swb_part    100.44 x 159.30      x 1.08 to 99.36, y 1.08 to 158.22
+swb_top     460.728 x 354.240    x 1.08 to 459.648, y 1.08 to 353.160
+==========  ===================  ==========================================
+
+The partition is larger than the plan's 88 um by 141 um because it holds
+about 9,700 flops where the plan counted 5,200; its aspect is 1.586 to 1.
+The top's die follows from the partition's outline and channels of at most
+12 um (columns in whole sites and M5 tracks, rows in whole rows).
+
 Budgets
 -------
 

@@ -678,6 +678,106 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_route_1.rst`
+   * - top-route-1
+     - swb_top (3a23343, top-grt-23, 12 threads)
+     - detailed route iterations 0 to 3 (560 markers), then stopped in the marker repair round
+     - --
+     - --
+     - --
+     - --
+     - 560 markers
+     - --
+     - `swb_top_final_1.rst`
+   * - top-route-2
+     - swb_top (04a6807, 14 threads)
+     - detailed route to iteration 5, 76 minutes
+     - --
+     - --
+     - --
+     - --
+     - 222 markers
+     - --
+     - `swb_top_final_1.rst`
+   * - top-final-1
+     - swb_top (04a6807)
+     - finished, GDS; netlist names clash (7,240 nets), parasitics missing on them
+     - -479.8 (flow, misread)
+     - -552,497
+     - -196.6
+     - --
+     - --
+     - --
+     - `swb_top_final_1.rst`
+   * - top-final-2
+     - swb_top (c12692d)
+     - finished, GDS, nets renamed
+     - -305.7 (flow)
+     - -86,697
+     - -491.6
+     - --
+     - --
+     - 72,789 top cells (fill not counted)
+     - `swb_top_final_1.rst`
+   * - top-signoff-1
+     - swb_top (top-final-1)
+     - sign-off, stopped: its netlist reader failed on the name clash
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_final_1.rst`
+   * - top-signoff-2
+     - swb_top (top-final-2)
+     - sign-off: SIGNOFF FAIL; DRC not finished
+     - -260.3
+     - --
+     - -491.6 (SS), -459.3 (FF)
+     - --
+     - 222 router markers, 33 LVS shorts
+     - --
+     - `swb_top_final_1.rst`
+   * - flat-2
+     - swb_top flat (top-final-1)
+     - flat timing, stopped: 21,073 loaded drivers without parasitics
+     - -510.3
+     - -704,927
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_final_1.rst`
+   * - flat-3
+     - swb_top flat (top-final-2), eight copies of swb_part
+     - flat timing with both levels' SPEFs; skew 613.3 ps (SS), 547.7 ps (FF)
+     - -307.5
+     - -76,345
+     - -459.3
+     - --
+     - --
+     - --
+     - `swb_top_final_1.rst`
+   * - scan-top-1
+     - swb_top and swb_part (top-final-2, part-final-5)
+     - chains traced, shift simulation of all 214 chains passes; fails on 4 flops without scan
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_final_1.rst`
+   * - checks-2
+     - swb_part (part-final-5), swb_top (top-final-2)
+     - target checks (make checks)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - SLVT 4.29% overall; partition utilization 64.7%
+     - `swb_top_final_1.rst`
    * - cov-top-2
      - swb_top RTL (80c8901)
      - coverage (signoff --only coverage)

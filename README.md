@@ -16,41 +16,46 @@ The design is **not signed off**. Closed so far: the specification, the
 protocol models, the RTL, the testbench, and the partition, which is placed,
 routed, finished with its GDS and signed off (`SIGNOFF PASS` in run
 part-signoff-3, repeated with the same figures by part-signoff-4 after a
-rebuild into an empty build folder). The top is placed, has a clock tree at
-900 MHz and a global route with overflow left (runs/swb_top_route_1.rst);
-its first detailed route, GDS and sign-off are the open work of the first
-full pass. Open: the top's placement goal, its routing, GDS and sign-off,
-flat timing, RTL freeze, the kit update and its ECO. Partition figures come
-from runs on the RTL of commit `872431e` (the partition's RTL has not
-changed since) and the flow of commit `559d2dc`. Top figures come from runs
-on commit `c9cd747` or later, as the table says; the latest top runs
-(top-place-27, top-cts-13, top-grt-21 and -22) are on commits `f75d2bf`
-to `8236bfd`, and the global route `top-grt-23` of commit `3a23343`
-finished with 17,938 tracks of overflow left; no top detailed route has
-run. Run records in `runs/` name their own commits.
+rebuild into an empty build folder). The top has had its first full pass:
+placed, clock tree, global route with overflow left, detailed route (222
+router markers left), finished with its GDS (`top-final-2`), a full sign-off
+run (`top-signoff-2`, `SIGNOFF FAIL`: timing, clocks, routing, LVS shorts and
+DRC among the misses), flat timing, the top's scan chains and the target
+checks (runs/swb_top_final_1.rst). **RTL freeze** is declared: the RTL as it
+stands at commit `c9cd747`, with the outlines in the specification's RTL
+freeze section; from now on an RTL change needs a reason from a report, a
+review or a failing test. Open: the top's clock after routing (skew 613 ps),
+its timing, routing and sign-off, the kit update and its ECO.
+
+Partition figures come from runs on the RTL of commit `872431e` (the
+partition's RTL has not changed since) and the flow of commit `559d2dc`. The
+top's first full pass ran on commit `04a6807` (route) and `c12692d`
+(finishing, sign-off entries); earlier top figures name their runs, on
+commits `c9cd747` to `3a23343`. Run records in `runs/` name their own
+commits.
 
 ## Targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +64.7 ps routed and extracted (sign-off; worst path the `rq_valid` input behind a hold delay cell); top -80.7 ps at placement on the routed partition's views (goal -56 ps, missed; partition 7's record valid to a buffer's head entries, and the request router's dispatch loop), -310.8 ps in mission mode after the shallower tree; the bit-sliced crossbar placements gave -121.0 and -482.6 ps; the placement for routing (`top-place-22`, finished partition's views) -398.8 ps, and -776.7 ps after its tree (flow SDC, all of it on `scan_en`, which the flow mode then timed at the mission period; -586.0 ps in func mode); with the new partition view and the flow's `scan_en` bound, -450.5 ps at placement and -233.1 ps after the tree (flow SDC, placement parasitics), -287.7 ps at global route before repair | part-signoff-3, part-signoff-4, top-place-9 and -11 at c9cd747/b76acdc, top-cts-7, top-place-13 and -14, top-place-22 and top-cts-12 at 6320c10, top-place-27, top-cts-13 and top-grt-21 at f75d2bf to fd365be |
-| Hold at FF and SS | slack >= 0 | partition +5.0 ps (sign-off); top -20.3 ps at placement, +15.0 ps after the shallower tree and 7,390 hold buffers (flow, placement parasitics); -90.3 ps after the tree of `top-cts-12` (1,626 hold buffers, the repair stopped short); +15.0 ps after the tree of `top-cts-13` (8,329 hold buffers) | part-signoff-3, top-place-9, top-cts-7, top-cts-12, top-cts-13 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +64.7 ps routed and extracted (sign-off; worst path the `rq_valid` input behind a hold delay cell). Top, routed and extracted: **-260.3 ps** in sign-off (func, SS; 1,125 of 19,796 endpoints, worst `rd_rec_ready[1]` to a clock gate enable; outputs -239.8 ps), -307.5 ps in flat timing; the clock after routing (skew row) is most of it. Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -450.5 ps at the placement for routing, -233.1 ps after its tree (flow, placement parasitics) | part-signoff-4, top-signoff-2 and flat-3 (runs/swb_top_final_1.rst), top-place-9, top-place-27, top-cts-13 |
+| Hold at FF and SS | slack >= 0 | partition +5.0 ps (sign-off); top **-491.6 ps** at SS and -459.3 ps at FF in sign-off (824 and 2,616 of 19,782 endpoints; crossbar entry to entry, where the routed clock reaches the capture flop up to 640 ps after the launch flop), -459.3 ps at FF in flat timing; +15.0 ps after the tree on placement parasitics (8,329 hold buffers) | part-signoff-3, top-signoff-2, flat-3, top-cts-13 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); top chains stitched at placement, no shift simulation of the top | part-signoff-3, part-final-5, top-place-3 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); top: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain, but 4 flops without scan (the two reset synchronizers, `DFFASRHQNx1`, which has no scan twin); the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges), and the script still fails on those 4 flops | part-signoff-3, part-final-5, scan-top-1 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | CI run of 81f7668 |
-| Partition utilization, aspect | 54%, 1.6:1 | 65.2% routed (64.7% by `scripts/check_floorplan.py`), above the script's band of 50 to 62% (hold and repair cells); die 1.586 (core 1.599) | part-final-5, checks-1 |
-| Top channels | <= 12 um | 11.664 to 11.88 um | top-place-1 |
-| SLVT share | <= 28% of cells | partition 4.15% of logic cells (routed), top 4.02% (placed), whole design 4.14% (`scripts/check_slvt.py`); the top figure is not final | part-route-3, top-place-3 |
-| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; top and partition registers together (`scripts/clock_spread.tcl`, placement parasitics, partition view latency) 75.1 ps at SS and 68.2 ps at FF with the shallower tree (latency 646 to 721 ps at SS, was 1,023 to 1,100); `top-cts-12` put the top's registers at 1,062.5 to 1,147.0 ps and the partitions' at 1,074.7 to 1,144.0 ps by the tree step's own estimate (clock_spread.tcl not run on it); `top-cts-13` put them at 832.0 to 878.5 ps and 827.0 to 896.8 ps (64.8 ps together, same estimate); flat timing with extracted parasitics not run | part-signoff-1, top-cts-7, top-cts-12, top-cts-13 |
+| Partition utilization, aspect | 54%, 1.6:1 | 64.7% routed (`scripts/check_floorplan.py`), above the script's band of 50 to 62% (hold and repair cells); die 1.586 (core 1.599) | part-final-5, checks-2 |
+| Top channels | <= 12 um | 11.664 to 11.880 um on the finished top (`make checks`) | checks-2 |
+| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`): partition 4.22% of logic cells, top 4.69%, whole design 4.29% | checks-2 |
+| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **613.3 ps** at SS (core_clk latency 741.7 to 1,355.0 ps) and 547.7 ps at FF. The tree was balanced on placement parasitics (registers 832.0 to 878.5 ps at SS, `top-cts-13`); after routing, local clock nets of 100 to 200 um in the crossbar's columns took lower layers with detours (one of 146 um took 491 ps) | part-signoff-1, flat-3, top-cts-13 |
 | Idle power | <= 15% of full load | 4.01% over the whole design (3.746 of 93.410 mW, standard cells, typical) with the routed partition of part-route-3 and the placed top; the top alone is at 19.7%, from its ungated registers | checks-1 |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%) | part-signoff-3 |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%); top 1.50% (VDD) and 1.94% (VSS), sign-off's static analysis fed at the 21 M9 pin shapes of each rail | part-signoff-3, top-signoff-2 |
 | Request to first record | <= 11 cycles | 10 (the request router's port register took one spare cycle) | bench at c9cd747 |
 | Input rate | one figure per cycle | in_rate_pct 100 | bench at c9cd747 |
 | Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | bench at c9cd747 |
 | Testbench strength | 26 of 30 and 14 of 20 mutants | top 29 of 30, 18 of 20 (mutants-3); partition 100% and 85% | mutants-3 at c9cd747, part-signoff-1 |
 | Coverage | 90% of lines and branches | whole design from the top bench 99.6% of lines, 99.2% of branches (repeated by cov-top-2, 144 s; CI runs it from commit `57b382b` on); partition run 99.4% and 98.9% | cov-top-1 at f03a3ba, cov-top-2 at 80c8901, part-signoff-1 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,854 placed after routing (plan 27,000); top 55,879 placed with taps (plan 14,000), 56,664 in `top-place-22` and 65,888 after its tree; 24 SRAMs | part-signoff-3, top-place-9, top-place-22, top-cts-12 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,854 placed after routing (plan 27,000); top 72,789 placed after routing (13,430 taps, 8 partitions; 102,191 fill cells not counted; plan 14,000); whole design 431,621 placed cells with taps; 24 SRAMs | part-signoff-3, top-final-2 |
 | Kit update ECO | every target met, <= 10% cells changed | not started | -- |
 
 The cell counts are above the plan's estimates because the partition holds
@@ -81,6 +86,7 @@ off. `make model` also needs Debian's `rumur`.
 | `make scan-part`, `make scan-top` | chains traced in the final database and shifted through every one at once in Icarus (`SCAN_PART_DB`, `SCAN_TOP_DB` name others) |
 | `make flat-timing` | the top and eight partition copies timed flat with their SPEFs: setup at SS, hold at FF, core_clk skew at both |
 | `scripts/check_slvt.py`, `scripts/check_floorplan.py`, `scripts/check_scan.py` | SLVT share, floorplan targets, scan chains on a database (run under `openroad -python`) |
+| `klayout -zz -r scripts/gds_image.py -rd gds=FILE -rd png=FILE` | a picture of chosen metal layers of a GDS, for run records |
 | `python3 model/test_swb_model.py` | the reference model's self-checks |
 | `python3 model/gen_cases.py --check` | the bench's case files against their generator |
 
@@ -103,54 +109,55 @@ inputs changes.
 
 ## Open items
 
-- Top placement goal (-56 ps): missed at -80.7 ps (top-place-9, repeated
-  exactly by top-place-11) after four different changes (crossbar fences,
-  the crossbar's registered select loop, the request router's port register
-  and flags, fences for the router). The worst paths are partition 7's record
-  valid from its outer edge to its buffer's head entries in the spine, and
-  port 3's dispatch loop in the request router (-51.9 ps). A landing register
-  at each buffer's input cost the output rate (99.98%), so it was not kept
-  (runs/swb_top_place_6.rst). The placements that followed for routing are
-  worse (-121.0 to -482.6 ps, runs/swb_top_grt_1.rst).
-- Top global route overflows. The partitions' view obstructed M1 to M6, so
-  the top had no horizontal layer over them and all horizontal wiring shared
-  three 12 um channels. After the placement fixes of runs/swb_top_grt_2.rst
-  (157,980 to 43,404 tracks for the placement alone, `top-place-22`), the
-  view now gives M6 as the routed partition's own shapes, which leaves 1,179
-  of its 2,489 M6 tracks free across the partition, and the same placement
-  probed at 6,179 tracks (`top-grt-17`, runs/swb_top_route_1.rst). The
-  flow's global route after the tree (`top-grt-21`, 10 extra iterations)
-  still left 17,938 tracks, 12,459 of them on M7, the only vertical layer
-  over the partitions, over the third and fourth columns (the crossbar's
-  slices and control) and at the second gap's spine crossing. The route
-  goes on with that overflow in this first full pass. Moving crossbar
-  traffic off the long vertical runs is the next step.
-- Top clock tree (`top-cts-13`): with a trim band of 40 ps the tree added
-  3,473 trim buffers (about 7,900 before) and put the top's registers at
-  832.0 to 878.5 ps and the partitions' at 827.0 to 896.8 ps at SS (the
-  step's own estimate). Setup after the tree is -233.1 ps, hold +15.0 ps
-  (flow SDC, placement parasitics), with 8,329 hold buffers. The worst
-  paths are the crossbar's record buffer enables, which fan out to all
-  sixteen record slices, and clock gate enables. The flow had timed
-  `scan_en` at the mission period until commit `d6f814b`, which is where
-  `top-cts-12`'s -776.7 ps came from.
-- Flat timing and core skew with extracted parasitics, the top's scan shift
-  simulation, and SLVT share, channels, chains and idle power on final
-  databases all wait for the routed top.
-- The partition's flow SDC, like the top's before commit `d6f814b`, times
-  `scan_en` and `test_mode` at the mission period in the flow's own mode,
-  so its repair buffered those trees for 1.1 ns; that adds to its
-  utilization. A rebuild with the same bound has not been run.
+- Top clock after routing: the tree was balanced on placement parasitics
+  with the clock's wires priced as M5, and its local buffers
+  (`clock_local.tcl`) drive nets of 100 to 200 um across the crossbar's
+  columns. With the clock's non-default rules cleared before global routing
+  and no layer range of their own, those nets took the crowded lower layers
+  with detours: flat skew 613.3 ps at SS, clock slew up to 1.56 ns, hold
+  -491.6 ps and port skew 207 ps in sign-off (runs/swb_top_final_1.rst).
+  Next: clock nets first and held to M5 to M7, local buffers clustered so no
+  clock net spans more than about 50 um, and the balance redone with routed
+  layers.
+- Top setup: -260.3 ps in sign-off, the worst paths being render ready
+  inputs into the crossbar's clock gate enables and partition record valids
+  into the crossbar's entries; the top placement goal (-56 ps) was missed at
+  -80.7 ps (top-place-9) after four different changes.
+- Top routing: the global route left 17,938 tracks of overflow (12,459 on
+  M7 over the third and fourth columns and the second gap's spine crossing),
+  and the detailed route, stopped after iteration 5, left 222 markers, most
+  at the second gap's spine crossing; sign-off's routing check finds them and
+  its LVS 33 shorts. Moving crossbar traffic off the long vertical runs is
+  the step after the clock.
+- Sign-off's DRC of the top GDS (4,924 s): 41,401 V6 spacing faults in the
+  top grid's via arrays (its M2 to M7 connection has no cut pitch; a new
+  floorplan), and the routing markers' faults at the spine crossing.
+- Idle power on the final netlists: the gate-level build did not finish in
+  the session; the figure with the placed top (4.01%) stands.
+- Sign-off's RTL check of the top: 1,425 of 9,358 registers not shown equal
+  to the RTL, nearly all crossbar entries of partitions 1, 5 and 7 and the
+  ports' skid registers. Synthesis mapped those partitions' entry arrays as
+  three 140-bit words where partition 0's is six 70-bit ones, so the names no
+  longer pair with the RTL's. Equivalence of the synthesized and final
+  netlists passes. Not yet traced further.
+- The tree scripts give a buffer and its output net one name; the finishing
+  stage renames the 7,240 nets (FLW 993). Its guards FLW 990 to 992 have not
+  been seen to fail. The tree scripts keep the clash until the tree runs
+  again.
+- Top scan: 4 flops without scan (the reset synchronizers); the chain check
+  fails on them.
+- The partition's flow SDC times `scan_en` and `test_mode` at the mission
+  period in the flow's own mode (the top's did until commit `d6f814b`), so
+  its repair buffered those trees for 1.1 ns; that adds to its utilization.
+  A rebuild with the same bound has not been run.
 - The partition's view leaves M6 open where the routed partition has no
   shapes, so a partition change that adds M6 wires (the kit update's ECO
   too) needs a new view and the top's routes over it checked again.
 - The finished partition is above the utilization band (64.7% against 50 to
   62%) because of its hold and repair cells. Its setup margin is +64.7 ps,
-  half of the previous build's, on the `rq_valid` input behind a hold delay
-  cell (runs/swb_part_final_2.rst).
+  on the `rq_valid` input behind a hold delay cell (runs/swb_part_final_2.rst).
 - Partition: two control mutants survive that the top bench cannot reach (a
   partition-internal busy term, and a staging-word write that nothing reads).
-- RTL freeze is not declared, since the top has not routed.
 - The partition's planned size (27,000 cells) and the top's (14,000) are far
   below what the RTL needs; the locked size settings are twice the estimates.
 - The kit update and its ECO.
