@@ -778,6 +778,16 @@ standard-cell and macro area of the level.
      - --
      - SLVT 4.29% overall; partition utilization 64.7%
      - `swb_top_final_1.rst`
+   * - checks-3
+     - swb_part (part-final-5), swb_top (top-final-2)
+     - idle power on the final netlists (make check-idle-power)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - idle share 5.85% (5.688 of 97.160 mW)
+     - `swb_top_final_1.rst`
    * - cov-top-2
      - swb_top RTL (80c8901)
      - coverage (signoff --only coverage)

@@ -205,4 +205,19 @@ Target checks
 pass (22 gaps, 11.664 to 11.880 um); the scan check passes (the top's 214
 chains, longest 449 flops, 7 synchronizer first stages found and none ends a
 chain, 4 asynchronous-reset flops outside scan); utilization fails as before
-(64.7% of the partition); idle power had not finished when this record was written (its gate-level Verilator build of the top and eight partitions was still compiling after 50 minutes at 2 threads), so the idle power figure on final netlists is not measured; ``checks-1``'s 4.01% (placed top) stands
+(64.7% of the partition); idle power had not finished within that run (its gate-level Verilator build
+of the top and eight partitions took 83 minutes at 2 threads).
+
+``checks-3`` finished it (``make check-idle-power``, same databases and
+simulation build). Both bench runs pass on the routed netlists, every pin of
+both levels is annotated from the simulation, and the parasitics are the
+extracted ones::
+
+   NOTE  swb_part (8 copies): standard cells 0.628 mW idle, 77.900 mW at full load, 0.81%
+   NOTE  swb_top (1 copy): standard cells 5.060 mW idle, 19.260 mW at full load, 26.27%
+   PASS  idle share: 5.85% of full load (5.688 of 97.160 mW), standard cells of swb_top and 8 x swb_part, SRAMs excluded, typical corner; limit 15%
+
+The share rose from 4.01% (``checks-1``, placed top), and the top's own
+from 19.7% to 26.27%. The routed top has its clock tree, trim and hold
+buffers, which the placed database lacked; the idle power was not broken
+down further by cell group.

@@ -48,7 +48,7 @@ commits.
 | Top channels | <= 12 um | 11.664 to 11.880 um on the finished top (`make checks`) | checks-2 |
 | SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`): partition 4.22% of logic cells, top 4.69%, whole design 4.29% | checks-2 |
 | Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **613.3 ps** at SS (core_clk latency 741.7 to 1,355.0 ps) and 547.7 ps at FF. The tree was balanced on placement parasitics (registers 832.0 to 878.5 ps at SS, `top-cts-13`); after routing, local clock nets of 100 to 200 um in the crossbar's columns took lower layers with detours (one of 146 um took 491 ps) | part-signoff-1, flat-3, top-cts-13 |
-| Idle power | <= 15% of full load | 4.01% over the whole design (3.746 of 93.410 mW, standard cells, typical) with the routed partition of part-route-3 and the placed top; the top alone is at 19.7%, from its ungated registers | checks-1 |
+| Idle power | <= 15% of full load | 5.85% over the whole design on the final netlists (5.688 of 97.160 mW, standard cells, typical; partitions 0.81%, top 26.27% from its ungated registers); 4.01% earlier with the placed top | checks-3, checks-1 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%); top 1.50% (VDD) and 1.94% (VSS), sign-off's static analysis fed at the 21 M9 pin shapes of each rail | part-signoff-3, top-signoff-2 |
 | Request to first record | <= 11 cycles | 10 (the request router's port register took one spare cycle) | bench at c9cd747 |
 | Input rate | one figure per cycle | in_rate_pct 100 | bench at c9cd747 |
@@ -132,8 +132,6 @@ inputs changes.
 - Sign-off's DRC of the top GDS (4,924 s): 41,401 V6 spacing faults in the
   top grid's via arrays (its M2 to M7 connection has no cut pitch; a new
   floorplan), and the routing markers' faults at the spine crossing.
-- Idle power on the final netlists: the gate-level build did not finish in
-  the session; the figure with the placed top (4.01%) stands.
 - Sign-off's RTL check of the top: 1,425 of 9,358 registers not shown equal
   to the RTL, nearly all crossbar entries of partitions 1, 5 and 7 and the
   ports' skid registers. Synthesis mapped those partitions' entry arrays as
