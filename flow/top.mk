@@ -63,7 +63,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
 
 # The synthesis stage's database reads the partition's LEF, and the later
 # stages take the partition's master from that database.
-TOP_SYNTH_INPUTS = $(TOP_RTL) flow/synth.tcl flow/sdc/swb_top.sdc $(ABSTRACT_WORK)/swb_part_slow.lib \
+TOP_SYNTH_INPUTS = $(TOP_RTL) flow/swb_top/synth.tcl flow/sdc/swb_top.sdc $(ABSTRACT_WORK)/swb_part_slow.lib \
   $(ABSTRACT_WORK)/swb_part.lef \
   $(TOP_CONFIG)@SOURCES$(comma)LIBRARIES$(comma)SYNTHESIS
 TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/stamps/synth $(ABSTRACT_VIEWS) $(wildcard flow/floorplan/swb_top_*.tcl) \

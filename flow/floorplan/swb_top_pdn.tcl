@@ -14,7 +14,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Its V6 arrays take the same cut pitch as the partition grid's below: the
+# default arrays left 41,401 V6 spacing faults in sign-off (top-signoff-2).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # The default V8 arrays break the deck's cut spacing, so the cut pitch is set.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -89,7 +89,7 @@ proc isolate_registers {net row_height} {
   set inst [odb::dbInst_create [ord::get_db_block] $::repeater_master clk_hang_$::repeater_count]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create [ord::get_db_block] clk_hang_$::repeater_count]
+  set output [odb::dbNet_create [ord::get_db_block] clk_hang_${::repeater_count}_net]
   $output setSigType CLOCK
   foreach pin $registers {
     $pin disconnect
@@ -111,7 +111,7 @@ proc repeat_to {net point gate_x gate_y distance segment row_height} {
     set y [expr {($y0 + ($gate_y - $y0) * $step / $steps) / $row_height * $row_height}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create [ord::get_db_block] clk_hang_$::repeater_count]
+    set output [odb::dbNet_create [ord::get_db_block] clk_hang_${::repeater_count}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $output

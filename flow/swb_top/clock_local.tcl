@@ -70,7 +70,7 @@ proc local_level {net pins size reach} {
     set inst [odb::dbInst_create $block $::local_master clk_local_$::local_count]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clk_local_$::local_count]
+    set output [odb::dbNet_create $block clk_local_${::local_count}_net]
     $output setSigType CLOCK
     foreach pin $group {
       $pin disconnect
@@ -83,13 +83,41 @@ proc local_level {net pins size reach} {
   return $inputs
 }
 
+# Drives PINS from NET. Above FANOUT pins, or beyond REACH, the pins are
+# halved across the longer side of their box, and each half of more than one
+# pin gets a buffer at its centre, which is halved again in the same way.
+proc bisect_tree {net pins} {
+  lassign [pins_box $pins] x0 y0 x1 y1
+  if {[llength $pins] <= $::local_fanout && ($x1 - $x0) + ($y1 - $y0) <= $::local_reach} {
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    return 0
+  }
+  set depth 0
+  foreach half [split_pins $pins [expr {([llength $pins] + 1) / 2}] 1e12] {
+    if {[llength $half] == 1} {
+      [lindex $half 0] disconnect
+      [lindex $half 0] connect $net
+      continue
+    }
+    set input [lindex [local_level $net $half [llength $half] 1e12] 0]
+    set below [bisect_tree [[[$input getInst] findITerm Y] getNet] $half]
+    set depth [expr {max($depth, $below + 1)}]
+  }
+  return $depth
+}
+
 # The gate drives its registers itself when they fit one group. Otherwise
-# each group gets a buffer, and further levels are added only while the gate
-# or a buffer would drive more than the fanout limit. Where the top level
-# still spreads beyond reach, one buffer beside the gate drives it, so that
-# the gate itself drives a short wire. The gate then moves to
-# the centre of what it drives, because placement puts it beside the logic of
-# its enable, which can be a whole channel away from its registers.
+# each group gets a buffer, and the buffers are driven through a halving
+# tree, so that no net of it spans much more than its share of the gate's
+# registers. In top-final-2 the buffers above the groups were grouped by
+# count alone where the registers spread over the third and fourth columns,
+# and such nets spanned 450 um (900 um of routed wire, one net for eight
+# buffers). The gate then moves to the centre of what it drives, because
+# placement puts it beside the logic of its enable, which can be a whole
+# channel away from its registers.
 proc local_tree {gate} {
   set net [[$gate findITerm GCLK] getNet]
   set pins {}
@@ -101,25 +129,24 @@ proc local_tree {gate} {
   set levels 0
   if {[llength [split_pins $pins $::local_size $::local_reach]] > 1} {
     set pins [local_level $net $pins $::local_size $::local_reach]
-    set levels 1
-    while {[llength $pins] > $::local_fanout} {
-      # Registers spread along a whole channel can leave every group at one
-      # pin, so the level would never shrink. It is then grouped by count.
-      set reach [expr {3 * $::local_reach}]
-      if {[llength [split_pins $pins $::local_fanout $reach]] >= [llength $pins]} {
-        set reach 1e12
-      }
-      set pins [local_level $net $pins $::local_fanout $reach]
-      incr levels
-    }
-    lassign [pins_box $pins] x0 y0 x1 y1
-    if {[llength $pins] > 1 && ($x1 - $x0) + ($y1 - $y0) > $::local_reach} {
-      set pins [local_level $net $pins $::local_fanout 1e12]
-      incr levels
+    set levels [expr {1 + [bisect_tree $net $pins]}]
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
     }
   }
+
+  # The gate is a weak cell. Where its loads still spread beyond reach, one
+  # buffer at their centre drives them and the gate drives only that buffer.
+  lassign [pins_box $loads] x0 y0 x1 y1
+  if {[llength $loads] > 1 && ($x1 - $x0) + ($y1 - $y0) > $::local_reach} {
+    set loads [local_level $net $loads [llength $loads] 1e12]
+    incr levels
+  }
   set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
-  lassign [pins_box $pins] x0 y0 x1 y1
+  lassign [pins_box $loads] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2 - [[$gate getMaster] getWidth] / 2}]
   set y [expr {($y0 + $y1) / 2 / $row_height * $row_height}]
   $gate setLocation $x $y

@@ -63,7 +63,7 @@ proc trim_chain {net count} {
     set inst [odb::dbInst_create [ord::get_db_block] $::trim_master clk_trim_$::trim_count]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create [ord::get_db_block] clk_trim_$::trim_count]
+    set output [odb::dbNet_create [ord::get_db_block] clk_trim_${::trim_count}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $source
     [$inst findITerm Y] connect $output

@@ -4,12 +4,12 @@ set_layer_rc -layer M8 -resistance 8.4E-03
 set_layer_rc -layer M9 -resistance 8.9E-03
 
 # NET NAMES
-# The tree scripts name each inserted buffer and its output net alike
-# (clk_local_N, clk_trim_N, clk_hang_N). A Verilog netlist cannot hold a wire
-# and an instance of one name: the netlist that sign-off writes from the
-# final database stopped its reader on clk_hang_1 (top-signoff-1). Every net
-# that shares an instance's name takes the suffix _net here, before the
-# final database, netlist, DEF and SPEF are written.
+# A Verilog netlist cannot hold a wire and an instance of one name: the
+# netlist that sign-off writes from the final database stopped its reader on
+# clk_hang_1 (top-signoff-1), when the tree scripts still named each buffer's
+# output net after the buffer. They now add _net. Every net that still shares
+# an instance's name takes the suffix _net here, before the final database,
+# netlist, DEF and SPEF are written.
 set renamed 0
 set block [ord::get_db_block]
 set instance_names [dict create]
