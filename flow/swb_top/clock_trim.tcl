@@ -26,6 +26,8 @@ proc latest_below {net latest children} {
   upvar $latest result
   upvar $children below
   set worst -1e9
+  set direct -1e9
+  set registers {}
   set nets {}
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} {
@@ -36,6 +38,8 @@ proc latest_below {net latest children} {
     if {[is_register $inst] && [[$pin getMTerm] getName] eq "CLK"} {
       set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
       set worst [expr {max($worst, $arrival)}]
+      set direct [expr {max($direct, $arrival)}]
+      lappend registers $pin
     } elseif {[string match BUF* $master] || ([string match ICG* $master] && [[$pin getMTerm] getName] eq "CLK")} {
       set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
       set child [$output getNet]
@@ -47,6 +51,7 @@ proc latest_below {net latest children} {
   }
   set result($net) $worst
   set below($net) $nets
+  set ::trim_direct($net) [list $direct $registers]
   return $worst
 }
 
@@ -70,6 +75,37 @@ proc trim_chain {net count} {
     set source $output
   }
   $input connect $source
+}
+
+# A chain of COUNT trim buffers from NET at the centre of REGISTERS, which
+# move to its end.
+proc trim_registers {net registers count} {
+  set x 0
+  set y 0
+  foreach pin $registers {
+    lassign [[$pin getInst] getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set x [expr {$x / [llength $registers]}]
+  set y [expr {$y / [llength $registers] / $row_height * $row_height}]
+  set source $net
+  for {set step 1} {$step <= $count} {incr step} {
+    incr ::trim_count
+    set inst [odb::dbInst_create [ord::get_db_block] $::trim_master clk_trim_$::trim_count]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create [ord::get_db_block] clk_trim_${::trim_count}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $output
+    set source $output
+  }
+  foreach pin $registers {
+    $pin disconnect
+    $pin connect $source
+  }
 }
 
 # Walks down from NET and delays every subtree whose latest register is
@@ -98,6 +134,15 @@ proc trim_down {net shift target step tolerance latest children} {
       set shift [expr {$shift + $count * $step}]
     }
   }
+
+  # Registers on a net beside a later subtree cannot be delayed from above.
+  # In the second pass one register stayed 320 ps early on a builder net,
+  # and the partitions were centred on it.
+  lassign $::trim_direct($net) direct registers
+  set early [expr {$target - $direct - $shift}]
+  if {[llength $below($net)] > 0 && [llength $registers] > 0 && $early > $tolerance} {
+    trim_registers $net $registers [expr {int(ceil(($early - $tolerance) / $step))}]
+  }
   foreach child $below($net) {
     trim_down $child $shift $target $step $tolerance result below
   }
@@ -119,6 +164,7 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   array unset latest
   array unset children
+  array unset ::trim_direct
   set target [latest_below $root_net latest children]
   set before $::trim_count
   trim_down $root_net 0 $target $step $tolerance latest children

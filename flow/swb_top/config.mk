@@ -178,7 +178,9 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route/clear_markers.tcl
 # detailed route: its iteration 0 took 17 minutes and found 4,354 markers,
 # with no iteration limit, so the run was stopped. The top therefore skips
 # the marker repair hook, and the markers left go to sign-off's DRC.
-export DETAILED_ROUTE_END_ITERATION = 5
+# In top-route-2 iterations 4 and 5 took 4 and 3.4 minutes and the markers
+# were still falling (421 to 222), so the route now stops after iteration 12.
+export DETAILED_ROUTE_END_ITERATION = 12
 export POST_DETAIL_ROUTE_TCL =
 
 # FINISHING
