@@ -778,6 +778,116 @@ standard-cell and macro area of the level.
      - --
      - SLVT 4.29% overall; partition utilization 64.7%
      - `swb_top_final_1.rst`
+   * - top-place-28
+     - swb_top (b25ffef: crossbar entries kept at 70 bits, top grid cut pitch)
+     - placement
+     - -355.5
+     - -182,163
+     - -28.2
+     - --
+     - --
+     - 56,705 top cells
+     - `swb_top_final_2.rst`
+   * - cts-probe-1, -2
+     - swb_top scratch (top-final-2 placement, halving local trees; -2 with a buffer at each gate)
+     - tree step only (targets 850.5 / 1,231.2 ps, then 510.5 / 912.2 ps)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_final_2.rst`
+   * - top-cts-14
+     - swb_top (b25ffef, top-place-28)
+     - tree, stopped in its hold repair: one register 320 ps early, partitions centred on it
+     - --
+     - --
+     - -270 (flow, before repair)
+     - --
+     - --
+     - --
+     - `swb_top_final_2.rst`
+   * - top-cts-15
+     - swb_top (0ea4ee0, top-place-28)
+     - tree (core registers 794.6 to 864.5 ps; 352 hold buffers)
+     - -216.9 (flow)
+     - -54,796 (flow)
+     - +14.9 (flow)
+     - --
+     - --
+     - --
+     - `swb_top_final_2.rst`
+   * - top-grt-24
+     - swb_top (top-cts-15)
+     - global route, overflow left
+     - --
+     - --
+     - --
+     - 24,013 (M7 14,800)
+     - --
+     - --
+     - `swb_top_final_2.rst`
+   * - top-route-3
+     - swb_top (0ea4ee0, 12 threads)
+     - detailed route to iteration 12, 2 h 36 min
+     - --
+     - --
+     - --
+     - --
+     - 160 markers
+     - --
+     - `swb_top_final_2.rst`
+   * - top-final-3
+     - swb_top (0ea4ee0)
+     - finished, GDS
+     - -493.6 (flow)
+     - -59,885
+     - -236.5
+     - --
+     - --
+     - 72,142 top cells (fill not counted)
+     - `swb_top_final_2.rst`
+   * - top-signoff-3
+     - swb_top (top-final-3)
+     - sign-off without drc (--only): SIGNOFF FAIL, rtl passes but for its stale row
+     - -538.5 (outputs), -264.2 (registers)
+     - --
+     - -185.3 (SS), -236.5 (FF)
+     - --
+     - 161 router markers, 7 LVS shorts
+     - --
+     - `swb_top_final_2.rst`
+   * - flat-4
+     - swb_top flat (top-final-3), eight copies of swb_part
+     - flat timing; skew 374.6 ps (SS), 334.0 ps (FF)
+     - -566.6
+     - -39,832
+     - -241.4
+     - --
+     - --
+     - --
+     - `swb_top_final_2.rst`
+   * - scan-top-2
+     - swb_top (top-final-3)
+     - scan shift of the routed netlists: 214 chains pass; 4 flops without scan
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_final_2.rst`
+   * - checks-4
+     - swb_part (part-final-5), swb_top (top-final-3)
+     - target checks without idle power (make check-slvt check-channels check-scan check-floorplan)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - SLVT 4.38% overall (top 5.38%); partition utilization 64.7%
+     - `swb_top_final_2.rst`
    * - checks-3
      - swb_part (part-final-5), swb_top (top-final-2)
      - idle power on the final netlists (make check-idle-power)

@@ -21,16 +21,23 @@ placed, clock tree, global route with overflow left, detailed route (222
 router markers left), finished with its GDS (`top-final-2`), a full sign-off
 run (`top-signoff-2`, `SIGNOFF FAIL`: timing, clocks, routing, LVS shorts and
 DRC among the misses), flat timing, the top's scan chains and the target
-checks (runs/swb_top_final_1.rst). **RTL freeze** is declared: the RTL as it
+checks (runs/swb_top_final_1.rst). A second pass of the top (`top-final-3`,
+runs/swb_top_final_2.rst) keeps the crossbar's register names, so sign-off's
+RTL check now passes, sets the top grid's V6 cut pitch, and rebuilds the
+crossbar's local clock trees: flat skew fell from 613 to 375 ps and hold from
+-492 to -241 ps, while setup got worse (-566.6 ps flat). Its sign-off ran
+without DRC. **RTL freeze** is declared: the RTL as it
 stands at commit `c9cd747`, with the outlines in the specification's RTL
 freeze section; from now on an RTL change needs a reason from a report, a
-review or a failing test. Open: the top's clock after routing (skew 613 ps),
-its timing, routing and sign-off, the kit update and its ECO.
+review or a failing test. Open: the top's clock after routing (skew 375 ps),
+its timing, routing, DRC and sign-off, the kit update and its ECO.
 
 Partition figures come from runs on the RTL of commit `872431e` (the
 partition's RTL has not changed since) and the flow of commit `559d2dc`. The
 top's first full pass ran on commit `04a6807` (route) and `c12692d`
-(finishing, sign-off entries); earlier top figures name their runs, on
+(finishing, sign-off entries), its second pass on commits `b25ffef` and
+`0ea4ee0` (runs top-place-28 to top-final-3, top-signoff-3, flat-4,
+scan-top-2); earlier top figures name their runs, on
 commits `c9cd747` to `3a23343`. Run records in `runs/` name their own
 commits.
 
@@ -38,24 +45,24 @@ commits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +64.7 ps routed and extracted (sign-off; worst path the `rq_valid` input behind a hold delay cell). Top, routed and extracted: **-260.3 ps** in sign-off (func, SS; 1,125 of 19,796 endpoints, worst `rd_rec_ready[1]` to a clock gate enable; outputs -239.8 ps), -307.5 ps in flat timing; the clock after routing (skew row) is most of it. Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -450.5 ps at the placement for routing, -233.1 ps after its tree (flow, placement parasitics) | part-signoff-4, top-signoff-2 and flat-3 (runs/swb_top_final_1.rst), top-place-9, top-place-27, top-cts-13 |
-| Hold at FF and SS | slack >= 0 | partition +5.0 ps (sign-off); top **-491.6 ps** at SS and -459.3 ps at FF in sign-off (824 and 2,616 of 19,782 endpoints; crossbar entry to entry, where the routed clock reaches the capture flop up to 640 ps after the launch flop), -459.3 ps at FF in flat timing; +15.0 ps after the tree on placement parasitics (8,329 hold buffers) | part-signoff-3, top-signoff-2, flat-3, top-cts-13 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +64.7 ps routed and extracted (sign-off; worst path the `rq_valid` input behind a hold delay cell). Top, second pass, routed and extracted: **-264.2 ps** on registers and -538.5 ps on outputs in sign-off (func, SS; 802 of 19,796 endpoints; worst a render ready input into a crossbar clock gate enable, and `rd_rec_data[4]` through one 627 ps route), -566.6 ps in flat timing. First pass: -260.3 ps (sign-off), -307.5 ps (flat). Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -355.5 ps at the second pass's placement, -216.9 ps after its tree (flow, placement parasitics) | part-signoff-4, top-signoff-3 and flat-4 (runs/swb_top_final_2.rst), top-signoff-2, flat-3, top-place-9, top-place-28, top-cts-15 |
+| Hold at FF and SS | slack >= 0 | partition +5.0 ps (sign-off); top, second pass: **-236.5 ps** at FF and -185.3 ps at SS in sign-off (2,016 and 465 of 19,782 endpoints; worst a scan link from a crossbar skid register to a port register, whose routed clock is among the latest), -241.4 ps at FF in flat timing; first pass -491.6 ps (SS); +14.9 ps after the second pass's tree on placement parasitics (352 hold buffers) | part-signoff-3, top-signoff-3, flat-4, top-signoff-2, top-cts-15 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); top: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain, but 4 flops without scan (the two reset synchronizers, `DFFASRHQNx1`, which has no scan twin); the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges), and the script still fails on those 4 flops | part-signoff-3, part-final-5, scan-top-1 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); top: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain, but 4 flops without scan (the two reset synchronizers, `DFFASRHQNx1`, which has no scan twin); the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges), and the script still fails on those 4 flops | part-signoff-3, part-final-5, scan-top-1, scan-top-2 (second pass, same figures) |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | CI run of 81f7668 |
 | Partition utilization, aspect | 54%, 1.6:1 | 64.7% routed (`scripts/check_floorplan.py`), above the script's band of 50 to 62% (hold and repair cells); die 1.586 (core 1.599) | part-final-5, checks-2 |
-| Top channels | <= 12 um | 11.664 to 11.880 um on the finished top (`make checks`) | checks-2 |
-| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`): partition 4.22% of logic cells, top 4.69%, whole design 4.29% | checks-2 |
-| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **613.3 ps** at SS (core_clk latency 741.7 to 1,355.0 ps) and 547.7 ps at FF. The tree was balanced on placement parasitics (registers 832.0 to 878.5 ps at SS, `top-cts-13`); after routing, local clock nets of 100 to 200 um in the crossbar's columns took lower layers with detours (one of 146 um took 491 ps) | part-signoff-1, flat-3, top-cts-13 |
+| Top channels | <= 12 um | 11.664 to 11.880 um on the finished top (`make checks`), both passes | checks-2, checks-4 |
+| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`): partition 4.22% of logic cells, top 5.38%, whole design 4.38% (second pass; first pass top 4.69%, whole 4.29%) | checks-4, checks-2 |
+| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **374.6 ps** at SS (core_clk latency 722.2 to 1,096.8 ps) and 334.0 ps at FF, in the second pass (first pass 613.3 and 547.7 ps). The tree balanced all core registers within 70 ps on placement parasitics (`top-cts-15`); after routing, the crossbar gates' local trees zig-zag across the columns, because legalization moved their buffers off the partitions into channels up to about 100 um away | part-signoff-1, flat-4, flat-3, top-cts-15 |
 | Idle power | <= 15% of full load | 5.85% over the whole design on the final netlists (5.688 of 97.160 mW, standard cells, typical; partitions 0.81%, top 26.27% from its ungated registers); 4.01% earlier with the placed top | checks-3, checks-1 |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%); top 1.50% (VDD) and 1.94% (VSS), sign-off's static analysis fed at the 21 M9 pin shapes of each rail | part-signoff-3, top-signoff-2 |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%); top 1.90% on the worse rail in the second pass (first pass 1.50% VDD, 1.94% VSS), sign-off's static analysis fed at the 21 M9 pin shapes of each rail | part-signoff-3, top-signoff-3, top-signoff-2 |
 | Request to first record | <= 11 cycles | 10 (the request router's port register took one spare cycle) | bench at c9cd747 |
 | Input rate | one figure per cycle | in_rate_pct 100 | bench at c9cd747 |
 | Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | bench at c9cd747 |
 | Testbench strength | 26 of 30 and 14 of 20 mutants | top 29 of 30, 18 of 20 (mutants-3); partition 100% and 85% | mutants-3 at c9cd747, part-signoff-1 |
 | Coverage | 90% of lines and branches | whole design from the top bench 99.6% of lines, 99.2% of branches (repeated by cov-top-2, 144 s; CI runs it from commit `57b382b` on); partition run 99.4% and 98.9% | cov-top-1 at f03a3ba, cov-top-2 at 80c8901, part-signoff-1 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,854 placed after routing (plan 27,000); top 72,789 placed after routing (13,430 taps, 8 partitions; 102,191 fill cells not counted; plan 14,000); whole design 431,621 placed cells with taps; 24 SRAMs | part-signoff-3, top-final-2 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,854 placed after routing (plan 27,000); top 72,142 placed after routing in the second pass (13,430 taps; 101,970 fill cells not counted; plan 14,000; first pass 72,789); whole design 430,974 placed cells with taps; 24 SRAMs | part-signoff-3, top-final-3 |
 | Kit update ECO | every target met, <= 10% cells changed | not started | -- |
 
 The cell counts are above the plan's estimates because the partition holds
@@ -109,39 +116,32 @@ inputs changes.
 
 ## Open items
 
-- Top clock after routing: the tree was balanced on placement parasitics
-  with the clock's wires priced as M5, and its local buffers
-  (`clock_local.tcl`) drive nets of 100 to 200 um across the crossbar's
-  columns. With the clock's non-default rules cleared before global routing
-  and no layer range of their own, those nets took the crowded lower layers
-  with detours: flat skew 613.3 ps at SS, clock slew up to 1.56 ns, hold
-  -491.6 ps and port skew 207 ps in sign-off (runs/swb_top_final_1.rst).
-  Next: clock nets first and held to M5 to M7, local buffers clustered so no
-  clock net spans more than about 50 um, and the balance redone with routed
-  layers.
-- Top setup: -260.3 ps in sign-off, the worst paths being render ready
-  inputs into the crossbar's clock gate enables and partition record valids
-  into the crossbar's entries; the top placement goal (-56 ps) was missed at
-  -80.7 ps (top-place-9) after four different changes.
-- Top routing: the global route left 17,938 tracks of overflow (12,459 on
-  M7 over the third and fourth columns and the second gap's spine crossing),
-  and the detailed route, stopped after iteration 5, left 222 markers, most
-  at the second gap's spine crossing; sign-off's routing check finds them and
-  its LVS 33 shorts. Moving crossbar traffic off the long vertical runs is
-  the step after the clock.
-- Sign-off's DRC of the top GDS (4,924 s): 41,401 V6 spacing faults in the
-  top grid's via arrays (its M2 to M7 connection has no cut pitch; a new
-  floorplan), and the routing markers' faults at the spine crossing.
-- Sign-off's RTL check of the top: 1,425 of 9,358 registers not shown equal
-  to the RTL, nearly all crossbar entries of partitions 1, 5 and 7 and the
-  ports' skid registers. Synthesis mapped those partitions' entry arrays as
-  three 140-bit words where partition 0's is six 70-bit ones, so the names no
-  longer pair with the RTL's. Equivalence of the synthesized and final
-  netlists passes. Not yet traced further.
-- The tree scripts give a buffer and its output net one name; the finishing
-  stage renames the 7,240 nets (FLW 993). Its guards FLW 990 to 992 have not
-  been seen to fail. The tree scripts keep the clash until the tree runs
-  again.
+- Top clock after routing (second pass, runs/swb_top_final_2.rst): the
+  first pass's local clock nets spanned up to 480 um (900 um of routed wire
+  for eight buffers). The local trees are now halved geometrically, which
+  brought flat skew from 613.3 to 374.6 ps at SS and hold repair from 8,329
+  to 352 buffers, but the halves' buffers land on partitions and
+  legalization moves them up to about 100 um into a channel, so branches
+  zig-zag across the columns. Sign-off: port skew 270 ps, clock slew 181 ps
+  at TT. Next: build the crossbar gates' trees channel by channel, with no
+  buffer whose group spans a partition, and balance on routed parasitics.
+- Top setup: -264.2 ps on registers (render ready inputs into the
+  crossbar's clock gate enables) and -538.5 ps on outputs (one repair
+  buffer's 627 ps route through the congested area) in sign-off; the top
+  placement goal (-56 ps) was missed at -80.7 ps (top-place-9) after four
+  different changes.
+- Top routing: the second pass's global route left 24,013 tracks of overflow
+  (first pass 17,938; 14,800 on M7 over the third and fourth columns), and
+  the detailed route, stopped after iteration 12, left 160 markers, 97 of
+  them at the second gap's spine crossing and 20 over partition 7; sign-off
+  finds 161 and its LVS 7 shorts (first pass 222 and 33).
+- Sign-off's DRC of the top GDS has not run on the second pass (stopped for
+  time). On the first pass (4,924 s) it found 41,401 V6 spacing faults in the
+  top grid's via arrays, whose M2 to M7 connection now has a cut pitch of
+  0.078 um, and the routing markers' faults.
+- Idle power (5.85%) was measured on the first pass's top database
+  (checks-3), not yet on the second; SLVT, channels, scan and floorplan
+  checks ran on both (checks-4).
 - Top scan: 4 flops without scan (the reset synchronizers); the chain check
   fails on them.
 - The partition's flow SDC times `scan_en` and `test_mode` at the mission
