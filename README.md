@@ -22,11 +22,12 @@ router markers left), finished with its GDS (`top-final-2`), a full sign-off
 run (`top-signoff-2`, `SIGNOFF FAIL`: timing, clocks, routing, LVS shorts and
 DRC among the misses), flat timing, the top's scan chains and the target
 checks (runs/swb_top_final_1.rst). A second pass of the top (`top-final-3`,
-runs/swb_top_final_2.rst) keeps the crossbar's register names, so sign-off's
-RTL check now passes, sets the top grid's V6 cut pitch, and rebuilds the
-crossbar's local clock trees: flat skew fell from 613 to 375 ps and hold from
--492 to -241 ps, while setup got worse (-566.6 ps flat). Its sign-off ran
-without DRC. **RTL freeze** is declared: the RTL as it
+runs/swb_top_final_2.rst) keeps the crossbar's register names, so that they
+pair with the RTL in sign-off, sets the top grid's V6 cut pitch, and rebuilds the
+crossbar's local clock trees: flat skew fell from 613 to 375 ps and the worst
+hold in sign-off from -491.6 to -236.5 ps, while setup got worse (-566.6 ps
+flat). Its sign-off ran without DRC, and the rtl check's only remaining fail
+was its stale pending row, now removed. **RTL freeze** is declared: the RTL as it
 stands at commit `c9cd747`, with the outlines in the specification's RTL
 freeze section; from now on an RTL change needs a reason from a report, a
 review or a failing test. Open: the top's clock after routing (skew 375 ps),
