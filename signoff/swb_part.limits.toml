@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 78000
 
 [limits]
 ir_drop_pct = 0.8
@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+[[goal]]
+figure = "die_area_um2"
+min = 15920
+max = 16080

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 74000
 
 [limits]
 ir_drop_pct = 2.2
@@ -62,3 +62,8 @@ min = 100
 [[goal]]
 figure = "bench_first_record_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+min = 162390
+max = 164030
