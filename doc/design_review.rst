@@ -2,10 +2,12 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the
-requirements and the plan, and again by a second reading of the plan. Each
-finding below came with a failing case. The table gives the fix that the
-specification carries and the test or run that covers it. Bench runs are named
-by their plusargs (``+test=NAME``). No requirement was eased.
+requirements and the plan, and again by a second reading of the plan. After
+the first full pass of the top, the plan was revised for top closure, and the
+revision was reviewed in the same way. Each finding below came with a failing
+case. The table gives the fix that the specification carries and the test or
+run that covers it. Bench runs are named by their plusargs (``+test=NAME``).
+No requirement was eased.
 
 First review
 ------------
@@ -180,3 +182,88 @@ Second review
      - The render side asks for swath s+2 only after every tile of s has been
        answered. Swath s+2 cannot bin before s drains, so no rate is lost.
      - Murphi message model (fails without the rule), ``boundary``
+
+Review of the top-closure revision
+----------------------------------
+
+One reader had only the requirements and the revised plan. The fixes of T1
+to T3 change the RTL, which the freeze allows with this review as the reason,
+and T4 changes the top's floorplan and routing. None of the four is in the RTL
+or the layout yet, so their tests have not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The revision gave the spare latency cycle to a register stage on the
+       record hop alone. The request dispatch from the east end to partition
+       0's spine pins is as long (240 to 440 um in the busiest channel), and
+       the row result adds up to 170 um on its way to the port. With a stage
+       on each, request to first record takes 12 cycles.
+     - high
+     - The specification lists every stage with its hop length for partitions
+       0 and 4. The dispatch register moves toward the middle of the spine, or
+       a hop that misses gets a register stage in its channel. The latency
+       counts every stage and stays at most 11 cycles.
+     - ``latency`` (FIGURE first_record_cycles) on tiles of partitions 0 and
+       4, and STA at SS with OCV reported by hop (dispatch, record, result):
+       not yet run
+   * - T2
+     - A request arrives for partition 0 while its root gate is closed. The
+       wake-up starts at the registered band lookup at the east end and runs
+       up to 440 um to the gate's enable, whose clock pin is early by the
+       partition's insertion delay (about 400 ps). The enable path is left a
+       few hundred ps short, the failure that gave the second pass -264 ps on
+       a crossbar gate's enable.
+     - high
+     - Each root gate's enable is launched a cycle ahead from a register beside
+       the gate. An accepted request wakes every partition that may serve it,
+       before the band lookup narrows it down.
+     - STA at SS with OCV to the eight root gates' enables, and a gate-level
+       bench case with every partition idle and gated, then one request for a
+       tile of partition 0 whose records arrive correct within 11 cycles: not
+       yet run
+   * - T3
+     - The record buffers and 4-to-1 selects sit in the row channels, up to
+       280 um from the port register, and ``rd_rec_ready`` is registered, so a
+       stall either halves the rate or loses a popped record whose credit has
+       gone back. A port that moves from a north-row tile to a south-row tile
+       needs a same-cycle signal across 330 um, so each change of row costs a
+       cycle (67% for two-record tiles, 50% for alternating empty tiles).
+     - high
+     - A FIFO of three or four entries per port and row beside the port
+       register, filled by the row selects under credit. The partition-id
+       queue, the 2-to-1 merge and the registered ready work locally.
+     - a bench run with a scoreboard and random ``rd_rec_ready`` stalls,
+       one-cycle drops included, and ``workload`` in a spread order that
+       alternates rows with one- and two-record tiles (out_rate_pct per
+       port): not yet run
+   * - T4
+     - The revision counted about 1,500 M7 tracks over the fourth column for
+       the row results. M7 is vertical only, so each result wire has to turn
+       east through the spine over the fourth column (about 247 tracks, 56 to
+       88 of them taken by requests and credits), and the east strip has 184
+       M7 tracks. The budget does not close.
+     - medium
+     - The wire budget is written against the spine window at the east end
+       and the strip's M3, M5 and M7, with routing guides or pin placement
+       where needed.
+     - top global route on the revised placement, with congestion reports for
+       the spine window (x 437 to 461 um, y 171 to 183 um) and the strip and
+       zero overflow before detailed routing: not yet run
+   * - T5
+     - The plan's 16 chains a partition cannot hold 9,700 flops at 500 a chain
+       (606 each).
+     - low
+     - None needed in the design, which has 24 chains a partition (longest
+       403 flops). The plan was corrected.
+     - scan check in CI on the placed partition, ``make check-scan`` on the
+       final databases (checks-4: longest 403 in the partition, 449 at the
+       top), scan shift simulation of the final netlists (``make scan-part``
+       on part-final-5, scan-top-2)

@@ -12,6 +12,11 @@ Partition (swb_part)
 ``swb_part`` registers its reset input once (``rst = ~core_rst_n`` delayed by one
 flop), instantiates the units below, and registers every output port.
 
+The partition is planned at about 39,000 cells, corrected from the first
+synthesis. The requirements estimated 27,000, but the partition holds about
+9,700 flops where the plan counted 5,200. It synthesized to 38,592 cells in
+part-signoff-3.
+
 swb_part_filter
 ~~~~~~~~~~~~~~~
 
@@ -88,11 +93,18 @@ access. A write reads the old word, which nothing uses.
 Top (swb_top)
 -------------
 
+The top's own logic is planned at about 37,000 cells, where the requirements
+estimated 14,000. It held 8,962 flops in its first synthesis (36,796 cells,
+top-place-1), 3,264 of them in the crossbar's record buffers. With eight
+partitions the block comes to about 350,000 synthesized cells at
+``LANES`` = 1. No logic was cut to meet the estimates or added to reach them.
+
 swb_rst_sync
 ~~~~~~~~~~~~
 
 Reset synchronizer: two flops with asynchronous clear, released by the clock.
-``test_mode`` selects the raw reset pin. Output ``rst_n_sync``.
+``test_mode`` selects the raw reset pin. Output ``rst_n_sync``. The two flops
+have no scan twin and stay off the scan chains.
 
 swb_sync
 ~~~~~~~~

@@ -9,10 +9,11 @@ SPINE_PORTS = re.compile(r"^(bc_|rq_|st_|core_clk$|core_rst_n$|scan_en$|test_mod
 OUTER_PORTS = re.compile(r"^(rec_|scan_in|scan_out)")
 EAST_END_PORTS = re.compile(r"^rec_")
 
-# Placed utilization may sit above the 54% of synthesis by the scan flops
-# (about 4 points) and placement buffering, and below it only if the logic shrank.
+# The band is wider above the target because the tree, hold repair and
+# routing repair only add cells.
 UTILIZATION_BELOW = 4.0
 UTILIZATION_ABOVE = 8.0
+ROW_AREA_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.05
 EDGE_TOLERANCE_UM = 1.0
 
@@ -47,30 +48,92 @@ def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
-def check_area(report, block, settings):
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += (right - left) * covered
+    return area
+
+
+def clipped(box, core):
+    return (max(box[0], core.xMin()), max(box[1], core.yMin()), min(box[2], core.xMax()), min(box[3], core.yMax()))
+
+
+# Standard-cell area over the core area left to standard cells. Logic, flops,
+# clock gates, buffers, delay cells and taps count. Fill and decap are left
+# out, because the fill step puts them into every gap. Each macro is taken out
+# with the halo in which the rows are cut, and so is any hard placement
+# blockage.
+def check_area(report, block, settings, stage):
     core = block.getCoreArea()
-    core_area = microns(block, core.dx()) * microns(block, core.dy())
-    used = 0.0
-    macros = 0.0
+    halo_x = round(float(settings["MACRO_ROWS_HALO_X"]) * block.getDbUnitsPerMicron())
+    halo_y = round(float(settings["MACRO_ROWS_HALO_Y"]) * block.getDbUnitsPerMicron())
+    taken = []
+    logic = 0.0
     repeaters = 0.0
+    taps = 0.0
+    fill = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() in ("CORE_WELLTAP",) or master.isFiller():
+        if master.isBlock():
+            box = inst.getBBox()
+            taken.append(clipped((box.xMin() - halo_x, box.yMin() - halo_y,
+                                  box.xMax() + halo_x, box.yMax() + halo_y), core))
+            continue
+        if master.isFiller():
+            fill += 1
             continue
         area = microns(block, master.getWidth()) * microns(block, master.getHeight())
-        used += area
-        if master.isBlock():
-            macros += area
+        if master.getType() == "CORE_WELLTAP":
+            taps += area
         elif master.getName().startswith(("BUF", "HB")):
             repeaters += area
-    utilization = 100.0 * used / core_area
-    target = float(settings["TARGET_UTILIZATION"])
+        else:
+            logic += area
+    blocked = [clipped((box.xMin(), box.yMin(), box.xMax(), box.yMax()), core)
+               for box in (blockage.getBBox() for blockage in block.getBlockages()
+                           if not blockage.isSoft() and blockage.getMaxDensity() == 0)]
+
+    # The rows must have been cut by the same halo, or the rule misses an area.
+    square = block.getDbUnitsPerMicron() ** 2
+    core_area = core.dx() * core.dy() / square
+    outside_macros = core_area - union_area(taken) / square
+    rows = sum(row.getBBox().dx() * row.getBBox().dy() for row in block.getRows()) / square
     report.check(
-        "utilization",
-        target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
-        f"{utilization:.1f}% of {core_area:.0f} um2 (macros {macros:.0f}, buffers {repeaters:.0f}, "
-        f"other cells {used - macros - repeaters:.0f} um2), target {target:.0f}% "
-        f"(-{UTILIZATION_BELOW:.0f}/+{UTILIZATION_ABOVE:.0f})",
+        "rows",
+        abs(rows - outside_macros) <= ROW_AREA_TOLERANCE * outside_macros,
+        f"{rows:.0f} um2 of rows, {outside_macros:.0f} um2 of core outside the macros and their halos "
+        f"(within {100 * ROW_AREA_TOLERANCE:g}%)",
+    )
+    available = core_area - union_area(taken + blocked) / square
+
+    cells = logic + repeaters + taps
+    utilization = 100.0 * cells / available
+    target = float(settings["TARGET_UTILIZATION"])
+
+    # The band is judged on the final database. Before it, the tree and the
+    # repairs still add cells, so an earlier stage is held only to the top of
+    # the band, past which the final database must miss it too.
+    lowest = target - UTILIZATION_BELOW if stage == "final" else 0.0
+    report.check(
+        "utilization" if stage == "final" else f"utilization at {stage}",
+        lowest <= utilization <= target + UTILIZATION_ABOVE,
+        f"{utilization:.1f}% of {available:.0f} um2 ({core_area:.0f} um2 core less macros with a "
+        f"{microns(block, halo_x):g} x {microns(block, halo_y):g} um halo and {len(blocked)} "
+        f"placement blockages): logic {logic:.0f}, "
+        f"buffers and delay cells {repeaters:.0f}, taps {taps:.0f} um2, {fill} fill and decap cells "
+        f"left out; target {target:.0f}% (-{UTILIZATION_BELOW:.0f}/+{UTILIZATION_ABOVE:.0f})",
     )
 
     # The partition is a macro of the top, so its aspect is the outline's.
@@ -270,6 +333,7 @@ def main():
     parser.add_argument("--config", help="the partition's flow settings")
     parser.add_argument("--db", required=True)
     parser.add_argument("--level", choices=("part", "top"), default="part")
+    parser.add_argument("--stage", choices=("placed", "final"), default="final")
     parser.add_argument("--channel-limit", type=float, default=CHANNEL_LIMIT_UM)
     args = parser.parse_args()
 
@@ -286,7 +350,7 @@ def main():
     report = Report()
     if args.level == "part":
         settings = read_settings(args.config)
-        check_area(report, block, settings)
+        check_area(report, block, settings, args.stage)
         check_macros(report, block, settings)
         check_pins(report, block)
         check_layers(report, block, settings)

@@ -9,12 +9,17 @@ import odb
 CHAIN_LIMIT = 500
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(DFF|SDF)")
-ASYNC_FLOP = re.compile(r"^DFFASR")
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 PORT_INDEX = re.compile(r"\[(\d+)\]$")
 
 # First stage of each synchronizer wrapper, by register name
 FIRST_STAGES = {"swb_sync": "sync_stage", "swb_rst_sync": "release_stage"}
+
+# The reset synchronizers' flops need an asynchronous clear, and the kit has no
+# scan twin for such a cell. test_mode bypasses them, so they stay off the
+# chains. No other register may be left without scan.
+OUTSIDE_SCAN = {"swb_rst_sync": ("release_stage", "release_out")}
 
 
 class Report:
@@ -122,14 +127,19 @@ def rtl_modules(rtl_dir):
     return modules
 
 
-def expected_first_stages(modules, top, hardened, prefix=""):
-    stages = []
+def registers_of(modules, top, hardened, wanted, prefix=""):
+    paths = []
     for kind, name in modules.get(top, []):
-        if kind in FIRST_STAGES:
-            stages.append(f"{prefix}{name}.{FIRST_STAGES[kind]}")
+        if kind in wanted:
+            paths.extend(f"{prefix}{name}.{register}" for register in wanted[kind])
         elif kind in modules and kind not in hardened:
-            stages.extend(expected_first_stages(modules, kind, hardened, f"{prefix}{name}."))
-    return stages
+            paths.extend(registers_of(modules, kind, hardened, wanted, f"{prefix}{name}."))
+    return paths
+
+
+def expected_first_stages(modules, top, hardened):
+    wanted = {kind: (register,) for kind, register in FIRST_STAGES.items()}
+    return registers_of(modules, top, hardened, wanted)
 
 
 def find_register(block, path):
@@ -141,6 +151,13 @@ def find_register(block, path):
     return None
 
 
+# Register paths that stay outside scan, each with its instance in the block
+# or None when the database has no such register.
+def outside_scan(block, modules, hardened):
+    paths = registers_of(modules, block.getName(), hardened, OUTSIDE_SCAN)
+    return {path: find_register(block, path) for path in paths}
+
+
 def check_level(report, block, chains, limit, modules, hardened):
     level = block.getName()
     broken = {port: end for port, (order, length, end) in chains.items()
@@ -149,21 +166,22 @@ def check_level(report, block, chains, limit, modules, hardened):
                  f"{len(chains)} chains from scan_in to scan_out" if not broken
                  else f"{len(broken)} of {len(chains)} broken, first {sorted(broken.items())[:3]}")
 
-    flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
+    flops = [inst for inst in block.getInsts() if REGISTER.match(inst.getMaster().getName())]
     scan = {inst.getName() for inst in flops if SCAN_FLOP.match(inst.getMaster().getName())}
     stitched = {name for order, length, end in chains.values() for name in order}
     report.check(f"{level} scan flops stitched", scan <= stitched,
                  f"{len(scan & stitched)} of {len(scan)} in a chain")
 
-    # Cells with an asynchronous set or reset have no scan twin in the kit;
-    # only the reset synchronizers are built from them.
     plain = sorted(inst.getName() for inst in flops if inst.getName() not in scan)
-    unscannable = [name for name in plain
-                   if ASYNC_FLOP.match(block.findInst(name).getMaster().getName())]
-    missing = [name for name in plain if name not in unscannable]
-    report.check(f"{level} full scan", not missing,
-                 f"{len(scan)} scan flops, {len(unscannable)} asynchronous-reset flops outside scan"
-                 + ("" if not missing else f", {len(missing)} other flops not scanned, first {missing[:3]}"))
+    synchronizers = outside_scan(block, modules, hardened)
+    allowed = {inst.getName() for inst in synchronizers.values() if inst is not None}
+    absent = sorted(path for path, inst in synchronizers.items() if inst is None)
+    missing = [name for name in plain if name not in allowed]
+    report.check(f"{level} full scan", not missing and not absent,
+                 f"{len(scan)} scan flops, {len(allowed & set(plain))} of {len(synchronizers)} "
+                 f"reset synchronizer flops outside scan"
+                 + ("" if not missing else f", {len(missing)} other flops or latches not scanned, first {missing[:3]}")
+                 + ("" if not absent else f", synchronizer flops absent from the database: {absent[:3]}"))
 
     lengths = {port: length for port, (order, length, end) in chains.items()}
     if lengths:
@@ -221,4 +239,5 @@ def main():
     return 1 if report.failed else 0
 
 
-sys.exit(main())
+if __name__ == "__main__":
+    sys.exit(main())

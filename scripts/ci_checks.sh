@@ -49,7 +49,7 @@ step "flow logs" flow_logs_clean
 step "placed database" env PLACED_DB=$PART_RESULTS/3_place.odb PART_SDC=flow/sdc/swb_part.sdc \
   $OPENROAD flow/check_placed.tcl
 step "floorplan targets" $OPENROAD -python scripts/check_floorplan.py \
-  --config flow/swb_part/config.mk --db $PART_RESULTS/3_place.odb
+  --config flow/swb_part/config.mk --db $PART_RESULTS/3_place.odb --stage placed
 step "scan chains" $OPENROAD -python scripts/check_scan.py --db $PART_RESULTS/3_place.odb
 
 # EARLY SIGN-OFF

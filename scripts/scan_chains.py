@@ -4,6 +4,8 @@ import sys
 
 import openroad
 
+from check_scan import outside_scan, rtl_modules
+
 PORT_INDEX = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
 
 
@@ -104,7 +106,13 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--block-table", action="append", default=[], metavar="MASTER=TABLE")
+    parser.add_argument("--rtl", required=True, help="RTL folder, for the registers that stay outside scan")
     args = parser.parse_args()
+
+    modules = rtl_modules(args.rtl)
+    if not modules:
+        print(f"scan_chains: no RTL module found in {args.rtl}")
+        return 1
 
     blocks = {}
     for entry in args.block_table:
@@ -119,7 +127,12 @@ def main():
 
     masters = [inst.getMaster() for inst in block.getInsts()]
     scan_flops = sum(1 for master in masters if is_scan_flop(master))
-    plain = sum(1 for master in masters if is_plain_register(master))
+    hardened = {master.getName() for master in masters if master.isBlock()}
+    synchronizers = outside_scan(block, modules, hardened)
+    allowed = {inst.getName() for inst in synchronizers.values() if inst is not None}
+    absent = sorted(path for path, inst in synchronizers.items() if inst is None)
+    plain = [inst.getName() for inst in block.getInsts() if is_plain_register(inst.getMaster())]
+    unscanned = [name for name in plain if name not in allowed]
     chains = sorted(int(PORT_INDEX.match(bterm.getName()).group(2)) for bterm in block.getBTerms()
                     if PORT_INDEX.match(bterm.getName()) and bterm.getName().startswith("scan_in"))
 
@@ -140,12 +153,16 @@ def main():
             table.write(f"{chain} {length} {inversions}\n")
 
     print(f"scan_chains: {block.getName()}, {len(chains)} chains, {scan_flops} scan flops, "
-          f"{len(on_chains)} of them on a chain, {plain} flops or latches without scan")
+          f"{len(on_chains)} of them on a chain, {len(plain) - len(unscanned)} of {len(synchronizers)} "
+          f"reset synchronizer flops outside scan, {len(unscanned)} other flops or latches without scan")
     overall = []
     if not chains:
         overall.append("the block has no scan_in ports")
-    if plain:
-        overall.append(f"{plain} flops or latches have no scan")
+    if unscanned:
+        overall.append(f"{len(unscanned)} flops or latches that are not reset synchronizers have no scan, "
+                       f"first {sorted(unscanned)[:3]}")
+    if absent:
+        overall.append(f"reset synchronizer flops absent from the database: {absent[:3]}")
     if scan_flops != len(on_chains):
         overall.append(f"{scan_flops - len(on_chains)} scan flops are on no chain")
     failures = overall + failures

@@ -43,7 +43,8 @@ def trace(verdicts, db, work, name, timeout, block_tables=()):
         if os.path.exists(stale):
             os.remove(stale)
     command = ["openroad", "-no_init", "-threads", "1", "-exit", "-python",
-               os.path.join(ROOT, "scripts", "scan_chains.py"), "--db", db, "--netlist", netlist, "--table", table]
+               os.path.join(ROOT, "scripts", "scan_chains.py"), "--db", db, "--netlist", netlist, "--table", table,
+               "--rtl", os.path.join(ROOT, "rtl")]
     for entry in block_tables:
         command += ["--block-table", entry]
     error = run(command, log, timeout)
