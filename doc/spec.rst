@@ -451,6 +451,84 @@ than 500 flops. The first synthesis gave about 9,900 flops a partition, so 20
 chains is the least that keeps a chain under 500, and 24 leaves room. In mode ``shift`` ``scan_en`` and ``test_mode`` are 1, and every
 clock gate is enabled by its test input, which is tied to ``scan_en``.
 
+Every flop is on a chain except the four of the two reset synchronizers
+(``u_core_rst_sync`` and ``u_fab_rst_sync``, registers ``release_stage`` and
+``release_out``). They need an asynchronous clear, and the kit's cell for it
+(``DFFASRHQNx1``) has no scan twin. In ``test_mode`` the synchronizers are
+bypassed and each reset pin drives its reset directly, so the reset of every
+scanned register is under the tester's control from the pins. Of the four
+flops themselves, a tester can only clear them from the reset pins and then
+clock a 1 into them (the first stage takes a constant 1, the second the
+first). It can neither load a chosen value nor observe them, because the
+bypass deselects their output in ``test_mode``. Scan patterns therefore cover
+no fault of these flops or of the bypass multiplexer's synchronized input.
+They work only in functional mode, where every reset release passes through
+them.
+
+The chain script (``make scan-top``) and the scan check (``make check-scan``)
+take this list from the RTL hierarchy, as the registers of every instance of
+``swb_rst_sync``. Both fail on any other flop or latch without scan and on a
+synchronizer flop that is missing from the database.
+
+Size and utilization
+--------------------
+
+The requirements estimate 27,000 cells a partition and 14,000 at the top, and
+about 230,000 placed cells in all. The first synthesis showed both estimates
+far too low, and the planned sizes were corrected from it. A partition holds
+about 9,700 flops where the plan counted 5,200, and the top's own logic held
+8,962 flops in its first synthesis, 3,264 of them in the crossbar's six-entry
+record buffers. With ``LANES`` = 1 the block synthesizes to about 350,000
+cells. Nothing was cut to meet the estimates, and nothing was added to reach
+them.
+
+==========  ========  ========  ================================================
+Level       Estimate  Plan      Measured
+==========  ========  ========  ================================================
+swb_part    27,000    39,000    38,592 synthesized (part-signoff-3), 44,854
+                                placed after routing without taps
+swb_top     14,000    37,000    36,796 synthesized in the first pass
+                                (top-place-1), 39,128 in the second
+                                (top-final-3); 72,142 placed after routing
+                                with 13,430 taps (top-final-3)
+Block       230,000   350,000   347,864 synthesized (eight partitions and the
+                                top of the second pass)
+==========  ========  ========  ================================================
+
+Partition utilization is the standard-cell area over the core area that is
+left to standard cells. It is judged on the partition's final database
+(``6_final.odb``, after routing and the finishing stage) by
+``scripts/check_floorplan.py`` (``make check-floorplan``).
+
+* Every standard cell counts except fill: logic and flops, clock gates, clock
+  tree and repair buffers and inverters, hold delay cells and tap cells.
+* Fill and decap cells (class CORE SPACER) are left out, because the fill step
+  puts them into every gap that routing leaves.
+* The area is the core less each SRAM's outline grown by its 1 um halo on every
+  side (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``, where the rows are
+  cut), clipped to the core, and less any hard placement blockage. The
+  partition has none. The check also requires the rows' area to agree with
+  this area within 0.5%, so a halo that differs from the rows' cut fails.
+
+The target is 54%, judged within 50 to 62%. The band is wider above the target
+because the tree, hold repair and routing repair add cells to the netlist that
+the outline was sized for.
+
+==============================  ===========  ============================
+Database of part-final-5        Utilization  Buffers and delay cells
+==============================  ===========  ============================
+Final (``6_final.odb``)         58.7%        1,236 um2
+Placed (``3_place.odb``)        49.6%        153 um2
+==============================  ===========  ============================
+
+The final database has 7,254 um2 of counted cells (logic 5,954, buffers and
+delay cells 1,236, taps 64) in 12,359 um2 (15,444 um2 of core less 3,085 um2
+of SRAMs with their halos). The hold delay cells (6,702 ``HB4xp6``, 684 um2),
+nearly all from the repair after the tree, make 5.5 points of it. At placement
+the same measure reads 49.6%, below the band, because the tree and its hold
+repair come later. The check used to divide all cells with the SRAMs by the
+whole core and leave out taps, which gave 64.7% for the same final database.
+
 Floorplan
 ---------
 
@@ -482,6 +560,265 @@ off leaves 1,179 of its 2,489 M6 tracks (47%) free from edge to edge, and the
 top routes horizontal wires over the partitions in them. A partition change that adds M6 wires then needs a new
 view and the top's routes over it checked again; the flat DRC of the top's GDS
 covers both levels' shapes together.
+
+East end wire budget
+~~~~~~~~~~~~~~~~~~~~
+
+The east end carries the record crossbar, the render ports and the end of the
+request path. In the second pass the crossbar is fenced in 4-bit slices, each
+holding that slice of all eight partitions' record buffers and of the four
+port selects, in gap 3 (the gap between the third and fourth columns), the
+east strip, and the north and south channels over the third and fourth
+columns. A slice in the north channel therefore takes the south row's bits
+across the whole die height. The revision of the record path keeps each row's
+buffers and a 4-to-1 select per port in that row's own channel over the fourth
+column and its half of the east strip, and only the four port-wide results of
+each row cross to the ports. We budget both against the tracks that the east
+end has.
+
+The regions, in um of the top's die:
+
+=========================  ===================  ===================  ==========
+Region                     x                    y                    Layers
+=========================  ===================  ===================  ==========
+North channel, column 4    348.62 to 449.06     342.36 to 354.24     M2 M4 M6
+South channel, column 4    348.62 to 449.06     0 to 11.88           M2 M4 M6
+Gap 3, north and south     336.74 to 348.62     each row             M3 M5 M7
+East strip, north, south   449.06 to 460.73     each row             M3 M5 M7
+M7 over column 3           236.30 to 336.74     each row             M7
+M7 over column 4           348.62 to 449.06     each row             M7
+Spine window, along        437.00 to 449.06     171.18 to 183.06     M2 M4 M6
+Spine window, across       437.00 to 460.73     171.18 to 183.06     M3 M5 M7
+=========================  ===================  ===================  ==========
+
+We cut each region across its length every 1 um and count the wires that
+cross each cut: horizontal wires along the channels and the spine window,
+vertical ones in the gap, the strip, over the columns and across the spine.
+The tables give the cut with the most wires.
+
+* Demand comes from the netlist of the final top database of top-final-3.
+  Each net is grouped by the registers and pins at the ends of its logic
+  cones: record buses of the north and south rows (from the partitions'
+  record pins into the buffers), port-wide results (to and from the
+  ``rd_rec_`` pins), crossbar data (the selects inside a slice), crossbar
+  control, clock, requests and credits (the render request pins, the request
+  router, the partitions' request and credit pins), and the rest. Each net is
+  laid as a rectilinear spanning tree over its placed pins, each edge as an L
+  whose legs lie in channels where possible, since a horizontal leg over a
+  partition has only the partition's free M6 tracks and a vertical one only
+  M7. Edges with two equal Ls count half a wire in each, hence the halves.
+* Supply is the tracks of each layer's pitch that no shape of the top grid
+  touches along the whole region, and the same after the global router's
+  layer adjustments (M2 by 50%, M3 by 35%, M4 to M7 by 25%). A route can jog
+  around a via stack, so this is the lower bound.
+* The route columns come from the global route of the same run,
+  top-grt-24: its wires at the same cut from the route guides, grouped the
+  same way, and the overflow in the whole region from its routing grid.
+
+``scripts/east_end_budget.py`` writes every figure here from those two
+databases and the router's layer settings, and fails on a missing database,
+grid or layer setting and on a guide line it cannot read (checked with a
+truncated guide file and a layer file without M4)::
+
+   openroad -python -threads 2 scripts/east_end_budget.py \
+     --db build/flow/swb_top/results/asap7/swb_top/base/6_final.odb \
+     --grt-db build/flow/swb_top/results/asap7/swb_top/base/5_1_grt.odb \
+     --guides build/flow/swb_top/results/asap7/swb_top/base/route.guide \
+     --fastroute flow/swb_top/fastroute.tcl
+
+Tracks and the global route by layer (top-final-3, top-grt-24). The route's
+wires are counted at the cut of the demand table below:
+
+========================  =====  ======  ==========  ==========  ======  ========
+Region                    Layer  Tracks  After grid  After       Route   Overflow
+                                                     adjustment  wires
+========================  =====  ======  ==========  ==========  ======  ========
+North channel, column 4   M2     308     271         136         121     1
+North channel, column 4   M4     247     178         134         173     236
+North channel, column 4   M6     185     98          74          107     122
+South channel, column 4   M2     307     270         135         134     0
+South channel, column 4   M4     248     178         134         186     298
+South channel, column 4   M6     186     99          74          116     88
+Gap 3, north              M3     330     300         195         218     2
+Gap 3, north              M5     247     223         167         173     1,701
+Gap 3, north              M7     185     165         124         90      641
+Gap 3, south              M3     330     300         195         222     5
+Gap 3, south              M5     247     223         167         170     1,453
+Gap 3, south              M7     185     165         124         108     445
+East strip, north         M3     324     294         191         219     0
+East strip, north         M5     243     219         164         148     0
+East strip, north         M7     182     162         122         62      9
+East strip, south         M3     324     294         191         192     0
+East strip, south         M5     243     219         164         153     71
+East strip, south         M7     182     162         122         66      27
+M7 over column 3, north   M7     1,570   1,390       1,042       274     2,416
+M7 over column 3, south   M7     1,570   1,390       1,042       104     3,120
+M7 over column 4, north   M7     1,570   1,370       1,028       323     3,286
+M7 over column 4, south   M7     1,570   1,370       1,028       113     3,694
+Spine window, along       M2     308     271         136         114     0
+Spine window, along       M4     248     179         134         168     32
+Spine window, along       M6     186     100         75          123     13
+Spine window, across      M3     659     599         389         213     0
+Spine window, across      M5     495     447         335         148     0
+Spine window, across      M7     371     331         248         72      0
+========================  =====  ======  ==========  ==========  ======  ========
+
+The grid's M2 to M7 via stacks stand under every M7 strap on every rail, so
+along a channel they take 69 of the 247 M4 tracks and 87 of the 185 M6
+tracks, and the M7 straps take 20 of the 185 M7 tracks of a gap.
+
+Demand by net group at each region's busiest cut, current placement
+(top-final-3), against the supply after adjustment:
+
+=======================  =======  =====  =====  =======  =====  =======  =====  ========  =====  =====  ========  =====
+Region                   Cut      Rec N  Rec S  Results  Xbar   Xbar     Clock  Requests  Other  Total  Adjusted  Route
+                         (um)                            data   control         credits                 supply    wires
+=======================  =======  =====  =====  =======  =====  =======  =====  ========  =====  =====  ========  =====
+North channel, column 4  x 372.1  84     28.5   47       30     38       141    3         9      380.5  342       401
+South channel, column 4  x 365.1  33     111.5  49       26     32       133    3         10     397.5  343       436
+Gap 3, north             y 190.6  81     89     44       0      149      171    57        24     615    486       481
+Gap 3, south             y 170.4  98     60     46       0      166      190    64        32     656    486       500
+East strip, north        y 183.6  35     61     119      22     50       98     0         7      392    477       429
+East strip, south        y 168.4  60     37     134      19     40       85     4         6      385    477       411
+M7 over column 3, north  y 183.6  34     24     1        0      0        0      0         1.5    60.5   1,042     274
+M7 over column 3, south  y 12.4   21.5   42.5   0        0      0        0      1         2      67     1,042     104
+M7 over column 4, north  y 183.6  39.5   15     32       0      0        0      0         1      87.5   1,028     323
+M7 over column 4, south  y 12.4   17.5   37     20       0      1        1      0         1      77.5   1,028     113
+Spine window, along      x 447.5  63     37     134      1      33       101    49        4      422    345       405
+Spine window, across     y 171.7  55.5   41.5   134      15     44       85     5.5       6      386.5  973       433
+=======================  =======  =====  =====  =======  =====  =======  =====  ========  =====  =====  ========  =====
+
+The demand passes the adjusted supply in both channels over the fourth
+column (111% and 116%), in gap 3 (127% and 135%) and along the spine window
+(122%). The record buses of both rows reach every one of these regions, and
+clock wires are the largest group in the channels and in gap 3 (133 to 190
+wires). The global route carried about as many wires as the netlist asks for
+in the channels, the strip and the spine window, but 134 and 156 fewer in the
+two halves of gap 3, whose excess it moved onto M7 beside the gap. The routing
+grid saved in the stage's database sums to 23,905 tracks of overflow (14,787
+on M7), a little below the 24,013 of the log's report, which precedes the
+stage's last incremental route. Of the 12,516 on M7 over the third and fourth
+columns, 8,474 lie within 30 um of gap 3. At the busiest cuts over the columns
+the route has 104 to 323 M7 wires against 1,370 to 1,390 tracks, so most of
+the M7 overflow is gap 3's traffic spilling sideways, where M6 over the
+partitions cannot spread it further, and not a shortage of M7 across the
+columns.
+
+For the revision, the widths come from the same netlist: a record bus is 70
+wires (69 record pins and the credit) and a port-wide result 68 (valid, 64
+data, last, empty, ready), so a row's four buses are 280 wires and its
+results 272. The row select's control has no RTL yet and is taken as 4 wires
+a port (partition within the row, valid, FIFO credit), 16 a row. Clock,
+requests and other wires are carried over at today's busiest cut for those
+groups. Today's clock includes the crossbar slices' local trees, so each
+total is also given with no clock wires at all. The results reach the ports
+either down the strip half (M3, M5, M7) or on M7 over the fourth column and
+then east through the spine window, as the revision describes.
+
+* The channel over the fourth column carries three buses where it starts
+  (210) and all four east of partition 3's record pins (280). When the
+  results go down the strip, the channel's east end carries either the
+  results (272) or the buses.
+* A strip half carries its row's results when they go down the strip, plus
+  from none to all four of the row's buses, as the buffers sit in the channel
+  or in the strip.
+* Across the spine window, every result crosses the spine's height, since the
+  render record pins lie on both sides of it.
+
+===========================  ========  ===================  ===================  ===================  ===================
+Region                       Adjusted  Results down the     Same, no clock       Results through the  Same, no clock
+                             supply    strip                                     window
+===========================  ========  ===================  ===================  ===================  ===================
+North channel, column 4      342       442 to 450, 131%     302 to 310, 91%      380 to 450, 131%     240 to 310, 91%
+South channel, column 4      343       438 to 446, 130%     304 to 312, 91%      376 to 446, 130%     242 to 312, 91%
+Gap 3, north                 486       276, 57%             81, 17%              276, 57%             81, 17%
+Gap 3, south                 486       288, 59%             96, 20%              288, 59%             96, 20%
+East strip, north            477       410 to 690, 145%     296 to 576, 121%     138 to 418, 88%      24 to 304, 64%
+East strip, south            477       397 to 677, 142%     301 to 581, 122%     125 to 405, 85%      29 to 309, 65%
+M7 over column 3, each row   1,042     3, 0%                3, 0%                3, 0%                3, 0%
+M7 over column 4, each row   1,028     2, 0%                1, 0%                274, 27%             273, 27%
+Spine window, along          345       157, 46%             56, 16%              701, 203%            600, 174%
+Spine window, across         973       394, 40%             315, 32%             394, 40%             315, 32%
+===========================  ========  ===================  ===================  ===================  ===================
+
+Shares are of the adjusted supply, for the larger figure of a range. Every
+channel is budgeted at no more than 75% of its adjusted tracks. The
+revision's budget does not close at the east end as written. Neither way of
+bringing the results to the ports stays within 75% everywhere:
+
+* With the results down the strip, the channel over the fourth column needs
+  302 to 310 wires (88% to 91%) even with no clock wires, against 257 at 75%.
+  With no clock wires either, the strip half stays within 75% (358) only if
+  at most 62 of its row's bus wires enter it (57 in the south half), less
+  than one partition's bus, so nearly all buffers must sit in the channel.
+  A row's buffer registers alone are 612 um2, 63% of the 976 um2 of rows in
+  that channel.
+* With the results on M7 over the fourth column, M7 has room (27%), but the
+  turn east through the spine window needs 544 result wires and 56 request,
+  credit and other wires against 345 adjusted tracks (174% with no clock
+  wires). The channel still starts with three buses, 240 wires with no clock
+  (70%), and rises to 310 (91%) wherever all four pass.
+* Gap 3, column 3 and the spine window's crossing of the spine height close
+  in both variants once the slices leave gap 3. Gap 3's remaining demand is
+  mostly today's clock wires (260 of 276 north, 193 of 288 south).
+
+The clock figures carried over are today's. A tree built by channel, as the
+revision intends, has not been measured.
+
+Request and record stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register stage from the render request to the first record, with the
+Manhattan length of each hop between cell locations, on the final databases
+of top-final-3 and part-final-5 (``scripts/request_record_hops.py``, which
+fails when a stage's registers or pins are not found, checked by giving it
+the top database as the partition's). A stage's number is the clock edge,
+counted from the one that accepts the request, at which its hop is captured.
+The longest length is over every bit of the bus, the median over the same
+pairs. The hops inside the partition, the second one at edge 3 and those at
+edges 4 to 7, are the same for every copy.
+
+=====  ================================================  ===============  ===============
+Edge   Hop                                               Partition 0      Partition 4
+                                                         longest, median  longest, median
+=====  ================================================  ===============  ===============
+0      render request pins to port register              302.6, 299.6     302.6, 299.6
+1      port register to request queue head               34.6, 30.5       34.6, 30.5
+2      queue head and band lookup to dispatch register   82.0, 76.7       86.2, 80.0
+3      dispatch register to partition request pins       173.7, 171.9     158.5, 155.9
+3      partition request pins to request input register  76.6, 71.0       76.6, 71.0
+4      request input register to lookup register         66.8, 47.6       66.8, 47.6
+5      lookup register to SRAM address register          75.8, 48.4       75.8, 48.4
+6      SRAM address register to macro address pins       74.2, 52.5       74.2, 52.5
+7      macro read data pins to record output register    185.6, 134.0     185.6, 134.0
+8      record output register to partition record pins   16.2, 5.8        16.2, 5.8
+8      partition record pins to crossbar buffer entries  645.0, 488.6     646.6, 497.5
+9      buffer head entries to port output register       72.1, 26.5       61.8, 19.7
+10     port output register to render record pins        368.3, 205.8     368.3, 205.8
+=====  ================================================  ===============  ===============
+
+Lengths are in um. The credits close two loops beside this path. The record
+credit runs from the crossbar's pop register to the partition's pin (411.0 um
+for partition 0, 400.7 um for partition 4) and 39.7 um on to its register.
+The request credit runs 9.1 um from the partition's register to its pin and
+196.2 um (175.6 um) on to the request router.
+
+These stages give 10 cycles from the edge that accepts a request to the edge
+that accepts its first beat, the count that the latency run measured, one
+below the limit of 11. Today the long hops are the render request input into
+the router's fence in the second gap (303 um), the record hop into the
+buffer entries (up to 647 um, median about 490 um) and the port output
+register to the pins (368 um). Each is one cycle.
+
+In the revision's floorplan the dispatch from the east end of the spine
+(x 449.06, y 177.12) to the request pins of partition 0 or 4 is 362.6 um, the
+record hop from their record pins to the row's buffers is 245.7 um to the
+nearest point of the channel over the fourth column and 558.1 um to the far
+end of the strip half by the spine, and the row's result from that channel to
+the render record pins is up to 319.7 um (316.7 um for the south row). With
+one spare cycle, at most one of these three hops can take a register stage of
+its own, and a stage on two of them gives 12 cycles. Which of them fits one
+cycle at SS with 5% OCV has not been measured by hop.
 
 RTL freeze
 ----------
