@@ -125,6 +125,8 @@ clean-part:
 include flow/top.mk
 include flow/sim.mk
 include flow/checks.mk
+include flow/views.mk
+include eco/eco.mk
 
 # SIGN-OFF AND CI
 # Coverage is in the list from RTL freeze on (about two and a half minutes at
@@ -134,7 +136,8 @@ CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 bench:
 	$(SIGNOFF) run signoff/swb_top.toml --only lock,design,bench
 
-# Full rebuild and sign-off of both levels, then the project's own checks.
+# Full rebuild and sign-off of both levels, then the project's own checks,
+# and the same for the kit update's ECO of each level.
 # Each level's sign-off run is recorded. A level's database is needed before
 # the next step can start, while a failing check only fails the target at the
 # end, so that every figure is measured.
@@ -151,6 +154,13 @@ signoff:
 	$(SIGNOFF) run signoff/swb_top.toml --record || echo swb_top >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory checks || echo checks >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory sim-checks || echo sim-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-part
+	$(SIGNOFF) run signoff/swb_part_eco.toml --record || echo swb_part_eco >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-top
+	$(SIGNOFF) run signoff/swb_top_eco.toml --record || echo swb_top_eco >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-changes || echo eco-changes >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-sim-checks || echo eco-sim-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "signoff: every level and check passed"
 

@@ -30,7 +30,8 @@ FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_PART_NETLIST ?= $(PART_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_PART_SPEF ?= $(PART_RESULTS)/6_final.spef
+FLAT_WORK ?= $(SIM_WORK)/flat
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --block-netlist $(FLAT_PART_NETLIST) \
-	  --top-spef $(FLAT_TOP_SPEF) --block-spef $(FLAT_PART_SPEF) --threads $(NUM_CORES) --work $(SIM_WORK)/flat
+	  --top-spef $(FLAT_TOP_SPEF) --block-spef $(FLAT_PART_SPEF) --threads $(NUM_CORES) --work $(FLAT_WORK)

@@ -1,0 +1,264 @@
+Swath binner integration notes
+==============================
+
+The swath binner is delivered to chip integration as one hard macro,
+``swb_top``, which holds the top logic and eight placed copies of the
+partition ``swb_part``. The render chip places two instances, one per
+inspection channel. Each instance takes its figure stream on the west edge,
+is configured over AHB-Lite, and feeds four rasterizer pipes from its four
+render ports on the east edge. Port functions and the register map are in the
+interface description, and the behaviour is in the specification.
+
+The design is **not signed off**. The partition passes sign-off (``SIGNOFF
+PASS`` in part-signoff-3, repeated by part-signoff-4). The top's last sign-off
+run, top-signoff-3 on the database of top-final-3 and without DRC, fails on
+setup and hold, clock skew and slew, slew limits, 161 router markers and 7
+LVS shorts, and the kit update's ECO has not been signed off. Each miss stands
+in the sign-off pending list with its figure. The views below are written from
+these databases as they stand, so they serve floorplanning and early chip
+timing.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels, for the frozen design
+(``make views-frozen``) and for its kit-update ECO (``make views-eco``), into
+``build/views/VARIANT/LEVEL/``. None of them is committed. Each file is
+rewritten only when the content of its inputs changes. The targets take the
+final databases as they stand and never build them. The frozen views need the
+finished partition and top and the partition's views, and the ECO's views need
+the ECO's final databases and its partition views.
+
+====================================  ============================================================
+File                                  Contents
+====================================  ============================================================
+``LEVEL.gds``                         final layout, the top's with the partitions' layout merged
+``LEVEL.lef``                         abstract with pins, supply pins and obstructions
+``LEVEL.v``                           netlist without taps, fill and decap
+``LEVEL_SS.spef``, ``_TT``, ``_FF``   extracted parasitics, one extraction for each corner
+``LEVEL_slow.lib``, ``_typical``,     timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+``_fast``                             FF (0.77 V, 0 C)
+``LEVEL_func.sdc``, ``_shift.sdc``    constraints of mission mode and of scan shift
+====================================  ============================================================
+
+* The top's netlist instantiates ``swb_part`` eight times, so a flat netlist
+  needs the partition's ``swb_part.v`` as well.
+* The kit has one extraction rule set, so the three SPEFs of a level hold the
+  same values. The ECO's views are extracted with the kit update's rules, which
+  add 10% to the capacitance of M1 to M7.
+* Each timing model is written from the routed and extracted database with
+  propagated clocks, in a session of its own, at the periods of mission mode
+  and with ``test_mode`` at 0. Scan ports keep their arcs. The models assume
+  no input driver and hold no derate or uncertainty, and their setup and hold
+  values do not depend on input slew. The top's models take the partitions
+  from the partition views that the top was built with.
+* Each SDC is the level's own constraint file read in that mode on the
+  routed database, with the parasitics of all three corners, and written out
+  with every command resolved. Its port delays refer to the register whose
+  clock arrival is nearest the mean at every corner (``-reference_pin``), a pin
+  inside the block.
+
+We read the frozen views back. Each Liberty view parses in OpenSTA and each
+LEF in OpenROAD, both GDS files load in KLayout, and each level's netlist
+loads in OpenSTA with its SS and FF SPEFs and the SDC of each mode, with no
+warning about the views. The TT SPEFs were compared with the SS ones and not
+read. The ECO's views have not been written yet.
+
+Outline and pins
+----------------
+
+The die is 460.728 um by 354.240 um, with the core 1.08 um inside each edge.
+Pin positions below are those of the database of top-final-3.
+Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply
+grid. The LEF obstructs M1 to M8 over the whole outline and gives M9 as the
+block's own supply straps, so the chip routes nothing across the block below
+M9.
+
+====================  =====  =====  ===================================================
+Pins                  Edge   Layer  Position (um from the south-west corner)
+====================  =====  =====  ===================================================
+fig_*                 west   M4     y 155.7 to 180.7
+core_clk, fab_clk,    west   M4     y 180.9 to 181.8
+resets, scan_en,
+test_mode
+ahb_*                 west   M4     y 182.0 to 198.5
+rd_req_*              east   M4     y 172.6 to 181.6
+rd_rec_*              east   M4     y 146.5 to 207.8
+scan_in, scan_out     north  M5     chains 0 to 95 and 192 to 213, x 0.1 to 384.5
+scan_in, scan_out     south  M5     chains 96 to 191, x 18.0 to 384.5
+VDD, VSS              core   M9     21 straps each, 1.6 um wide on a 21.6 um pitch,
+                                    y 1.071 to 353.169
+====================  =====  =====  ===================================================
+
+Every instance needs its own figure source, its own ``ahb_hsel`` in a 4 KB
+window (``ahb_haddr`` is 12 bits) and its own four rasterizer pipes. Each
+instance also drives an interrupt, ``ahb_irq``.
+
+Clocks
+------
+
+=========  =============  ======================================================
+Clock      Period         Source
+=========  =============  ======================================================
+core_clk   1.111 ns       the instance's core clock, one for each channel
+fab_clk    2.5 ns         the configuration fabric's AHB clock, asynchronous to
+                          ``core_clk``
+both       10 ns          the tester, on the same two pins, in scan shift
+=========  =============  ======================================================
+
+* Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Timing
+  uses 5% OCV, early and late.
+* Every path between the two clocks ends on a two-flop synchronizer or is a
+  bus held still while its request crosses. The SDC bounds these paths at
+  1.111 ns with ``-ignore_clock_latency`` and has no hold check between the
+  clocks. Chip timing must keep the two clocks asynchronous and keep these
+  bounds.
+* Port budgets count from the mean arrival of the clock at the block's
+  registers, not from the clock pin. Flat timing of the routed top with eight
+  partitions gave ``core_clk`` latencies of 722.2 to 1,096.8 ps at SS (run
+  flat-4), so the chip's tree must put its neighbouring registers' clock near
+  that mean, or take the difference from the budgets.
+* The Liberty views give each clock pin its insertion delay as clock tree
+  path arcs. In the frozen top's views (``make views-frozen`` on the database
+  of top-final-3) ``core_clk`` spans 605 to 1,069 ps at SS and 389 to 837 ps
+  at FF, and ``fab_clk`` 85 to 121 ps at SS.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released through a
+two-flop synchronizer on their own clock.
+
+=============  ==================================================================
+Reset          Minimum length and behaviour
+=============  ==================================================================
+core_rst_n     At least 8 ``core_clk`` and 8 ``fab_clk`` cycles with both clocks
+               running. It empties both swaths and all queues, and outstanding
+               render requests are never answered.
+fab_rst_n      At least 8 ``core_clk`` and 8 ``fab_clk`` cycles with both clocks
+               running. The registers return to their defaults, and the AHB
+               slave takes transfers from the third rising ``fab_clk`` edge
+               after the release.
+=============  ==================================================================
+
+* The length covers the synchronizer, the reset pipeline into the partitions,
+  the handshake flags on the other clock and two spare cycles. At 900 and
+  400 MHz it is at least 20 ns.
+* While a reset is asserted no port accepts a transfer. After both resets,
+  ``fig_tready`` and ``rd_req_ready`` rise only once software has written and
+  committed a configuration.
+* A core reset alone drops the requests in flight, so the rasterizer pipes of
+  that instance must drop theirs too.
+* The SDC bounds the paths from each reset pin at 1.111 ns and has no hold
+  check on them. In ``test_mode`` the synchronizers are bypassed and the
+  pins drive the resets directly.
+
+Port timing
+-----------
+
+A budget is the part of the cycle that the chip uses outside the block. Every
+port's minimum delay is 0, for hold. The SDCs assume a ``BUFx2_ASAP7_75t_R``
+driving each input and 5 fF on each output.
+
+========================  ========================================  ==========  ==========
+Group                     Ports                                     Input       Output
+========================  ========================================  ==========  ==========
+Figure stream             ``fig_*``                                 500 ps      500 ps
+Render ports              ``rd_req_*``, ``rd_rec_*``                560 ps      450 ps
+AHB-Lite                  ``ahb_*`` (on ``fab_clk``)                1.25 ns     1.25 ns
+Core scan and test        ``scan_en``, ``test_mode``, chains 0      444 ps      444 ps
+                          to 211
+Fabric scan               chains 212 and 213 (on ``fab_clk``)       1.0 ns      1.0 ns
+Scan shift mode           every port, 40% of 10 ns                  4.0 ns      4.0 ns
+========================  ========================================  ==========  ==========
+
+The SDCs carry these budgets with the clocks, exceptions, derates and case
+analysis of each mode. The Liberty views carry the block's own side, the
+setup and hold at each input and the clock-to-output delay at each output,
+with the clock's insertion delay included. A chip-level run that uses the
+Liberty views has no ``-reference_pin`` inside the block, and must apply the
+budgets against the clock pin plus the mean latency above.
+
+The block does not meet its port budgets yet. In top-signoff-3 the worst
+setup slack is -264.2 ps on registers (a render ready input into a crossbar
+clock gate enable) and -538.5 ps on outputs (``rd_rec_data[4]`` through one
+627 ps route), and the worst hold slack -236.5 ps at FF. Registers on port
+paths spread 270 ps in clock arrival.
+
+Power and IR drop
+-----------------
+
+The block has one supply, VDD and VSS, fed at its M9 straps. Sign-off feeds
+each rail at all 21 of its straps, so the chip grid must connect every one.
+
+* Power is 274.0 mW per instance at the typical corner over the testbench's
+  workload (top-signoff-3), with each partition counted at its own 31.18 mW
+  (part-signoff-3). Two instances take about 548 mW.
+* Idle standard-cell power is 5.85% of full load (5.688 of 97.160 mW, typical
+  corner, SRAMs left out), measured on the first pass's top (checks-3).
+
+The specification's static IR drop limit of 3% per rail is shared between the
+levels, since their drops add. The chip grid's drop to the straps comes on top
+of these figures.
+
+==========  ======  =============================  ===============
+Level       Share   Measured, worse rail           Run
+==========  ======  =============================  ===============
+swb_part    0.8%    0.37%                          part-signoff-3
+swb_top     2.2%    1.90%                          top-signoff-3
+==========  ======  =============================  ===============
+
+Scan and test
+-------------
+
+The block has 214 scan chains of muxed-D flops, with ``scan_in[n]`` and
+``scan_out[n]`` at the ends of chain ``n``. The flops have only an inverted
+output, so chains invert.
+
+=============  =========================================  ==========
+Chains         Flops                                      Clock
+=============  =========================================  ==========
+24p to 24p+23  partition ``u_part_p`` (p = 0 to 7)        core_clk
+192 to 211     top logic                                  core_clk
+212, 213       top logic, fabric side                     fab_clk
+=============  =========================================  ==========
+
+=========  =========  ===========  ==================================================
+Mode       scan_en    test_mode    Conditions
+=========  =========  ===========  ==================================================
+func       0          0            mission clocks, synchronized resets
+shift      1          1            both clocks at 10 ns, both resets held released,
+                                   every clock gate open
+=========  =========  ===========  ==================================================
+
+``scan_en`` is no at-speed signal. It reaches every scan flop and clock gate
+through a buffer tree, and the frozen top's slow view asks for it 4.16 ns
+ahead of the ``core_clk`` edge. The 10 ns shift period leaves room for that,
+and the tester must leave as much between a change of ``scan_en`` and the
+next capture edge.
+
+The longest chain has 449 flops, within the 500 of the specification, and the
+shift simulation of the routed netlists passes through every chain (scan-top-1
+and scan-top-2). The four flops of the two reset synchronizers have an
+asynchronous clear and no scan twin, so they are on no chain and scan
+patterns cover none of their faults.
+
+Estimates
+---------
+
+The SRAM macros (``fakeram_256x64`` and ``fakeram_256x128``) have a typical
+timing view only, and the top is timed with the partitions by their abstract
+views. These figures are therefore estimates:
+
+* every setup and hold slack at SS and FF, because the SRAMs are timed from
+  their typical view with twice the standard-cell derate (10%, early and late);
+* the top's sign-off figures and the top's Liberty views, which take the
+  partitions from their abstract Liberty views;
+* the flat timing figures and the ``core_clk`` latency (flat-4), which read
+  the SRAMs' typical view;
+* power, in which the SRAMs count 21.8 mW of a partition's 31.1 mW
+  (part-signoff-1), and the IR drop, which assumes 4 mW per ``fakeram_256x64``
+  and 7 mW per ``fakeram_256x128`` as the specification does.
+
+The port arcs of the partition's Liberty views do not pass through an SRAM,
+because every partition port is registered.

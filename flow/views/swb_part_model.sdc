@@ -1,0 +1,2 @@
+# CORE CLOCK
+create_clock -name core_clk -period 1111 [get_ports core_clk]

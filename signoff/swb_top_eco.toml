@@ -1,0 +1,36 @@
+include = ["signoff/swb_top.limits.toml", "signoff/swb_top_common.toml"]
+
+# The synthesized netlist is the frozen design's: the ECO changes no RTL.
+[files]
+synth = "build/flow/swb_top/results/asap7/swb_top/base/1_2_yosys.v"
+odb = "build/eco/swb_top/6_final.odb"
+gds = "build/eco/swb_top/6_final.gds"
+
+# CORNERS
+# The kit release raises M1 to M7 capacitance by 10%. Every corner extracts
+# with the updated rules that scripts/kit_update.py writes.
+[[corner]]
+name = "SS"
+rcx = "build/kit/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/kit/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/kit/asap7/rcx_patterns.rules"
+
+# FROZEN DESIGN
+[frozen]
+start = "build/flow/swb_top/results/asap7/swb_top/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+reason = "the ECO may only swap banned cells, size cells and add buffers; the chip places the block by its frozen outline and pins, and the partitions stay where the frozen floorplan put them"
+
+# The partitions are the ECO partition, signed off by its own configuration.
+[[macro]]
+name = "swb_part"
+lef = "build/eco/swb_part_abstract/swb_part.lef"
+gds = "build/eco/swb_part/6_final.gds"
+lib = { slow = "build/eco/swb_part_abstract/swb_part_slow.lib", typical = "build/eco/swb_part_abstract/swb_part_typical.lib", fast = "build/eco/swb_part_abstract/swb_part_fast.lib" }
+report = "build/signoff/swb_part_eco/report.json"
