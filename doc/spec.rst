@@ -820,6 +820,400 @@ one spare cycle, at most one of these three hops can take a register stage of
 its own, and a stage on two of them gives 12 cycles. Which of them fits one
 cycle at SS with 5% OCV has not been measured by hop.
 
+Revision of the top
+-------------------
+
+The RTL and the layout do not implement this section yet, and the RTL and
+flow changes of the top start from it. It follows the second pass of the
+top, which ended with 24,013 tracks of global route overflow (top-grt-24),
+374.6 ps of flat core skew (flat-4), and setup of -264.2 ps into a crossbar
+clock gate enable from a render ready input and -538.5 ps on outputs
+(top-signoff-3). The RTL change that it needs rests on the design review,
+rows T1 to T4.
+
+The revision splits the record path by partition row, lists every stage of
+the request and record paths, launches every root gate enable from a
+register beside the gate, and builds the top's clock channel by channel. The
+partition, the outline, the partitions' places and their pins stay as they
+are. No port changes its behaviour as seen from outside, so the interface
+description does not change. The render record pins move along the east
+edge, each port's pins beside its output logic. Once implemented, this
+section replaces the crossbar parts of the section Request routing and
+order, the table of the section Latency, the gating rules of the section
+Clocks and test, and the render pin placement of the section Floorplan.
+
+Record path by row
+~~~~~~~~~~~~~~~~~~
+
+Each partition's six-place record buffer is split in two. The record data
+(data and empty, 65 bits a place) sits in the partition's own row, in the
+outer channel east of its record pins. The fill and port state of the
+buffer (filled flags, the port and last flag of each place, the pop, and the
+registered front copies of today's crossbar) sits in the row select over the
+fourth column, with the four port selects of that row. The record data unit
+keeps its own copy of the fill state, updated from the arrival at its input
+and from the select's take, registered beside it. Both copies therefore
+change on the same edges. East of a record data unit only its head runs,
+with the arrival's valid, last and port (70 wires with the take back), as
+many wires as the record bus. The pull loop from the front copies through
+the match and the pull to the take stays inside the row select.
+
+In normal operation a partition sends a record with its port number. The
+record data unit writes it at its first free place, and the row select
+writes its port and last flag at the same place of its copy. For each port,
+the row select keeps a queue of the partitions of its row to which that
+port's requests went, in request order (the partition queue, placed at the
+end of gap 3 on the row's side), filled by the router. A port's select pulls the head record of the partition at the head
+of its queue once that record carries the port's number and the port's FIFO
+for this row has a credit. The pulled beat is registered where the row's
+results enter the east strip (the row result register), and in the next
+cycle it is written to the port's FIFO for that row. When that FIFO is
+empty, the port's row-order queue names the row, and the output register is
+empty or being taken, the beat goes straight into the output register
+instead (the bypass).
+
+The port output logic fills the east strip between the two row result
+register regions, ports 0 and 1 north of the spine and ports 2 and 3 south
+of it, and each port's 68 record pins sit on the east edge beside its
+logic. The request pins stay at the spine beside the port registers.
+
+Each port keeps a row-order queue, the row and range flag of each of its
+requests in request order, also filled by the router. The merge takes beats
+from the FIFO of the head row until the last beat of the tile and then pops
+the queue. A range entry gives one empty beat without either row. A FIFO
+returns a credit to its row select for every beat that leaves it or
+bypasses it. The FIFOs of one port fill under credit while the port is
+still on a tile in the other row, so a change of row between tiles costs no
+cycle. A beat leaves a FIFO only into the output register, and its credit
+goes back only then, so a stall on ``rd_rec_ready`` neither halves the rate
+nor loses a beat.
+
+Order is kept as in today's crossbar. Every port's requests and every
+partition's queue follow the router's dispatch order, so the oldest
+outstanding request is at the head of its partition and of its port's
+row-order queue, and any beats in its port's FIFO for that row are its own.
+A port whose FIFO for one row has no credit holds back only younger
+requests, its own later tiles in that row and the requests queued behind
+them in that row's partitions. The oldest request always makes progress.
+
+``rd_rec_ready`` drives only the last select of the output register's hold
+multiplexer and of the FIFO and queue read pointers, beside the pins, and
+never a clock gate enable.
+
+===================  ======  ==================================================  ==================================
+Unit                 Copies  Registers                                           Region
+===================  ======  ==================================================  ==================================
+record data          8       6 places of 65 bits, filled copy (6), shift (5),    outer channel east of the
+                             pop copy, which drives ``rec_credit``               partition's record pins
+row select           2       per partition: port and last of each place (30),    outer channel over the fourth
+                             filled (6), shift (5), pop, front port and last     column
+                             (5); per port: pull select (4), FIFO credits (2)
+partition queue      8       12 places of the partition within the row, two      north or south end of gap 3
+                             pointers, count, one a port and row
+row result register  8       valid, data, last, empty (67 bits), one a port and  end of the east strip on the row's
+                             row                                                 side
+port output          4       two row FIFOs of 3 places (66 bits), valid bits     east strip, beside the port's pins
+                             and pointers, row-order queue (12 places of row
+                             and range), output register, credit returns, ready
+port register        4       request valid and tile, ready flag, outstanding     east strip at the spine
+                             count, placed in the strip instead of the router
+===================  ======  ==================================================  ==================================
+
+The router keeps the request queues, the band lookup, the arbitration and
+the dispatch registers in gap 2, at the middle of the spine. Its pushes to
+the partition queues (push and partition within the row, 3 wires a port and
+row) and to the row-order queues (push, row and range, 3 wires a port) are
+registered and may take further register stages, since the first record of
+a request reaches its row select six edges after the router's push
+register.
+
+The wires run as follows, for the north row. The south row mirrors it.
+
+* The record buses of partitions 0 to 2 (70 wires each) run from their
+  record pins along the north channel on M2, M4 and M6 to their record data
+  units. Partition 2's bus turns down into the north end of gap 3 (M3, M5,
+  M7), and its head comes back up.
+* The heads of partitions 0 to 2 run along the north channel over the third
+  and fourth columns into the row select. Partition 3's record data unit
+  sits east of the row select, beside its record pins, and its head runs
+  west into the select.
+* The results of ports 0 and 1 (68 wires a port with the FIFO credit back)
+  run east along the channel and through the corner into the strip. The
+  results of ports 2 and 3 drop on M7 over the fourth column into the outer
+  40 um of the partition (the band) and run east on M6 over the partition's
+  free tracks into the strip. In the strip both reach the row result
+  registers and then run along the strip (M3, M5, M7) to the ports' FIFOs.
+  The north row's results of ports 2 and 3 and the south row's of ports 0
+  and 1 cross the spine inside the strip.
+* The router's partition queue pushes for the north row and the row-order
+  pushes of ports 0 and 1 leave gap 2 upward and run along the north channel
+  over the third column, the row-order pushes on through the fourth column
+  and the corner. Nothing of the record path runs along the spine.
+
+No routing guide is planned, since the placement regions make each of these
+routes the shortest. The band is the partition's own M6 where its view
+leaves tracks free from edge to edge. Over the fourth column's outer 40 um,
+515 of 625 tracks are free of the partition's shapes and the top grid, 386
+after the router's adjustment, and the global route of top-grt-24 put 48
+and 36 wires in the north and south bands.
+
+Record path wire budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We budget the record path at each region's busiest planned cut against the
+adjusted supply, counted as in the section East end wire budget and, over
+the band, also clear of the partition's own M6 shapes. The widths come from
+the same netlist of top-final-3. A record bus and a head are 70 wires and a
+port's result 68. Kept traffic is the requests, credits and other nets
+without an end in the crossbar, the record buses or the render record pins,
+at the region's busiest cut of today's placement. The clock is an allowance
+of 16 wires across any cut of a region that holds top cells, which the tree
+by channel must keep to. ``scripts/east_end_budget.py`` writes the figures
+with ``--arrangement`` (run on top-final-3 and top-grt-24). It fails on the
+same missing inputs as before, and on a top database without the
+partition's M6 shapes or without the buffer and queue registers that it
+counts::
+
+   openroad -python -threads 2 scripts/east_end_budget.py \
+     --db build/flow/swb_top/results/asap7/swb_top/base/6_final.odb \
+     --grt-db build/flow/swb_top/results/asap7/swb_top/base/5_1_grt.odb \
+     --guides build/flow/swb_top/results/asap7/swb_top/base/route.guide \
+     --fastroute flow/swb_top/fastroute.tcl --arrangement
+
+===========================  ========  ======  ====  =====  =====  =====  =============
+Region                       Adjusted  Record  Kept  Clock  Total  Share  Without the
+                             supply    path                                band
+===========================  ========  ======  ====  =====  =====  =====  =============
+North channel, column 3      342       228     11    16     255    74%    74%
+South channel, column 3      343       228     8     16     252    74%    74%
+North channel, column 4      342       216     8     16     240    70%    89%
+South channel, column 4      343       216     9     16     241    70%    89%
+Gap 3, north                 486       140     9     16     165    34%    34%
+Gap 3, south                 486       140     46    16     202    42%    42%
+M6 band over column 4, each  386       136     0     0      136    35%    0%
+M7 over column 4, north      1,028     136     0     0      136    13%    7%
+M7 over column 4, south      1,028     136     1     0      137    13%    7%
+M7 over column 3, north      1,042     0       1.5   0      2      0%     0%
+M7 over column 3, south      1,042     0       2     0      2      0%     0%
+East strip, north            477       278     6     16     300    63%    63%
+East strip, south            477       278     10    16     304    64%    64%
+Spine window, along          345       0       54    16     70     20%    60%
+Spine window, across         973       272     42    16     330    34%    34%
+Spine, column 3              345       0       395   16     411    119%   119%
+Spine, column 4              345       0       240   16     256    74%    114%
+===========================  ========  ======  ====  =====  =====  =====  =============
+
+The record path closes at 75% in every region. The channel over the third
+column is the tightest, with three partitions' records and the router's
+pushes at its east end. The spine over the third column is above 75% without
+any record path wire, from the kept traffic at gap 2's crossing (the band
+map, the router and the broadcast), and the revision adds nothing to it.
+
+Without the band no arrangement closes within the fixed outline, partition
+pins and channels. The channel over the fourth column carries the three
+western heads at its west end (210 wires), and its rows are the only ones
+near enough for the row select and partition 3's record data (455 um2 of
+cells in 976 um2 of rows). One of the two lies east of the other, and the
+cut between them carries partition 3's head and every result that stays in
+the channel. With three ports' results there the channel needs 304 wires
+(89%). With two it needs 236 (69%), but the other two ports of both rows
+then cross the spine window with 342 wires (99%). A row select east of
+partition 3's record pins, in the corner and the strip, brings four record
+buses across the channel's east end, 310 wires (91%). Partition 3's record
+data has no room in the spine below its pins either, where partitions 3 and
+7 would need 492 um2 of cells in 437 um2 of rows east of x 404.12.
+
+Placement regions of the north row, with cells at the top's measured 0.68
+um2 of logic a um2 of flops (top-final-3) and 0.3645 um2 a flop, and the
+four one-hot selects as two AO22 and an OR2 a result bit. Each record data
+region is sized to 50% utilization from its end:
+
+===============================================  =======================  ======  ======  ===========
+Contents                                         Region (um)              Cells   Rows    Utilization
+                                                                          (um2)   (um2)
+===============================================  =======================  ======  ======  ===========
+record data of partition 0                       x 235.33 to 286.04,      246     493     50%
+                                                 north channel
+record data of partition 1                       x 286.04 to 336.74,      246     493     50%
+                                                 north channel
+record data of partition 2, partition queues     gap 3, y 284.04 to       349     699     50%
+                                                 354.24
+row select, record data of partition 3           north channel over the   455     976     47%
+                                                 fourth column
+row result registers                             east strip, y 319.68     164     330     50%
+                                                 to 354.24
+output logic and port registers of four ports    east strip, y 34.56 to   1,303   2,852   46%
+(both rows)                                      319.68, spine window
+===============================================  =======================  ======  ======  ===========
+
+The flow fences each unit in its region, in place of today's crossbar
+slices.
+
+Stages and latency
+~~~~~~~~~~~~~~~~~~
+
+Every register stage from the render request to the first record in the
+revised floorplan, with the longest Manhattan length of each hop from the
+partition's pins in top-final-3 to the planned regions of the table above
+(``--arrangement``). The hops inside the partition are those measured in
+the section Request and record stages. An edge is counted from the one that
+accepts the request.
+
+=====  =========================================  ===========================  ===========  ===========
+Edge   Captured by                                Hop                          Partition 0  Partition 4
+=====  =========================================  ===========================  ===========  ===========
+0      port register, east strip at the spine     render request pins          21.3         21.3
+1      request queue head, router in gap 2        port register                268.2        268.2
+2      dispatch register, router                  queue head, band lookup,     43.8         43.8
+                                                  arbitration
+3      partition request input register           dispatch register to         175.8        163.7
+                                                  request pins, then 76.6
+                                                  inside
+4-7    lookup, SRAM address, SRAM read, record    inside the partition,        185.6        185.6
+       output register                            longest of the four
+8      record data places                         16.2 inside, then record     230.3        230.3
+                                                  pins to record data
+8      fill and port state, row select            16.2 inside, then record     393.3        393.3
+                                                  pins to row select
+9      row result register                        record data to row select,   372.3        372.3
+                                                  225.6, then 146.7
+10     port output register (bypass) or FIFO      row result register          331.3        331.3
+11     render side takes the first beat           output register to pins      11.7         11.7
+=====  =========================================  ===========================  ===========  ===========
+
+Lengths are in um. The record credit runs 230.9 um from the record data unit
+to the partition's pin (411.0 um today) and the request credit 179.7 um
+(167.6 um for partition 4) from the partition's pin to the router.
+
+Request to first record is 11 cycles, the limit. The one added stage is the
+row result register, on the record path where the results enter the strip.
+Without it the hop from a record data unit through the row select to the
+farthest port's FIFO would be up to 703.6 um, the sum of the three legs.
+Its credit is in the port FIFOs. A pull takes a credit, the beat lands in
+the row result register one edge later and bypasses into the output
+register the next, and the credit is back in the select's counter for the
+third cycle after the pull, so three places keep one beat a cycle. After a stall the beats go through the FIFO,
+the loop is a cycle longer, and the port runs at three beats in four cycles
+until its FIFO is empty again. The partition's six record credits keep
+today's loop, since the record hop takes no added stage.
+
+No spare cycle is left. A hop that misses at SS with 5% OCV must be closed
+within its cycle by placement, layer and repeaters, since a stage on any
+other hop gives 12 cycles. The record hop (edge 8) can take no stage in any
+case, because the partition's six credits cover no further cycle. The
+longest hops are the fill state's 393.3 um at edge 8, the strip's 331.3 um
+at edge 10 and the request's 268.2 um at edge 1, all shorter than today's
+645.0 um record hop.
+
+Root gate enables
+~~~~~~~~~~~~~~~~~
+
+A root gate's clock pin is early against the registers it serves by their
+tree below it, 216 to 287 ps for a partition from its pin to its registers
+on placement parasitics (top-cts-15). No gate enable therefore comes from an
+input port or a long wire. Each root gate's enable is a register
+beside the gate, clocked from the same tap as the gate, and its input is
+known a cycle before the gate must pass an edge. An accepted render request
+wakes every partition and every crossbar row before the band lookup has
+narrowed it down. The render request inputs are registered in the port
+registers in the east strip, and ``rd_rec_ready`` reaches no gate enable.
+The port output registers sit beside their pins.
+
+==============  ======  ==============================  ===========================================
+Gate            Copies  Segment                         Enable register's input
+==============  ======  ==============================  ===========================================
+partition       8       spine, at the partition's       wake register (below), the partition's
+                        clock pin                       busy and credits out, 8-cycle hold
+input stage     1       west strip                      the input register's valid (the input
+                                                        register itself is ungated)
+broadcast       4       spine over each column          the stage before it, a cycle ahead
+band map        1       gap 2, north of the spine       the input stage's and any partition's
+                                                        enable, 8-cycle hold
+router          1       gap 2, south of the spine       the port registers' valid (the queue heads
+                                                        are ungated), requests outstanding
+crossbar row    8       per row: outer channel over     wake register (the port registers' valid
+                        columns 3 and 4, gap 3's end,   for the strip's end), the row's record
+                        end of the east strip           credits out, 8-cycle hold
+port output     4       east strip beside the pins      its port register's valid, requests
+                                                        outstanding, a beat held
+==============  ======  ==============================  ===========================================
+
+The wake register sits in the spine at gap 2 and takes the port registers'
+valid. A request accepted at edge 0 sets it at edge 1, the partitions' and
+crossbar rows' enable registers at edge 2, and their gates pass edge 3,
+where the partition's request input register and the partition queues
+first need a clock. The router's gate passes edge 2 from its enable register
+set at edge 1, which is when its dispatch registers first need a clock.
+
+The clock control, the wake and enable registers, the reset pipeline, the
+port registers, the router's queue heads, the figure input register, the
+core side of the CDC and the status counters stay on the ungated clock.
+
+These 27 root gates take the place of the 171 clock gates of today's top
+besides the partition gates, which are the broadcast and crossbar gates and
+those that synthesis put on the top's enable groups. Synthesis inserts no
+clock gate at the top, on either clock, and every register of a unit clocks
+while its root gate is open. Full gating measured
+5.85% of full load against the limit of 15% (checks-3). The idle check on
+the new netlists decides, and if it misses, synthesis gating comes back for
+the largest enable groups whose enables come from registers beside their
+gates.
+
+Top clock by channel
+~~~~~~~~~~~~~~~~~~~~
+
+The top places cells only in channels, so its tree follows the floorplan. A
+trunk runs along the spine from the ``core_clk`` pin on the west edge, on M4
+and M6, with a repeater at most 80 um from the last. It taps each
+partition's clock pin and each channel segment, a channel between two gaps,
+the west strip and the ends of the east strip. A tap to an outer channel
+segment rises up or down the nearest gap on M5 and M7. Every gated group is
+split by segment, with its own gate in that segment, so no gated net and no
+tree level spans a partition. Every tree buffer goes to a legal site inside
+its segment, found from the rows of that segment, and never to a group's
+centre over a partition.
+
+===========================  ====================================================================
+Sinks                        Levels from the ``core_clk`` pin
+===========================  ====================================================================
+partition registers          root buffer, trunk repeaters (up to 6 to the fourth column), column
+                             tap, partition gate, the partition's own tree
+top registers in the spine   root buffer, trunk repeaters, column tap, delay buffers, segment
+                             gate, up to two buffer levels
+top registers in an outer    root buffer, trunk repeaters to the gap, gap tap, up to two gap
+channel or a gap end         repeaters, segment tap with delay buffers, segment gate, up to two
+                             buffer levels
+top registers in the east    root buffer, trunk repeaters to the east end, strip tap, strip
+strip                        repeaters, delay buffers, segment gate, up to two buffer levels
+ungated top registers        as their segment, without the gate
+===========================  ====================================================================
+
+A segment gate drives at most eight buffers and a buffer at most 24
+registers within 40 um. The delay buffers at a segment's tap bring its
+registers to the latency of the partitions' registers on the same trunk
+branch, the partition pin's latency plus its own tree. They are set on
+routed and extracted parasitics of both levels and checked by flat timing at
+SS and FF against the 100 ps limit. We expect a segment with one or two
+gates to carry about six clock wires across a cut, within the budget's 16.
+
+Open items
+~~~~~~~~~~
+
+* The band is the partition's free M6. A partition change that adds M6
+  wires there, the kit update's ECO included, needs the band's tracks
+  checked again. The top's wires over the partition are not in the
+  partition's SPEF, so flat timing does not see their coupling to the
+  partition's M6 wires. The band is planned at 35%.
+* The spine over the third column is at 119% from kept traffic alone, and
+  over the fourth at 74%. That traffic (band map, router, broadcast) needs a
+  budget of its own.
+* The hop lengths and the utilization come from planned regions, not from a
+  placement, and no STA by hop has run. The clock allowance of 16 is a
+  planning figure, and with it the channel over the third column is at 74%.
+* The idle power of the root gates per unit, the latency run on tiles of
+  partitions 0 and 4, and the bench with random ``rd_rec_ready`` stalls need
+  the new RTL.
+
 RTL freeze
 ----------
 

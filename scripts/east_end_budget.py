@@ -19,6 +19,9 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC|ICG|DHL|DLL)")
 SCAN_PINS = ("SE", "SI")
 
 REC_NORTH, REC_SOUTH, REQUEST, PORT, XDATA, XCONTROL, SCAN, OTHER = (1 << k for k in range(8))
+# Requests, credits and other nets with no end in the crossbar, the record
+# buses or the render record pins: the traffic that the revision keeps.
+KEPT = "kept"
 
 
 def fail(message):
@@ -61,7 +64,10 @@ class Floorplan:
         for inst in block.getInsts():
             if inst.getMaster().isBlock():
                 box = inst.getBBox()
-                index = int(re.search(r"(\d+)$", inst.getName()).group(1))
+                match = re.search(r"(\d+)$", inst.getName())
+                if match is None:
+                    fail(f"block {inst.getName()} is not a numbered partition")
+                index = int(match.group(1))
                 self.partitions[index] = tuple(um(block, v) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
         if sorted(self.partitions) != list(range(8)):
             fail(f"expected partitions 0 to 7, found {sorted(self.partitions)}")
@@ -342,7 +348,7 @@ class CutSamples:
         self.name, self.cut, self.along, self.across, self.layers = region
         self.count = max(1, int((self.along[1] - self.along[0]) / SAMPLE_STEP_UM))
         self.positions = [self.along[0] + (k + 0.5) * SAMPLE_STEP_UM for k in range(self.count)]
-        self.demand = {group: [0.0] * (self.count + 1) for group in GROUPS}
+        self.demand = {group: [0.0] * (self.count + 1) for group in GROUPS + (KEPT,)}
 
     def add(self, leg, weight, group):
         direction, place, low, high = leg
@@ -357,7 +363,7 @@ class CutSamples:
             self.demand[group][last + 1] -= weight
 
     def finish(self):
-        for group in GROUPS:
+        for group in self.demand:
             running = 0.0
             values = []
             for k in range(self.count):
@@ -451,6 +457,8 @@ def read_guides(path):
                 guides[net].append((int(fields[0]), int(fields[1]), int(fields[2]), int(fields[3]), fields[4]))
                 continue
             fail(f"{path}:{number}: line not understood: {line.strip()}")
+    if net is not None:
+        fail(f"{path}: ends inside the guides of {net}")
     if not guides:
         fail(f"{path}: no route guides")
     return guides
@@ -609,6 +617,387 @@ def row_area(block, box):
     return area
 
 
+# ARRANGEMENT BY ROW
+# The specification's record path by row. Register counts come from the
+# current netlist where it has the registers, and from the plan otherwise.
+BAND_UM = 40.0
+CLOCK_ALLOWANCE = 16
+ROW_QUEUE_PUSH = 3
+PORT_QUEUE_PUSH = 3
+FIFO_ENTRIES = 3
+ROUTER_REACH_UM = 20.0
+PLAN_UTILIZATION = 0.50
+RECORD_DATA_PINS = re.compile(r"^rec_(data|empty)")
+RECORD_CONTROL_PINS = re.compile(r"^rec_(valid|last|port)")
+
+
+def bits(count):
+    return max(1, math.ceil(math.log2(count)))
+
+
+def arrangement_widths(block):
+    part = next(inst.getMaster() for inst in block.getInsts() if inst.getMaster().isBlock())
+    data = sum(1 for term in part.getMTerms() if RECORD_DATA_PINS.match(term.getName()))
+    control = sum(1 for term in part.getMTerms() if RECORD_CONTROL_PINS.match(term.getName()))
+    results = sorted(bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith("rd_rec_"))
+    entries = set()
+    queue = set()
+    for inst in block.getInsts():
+        name = inst.getName().replace("\\", "")
+        match = re.match(r"^u_xbar\.g_part\[0\]\.entry\[(\d+)\]", name)
+        if match:
+            entries.add(int(match.group(1)))
+        match = re.match(r"^u_req_route\.g_port\[0\]\.body\[(\d+)\]", name)
+        if match:
+            queue.add(int(match.group(1)))
+    if data != 65 or control != 4 or len(results) % 4 or not entries or not queue:
+        fail(f"record data {data} and control {control} pins, {len(results)} render record pins, "
+             f"{len(entries)} buffer entries, {len(queue)} request queue places")
+    # A head carries the record data and the arrival's control east and the
+    # select's take back west. A port's result is its beat and the FIFO
+    # credit back, as many wires as the port has record pins.
+    credit = sum(1 for term in part.getMTerms() if term.getName() == "rec_credit")
+    return {"head": data + control + 1, "bus": data + control + credit, "result": len(results) // 4,
+            "data": data, "entries": len(entries), "outstanding": len(queue) + 1}
+
+
+def arrangement_flops(widths):
+    entries = widths["entries"]
+    outstanding = widths["outstanding"]
+    beat = widths["result"] - 1                                                 # valid, data, last, empty
+    queue = outstanding * 2 + 2 * bits(outstanding) + bits(outstanding + 1)    # two-bit places, pointers, count
+    fill = entries + (entries - 1) + 1                                          # filled, shift, pop
+    fifo = FIFO_ENTRIES * (beat - 1) + FIFO_ENTRIES + 2 * bits(FIFO_ENTRIES)    # places, valid, pointers
+    return {
+        "record data of one partition": entries * widths["data"] + fill,
+        "fill and port state of one partition": entries * 5 + fill + 5,        # port and last a place, front copies
+        "partition queue of one port and row": queue + 4 + bits(FIFO_ENTRIES + 1),  # pull select, FIFO credits
+        "row result register of one port": beat,
+        "output logic of one port": 2 * fifo + beat + queue + 3,                # row FIFOs, output, row order, flags
+        "request port register of one port": 1 + 10 + 1 + bits(outstanding + 1),  # valid, tile, ready, count
+    }
+
+
+def cell_areas(block):
+    # Mean flop area and the area of logic per flop area over the top's own
+    # cells, without buffers, inverters, hold cells, clock gates, taps and fill.
+    flop = logic = 0.0
+    flops = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        name = master.getName()
+        area = um(block, master.getWidth()) * um(block, master.getHeight())
+        if re.match(r"^(DFF|SDF|ASYNC|DHL|DLL)", name):
+            flop += area
+            flops += 1
+        elif not re.match(r"^(BUF|HB|INV|ICG|FILLER|DECAP|TAPCELL)", name):
+            logic += area
+    if not flops:
+        fail("no flops in the top database")
+    return flop / flops, logic / flop
+
+
+def select_area(db, block, widths):
+    # Four one-hot 4-to-1 selects a row, two AO22 and an OR2 per result bit.
+    cells = {}
+    for name in ("AO22x1_ASAP7_75t_R", "OR2x2_ASAP7_75t_R"):
+        master = db.findMaster(name)
+        if master is None:
+            fail(f"no master {name}")
+        cells[name] = um(block, master.getWidth()) * um(block, master.getHeight())
+    return 4 * (widths["result"] - 1) * (2 * cells["AO22x1_ASAP7_75t_R"] + cells["OR2x2_ASAP7_75t_R"])
+
+
+def partition_shapes(block, layer_name):
+    boxes = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        transform = inst.getTransform()
+        shapes = list(master.getObstructions())
+        shapes += [box for term in master.getMTerms() for pin in term.getMPins() for box in pin.getGeometry()]
+        for box in shapes:
+            layer = box.getTechLayer()
+            if layer is None or layer.getName() != layer_name:
+                continue
+            low = odb.Point(box.xMin(), box.yMin())
+            high = odb.Point(box.xMax(), box.yMax())
+            transform.apply(low)
+            transform.apply(high)
+            boxes.append((min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y())))
+    if not boxes:
+        fail(f"no partition shapes on {layer_name}")
+    return boxes
+
+
+def arrangement_regions(plan):
+    column_3, column_4 = plan.columns[2], plan.columns[3]
+    north_channel = (plan.north[1], plan.die[3])
+    south_channel = (plan.die[1], plan.south[0])
+    return [
+        ("north channel, column 3", "vertical", column_3, north_channel, HORIZONTAL_LAYERS),
+        ("south channel, column 3", "vertical", column_3, south_channel, HORIZONTAL_LAYERS),
+        ("M6 over column 4, north band", "vertical", column_4, (plan.north[1] - BAND_UM, plan.north[1]), ("M6",)),
+        ("M6 over column 4, south band", "vertical", column_4, (plan.south[0], plan.south[0] + BAND_UM), ("M6",)),
+        ("spine, column 3", "vertical", column_3, plan.spine, HORIZONTAL_LAYERS),
+        ("spine, column 4", "vertical", column_4, plan.spine, HORIZONTAL_LAYERS),
+    ]
+
+
+def arrangement_record_path(name, widths, band):
+    # Record path at each region's busiest planned cut, by row. With the band,
+    # ports 0 and 1 take the outer channel and ports 2 and 3 the band. Without
+    # it, ports 0 to 2 take the channel and port 3 goes down M7 to the spine.
+    # The router's pushes to a row's partition queues, and to the row-order
+    # queues of two ports, run up or down gap 2 and along that row's channel.
+    head, bus, result = widths["head"], widths["bus"], widths["result"]
+    pushes = 4 * ROW_QUEUE_PUSH + 2 * PORT_QUEUE_PUSH
+    channel_ports = 2 if band else 3
+    spine_ports = 0 if band else 1
+    band_ports = 4 - channel_ports - spine_ports
+    key = re.sub(r"(north|south) ", "", re.sub(r", (north|south)( band)?$", "", name))
+    table = {
+        "channel, column 3": 2 * head + bus + pushes,
+        "channel, column 4": max(3 * head, head + channel_ports * result) + 2 * PORT_QUEUE_PUSH,
+        "gap 3": bus + head,
+        "east strip": 4 * result + 2 * PORT_QUEUE_PUSH,
+        "M7 over column 3": 0,
+        "M7 over column 4": (band_ports + spine_ports) * result,
+        "M6 over column 4": band_ports * result,
+        "spine, column 3": 0,
+        "spine, column 4": 2 * spine_ports * result,
+        "spine window, along": 2 * spine_ports * result,
+        "spine window, across": 4 * result,
+    }
+    if key not in table:
+        fail(f"no planned record path for {name}")
+    return table[key]
+
+
+def clock_allowance(name):
+    return 0 if name.startswith(("M7 over", "M6 over")) else CLOCK_ALLOWANCE
+
+
+def box_far(a, b):
+    return max(abs(a[2] - b[0]), abs(b[2] - a[0])) + max(abs(a[3] - b[1]), abs(b[3] - a[1]))
+
+
+def points_far(points, box):
+    return max(max(abs(x - box[0]), abs(x - box[2])) + max(abs(y - box[1]), abs(y - box[3])) for x, y in points)
+
+
+def grow_west(block, east, y0, y1, area):
+    # West edge of a box that ends at EAST and holds AREA at the plan's
+    # utilization, in steps of one site.
+    west = east
+    while row_area(block, (west, y0, east, y1)) < area / PLAN_UTILIZATION:
+        west -= 0.054
+        if west < 0:
+            fail(f"no room west of {east:.2f} um for {area:.0f} um2")
+    return west
+
+
+def grow_down(block, x0, x1, top, area):
+    bottom = top
+    while row_area(block, (x0, bottom, x1, top)) < area / PLAN_UTILIZATION:
+        bottom -= 0.27
+        if bottom < 0:
+            fail(f"no room below {top:.2f} um for {area:.0f} um2")
+    return bottom
+
+
+def arrangement_boxes(block, plan, areas, window_west):
+    # Placement regions of the north row, with the south row mirrored about
+    # the spine. Partition 1's record data ends at the third column's east
+    # edge and partition 0's west of it, so that both stay as close to the row
+    # select as the rows allow. Partition 2's record data and the partition
+    # queues fill the north end of gap 3.
+    gap_2 = (plan.columns[1][1], plan.columns[2][0])
+    gap_3 = (plan.columns[2][1], plan.columns[3][0])
+    column_4 = plan.columns[3]
+    strip = (column_4[1], plan.die[2])
+    top = plan.die[3]
+    channel = plan.north[1]
+    boxes = {}
+    west_1 = grow_west(block, gap_3[0], channel, top, areas["record data"])
+    boxes["record data 1"] = (west_1, channel, gap_3[0], top)
+    boxes["record data 0"] = (grow_west(block, west_1, channel, top, areas["record data"]), channel, west_1, top)
+    bottom = grow_down(block, gap_3[0], gap_3[1], top, areas["record data"] + areas["partition queues"])
+    boxes["record data 2"] = (gap_3[0], bottom, gap_3[1], top)
+    boxes["row select"] = (column_4[0], channel, column_4[1], top)
+    bottom = grow_down(block, strip[0], strip[1], top, areas["row result registers"])
+    boxes["row result register"] = (strip[0], bottom, strip[1], top)
+    boxes["port logic"] = (strip[0], plan.die[3] - bottom, strip[1], bottom)
+    boxes["spine window"] = (window_west, plan.spine[0], column_4[1], plan.spine[1])
+    boxes["port register"] = (strip[0], plan.spine[0], strip[1], plan.spine[1])
+    boxes["router"] = (gap_2[0], plan.spine[0] - ROUTER_REACH_UM, gap_2[1], plan.spine[1])
+    return boxes
+
+
+def mirror(plan, box):
+    return (box[0], plan.die[3] - box[3], box[2], plan.die[3] - box[1])
+
+
+def instance_pins(block, index, pattern):
+    inst = block.findInst(f"u_part_{index}")
+    if inst is None:
+        fail(f"no instance u_part_{index}")
+    points = []
+    for pin in inst.getITerms():
+        if re.match(pattern, pin.getMTerm().getName()):
+            box = pin.getBBox()
+            points.append((um(block, (box.xMin() + box.xMax()) / 2), um(block, (box.yMin() + box.yMax()) / 2)))
+    if not points:
+        fail(f"no pin of u_part_{index} matches {pattern}")
+    return points
+
+
+def top_pins(block, pattern):
+    points = []
+    for bterm in block.getBTerms():
+        if re.match(pattern, bterm.getName()):
+            box = bterm.getBBox()
+            points.append((um(block, (box.xMin() + box.xMax()) / 2), um(block, (box.yMin() + box.yMax()) / 2)))
+    if not points:
+        fail(f"no top pin matches {pattern}")
+    return points
+
+
+def arrangement_report(db, block, tech, plan, regions, samples, grid_boxes, band_boxes, adjustments, window_west):
+    widths = arrangement_widths(block)
+    flops = arrangement_flops(widths)
+    flop_area, logic_ratio = cell_areas(block)
+    area_of = {name: count * flop_area * (1 + logic_ratio) for name, count in flops.items()}
+    selects = select_area(db, block, widths)
+    print()
+    print("Record path by row (specification's revision)")
+    print(f"  widths: head {widths['head']}, bus {widths['bus']}, port result {widths['result']} wires; "
+          f"{widths['entries']} buffer entries, {widths['outstanding']} requests outstanding a port")
+    print(f"  mean flop area {flop_area:.4f} um2, logic {logic_ratio:.2f} um2 a um2 of flops")
+    for name, count in flops.items():
+        print(f"  {name}: {count} flops, {area_of[name]:.1f} um2")
+    print(f"  four row selects: {selects:.1f} um2")
+
+    # WIRES
+    # A region that is over 75% with the kept traffic and the clock alone is
+    # listed apart, since the record path does not cause it.
+    print()
+    print(f"  {'region':<30} {'supply':>6} {'record':>6} {'kept':>6} {'clock':>5} {'total':>5} {'share':>5}"
+          f"  {'no record':>9}  {'without band':>12}")
+    failing = []
+    without = []
+    other = []
+    figures = {}
+    for region, sample in zip(regions, samples):
+        name, cut, along, across, layers = region
+        shapes = band_boxes if name.startswith("M6 over") else grid_boxes
+        adjusted = sum(through_tracks(block, tech, shapes, layer, region)[1] * (1 - adjustments[layer])
+                       for layer in layers)
+        carried = max(sample.demand[KEPT])
+        clock = clock_allowance(name)
+        path = arrangement_record_path(name, widths, True)
+        total = path + carried + clock
+        alone = arrangement_record_path(name, widths, False) + carried + clock
+        limit = PLAN_SHARE * adjusted
+        figures[name] = (adjusted, carried + clock)
+        if carried + clock > limit:
+            peak = sample.positions[sample.demand[KEPT].index(carried)]
+            other.append(f"{name} (kept {carried:.0f} at {'x' if cut == 'vertical' else 'y'} = {peak:.1f} um)")
+        elif total > limit:
+            failing.append(name)
+        if alone > limit and carried + clock <= limit:
+            without.append(name)
+        print(f"  {name:<30} {adjusted:6.0f} {path:6d} {carried:6.1f} {clock:5d} {total:5.0f} "
+              f"{100 * total / adjusted:4.0f}%  {100 * (carried + clock) / adjusted:8.0f}%  "
+              f"{alone:5.0f} {100 * alone / adjusted:4.0f}%")
+    print("  with the band: the record path " + ("closes at 75% in every region" if not failing
+                                                  else "does not close at 75% in " + ", ".join(failing)))
+    print("  without the band: the record path " + ("closes at 75% in every region" if not without
+                                                     else "does not close at 75% in " + ", ".join(without)))
+    if other:
+        print("  above 75% without the record path: " + ", ".join(other))
+
+    # WITHOUT THE BAND
+    # The other ways east for the fourth partition's records and the row's
+    # results when the band is not used, at the same cuts.
+    head, bus, result = widths["head"], widths["bus"], widths["result"]
+    for row in ("north", "south"):
+        supply, base = figures[f"{row} channel, column 4"]
+        two = head + 2 * result + 2 * PORT_QUEUE_PUSH + base
+        east = 4 * bus + 2 * PORT_QUEUE_PUSH + base
+        print(f"  without the band, {row} channel over column 4: two ports' results and partition 3's head "
+              f"{two:.0f} ({100 * two / supply:.0f}%); the row select east of partition 3's record pins, four "
+              f"buses at the east end {east:.0f} ({100 * east / supply:.0f}%)")
+    supply, base = figures["spine window, along"]
+    window = 4 * result + base
+    print(f"  without the band, spine window along: two ports' results of both rows {window:.0f} "
+          f"({100 * window / supply:.0f}%)")
+
+    # AREA
+    areas = {"record data": area_of["record data of one partition"],
+             "partition queues": 4 * area_of["partition queue of one port and row"],
+             "row result registers": 4 * area_of["row result register of one port"]}
+    boxes = arrangement_boxes(block, plan, areas, window_west)
+    contents = [
+        ("record data of partition 0", [boxes["record data 0"]], area_of["record data of one partition"]),
+        ("record data of partition 1", [boxes["record data 1"]], area_of["record data of one partition"]),
+        ("record data of partition 2, partition queues", [boxes["record data 2"]], areas["record data"] + areas["partition queues"]),
+        ("row select, fill state, record data of partition 3", [boxes["row select"]],
+         area_of["record data of one partition"] + 4 * area_of["fill and port state of one partition"] + selects),
+        ("row result registers", [boxes["row result register"]], 4 * area_of["row result register of one port"]),
+        ("output logic and request registers of four ports", [boxes["port logic"], boxes["spine window"]],
+         4 * area_of["output logic of one port"] + 4 * area_of["request port register of one port"]),
+    ]
+    first_pin = min(x for x, _ in instance_pins(block, 3, r"^rec_"))
+    spine_rows = row_area(block, (first_pin, plan.spine[0], plan.columns[3][1], plan.spine[1]))
+    print(f"  without the band, record data of partitions 3 and 7 in the spine east of x {first_pin:.2f}: "
+          f"{2 * area_of['record data of one partition']:.0f} um2 of cells in {spine_rows:.0f} um2 of rows")
+
+    print()
+    print("  placement regions, north row (the south row mirrors them; the port logic serves both)")
+    for label, region_boxes, area in contents:
+        rows = sum(row_area(block, box) for box in region_boxes)
+        share = area / rows
+        print(f"  {label}: " + " and ".join(f"x {b[0]:.2f}-{b[2]:.2f}, y {b[1]:.2f}-{b[3]:.2f}" for b in region_boxes)
+              + f"; cells {area:.0f} um2 in {rows:.0f} um2 of rows, {100 * share:.0f}%"
+              + ("" if share <= PLAN_UTILIZATION + 0.005 else f", above the plan's {PLAN_UTILIZATION:.0%}"))
+
+    # STAGE HOPS
+    print()
+    print("  stage hops, longest Manhattan length in um (register regions as planned)")
+    request_pins = top_pins(block, r"^rd_req_tile\[")
+    for index in (0, 4):
+        south = index >= 4
+        box = {key: (mirror(plan, value) if south and key.startswith(("record data", "row")) else value)
+               for key, value in boxes.items()}
+        data = box[f"record data {index % 4}"]
+        rq = instance_pins(block, index, r"^rq_tile\[")
+        rec = instance_pins(block, index, r"^rec_data\[")
+        credit = instance_pins(block, index, r"^rec_credit$")
+        request_credit = instance_pins(block, index, r"^rq_credit$")
+        hops = [
+            ("0", "render request pins to port register", points_far(request_pins, box["port register"])),
+            ("1", "port register to router queue head", box_far(box["port register"], box["router"])),
+            ("2", "queue head, band lookup, arbitration to dispatch register",
+             box["router"][2] - box["router"][0] + box["router"][3] - box["router"][1]),
+            ("3", "dispatch register to partition request pins", points_far(rq, box["router"])),
+            ("8", "partition record pins to record data", points_far(rec, data)),
+            ("8", "partition record pins to fill and port state", points_far(rec, box["row select"])),
+            ("9", "record data to row select", box_far(data, box["row select"])),
+            ("9", "row select to row result register", box_far(box["row select"], box["row result register"])),
+            ("10", "row result register to port output register", box_far(box["row result register"], box["port logic"])),
+            ("11", "port output register to render record pins", plan.die[2] - plan.columns[3][1]),
+            ("loop", "record credit from record data to partition pin", points_far(credit, data)),
+            ("loop", "request credit from partition pin to router", points_far(request_credit, box["router"])),
+        ]
+        print(f"  partition {index}")
+        for edge, label, length in hops:
+            print(f"    {edge:>4}  {label:<58} {length:7.1f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Wire budget of the top's east end against the global route")
     parser.add_argument("--db", required=True, help="final top database (6_final.odb)")
@@ -616,13 +1005,16 @@ def main():
     parser.add_argument("--guides", required=True, help="route guides of that global route")
     parser.add_argument("--fastroute", required=True, help="flow script with the router's layer adjustments")
     parser.add_argument("--window-west", type=float, default=437.0, help="west edge of the spine window in um")
+    parser.add_argument("--arrangement", action="store_true",
+                        help="also budget the specification's record path by row")
     args = parser.parse_args()
 
     adjustments = router_adjustments(args.fastroute)
     db, block = read_db(args.db)
     tech = db.getTech()
     plan = Floorplan(block)
-    regions = plan.regions(args.window_west)
+    base_regions = plan.regions(args.window_west)
+    regions = base_regions + (arrangement_regions(plan) if args.arrangement else [])
     print(f"Die {plan.die[2]:.3f} x {plan.die[3]:.3f} um, columns "
           + ", ".join(f"{a:.3f}-{b:.3f}" for a, b in plan.columns)
           + f", rows south {plan.south[0]:.2f}-{plan.south[1]:.2f} north {plan.north[0]:.2f}-{plan.north[1]:.2f} um")
@@ -636,16 +1028,25 @@ def main():
         group = netlist.group(net)
         groups[net.getName()] = group
         group_nets[group] += 1
+        ends = netlist.source_kind(net) | netlist.sink_kind(net) if group in ("requests_credits", "other") else 0
+        kept = group in ("requests_credits", "other") and not ends & (REC_NORTH | REC_SOUTH | PORT | XDATA | XCONTROL)
         for start, end in spanning_edges(net_points(block, plan, net)):
             for leg, weight in legs(plan, start, end):
                 for sample in samples:
                     sample.add(leg, weight, group)
+                    if kept:
+                        sample.add(leg, weight, KEPT)
     for sample in samples:
         sample.finish()
     print("Nets by group: " + ", ".join(f"{group} {group_nets[group]}" for group in GROUPS))
 
     # SUPPLY
+    # Over a partition the free tracks are those that neither the top grid
+    # nor the partition's own shapes touch.
     grid_boxes = pdn_boxes(block, tech)
+    band_boxes = dict(grid_boxes)
+    if args.arrangement:
+        band_boxes["M6"] = grid_boxes.get("M6", []) + partition_shapes(block, "M6")
 
     # GLOBAL ROUTE
     grt_db, grt_block = read_db(args.grt_db)
@@ -700,8 +1101,9 @@ def main():
         route = route_at_cut(grt_block, grt_tech, gcells, guides, grt_groups, region, position)
         overflow = region_overflow(grt_block, grt_tech, gcells, region)
         after_grid = adjusted = 0.0
+        shapes = band_boxes if name.startswith("M6 over") else grid_boxes
         for layer_name in layers:
-            tracks, free = through_tracks(block, tech, grid_boxes, layer_name, region)
+            tracks, free = through_tracks(block, tech, shapes, layer_name, region)
             after_grid += free
             adjusted += free * (1 - adjustments[layer_name])
             capacity, usage, wires = route[layer_name]
@@ -718,6 +1120,8 @@ def main():
         i = max(range(sample.count), key=lambda j: totals[j])
         print(f"  without the crossbar: peak {totals[i]:.1f} at {sample.positions[i]:.1f} um ("
               + ", ".join(f"{group} {sample.demand[group][i]:.1f}" for group in carried) + ")")
+        if region not in base_regions:
+            continue
         strip_path, turn_path, control = revision_record_path(name, record_bus, port_result)
         unclocked = max(sample.demand["requests_credits"][j] + sample.demand["other"][j] for j in range(sample.count))
         for label, (low, high) in (("results down the strip", strip_path), ("results on M7 and through the window", turn_path)):
@@ -731,6 +1135,11 @@ def main():
                   + f"{low + control + unclocked:.0f}" + (f" to {high + control + unclocked:.0f}" if high != low else "")
                   + f", {100 * (low + control + unclocked) / adjusted:.0f}"
                   + (f" to {100 * (high + control + unclocked) / adjusted:.0f}" if high != low else "") + "%")
+
+
+    if args.arrangement:
+        arrangement_report(db, block, tech, plan, regions, samples, grid_boxes, band_boxes, adjustments,
+                           args.window_west)
 
 
 if __name__ == "__main__":
