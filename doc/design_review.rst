@@ -267,3 +267,159 @@ or the layout yet, so their tests have not run.
        final databases (checks-4: longest 403 in the partition, 449 at the
        top), scan shift simulation of the final netlists (``make scan-part``
        on part-final-5, scan-top-2)
+
+Review of the top revision
+--------------------------
+
+One reader had only the requirements and the specification, and worked the
+section Revision of the top through the cases below. We found no fault in the
+order of each tile's records, in the port FIFOs and credits under
+``rd_rec_ready`` drops and row changes (a cycle model of one port kept every
+beat in order and one beat a cycle for alternating one- and two-record tiles),
+in the placement regions and their flop counts, in the count of 11 cycles from
+request to first record, or in the record path's own wires, whose budget
+``scripts/east_end_budget.py --arrangement`` reproduced on top-final-3 and
+top-grt-24. Hold path by path, the render record output budget, idle power
+and the fabric clock were not worked through with figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Every port holds twelve requests of swath s+1, which wait because
+       partition 7 is still binning it, so no request has been accepted for
+       ten cycles and the wake register is low. Partition 0 has loaded s+1 and
+       drained s, and its gate closed 8 cycles after its busy fell. When s+1
+       turns ready, the router dispatches to partition 0 at edge D. The
+       request credit goes out at D, the enable register rises at D+1 and the
+       gate first passes D+2, but the request input register must capture at
+       D+1. The request and its credit are lost, the port waits for the tile
+       for good and s+1 never drains. The push into the row's partition queue
+       at D+1 is lost the same way. The workload meets this at every swath
+       change at which one partition finishes binning nine or more cycles
+       before the last.
+     - high
+     - The wake register takes the port registers' outstanding counts as well
+       as their valid, so every partition and crossbar row gate stays open
+       while an accepted request is unanswered, as the rule of S2 had it. Idle,
+       with no request, is unchanged.
+     - ``boundary`` with twelve requests a port of the next swath issued while
+       one partition bins 50 cycles longer than the others, root gates
+       modelled, every tile checked: not yet run
+   * - U2
+     - The crossbar row's gate follows the wake, the row's record credits out
+       and the hold, so it closes 8 cycles after the row holds no record while
+       records and FIFO credits are still owed to it. A request wakes the row
+       and its gates pass edges 3 to 11. When partition 0's drain read waits
+       four cycles behind back-to-back pool pair writes of the next swath, the
+       first record reaches its record data unit at edge 12 and is written
+       into a stopped unit. In a second case port 0 takes a four-record tile
+       with ``rd_rec_ready`` low from edge 10 to edge 40. One beat waits in the
+       output register and three in the FIFO, the partition's credits are back
+       by about edge 13 and the row stops near edge 21. The three FIFO credits
+       returned at edges 40 to 42 meet a stopped counter, which stays at 0, so
+       no beat of that row is pulled for port 0 again and the partition's
+       buffer blocks every port behind it.
+     - high
+     - The fix of U1, since every record and FIFO credit is owed to an
+       outstanding request and the 8-cycle hold covers the last credit's
+       return. The row's enable also takes its port FIFO credits out.
+     - ``protocol`` with random ``rd_rec_ready`` drops of 1 to 40 cycles on
+       four-record tiles, and requests while the partition bins with pool pages
+       in use, scoreboard on every beat: not yet run
+   * - U3
+     - Beats A and B are accepted at edges 0 and 1 after an idle cycle. The
+       ungated input register takes B at edge 1. The input stage's enable
+       register takes the input register's valid at edge 1, so the gate first
+       passes edge 2. The register behind the input register must take A at
+       edge 1, since the column range is known two cycles after acceptance,
+       and gets no edge, so A is lost. A lost figure keeps the credit that it
+       took from every partition, so sixteen such losses hold ``fig_tready``
+       low for good, and a lost ``fig_tlast`` leaves its swath open.
+     - high
+     - The register behind the input register goes on the ungated clock with
+       it, as the router's queue heads do, and the input stage's gate serves
+       the registers from edge 2 on.
+     - ``workload`` and ``errors`` with a figure source that leaves random
+       one-cycle gaps, scoreboard on every record: not yet run
+   * - U4
+     - The trunk runs from the west pin along the spine and taps the columns
+       in turn, and the delay buffers bring a segment only to the partitions
+       of its own branch. Partition 3's tap lies 337 um further along the
+       trunk than partition 0's. With a repeater every 80 um on M6, the
+       fastest stage in the kit's SS library (SLVT, 33.6 ps a stage, estimated
+       with the platform's M6 resistance and capacitance) puts partition 3's
+       registers about 140 ps after partition 0's, about 160 ps with LVT and
+       about 105 ps at FF, before the partitions' own spread of 216 to 287 ps.
+       The specification's limit is 100 ps between any two registers.
+     - high
+     - Delay buffers at the taps of the first three columns, the west strip
+       and the gaps bring every branch to the latency of the fourth column's
+       tap, or the trunk is fed from the middle of the spine in equal
+       branches. The larger insertion delay of the east strip's output
+       registers is then checked against the render record output budget
+       (1,111 less 450 less 33 ps).
+     - flat timing at SS and FF on the revised top, skew between the registers
+       of partitions 0 and 3 and between the west and east strips: not yet run
+   * - U5
+     - After an idle period a request accepted at edge 0 sets the wake
+       register at edge 1 and the partitions' enable registers at edge 2. The
+       band map's enable register takes those at edge 3, so its gate first
+       passes edge 4. When the request is the last of its swath, the router
+       dispatches it at edge 2, and the band map must then release the swath's
+       map from its queue of four. A release signalled on the dispatch finds
+       no edge and the slot stays taken. Once such swath ends have taken the
+       free slots, the first beat of a swath waits for good. A job whose last
+       requests come slowly ends this way every time.
+     - medium
+     - The band map's enable also takes the port registers' valid and requests
+       outstanding, as the router's does, so its gate passes edge 2.
+     - ``boundary`` with the last request of each of six swaths issued 20
+       cycles after the block went idle: not yet run
+   * - U6
+     - The final netlist of top-final-3 has 9,202 flops, 4,588 of them in the
+       crossbar and at most 435 on ``fab_clk`` or in the reset synchronizers,
+       so at least 8,767 sit on the 20 core chains (longest 449). The
+       revision's register table replaces the crossbar with 6,528 flops
+       (record data 3,216, row selects 424, partition queues 288, row result
+       registers 536, port output 2,064). That makes at least 10,707 core
+       flops and a longest chain of at least 536 against the limit of 500.
+       With 22 or more chains ``scan_in`` and ``scan_out`` grow beyond 214
+       bits, while the revision leaves the interface description unchanged.
+     - medium
+     - At least 22 core chains at the top (24 leave room), with the
+       interface's scan ports and the section Clocks and test changed to
+       match.
+     - ``make check-scan`` and the scan shift simulation on the revised top:
+       not yet run
+   * - U7
+     - Rerun on top-final-3 and top-grt-24, the record path budget gives the
+       spine over the third column 411 wires against 345 adjusted tracks
+       (119%, where 75% is 259), 395 of them kept traffic at gap 2's crossing
+       (band map, router and broadcast). The revision moves none of it, so the
+       top's route still overflows there.
+     - medium
+     - None in the revision. The specification lists this traffic as an open
+       item that needs a budget of its own, and the top's route stays open
+       until it has one.
+     - top global route on the revised placement, with a congestion report
+       for the spine over the third column and zero overflow before detailed
+       routing: not yet run
+   * - U8
+     - With ``core_rst_n`` low from power-on, the synchronizer asserts at the
+       first edge. The reset reaches the port output gate only through its
+       enable register, which rises at the second edge, so the gate first
+       passes the third. ``rd_rec_valid`` comes from a gated register and is
+       undefined until the third edge, while the section Resets gives reset
+       values from the second.
+     - low
+     - The four output valid flops go on the ungated clock beside their pins,
+       so ``rd_rec_valid`` is defined from the second edge.
+     - four-state simulation with ``core_rst_n`` low from time zero and
+       ``rd_rec_valid`` checked at the second edge: not yet run
