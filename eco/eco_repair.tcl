@@ -78,7 +78,8 @@ foreach net [$block getNets] {
 remove_fillers
 set place_before [dict create]
 foreach inst [$block getInsts] {
-  dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] \
+    [[$inst getMaster] getName]]
 }
 
 source $::env(FASTROUTE_TCL)
@@ -91,10 +92,12 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_state "After repair, before routing"
 
 # PLACEMENT
-# Every cell that was there before is locked, so only new and resized cells
-# move.
+# Every cell that was there before with its master is locked, so only new
+# and resized cells move.
 foreach inst [$block getInsts] {
-  if {[dict exists $place_before [$inst getName]] && ![$inst isFixed]} {
+  set name [$inst getName]
+  if {[dict exists $place_before $name] && ![$inst isFixed] &&
+      [lindex [dict get $place_before $name] 4] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
