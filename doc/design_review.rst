@@ -309,6 +309,8 @@ and the fabric clock were not worked through with figures.
        as their valid, so every partition and crossbar row gate stays open
        while an accepted request is unanswered, as the rule of S2 had it. Idle,
        with no request, is unchanged.
+       Now in the specification, Revision of the top, section Root gate
+       enables.
      - ``boundary`` with twelve requests a port of the next swath issued while
        one partition bins 50 cycles longer than the others, root gates
        modelled, every tile checked: not yet run
@@ -330,6 +332,8 @@ and the fabric clock were not worked through with figures.
      - The fix of U1, since every record and FIFO credit is owed to an
        outstanding request and the 8-cycle hold covers the last credit's
        return. The row's enable also takes its port FIFO credits out.
+       Now in the specification, Revision of the top, section Root gate
+       enables.
      - ``protocol`` with random ``rd_rec_ready`` drops of 1 to 40 cycles on
        four-record tiles, and requests while the partition bins with pool pages
        in use, scoreboard on every beat: not yet run
@@ -346,6 +350,8 @@ and the fabric clock were not worked through with figures.
      - The register behind the input register goes on the ungated clock with
        it, as the router's queue heads do, and the input stage's gate serves
        the registers from edge 2 on.
+       Now in the specification, Revision of the top, section Root gate
+       enables.
      - ``workload`` and ``errors`` with a figure source that leaves random
        one-cycle gaps, scoreboard on every record: not yet run
    * - U4
@@ -365,6 +371,8 @@ and the fabric clock were not worked through with figures.
        branches. The larger insertion delay of the east strip's output
        registers is then checked against the render record output budget
        (1,111 less 450 less 33 ps).
+       Now in the specification, Revision of the top, section Top clock by
+       channel (a balanced trunk).
      - flat timing at SS and FF on the revised top, skew between the registers
        of partitions 0 and 3 and between the west and east strips: not yet run
    * - U5
@@ -380,6 +388,8 @@ and the fabric clock were not worked through with figures.
      - medium
      - The band map's enable also takes the port registers' valid and requests
        outstanding, as the router's does, so its gate passes edge 2.
+       Now in the specification, Revision of the top, section Root gate
+       enables.
      - ``boundary`` with the last request of each of six swaths issued 20
        cycles after the block went idle: not yet run
    * - U6
@@ -396,6 +406,9 @@ and the fabric clock were not worked through with figures.
      - At least 22 core chains at the top (24 leave room), with the
        interface's scan ports and the section Clocks and test changed to
        match.
+       Now in the specification, Revision of the top, section Scan chains
+       (24 chains, 218 scan bits). The interface description has not changed
+       yet.
      - ``make check-scan`` and the scan shift simulation on the revised top:
        not yet run
    * - U7
@@ -408,6 +421,7 @@ and the fabric clock were not worked through with figures.
      - None in the revision. The specification lists this traffic as an open
        item that needs a budget of its own, and the top's route stays open
        until it has one.
+       Now in the specification, Revision of the top, section Open items.
      - top global route on the revised placement, with a congestion report
        for the spine over the third column and zero overflow before detailed
        routing: not yet run
@@ -421,5 +435,7 @@ and the fabric clock were not worked through with figures.
      - low
      - The four output valid flops go on the ungated clock beside their pins,
        so ``rd_rec_valid`` is defined from the second edge.
+       Now in the specification, Revision of the top, section Root gate
+       enables.
      - four-state simulation with ``core_rst_n`` low from time zero and
        ``rd_rec_valid`` checked at the second edge: not yet run

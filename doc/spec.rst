@@ -829,18 +829,22 @@ top, which ended with 24,013 tracks of global route overflow (top-grt-24),
 374.6 ps of flat core skew (flat-4), and setup of -264.2 ps into a crossbar
 clock gate enable from a render ready input and -538.5 ps on outputs
 (top-signoff-3). The RTL change that it needs rests on the design review,
-rows T1 to T4.
+rows T1 to T4 and U1 to U8.
 
 The revision splits the record path by partition row, lists every stage of
 the request and record paths, launches every root gate enable from a
-register beside the gate, and builds the top's clock channel by channel. The
-partition, the outline, the partitions' places and their pins stay as they
-are. No port changes its behaviour as seen from outside, so the interface
-description does not change. The render record pins move along the east
-edge, each port's pins beside its output logic. Once implemented, this
+register beside the gate, balances the clock trunk and builds the rest of the
+top's clock channel by channel. The partition, the outline, the partitions'
+places and their pins stay as they are. No functional port changes its
+behaviour as seen from outside. The scan ports do change: the top needs 24
+chains of its own on ``core_clk`` instead of 20, so ``scan_in`` and
+``scan_out`` widen from 214 to 218 bits (section Scan chains below), and the
+interface description must follow. The render record pins move along the
+east edge, each port's pins beside its output logic. Once implemented, this
 section replaces the crossbar parts of the section Request routing and
-order, the table of the section Latency, the gating rules of the section
-Clocks and test, and the render pin placement of the section Floorplan.
+order, the table of the section Latency, the gating rules and the top's chain
+count of the section Clocks and test, and the render pin placement of the
+section Floorplan.
 
 Record path by row
 ~~~~~~~~~~~~~~~~~~
@@ -1111,43 +1115,128 @@ Root gate enables
 A root gate's clock pin is early against the registers it serves by their
 tree below it, 216 to 287 ps for a partition from its pin to its registers
 on placement parasitics (top-cts-15). No gate enable therefore comes from an
-input port or a long wire. Each root gate's enable is a register
-beside the gate, clocked from the same tap as the gate, and its input is
-known a cycle before the gate must pass an edge. An accepted render request
-wakes every partition and every crossbar row before the band lookup has
-narrowed it down. The render request inputs are registered in the port
-registers in the east strip, and ``rd_rec_ready`` reaches no gate enable.
-The port output registers sit beside their pins.
+input port or a long wire. Each root gate's enable is a register beside the
+gate, clocked from the same tap as the gate. An enable register that takes a
+term at edge k lets its gate pass edge k + 1, and every later edge while the
+term stays. A term must therefore be known a cycle before the first edge
+that its unit needs, and a register that must capture at the edge that
+accepts a transfer, or at the next one, stays on the ungated clock. Every
+enable register also takes each stage of the core reset pipeline, and holds
+for 8 cycles after its last term falls. The hold lets a unit's pipelines
+empty before its gate stops, and gives the edge that clears any one-cycle
+pulse that the unit sends to an ungated register.
 
-==============  ======  ==============================  ===========================================
-Gate            Copies  Segment                         Enable register's input
-==============  ======  ==============================  ===========================================
-partition       8       spine, at the partition's       wake register (below), the partition's
-                        clock pin                       busy and credits out, 8-cycle hold
-input stage     1       west strip                      the input register's valid (the input
-                                                        register itself is ungated)
-broadcast       4       spine over each column          the stage before it, a cycle ahead
-band map        1       gap 2, north of the spine       the input stage's and any partition's
-                                                        enable, 8-cycle hold
-router          1       gap 2, south of the spine       the port registers' valid (the queue heads
-                                                        are ungated), requests outstanding
-crossbar row    8       per row: outer channel over     wake register (the port registers' valid
-                        columns 3 and 4, gap 3's end,   for the strip's end), the row's record
-                        end of the east strip           credits out, 8-cycle hold
-port output     4       east strip beside the pins      its port register's valid, requests
-                                                        outstanding, a beat held
-==============  ======  ==============================  ===========================================
+Requests wake the request and record paths through one signal, requests
+busy. It is the OR of the four ports' busy signals, each the port
+register's valid or a nonzero outstanding count, formed beside the port
+registers from their outputs. A request is outstanding from the edge that
+accepts it until the edge after its last beat is taken. Every record, record
+credit, request credit and FIFO credit that the path owes belongs to an
+outstanding request, so no unit of the path stops while one is owed. The wake register sits in
+the spine at gap 2, takes requests busy, and drives the enable registers of
+the partitions and of the crossbar rows. The router's and the band map's
+enable registers beside it, and the crossbar rows' at the end of the east
+strip, take requests busy directly, and each port output's takes its own
+port's busy. The render request inputs are registered in the port
+registers, and ``rd_rec_ready`` reaches a gate enable only through the
+registered outstanding count. With the input empty and no request, every
+term is low, so the idle state is unchanged.
 
-The wake register sits in the spine at gap 2 and takes the port registers'
-valid. A request accepted at edge 0 sets it at edge 1, the partitions' and
-crossbar rows' enable registers at edge 2, and their gates pass edge 3,
-where the partition's request input register and the partition queues
-first need a clock. The router's gate passes edge 2 from its enable register
-set at edge 1, which is when its dispatch registers first need a clock.
+============  ======  ===========================  ==========================================  ===========  ===========
+Gate          Copies  Segment                      Enable register's terms                     First edge   First edge
+                                                                                               passed       needed
+============  ======  ===========================  ==========================================  ===========  ===========
+partition     8       spine, at the partition's    wake, the partition's busy, its figure      R 3, F 3     R 3, F 7
+                      clock pin                    credits out
+input stage   1       west strip                   valid of the input register and of every    F 2          F 2
+                                                   stage but the last
+broadcast     4       spine over column k          valid of the register two stages upstream   F 5 + k      F 5 + k
+                                                   of the column's own
+band map      1       gap 2, north of the spine    requests busy, the input stage's enable,    R 2, F 3     R 3, F 6
+                                                   a configuration pending or a next map
+                                                   whose width is not the applied one, any
+                                                   partition's enable
+router        1       gap 2, south of the spine    requests busy                               R 2          R 2
+crossbar row  8       per row: outer channel over  wake (requests busy at the strip's end),    R 3          R 3
+                      columns 3 and 4, gap 3's     places filled or beats held in the
+                      end, end of the east strip   segment, and in the row select its port
+                                                   FIFO credits out
+port output   4       east strip beside the pins   its port's busy, a beat held                R 2          R 3
+============  ======  ===========================  ==========================================  ===========  ===========
 
-The clock control, the wake and enable registers, the reset pipeline, the
-port registers, the router's queue heads, the figure input register, the
-core side of the CDC and the status counters stay on the ungated clock.
+R is a request and F a figure accepted at edge 0 after an idle period, and k
+is the column, 1 to 4. The crossbar row's segment at the end of the east
+strip passes edge 2 after a request. The figure edges count five register
+stages in the input stage behind the input register, and the figure credit
+counters taking a beat's credit at edge 1, as in today's RTL. The first edge
+needed is the first capture behind the gate, in the order of the table: the
+request input register and the broadcast input of the first column's
+partitions, the input stage's second stage, the column's broadcast stage,
+the release of a swath's map after its last dispatch and the fill pointer
+when a first beat leaves the input stage, the dispatch register, the
+partition queue push, and the row-order queue push.
+
+The cases of the design review, section Review of the top revision, run as
+follows.
+
+* A request after an idle period (rows U1 and U5). It is accepted at edge 0,
+  and requests busy rises with the port register. The router's and the band
+  map's enable registers take it at edge 1, so their gates pass edge 2, when
+  the dispatch register first captures, and edge 3, when the band map takes
+  the release of a swath's map after that swath's last dispatch. The wake
+  register takes it at edge 1 and the partitions' and crossbar rows' enable
+  registers at edge 2, so their gates pass edge 3, when the request input
+  register and the partition queue first capture. While the request waits
+  for its swath to be ready, requests busy stays high, so a dispatch at any
+  later edge D finds the partition and its row running at edge D + 1.
+* The end of a request (row U2). Its last beat is taken at edge T. The beat
+  entered the output register at edge T - 1 at the latest, so its FIFO credit
+  is back in the row select by edge T, and the partition's record credit for
+  it earlier still. Requests busy falls at edge T + 1 when no other request
+  is outstanding, the wake at T + 2, and the enables stay high 8 cycles
+  more. In the review's stall case, a four-record tile waits with
+  ``rd_rec_ready`` low from edge 10 to 40, and the request stays outstanding
+  until its last beat is taken, at edge 43 at the earliest, so the FIFO
+  credits returned at edges 40 to 42 reach a running counter. A first record
+  that reaches its record data unit at edge 12 or later, behind a drain read
+  that waited for pool pair writes, finds the row running for the same
+  reason.
+* Beats after an idle period (row U3). Beats A and B are accepted at edges 0
+  and 1. The input register takes A at edge 0 and B at edge 1, and the stage
+  behind it, now on the ungated clock, takes A at edge 1 and B at edge 2.
+  The input stage's enable register takes A's valid from the input register
+  at edge 1, so the gate passes edge 2, when the second stage takes A, and
+  every edge while a beat is in the input register or a stage but the last.
+* A configuration applied while the band map is stopped. The band map's
+  enable register takes the pending configuration, so its gate passes the
+  edge after the apply and stays open until the next map has the applied
+  width. The ungated map full flag holds ``fig_tready`` low at the swath
+  start until then. Without that term a first beat could pass with a map of
+  the old width.
+* Reset (row U8). With ``core_rst_n`` low from power-on, the enable registers
+  take the reset at the second edge, so a gated register first sees it at
+  the third, one edge after an ungated one. No control output therefore
+  comes from a gated register. The four render output valid flops are on
+  the ungated clock beside their pins, so ``rd_rec_valid`` is low from the
+  second edge, as the section Resets gives, and ``fig_tready`` and
+  ``rd_req_ready`` come from ungated registers. The partitions' logic takes
+  the reset through its own pipeline stage, within the minimum reset length
+  of 8 cycles as before.
+
+The clock control (the wake, enable and hold registers), the reset pipeline,
+the port registers, the router's queue heads, the figure input register, the
+core side of the CDC and the status counters stay on the ungated clock, and
+so do these registers of the gated units:
+
+* the stage behind the figure input register (191 flops), which takes a
+  beat at the edge after it is accepted
+* the figure credit counters (57 flops), which decide ``fig_tready`` at the
+  edge that accepts a beat and take back credits that the partitions return
+  at any time
+* the band map's allocation, about 400 flops that take a first beat at the
+  edge that accepts it (the slot pointer, the slots' busy flags, the map full
+  flag, the current map and the map written into a slot)
+* the four render output valid flops
 
 These 27 root gates take the place of the 171 clock gates of today's top
 besides the partition gates, which are the broadcast and crossbar gates and
@@ -1155,64 +1244,160 @@ those that synthesis put on the top's enable groups. Synthesis inserts no
 clock gate at the top, on either clock, and every register of a unit clocks
 while its root gate is open. Full gating measured
 5.85% of full load against the limit of 15% (checks-3). The idle check on
-the new netlists decides, and if it misses, synthesis gating comes back for
-the largest enable groups whose enables come from registers beside their
-gates.
+the new netlists decides, with the 650 or so flops listed above clocked in
+idle, and if it misses, synthesis gating comes back for the largest enable
+groups whose enables come from registers beside their gates.
 
 Top clock by channel
 ~~~~~~~~~~~~~~~~~~~~
 
-The top places cells only in channels, so its tree follows the floorplan. A
-trunk runs along the spine from the ``core_clk`` pin on the west edge, on M4
-and M6, with a repeater at most 80 um from the last. It taps each
-partition's clock pin and each channel segment, a channel between two gaps,
-the west strip and the ends of the east strip. A tap to an outer channel
-segment rises up or down the nearest gap on M5 and M7. Every gated group is
-split by segment, with its own gate in that segment, so no gated net and no
-tree level spans a partition. Every tree buffer goes to a legal site inside
-its segment, found from the rows of that segment, and never to a group's
-centre over a partition.
+The top places cells only in channels, so its tree follows the floorplan.
+The trunk runs in the spine on M4 and M6 and is balanced, so that every
+partition's clock pin is the same length of trunk from the ``core_clk`` pin,
+through the same repeaters. A feed runs from the pin on the west edge to a
+root node in the spine at the east edge of gap 2. The root node drives two
+equal branches to leaf nodes at the east edges of gaps 1 and 3. Each leaf
+node drives two equal branches to the column buffers below the partitions'
+clock pins, and each column buffer drives the gates of its column's north and
+south partitions. No repeater is more than 80 um from the last, so the feed
+has three repeaters and each branch from the root node one.
+
+==============  ==================================  ======================================  ======
+Piece           From                                To                                      Length
+==============  ==================================  ======================================  ======
+feed            ``core_clk`` pin (0, 180.9)         root node (236.9, 177.1)                240.6
+branch          root node                           leaf node (124.6 or 349.2, 177.1)       112.3
+column branch   leaf node                           column buffer (68.4, 180.7, 293.1 or    56.2
+                                                    405.4, at y 177.1)
+drop            column buffer                       partition gate at the clock pin         6.0
+                                                    (y 183.2 north, 171.1 south)
+==============  ==================================  ======================================  ======
+
+Positions and lengths are in um, from the pins in top-final-3. Every
+partition's clock pin is 415.2 um of trunk from the ``core_clk`` pin. A
+trunk that taps the columns in turn from the west pin runs 70.7 um to
+partition 0's pin and 407.7 um to partition 3's. The 337.0 um between them
+come to about 140 ps at SS with SLVT repeaters, 160 ps with LVT and 105 ps
+at FF, at 33.6 ps for an 80 um stage (0.42 ps/um), an estimate from the
+kit's SS library and the platform's M6 resistance and capacitance (design
+review, section Review of the top revision, row U4). Against the skew limit
+of 100 ps, with the partitions' own 70 ps, that gradient cannot stay.
+
+Delay buffers on the early taps could make up the difference at one corner.
+They would sit on the unshared part of each path, though, and a delay cell
+and a wire-dominated repeater stage scale differently between SS and FF (a
+tree balanced at SS drifted about 30 ps at FF, design review row R13). In
+the balanced trunk every path has the same wire and the same repeaters, so
+it has no gradient at any corner. Two partitions differ in at most 174.5 um
+(a branch, a column branch and a drop), about 73 ps at SS, on which 5% OCV
+gives about 7 ps. Every partition is as late as partition 3 on the tapped
+trunk, plus 7.5 um of wire.
+
+The partitions' registers lie at the pin's latency plus 216 to 287 ps of
+their own tree (top-cts-15: pins at 577.2 to 578.9 ps, registers at 794.6
+to 864.5 ps). Every top segment takes its clock from the nearest node or
+column buffer of the trunk, and the delay buffers at its tap bring its
+registers to the middle of that window. The skew across the hierarchy is
+then the partitions' 70 ps plus what the trunk and the segments add, which
+must stay within 30 ps. Each segment tap is one buffer input on its node, so
+the nodes of a level differ in load by a few buffer inputs, which the
+repeaters' sizes take up.
 
 ===========================  ====================================================================
 Sinks                        Levels from the ``core_clk`` pin
 ===========================  ====================================================================
-partition registers          root buffer, trunk repeaters (up to 6 to the fourth column), column
-                             tap, partition gate, the partition's own tree
-top registers in the spine   root buffer, trunk repeaters, column tap, delay buffers, segment
-                             gate, up to two buffer levels
-top registers in an outer    root buffer, trunk repeaters to the gap, gap tap, up to two gap
-channel or a gap end         repeaters, segment tap with delay buffers, segment gate, up to two
-                             buffer levels
-top registers in the east    root buffer, trunk repeaters to the east end, strip tap, strip
-strip                        repeaters, delay buffers, segment gate, up to two buffer levels
+partition registers          root buffer, three feed repeaters, root node, branch repeater, leaf
+                             node, column buffer, partition gate, the partition's own tree
+top registers in the spine   trunk to the nearest column buffer, delay buffers, segment gate, up
+                             to two buffer levels
+top registers in an outer    trunk to the node beside the nearest gap, up to two gap repeaters,
+channel or a gap end         segment tap with delay buffers, segment gate, up to two buffer levels
+top registers in the east    trunk to the fourth column's buffer, strip repeaters, delay buffers,
+strip                        segment gate, up to two buffer levels
+top registers in the west    trunk to the first column's buffer, repeaters back west, delay
+strip                        buffers, segment gate, up to two buffer levels
 ungated top registers        as their segment, without the gate
 ===========================  ====================================================================
 
-A segment gate drives at most eight buffers and a buffer at most 24
-registers within 40 um. The delay buffers at a segment's tap bring its
-registers to the latency of the partitions' registers on the same trunk
-branch, the partition pin's latency plus its own tree. They are set on
-routed and extracted parasitics of both levels and checked by flat timing at
-SS and FF against the 100 ps limit. We expect a segment with one or two
-gates to carry about six clock wires across a cut, within the budget's 16.
+A tap to an outer channel segment rises up or down its gap on M5 and M7.
+Every gated group is split by segment, with its own gate in that segment, so
+no gated net and no tree level spans a partition. Every tree buffer goes to
+a legal site inside its segment, found from the rows of that segment, and
+never to a group's centre over a partition. A segment gate drives at most
+eight buffers and a buffer at most 24 registers within 40 um. The delay
+buffers are set on routed and extracted parasitics of both levels and
+checked by flat timing at SS and FF against the 100 ps limit. We expect a
+segment with one or two gates to carry about six clock wires across a cut,
+and the trunk adds at most three in the spine, within the budget's 16.
+
+The port output registers in the east strip sit in the same window. The
+port budgets count from the mean clock arrival at the registers (the top
+SDC's reference pin), and about 77,600 of the 86,289 core registers (flat-4)
+are the partitions', so the mean lies in that window too. The later
+insertion delay of the east strip therefore costs the render outputs
+nothing. An output register is at most the window's 70 ps after the mean,
+and with about 100 ps from clock to ``QN`` (an RVT ``SDFHx4`` into 10 fF at
+40 ps input slew, kit's SS library) and 11.7 um to its pin, its path needs
+about 180 ps of the 628 ps that the budget leaves (1,111 less 450 less 33
+ps).
+
+Scan chains
+~~~~~~~~~~~
+
+The final netlist of top-final-3 has 9,202 flops at the top, 4,588 of them
+in the crossbar and at most 435 on ``fab_clk`` or in the reset
+synchronizers. The revision's record path replaces the crossbar with 6,528
+flops (record data 3,216, row selects 424, partition queues 288, row result
+registers 536, port output 2,064), and the 27 enable registers with their
+hold counters and the wake register take 136 flops where today's clock
+control has 50. That makes at least 10,793 flops on ``core_clk`` chains,
+540 a chain on today's 20 against the limit of 500.
+
+The top takes 24 chains of its own on ``core_clk``, 450 flops a chain with
+the chain script's even split, which leaves 50 flops of room a chain (22
+chains would give 491). With its two ``fab_clk`` chains the
+top has 26, and ``scan_in`` and ``scan_out`` widen from 214 to 218 bits:
+bits 0 to 191 for the partitions (24 each, as today), 192 to 215 for the
+top's ``core_clk`` chains and 216 and 217 for its ``fab_clk`` chains. This
+is an interface change, for the scan ports only, and the scan pins on the
+north and south edges gain four inputs and four outputs. Appending top flops
+to the partitions' chains would keep 214 bits, but it would join the two
+levels' chains, which the chain script and the scan check keep apart by
+level.
 
 Open items
 ~~~~~~~~~~
 
+* The interface description gives ``scan_in`` and ``scan_out`` as 214 bits
+  with the top's chains at 192 to 213. It must change to 218 bits in the
+  order above, and with it the integration notes' chain numbers, the top's
+  RTL scan ports and the flow's count of top ``core_clk`` chains (24). None
+  of these has changed yet.
 * The band is the partition's free M6. A partition change that adds M6
   wires there, the kit update's ECO included, needs the band's tracks
   checked again. The top's wires over the partition are not in the
   partition's SPEF, so flat timing does not see their coupling to the
   partition's M6 wires. The band is planned at 35%.
-* The spine over the third column is at 119% from kept traffic alone, and
-  over the fourth at 74%. That traffic (band map, router, broadcast) needs a
-  budget of its own.
+* The spine over the third column carries 411 wires at its busiest cut
+  against 345 adjusted tracks (119%, where 75% is 259), 395 of them kept
+  traffic at gap 2's crossing (band map, router and broadcast). The
+  revision moves none of that traffic, so the top's global route stays open
+  there until it has a budget of its own. The spine over the fourth column
+  is at 74% (256 wires, where 75% is 259).
+* The enable terms that run between regions (requests busy and the wake
+  along the spine and up gap 3, the partitions' enables to the band map and
+  their figure credits out) are single wires that the record path budget
+  does not count. They belong in the spine's own budget.
 * The hop lengths and the utilization come from planned regions, not from a
   placement, and no STA by hop has run. The clock allowance of 16 is a
   planning figure, and with it the channel over the third column is at 74%.
+* The trunk's delays are estimates at 0.42 ps/um, and the partitions'
+  window comes from placement parasitics. Flat timing of the revised top at
+  SS and FF, between the registers of partitions 0 and 3 and between the
+  west and east strips and the partitions, decides.
 * The idle power of the root gates per unit, the latency run on tiles of
-  partitions 0 and 4, and the bench with random ``rd_rec_ready`` stalls need
-  the new RTL.
+  partitions 0 and 4, the bench with random ``rd_rec_ready`` stalls and the
+  tests of rows U1 to U8 of the design review need the new RTL.
 
 RTL freeze
 ----------
