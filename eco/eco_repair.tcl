@@ -131,7 +131,12 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 974 "$rerouted nets lose their wires."
-global_route -end_incremental
+
+# The level's own global route settings apply. The top's allow the
+# congestion that its frozen route left, so the incremental route ends
+# instead of stopping on it.
+set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+global_route -end_incremental {*}$route_args
 
 # DETAILED ROUTE
 # A pin without an access point (DRT-1231) on an untouched net stops the

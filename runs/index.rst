@@ -948,6 +948,76 @@ standard-cell and macro area of the level.
      - --
      - 64.7% utilization (partition)
      - `checks_1.rst`
+   * - checks-5
+     - swb_part (part-final-5), swb_top (top-final-3)
+     - make check-floorplan with utilization measured by the specification's rule, make check-scan (commit 07abe38)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - partition utilization 58.7% (placed 49.6%); scan 11 of 11 pass, 4 synchronizer flops allowed
+     - `kit_update_eco_1.rst`
+   * - scan-top-3
+     - swb_top (top-final-3)
+     - scan shift of the routed netlists (make scan-top, 1,334 s): 214 chains pass, the chain script passes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `kit_update_eco_1.rst`
+   * - budget-1
+     - swb_top (top-final-3, top-grt-24)
+     - east end wire budget (scripts/east_end_budget.py), current placement and the revision's arrangement
+     - --
+     - --
+     - --
+     - 23,905 (grid sum)
+     - --
+     - channels over the fourth column 111 to 116%, gap 3 127 to 135%; revision 70 to 74% with the M6 band
+     - specification, Floorplan
+   * - views-1
+     - swb_part (part-final-5), swb_top (top-final-3)
+     - make views-frozen NUM_CORES=2, 21.5 min; views read back
+     - +60.9 (part), -540.2 (top)
+     - --
+     - +5.0 (part), -236.5 (top)
+     - --
+     - --
+     - --
+     - `kit_update_eco_1.rst`
+   * - eco-part-2
+     - swb_part (part-final-5, d98c1c6)
+     - kit update ECO: repair, incremental route, final report, GDS
+     - +15.6 (flow)
+     - 0
+     - +10.1
+     - --
+     - 0 markers
+     - 64 cells added, 1 resized (0.145%)
+     - `kit_update_eco_1.rst`
+   * - part-eco-signoff-1
+     - swb_part (eco-part-2)
+     - SIGNOFF PASS swb_part_eco, 29 passed, updated RC at every corner
+     - +50.4
+     - --
+     - +10.1 (FF), +22.0 (SS)
+     - --
+     - 0
+     - 7,196 cells + 2,809 macros
+     - `kit_update_eco_1.rst`
+   * - eco-top-1
+     - swb_top (top-final-3, d98c1c6)
+     - kit update ECO: failed at the placement check (resized cells locked, 300 overlaps)
+     - -261.1 (flow, after repair)
+     - -84,548
+     - -156.6
+     - --
+     - --
+     - 5,961 cells to legalize
+     - `kit_update_eco_1.rst`
 
 Bench and mutants
 -----------------
