@@ -99,3 +99,58 @@ too. The partition's one resized cell kept its footprint (a Vt swap), so
 nothing moved, but the top's 1,465 resized cells overlapped their neighbours
 (``eco-top-1``). The stage now locks only cells that keep their master. The
 partition's ECO has not been run again with that script.
+
+Top
+---
+
+The top starts from ``top-final-3``, which fails sign-off (setup -264.2 ps,
+hold -236.5 ps at FF, 1,373 slew pins, 161 router markers, 7 LVS shorts in
+``top-signoff-3``), with the ECO partition's views and GDS. The same stage
+reads it with the updated RC::
+
+   [INFO FLW-0970] Frozen design with the updated RC
+   worst slack max -616.11
+   worst slack min -262.10
+   [INFO FLW-0973] Swapped 0 banned instances.
+   [INFO RSZ-0034] Found 597 slew violations.
+   [INFO RSZ-0038] Inserted 812 buffers in 576 nets.
+   [INFO RSZ-0094] Found 1005 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 1465 instances: 594 up, 0 up match, 0 down, 871 VT
+   [INFO RSZ-0049] Cloned 45 instances.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 3678 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 61 hold buffers.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO FLW-0970] After repair, before routing
+   worst slack max -261.14
+   worst slack min -156.57
+
+The flow's slack of the frozen top is -493.6 ps (``top-final-3``), so the
+updated capacitance costs its worst path about 120 ps before repair. The
+repair changes about 2,430 of the top's 58,712 standard cells (919 added,
+about 1,510 resized), about 4%, within the 10% that the ECO may change; this
+is counted from the log, not by ``scripts/eco_changes.py``, which needs the
+finished database.
+
+- ``eco-top-1`` locked every cell that existed before, resized ones too, and
+  failed the placement check (``DPL-0005 Overlap check failed (300)``). The
+  stage now locks only cells that keep their master.
+- ``eco-top-2`` legalized the 6,945 new and resized cells (largest move
+  52.1 um, HPWL +3%) and 5,971 nets lost their wires, but its incremental
+  global route ran with the router's defaults, which neither cap the
+  congestion iterations nor allow the congestion that the frozen route left.
+  It was stopped after an hour. The stage now passes the level's own global
+  route settings (the top's ``-congestion_iterations 10 -allow_congestion``).
+- ``eco-top-3`` reached the same point and its incremental global route
+  (``GRT-0009 rerouting 11635 nets``) had not ended when the session's runs
+  were stopped, so the top's ECO has no routed database, change count, flat
+  timing or sign-off. The frozen route's full global route took 1,016 s.
+
+What was not run
+----------------
+
+- The top's ECO past its global route, ``swb_top_eco`` sign-off,
+  ``make eco-changes`` at the top, ``make eco-checks`` and
+  ``make eco-sim-checks`` (flat skew, scan shift, SLVT, channels and idle
+  power on the ECO databases), and ``make views-eco``.
+- The partition's ECO with the current stage script (see above).

@@ -10,61 +10,58 @@ AHB-Lite on a 400 MHz fabric clock. The target is ASAP7 at 900 MHz: eight
 copies of one partition (three SRAMs each, 24 in all) in two rows of four
 around a top spine.
 
-![Finished partition, run part-final-5](runs/swb_part_final_2.png)
+![Finished top of the second pass, run top-final-3](runs/swb_top_final_2.png)
 
-The design is **not signed off**. Closed so far: the specification, the
-protocol models, the RTL, the testbench, and the partition, which is placed,
-routed, finished with its GDS and signed off (`SIGNOFF PASS` in run
-part-signoff-3, repeated with the same figures by part-signoff-4 after a
-rebuild into an empty build folder). The top has had its first full pass:
-placed, clock tree, global route with overflow left, detailed route (222
-router markers left), finished with its GDS (`top-final-2`), a full sign-off
-run (`top-signoff-2`, `SIGNOFF FAIL`: timing, clocks, routing, LVS shorts and
-DRC among the misses), flat timing, the top's scan chains and the target
-checks (runs/swb_top_final_1.rst). A second pass of the top (`top-final-3`,
-runs/swb_top_final_2.rst) keeps the crossbar's register names, so that they
-pair with the RTL in sign-off, sets the top grid's V6 cut pitch, and rebuilds the
-crossbar's local clock trees: flat skew fell from 613 to 375 ps and the worst
-hold in sign-off from -491.6 to -236.5 ps, while setup got worse (-566.6 ps
-flat). Its sign-off ran without DRC, and the rtl check's only remaining fail
-was its stale pending row, now removed. **RTL freeze** is declared: the RTL as it
-stands at commit `c9cd747`, with the outlines in the specification's RTL
-freeze section; from now on an RTL change needs a reason from a report, a
-review or a failing test. Open: the top's clock after routing (skew 375 ps),
-its timing, routing, DRC and sign-off, the kit update and its ECO.
+The design is **not signed off**, and this is not a release. What stands:
 
-Partition figures come from runs on the RTL of commit `872431e` (the
-partition's RTL has not changed since) and the flow of commit `559d2dc`. The
-top's first full pass ran on commit `04a6807` (route) and `c12692d`
-(finishing, sign-off entries), its second pass on commits `b25ffef` and
-`0ea4ee0` (runs top-place-28 to top-final-3, top-signoff-3, flat-4,
-scan-top-2); earlier top figures name their runs, on
-commits `c9cd747` to `3a23343`. Run records in `runs/` name their own
-commits.
+- The specification, the protocol models, the RTL (frozen at commit
+  `c9cd747`, with the outlines of the specification's RTL freeze section) and
+  the testbench.
+- The partition is placed, routed, finished and signed off (`SIGNOFF PASS`,
+  part-signoff-3 and -4, on part-final-5).
+- The kit update (xp33 inverters and SLVT clock gates banned, M1 to M7
+  capacitance up 10%) is applied by `scripts/kit_update.py`, and the
+  partition's ECO on part-final-5 is signed off with the updated extraction
+  (`SIGNOFF PASS swb_part_eco`, part-eco-signoff-1, 0.145% of its cells
+  changed, runs/kit_update_eco_1.rst).
+- The top has had two full passes and fails sign-off (top-signoff-3: setup,
+  hold, clocks, slew, 161 router markers, 7 LVS shorts; DRC not run on the
+  second pass). Its ECO therefore starts from the best routed database
+  (top-final-3), not from a signed-off one. Its repair ran (about 4% of its cells changed, runs/kit_update_eco_1.rst), but its incremental global route did not finish in the session, so the top's ECO has no routed database and no sign-off.
+- The top's revision for closure is written into the specification (record
+  path by row, root gates with early enables, a balanced clock trunk) and has
+  had its design review (rows U1 to U8, fixes folded in), but neither RTL nor
+  layout implements it yet. Its east end wire budget closes at 75% only with
+  a 40 um M6 band reserved over the fourth column.
+
+Partition figures come from runs on the RTL of commit `872431e` and the flow
+of commit `559d2dc`. The top's second pass ran on commits `b25ffef` and
+`0ea4ee0`. The kit update and ECO ran on commits `d98c1c6` to `63ea8e0`. Run
+records in `runs/` name their own commits.
 
 ## Targets
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +64.7 ps routed and extracted (sign-off; worst path the `rq_valid` input behind a hold delay cell). Top, second pass, routed and extracted: **-264.2 ps** on registers and -538.5 ps on outputs in sign-off (func, SS; 802 of 19,796 endpoints; worst a render ready input into a crossbar clock gate enable, and `rd_rec_data[4]` through one 627 ps route), -566.6 ps in flat timing. First pass: -260.3 ps (sign-off), -307.5 ps (flat). Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -355.5 ps at the second pass's placement, -216.9 ps after its tree (flow, placement parasitics) | part-signoff-4, top-signoff-3 and flat-4 (runs/swb_top_final_2.rst), top-signoff-2, flat-3, top-place-9, top-place-28, top-cts-15 |
-| Hold at FF and SS | slack >= 0 | partition +5.0 ps (sign-off); top, second pass: **-236.5 ps** at FF and -185.3 ps at SS in sign-off (2,016 and 465 of 19,782 endpoints; worst a scan link from a crossbar skid register to a port register, whose routed clock is among the latest), -241.4 ps at FF in flat timing; first pass -491.6 ps (SS); +14.9 ps after the second pass's tree on placement parasitics (352 hold buffers) | part-signoff-3, top-signoff-3, flat-4, top-signoff-2, top-cts-15 |
-| Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); top: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain, but 4 flops without scan (the two reset synchronizers, `DFFASRHQNx1`, which has no scan twin); the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges), and the script still fails on those 4 flops | part-signoff-3, part-final-5, scan-top-1, scan-top-2 (second pass, same figures) |
-| Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | part-signoff-3 |
-| Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | CI run of 81f7668 |
-| Partition utilization, aspect | 54%, 1.6:1 | 64.7% routed (`scripts/check_floorplan.py`), above the script's band of 50 to 62% (hold and repair cells); die 1.586 (core 1.599) | part-final-5, checks-2 |
-| Top channels | <= 12 um | 11.664 to 11.880 um on the finished top (`make checks`), both passes | checks-2, checks-4 |
-| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`): partition 4.22% of logic cells, top 5.38%, whole design 4.38% (second pass; first pass top 4.69%, whole 4.29%) | checks-4, checks-2 |
-| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **374.6 ps** at SS (core_clk latency 722.2 to 1,096.8 ps) and 334.0 ps at FF, in the second pass (first pass 613.3 and 547.7 ps). The tree balanced all core registers within 70 ps on placement parasitics (`top-cts-15`); after routing, the crossbar gates' local trees zig-zag across the columns, because legalization moved their buffers off the partitions into channels up to about 100 um away | part-signoff-1, flat-4, flat-3, top-cts-15 |
-| Idle power | <= 15% of full load | 5.85% over the whole design on the final netlists (5.688 of 97.160 mW, standard cells, typical; partitions 0.81%, top 26.27% from its ungated registers); 4.01% earlier with the placed top | checks-3, checks-1 |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%); top 1.90% on the worse rail in the second pass (first pass 1.50% VDD, 1.94% VSS), sign-off's static analysis fed at the 21 M9 pin shapes of each rail | part-signoff-3, top-signoff-3, top-signoff-2 |
-| Request to first record | <= 11 cycles | 10 (the request router's port register took one spare cycle) | bench at c9cd747 |
-| Input rate | one figure per cycle | in_rate_pct 100 | bench at c9cd747 |
-| Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | bench at c9cd747 |
-| Testbench strength | 26 of 30 and 14 of 20 mutants | top 29 of 30, 18 of 20 (mutants-3); partition 100% and 85% | mutants-3 at c9cd747, part-signoff-1 |
-| Coverage | 90% of lines and branches | whole design from the top bench 99.6% of lines, 99.2% of branches (repeated by cov-top-2, 144 s; CI runs it from commit `57b382b` on); partition run 99.4% and 98.9% | cov-top-1 at f03a3ba, cov-top-2 at 80c8901, part-signoff-1 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,854 placed after routing (plan 27,000); top 72,142 placed after routing in the second pass (13,430 taps; 101,970 fill cells not counted; plan 14,000; first pass 72,789); whole design 430,974 placed cells with taps; 24 SRAMs | part-signoff-3, top-final-3 |
-| Kit update ECO | every target met, <= 10% cells changed | not started | -- |
+| Target | Required | Frozen design | After the kit update ECO | Run |
+|---|---|---|---|---|
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +64.7 ps routed and extracted (sign-off; worst path the `rq_valid` input behind a hold delay cell). Top, second pass, routed and extracted: **-264.2 ps** on registers and -538.5 ps on outputs in sign-off (func, SS; 802 of 19,796 endpoints; worst a render ready input into a crossbar clock gate enable, and `rd_rec_data[4]` through one 627 ps route), -566.6 ps in flat timing. First pass: -260.3 ps (sign-off), -307.5 ps (flat). Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -355.5 ps at the second pass's placement, -216.9 ps after its tree (flow, placement parasitics) | partition **+50.4 ps** (sign-off with the updated extraction). Top: repair on placement estimates and the updated RC took the flow's -616.1 ps to -261.1 ps; not routed, not signed off | part-signoff-4, top-signoff-3 and flat-4 (runs/swb_top_final_2.rst), top-signoff-2, flat-3, top-place-9, top-place-28, top-cts-15; part-eco-signoff-1 |
+| Hold at FF and SS | slack >= 0 | partition +5.0 ps (sign-off); top, second pass: **-236.5 ps** at FF and -185.3 ps at SS in sign-off (2,016 and 465 of 19,782 endpoints; worst a scan link from a crossbar skid register to a port register, whose routed clock is among the latest), -241.4 ps at FF in flat timing; first pass -491.6 ps (SS); +14.9 ps after the second pass's tree on placement parasitics (352 hold buffers) | partition +10.1 ps at FF, +22.0 ps at SS. Top: -156.6 ps at FF after repair (flow); not routed, not signed off | part-signoff-3, top-signoff-3, flat-4, top-signoff-2, top-cts-15 |
+| Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | same SDC | top-place-3 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); top: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain; the two reset synchronizers' 4 flops (`DFFASRHQNx1`, no scan twin) stay off the chains behind the `test_mode` reset bypass, as the specification states, and both the chain script and check-scan allow exactly those; the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges) | partition shift mode passes sign-off (+3,784 ps). Scan shift of the ECO netlists not run | part-signoff-3, part-final-5, scan-top-1, scan-top-2, scan-top-3 (1,334 s), checks-5 |
+| Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
+| Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | same SDCs | CI run of 81f7668 |
+| Partition utilization, aspect | 54%, 1.6:1 | 58.7% on the final database by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; 49.6% at placement, held by CI to the band's top); the earlier measure, all cells and SRAMs over the whole core, read 64.7% of the same cells; die 1.586 (core 1.599) | 58.7%, die 1.586 (check-floorplan on the ECO partition) | part-final-5, checks-5, checks-2 |
+| Top channels | <= 12 um | 11.664 to 11.880 um on the finished top (`make checks`), both passes | same floorplan; not measured on an ECO database | checks-2, checks-4 |
+| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`): partition 4.22% of logic cells, top 5.38%, whole design 4.38% (second pass; first pass top 4.69%, whole 4.29%) | not measured (the top ECO is unfinished) | checks-4, checks-2 |
+| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **374.6 ps** at SS (core_clk latency 722.2 to 1,096.8 ps) and 334.0 ps at FF, in the second pass (first pass 613.3 and 547.7 ps). The tree balanced all core registers within 70 ps on placement parasitics (`top-cts-15`); after routing, the crossbar gates' local trees zig-zag across the columns, because legalization moved their buffers off the partitions into channels up to about 100 um away | partition alone 50.3 ps at its flops. Flat timing not run (the top ECO is unfinished) | part-signoff-1, flat-4, flat-3, top-cts-15 |
+| Idle power | <= 15% of full load | 5.85% over the whole design on the final netlists (5.688 of 97.160 mW, standard cells, typical; partitions 0.81%, top 26.27% from its ungated registers); 4.01% earlier with the placed top | not measured on the ECO netlists | checks-3, checks-1 |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%); top 1.90% on the worse rail in the second pass (first pass 1.50% VDD, 1.94% VSS), sign-off's static analysis fed at the 21 M9 pin shapes of each rail | partition 0.37%. Top not measured | part-signoff-3, top-signoff-3, top-signoff-2 |
+| Request to first record | <= 11 cycles | 10 (the request router's port register took one spare cycle) | same RTL; the partition ECO's gate-level bench gives 10 | bench at c9cd747 |
+| Input rate | one figure per cycle | in_rate_pct 100 | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
+| Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
+| Testbench strength | 26 of 30 and 14 of 20 mutants | top 29 of 30, 18 of 20 (mutants-3); partition 100% and 85% | same RTL and bench; partition mutants 100% and 90% in part-eco-signoff-1 | mutants-3 at c9cd747, part-signoff-1 |
+| Coverage | 90% of lines and branches | whole design from the top bench 99.6% of lines, 99.2% of branches (repeated by cov-top-2, 144 s; CI runs it from commit `57b382b` on); partition run 99.4% and 98.9% | same RTL; partition 99.4% and 99.0% in part-eco-signoff-1 | cov-top-1 at f03a3ba, cov-top-2 at 80c8901, part-signoff-1 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,854 placed after routing (plan 27,000); top 72,142 placed after routing in the second pass (13,430 taps; 101,970 fill cells not counted; plan 14,000; first pass 72,789); whole design 430,974 placed cells with taps; 24 SRAMs | partition 44,918 placed (64 added). Top: about 919 added by the repair (log count) | part-signoff-3, top-final-3 |
+| Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition: 0 banned, 65 of 44,854 cells changed (0.145%), macros, outline and ports unchanged, `SIGNOFF PASS`. Top: 0 banned in the frozen database; the repair changed about 2,430 of 58,712 cells (about 4%, counted from the log); the database is unfinished, so the script has no figure | eco-changes-1, part-eco-signoff-1, eco-top-3 |
 
 The cell counts are above the plan's estimates because the partition holds
 about 9,700 flops where the plan counted 5,200, and the crossbar's record
@@ -87,7 +84,12 @@ off. `make model` also needs Debian's `rumur`.
 | `make part-cts`, `make part-route`, `make part-final` | the partition's tree, routing, and the finishing stage (repair on the routed database, report, GDS) |
 | `make top-abstract` | the partition's LEF and timing views (slow, typical, fast, one session each) from its most advanced database |
 | `make part-signoff` | `signoff run signoff/swb_part.toml` on the finished partition |
-| `make signoff` | the full rebuild of both levels to GDS, recorded sign-off runs of both, then `make checks` and `make sim-checks`; it fails at the end if any of them failed |
+| `make signoff` | the full rebuild of both levels to GDS, recorded sign-off runs of both, then `make checks` and `make sim-checks`, then the kit update's ECO of both levels with their sign-off runs, `make eco-changes`, `make eco-checks` and `make eco-sim-checks`; it fails at the end if any of them failed |
+| `make kit-update` | the kit release applied by `scripts/kit_update.py` to run-time copies under `build/kit/asap7` (exclusions, layer RC, extraction rules) |
+| `make eco-part`, `make eco-top` | the kit update's ECO of each level from its frozen final database (`eco/`), with the partition's views for the top (`make eco-part-abstract`) |
+| `make eco-changes` | `scripts/eco_changes.py` at each level: banned instances, cells added, removed, resized or moved against the frozen database (at most 10%), macros, outline and ports |
+| `make eco-checks`, `make eco-sim-checks` | the target checks, scan shift and flat timing on the ECO databases |
+| `make views`, `make views-frozen`, `make views-eco` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode) under `build/views`, never committed |
 | `make checks` | the project's own target scripts on the final databases: SLVT share, partition utilization and aspect, top channels, scan chains, idle power |
 | `make model` | the Murphi protocol models, outside CI |
 | `make reset-check` | four-state simulation of the RTL in Icarus: no control output unknown from the second edge of each reset to 100 cycles after release |
@@ -117,46 +119,41 @@ inputs changes.
 
 ## Open items
 
-- Top clock after routing (second pass, runs/swb_top_final_2.rst): the
-  first pass's local clock nets spanned up to 480 um (900 um of routed wire
-  for eight buffers). The local trees are now halved geometrically, which
-  brought flat skew from 613.3 to 374.6 ps at SS and hold repair from 8,329
-  to 352 buffers, but the halves' buffers land on partitions and
-  legalization moves them up to about 100 um into a channel, so branches
-  zig-zag across the columns. Sign-off: port skew 270 ps, clock slew 181 ps
-  at TT. Next: build the crossbar gates' trees channel by channel, with no
-  buffer whose group spans a partition, and balance on routed parasitics.
-- Top setup: -264.2 ps on registers (render ready inputs into the
-  crossbar's clock gate enables) and -538.5 ps on outputs (one repair
-  buffer's 627 ps route through the congested area) in sign-off; the top
-  placement goal (-56 ps) was missed at -80.7 ps (top-place-9) after four
-  different changes.
-- Top routing: the second pass's global route left 24,013 tracks of overflow
-  (first pass 17,938; 14,800 on M7 over the third and fourth columns), and
-  the detailed route, stopped after iteration 12, left 160 markers, 97 of
-  them at the second gap's spine crossing and 20 over partition 7; sign-off
-  finds 161 and its LVS 7 shorts (first pass 222 and 33).
-- Sign-off's DRC of the top GDS has not run on the second pass (stopped for
-  time). On the first pass (4,924 s) it found 41,401 V6 spacing faults in the
-  top grid's via arrays, whose M2 to M7 connection now has a cut pitch of
-  0.078 um, and the routing markers' faults.
-- Idle power (5.85%) was measured on the first pass's top database
-  (checks-3), not yet on the second; SLVT, channels, scan and floorplan
-  checks ran on both (checks-4).
-- Top scan: 4 flops without scan (the reset synchronizers); the chain check
-  fails on them.
-- The partition's flow SDC times `scan_en` and `test_mode` at the mission
-  period in the flow's own mode (the top's did until commit `d6f814b`), so
-  its repair buffered those trees for 1.1 ns; that adds to its utilization.
-  A rebuild with the same bound has not been run.
-- The partition's view leaves M6 open where the routed partition has no
-  shapes, so a partition change that adds M6 wires (the kit update's ECO
-  too) needs a new view and the top's routes over it checked again.
-- The finished partition is above the utilization band (64.7% against 50 to
-  62%) because of its hold and repair cells. Its setup margin is +64.7 ps,
-  on the `rq_valid` input behind a hold delay cell (runs/swb_part_final_2.rst).
+- Top routing (runs/swb_top_final_2.rst, and the specification's east end
+  wire budget, run budget-1): the second pass's global route left 24,013
+  tracks of overflow, and the detailed route 160 markers; sign-off finds 161
+  markers and 7 LVS shorts. The crossbar as fenced needs 111 to 135% of the
+  adjusted tracks in the channels over the fourth column and in the third
+  gap. The specification's revision (record path by row) closes at 75% only
+  with a 40 um M6 band reserved in the partition over the fourth column, and
+  is not yet in RTL or layout.
+- Top clock: flat skew 374.6 ps at SS and 334.0 ps at FF (flat-4), port skew
+  270 ps and clock slew 181 ps in sign-off. The revision's balanced trunk
+  and per-segment gates replace the local trees; not implemented.
+- Top setup -264.2 ps on registers and -538.5 ps on outputs, hold -236.5 ps
+  at FF (top-signoff-3). The revision registers the render inputs before any
+  gate enable and launches root gate enables from beside each gate; not
+  implemented.
+- Sign-off's DRC of the top GDS has not run on the second pass. On the first
+  pass it found 41,401 V6 spacing faults in the top grid's via arrays, whose
+  M2 to M7 connection now has a 0.078 um cut pitch.
+- Idle power was measured on the first pass's netlists (5.85%, checks-3),
+  not yet on the second pass's or on the ECO's.
+- The top's kit update ECO (eco-top-3, from top-final-3) did not finish in the
+  session: its repair ran, but the incremental global route of 11,635 nets
+  in the congested top was still running after an hour. Its change count,
+  flat skew and sign-off have no figure. An earlier attempt (eco-top-1) failed
+  at the placement check because the legalization locked the resized cells,
+  which is fixed. The repair figures are in runs/kit_update_eco_1.rst.
+- The partition's ECO ran with the stage script of commit `d98c1c6`; the
+  script has since changed its locking of resized cells and its global route
+  settings, and the partition's ECO has not been run again with them.
+- The partition's ECO added 22 M6 obstruction shapes to the partition's view
+  (13 removed), and the top's ECO routes over the partitions against the
+  frozen view. The top's flat DRC of the ECO GDS would show any conflict; it
+  has not run.
 - Partition: two control mutants survive that the top bench cannot reach (a
   partition-internal busy term, and a staging-word write that nothing reads).
-- The partition's planned size (27,000 cells) and the top's (14,000) are far
-  below what the RTL needs; the locked size settings are twice the estimates.
-- The kit update and its ECO.
+- The requirements' cell estimates (27,000 a partition, 14,000 at the top)
+  are far below what the RTL needs; the specification carries the corrected
+  plan (about 39,000 and 37,000) and the locked size settings are twice it.
