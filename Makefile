@@ -74,7 +74,7 @@ part-picture: part-place
 PART_BACK_ORFS = $(PART_ORFS) SKIP_REPORT_METRICS=1
 PART_BACK_SETTINGS = $(PART_SETTINGS) SKIP_REPORT_METRICS=1
 
-CTS_INPUTS = $(PART_WORK)/stamps/place $(wildcard flow/cts/*.tcl) flow/sdc/swb_part.sdc \
+CTS_INPUTS = $(PART_WORK)/stamps/place $(wildcard flow/cts/*.tcl) flow/scan/stitch_scan_chains.tcl flow/sdc/swb_part.sdc \
   '$(PART_CONFIG)@CLOCK TREE$(comma)REPAIR'
 ROUTE_INPUTS = $(PART_WORK)/stamps/cts flow/route/fastroute.tcl flow/route/clear_markers.tcl \
   $(PART_CONFIG)@ROUTING$(comma)REPAIR

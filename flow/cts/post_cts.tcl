@@ -67,6 +67,12 @@ foreach ram_name $::ram_clock_pins {
   utl::info FLW 943 "$ram_name clk joins [$net getName] from [$buffer getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away."
 }
 
+# SCAN CHAINS
+# Placement stitched the chains by clock gate. With the tree built, they are
+# stitched again by leaf buffer, so that a link crosses a leaf only where a
+# group or a chain ends.
+source [file join [file dirname [file normalize [info script]]] .. scan stitch_scan_chains.tcl]
+
 # CONSTRAINTS
 # The stage read its SDC with ideal clocks. Sourcing it again with the tree
 # built propagates the clock and moves the port budgets to the mean arrival.
@@ -80,6 +86,9 @@ source $::env(SWB_PART_SDC)
 # repair, 6,701 fix every endpoint to the margin.
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 estimate_parasitics -placement
+# The chains stitched above have not had the slew and capacitance repair that
+# placement gave the first stitch.
+repair_design_helper
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -58,5 +58,15 @@ set_output_delay {*}$outside -min 0 [get_ports {rec_valid rec_data* rec_last rec
 # SCAN
 set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+if {$mode eq "flow"} {
+  # The flow's own mode timed scan_en at the mission period, so setup repair
+  # buffered its tree to every scan flop and clock gate for 1.1 ns. No sign-off
+  # mode has that path: func holds scan_en at 0 by case analysis, and shift
+  # holds it at 1 and times the links against the 10 ns period, 60% of which
+  # is left after the 40% input budget. This bound gives the flow that shift
+  # requirement; hold is unchanged, so shift paths still get hold repair.
+  # test_mode drives nothing inside the partition and is bounded alike.
+  set_max_delay [expr {0.60 * 10000.0}] -from [get_ports {scan_en test_mode}]
+}
 set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
