@@ -488,6 +488,26 @@ standard-cell and macro area of the level.
      - 0 router markers
      - 7,190 (cells), 65.2%
      - `swb_top_grt_2.rst`
+   * - part-cts-6
+     - swb_part (f63b83a, chains in clock tree order, 6 threads)
+     - synthesis to clock tree
+     - +183.1 placed, +26.0 after the tree (flow)
+     - 0
+     - +9.6 after the tree (flow), 1,071 delay cells
+     - --
+     - --
+     - 6,599 (cells), 60.9%
+     - `swb_part_scan_order.rst`
+   * - part-final-6
+     - swb_part (f63b83a, part-cts-6)
+     - routed, finished, GDS
+     - +54.7 (flow)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 router markers
+     - 6,618 (cells), 61.0% routed
+     - `swb_part_scan_order.rst`
    * - top-place-16
      - swb_top (21a9d7c, partition tree views)
      - placement; probe top-grt-7 (placement alone, 10 extra iterations)
