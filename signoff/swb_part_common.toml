@@ -54,7 +54,7 @@ load_ff = 5
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
-reason = "the flops are swapped for muxed-D scan flops after floorplan, the chains are stitched after global placement, and every clock gate test enable is joined to scan_en"
+reason = "the flops are swapped for muxed-D scan flops after floorplan, the chains are stitched after global placement and again after the clock tree, and every clock gate test enable is joined to scan_en"
 
 # STRUCTURE
 [[allow]]
