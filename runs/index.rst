@@ -1038,6 +1038,26 @@ standard-cell and macro area of the level.
      - 0
      - 7,196 cells + 2,809 macros
      - `kit_update_eco_1.rst`
+   * - checks-6
+     - swb_part (part-final-5), swb_top (top-final-3)
+     - idle power on the second pass's final netlists (make check-idle-power)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - idle share 5.85% (5.688 of 97.260 mW)
+     - `kit_update_eco_1.rst`
+   * - eco-top-3
+     - swb_top (top-final-3, 63ea8e0)
+     - kit update ECO: repair and legalization as eco-top-2, incremental global route of 11,635 nets not finished in the session
+     - -261.1 (flow, after repair)
+     - -84,548
+     - -156.6
+     - --
+     - --
+     - about 2,430 cells changed (log)
+     - `kit_update_eco_1.rst`
    * - eco-top-1
      - swb_top (top-final-3, d98c1c6)
      - kit update ECO: failed at the placement check (resized cells locked, 300 overlaps)

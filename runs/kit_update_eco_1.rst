@@ -146,11 +146,36 @@ finished database.
   were stopped, so the top's ECO has no routed database, change count, flat
   timing or sign-off. The frozen route's full global route took 1,016 s.
 
+Other runs beside the ECO
+-------------------------
+
+- ``checks-5``: ``make check-floorplan`` with utilization measured by the
+  specification's rule gives 58.7% on ``part-final-5`` (49.6% on its placed
+  database); the earlier measure read 64.7% of the same cells. The check
+  fails with the target set to 40% and with the row halo set to 0.
+  ``make check-scan`` passes 11 of 11 items, the four reset synchronizer flops
+  allowed by name from the RTL hierarchy.
+- ``scan-top-3``: ``make scan-top`` on ``top-final-3`` passes in 1,334 s (214
+  chains, 86,494 flops, 31,206 bits matched over 549 edges), and the chain
+  script now passes too. It fails on a database copy with one extra flop
+  without scan, and on an RTL copy in which the synchronizer module is
+  renamed.
+- ``checks-6``: ``make check-idle-power`` on the second pass's netlists
+  (``top-final-3`` with ``part-final-5``): 5.85% of full load (5.688 of
+  97.260 mW), within 15%.
+- ``views-1``: ``make views-frozen NUM_CORES=2`` wrote all 22 views of both
+  levels in 21.5 minutes. Read back in OpenSTA and OpenROAD, the views give
+  the top's setup -540.2 ps (sign-off -538.5 ps) and hold -236.5 ps at FF,
+  and the partition's setup +60.9 ps (sign-off +64.7 ps).
+
 What was not run
 ----------------
 
 - The top's ECO past its global route, ``swb_top_eco`` sign-off,
+  ``make views-eco``,
   ``make eco-changes`` at the top, ``make eco-checks`` and
   ``make eco-sim-checks`` (flat skew, scan shift, SLVT, channels and idle
-  power on the ECO databases), and ``make views-eco``.
-- The partition's ECO with the current stage script (see above).
+  power on the ECO databases).
+- The partition's ECO with the current stage script (see above), and both
+  levels' ECO from ``part-final-6``, the partition that ``part-signoff-5``
+  signed off after these runs.

@@ -18,7 +18,12 @@ The design is **not signed off**, and this is not a release. What stands:
   `c9cd747`, with the outlines of the specification's RTL freeze section) and
   the testbench.
 - The partition is placed, routed, finished and signed off (`SIGNOFF PASS`,
-  part-signoff-3 and -4, on part-final-5).
+  part-signoff-5 on part-final-6, runs/swb_part_scan_order.rst). Its scan
+  chains now follow the clock tree, which cut its hold delay cells from 6,702
+  to 1,115 and its utilization from 58.7% to 54.1%. The top's second pass
+  and the kit update's ECO below were built on the earlier signed-off
+  partition (part-final-5, part-signoff-3 and -4); the top has not been
+  placed again on the new partition's views.
 - The kit update (xp33 inverters and SLVT clock gates banned, M1 to M7
   capacitance up 10%) is applied by `scripts/kit_update.py`, and the
   partition's ECO on part-final-5 is signed off with the updated extraction
@@ -34,8 +39,9 @@ The design is **not signed off**, and this is not a release. What stands:
   layout implements it yet. Its east end wire budget closes at 75% only with
   a 40 um M6 band reserved over the fourth column.
 
-Partition figures come from runs on the RTL of commit `872431e` and the flow
-of commit `559d2dc`. The top's second pass ran on commits `b25ffef` and
+Partition figures come from runs on the RTL of commit `872431e` (unchanged
+since) and the flow of commit `f63b83a` (part-final-6, part-signoff-5), or of
+commit `559d2dc` where they name part-final-5. The top's second pass ran on commits `b25ffef` and
 `0ea4ee0`. The kit update and ECO ran on commits `d98c1c6` to `63ea8e0`. Run
 records in `runs/` name their own commits.
 
@@ -43,30 +49,31 @@ records in `runs/` name their own commits.
 
 | Target | Required | Frozen design | After the kit update ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +64.7 ps routed and extracted (sign-off; worst path the `rq_valid` input behind a hold delay cell). Top, second pass, routed and extracted: **-264.2 ps** on registers and -538.5 ps on outputs in sign-off (func, SS; 802 of 19,796 endpoints; worst a render ready input into a crossbar clock gate enable, and `rd_rec_data[4]` through one 627 ps route), -566.6 ps in flat timing. First pass: -260.3 ps (sign-off), -307.5 ps (flat). Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -355.5 ps at the second pass's placement, -216.9 ps after its tree (flow, placement parasitics) | partition **+50.4 ps** (sign-off with the updated extraction). Top: repair on placement estimates and the updated RC took the flow's -616.1 ps to -261.1 ps; not routed, not signed off | part-signoff-4, top-signoff-3 and flat-4 (runs/swb_top_final_2.rst), top-signoff-2, flat-3, top-place-9, top-place-28, top-cts-15; part-eco-signoff-1 |
-| Hold at FF and SS | slack >= 0 | partition +5.0 ps (sign-off); top, second pass: **-236.5 ps** at FF and -185.3 ps at SS in sign-off (2,016 and 465 of 19,782 endpoints; worst a scan link from a crossbar skid register to a port register, whose routed clock is among the latest), -241.4 ps at FF in flat timing; first pass -491.6 ps (SS); +14.9 ps after the second pass's tree on placement parasitics (352 hold buffers) | partition +10.1 ps at FF, +22.0 ps at SS. Top: -156.6 ps at FF after repair (flow); not routed, not signed off | part-signoff-3, top-signoff-3, flat-4, top-signoff-2, top-cts-15 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (sign-off, part-signoff-5; +64.7 ps on part-final-5). Top, second pass, routed and extracted: **-264.2 ps** on registers and -538.5 ps on outputs in sign-off (func, SS; 802 of 19,796 endpoints; worst a render ready input into a crossbar clock gate enable, and `rd_rec_data[4]` through one 627 ps route), -566.6 ps in flat timing. First pass: -260.3 ps (sign-off), -307.5 ps (flat). Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -355.5 ps at the second pass's placement, -216.9 ps after its tree (flow, placement parasitics) | partition **+50.4 ps** (sign-off with the updated extraction). Top: repair on placement estimates and the updated RC took the flow's -616.1 ps to -261.1 ps; not routed, not signed off | part-signoff-4, top-signoff-3 and flat-4 (runs/swb_top_final_2.rst), top-signoff-2, flat-3, top-place-9, top-place-28, top-cts-15; part-eco-signoff-1 |
+| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5; +5.0 ps on part-final-5); top, second pass: **-236.5 ps** at FF and -185.3 ps at SS in sign-off (2,016 and 465 of 19,782 endpoints; worst a scan link from a crossbar skid register to a port register, whose routed clock is among the latest), -241.4 ps at FF in flat timing; first pass -491.6 ps (SS); +14.9 ps after the second pass's tree on placement parasitics (352 hold buffers) | partition +10.1 ps at FF, +22.0 ps at SS. Top: -156.6 ps at FF after repair (flow); not routed, not signed off | part-signoff-3, top-signoff-3, flat-4, top-signoff-2, top-cts-15 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | same SDC | top-place-3 |
 | Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); top: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain; the two reset synchronizers' 4 flops (`DFFASRHQNx1`, no scan twin) stay off the chains behind the `test_mode` reset bypass, as the specification states, and both the chain script and check-scan allow exactly those; the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges) | partition shift mode passes sign-off (+3,784 ps). Scan shift of the ECO netlists not run | part-signoff-3, part-final-5, scan-top-1, scan-top-2, scan-top-3 (1,334 s), checks-5 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | same SDCs | CI run of 81f7668 |
-| Partition utilization, aspect | 54%, 1.6:1 | 58.7% on the final database by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; 49.6% at placement, held by CI to the band's top); the earlier measure, all cells and SRAMs over the whole core, read 64.7% of the same cells; die 1.586 (core 1.599) | 58.7%, die 1.586 (check-floorplan on the ECO partition) | part-final-5, checks-5, checks-2 |
+| Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 58.7%, die 1.586 (check-floorplan on the ECO partition) | part-final-6, part-final-5, checks-5, checks-2 |
 | Top channels | <= 12 um | 11.664 to 11.880 um on the finished top (`make checks`), both passes | same floorplan; not measured on an ECO database | checks-2, checks-4 |
 | SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`): partition 4.22% of logic cells, top 5.38%, whole design 4.38% (second pass; first pass top 4.69%, whole 4.29%) | not measured (the top ECO is unfinished) | checks-4, checks-2 |
 | Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **374.6 ps** at SS (core_clk latency 722.2 to 1,096.8 ps) and 334.0 ps at FF, in the second pass (first pass 613.3 and 547.7 ps). The tree balanced all core registers within 70 ps on placement parasitics (`top-cts-15`); after routing, the crossbar gates' local trees zig-zag across the columns, because legalization moved their buffers off the partitions into channels up to about 100 um away | partition alone 50.3 ps at its flops. Flat timing not run (the top ECO is unfinished) | part-signoff-1, flat-4, flat-3, top-cts-15 |
-| Idle power | <= 15% of full load | 5.85% over the whole design on the final netlists (5.688 of 97.160 mW, standard cells, typical; partitions 0.81%, top 26.27% from its ungated registers); 4.01% earlier with the placed top | not measured on the ECO netlists | checks-3, checks-1 |
+| Idle power | <= 15% of full load | 5.85% over the whole design on the second pass's final netlists (5.688 of 97.260 mW, top-final-3 with part-final-5, checks-6); the same share on the first pass's (5.688 of 97.160 mW, standard cells, typical; partitions 0.81%, top 26.27% from its ungated registers); 4.01% earlier with the placed top | not measured on the ECO netlists | checks-6, checks-3, checks-1 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%); top 1.90% on the worse rail in the second pass (first pass 1.50% VDD, 1.94% VSS), sign-off's static analysis fed at the 21 M9 pin shapes of each rail | partition 0.37%. Top not measured | part-signoff-3, top-signoff-3, top-signoff-2 |
 | Request to first record | <= 11 cycles | 10 (the request router's port register took one spare cycle) | same RTL; the partition ECO's gate-level bench gives 10 | bench at c9cd747 |
 | Input rate | one figure per cycle | in_rate_pct 100 | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
 | Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
 | Testbench strength | 26 of 30 and 14 of 20 mutants | top 29 of 30, 18 of 20 (mutants-3); partition 100% and 85% | same RTL and bench; partition mutants 100% and 90% in part-eco-signoff-1 | mutants-3 at c9cd747, part-signoff-1 |
 | Coverage | 90% of lines and branches | whole design from the top bench 99.6% of lines, 99.2% of branches (repeated by cov-top-2, 144 s; CI runs it from commit `57b382b` on); partition run 99.4% and 98.9% | same RTL; partition 99.4% and 99.0% in part-eco-signoff-1 | cov-top-1 at f03a3ba, cov-top-2 at 80c8901, part-signoff-1 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 44,854 placed after routing (plan 27,000); top 72,142 placed after routing in the second pass (13,430 taps; 101,970 fill cells not counted; plan 14,000; first pass 72,789); whole design 430,974 placed cells with taps; 24 SRAMs | partition 44,918 placed (64 added). Top: about 919 added by the repair (log count) | part-signoff-3, top-final-3 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing in part-final-6 (44,854 in part-final-5; plan 27,000, corrected plan 39,000); top 72,142 placed after routing in the second pass (13,430 taps; 101,970 fill cells not counted; plan 14,000; first pass 72,789); whole design 430,974 placed cells with taps; 24 SRAMs | partition 44,918 placed (64 added). Top: about 919 added by the repair (log count) | part-signoff-3, top-final-3 |
 | Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition: 0 banned, 65 of 44,854 cells changed (0.145%), macros, outline and ports unchanged, `SIGNOFF PASS`. Top: 0 banned in the frozen database; the repair changed about 2,430 of 58,712 cells (about 4%, counted from the log); the database is unfinished, so the script has no figure | eco-changes-1, part-eco-signoff-1, eco-top-3 |
 
 The cell counts are above the plan's estimates because the partition holds
 about 9,700 flops where the plan counted 5,200, and the crossbar's record
 buffers alone are 3,264 flops. Hold repair after the partition's tree added
-6,681 delay cells, most of them on scan links. Nothing was cut or padded to
+6,681 delay cells in part-final-5, most of them on scan links, and 1,115 in
+part-final-6, whose chains follow the clock tree. Nothing was cut or padded to
 meet the estimate.
 
 ## Building and testing
@@ -137,14 +144,17 @@ inputs changes.
 - Sign-off's DRC of the top GDS has not run on the second pass. On the first
   pass it found 41,401 V6 spacing faults in the top grid's via arrays, whose
   M2 to M7 connection now has a 0.078 um cut pitch.
-- Idle power was measured on the first pass's netlists (5.85%, checks-3),
-  not yet on the second pass's or on the ECO's.
+- Idle power was measured on the second pass's netlists (5.85%, checks-6),
+  not yet on the ECO's or on part-final-6.
 - The top's kit update ECO (eco-top-3, from top-final-3) did not finish in the
   session: its repair ran, but the incremental global route of 11,635 nets
   in the congested top was still running after an hour. Its change count,
   flat skew and sign-off have no figure. An earlier attempt (eco-top-1) failed
   at the placement check because the legalization locked the resized cells,
   which is fixed. The repair figures are in runs/kit_update_eco_1.rst.
+- The kit update's ECO ran on part-final-5, the partition signed off before
+  part-final-6, and the top's second pass uses part-final-5's views. Both
+  need to run again on part-final-6.
 - The partition's ECO ran with the stage script of commit `d98c1c6`; the
   script has since changed its locking of resized cells and its global route
   settings, and the partition's ECO has not been run again with them.
