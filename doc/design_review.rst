@@ -55,8 +55,10 @@ First review
      - high
      - The synchronized reset is ORed into every gate enable. The reset length
        covers the pipeline into the partitions plus two cycles.
-     - ``resets`` (reset with partitions idle), gate-level simulation from
-       random starts, four-state simulation after reset
+     - ``resets`` (reset with partitions idle); the four-state simulation
+       after reset (``make reset-check``); the gate-level bench runs of
+       sign-off's gatesim check (part-signoff-5) start from unknown state,
+       not from random starts, and no run from random starts exists yet
    * - R5
      - After a core reset alone ``fig_tready`` rose before the configuration was
        reloaded, and after a fabric reset alone the core took the defaults.
@@ -85,13 +87,17 @@ First review
      - medium
      - Plan 88 x 141 um. The first synthesis fixes the outline.
      - first synthesis report and placed utilization from
-       ``scripts/check_floorplan.py``
+       ``scripts/check_floorplan.py`` (the outline of the RTL freeze; 54.1%
+       on part-final-6 by the specification's rule, checks in CI on the
+       placed partition)
    * - R9
      - The north channel carried 316 wires against about 330 usable tracks.
      - medium
      - Requests on the spine, broadcast trimmed, band sent per partition,
        record pins at the east end of the outer edge.
-     - top global route: overflow and track use per channel (runs/)
+     - top global route: overflow and track use per channel (top-grt-24,
+       24,013 tracks of overflow, and budget-1 for the east end); the north
+       channel still overflows, so the fault is open
    * - R10
      - A single-port bank cannot take two lanes' appends.
      - medium
@@ -112,13 +118,17 @@ First review
      - A tree balanced at SS drifts about 30 ps at FF.
      - low
      - Skew judged by flat timing at SS and FF.
-     - flat timing script at both corners (first full pass)
+     - flat timing script at both corners (flat-3 and flat-4: skew 374.6 ps
+       at SS and 334.0 ps at FF, failing)
    * - R14
      - An LVT clock gate is 21 to 39 ps slower than its SLVT twin, so the kit
        update moves gated branches.
      - low
      - The ECO rechecks skew and hold across the hierarchy.
-     - post-ECO flat timing and sign-off (kit update)
+     - post-ECO flat timing and sign-off (kit update): the partition's ECO
+       is signed off (part-eco-signoff-1, skew 50.3 ps); the top's ECO and
+       flat timing after it have not run. No SLVT clock gate was in either
+       frozen database, so the swap had nothing to move
 
 Second review
 -------------
