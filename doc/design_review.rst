@@ -56,9 +56,9 @@ First review
      - The synchronized reset is ORed into every gate enable. The reset length
        covers the pipeline into the partitions plus two cycles.
      - ``resets`` (reset with partitions idle); the four-state simulation
-       after reset (``make reset-check``); the gate-level bench runs of
-       sign-off's gatesim check (part-signoff-5) start from unknown state,
-       not from random starts, and no run from random starts exists yet
+       after reset (``make reset-check``); gate-level bench runs in
+       sign-off's gatesim check (part-signoff-5); no gate-level run from
+       random starts exists yet
    * - R5
      - After a core reset alone ``fig_tready`` rose before the configuration was
        reloaded, and after a fabric reset alone the core took the defaults.
