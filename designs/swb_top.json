@@ -17,6 +17,7 @@
     "rtl/swb_regs.sv",
     "rtl/swb_req_route.sv",
     "rtl/swb_rst_sync.sv",
+    "rtl/swb_root_gate.sv",
     "rtl/swb_sram_256x128.sv",
     "rtl/swb_sram_256x64.sv",
     "rtl/swb_status.sv",
