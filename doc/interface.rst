@@ -20,9 +20,10 @@ fab_clk          in   1      fabric clock, 400 MHz, asynchronous to core_clk
 fab_rst_n        in   1      fabric reset, active low, asynchronous assert
 scan_en          in   1      scan shift enable, 0 in mission mode
 test_mode        in   1      bypasses the reset synchronizers, 0 in mission mode
-scan_in          in   214    chain inputs: 24 per partition (partition p uses 24p to
-                             24p+23), then 20 top core chains and 2 top fabric chains
-scan_out         out  214    chain outputs, same order
+scan_in          in   218    chain inputs: 24 per partition (partition p uses 24p to
+                             24p+23), then 24 top core chains (192 to 215) and 2 top
+                             fabric chains (216 and 217)
+scan_out         out  218    chain outputs, same order
 ===============  ===  =====  ==========================================================
 
 Figure stream (AXI4-Stream slave)

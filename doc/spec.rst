@@ -1368,11 +1368,10 @@ level.
 Open items
 ~~~~~~~~~~
 
-* The interface description gives ``scan_in`` and ``scan_out`` as 214 bits
-  with the top's chains at 192 to 213. It must change to 218 bits in the
-  order above, and with it the integration notes' chain numbers, the top's
-  RTL scan ports and the flow's count of top ``core_clk`` chains (24). None
-  of these has changed yet.
+* The interface description and the top's RTL scan ports give ``scan_in``
+  and ``scan_out`` as 218 bits in the order above. The integration notes'
+  chain numbers (214 bits, the top's chains at 192 to 213) and the flow's
+  count of top ``core_clk`` chains (24) have not changed yet.
 * The band is the partition's free M6. A partition change that adds M6
   wires there, the kit update's ECO included, needs the band's tracks
   checked again. The top's wires over the partition are not in the

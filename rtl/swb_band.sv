@@ -4,6 +4,8 @@ module swb_band
 (
   input  logic                              core_clk,
   input  logic                              rst,
+  input  logic                              reset_pipe_busy,   // any stage of the core reset pipeline
+  input  logic                              scan_en,
 
   // SWATH ALLOCATION
   input  logic                              fig_take_first,
@@ -24,7 +26,14 @@ module swb_band
   output logic [1:0]                        req_ready,
   output logic [1:0][PARTS-1:0][5:0]        req_starts,
   output logic [1:0][6:0]                   req_width,
-  input  logic [1:0]                        req_done
+  input  logic [1:0]                        req_done,
+
+  // ROOT GATE
+  input  logic                              requests_busy,
+  input  logic                              input_enable,
+  input  logic                              pend_take,
+  input  logic [PARTS-1:0]                  part_enable,
+  output logic                              gate_enable
 );
 
   localparam int SLOTS = MAP_SLOTS;
@@ -49,18 +58,36 @@ module swb_band
   logic [PARTS-1:0][BAND_W-1:0] next_band;
   logic [6:0]                   next_width;
 
+  // ROOT GATE
+  // The allocation (slot pointer, slot busy flags, map full flag, current map
+  // and slot maps) stays on core_clk, since it takes a first beat at the edge
+  // that accepts it. Everything else runs on the gated clock. The gate opens
+  // on the apply of a configuration, not on the pending set, which can wait a
+  // whole swath while the block is otherwise idle.
+  logic width_pending;
+  logic gated_clk;
+
+  swb_root_gate #(.TERMS(4)) u_gate (
+    .core_clk  (core_clk),
+    .rst       (reset_pipe_busy),
+    .scan_en   (scan_en),
+    .term      ({requests_busy, input_enable, pend_take | width_pending, |part_enable}),
+    .enable    (gate_enable),
+    .gated_clk (gated_clk)
+  );
+
   // REGISTERED PARTITION STATUS
   logic [PARTS-1:0]              loaded;
   logic [PARTS-1:0][COUNT_W-1:0] loaded_count;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst)
       loaded <= '0;
     else
       loaded <= st_loaded;
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int p = 0; p < PARTS; p++) begin
       if (st_loaded[p])
         loaded_count[p] <= st_count[p];
@@ -88,21 +115,28 @@ module swb_band
   always_ff @(posedge core_clk) begin
     if (rst) begin
       slot_busy <= '0;
+      alloc_slot <= '0;
+    end
+    else begin
+      slot_busy <= busy_next;
+      if (fig_take_first)
+        alloc_slot <= alloc_slot + SLOT_W'(1);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
       slot_loaded <= '0;
       slot_ready <= '0;
-      alloc_slot <= '0;
       fill_slot <= '0;
       request_upper <= '0;
       load_slot <= '0;
       swath_binned <= 1'b0;
     end
     else begin
-      slot_busy <= busy_next;
       slot_loaded <= loaded_next;
       slot_ready <= ready_next;
       swath_binned <= |(ready_next & ~slot_ready);
-      if (fig_take_first)
-        alloc_slot <= alloc_slot + SLOT_W'(1);
       if (ib_valid & ib_first)
         fill_slot <= fill_slot + SLOT_W'(1);
       request_upper <= request_upper ^ req_done;
@@ -117,7 +151,6 @@ module swb_band
   // late fig_take_first selects between the two candidate slots at the end.
   logic map_full_if_take;
   logic map_full_if_idle;
-  logic width_pending;
 
   assign map_full_if_take = busy_kept[alloc_slot + SLOT_W'(1)];
   assign map_full_if_idle = busy_kept[alloc_slot];
@@ -150,7 +183,7 @@ module swb_band
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst)
       swaths_ready <= '0;
     else
@@ -164,21 +197,21 @@ module swb_band
   logic [PARTS-1:0][COUNT_W-1:0]      occupancy;
   logic                               binned_parity;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int p = 0; p < PARTS; p++) begin
       if (loaded[p])
         parity_count[load_slot[p][0]][p] <= loaded_count[p];
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (ready_next[s] & ~slot_ready[s])
         binned_parity <= 1'(s % 2);
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst)
       occupancy <= '0;
     else if (swath_binned)
@@ -200,7 +233,7 @@ module swb_band
   logic [COUNT_W-1:0]      least_value;
   logic [PART_W-1:0]       least_index;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (occupancy[2*i+1] > occupancy[2*i]) begin
         most_value_1[i] <= occupancy[2*i+1];
@@ -221,7 +254,7 @@ module swb_band
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 2; i++) begin
       if (most_value_1[2*i+1] > most_value_1[2*i]) begin
         most_value_2[i] <= most_value_1[2*i+1];
@@ -242,7 +275,7 @@ module swb_band
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (most_value_2[1] > most_value_2[0]) begin
       most_value <= most_value_2[1];
       most_index <= most_index_2[1];
@@ -265,20 +298,27 @@ module swb_band
   logic              move_ok;
   logic [PART_W-1:0] move_from;
   logic [PART_W-1:0] move_to;
-  logic              allocated;   // the current map changed at the last edge
+  logic              allocated;   // the current map changed since move_ok was formed
 
-  always_ff @(posedge core_clk) begin
-    if (rst) begin
+  always_ff @(posedge gated_clk) begin
+    if (rst)
       move_ok <= 1'b0;
-      allocated <= 1'b0;
-    end
-    else begin
+    else
       move_ok <= applied_rebalance & current_valid & ({1'b0, most_value} > {least_value, 1'b0}) & (current_band[most_index][BAND_W-1:6] != 3'd0) & (current_band[least_index][BAND_W-1:6] != 3'd7);
-      allocated <= fig_take_first;
-    end
   end
 
+  // A first beat can change the current map while the gate is shut, and
+  // move_ok then still describes the old map. The flag stays set until the
+  // first gated edge that passes without a first beat, so no move is applied
+  // to a map that move_ok has not seen.
   always_ff @(posedge core_clk) begin
+    if (rst)
+      allocated <= 1'b0;
+    else
+      allocated <= fig_take_first | (allocated & ~gate_enable);
+  end
+
+  always_ff @(posedge gated_clk) begin
     move_from <= most_index;
     move_to <= least_index;
   end
@@ -291,7 +331,7 @@ module swb_band
   logic [PARTS-1:0][BAND_W-1:0] even_band;
   logic [6:0]                   even_width;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int p = 0; p < PARTS; p++) begin
       even_product[p] <= 6'(p) * 6'(applied_width[6:3]);
       even_extra[p] <= (3'(p) < applied_width[2:0]) ? 3'(p) : applied_width[2:0];
@@ -300,7 +340,7 @@ module swb_band
     even_source <= applied_width;
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int p = 0; p < PARTS; p++)
       even_band[p] <= {even_last[p], even_product[p] + 6'(even_extra[p])};
     even_width <= even_source;
@@ -332,7 +372,7 @@ module swb_band
 
   assign width_change = ~current_valid | (current_width != applied_width);
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       next_width <= '0;
     end

@@ -4,8 +4,11 @@ module swb_bcast
 (
   input  logic                              core_clk,
   input  logic                              rst,
+  input  logic                              reset_pipe_busy,   // any stage of the core reset pipeline
+  input  logic                              scan_en,
 
   // BEAT FROM THE INPUT STAGE
+  input  logic                              s4_valid,          // valid of the stage ahead of the beat
   input  logic                              ib_valid,
   input  logic [BC_FIG_W-1:0]               ib_fig,
   input  logic [5:0]                        ib_rows,
@@ -32,11 +35,15 @@ module swb_bcast
   input  logic                              accepted,
   output logic                              credit_ok,
   output logic [PARTS-1:0]                  credit_out,
-  output logic                              busy
+
+  // ROOT GATES
+  output logic [PARTS/2-1:0]                gate_enable
 );
 
   localparam int COLUMNS = PARTS / 2;
   localparam int CREDIT_W = $clog2(FIFO_DEPTH + 1);
+
+  logic [COLUMNS-1:0] column_clk;
 
   // SPINE STAGES
   // Stage k drives partitions k and k + COLUMNS. It keeps the bands of its own
@@ -90,14 +97,14 @@ module swb_bcast
       assign feed_band = stage[k-1].band[ENTRIES+1:2];
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge column_clk[k]) begin
       if (rst)
         valid <= 1'b0;
       else
         valid <= feed_valid;
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge column_clk[k]) begin
       if (feed_valid) begin
         fig <= feed_fig;
         rows <= feed_rows;
@@ -112,13 +119,13 @@ module swb_bcast
     if (k < COLUMNS - 1) begin : carry
       logic first;
 
-      always_ff @(posedge core_clk) begin
+      always_ff @(posedge column_clk[k]) begin
         if (feed_valid)
           first <= feed_first;
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge column_clk[k]) begin
       if (feed_valid & feed_first)
         band <= feed_band;
     end
@@ -137,6 +144,45 @@ module swb_bcast
       assign part_bc_band[P] = band[row];
     end
   end
+
+  // ROOT GATES
+  // A column's gate opens on the valid two registers upstream of its stage,
+  // so that it passes the edge at which the stage takes the beat.
+  swb_root_gate #(.TERMS(1)) u_gate_0 (
+    .core_clk  (core_clk),
+    .rst       (reset_pipe_busy),
+    .scan_en   (scan_en),
+    .term      (s4_valid),
+    .enable    (gate_enable[0]),
+    .gated_clk (column_clk[0])
+  );
+
+  swb_root_gate #(.TERMS(1)) u_gate_1 (
+    .core_clk  (core_clk),
+    .rst       (reset_pipe_busy),
+    .scan_en   (scan_en),
+    .term      (ib_valid),
+    .enable    (gate_enable[1]),
+    .gated_clk (column_clk[1])
+  );
+
+  swb_root_gate #(.TERMS(1)) u_gate_2 (
+    .core_clk  (core_clk),
+    .rst       (reset_pipe_busy),
+    .scan_en   (scan_en),
+    .term      (stage[0].valid),
+    .enable    (gate_enable[2]),
+    .gated_clk (column_clk[2])
+  );
+
+  swb_root_gate #(.TERMS(1)) u_gate_3 (
+    .core_clk  (core_clk),
+    .rst       (reset_pipe_busy),
+    .scan_en   (scan_en),
+    .term      (stage[1].valid),
+    .enable    (gate_enable[3]),
+    .gated_clk (column_clk[3])
+  );
 
   // REFUNDS
   // Every accepted beat takes a credit from all partitions, but a partition
@@ -210,13 +256,7 @@ module swb_bcast
     end
   end
 
-  // ACTIVITY
-  always_comb begin
-    busy = ib_valid;
-    for (int k = 0; k < COLUMNS; k++)
-      busy |= part_bc_valid[k];
-  end
-
+  // CREDITS OUT
   always_comb begin
     for (int p = 0; p < PARTS; p++)
       credit_out[p] = credit_return[p] | refund[p] | (credit_count[p] != CREDIT_W'(FIFO_DEPTH));

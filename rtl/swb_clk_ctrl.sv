@@ -1,4 +1,4 @@
-// Root clock gate enables for the partitions, the broadcast pipeline and the crossbar.
+// Wake register and the partitions' root clock gates.
 module swb_clk_ctrl
   import swb_pkg::*;
 (
@@ -7,102 +7,121 @@ module swb_clk_ctrl
   input  logic              scan_en,
 
   // ACTIVITY
-  input  logic              fig_take,
-  input  logic              accepted,
-  input  logic              bcast_busy,
-  input  logic [PARTS-1:0]  fig_credit_out,
+  input  logic              requests_busy,   // a port register valid or a request outstanding
   input  logic [PARTS-1:0]  part_busy,
-  input  logic [PARTS-1:0]  request_credit_out,
-  input  logic [PARTS-1:0]  record_busy,
-  input  logic              request_busy,    // render requests outstanding
+  input  logic [PARTS-1:0]  fig_credit_out,
+  input  logic [PARTS-1:0]  record_busy,     // record credits out in today's crossbar
 
-  // GATED CLOCKS
+  // ENABLES OF THE OTHER ROOT GATES
+  input  logic              input_enable,
+  input  logic [3:0]        bcast_enable,
+  input  logic              band_enable,
+
+  // WAKE AND GATED CLOCKS
+  output logic              wake,
+  output logic [PARTS-1:0]  part_enable,
   output logic [PARTS-1:0]  part_clk,
-  output logic              bcast_clk,
   output logic              xbar_clk,
   output logic              idle
 );
 
-  localparam int HOLD_CYCLES = 8;
-  localparam int HOLD_W = $clog2(HOLD_CYCLES + 1);
-
-  // GROUP ACTIVITY
-  // Every term is a register output, or a handshake that a register samples
-  // at the same edge, so the enable register rises before the first edge that
-  // the group needs. Render requests open every partition because the target
-  // partition is only known one cycle before the request reaches it.
-  logic [PARTS-1:0] part_active;
-  logic             bcast_active;
-  logic             xbar_active;
-
-  always_comb begin
-    for (int p = 0; p < PARTS; p++)
-      part_active[p] = rst | part_busy[p] | fig_credit_out[p] | request_credit_out[p] | record_busy[p] | request_busy;
-  end
-
-  // The input stage exports no valid for its inner stages. The hold of
-  // HOLD_CYCLES covers them, so it must stay above the input stage depth (5).
-  assign bcast_active = rst | fig_take | accepted | bcast_busy | (|fig_credit_out);
-  assign xbar_active = rst | request_busy | (|record_busy);
-
-  // HOLD COUNTERS AND ENABLE REGISTERS
-  logic [PARTS-1:0][HOLD_W-1:0] part_hold;
-  logic [HOLD_W-1:0]            bcast_hold;
-  logic [HOLD_W-1:0]            xbar_hold;
-  logic [PARTS-1:0]             part_enable;
-  logic                         bcast_enable;
-  logic                         xbar_enable;
-
+  // WAKE
   always_ff @(posedge core_clk) begin
-    for (int p = 0; p < PARTS; p++) begin
-      if (part_active[p])
-        part_hold[p] <= HOLD_W'(HOLD_CYCLES);
-      else if (part_hold[p] != '0)
-        part_hold[p] <= part_hold[p] - 1'b1;
-      part_enable[p] <= part_active[p] | (part_hold[p] != '0);
-    end
+    if (rst)
+      wake <= 1'b0;
+    else
+      wake <= requests_busy;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (bcast_active)
-      bcast_hold <= HOLD_W'(HOLD_CYCLES);
-    else if (bcast_hold != '0)
-      bcast_hold <= bcast_hold - 1'b1;
-    bcast_enable <= bcast_active | (bcast_hold != '0);
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (xbar_active)
-      xbar_hold <= HOLD_W'(HOLD_CYCLES);
-    else if (xbar_hold != '0)
-      xbar_hold <= xbar_hold - 1'b1;
-    xbar_enable <= xbar_active | (xbar_hold != '0);
-  end
-
-  assign idle = ~(|part_enable) & ~bcast_enable & ~xbar_enable;
-
-  // CLOCK GATES
-  for (genvar p = 0; p < PARTS; p++) begin : part_gate
-    swb_icg u_icg (
-      .clk         (core_clk),
-      .enable      (part_enable[p]),
-      .test_enable (scan_en),
-      .gated_clk   (part_clk[p])
-    );
-  end
-
-  swb_icg u_bcast_icg (
-    .clk         (core_clk),
-    .enable      (bcast_enable),
-    .test_enable (scan_en),
-    .gated_clk   (bcast_clk)
+  // PARTITION GATES
+  // Record and request credits are owed only to outstanding requests, so the
+  // wake covers them.
+  swb_root_gate #(.TERMS(3)) u_part_gate_0 (
+    .core_clk  (core_clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .term      ({wake, part_busy[0], fig_credit_out[0]}),
+    .enable    (part_enable[0]),
+    .gated_clk (part_clk[0])
   );
 
-  swb_icg u_xbar_icg (
-    .clk         (core_clk),
-    .enable      (xbar_enable),
-    .test_enable (scan_en),
-    .gated_clk   (xbar_clk)
+  swb_root_gate #(.TERMS(3)) u_part_gate_1 (
+    .core_clk  (core_clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .term      ({wake, part_busy[1], fig_credit_out[1]}),
+    .enable    (part_enable[1]),
+    .gated_clk (part_clk[1])
   );
+
+  swb_root_gate #(.TERMS(3)) u_part_gate_2 (
+    .core_clk  (core_clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .term      ({wake, part_busy[2], fig_credit_out[2]}),
+    .enable    (part_enable[2]),
+    .gated_clk (part_clk[2])
+  );
+
+  swb_root_gate #(.TERMS(3)) u_part_gate_3 (
+    .core_clk  (core_clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .term      ({wake, part_busy[3], fig_credit_out[3]}),
+    .enable    (part_enable[3]),
+    .gated_clk (part_clk[3])
+  );
+
+  swb_root_gate #(.TERMS(3)) u_part_gate_4 (
+    .core_clk  (core_clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .term      ({wake, part_busy[4], fig_credit_out[4]}),
+    .enable    (part_enable[4]),
+    .gated_clk (part_clk[4])
+  );
+
+  swb_root_gate #(.TERMS(3)) u_part_gate_5 (
+    .core_clk  (core_clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .term      ({wake, part_busy[5], fig_credit_out[5]}),
+    .enable    (part_enable[5]),
+    .gated_clk (part_clk[5])
+  );
+
+  swb_root_gate #(.TERMS(3)) u_part_gate_6 (
+    .core_clk  (core_clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .term      ({wake, part_busy[6], fig_credit_out[6]}),
+    .enable    (part_enable[6]),
+    .gated_clk (part_clk[6])
+  );
+
+  swb_root_gate #(.TERMS(3)) u_part_gate_7 (
+    .core_clk  (core_clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .term      ({wake, part_busy[7], fig_credit_out[7]}),
+    .enable    (part_enable[7]),
+    .gated_clk (part_clk[7])
+  );
+
+  // CROSSBAR GATE
+  // Today's single crossbar gate, until the row gates replace it.
+  logic xbar_enable;
+
+  swb_root_gate #(.TERMS(2)) u_xbar_gate (
+    .core_clk  (core_clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .term      ({requests_busy, |record_busy}),
+    .enable    (xbar_enable),
+    .gated_clk (xbar_clk)
+  );
+
+  // IDLE
+  assign idle = ~(|part_enable) & ~input_enable & ~(|bcast_enable) & ~band_enable & ~xbar_enable;
 
 endmodule

@@ -4,6 +4,8 @@ module swb_fig_in
 (
   input  logic                core_clk,
   input  logic                rst,
+  input  logic                reset_pipe_busy,   // any stage of the core reset pipeline
+  input  logic                scan_en,
 
   // FIGURE STREAM
   input  logic                fig_tvalid,
@@ -39,6 +41,10 @@ module swb_fig_in
   output logic                ib_first,
   output logic [3:0]          ib_halo,
   output logic [6:0]          ib_width,
+  output logic                s4_valid,          // valid of the stage ahead of the beat
+
+  // ROOT GATE
+  output logic                gate_enable,
 
   // REJECTED FIGURES
   output logic                reject,
@@ -195,6 +201,24 @@ module swb_fig_in
     end
   end
 
+  // ROOT GATE
+  // The input register and stage 1 stay on core_clk, because they take a beat
+  // at the edge that accepts it and at the next one, before the gate can open.
+  // So do the swath start flag and the applied configuration, which no term
+  // of this gate covers. Stage 2 onwards runs on the gated clock.
+  logic s2_valid;
+  logic s3_valid;
+  logic gated_clk;
+
+  swb_root_gate #(.TERMS(5)) u_gate (
+    .core_clk  (core_clk),
+    .rst       (reset_pipe_busy),
+    .scan_en   (scan_en),
+    .term      ({in_valid, s1_valid, s2_valid, s3_valid, s4_valid}),
+    .enable    (gate_enable),
+    .gated_clk (gated_clk)
+  );
+
   // STAGE 2: PARTIAL PRODUCTS, COLUMNS AND ROWS AT Y0
   logic signed [S_W-1:0] s1_sl;
   logic signed [S_W-1:0] s1_sr;
@@ -208,7 +232,6 @@ module swb_fig_in
   assign s1_span_high = $signed({1'b0, s1_span[9:5]});
   assign s1_last_column = 6'(s1_width - 7'd1);
 
-  logic                s2_valid;
   logic [BC_FIG_W-1:0] s2_fig;
   logic [31:0]         s2_id;
   logic                s2_last;
@@ -231,14 +254,14 @@ module swb_fig_in
   logic [2:0]          s2_row_high;
   logic                s2_row_empty;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst)
       s2_valid <= 1'b0;
     else
       s2_valid <= s1_valid;
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (s1_valid) begin
       s2_fig <= s1_fig;
       s2_id <= s1_id;
@@ -275,7 +298,6 @@ module swb_fig_in
   assign s2_left_reach = XP_W'(s2_left_edge) + s2_left_sum;
   assign s2_right_reach = XP_W'(s2_right_edge) + s2_right_sum;
 
-  logic                   s3_valid;
   logic [BC_FIG_W-1:0]    s3_fig;
   logic [31:0]            s3_id;
   logic                   s3_last;
@@ -296,14 +318,14 @@ module swb_fig_in
   logic [2:0]             s3_row_high;
   logic                   s3_row_empty;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst)
       s3_valid <= 1'b0;
     else
       s3_valid <= s2_valid;
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (s2_valid) begin
       s3_fig <= s2_fig;
       s3_id <= s2_id;
@@ -332,7 +354,6 @@ module swb_fig_in
 
   assign s3_last_column = 6'(s3_width - 7'd1);
 
-  logic                s4_valid;
   logic [BC_FIG_W-1:0] s4_fig;
   logic [31:0]         s4_id;
   logic                s4_last;
@@ -353,14 +374,14 @@ module swb_fig_in
   logic [2:0]          s4_row_high;
   logic                s4_row_empty;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst)
       s4_valid <= 1'b0;
     else
       s4_valid <= s3_valid;
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (s3_valid) begin
       s4_fig <= s3_fig;
       s4_id <= s3_id;
@@ -397,7 +418,7 @@ module swb_fig_in
   assign s4_col_empty = (s4_col_low_over & s4_col_low_top_over) | (s4_col_high_under & s4_col_high_top_under) | (s4_col_first > s4_col_final);
   assign s4_none = s4_bad | s4_null | s4_row_empty | s4_col_empty;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       ib_valid <= 1'b0;
       reject <= 1'b0;
@@ -408,7 +429,7 @@ module swb_fig_in
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (s4_valid) begin
       ib_fig <= s4_fig;
       ib_rows <= {s4_row_high, s4_row_low};

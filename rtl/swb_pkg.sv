@@ -6,7 +6,7 @@ package swb_pkg;
   localparam int PARTS = 8;               // binning partitions
   localparam int PORTS = 4;               // render ports
   localparam int PART_CHAINS = 24;        // scan chains per partition
-  localparam int TOP_CORE_CHAINS = 20;
+  localparam int TOP_CORE_CHAINS = 24;
   localparam int TOP_FAB_CHAINS = 2;
   localparam int SCAN_CHAINS = PARTS * PART_CHAINS + TOP_CORE_CHAINS + TOP_FAB_CHAINS;
 

@@ -89,6 +89,7 @@ module swb_top
 
   // PARTITION SIGNALS
   logic [PARTS-1:0]                 part_clk;
+  logic [PARTS-1:0]                 part_enable;
   logic [PARTS-1:0]                 bc_valid;
   logic [PARTS-1:0][BC_FIG_W-1:0]   bc_fig;
   logic [PARTS-1:0][5:0]            bc_rows;
@@ -262,10 +263,14 @@ module swb_top
   logic [6:0]                      ib_width;      // not used at the top
   logic                            reject;
   logic [31:0]                     reject_id;
+  logic                            s4_valid;
+  logic                            input_enable;
 
   swb_fig_in u_fig_in (
     .core_clk          (core_clk),
     .rst               (rst),
+    .reset_pipe_busy   (reset_pipe_busy),
+    .scan_en           (scan_en),
     .fig_tvalid        (fig_tvalid),
     .fig_tready        (fig_tready),
     .fig_tdata         (fig_tdata),
@@ -293,6 +298,8 @@ module swb_top
     .ib_first          (ib_first),
     .ib_halo           (ib_halo),
     .ib_width          (ib_width),
+    .s4_valid          (s4_valid),
+    .gate_enable       (input_enable),
     .reject            (reject),
     .reject_id         (reject_id)
   );
@@ -305,10 +312,14 @@ module swb_top
   logic [1:0][PARTS-1:0][5:0]    req_starts;
   logic [1:0][6:0]               req_width;
   logic [1:0]                    req_done;
+  logic                          band_requests_busy;   // driven in the clock control section
+  logic                          band_enable;
 
   swb_band u_band (
     .core_clk          (core_clk),
     .rst               (rst),
+    .reset_pipe_busy   (reset_pipe_busy),
+    .scan_en           (scan_en),
     .fig_take_first    (fig_take_first),
     .ib_valid          (ib_valid),
     .ib_first          (ib_first),
@@ -323,40 +334,47 @@ module swb_top
     .req_ready         (req_ready),
     .req_starts        (req_starts),
     .req_width         (req_width),
-    .req_done          (req_done)
+    .req_done          (req_done),
+    .requests_busy     (band_requests_busy),
+    .input_enable      (input_enable),
+    .pend_take         (pend_take),
+    .part_enable       (part_enable),
+    .gate_enable       (band_enable)
   );
 
   // BROADCAST PIPELINE
-  logic             bcast_clk;
   logic [PARTS-1:0] fig_credit_out;
-  logic             bcast_busy;
+  logic [3:0]       bcast_enable;
 
   swb_bcast u_bcast (
-    .core_clk       (bcast_clk),
-    .rst            (rst),
-    .ib_valid       (ib_valid),
-    .ib_fig         (ib_fig),
-    .ib_rows        (ib_rows),
-    .ib_cols        (ib_cols),
-    .ib_none        (ib_none),
-    .ib_last        (ib_last),
-    .ib_first       (ib_first),
-    .ib_halo        (ib_halo),
-    .first_band     (first_band),
-    .part_bc_valid  (bc_valid),
-    .part_bc_fig    (bc_fig),
-    .part_bc_rows   (bc_rows),
-    .part_bc_cols   (bc_cols),
-    .part_bc_none   (bc_none),
-    .part_bc_last   (bc_last),
-    .part_bc_halo   (bc_halo),
-    .part_bc_band   (bc_band),
-    .part_bc_credit (bc_credit),
-    .fig_take       (fig_take),
-    .accepted       (accepted),
-    .credit_ok      (credit_ok),
-    .credit_out     (fig_credit_out),
-    .busy           (bcast_busy)
+    .core_clk        (core_clk),
+    .rst             (rst),
+    .reset_pipe_busy (reset_pipe_busy),
+    .scan_en         (scan_en),
+    .s4_valid        (s4_valid),
+    .ib_valid        (ib_valid),
+    .ib_fig          (ib_fig),
+    .ib_rows         (ib_rows),
+    .ib_cols         (ib_cols),
+    .ib_none         (ib_none),
+    .ib_last         (ib_last),
+    .ib_first        (ib_first),
+    .ib_halo         (ib_halo),
+    .first_band      (first_band),
+    .part_bc_valid   (bc_valid),
+    .part_bc_fig     (bc_fig),
+    .part_bc_rows    (bc_rows),
+    .part_bc_cols    (bc_cols),
+    .part_bc_none    (bc_none),
+    .part_bc_last    (bc_last),
+    .part_bc_halo    (bc_halo),
+    .part_bc_band    (bc_band),
+    .part_bc_credit  (bc_credit),
+    .fig_take        (fig_take),
+    .accepted        (accepted),
+    .credit_ok       (credit_ok),
+    .credit_out      (fig_credit_out),
+    .gate_enable     (bcast_enable)
   );
 
   // REQUEST ROUTING
@@ -448,22 +466,28 @@ module swb_top
   );
 
   // ROOT CLOCK GATES
+  // Today's router output stands for requests busy until the port registers
+  // form it.
+  logic wake;   // to the crossbar rows
+
+  assign band_requests_busy = request_busy;
+
   swb_clk_ctrl u_clk_ctrl (
-    .core_clk           (core_clk),
-    .rst                (reset_pipe_busy),
-    .scan_en            (scan_en),
-    .fig_take           (fig_take),
-    .accepted           (accepted),
-    .bcast_busy         (bcast_busy),
-    .fig_credit_out     (fig_credit_out),
-    .part_busy          (st_busy_q),
-    .request_credit_out (request_credit_out),
-    .record_busy        (record_busy),
-    .request_busy       (request_busy),
-    .part_clk           (part_clk),
-    .bcast_clk          (bcast_clk),
-    .xbar_clk           (xbar_clk),
-    .idle               (idle)
+    .core_clk       (core_clk),
+    .rst            (reset_pipe_busy),
+    .scan_en        (scan_en),
+    .requests_busy  (request_busy),
+    .part_busy      (st_busy_q),
+    .fig_credit_out (fig_credit_out),
+    .record_busy    (record_busy),
+    .input_enable   (input_enable),
+    .bcast_enable   (bcast_enable),
+    .band_enable    (band_enable),
+    .wake           (wake),
+    .part_enable    (part_enable),
+    .part_clk       (part_clk),
+    .xbar_clk       (xbar_clk),
+    .idle           (idle)
   );
 
   // PARTITIONS

@@ -40,13 +40,10 @@ delete t:\$print
 renames -wire
 opt -purge
 
-# CLOCK GATES
-# Registers that share an enable over 8 bits or more lose their enable mux to an ICG.
-# SE is tied low here and joined to scan_en when the chains are stitched.
-clockgate -pos {*}$::env(SYNTH_CLOCK_GATE) -tie_lo SE -min_net_size 8
-opt_clean
-
 # FLOPS
+# No clock gate is inserted at the top, on either clock. Its units are gated
+# at their roots by the RTL's gates, whose enables come from registers beside
+# each gate, and every register of a unit clocks while its gate is open.
 if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)
 }
