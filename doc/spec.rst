@@ -1051,7 +1051,15 @@ output logic and port registers of four ports    east strip, y 34.56 to   1,303 
 ===============================================  =======================  ======  ======  ===========
 
 The flow fences each unit in its region, in place of today's crossbar
-slices.
+slices. Each row's gates of the crossbar go with the units of their segment.
+Ports 0 and 3 take the outer halves of the strip on their side of the spine
+and ports 1 and 2 the inner halves, and each port's record pins sit at the
+middle of its half. A column of 1.08 um at the east and west die edges stays
+outside the fences for the port buffers. Each partition gate with its enable
+register is fenced in a small box on the spine row next to its partition,
+below its clock pin, and each broadcast gate beside its column's clock
+pins. The floorplan stage fails when any unit or gate of these names
+matches no register of the netlist.
 
 Stages and latency
 ~~~~~~~~~~~~~~~~~~
@@ -1300,8 +1308,9 @@ column buffer of the trunk, and the delay buffers at its tap bring its
 registers to the middle of that window. The skew across the hierarchy is
 then the partitions' 70 ps plus what the trunk and the segments add, which
 must stay within 30 ps. Each segment tap is one buffer input on its node, so
-the nodes of a level differ in load by a few buffer inputs, which the
-repeaters' sizes take up.
+the nodes of a level differ in load by a few buffer inputs. The flow gives
+the lighter nodes of each level tap buffers that drive nothing, up to the
+heaviest node's count.
 
 ===========================  ====================================================================
 Sinks                        Levels from the ``core_clk`` pin
@@ -1329,6 +1338,19 @@ buffers are set on routed and extracted parasitics of both levels and
 checked by flat timing at SS and FF against the 100 ps limit. We expect a
 segment with one or two gates to carry about six clock wires across a cut,
 and the trunk adds at most three in the spine, within the budget's 16.
+
+The flow builds the trunk and the taps ahead of the tree builder, each
+buffer on the free legal site nearest its planned point, placed FIXED. The
+partition gates are ``ICGx4`` cells of the same threshold in place of the
+RTL's ``ICGx1``, which gave a partition's clock pin about 150 ps of slew at
+SS. The ungated top registers are grouped by channel and by the node that
+serves the channel, and each group takes a tap and a segment buffer at its
+centre in place of a gate. The tree builder gets only the segments' nets
+and the nets behind any further clock gate. The trunk takes the default
+wire width, since the spine over the third column is already above its
+budget, and a wider rule would take tracks there. The delay buffers are set
+first at the tree stage on placement parasitics, each segment to within
+15 ps of the middle of the partitions' register window.
 
 The port output registers in the east strip sit in the same window. The
 port budgets count from the mean clock arrival at the registers (the top
@@ -1360,7 +1382,9 @@ top has 26, and ``scan_in`` and ``scan_out`` widen from 214 to 218 bits:
 bits 0 to 191 for the partitions (24 each, as today), 192 to 215 for the
 top's ``core_clk`` chains and 216 and 217 for its ``fab_clk`` chains. This
 is an interface change, for the scan ports only, and the scan pins on the
-north and south edges gain four inputs and four outputs. Appending top flops
+north and south edges gain four inputs and four outputs. The top's own 52
+scan pins stay together on the north edge over the west strip, where they
+take 10 um of its 11.7 um at four M5 tracks apart. Appending top flops
 to the partitions' chains would keep 214 bits, but it would join the two
 levels' chains, which the chain script and the scan check keep apart by
 level.

@@ -46,17 +46,46 @@ set west [port_names {ahb_* fab_clk fab_rst_n test_mode scan_en core_rst_n core_
 place_side_pins [lreverse $west] $die_left $spine_y
 
 # EAST EDGE
-# The request pins sit in the middle, at the spine, because the requests
-# run along it to the request router. Placed at one end they entered the
-# east strip up to 70 um from the spine, and their repeaters were placed
-# straight across the fourth partition column (top-place-17).
-set records [port_names {rd_rec_*}]
-set middle [expr {[llength $records] / 2}]
-set east [concat [lrange $records 0 [expr {$middle - 1}]] [port_names {rd_req_*}] [lrange $records $middle end]]
-if {[llength $east] != [llength [get_ports rd_*]]} {
-  utl::error FLW 953 "East edge pins [llength $east] do not cover the [llength [get_ports rd_*]] render port pins"
+# The request pins sit at the spine, beside the port registers, because the
+# requests run along it to the request router. Each port's record pins sit
+# beside its output logic in the east strip, ports 0 and 1 north of the
+# spine and ports 2 and 3 south of it. A port's logic takes half of the
+# strip between the spine and its row's result registers, port 0 and port 3
+# the outer halves.
+set requests [port_names {rd_req_*}]
+place_side_pins $requests $die_right $spine_y
+set north_bottom $die_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] > [ord::microns_to_dbu $spine_y]} {
+      set north_bottom [expr {min($north_bottom, [ord::dbu_to_microns [$box yMin]])}]
+    }
+  }
 }
-place_side_pins $east $die_right $spine_y
+set results_bottom [expr {$die_top - $::env(TOP_RESULT_DEPTH)}]
+set outer [expr {$north_bottom + 0.75 * ($results_bottom - $north_bottom)}]
+set inner [expr {$north_bottom + 0.25 * ($results_bottom - $north_bottom)}]
+set placed_east [llength $requests]
+foreach port {0 1 2 3} center [list $outer $inner [expr {2 * $spine_y - $inner}] [expr {2 * $spine_y - $outer}]] {
+  set names {}
+  foreach pattern {valid ready last empty} {
+    lappend names "rd_rec_$pattern\[$port\]"
+  }
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend names "rd_rec_data\[[expr {64 * $port + $bit}]\]"
+  }
+  foreach name $names {
+    if {[get_ports -quiet $name] eq ""} {
+      utl::error FLW 954 "No port $name for the record pins of port $port"
+    }
+  }
+  place_side_pins $names $die_right $center
+  incr placed_east [llength $names]
+}
+if {$placed_east != [llength [get_ports rd_*]]} {
+  utl::error FLW 953 "East edge pins $placed_east do not cover the [llength [get_ports rd_*]] render port pins"
+}
 
 # NORTH AND SOUTH EDGES
 # Each partition chain comes out straight above or below its pin on the
@@ -100,8 +129,17 @@ foreach inst [$block getInsts] {
 # The top's own chains leave on the north edge over the west strip.
 lassign [track_grid M5] offset pitch
 set x [expr {$offset + 2 * $pitch}]
+set west_column $die_right
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $part_master} {
+    set west_column [expr {min($west_column, [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
+  }
+}
 foreach name [port_names {scan_in* scan_out*}] {
   if {$name ni $placed} {
+    if {$x > $west_column} {
+      utl::error FLW 955 "Top scan pin $name at x $x um lies past the west strip (partitions from $west_column um)"
+    }
     place_pin -pin_name $name -layer M5 -location [list $x $die_top] -pin_size {0.024 0.192} -force_to_die_boundary
     set x [expr {$x + 4 * $pitch}]
   }

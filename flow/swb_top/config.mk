@@ -57,27 +57,32 @@ export TAPCELL_TCL = $(FLOW_DIR)/floorplan/swb_top_tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/floorplan/swb_top_pdn.tcl
 
 # The top's own scan chains follow the partitions' chains on the scan ports.
-export SCAN_CORE_CHAINS = 20
+# The record path by row has about 10,800 flops on core_clk, so 24 chains
+# keep each near 450 flops against the limit of 500.
+export SCAN_CORE_CHAINS = 24
 export SCAN_FAB_CHAINS = 2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/swb_top/post_floorplan.tcl
 
-# The crossbar is fenced in slices of XBAR_SLICE_BITS record data bits:
-# XBAR_GAP_SLICES above and as many below its control in the gap east of the
-# third partition column, XBAR_STRIP_SLICES in the east strip, and
-# XBAR_OUTER_SLICES in each of the north and south channels over the third
-# and fourth columns. A column at the die edge stays outside the fences for
-# the render port buffers, which belong to no group.
-export XBAR_SLICE_BITS = 4
-export XBAR_GAP_SLICES = 3
-export XBAR_STRIP_SLICES = 4
-export XBAR_OUTER_SLICES = 3
-export XBAR_FENCE_UTILIZATION = 50
-export XBAR_CONTROL_UTILIZATION = 45
-export XBAR_FENCE_PORT_COLUMN = 2.16
+# Record path regions of the north row, in um of the die; the south row
+# mirrors them about the spine. The record data of partitions 0 and 1 share
+# the channel over the third column from the first edge, split at the
+# second. The partition queues and partition 2's record data take the gap
+# east of the third column within TOP_QUEUE_DEPTH of the die edge, and the
+# row result registers the east strip within TOP_RESULT_DEPTH. The port
+# registers take the spine from TOP_PORT_WINDOW_WEST to the east strip.
+export TOP_RECORD_DATA_EDGES = 235.33 286.04
+export TOP_QUEUE_DEPTH = 70.2
+export TOP_RESULT_DEPTH = 34.56
+export TOP_PORT_WINDOW_WEST = 437.00
+export TOP_FENCE_UTILIZATION = 55
+# A column at the die edge stays outside the fences for the port buffers,
+# which belong to no group.
+export TOP_FENCE_PORT_COLUMN = 1.08
+# Each partition gate and broadcast gate, with its enable register, is
+# fenced in a box of this width and height in the spine at its column.
+export TOP_GATE_BOX = 4.32 2.16
 # The band map and the request router are fenced above and below the spine
-# in the gap east of the second column (gap), at this utilization, or in the
-# north and south channels over the first two columns (channels).
-export TOP_LOGIC_FENCES = gap
+# in the gap east of the second column, at this utilization.
 export TOP_LOGIC_UTILIZATION = 45
 
 # PLACEMENT
@@ -102,46 +107,31 @@ export SCAN_CHAIN_LIMIT = 500
 # It is skipped, and the POST hook reads the SDC again and repairs.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS = 1
-# The PRE hook adds -clk_nets with the clock ports' nets and the root gates'
-# nets, which are all that the builder sees.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
-# Every other clock gate gets a local tree of its own before the build. Its
-# registers are split into groups of at most TOP_LOCAL_SINKS within a half
-# perimeter of TOP_LOCAL_REACH um, one TOP_LOCAL_BUFFER a group, and a gate
-# whose registers fit one group drives them itself.
-export TOP_LOCAL_BUFFER = BUFx12f_ASAP7_75t_L
-export TOP_LOCAL_SINKS = 24
-export TOP_LOCAL_REACH = 40
-export TOP_LOCAL_FANOUT = 8
-# After the build, each gate goes back on a net of its parent's tree within
-# TOP_HANG_REACH um, at most TOP_HANG_LOADS gates a net, or through repeaters.
-# TOP_HANG_WIRE (ps a um) estimates the delay of the branch to the gate.
-export TOP_HANG_REACH = 40
-export TOP_HANG_LOADS = 8
-export TOP_HANG_WIRE = 0.6
-# The POST hook then delays every subtree of the top's registers that is
-# more than TOP_TRIM_TOLERANCE ps early against the latest one, until it is
-# within that band, in steps of one trim buffer ahead of the subtree's
-# driver. TOP_TRIM_STEP is set just above that buffer's delay at the slow
-# corner. A band of 10 ps took about 7,900 trim buffers in top-cts-12, and
-# each round's latest register rose (870.4 to 1,104.1 ps over eight rounds),
-# since the buffers themselves became the latest once legalized. The core
-# skew target is 100 ps, and the partitions' registers span about 70 ps.
-export TOP_TRIM_BUFFER = BUFx4f_ASAP7_75t_L
-export TOP_TRIM_STEP = 20
-export TOP_TRIM_TOLERANCE = 40
+# The PRE hook builds the trunk and the segment taps by hand and adds
+# -clk_nets with the segments' nets, which are all that the builder sees.
+# A leaf buffer takes at most 24 registers within 40 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 24 -sink_clustering_max_diameter 40
 export PRE_CTS_TCL = $(FLOW_DIR)/swb_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/swb_top/post_cts.tcl
-# The partitions' root gates get a trunk of their own after the tree, with
-# repeaters at most TOP_TRUNK_SEGMENT um apart. Delay buffers then centre the
-# partitions' register latency on the top's within TOP_TRUNK_TOLERANCE ps.
-# Each partition gate stands TOP_GATE_CLEARANCE um from its partition's edge,
-# beyond the rows halo.
-export TOP_GATE_CLEARANCE = 1.08
+# The trunk runs along the spine from core_clk to a root node at the east
+# edge of the second gap, in two equal branches to leaf nodes at the third
+# and first gaps, and from each to two column buffers below the partitions'
+# clock pins, with repeaters at most TOP_TRUNK_SEGMENT um apart. The
+# partition gates stand at their pins as TOP_PARTITION_GATE.
 export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
-export TOP_TRUNK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export TOP_TRUNK_SEGMENT = 80
-export TOP_TRUNK_TOLERANCE = 10
+export TOP_PARTITION_GATE = ICGx4_ASAP7_75t_R
+# Every segment gate, and every group of ungated registers by channel, takes
+# one TOP_TAP_BUFFER on the nearest node. Delay buffers behind it bring the
+# segment's registers to within TOP_TAP_TOLERANCE ps of the middle of the
+# partitions' register window; TOP_TAP_DELAY_STEP is about one delay
+# buffer's delay at the slow corner. A segment gate should drive at most
+# TOP_GATE_FANOUT loads.
+export TOP_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_TAP_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export TOP_TAP_DELAY_STEP = 20
+export TOP_TAP_TOLERANCE = 15
+export TOP_GATE_FANOUT = 8
 
 # ROUTING
 # The floorplan stage stores these layer settings in the database, and the

@@ -1,18 +1,15 @@
-# CLOCK GATES
-source [file join [file dirname [info script]] clock_hang.tcl]
-
-# REGISTER TREE TRIM
-# The trim and the trunk measure propagated arrivals. The SDC is sourced only
-# after them, because its port budgets take their reference pin from the
-# registers' mean arrival, and OpenSTA cannot replace an input delay that has
-# a reference pin.
+# TREE BUFFERS IN THEIR SEGMENTS
+source [file join [file dirname [info script]] clock_segments.tcl]
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] clock_trim.tcl]
-
-# PARTITION TRUNK
-source [file join [file dirname [info script]] clock_trunk.tcl]
-source [file join [file dirname [info script]] clock_centre.tcl]
+segment_buffers_home
 detailed_placement
+
+# TAP DELAYS
+# The taps measure propagated arrivals. The SDC is sourced only after them,
+# because its port budgets take their reference pin from the registers'
+# mean arrival, and OpenSTA cannot replace an input delay that has a
+# reference pin.
+segment_delays
 global_connect
 
 # CONSTRAINTS
@@ -27,23 +24,18 @@ source $::env(SWB_SDC)
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 estimate_parasitics -placement
 
-# The fine gates moved to their registers, so their enable and test nets
-# got longer. In top-cts-6 they reached 560 ps of slew against the limit of
-# 320 ps, and repair_timing does not fix slew.
+# In top-cts-6 clock gate enable and test nets reached 560 ps of slew
+# against the limit of 320 ps, and repair_timing does not fix slew.
 repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 
-# SECOND TRIM
-# Repair and legalization move registers and leaf buffers. In the first run
-# with one trim this left crossbar registers 36 ps earlier than before repair
-# (spread 116.3 ps at the slow corner), so the tree is trimmed again, the
-# partitions are centred on it again, and hold is repaired once more.
-source [file join [file dirname [info script]] clock_trim.tcl]
-source [file join [file dirname [info script]] clock_centre.tcl]
-detailed_placement
+# SECOND TAP ROUND
+# Repair and legalization move registers and leaf buffers, so the taps are
+# measured again before hold is repaired.
+segment_delays
 global_connect
 estimate_parasitics -placement
 repair_timing_helper -hold -max_buffer_percent 30
@@ -53,6 +45,7 @@ check_placement -verbose
 # REPORTS
 # The partitions' clock pins are sinks whose own insertion delay comes from
 # the abstract's Liberty (min and max clock tree path).
+segment_report
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold

@@ -16,7 +16,6 @@ foreach clock [all_clocks] {
   }
 }
 set wire_buffers {}
-set clock_gates {}
 set pending $clock_nets
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -33,7 +32,6 @@ while {[llength $pending]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     } elseif {[string match ICG* $master] && [[$pin getMTerm] getName] eq "CLK"} {
-      lappend clock_gates $inst
       if {[[$inst findITerm GCLK] getNet] ne "NULL"} {
         lappend pending [[$inst findITerm GCLK] getNet]
       }
@@ -58,87 +56,123 @@ foreach inst $wire_buffers {
 }
 utl::info FLW 974 "Removed [llength $wire_buffers] placement buffers from the clock nets."
 
-# PARTITION CLOCK GATES
-# Each partition's root gate drives only the partition's clock pin, and the
-# partition's own tree (its view's clock tree path) comes after it. The tree
-# builder skips such one-sink nets and would leave the gates at the end of a
-# register leaf, about as late as the top's registers. The gates therefore
-# leave the clock net here and sit at their partition's pin, and the POST
-# hook feeds them from a trunk of their own, early enough that the partitions'
-# registers line up with the top's.
-set clearance [ord::microns_to_dbu $::env(TOP_GATE_CLEARANCE)]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set gates 0
+# ROOT GATES
+# Each root gate is an ICG and its enable register under one instance. A
+# name that matches no ICG stops the stage, since its unit would otherwise
+# be clocked through whatever tree the builder made.
+set gate_names {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend gate_names u_clk_ctrl.u_part_gate_$index
+}
+lappend gate_names u_fig_in.u_gate u_band.u_gate u_req_route.u_gate
+for {set column 0} {$column < 4} {incr column} {
+  lappend gate_names u_bcast.u_gate_$column
+}
+foreach row {0 1} {
+  foreach place {col3 gap3 col4 strip} {
+    lappend gate_names u_xbar.u_gate_${row}_$place
+  }
+}
+for {set port 0} {$port < 4} {incr port} {
+  lappend gate_names u_xbar.u_port_out_$port.u_gate
+}
+set gate_cells [dict create]
+set ::gate_registers [dict create]
 foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^u_clk_ctrl\.part_gate\[\d\]\.} $name] || ![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set partition_pin ""
-  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[[[$pin getInst] getMaster] getName] eq "swb_part"} {
-      set partition_pin $pin
+  set path ""
+  set gate ""
+  set parts [split [string map {\\ {}} [$inst getName]] .]
+  foreach part [lrange $parts 0 end-1] {
+    set path [expr {$path eq "" ? $part : "$path.$part"}]
+    if {$path in $gate_names} {
+      set gate $path
     }
   }
-  if {$partition_pin eq ""} {
-    utl::error FLW 944 "Clock gate $name drives no partition clock pin"
+  if {$gate eq ""} {
+    continue
   }
-  set pin_box [$partition_pin getBBox]
-  set part_box [[$partition_pin getInst] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
-  if {[$pin_box yMin] <= [$part_box yMin]} {
-    set y [expr {[$part_box yMin] - $clearance - $row_height}]
-  } else {
-    set y [expr {[$part_box yMax] + $clearance}]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend gate_cells $gate $inst
+  } elseif {[$inst findITerm CLK] ne "NULL"} {
+    dict lappend ::gate_registers $gate [$inst findITerm CLK]
   }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm CLK] disconnect
-  incr gates
 }
-if {$gates != 8} {
-  utl::error FLW 945 "Found $gates partition clock gates, expected 8"
+set missing {}
+foreach name $gate_names {
+  if {![dict exists $gate_cells $name] || [llength [dict get $gate_cells $name]] != 1} {
+    lappend missing $name
+  }
+  if {![dict exists $::gate_registers $name]} {
+    dict set ::gate_registers $name {}
+  }
 }
-utl::info FLW 946 "Took the 8 partition clock gates off the clock net and placed them at their partitions' clock pins."
+if {$missing ne {}} {
+  utl::error FLW 947 "[llength $missing] of [llength $gate_names] root gates have not exactly one ICG: $missing"
+}
 
-# OTHER CLOCK GATES
-# The builder treats a clock gate as a macro sink and balances the registers
-# beside it against the whole tree below it, with chains of delay buffers.
-# Every gate therefore leaves the clock net for the build. A gate that drives
-# other gates (the broadcast and crossbar roots) gets its tree from the
-# builder, any other gate a small tree of its own here. The POST hook hangs
-# each gate back on its parent's tree at a point that suits the delay below
-# the gate.
-source [file join [file dirname [info script]] clock_local.tcl]
-set ::gate_parents [dict create]
-set build_nets $clock_nets
-set local_levels [dict create]
-foreach gate $clock_gates {
-  if {[regexp {^u_clk_ctrl\.part_gate\[\d\]\.} [string map {\\ {}} [$gate getName]]]} {
-    continue
+# TRUNK
+source [file join [file dirname [info script]] clock_sites.tcl]
+set ::trunk_gates [dict create]
+set ::segment_gates [dict create]
+foreach name $gate_names {
+  set cell [lindex [dict get $gate_cells $name] 0]
+  if {[regexp {^u_clk_ctrl\.u_part_gate_(\d)$} $name -> index]} {
+    dict set ::trunk_gates $index $cell
+  } else {
+    dict set ::segment_gates $name $cell
   }
-  set output [[$gate findITerm GCLK] getNet]
-  if {$output eq "NULL"} {
-    continue
+}
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
+# A partition gate's enable register takes its clock from the gate's drop.
+dict for {index gate} $::trunk_gates {
+  foreach pin [dict get $::gate_registers u_clk_ctrl.u_part_gate_$index] {
+    $pin disconnect
+    $pin connect [[$gate findITerm CLK] getNet]
   }
-  set drives_gates 0
-  foreach pin [$output getITerms] {
-    if {[$pin isInputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
-      set drives_gates 1
+}
+
+# SEGMENT TAPS
+source [file join [file dirname [info script]] clock_taps.tcl]
+
+# The trunk and the taps are placed and sized by hand. The tree builder's
+# clock net repair and the later repairs leave them alone.
+foreach inst $::clock_fixed_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+
+# NETS FOR THE BUILDER
+# Only the segments' nets, the other clocks' nets and the nets behind any
+# clock gate below them. Without the list the builder would buffer the
+# trunk again, and a gated net left out of it gets no tree.
+set build_nets {}
+dict for {label segment} $::tap_segments {
+  lappend build_nets [lindex $segment 1]
+}
+set core_net [[$block findBTerm core_clk] getNet]
+foreach net $clock_nets {
+  if {$net ne $core_net} {
+    lappend build_nets $net
+  }
+}
+set pending $build_nets
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [string match ICG* [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq "CLK"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL" && $gated ni $build_nets} {
+        lappend build_nets $gated
+        lappend pending $gated
+      }
     }
   }
-  if {$drives_gates} {
-    lappend build_nets $output
-  } else {
-    dict incr local_levels [local_tree $gate]
-  }
-  dict set ::gate_parents [$gate getName] [[[$gate findITerm CLK] getNet] getName]
-  [$gate findITerm CLK] disconnect
 }
-set names {}
+set ::clock_segment_nets {}
 foreach net $build_nets {
-  lappend names [$net getName]
+  lappend ::clock_segment_nets [$net getName]
 }
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $names]]
-utl::info FLW 975 "Took [dict size $::gate_parents] clock gates off the clock nets, $::local_count local buffers, gates by levels below: $local_levels. The builder gets: $names"
-
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $::clock_segment_nets]]
+utl::info FLW 975 "The builder gets [llength $::clock_segment_nets] nets: $::clock_segment_nets"
