@@ -84,7 +84,7 @@ test_mode
 ahb_*                 west   M4     y 182.0 to 198.5
 rd_req_*              east   M4     y 172.6 to 181.6
 rd_rec_*              east   M4     y 146.5 to 207.8
-scan_in, scan_out     north  M5     chains 0 to 95 and 192 to 213, x 0.1 to 384.5
+scan_in, scan_out     north  M5     chains 0 to 95 and 192 to 217, x 0.1 to 384.5
 scan_in, scan_out     south  M5     chains 96 to 191, x 18.0 to 384.5
 VDD, VSS              core   M9     21 straps each, 1.6 um wide on a 21.6 um pitch,
                                     y 1.071 to 353.169
@@ -168,7 +168,7 @@ Render ports              ``rd_req_*``, ``rd_rec_*``                560 ps      
 AHB-Lite                  ``ahb_*`` (on ``fab_clk``)                1.25 ns     1.25 ns
 Core scan and test        ``scan_en``, ``test_mode``, chains 0      444 ps      444 ps
                           to 211
-Fabric scan               chains 212 and 213 (on ``fab_clk``)       1.0 ns      1.0 ns
+Fabric scan               chains 216 and 217 (on ``fab_clk``)       1.0 ns      1.0 ns
 Scan shift mode           every port, 40% of 10 ns                  4.0 ns      4.0 ns
 ========================  ========================================  ==========  ==========
 
@@ -211,7 +211,7 @@ swb_top     2.2%    1.90%                          top-signoff-3
 Scan and test
 -------------
 
-The block has 214 scan chains of muxed-D flops, with ``scan_in[n]`` and
+The block has 218 scan chains of muxed-D flops, with ``scan_in[n]`` and
 ``scan_out[n]`` at the ends of chain ``n``. The flops have only an inverted
 output, so chains invert.
 
@@ -219,8 +219,8 @@ output, so chains invert.
 Chains         Flops                                      Clock
 =============  =========================================  ==========
 24p to 24p+23  partition ``u_part_p`` (p = 0 to 7)        core_clk
-192 to 211     top logic                                  core_clk
-212, 213       top logic, fabric side                     fab_clk
+192 to 215     top logic                                  core_clk
+216, 217       top logic, fabric side                     fab_clk
 =============  =========================================  ==========
 
 =========  =========  ===========  ==================================================

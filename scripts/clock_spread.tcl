@@ -77,7 +77,7 @@ proc root_gate {inst} {
       return undriven
     }
     set name [string map {\\ {}} [$driver getName]]
-    if {[regexp {^u_clk_ctrl\.(part_gate\[\d\]|u_bcast_icg|u_xbar_icg)} $name -> gate]} {
+    if {[regexp {^(.+\.u_(?:part_)?gate(?:_[0-9a-z]+)*)\.u_icg} $name -> gate]} {
       set group $gate
     }
     set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]

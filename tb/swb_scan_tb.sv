@@ -4,7 +4,7 @@
 module swb_scan_tb;
 
 `ifdef SCAN_TOP
-  localparam int CHAINS = 214;
+  localparam int CHAINS = 218;
 `else
   localparam int CHAINS = 24;
 `endif

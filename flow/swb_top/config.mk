@@ -28,7 +28,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/swb_part_fast.lib
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/swb_top/synth.tcl
 export SYNTH_ARGS = -noabc
-export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE :=
 
