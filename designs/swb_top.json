@@ -14,8 +14,14 @@
     "rtl/swb_part_filter.sv",
     "rtl/swb_part_lane.sv",
     "rtl/swb_part_mem.sv",
+    "rtl/swb_part_queue.sv",
+    "rtl/swb_port_out.sv",
+    "rtl/swb_port_reg.sv",
+    "rtl/swb_rec_data.sv",
     "rtl/swb_regs.sv",
     "rtl/swb_req_route.sv",
+    "rtl/swb_row_result.sv",
+    "rtl/swb_row_sel.sv",
     "rtl/swb_rst_sync.sv",
     "rtl/swb_root_gate.sv",
     "rtl/swb_sram_256x128.sv",

@@ -876,6 +876,12 @@ empty, the port's row-order queue names the row, and the output register is
 empty or being taken, the beat goes straight into the output register
 instead (the bypass).
 
+In the RTL a port's pull select in the row select holds the head of its
+partition queue, one-hot and zero when the queue is empty, and the queue
+holds the requests behind it. The queue takes a push at the edge after the
+router's push register (edge 3) and the pull select takes it one edge later,
+well before the first record reaches the row select at edge 8.
+
 The port output logic fills the east strip between the two row result
 register regions, ports 0 and 1 north of the spine and ports 2 and 3 south
 of it, and each port's 68 record pins sit on the east edge beside its
@@ -1222,6 +1228,29 @@ follows.
   ``rd_req_ready`` come from ungated registers. The partitions' logic takes
   the reset through its own pipeline stage, within the minimum reset length
   of 8 cycles as before.
+
+The RTL fixes these details of the table:
+
+* The crossbar row's places filled or beats held are, per segment, the
+  filled flags of its record data units (columns 3 and 4, gap 3's end), the
+  row select's filled copies (column 4) and the valid flags of the row
+  result registers (the strip). A partition queue holds only outstanding
+  requests, so gap 3's end needs no term of its own for them. A port
+  output's beat held is its output valid flop.
+* ``rd_rec_last`` and ``rd_rec_empty`` come from the output register behind
+  the port output's gate, so they are masked with the ungated valid flop,
+  which makes them known from the second edge of a reset like
+  ``rd_rec_valid``.
+* The router's queue heads on the ungated clock are each port queue's head
+  valid and tile. The queue body stays behind the router's gate, since a
+  request only enters the body while an older one of its port waits at the
+  head.
+* The router's enable also takes a parity whose swath has turned ready, or
+  whose ready flag has fallen after its last dispatch. Its swath state is
+  behind the gate, and without these terms a swath that turns ready while
+  no request is outstanding would become active only at the router's first
+  edge after the next request (edge 2). That request's dispatch would slip
+  to edge 3, and its first record to 12 cycles.
 
 The clock control (the wake, enable and hold registers), the reset pipeline,
 the port registers, the router's queue heads, the figure input register, the

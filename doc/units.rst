@@ -154,46 +154,114 @@ beats it has already accepted, is above zero.
 swb_req_route
 ~~~~~~~~~~~~~
 
-Port request registers, per-port request queues and outstanding counters,
-per-parity request counts, band lookup and dispatch with per-partition request
-credits. Per partition it drives ``rq_valid``, ``rq_tile``, ``rq_port`` from
-registers. At dispatch it pushes the partition id, or a range marker, into the
-crossbar's queue for that port (``xq_push[q]``, ``xq_part[q][2:0]``,
-``xq_range[q]``). ``tile_done[q]`` from the crossbar retires one outstanding
-request of port ``q``.
+Per-port request queues, per-parity request counts, band lookup and dispatch
+with per-partition request credits. It takes each port's registered request
+(``req_valid[q]``, ``req_tile[q]``) from the port registers in ``swb_xbar``.
+Per partition it drives ``rq_valid``, ``rq_tile``, ``rq_port`` from
+registers. At dispatch it pushes, from registers, the partition within its
+row into that row's partition queue of the port (``part_push[r][q]``,
+``part_index[q][1:0]``) and the row, or a range flag, into the port's
+row-order queue (``order_push[q]``, ``order_row[q]``, ``order_range[q]``).
 
 The dispatch of one cycle changes the request counts that the next cycle's
 arbitration reads. So that the arbitration starts from registers, each parity
 keeps registered flags of its remaining count being at least 1 to 8, and the
 pending dispatches of the last cycle (at most four) only select among them.
-The render request inputs arrive 560 ps into the cycle, so they only load the
-port register and the ready flag. The queue, the outstanding count and the
-lookup work from the port register.
+
+The queue heads (valid and tile) are on ``core_clk``, and everything else is
+behind the unit's root gate ``u_gate``. Its enable takes requests busy, and
+a parity whose swath has turned ready or whose ready flag has fallen after
+its last dispatch, so that the parity state follows the band unit while no
+request is outstanding.
 
 swb_xbar
 ~~~~~~~~
 
-The 8-to-4 record crossbar: per-partition record buffers of ``REC_CREDITS``
-entries with credit return, per-port queues of partition ids, and per-port
-output registers with a two-entry skid. Port ``q`` takes the head record of the
-partition named by its queue head once that record's port field is ``q``. A
-range marker at the head gives one empty beat with last. Pulses ``tile_done[q]``
-when port ``q`` takes a last beat, and ``range_err`` when it emits a range beat.
+The record path by row, as a wrapper of named units and their root gates.
+Partitions 0 to 3 form the north row (row 0) and 4 to 7 the south row (row
+1). The flow fences each unit by its instance name.
 
-The pull of one cycle decides the buffer heads and port queue heads of the
-next, so this select is a one-cycle loop across the crossbar. It is kept short
-in three ways:
+=====================  ==============  ===================================================
+Instances              Module          Contents
+=====================  ==============  ===================================================
+u_port_reg_0 to 3      swb_port_reg    request register, ready flag, outstanding count
+u_rec_data_0 to 7      swb_rec_data    six record places (data and empty), fill state,
+                                       record credit
+u_row_sel_0, 1         swb_row_sel     fill and port state of the row's four buffers, the
+                                       four port selects, the FIFO credit counters
+u_part_queue_R_Q       swb_part_queue  partitions within row R of port Q's requests
+u_row_result_R_Q       swb_row_result  row result register of port Q and row R
+u_port_out_0 to 3      swb_port_out    row FIFOs, row-order queue, merge, output register
+u_gate_R_col3          swb_root_gate   record data of the row's first two partitions
+u_gate_R_gap3          swb_root_gate   record data of the row's third partition, the
+                                       row's partition queues
+u_gate_R_col4          swb_root_gate   row select, record data of the row's fourth
+                                       partition
+u_gate_R_strip         swb_root_gate   row result registers
+=====================  ==============  ===================================================
+
+The wrapper forms ``requests_busy``, the OR of the four ports' busy flags.
+The gates of the outer segments take ``wake`` and the strip's gate takes
+``requests_busy``. Each gate also takes the records or beats that its
+segment holds, and the column 4 gate takes the row's FIFO credits out.
+``rec_busy[p]`` tells the clock control that partition ``p``'s places hold a
+record.
+
+swb_port_reg
+~~~~~~~~~~~~
+
+The render request inputs arrive 560 ps into the cycle, so they only load
+the port register and the ready flag. The outstanding count holds the
+requests past the port register and drops on ``tile_done`` from the port
+output. ``busy`` is the register's valid or a nonzero count.
+
+swb_rec_data and swb_row_sel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's record buffer is split between its record data unit and its
+row's select. Both keep a copy of the fill state (filled flags, shift, pop),
+take the arrival from the partition's record pins and register the row
+select's ``take``, so the copies agree at every edge. The pop is applied one
+cycle after the take, and meanwhile the head is the place behind it. The
+pop register drives ``rec_credit``.
+
+The row select keeps the port and last flag of each place and registered
+front copies of them. A port's pull select is a one-hot register of the
+partition at the head of its queue for the row, zero when the queue is
+empty. The port pulls when the front record of that partition carries its
+number and its FIFO credit count (three at reset) is above zero. The pull of
+one cycle decides the fronts of the next, so this select is a one-cycle loop
+inside the row select. It is kept short in two ways:
 
 - each buffer keeps its front's port and last flag in registers of their own,
-  and the pull only selects between the two candidates for the next front;
-- each port queue holds its head and the entry behind it in registers, with
-  the head's partition also kept one-hot, so a pop switches between two
-  registers and never waits on the queue body's read;
-- the output stage's data places load whenever a pulled beat would land there,
-  so the pull drives only the stage count and the flags.
+  and the take only selects between the two candidates for the next front;
+- the pull select is one-hot, and the last record of a tile loads it from the
+  partition queue's head, which is a read of a small register file.
 
-The head, the entry behind it and a body of ten entries hold the 12 outstanding
-requests of a port.
+swb_part_queue and swb_row_result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition queue is a 12-place ring of two-bit partition numbers, pushed by
+the router and advanced when the row select loads its pull select. The row
+result register takes every port's pulled beat in every cycle, and its
+valid flag only on a pull.
+
+swb_port_out
+~~~~~~~~~~~~
+
+Two FIFOs of three beats, one a row, and a 12-place row-order queue of row
+and range flag. The merge takes beats of the head row's FIFO, or straight
+from its row result register when that FIFO is empty, until the last beat
+of the tile, and then pops the queue. A range entry gives one empty beat
+with last. Every beat that leaves a FIFO or bypasses it returns a credit to
+its row select one cycle later. ``rd_rec_ready`` only selects between the
+next states of a taken and a held beat. ``tile_done`` pulses the cycle after
+the last beat of a tile is taken, and ``range_err`` when a range beat enters
+the output register.
+
+The render output valid flop is on ``core_clk``, and the rest is behind the
+unit's root gate ``u_gate``, whose enable takes the port's busy and a held
+beat. ``rd_rec_last`` and ``rd_rec_empty`` are masked with the valid flop.
 
 swb_regs
 ~~~~~~~~

@@ -1,15 +1,16 @@
-// Render request ports, band lookup and dispatch to the partitions.
+// Request queues, band lookup and dispatch to the partitions and the record path.
 module swb_req_route
   import swb_pkg::*;
 (
-  input  logic                             core_clk,
+  input  logic                             core_clk,     // ungated, from the gate's tap
   input  logic                             rst,
-  input  logic                             cfg_valid,
+  input  logic                             gate_rst,     // any stage of the core reset pipeline
+  input  logic                             scan_en,
+  input  logic                             requests_busy,
 
-  // RENDER REQUESTS
-  input  logic [PORTS-1:0]                 rd_req_valid,
-  output logic [PORTS-1:0]                 rd_req_ready,
-  input  logic [PORTS-1:0][9:0]            rd_req_tile,
+  // REGISTERED REQUESTS FROM THE PORT REGISTERS
+  input  logic [PORTS-1:0]                 req_valid,
+  input  logic [PORTS-1:0][9:0]            req_tile,
 
   // BAND MAP PER PARITY
   input  logic [1:0]                       req_ready,
@@ -24,13 +25,12 @@ module swb_req_route
   input  logic [PARTS-1:0]                 rq_credit,
   output logic [PARTS-1:0]                 rq_busy,     // request credits out
 
-  // CROSSBAR QUEUES
-  output logic [PORTS-1:0]                 xq_push,
-  output logic [PORTS-1:0][2:0]            xq_part,
-  output logic [PORTS-1:0]                 xq_range,
-  input  logic [PORTS-1:0]                 tile_done,
-
-  output logic                             busy         // requests outstanding
+  // RECORD PATH QUEUES
+  output logic [1:0][PORTS-1:0]            part_push,    // per row
+  output logic [PORTS-1:0][1:0]            part_index,   // partition within the row
+  output logic [PORTS-1:0]                 order_push,
+  output logic [PORTS-1:0]                 order_row,
+  output logic [PORTS-1:0]                 order_range
 );
 
   // Simulation only: the checks start once the reset has acted, since the
@@ -47,7 +47,6 @@ module swb_req_route
   localparam int QUEUE_INDEX_W = $clog2(BODY);
   localparam int QUEUE_COUNT_W = $clog2(PORT_OUTSTANDING + 1);
 
-  logic [PORTS-1:0]            port_busy;
   logic [PORTS-1:0]            head_valid;
   logic [PORTS-1:0]            head_parity;
   logic [PORTS-1:0]            out_of_range;
@@ -69,61 +68,27 @@ module swb_req_route
   logic [1:0][PARTS-1:0][5:0]  starts;
   logic [1:0][6:0]             width;
   logic [PARTS-1:0]            credit_ok;
+  logic [1:0]                  parity_change;
 
-  assign busy = port_busy != '0;
+  // GATE
+  // The queue heads stay on the ungated clock, since a request on an idle
+  // port reaches its head at the edge after it is accepted, one edge before
+  // the gate first passes.
+  logic route_enable;
+  logic route_clk;
+
+  swb_root_gate #(
+    .TERMS (2)
+  ) u_gate (
+    .core_clk  (core_clk),
+    .rst       (gate_rst),
+    .scan_en   (scan_en),
+    .term      ({requests_busy, parity_change != '0}),
+    .enable    (route_enable),
+    .gated_clk (route_clk)
+  );
 
   for (genvar q = 0; q < PORTS; q++) begin : g_port
-
-    // PORT REGISTER
-    // Every accepted request goes into the port register first, so that the
-    // request inputs, which arrive late in the cycle, reach only this register
-    // and the ready flag.
-    logic                     ready_flag;
-    logic                     accept;
-    logic                     in_valid;
-    logic [9:0]               in_tile;
-
-    // The ready flag is a register so that the port sees no path from the
-    // request inputs. The rst term only matters in the cycle that rst rises.
-    assign rd_req_ready[q] = ready_flag & ~rst;
-    assign accept = rd_req_valid[q] & rd_req_ready[q];
-
-    always_ff @(posedge core_clk) begin
-      if (rst)
-        in_valid <= 1'b0;
-      else
-        in_valid <= accept;
-    end
-
-    always_ff @(posedge core_clk) begin
-      if (accept)
-        in_tile <= rd_req_tile[q];
-    end
-
-    // OUTSTANDING AND READY
-    // The count holds the requests past the port register, so a port's total
-    // is outstanding plus in_valid.
-    logic [QUEUE_COUNT_W-1:0] outstanding;
-    logic [QUEUE_COUNT_W-1:0] after_done;
-    logic [QUEUE_COUNT_W-1:0] total_before;
-
-    assign after_done = outstanding - QUEUE_COUNT_W'(tile_done[q]);
-    assign total_before = after_done + QUEUE_COUNT_W'(in_valid);
-    assign port_busy[q] = (outstanding != '0) | in_valid;
-
-    always_ff @(posedge core_clk) begin
-      if (rst) begin
-        outstanding <= '0;
-        ready_flag <= 1'b0;
-      end
-      else begin
-        outstanding <= total_before;
-        if (accept)
-          ready_flag <= cfg_valid & (total_before < QUEUE_COUNT_W'(PORT_OUTSTANDING - 1));
-        else
-          ready_flag <= cfg_valid & (total_before < QUEUE_COUNT_W'(PORT_OUTSTANDING));
-      end
-    end
 
     // REQUEST QUEUE
     // The head register takes the port register's request when the queue is
@@ -141,18 +106,22 @@ module swb_req_route
 
     assign load = ~valid | take[q];
     assign body_pop = load & (body_count != '0);
-    assign body_push = in_valid & ~(load & (body_count == '0));
+    assign body_push = req_valid[q] & ~(load & (body_count == '0));
 
     always_ff @(posedge core_clk) begin
-      if (rst) begin
+      if (rst)
         valid <= 1'b0;
+      else if (load)
+        valid <= (body_count != '0) | req_valid[q];
+    end
+
+    always_ff @(posedge route_clk) begin
+      if (rst) begin
         body_read <= '0;
         body_write <= '0;
         body_count <= '0;
       end
       else begin
-        if (load)
-          valid <= (body_count != '0) | in_valid;
         if (body_pop)
           body_read <= (body_read == QUEUE_INDEX_W'(BODY - 1)) ? '0 : body_read + 1'b1;
         if (body_push)
@@ -167,10 +136,13 @@ module swb_req_route
     always_ff @(posedge core_clk) begin
       if (body_pop)
         tile <= body[body_read];
-      else if (load & in_valid)
-        tile <= in_tile;
-      if (in_valid)
-        body[body_write] <= in_tile;
+      else if (load & req_valid[q])
+        tile <= req_tile[q];
+    end
+
+    always_ff @(posedge route_clk) begin
+      if (req_valid[q])
+        body[body_write] <= req_tile[q];
     end
 
     assign head_valid[q] = valid;
@@ -217,34 +189,36 @@ module swb_req_route
     assign dispatch_tile[q] = {tile[9:6], column[2:0] - start_low};
 
     // DISPATCH REGISTERS
-    logic       push;
+    // Each dispatch pushes the partition within its row into that row's
+    // partition queue of the port, and the row, or a range flag, into the
+    // port's row-order queue.
     logic       push_counted;
-    logic [2:0] push_part;
-    logic       push_range;
     logic       push_parity;
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge route_clk) begin
       if (rst) begin
-        push <= 1'b0;
         push_counted <= 1'b0;
+        part_push[0][q] <= 1'b0;
+        part_push[1][q] <= 1'b0;
+        order_push[q] <= 1'b0;
       end
       else begin
-        push <= take[q];
         push_counted <= take[q] & ~out_of_range[q];
+        part_push[0][q] <= take[q] & ~out_of_range[q] & ~index[2];
+        part_push[1][q] <= take[q] & ~out_of_range[q] & index[2];
+        order_push[q] <= take[q];
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge route_clk) begin
       if (take[q]) begin
-        push_part <= index;
-        push_range <= out_of_range[q];
+        part_index[q] <= index[1:0];
+        order_row[q] <= index[2];
+        order_range[q] <= out_of_range[q];
         push_parity <= tile[9];
       end
     end
 
-    assign xq_push[q] = push;
-    assign xq_part[q] = push_part;
-    assign xq_range[q] = push_range;
     assign counted[q] = push_counted;
     assign counted_parity[q] = push_parity;
 
@@ -252,8 +226,7 @@ module swb_req_route
     always @(posedge core_clk) begin
       if (~rst & checks_on) begin
         a_body_room: assert (~body_push | body_pop | (body_count < QUEUE_COUNT_W'(BODY)));
-        a_done_outstanding: assert (~tile_done[q] | (outstanding != '0));
-        a_outstanding_limit: assert (outstanding + QUEUE_COUNT_W'(in_valid) <= QUEUE_COUNT_W'(PORT_OUTSTANDING));
+        a_route_open: assert (~(take[q] | body_push) | route_enable);
       end
     end
   end
@@ -284,6 +257,10 @@ module swb_req_route
 
     assign left = remaining - 10'(pending);
     assign start = ~active_flag & ~wait_low & req_ready[p];
+
+    // A swath that turns ready, or a ready flag that falls after the last
+    // dispatch, needs an edge of its own when no request is outstanding.
+    assign parity_change[p] = start | (wait_low & ~req_ready[p]);
     assign active[p] = active_flag;
     assign req_done[p] = done;
     assign starts[p] = map_copy;
@@ -309,7 +286,7 @@ module swb_req_route
     assign plenty[p] = plenty_left;
     assign some[p] = some_left;
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge route_clk) begin
       if (rst) begin
         active_flag <= 1'b0;
         wait_low <= 1'b0;
@@ -337,7 +314,7 @@ module swb_req_route
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge route_clk) begin
       if (start) begin
         map_copy <= req_starts[p];
         width_copy <= req_width[p];
@@ -395,7 +372,7 @@ module swb_req_route
     logic [4:0] credit_count;
     logic       credit_left;
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge route_clk) begin
       if (rst) begin
         credit_return <= 1'b0;
         credit_count <= 5'(RQ_DEPTH);
@@ -436,14 +413,14 @@ module swb_req_route
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge route_clk) begin
       if (rst)
         request_valid <= 1'b0;
       else
         request_valid <= granted[p];
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge route_clk) begin
       if (granted[p]) begin
         request_tile <= next_tile;
         request_port <= next_port;
@@ -458,6 +435,7 @@ module swb_req_route
     always @(posedge core_clk) begin
       if (~rst & checks_on) begin
         a_credit: assert (~granted[p] | (credit_count != '0));
+        a_credit_open: assert (~rq_credit[p] | route_enable);
         a_credit_limit: assert (credit_count <= 5'(RQ_DEPTH));
       end
     end

@@ -360,61 +360,85 @@ module swb_top
   );
 
   // REQUEST ROUTING
-  logic [PORTS-1:0]       xq_push;
-  logic [PORTS-1:0][2:0]  xq_part;
-  logic [PORTS-1:0]       xq_range;
-  logic [PORTS-1:0]       tile_done;
+  logic [PORTS-1:0]       req_valid;
+  logic [PORTS-1:0][9:0]  req_tile;
+  logic [1:0][PORTS-1:0]  part_push;
+  logic [PORTS-1:0][1:0]  part_index;
+  logic [PORTS-1:0]       order_push;
+  logic [PORTS-1:0]       order_row;
+  logic [PORTS-1:0]       order_range;
   logic [PARTS-1:0]       request_credit_out;
+  logic                   requests_busy;
   logic                   request_busy;
+  logic                   wake;
 
   swb_req_route u_req_route (
-    .core_clk     (core_clk),
-    .rst          (rst),
-    .cfg_valid    (cfg_valid),
-    .rd_req_valid (rd_req_valid),
-    .rd_req_ready (rd_req_ready),
-    .rd_req_tile  (rd_req_tile),
-    .req_ready    (req_ready),
-    .req_starts   (req_starts),
-    .req_width    (req_width),
-    .req_done     (req_done),
-    .rq_valid     (rq_valid),
-    .rq_tile      (rq_tile),
-    .rq_port      (rq_port),
-    .rq_credit    (rq_credit),
-    .rq_busy      (request_credit_out),
-    .xq_push      (xq_push),
-    .xq_part      (xq_part),
-    .xq_range     (xq_range),
-    .tile_done    (tile_done),
-    .busy         (request_busy)
+    .core_clk      (core_clk),
+    .rst           (rst),
+    .gate_rst      (reset_pipe_busy),
+    .scan_en       (scan_en),
+    .requests_busy (requests_busy),
+    .req_valid     (req_valid),
+    .req_tile      (req_tile),
+    .req_ready     (req_ready),
+    .req_starts    (req_starts),
+    .req_width     (req_width),
+    .req_done      (req_done),
+    .rq_valid      (rq_valid),
+    .rq_tile       (rq_tile),
+    .rq_port       (rq_port),
+    .rq_credit     (rq_credit),
+    .rq_busy       (request_credit_out),
+    .part_push     (part_push),
+    .part_index    (part_index),
+    .order_push    (order_push),
+    .order_row     (order_row),
+    .order_range   (order_range)
   );
 
+  // The clock control's wake register takes the place of this assignment.
+  assign wake = requests_busy;
+
+  // The clock control still takes the crossbar's activity under its old
+  // names, and its crossbar clock has no load.
+  assign request_busy = requests_busy;
+
   // RECORD CROSSBAR
-  logic             xbar_clk;
+  logic             xbar_clk;     // not used at the top
   logic [PARTS-1:0] record_busy;
   logic [PORTS-1:0] range_err;
 
   swb_xbar u_xbar (
-    .core_clk     (xbar_clk),
-    .rst          (rst),
-    .rec_valid    (rec_valid),
-    .rec_data     (rec_data),
-    .rec_last     (rec_last),
-    .rec_empty    (rec_empty),
-    .rec_port     (rec_port),
-    .rec_credit   (rec_credit),
-    .rec_busy     (record_busy),
-    .xq_push      (xq_push),
-    .xq_part      (xq_part),
-    .xq_range     (xq_range),
-    .tile_done    (tile_done),
-    .range_err    (range_err),
-    .rd_rec_valid (rd_rec_valid),
-    .rd_rec_ready (rd_rec_ready),
-    .rd_rec_data  (rd_rec_data),
-    .rd_rec_last  (rd_rec_last),
-    .rd_rec_empty (rd_rec_empty)
+    .core_clk      (core_clk),
+    .rst           (rst),
+    .gate_rst      (reset_pipe_busy),
+    .scan_en       (scan_en),
+    .cfg_valid     (cfg_valid),
+    .wake          (wake),
+    .rd_req_valid  (rd_req_valid),
+    .rd_req_ready  (rd_req_ready),
+    .rd_req_tile   (rd_req_tile),
+    .req_valid     (req_valid),
+    .req_tile      (req_tile),
+    .requests_busy (requests_busy),
+    .rec_valid     (rec_valid),
+    .rec_data      (rec_data),
+    .rec_last      (rec_last),
+    .rec_empty     (rec_empty),
+    .rec_port      (rec_port),
+    .rec_credit    (rec_credit),
+    .rec_busy      (record_busy),
+    .part_push     (part_push),
+    .part_index    (part_index),
+    .order_push    (order_push),
+    .order_row     (order_row),
+    .order_range   (order_range),
+    .range_err     (range_err),
+    .rd_rec_valid  (rd_rec_valid),
+    .rd_rec_ready  (rd_rec_ready),
+    .rd_rec_data   (rd_rec_data),
+    .rd_rec_last   (rd_rec_last),
+    .rd_rec_empty  (rd_rec_empty)
   );
 
   // STATUS COUNTERS

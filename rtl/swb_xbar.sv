@@ -1,9 +1,21 @@
-// Eight-to-four record crossbar with per-port request order and output skid.
+// Record path by row: record data, row selects, partition queues, row results and port outputs.
 module swb_xbar
   import swb_pkg::*;
 (
-  input  logic                          core_clk,
+  input  logic                          core_clk,        // ungated
   input  logic                          rst,
+  input  logic                          gate_rst,        // any stage of the core reset pipeline
+  input  logic                          scan_en,
+  input  logic                          cfg_valid,
+  input  logic                          wake,
+
+  // RENDER REQUESTS
+  input  logic [PORTS-1:0]              rd_req_valid,
+  output logic [PORTS-1:0]              rd_req_ready,
+  input  logic [PORTS-1:0][9:0]         rd_req_tile,
+  output logic [PORTS-1:0]              req_valid,
+  output logic [PORTS-1:0][9:0]         req_tile,
+  output logic                          requests_busy,
 
   // PARTITION RECORDS
   input  logic [PARTS-1:0]              rec_valid,
@@ -12,13 +24,14 @@ module swb_xbar
   input  logic [PARTS-1:0]              rec_empty,
   input  logic [PARTS-1:0][1:0]         rec_port,
   output logic [PARTS-1:0]              rec_credit,
-  output logic [PARTS-1:0]              rec_busy,    // record credits out
+  output logic [PARTS-1:0]              rec_busy,        // places filled
 
-  // PORT QUEUES
-  input  logic [PORTS-1:0]              xq_push,
-  input  logic [PORTS-1:0][2:0]         xq_part,
-  input  logic [PORTS-1:0]              xq_range,
-  output logic [PORTS-1:0]              tile_done,
+  // QUEUE PUSHES FROM THE ROUTER
+  input  logic [1:0][PORTS-1:0]         part_push,
+  input  logic [PORTS-1:0][1:0]         part_index,
+  input  logic [PORTS-1:0]              order_push,
+  input  logic [PORTS-1:0]              order_row,
+  input  logic [PORTS-1:0]              order_range,
   output logic [PORTS-1:0]              range_err,
 
   // RENDER RECORDS
@@ -39,323 +52,637 @@ module swb_xbar
       checks_on <= 1'b1;
   end
 
-  localparam int QUEUE_BODY = PORT_OUTSTANDING - 2;
-  localparam int QUEUE_INDEX_W = $clog2(QUEUE_BODY);
-  localparam int QUEUE_COUNT_W = $clog2(QUEUE_BODY + 1);
+  // PORT REGISTERS
+  logic [PORTS-1:0] port_busy;
+  logic [PORTS-1:0] tile_done;
 
-  typedef struct packed {
-    logic [REC_W-1:0] data;
-    logic             last;
-    logic             empty;
-    logic [PORTS-1:0] port;                       // one-hot
-  } record_t;
+  swb_port_reg u_port_reg_0 (
+    .core_clk     (core_clk),
+    .rst          (rst),
+    .cfg_valid    (cfg_valid),
+    .rd_req_valid (rd_req_valid[0]),
+    .rd_req_ready (rd_req_ready[0]),
+    .rd_req_tile  (rd_req_tile[0]),
+    .req_valid    (req_valid[0]),
+    .req_tile     (req_tile[0]),
+    .tile_done    (tile_done[0]),
+    .busy         (port_busy[0])
+  );
 
-  typedef struct packed {
-    logic [REC_W-1:0] data;
-    logic             last;
-    logic             empty;
-  } beat_t;
+  swb_port_reg u_port_reg_1 (
+    .core_clk     (core_clk),
+    .rst          (rst),
+    .cfg_valid    (cfg_valid),
+    .rd_req_valid (rd_req_valid[1]),
+    .rd_req_ready (rd_req_ready[1]),
+    .rd_req_tile  (rd_req_tile[1]),
+    .req_valid    (req_valid[1]),
+    .req_tile     (req_tile[1]),
+    .tile_done    (tile_done[1]),
+    .busy         (port_busy[1])
+  );
 
-  record_t [PARTS-1:0]         front_record;    // port field zero for no record
-  logic [PARTS-1:0][PORTS-1:0] front_port;      // registered copy for the select loop
-  logic [PARTS-1:0]            front_last;
-  logic [PORTS-1:0][PARTS-1:0] front_port_by_port;
-  logic [PORTS-1:0][PARTS-1:0] pull_select;     // one-hot partition of each port's head
-  logic [PORTS-1:0]            pull;
-  logic [PORTS-1:0]            pull_record;     // pull from a partition, not a range beat
-  logic [PARTS-1:0][PORTS-1:0] pull_by_part;
+  swb_port_reg u_port_reg_2 (
+    .core_clk     (core_clk),
+    .rst          (rst),
+    .cfg_valid    (cfg_valid),
+    .rd_req_valid (rd_req_valid[2]),
+    .rd_req_ready (rd_req_ready[2]),
+    .rd_req_tile  (rd_req_tile[2]),
+    .req_valid    (req_valid[2]),
+    .req_tile     (req_tile[2]),
+    .tile_done    (tile_done[2]),
+    .busy         (port_busy[2])
+  );
 
-  // RECORD BUFFERS
-  // A pull is registered and the head leaves one cycle later, so the port
-  // select and the buffer shift never share a cycle. While the pop is pending
-  // the ports see the entry behind the head.
-  for (genvar p = 0; p < PARTS; p++) begin : g_part
-    record_t                entry [REC_CREDITS];
-    logic [REC_CREDITS-1:0] filled;               // entry 0 is the head
-    logic                   pop_pending;
-    logic [REC_CREDITS-2:0] shift;                // pop_pending per entry
-    logic                   take;
-    logic [REC_CREDITS-1:0] kept;
-    logic [REC_CREDITS-1:0] write;
-    logic [REC_CREDITS-1:0] filled_next;
-    record_t                arriving;
-    record_t                head;
-    logic                   head_valid;
+  swb_port_reg u_port_reg_3 (
+    .core_clk     (core_clk),
+    .rst          (rst),
+    .cfg_valid    (cfg_valid),
+    .rd_req_valid (rd_req_valid[3]),
+    .rd_req_ready (rd_req_ready[3]),
+    .rd_req_tile  (rd_req_tile[3]),
+    .req_valid    (req_valid[3]),
+    .req_tile     (req_tile[3]),
+    .tile_done    (tile_done[3]),
+    .busy         (port_busy[3])
+  );
 
-    for (genvar q = 0; q < PORTS; q++) begin : g_pull
-      assign pull_by_part[p][q] = pull_record[q] & pull_select[q][p];
-      assign front_port_by_port[q][p] = front_port[p][q];
-    end
+  assign requests_busy = port_busy != '0;
 
-    // FRONT SEEN BY THE PORTS
-    assign head = pop_pending ? entry[1] : entry[0];
-    assign head_valid = pop_pending ? filled[1] : filled[0];
-    assign front_record[p].data = head.data;
-    assign front_record[p].last = head.last;
-    assign front_record[p].empty = head.empty;
-    assign front_record[p].port = head_valid ? head.port : '0;
+  // ROW SIGNALS
+  // Index [r][q] is row r and port q; the row's partitions are 4r to 4r + 3.
+  logic [1:0]                        col3_clk;
+  logic [1:0]                        gap3_clk;
+  logic [1:0]                        col4_clk;
+  logic [1:0]                        strip_clk;
+  logic [1:0][3:0]                   gate_enable;        // col3, gap3, col4, strip
+  logic [PARTS-1:0]                  take;
+  logic [PARTS-1:0][REC_W-1:0]       head_data;
+  logic [PARTS-1:0]                  head_empty;
+  logic [1:0][3:0]                   select_filled;
+  logic [1:0]                        credits_out;
+  logic [1:0][PORTS-1:0]             queue_stored;
+  logic [1:0][PORTS-1:0][1:0]        queue_first;
+  logic [1:0][PORTS-1:0]             queue_advance;
+  logic [1:0][PORTS-1:0]             pull;
+  logic [1:0][PORTS-1:0][REC_W-1:0]  pull_data;
+  logic [1:0][PORTS-1:0]             pull_last;
+  logic [1:0][PORTS-1:0]             pull_empty;
+  logic [1:0][PORTS-1:0]             result_valid;
+  logic [1:0][PORTS-1:0][REC_W-1:0]  result_data;
+  logic [1:0][PORTS-1:0]             result_last;
+  logic [1:0][PORTS-1:0]             result_empty;
+  logic [PORTS-1:0][1:0]             credit_return;
+  logic [1:0][PORTS-1:0]             credit_return_by_row;
 
-    // SHIFT AND PUSH
-    assign kept = pop_pending ? filled >> 1 : filled;
-    assign write[0] = rec_valid[p] & ~kept[0];
-    for (genvar i = 1; i < REC_CREDITS; i++) begin : g_write
-      assign write[i] = rec_valid[p] & ~kept[i] & kept[i - 1];
-    end
-    assign filled_next = kept | write;
+  // NORTH ROW GATES
+  // The strip segment takes requests busy directly, and the outer segments the
+  // wake. Every segment also stays open while it holds a record or a beat.
+  swb_root_gate #(
+    .TERMS (3)
+  ) u_gate_0_col3 (
+    .core_clk  (core_clk),
+    .rst       (gate_rst),
+    .scan_en   (scan_en),
+    .term      ({wake, rec_busy[1], rec_busy[0]}),
+    .enable    (gate_enable[0][0]),
+    .gated_clk (col3_clk[0])
+  );
 
-    assign arriving.data = rec_data[p];
-    assign arriving.last = rec_last[p];
-    assign arriving.empty = rec_empty[p];
-    assign arriving.port = PORTS'(1) << rec_port[p];
+  swb_root_gate #(
+    .TERMS (2)
+  ) u_gate_0_gap3 (
+    .core_clk  (core_clk),
+    .rst       (gate_rst),
+    .scan_en   (scan_en),
+    .term      ({wake, rec_busy[2]}),
+    .enable    (gate_enable[0][1]),
+    .gated_clk (gap3_clk[0])
+  );
 
-    assign take = pull_by_part[p] != '0;
+  swb_root_gate #(
+    .TERMS (4)
+  ) u_gate_0_col4 (
+    .core_clk  (core_clk),
+    .rst       (gate_rst),
+    .scan_en   (scan_en),
+    .term      ({wake, rec_busy[3], select_filled[0] != '0, credits_out[0]}),
+    .enable    (gate_enable[0][2]),
+    .gated_clk (col4_clk[0])
+  );
 
-    // LOOP FRONT
-    // The port and last flag of the next cycle's front are registered here,
-    // with the late pull only selecting between the two candidates, so that
-    // the ports' select loop starts at a register with a small load.
-    logic [PORTS-1:0] port_next_0;
-    logic [PORTS-1:0] port_next_1;
-    logic             last_next_0;
-    logic             last_next_1;
+  swb_root_gate #(
+    .TERMS (2)
+  ) u_gate_0_strip (
+    .core_clk  (core_clk),
+    .rst       (gate_rst),
+    .scan_en   (scan_en),
+    .term      ({requests_busy, result_valid[0] != '0}),
+    .enable    (gate_enable[0][3]),
+    .gated_clk (strip_clk[0])
+  );
 
-    assign port_next_0 = ~filled_next[0] ? '0 : write[0] ? arriving.port : shift[0] ? entry[1].port : entry[0].port;
-    assign port_next_1 = ~filled_next[1] ? '0 : write[1] ? arriving.port : shift[1] ? entry[2].port : entry[1].port;
-    assign last_next_0 = write[0] ? arriving.last : shift[0] ? entry[1].last : entry[0].last;
-    assign last_next_1 = write[1] ? arriving.last : shift[1] ? entry[2].last : entry[1].last;
+  // NORTH ROW RECORD DATA
+  swb_rec_data u_rec_data_0 (
+    .core_clk   (col3_clk[0]),
+    .rst        (rst),
+    .rec_valid  (rec_valid[0]),
+    .rec_data   (rec_data[0]),
+    .rec_empty  (rec_empty[0]),
+    .rec_credit (rec_credit[0]),
+    .take       (take[0]),
+    .head_data  (head_data[0]),
+    .head_empty (head_empty[0]),
+    .filled_any (rec_busy[0])
+  );
 
-    always_ff @(posedge core_clk) begin
-      if (rst)
-        front_port[p] <= '0;
-      else
-        front_port[p] <= take ? port_next_1 : port_next_0;
-    end
+  swb_rec_data u_rec_data_1 (
+    .core_clk   (col3_clk[0]),
+    .rst        (rst),
+    .rec_valid  (rec_valid[1]),
+    .rec_data   (rec_data[1]),
+    .rec_empty  (rec_empty[1]),
+    .rec_credit (rec_credit[1]),
+    .take       (take[1]),
+    .head_data  (head_data[1]),
+    .head_empty (head_empty[1]),
+    .filled_any (rec_busy[1])
+  );
 
-    always_ff @(posedge core_clk) begin
-      front_last[p] <= take ? last_next_1 : last_next_0;
-    end
+  swb_rec_data u_rec_data_2 (
+    .core_clk   (gap3_clk[0]),
+    .rst        (rst),
+    .rec_valid  (rec_valid[2]),
+    .rec_data   (rec_data[2]),
+    .rec_empty  (rec_empty[2]),
+    .rec_credit (rec_credit[2]),
+    .take       (take[2]),
+    .head_data  (head_data[2]),
+    .head_empty (head_empty[2]),
+    .filled_any (rec_busy[2])
+  );
 
-    // The pop is registered once for the ports and once per entry, so that no
-    // single register drives the whole buffer.
-    always_ff @(posedge core_clk) begin
-      if (rst) begin
-        filled <= '0;
-        pop_pending <= 1'b0;
-        shift <= '0;
-      end
-      else begin
-        filled <= filled_next;
-        pop_pending <= take;
-        shift <= {(REC_CREDITS - 1){take}} & filled_next[REC_CREDITS-1:1];
-      end
-    end
+  swb_rec_data u_rec_data_3 (
+    .core_clk   (col4_clk[0]),
+    .rst        (rst),
+    .rec_valid  (rec_valid[3]),
+    .rec_data   (rec_data[3]),
+    .rec_empty  (rec_empty[3]),
+    .rec_credit (rec_credit[3]),
+    .take       (take[3]),
+    .head_data  (head_data[3]),
+    .head_empty (head_empty[3]),
+    .filled_any (rec_busy[3])
+  );
 
-    for (genvar i = 0; i < REC_CREDITS; i++) begin : g_entry
-      if (i < REC_CREDITS - 1) begin : g_shift
-        always_ff @(posedge core_clk) begin
-          if (write[i])
-            entry[i] <= arriving;
-          else if (shift[i])
-            entry[i] <= entry[i + 1];
-        end
-      end
-      else begin : g_last
-        always_ff @(posedge core_clk) begin
-          if (write[i])
-            entry[i] <= arriving;
-        end
-      end
-    end
+  // NORTH ROW PARTITION QUEUES
+  swb_part_queue u_part_queue_0_0 (
+    .core_clk  (gap3_clk[0]),
+    .rst       (rst),
+    .push      (part_push[0][0]),
+    .push_part (part_index[0]),
+    .advance   (queue_advance[0][0]),
+    .stored    (queue_stored[0][0]),
+    .first     (queue_first[0][0])
+  );
 
-    assign rec_credit[p] = pop_pending;
-    assign rec_busy[p] = filled[0];
+  swb_part_queue u_part_queue_0_1 (
+    .core_clk  (gap3_clk[0]),
+    .rst       (rst),
+    .push      (part_push[0][1]),
+    .push_part (part_index[1]),
+    .advance   (queue_advance[0][1]),
+    .stored    (queue_stored[0][1]),
+    .first     (queue_first[0][1])
+  );
 
-    // CHECKS
-    always @(posedge core_clk) begin
-      if (~rst & checks_on) begin
-        a_buffer_room: assert (~rec_valid[p] | ~kept[REC_CREDITS - 1]);
-        a_pop_head: assert (~pop_pending | filled[0]);
-        a_shift: assert (shift == ({(REC_CREDITS - 1){pop_pending}} & filled[REC_CREDITS-1:1]));
-        a_one_pull: assert ((pull_by_part[p] & (pull_by_part[p] - 1'b1)) == '0);
-        a_front_port: assert (front_port[p] == front_record[p].port);
-        a_front_last: assert (~head_valid | (front_last[p] == head.last));
-      end
-    end
+  swb_part_queue u_part_queue_0_2 (
+    .core_clk  (gap3_clk[0]),
+    .rst       (rst),
+    .push      (part_push[0][2]),
+    .push_part (part_index[2]),
+    .advance   (queue_advance[0][2]),
+    .stored    (queue_stored[0][2]),
+    .first     (queue_first[0][2])
+  );
+
+  swb_part_queue u_part_queue_0_3 (
+    .core_clk  (gap3_clk[0]),
+    .rst       (rst),
+    .push      (part_push[0][3]),
+    .push_part (part_index[3]),
+    .advance   (queue_advance[0][3]),
+    .stored    (queue_stored[0][3]),
+    .first     (queue_first[0][3])
+  );
+
+  // NORTH ROW SELECT
+  swb_row_sel u_row_sel_0 (
+    .core_clk      (col4_clk[0]),
+    .rst           (rst),
+    .rec_valid     (rec_valid[3:0]),
+    .rec_last      (rec_last[3:0]),
+    .rec_port      (rec_port[3:0]),
+    .head_data     (head_data[3:0]),
+    .head_empty    (head_empty[3:0]),
+    .take          (take[3:0]),
+    .part_filled   (select_filled[0]),
+    .queue_stored  (queue_stored[0]),
+    .queue_first   (queue_first[0]),
+    .queue_advance (queue_advance[0]),
+    .pull          (pull[0]),
+    .pull_data     (pull_data[0]),
+    .pull_last     (pull_last[0]),
+    .pull_empty    (pull_empty[0]),
+    .credit_return (credit_return_by_row[0]),
+    .credits_out   (credits_out[0])
+  );
+
+  // NORTH ROW RESULTS
+  swb_row_result u_row_result_0_0 (
+    .core_clk     (strip_clk[0]),
+    .rst          (rst),
+    .pull         (pull[0][0]),
+    .pull_data    (pull_data[0][0]),
+    .pull_last    (pull_last[0][0]),
+    .pull_empty   (pull_empty[0][0]),
+    .result_valid (result_valid[0][0]),
+    .result_data  (result_data[0][0]),
+    .result_last  (result_last[0][0]),
+    .result_empty (result_empty[0][0])
+  );
+
+  swb_row_result u_row_result_0_1 (
+    .core_clk     (strip_clk[0]),
+    .rst          (rst),
+    .pull         (pull[0][1]),
+    .pull_data    (pull_data[0][1]),
+    .pull_last    (pull_last[0][1]),
+    .pull_empty   (pull_empty[0][1]),
+    .result_valid (result_valid[0][1]),
+    .result_data  (result_data[0][1]),
+    .result_last  (result_last[0][1]),
+    .result_empty (result_empty[0][1])
+  );
+
+  swb_row_result u_row_result_0_2 (
+    .core_clk     (strip_clk[0]),
+    .rst          (rst),
+    .pull         (pull[0][2]),
+    .pull_data    (pull_data[0][2]),
+    .pull_last    (pull_last[0][2]),
+    .pull_empty   (pull_empty[0][2]),
+    .result_valid (result_valid[0][2]),
+    .result_data  (result_data[0][2]),
+    .result_last  (result_last[0][2]),
+    .result_empty (result_empty[0][2])
+  );
+
+  swb_row_result u_row_result_0_3 (
+    .core_clk     (strip_clk[0]),
+    .rst          (rst),
+    .pull         (pull[0][3]),
+    .pull_data    (pull_data[0][3]),
+    .pull_last    (pull_last[0][3]),
+    .pull_empty   (pull_empty[0][3]),
+    .result_valid (result_valid[0][3]),
+    .result_data  (result_data[0][3]),
+    .result_last  (result_last[0][3]),
+    .result_empty (result_empty[0][3])
+  );
+
+  // SOUTH ROW GATES
+  swb_root_gate #(
+    .TERMS (3)
+  ) u_gate_1_col3 (
+    .core_clk  (core_clk),
+    .rst       (gate_rst),
+    .scan_en   (scan_en),
+    .term      ({wake, rec_busy[5], rec_busy[4]}),
+    .enable    (gate_enable[1][0]),
+    .gated_clk (col3_clk[1])
+  );
+
+  swb_root_gate #(
+    .TERMS (2)
+  ) u_gate_1_gap3 (
+    .core_clk  (core_clk),
+    .rst       (gate_rst),
+    .scan_en   (scan_en),
+    .term      ({wake, rec_busy[6]}),
+    .enable    (gate_enable[1][1]),
+    .gated_clk (gap3_clk[1])
+  );
+
+  swb_root_gate #(
+    .TERMS (4)
+  ) u_gate_1_col4 (
+    .core_clk  (core_clk),
+    .rst       (gate_rst),
+    .scan_en   (scan_en),
+    .term      ({wake, rec_busy[7], select_filled[1] != '0, credits_out[1]}),
+    .enable    (gate_enable[1][2]),
+    .gated_clk (col4_clk[1])
+  );
+
+  swb_root_gate #(
+    .TERMS (2)
+  ) u_gate_1_strip (
+    .core_clk  (core_clk),
+    .rst       (gate_rst),
+    .scan_en   (scan_en),
+    .term      ({requests_busy, result_valid[1] != '0}),
+    .enable    (gate_enable[1][3]),
+    .gated_clk (strip_clk[1])
+  );
+
+  // SOUTH ROW RECORD DATA
+  swb_rec_data u_rec_data_4 (
+    .core_clk   (col3_clk[1]),
+    .rst        (rst),
+    .rec_valid  (rec_valid[4]),
+    .rec_data   (rec_data[4]),
+    .rec_empty  (rec_empty[4]),
+    .rec_credit (rec_credit[4]),
+    .take       (take[4]),
+    .head_data  (head_data[4]),
+    .head_empty (head_empty[4]),
+    .filled_any (rec_busy[4])
+  );
+
+  swb_rec_data u_rec_data_5 (
+    .core_clk   (col3_clk[1]),
+    .rst        (rst),
+    .rec_valid  (rec_valid[5]),
+    .rec_data   (rec_data[5]),
+    .rec_empty  (rec_empty[5]),
+    .rec_credit (rec_credit[5]),
+    .take       (take[5]),
+    .head_data  (head_data[5]),
+    .head_empty (head_empty[5]),
+    .filled_any (rec_busy[5])
+  );
+
+  swb_rec_data u_rec_data_6 (
+    .core_clk   (gap3_clk[1]),
+    .rst        (rst),
+    .rec_valid  (rec_valid[6]),
+    .rec_data   (rec_data[6]),
+    .rec_empty  (rec_empty[6]),
+    .rec_credit (rec_credit[6]),
+    .take       (take[6]),
+    .head_data  (head_data[6]),
+    .head_empty (head_empty[6]),
+    .filled_any (rec_busy[6])
+  );
+
+  swb_rec_data u_rec_data_7 (
+    .core_clk   (col4_clk[1]),
+    .rst        (rst),
+    .rec_valid  (rec_valid[7]),
+    .rec_data   (rec_data[7]),
+    .rec_empty  (rec_empty[7]),
+    .rec_credit (rec_credit[7]),
+    .take       (take[7]),
+    .head_data  (head_data[7]),
+    .head_empty (head_empty[7]),
+    .filled_any (rec_busy[7])
+  );
+
+  // SOUTH ROW PARTITION QUEUES
+  swb_part_queue u_part_queue_1_0 (
+    .core_clk  (gap3_clk[1]),
+    .rst       (rst),
+    .push      (part_push[1][0]),
+    .push_part (part_index[0]),
+    .advance   (queue_advance[1][0]),
+    .stored    (queue_stored[1][0]),
+    .first     (queue_first[1][0])
+  );
+
+  swb_part_queue u_part_queue_1_1 (
+    .core_clk  (gap3_clk[1]),
+    .rst       (rst),
+    .push      (part_push[1][1]),
+    .push_part (part_index[1]),
+    .advance   (queue_advance[1][1]),
+    .stored    (queue_stored[1][1]),
+    .first     (queue_first[1][1])
+  );
+
+  swb_part_queue u_part_queue_1_2 (
+    .core_clk  (gap3_clk[1]),
+    .rst       (rst),
+    .push      (part_push[1][2]),
+    .push_part (part_index[2]),
+    .advance   (queue_advance[1][2]),
+    .stored    (queue_stored[1][2]),
+    .first     (queue_first[1][2])
+  );
+
+  swb_part_queue u_part_queue_1_3 (
+    .core_clk  (gap3_clk[1]),
+    .rst       (rst),
+    .push      (part_push[1][3]),
+    .push_part (part_index[3]),
+    .advance   (queue_advance[1][3]),
+    .stored    (queue_stored[1][3]),
+    .first     (queue_first[1][3])
+  );
+
+  // SOUTH ROW SELECT
+  swb_row_sel u_row_sel_1 (
+    .core_clk      (col4_clk[1]),
+    .rst           (rst),
+    .rec_valid     (rec_valid[7:4]),
+    .rec_last      (rec_last[7:4]),
+    .rec_port      (rec_port[7:4]),
+    .head_data     (head_data[7:4]),
+    .head_empty    (head_empty[7:4]),
+    .take          (take[7:4]),
+    .part_filled   (select_filled[1]),
+    .queue_stored  (queue_stored[1]),
+    .queue_first   (queue_first[1]),
+    .queue_advance (queue_advance[1]),
+    .pull          (pull[1]),
+    .pull_data     (pull_data[1]),
+    .pull_last     (pull_last[1]),
+    .pull_empty    (pull_empty[1]),
+    .credit_return (credit_return_by_row[1]),
+    .credits_out   (credits_out[1])
+  );
+
+  // SOUTH ROW RESULTS
+  swb_row_result u_row_result_1_0 (
+    .core_clk     (strip_clk[1]),
+    .rst          (rst),
+    .pull         (pull[1][0]),
+    .pull_data    (pull_data[1][0]),
+    .pull_last    (pull_last[1][0]),
+    .pull_empty   (pull_empty[1][0]),
+    .result_valid (result_valid[1][0]),
+    .result_data  (result_data[1][0]),
+    .result_last  (result_last[1][0]),
+    .result_empty (result_empty[1][0])
+  );
+
+  swb_row_result u_row_result_1_1 (
+    .core_clk     (strip_clk[1]),
+    .rst          (rst),
+    .pull         (pull[1][1]),
+    .pull_data    (pull_data[1][1]),
+    .pull_last    (pull_last[1][1]),
+    .pull_empty   (pull_empty[1][1]),
+    .result_valid (result_valid[1][1]),
+    .result_data  (result_data[1][1]),
+    .result_last  (result_last[1][1]),
+    .result_empty (result_empty[1][1])
+  );
+
+  swb_row_result u_row_result_1_2 (
+    .core_clk     (strip_clk[1]),
+    .rst          (rst),
+    .pull         (pull[1][2]),
+    .pull_data    (pull_data[1][2]),
+    .pull_last    (pull_last[1][2]),
+    .pull_empty   (pull_empty[1][2]),
+    .result_valid (result_valid[1][2]),
+    .result_data  (result_data[1][2]),
+    .result_last  (result_last[1][2]),
+    .result_empty (result_empty[1][2])
+  );
+
+  swb_row_result u_row_result_1_3 (
+    .core_clk     (strip_clk[1]),
+    .rst          (rst),
+    .pull         (pull[1][3]),
+    .pull_data    (pull_data[1][3]),
+    .pull_last    (pull_last[1][3]),
+    .pull_empty   (pull_empty[1][3]),
+    .result_valid (result_valid[1][3]),
+    .result_data  (result_data[1][3]),
+    .result_last  (result_last[1][3]),
+    .result_empty (result_empty[1][3])
+  );
+
+  // PORT OUTPUTS
+  swb_port_out u_port_out_0 (
+    .core_clk      (core_clk),
+    .rst           (rst),
+    .gate_rst      (gate_rst),
+    .scan_en       (scan_en),
+    .port_busy     (port_busy[0]),
+    .result_valid  ({result_valid[1][0], result_valid[0][0]}),
+    .result_data   ({result_data[1][0], result_data[0][0]}),
+    .result_last   ({result_last[1][0], result_last[0][0]}),
+    .result_empty  ({result_empty[1][0], result_empty[0][0]}),
+    .credit_return (credit_return[0]),
+    .order_push    (order_push[0]),
+    .order_row     (order_row[0]),
+    .order_range   (order_range[0]),
+    .rd_rec_valid  (rd_rec_valid[0]),
+    .rd_rec_ready  (rd_rec_ready[0]),
+    .rd_rec_data   (rd_rec_data[0]),
+    .rd_rec_last   (rd_rec_last[0]),
+    .rd_rec_empty  (rd_rec_empty[0]),
+    .tile_done     (tile_done[0]),
+    .range_err     (range_err[0])
+  );
+
+  swb_port_out u_port_out_1 (
+    .core_clk      (core_clk),
+    .rst           (rst),
+    .gate_rst      (gate_rst),
+    .scan_en       (scan_en),
+    .port_busy     (port_busy[1]),
+    .result_valid  ({result_valid[1][1], result_valid[0][1]}),
+    .result_data   ({result_data[1][1], result_data[0][1]}),
+    .result_last   ({result_last[1][1], result_last[0][1]}),
+    .result_empty  ({result_empty[1][1], result_empty[0][1]}),
+    .credit_return (credit_return[1]),
+    .order_push    (order_push[1]),
+    .order_row     (order_row[1]),
+    .order_range   (order_range[1]),
+    .rd_rec_valid  (rd_rec_valid[1]),
+    .rd_rec_ready  (rd_rec_ready[1]),
+    .rd_rec_data   (rd_rec_data[1]),
+    .rd_rec_last   (rd_rec_last[1]),
+    .rd_rec_empty  (rd_rec_empty[1]),
+    .tile_done     (tile_done[1]),
+    .range_err     (range_err[1])
+  );
+
+  swb_port_out u_port_out_2 (
+    .core_clk      (core_clk),
+    .rst           (rst),
+    .gate_rst      (gate_rst),
+    .scan_en       (scan_en),
+    .port_busy     (port_busy[2]),
+    .result_valid  ({result_valid[1][2], result_valid[0][2]}),
+    .result_data   ({result_data[1][2], result_data[0][2]}),
+    .result_last   ({result_last[1][2], result_last[0][2]}),
+    .result_empty  ({result_empty[1][2], result_empty[0][2]}),
+    .credit_return (credit_return[2]),
+    .order_push    (order_push[2]),
+    .order_row     (order_row[2]),
+    .order_range   (order_range[2]),
+    .rd_rec_valid  (rd_rec_valid[2]),
+    .rd_rec_ready  (rd_rec_ready[2]),
+    .rd_rec_data   (rd_rec_data[2]),
+    .rd_rec_last   (rd_rec_last[2]),
+    .rd_rec_empty  (rd_rec_empty[2]),
+    .tile_done     (tile_done[2]),
+    .range_err     (range_err[2])
+  );
+
+  swb_port_out u_port_out_3 (
+    .core_clk      (core_clk),
+    .rst           (rst),
+    .gate_rst      (gate_rst),
+    .scan_en       (scan_en),
+    .port_busy     (port_busy[3]),
+    .result_valid  ({result_valid[1][3], result_valid[0][3]}),
+    .result_data   ({result_data[1][3], result_data[0][3]}),
+    .result_last   ({result_last[1][3], result_last[0][3]}),
+    .result_empty  ({result_empty[1][3], result_empty[0][3]}),
+    .credit_return (credit_return[3]),
+    .order_push    (order_push[3]),
+    .order_row     (order_row[3]),
+    .order_range   (order_range[3]),
+    .rd_rec_valid  (rd_rec_valid[3]),
+    .rd_rec_ready  (rd_rec_ready[3]),
+    .rd_rec_data   (rd_rec_data[3]),
+    .rd_rec_last   (rd_rec_last[3]),
+    .rd_rec_empty  (rd_rec_empty[3]),
+    .tile_done     (tile_done[3]),
+    .range_err     (range_err[3])
+  );
+
+  always_comb begin
+    for (int r = 0; r < 2; r++)
+      for (int q = 0; q < PORTS; q++)
+        credit_return_by_row[r][q] = credit_return[q][r];
   end
 
-  for (genvar q = 0; q < PORTS; q++) begin : g_port
+  // CHECKS
+  // The record data units and the row selects keep two copies of each
+  // buffer's fill state, which must agree at every edge. A segment's gate
+  // must pass every edge at which its registers take an arrival, a push, a
+  // pull or a credit, and every edge while it holds a record.
+  localparam logic [1:0] RECORD_SEGMENT [4] = '{2'd0, 2'd0, 2'd1, 2'd2};
 
-    // PORT QUEUE
-    // The head and the entry behind it are registers, so that a pop only
-    // switches the head between two registers and never waits on the body's
-    // read. Every push is written at the body's free place, and the place
-    // only counts as filled when the entry does not go to the head or next
-    // register, so the pop does not reach the body's enables.
-    logic                     valid;
-    logic                     range;
-    logic [2:0]               part;
-    logic                     next_valid;
-    logic                     next_range;
-    logic [2:0]               next_part;
-    logic [3:0]               body [QUEUE_BODY];
-    logic [QUEUE_INDEX_W-1:0] body_read;
-    logic [QUEUE_INDEX_W-1:0] body_write;
-    logic [QUEUE_COUNT_W-1:0] body_count;
-    logic                     pop;
-    logic                     load;
-    logic                     next_load;
-    logic                     body_pop;
-    logic                     body_push;
-    logic                     head_range;
-    logic [2:0]               head_part;
-    logic                     behind_range;
-    logic [2:0]               behind_part;
-
-    assign load = ~valid | pop;
-    assign next_load = next_valid ? pop : valid & ~pop & xq_push[q];
-    assign body_pop = next_valid & pop & (body_count != '0);
-    assign body_push = xq_push[q] & next_valid & ~(pop & (body_count == '0));
-
-    assign {head_range, head_part} = next_valid ? {next_range, next_part} : {xq_range[q], xq_part[q]};
-    assign {behind_range, behind_part} = (next_valid & (body_count != '0)) ? body[body_read] : {xq_range[q], xq_part[q]};
-
-    always_ff @(posedge core_clk) begin
-      if (rst) begin
-        valid <= 1'b0;
-        next_valid <= 1'b0;
-        pull_select[q] <= '0;
-        body_read <= '0;
-        body_write <= '0;
-        body_count <= '0;
-      end
-      else begin
-        if (load) begin
-          valid <= next_valid | xq_push[q];
-          pull_select[q] <= PARTS'(1) << head_part;
+  always @(posedge core_clk) begin
+    if (~rst & checks_on) begin
+      a_fill_copies: assert (rec_busy == {select_filled[1], select_filled[0]});
+      for (int r = 0; r < 2; r++) begin
+        for (int k = 0; k < 4; k++) begin
+          a_record_open: assert (~(rec_valid[4 * r + k] | rec_busy[4 * r + k]) | gate_enable[r][RECORD_SEGMENT[k]]);
+          a_select_open: assert (~rec_valid[4 * r + k] | gate_enable[r][2]);
         end
-        if (next_valid)
-          next_valid <= ~pop | (body_count != '0) | xq_push[q];
-        else
-          next_valid <= valid & ~pop & xq_push[q];
-        if (body_pop)
-          body_read <= (body_read == QUEUE_INDEX_W'(QUEUE_BODY - 1)) ? '0 : body_read + 1'b1;
-        if (body_push)
-          body_write <= (body_write == QUEUE_INDEX_W'(QUEUE_BODY - 1)) ? '0 : body_write + 1'b1;
-        body_count <= body_count + QUEUE_COUNT_W'(body_push) - QUEUE_COUNT_W'(body_pop);
-      end
-    end
-
-    always_ff @(posedge core_clk) begin
-      if (load)
-        {range, part} <= {head_range, head_part};
-      if (next_load)
-        {next_range, next_part} <= {behind_range, behind_part};
-      if (xq_push[q])
-        body[body_write] <= {xq_range[q], xq_part[q]};
-    end
-
-    // SELECT
-    // A beat is pulled only while the output stage has room for it even if the
-    // current beat is not taken, so rd_rec_ready never reaches back into the
-    // buffers. Three places (output register and skid) hold the full rate.
-    // Match and last come from the registered loop fronts through the one-hot
-    // select, and the record's fields through the binary one.
-    record_t    candidate;
-    logic       match;
-    logic       candidate_last;
-    beat_t      pulled;
-    logic [1:0] stage_count;
-
-    assign candidate = front_record[part];
-    assign match = (pull_select[q] & front_port_by_port[q]) != '0;
-    assign candidate_last = (pull_select[q] & front_last) != '0;
-    assign pull[q] = valid & (stage_count != 2'd3) & (range | match);
-    assign pull_record[q] = pull[q] & ~range;
-    assign pop = pull[q] & pulled.last;
-
-    assign pulled.last = range | candidate_last;
-    assign pulled.empty = range | candidate.empty;
-    assign pulled.data = pulled.empty ? '0 : candidate.data;
-
-    // OUTPUT STAGE
-    // Entries move toward the output register when a beat is taken, and a
-    // pulled beat lands in the first free place. Both next states are prepared
-    // so that the late rd_rec_ready only drives the last select.
-    logic       out_valid;
-    beat_t      out_beat;
-    beat_t      skid_first;
-    beat_t      skid_second;
-    logic       taken;
-    logic       done;
-    logic       range_beat;
-    logic [1:0] count_if_taken;
-    logic [1:0] count_if_kept;
-    logic       out_load_if_taken;
-    logic       out_load_if_kept;
-    beat_t      out_if_taken;
-    beat_t      first_if_taken;
-
-    assign rd_rec_valid[q] = out_valid & ~rst;
-    assign rd_rec_data[q] = out_beat.data;
-    assign rd_rec_last[q] = out_beat.last;
-    assign rd_rec_empty[q] = out_beat.empty;
-    assign taken = out_valid & ~rst & rd_rec_ready[q];
-    assign tile_done[q] = done;
-    assign range_err[q] = range_beat;
-
-    assign count_if_taken = stage_count - 2'd1 + 2'(pull[q]);
-    assign count_if_kept = stage_count + 2'(pull[q]);
-    assign out_load_if_taken = (stage_count >= 2'd2) | pull[q];
-    assign out_load_if_kept = (stage_count == 2'd0) & pull[q];
-    assign out_if_taken = (stage_count >= 2'd2) ? skid_first : pulled;
-    assign first_if_taken = (stage_count == 2'd3) ? skid_second : pulled;
-
-    always_ff @(posedge core_clk) begin
-      if (rst) begin
-        stage_count <= '0;
-        out_valid <= 1'b0;
-        done <= 1'b0;
-        range_beat <= 1'b0;
-      end
-      else begin
-        stage_count <= taken ? count_if_taken : count_if_kept;
-        out_valid <= taken ? (count_if_taken != '0) : (count_if_kept != '0);
-        done <= taken & out_beat.last;
-        range_beat <= pull[q] & range;
-      end
-    end
-
-    // The flags are reset so that rd_rec_last and rd_rec_empty are known from
-    // reset on, although they only mean something with rd_rec_valid.
-    always_ff @(posedge core_clk) begin
-      if (rst) begin
-        out_beat.last <= 1'b0;
-        out_beat.empty <= 1'b0;
-      end
-      else if (taken ? out_load_if_taken : out_load_if_kept) begin
-        out_beat.last <= taken ? out_if_taken.last : pulled.last;
-        out_beat.empty <= taken ? out_if_taken.empty : pulled.empty;
-      end
-    end
-
-    // The data places load whenever a pulled beat would land there, pulled or
-    // not, so that the pull does not drive their enables. A place loaded
-    // without a pull stays empty by stage_count.
-    always_ff @(posedge core_clk) begin
-      if (taken | (stage_count == 2'd0))
-        out_beat.data <= taken ? out_if_taken.data : pulled.data;
-      if (taken ? (stage_count >= 2'd2) : (stage_count == 2'd1))
-        skid_first <= taken ? first_if_taken : pulled;
-      if (~taken & (stage_count == 2'd2))
-        skid_second <= pulled;
-    end
-
-    // CHECKS
-    always @(posedge core_clk) begin
-      if (~rst & checks_on) begin
-        a_queue_room: assert (~body_push | body_pop | (body_count < QUEUE_COUNT_W'(QUEUE_BODY)));
-        a_queue_order: assert ((~next_valid | valid) & ((body_count == '0) | next_valid));
-        a_queue_select: assert (~valid | (pull_select[q] == (PARTS'(1) << part)));
+        a_push_open: assert ((part_push[r] == '0) | gate_enable[r][1]);
+        a_credit_open: assert ((credit_return_by_row[r] == '0) | gate_enable[r][2]);
+        a_pull_open: assert ((pull[r] == '0) | gate_enable[r][3]);
       end
     end
   end
