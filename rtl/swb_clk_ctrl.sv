@@ -10,18 +10,18 @@ module swb_clk_ctrl
   input  logic              requests_busy,   // a port register valid or a request outstanding
   input  logic [PARTS-1:0]  part_busy,
   input  logic [PARTS-1:0]  fig_credit_out,
-  input  logic [PARTS-1:0]  record_busy,     // record credits out in today's crossbar
 
   // ENABLES OF THE OTHER ROOT GATES
   input  logic              input_enable,
   input  logic [3:0]        bcast_enable,
   input  logic              band_enable,
+  input  logic              route_enable,
+  input  logic              xbar_enable,
 
   // WAKE AND GATED CLOCKS
   output logic              wake,
   output logic [PARTS-1:0]  part_enable,
   output logic [PARTS-1:0]  part_clk,
-  output logic              xbar_clk,
   output logic              idle
 );
 
@@ -108,20 +108,8 @@ module swb_clk_ctrl
     .gated_clk (part_clk[7])
   );
 
-  // CROSSBAR GATE
-  // Today's single crossbar gate, until the row gates replace it.
-  logic xbar_enable;
-
-  swb_root_gate #(.TERMS(2)) u_xbar_gate (
-    .core_clk  (core_clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .term      ({requests_busy, |record_busy}),
-    .enable    (xbar_enable),
-    .gated_clk (xbar_clk)
-  );
-
   // IDLE
-  assign idle = ~(|part_enable) & ~input_enable & ~(|bcast_enable) & ~band_enable & ~xbar_enable;
+  assign idle = ~(|part_enable) & ~input_enable & ~(|bcast_enable) & ~band_enable & ~route_enable
+    & ~xbar_enable;
 
 endmodule

@@ -28,7 +28,8 @@ module swb_port_out
   output logic                  rd_rec_empty,
 
   output logic                  tile_done,
-  output logic                  range_err
+  output logic                  range_err,
+  output logic                  unit_enable
 );
 
   // Simulation only: the checks start once the reset has acted, since the
@@ -57,7 +58,6 @@ module swb_port_out
   // The render output valid flop stays on the ungated clock, so that
   // rd_rec_valid takes its reset at the same edge as the ungated outputs.
   logic out_valid;
-  logic unit_enable;
   logic unit_clk;
 
   swb_root_gate #(

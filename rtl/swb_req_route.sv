@@ -23,14 +23,14 @@ module swb_req_route
   output logic [PARTS-1:0][6:0]            rq_tile,
   output logic [PARTS-1:0][1:0]            rq_port,
   input  logic [PARTS-1:0]                 rq_credit,
-  output logic [PARTS-1:0]                 rq_busy,     // request credits out
 
   // RECORD PATH QUEUES
   output logic [1:0][PORTS-1:0]            part_push,    // per row
   output logic [PORTS-1:0][1:0]            part_index,   // partition within the row
   output logic [PORTS-1:0]                 order_push,
   output logic [PORTS-1:0]                 order_row,
-  output logic [PORTS-1:0]                 order_range
+  output logic [PORTS-1:0]                 order_range,
+  output logic                             route_enable
 );
 
   // Simulation only: the checks start once the reset has acted, since the
@@ -74,7 +74,6 @@ module swb_req_route
   // The queue heads stay on the ungated clock, since a request on an idle
   // port reaches its head at the edge after it is accepted, one edge before
   // the gate first passes.
-  logic route_enable;
   logic route_clk;
 
   swb_root_gate #(
@@ -386,7 +385,6 @@ module swb_req_route
     end
 
     assign credit_ok[p] = credit_left;
-    assign rq_busy[p] = credit_count != 5'(RQ_DEPTH);
 
     // PARTITION REQUEST REGISTERS
     for (genvar q = 0; q < PORTS; q++) begin : g_grant

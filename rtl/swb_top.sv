@@ -385,10 +385,10 @@ module swb_top
   logic [PORTS-1:0]       order_push;
   logic [PORTS-1:0]       order_row;
   logic [PORTS-1:0]       order_range;
-  logic [PARTS-1:0]       request_credit_out;
   logic                   requests_busy;
-  logic                   request_busy;
   logic                   wake;
+  logic                   route_enable;
+  logic                   xbar_enable;
 
   swb_req_route u_req_route (
     .core_clk      (core_clk),
@@ -406,24 +406,15 @@ module swb_top
     .rq_tile       (rq_tile),
     .rq_port       (rq_port),
     .rq_credit     (rq_credit),
-    .rq_busy       (request_credit_out),
     .part_push     (part_push),
     .part_index    (part_index),
     .order_push    (order_push),
     .order_row     (order_row),
-    .order_range   (order_range)
+    .order_range   (order_range),
+    .route_enable  (route_enable)
   );
 
-  // The clock control's wake register takes the place of this assignment.
-  assign wake = requests_busy;
-
-  // The clock control still takes the crossbar's activity under its old
-  // names, and its crossbar clock has no load.
-  assign request_busy = requests_busy;
-
   // RECORD CROSSBAR
-  logic             xbar_clk;     // not used at the top
-  logic [PARTS-1:0] record_busy;
   logic [PORTS-1:0] range_err;
 
   swb_xbar u_xbar (
@@ -445,7 +436,6 @@ module swb_top
     .rec_empty     (rec_empty),
     .rec_port      (rec_port),
     .rec_credit    (rec_credit),
-    .rec_busy      (record_busy),
     .part_push     (part_push),
     .part_index    (part_index),
     .order_push    (order_push),
@@ -456,7 +446,8 @@ module swb_top
     .rd_rec_ready  (rd_rec_ready),
     .rd_rec_data   (rd_rec_data),
     .rd_rec_last   (rd_rec_last),
-    .rd_rec_empty  (rd_rec_empty)
+    .rd_rec_empty  (rd_rec_empty),
+    .xbar_enable   (xbar_enable)
   );
 
   // STATUS COUNTERS
@@ -490,27 +481,23 @@ module swb_top
   );
 
   // ROOT CLOCK GATES
-  // Today's router output stands for requests busy until the port registers
-  // form it.
-  logic wake;   // to the crossbar rows
-
-  assign band_requests_busy = request_busy;
+  assign band_requests_busy = requests_busy;
 
   swb_clk_ctrl u_clk_ctrl (
     .core_clk       (core_clk),
     .rst            (reset_pipe_busy),
     .scan_en        (scan_en),
-    .requests_busy  (request_busy),
+    .requests_busy  (requests_busy),
     .part_busy      (st_busy_q),
     .fig_credit_out (fig_credit_out),
-    .record_busy    (record_busy),
     .input_enable   (input_enable),
     .bcast_enable   (bcast_enable),
     .band_enable    (band_enable),
+    .route_enable   (route_enable),
+    .xbar_enable    (xbar_enable),
     .wake           (wake),
     .part_enable    (part_enable),
     .part_clk       (part_clk),
-    .xbar_clk       (xbar_clk),
     .idle           (idle)
   );
 

@@ -24,7 +24,6 @@ module swb_xbar
   input  logic [PARTS-1:0]              rec_empty,
   input  logic [PARTS-1:0][1:0]         rec_port,
   output logic [PARTS-1:0]              rec_credit,
-  output logic [PARTS-1:0]              rec_busy,        // places filled
 
   // QUEUE PUSHES FROM THE ROUTER
   input  logic [1:0][PORTS-1:0]         part_push,
@@ -39,7 +38,8 @@ module swb_xbar
   input  logic [PORTS-1:0]              rd_rec_ready,
   output logic [PORTS-1:0][REC_W-1:0]   rd_rec_data,
   output logic [PORTS-1:0]              rd_rec_last,
-  output logic [PORTS-1:0]              rd_rec_empty
+  output logic [PORTS-1:0]              rd_rec_empty,
+  output logic                          xbar_enable       // any gate of the record path open
 );
 
   // Simulation only: the checks start once the reset has acted, since the
@@ -117,6 +117,10 @@ module swb_xbar
   logic [1:0]                        col4_clk;
   logic [1:0]                        strip_clk;
   logic [1:0][3:0]                   gate_enable;        // col3, gap3, col4, strip
+  logic [PARTS-1:0]                  rec_busy;           // places filled
+  logic [PORTS-1:0]                  port_enable;
+
+  assign xbar_enable = (|gate_enable) | (|port_enable);
   logic [PARTS-1:0]                  take;
   logic [PARTS-1:0][REC_W-1:0]       head_data;
   logic [PARTS-1:0]                  head_empty;
@@ -587,7 +591,8 @@ module swb_xbar
     .rd_rec_last   (rd_rec_last[0]),
     .rd_rec_empty  (rd_rec_empty[0]),
     .tile_done     (tile_done[0]),
-    .range_err     (range_err[0])
+    .range_err     (range_err[0]),
+    .unit_enable   (port_enable[0])
   );
 
   swb_port_out u_port_out_1 (
@@ -610,7 +615,8 @@ module swb_xbar
     .rd_rec_last   (rd_rec_last[1]),
     .rd_rec_empty  (rd_rec_empty[1]),
     .tile_done     (tile_done[1]),
-    .range_err     (range_err[1])
+    .range_err     (range_err[1]),
+    .unit_enable   (port_enable[1])
   );
 
   swb_port_out u_port_out_2 (
@@ -633,7 +639,8 @@ module swb_xbar
     .rd_rec_last   (rd_rec_last[2]),
     .rd_rec_empty  (rd_rec_empty[2]),
     .tile_done     (tile_done[2]),
-    .range_err     (range_err[2])
+    .range_err     (range_err[2]),
+    .unit_enable   (port_enable[2])
   );
 
   swb_port_out u_port_out_3 (
@@ -656,7 +663,8 @@ module swb_xbar
     .rd_rec_last   (rd_rec_last[3]),
     .rd_rec_empty  (rd_rec_empty[3]),
     .tile_done     (tile_done[3]),
-    .range_err     (range_err[3])
+    .range_err     (range_err[3]),
+    .unit_enable   (port_enable[3])
   );
 
   always_comb begin
