@@ -14,7 +14,6 @@
     "rtl/swb_part_filter.sv",
     "rtl/swb_part_lane.sv",
     "rtl/swb_part_mem.sv",
-    "rtl/swb_part_queue.sv",
     "rtl/swb_port_out.sv",
     "rtl/swb_port_reg.sv",
     "rtl/swb_rec_data.sv",
@@ -29,7 +28,8 @@
     "rtl/swb_status.sv",
     "rtl/swb_sync.sv",
     "rtl/swb_top.sv",
-    "rtl/swb_xbar.sv"
+    "rtl/swb_xbar.sv",
+    "rtl/swb_xbar_part_queue.sv"
   ],
   "inc": [],
   "clocks": [

@@ -189,7 +189,7 @@ u_rec_data_0 to 7      swb_rec_data    six record places (data and empty), fill 
                                        record credit
 u_row_sel_0, 1         swb_row_sel     fill and port state of the row's four buffers, the
                                        four port selects, the FIFO credit counters
-u_part_queue_R_Q       swb_part_queue  partitions within row R of port Q's requests
+u_part_queue_R_Q       swb_xbar_part_queue  partitions within row R of port Q's requests
 u_row_result_R_Q       swb_row_result  row result register of port Q and row R
 u_port_out_0 to 3      swb_port_out    row FIFOs, row-order queue, merge, output register
 u_gate_R_col3          swb_root_gate   record data of the row's first two partitions
@@ -238,7 +238,7 @@ inside the row select. It is kept short in two ways:
 - the pull select is one-hot, and the last record of a tile loads it from the
   partition queue's head, which is a read of a small register file.
 
-swb_part_queue and swb_row_result
+swb_xbar_part_queue and swb_row_result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A partition queue is a 12-place ring of two-bit partition numbers, pushed by

@@ -241,7 +241,7 @@ module swb_xbar
   );
 
   // NORTH ROW PARTITION QUEUES
-  swb_part_queue u_part_queue_0_0 (
+  swb_xbar_part_queue u_part_queue_0_0 (
     .core_clk  (gap3_clk[0]),
     .rst       (rst),
     .push      (part_push[0][0]),
@@ -251,7 +251,7 @@ module swb_xbar
     .first     (queue_first[0][0])
   );
 
-  swb_part_queue u_part_queue_0_1 (
+  swb_xbar_part_queue u_part_queue_0_1 (
     .core_clk  (gap3_clk[0]),
     .rst       (rst),
     .push      (part_push[0][1]),
@@ -261,7 +261,7 @@ module swb_xbar
     .first     (queue_first[0][1])
   );
 
-  swb_part_queue u_part_queue_0_2 (
+  swb_xbar_part_queue u_part_queue_0_2 (
     .core_clk  (gap3_clk[0]),
     .rst       (rst),
     .push      (part_push[0][2]),
@@ -271,7 +271,7 @@ module swb_xbar
     .first     (queue_first[0][2])
   );
 
-  swb_part_queue u_part_queue_0_3 (
+  swb_xbar_part_queue u_part_queue_0_3 (
     .core_clk  (gap3_clk[0]),
     .rst       (rst),
     .push      (part_push[0][3]),
@@ -455,7 +455,7 @@ module swb_xbar
   );
 
   // SOUTH ROW PARTITION QUEUES
-  swb_part_queue u_part_queue_1_0 (
+  swb_xbar_part_queue u_part_queue_1_0 (
     .core_clk  (gap3_clk[1]),
     .rst       (rst),
     .push      (part_push[1][0]),
@@ -465,7 +465,7 @@ module swb_xbar
     .first     (queue_first[1][0])
   );
 
-  swb_part_queue u_part_queue_1_1 (
+  swb_xbar_part_queue u_part_queue_1_1 (
     .core_clk  (gap3_clk[1]),
     .rst       (rst),
     .push      (part_push[1][1]),
@@ -475,7 +475,7 @@ module swb_xbar
     .first     (queue_first[1][1])
   );
 
-  swb_part_queue u_part_queue_1_2 (
+  swb_xbar_part_queue u_part_queue_1_2 (
     .core_clk  (gap3_clk[1]),
     .rst       (rst),
     .push      (part_push[1][2]),
@@ -485,7 +485,7 @@ module swb_xbar
     .first     (queue_first[1][2])
   );
 
-  swb_part_queue u_part_queue_1_3 (
+  swb_xbar_part_queue u_part_queue_1_3 (
     .core_clk  (gap3_clk[1]),
     .rst       (rst),
     .push      (part_push[1][3]),

@@ -36,7 +36,7 @@ module swb_reset_tb;
   // Every input is idle: no figure, no request, no AHB transfer, mission mode.
   logic core_rst_n = 1'b0;
   logic fab_rst_n = 1'b0;
-  logic [swb_pkg::SCAN_CHAINS-1:0] scan_out;
+  logic [217:0] scan_out;
   logic fig_tready;
   logic [3:0] rd_req_ready;
   logic [3:0] rd_rec_valid;
@@ -55,7 +55,7 @@ module swb_reset_tb;
     .fab_rst_n     (fab_rst_n),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       ('0),
+    .scan_in       (218'd0),
     .scan_out      (scan_out),
     .fig_tvalid    (1'b0),
     .fig_tready    (fig_tready),

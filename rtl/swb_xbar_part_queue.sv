@@ -1,5 +1,5 @@
 // Partitions within one row of one port's requests, in request order.
-module swb_part_queue
+module swb_xbar_part_queue
   import swb_pkg::*;
 (
   input  logic       core_clk,       // gated, the row's segment
