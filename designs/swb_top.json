@@ -15,6 +15,7 @@
     "rtl/swb_part_lane.sv",
     "rtl/swb_part_mem.sv",
     "rtl/swb_port_out.sv",
+    "rtl/swb_port_fifo.sv",
     "rtl/swb_port_reg.sv",
     "rtl/swb_rec_data.sv",
     "rtl/swb_regs.sv",

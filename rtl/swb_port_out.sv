@@ -116,7 +116,6 @@ module swb_port_out
   logic [1:0]       bypass;
 
   for (genvar r = 0; r < 2; r++) begin : g_row
-    beat_t [FIFO_PLACES-1:0] place;
     logic [FIFO_PLACES-1:0]  valid;
     logic [FIFO_INDEX_W-1:0] read;
     logic [FIFO_INDEX_W-1:0] write;
@@ -125,7 +124,6 @@ module swb_port_out
     assign result_beat[r] = '{data: result_data[r], last: result_last[r], empty: result_empty[r]};
     assign push = result_valid[r] & ~bypass[r];
     assign fifo_ready[r] = valid != '0;
-    assign fifo_head[r] = place[read];
 
     always_ff @(posedge unit_clk) begin
       if (rst) begin
@@ -147,10 +145,17 @@ module swb_port_out
       end
     end
 
-    always_ff @(posedge unit_clk) begin
-      if (result_valid[r])
-        place[write] <= result_beat[r];
-    end
+    swb_port_fifo #(
+      .PLACES (FIFO_PLACES),
+      .WIDTH  ($bits(beat_t))
+    ) u_places (
+      .core_clk    (unit_clk),
+      .write       (result_valid[r]),
+      .write_index (write),
+      .write_data  (result_beat[r]),
+      .read_index  (read),
+      .read_data   (fifo_head[r])
+    );
 
     // CHECKS
     always @(posedge unit_clk) begin

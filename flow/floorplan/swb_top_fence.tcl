@@ -254,6 +254,15 @@ foreach inst [$block getInsts] {
 
 # Synthesis flattens the top, so the logic is found by tracing back from the
 # registers. A cell joins a group when every register it feeds is in that group.
+# The port selects in front of the row result registers belong to the row
+# select, so that only the selected results run to the strip.
+proc logic_group {group} {
+  if {[regexp {^row_results_(\d)$} $group -> row]} {
+    return row_select_$row
+  }
+  return $group
+}
+
 set starts [dict create]
 foreach register $registers {
   dict lappend starts [dict get $owner [$register getName]] $register
@@ -276,7 +285,7 @@ dict for {group pending} $starts {
         if {![$driver isOutputSignal] || [[$cell getMaster] isBlock] || [is_sequential $cell]} {
           continue
         }
-        dict lappend feeds [$cell getName] $group
+        dict lappend feeds [$cell getName] [logic_group $group]
         lappend pending $cell
       }
     }

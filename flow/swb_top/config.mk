@@ -73,7 +73,9 @@ export TOP_RECORD_DATA_EDGES = 235.33 286.04
 export TOP_QUEUE_DEPTH = 70.2
 export TOP_RESULT_DEPTH = 34.56
 export TOP_PORT_WINDOW_WEST = 437.00
-export TOP_FENCE_UTILIZATION = 55
+# The row select takes its ports' selects in front of the row result
+# registers and comes to 56% of its region on the synthesized netlist.
+export TOP_FENCE_UTILIZATION = 58
 # A column at the die edge stays outside the fences for the port buffers,
 # which belong to no group.
 export TOP_FENCE_PORT_COLUMN = 1.08
@@ -81,8 +83,10 @@ export TOP_FENCE_PORT_COLUMN = 1.08
 # fenced in a box of this width and height in the spine at its column.
 export TOP_GATE_BOX = 4.32 2.16
 # The band map and the request router are fenced above and below the spine
-# in the gap east of the second column, at this utilization.
-export TOP_LOGIC_UTILIZATION = 45
+# in the gap east of the second column, at this utilization. At 45% the band
+# map, whose allocation keeps its enable muxes, would reach past the north
+# channel.
+export TOP_LOGIC_UTILIZATION = 50
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

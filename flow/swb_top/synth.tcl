@@ -13,7 +13,6 @@ set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
 synth -flatten -run :coarse {*}$synth_args
 yosys proc
 check
-flatten
 opt_expr
 opt_clean
 check
@@ -40,10 +39,21 @@ delete t:\$print
 renames -wire
 opt -purge
 
+# CLOCK GATES
+# The top's units are gated at their roots by the RTL's gates. Below them,
+# only the record places, row results, partition queues, FIFO places and the
+# router get local gates for enable groups of 8 bits or more, since their
+# enables come from registers. Without them the enable muxes took the top
+# from 5,379 to 7,759 um2 of cells and overfilled the east strip. The other
+# units keep their muxes, so that no input port reaches a gate enable. The
+# design stays hierarchical up to here because clockgate takes only whole
+# modules. SE is joined to scan_en when the flops are swapped.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8 \
+  swb_rec_data* swb_row_result* swb_xbar_part_queue* swb_port_fifo* swb_req_route*
+flatten
+opt_clean
+
 # FLOPS
-# No clock gate is inserted at the top, on either clock. Its units are gated
-# at their roots by the RTL's gates, whose enables come from registers beside
-# each gate, and every register of a unit clocks while its gate is open.
 if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)
 }
