@@ -69,7 +69,9 @@
       "+test=capacity",
       "+test=boundary",
       "+test=errors",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=stall",
+      "+test=rows"
     ]
   },
   "spec": "doc/spec.rst",

@@ -359,6 +359,28 @@ twelve requests in flight on every port, in spread order, with
 ``rd_rec_ready`` always high. Waiting for a swath to be binned lies outside
 every window.
 
+Two more runs measure the output under other render-side behaviour, per port,
+over the same windows.
+
+* ``rows_out_rate_pct`` is ``out_rate_pct`` for one port, with port ``q``
+  reading tiles of partitions ``q`` and ``q + 4`` in turn, so that every tile
+  changes the row. The tiles hold one or two records, and ``rd_rec_ready`` is
+  always high. It must be 100%, since the requirements ask for one record a
+  cycle on every port and the section Record path by row makes a change of row
+  cost no cycle. Twelve requests of one or two records cover the 11-cycle
+  latency with room. A swath of empty tiles read the same way is reported as
+  ``rows_empty_out_rate_pct`` but not judged, because twelve one-beat requests
+  only just cover the latency and the outstanding count.
+* ``stall_out_rate_pct`` takes the beats of a port's windows over those of
+  their cycles in which ``rd_rec_ready`` was high and the port owed a beat,
+  that is had a request accepted whose last beat had not been taken. The
+  render side drops ``rd_rec_ready`` on every port at random, for one cycle
+  in half the drops and for up to 40 cycles in the longest, and each port reads
+  partitions ``q`` and ``q + 4`` in turn. No beat may be lost, repeated or
+  reordered, and the figure must be at least 75%, the three beats in four
+  cycles at which the section Stages and latency lets a port run after a
+  stall until its FIFO is empty again. A stall that halves the rate fails.
+
 Configuration
 -------------
 

@@ -106,6 +106,15 @@ def latency():
         Figure(210, 240, (64 * 17 + 2) * PX, (64 * 17 + 60) * PX, 0, 0, 1),
         Figure(350, 410, (64 * 40 + 40) * PX, (64 * 41 + 20) * PX, 0, 3),
         Figure(480, 500, (64 * 63 + 1) * PX, (64 * 63 + 63) * PX, 0, 0),
+    ] + [
+        # three records in one tile of every partition's band
+        Figure(64 * row + 6 + 12 * k, 64 * row + 16 + 12 * k, (64 * column + 8) * PX,
+               (64 * column + 40) * PX, 0, 0, k & 1)
+        for row, column in (((3 * p) % 8, 8 * p + 5) for p in range(8))
+        for k in range(3)
+    ] + [
+        Figure(64 * row + 20, 64 * row + 30, (64 * column + 16) * PX, (64 * column + 20) * PX, 0, 0)
+        for row, column in (((3 * p + 5) % 8, 8 * p + 2) for p in range(8))
     ])
     return case
 
@@ -279,6 +288,72 @@ def protocol():
     return case
 
 
+def stall():
+    case = Case(1009)
+    rng = case.rng
+
+    # four records in every tile of columns 0 and 1, one in a few others
+    case.segment(16, 0, 0)
+    figures = [strip(rng, column, (0, 7)) for _ in range(4) for column in (0, 1)]
+    figures += [small_figure(rng, (64 * c + 2, 64 * c + 62), (64 * r + 2, 64 * r + 62), (2, 20), (2, 20))
+                for r, c in ((1, 5), (6, 9), (2, 14), (7, 3))]
+    case.swath(figures)
+
+    # Four records in each tile of columns 0 to 4, 16 of them on pool pages.
+    # The next swath appends to all 64 tiles of partition 0 three times, so
+    # its pool pair writes run back to back while the first swath drains.
+    case.segment(64, 0, 0)
+    case.swath([Figure(0, 512, 8 * PX, (64 * 4 + 40) * PX, 0, 0, k & 1) for k in range(4)])
+    case.swath([Figure(0, 512, 8 * PX, (64 * 7 + 40) * PX, 0, 0, k & 1) for k in range(3)]
+               + [small_figure(rng, (64 * c + 2, 64 * c + 62), (2, 510), (2, 20), (2, 20))
+                  for c in (9, 30, 47, 60)])
+    return case
+
+
+def rows():
+    case = Case(1008)
+    rng = case.rng
+    case.segment(32, 0, 0)
+    for kind in ("mixed", "mixed", "single"):
+        figures = []
+        for r in range(8):
+            for c in range(32):
+                count = 1 if kind == "single" else rng.randint(1, 2)
+                figures += [small_figure(rng, (64 * c + 2, 64 * c + 62), (64 * r + 2, 64 * r + 62),
+                                         (2, 20), (2, 20))
+                            for _ in range(count)]
+        rng.shuffle(figures)
+        case.swath(figures)
+    case.swath([null_figure()])
+    return case
+
+
+def wake():
+    case = Case(1010)
+    rng = case.rng
+
+    def singles(columns, rows=range(8)):
+        return [small_figure(rng, (64 * c + 2, 64 * c + 62), (64 * r + 2, 64 * r + 62), (2, 20), (2, 20))
+                for c in columns for r in rows if rng.random() < 0.5]
+
+    # partition 7 bins the second swath about 100 cycles longer than the rest
+    case.segment(8, 0, 0)
+    case.swath(singles(range(8)))
+    case.swath(singles(range(7)) + [strip(rng, 7, (0, 7)) for _ in range(15)])
+
+    # six short swaths, each ended by a late last request
+    case.segment(8, 0, 0)
+    for _ in range(6):
+        case.swath(singles(range(8), (rng.randrange(8),)) + [null_figure()])
+
+    # new widths committed while the block is idle
+    case.segment(24, 4, 0)
+    case.swath([small_figure(rng, (0, 24 * 64), (0, 512), (2, 30), (2, 30)) for _ in range(30)])
+    case.segment(12, 0, 0)
+    case.swath([small_figure(rng, (0, 12 * 64), (0, 512), (2, 30), (2, 30)) for _ in range(30)])
+    return case
+
+
 CASES = {
     "workload.txt": (workload, "spread"),
     "latency.txt": (latency, None),
@@ -287,6 +362,9 @@ CASES = {
     "boundary.txt": (boundary, "rebalance"),
     "errors.txt": (errors, None),
     "protocol.txt": (protocol, None),
+    "stall.txt": (stall, None),
+    "rows.txt": (rows, "rows"),
+    "wake.txt": (wake, None),
 }
 
 
@@ -312,6 +390,10 @@ def check_segment(name, config, swaths, intent):
             assert max(len(r) for r in swath.tiles.values()) <= 7, name
             assert max(swath.stored) <= 150, name
             assert max(swath.stored) <= 2 * min(swath.stored), name
+        if intent == "rows":
+            assert all(len(r) <= 2 for r in swath.tiles.values()), name
+            counts = {len(r) for r in swath.tiles.values()}
+            assert counts in ({0}, {1}, {1, 2}), name
     if intent == "rebalance":
         maps = {tuple(swath.starts) for swath in swaths}
         assert len(maps) > 1, name

@@ -32,6 +32,7 @@ module swb_tb;
   localparam int RASTER = 1;
   localparam int UNEVEN = 2;
   localparam int SHARED = 3;
+  localparam int ROWS = 4;                 // port q alternates partitions q and q + 4
 
   localparam int OUTSTANDING = 12;
   localparam int STALL_CYCLES = 20000;
@@ -73,8 +74,8 @@ module swb_tb;
   logic fab_rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [213:0] scan_in = '0;
-  logic [213:0] scan_out;
+  logic [swb_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [swb_pkg::SCAN_CHAINS-1:0] scan_out;
 
   logic fig_tvalid = 1'b0;
   logic fig_tready;
@@ -521,6 +522,7 @@ module swb_tb;
   bit req_counted[4][$];
   longint port_accept_cycle[4][$];
   int port_next[4] = '{0, 0, 0, 0};
+  int port_stop[4] = '{0, 0, 0, 0};        // the driver offers requests up to this index
   int port_accepted[4] = '{0, 0, 0, 0};
   int port_answered[4] = '{0, 0, 0, 0};
   int port_beat[4] = '{0, 0, 0, 0};
@@ -535,10 +537,22 @@ module swb_tb;
 
   bit latency_measure = 1'b0;
   int worst_latency = 0;
+  int first_latency[4] = '{0, 0, 0, 0};
+  longint last_take_cycle[4] = '{0, 0, 0, 0};
   bit out_measure = 1'b0;
   longint out_first[int];
   longint out_last[int];
   longint out_beats[int];
+
+  // Cycles with rd_rec_ready high and a beat owed, counted per port, and
+  // their count at the first and last beat of each port and swath
+  longint ready_owed[4] = '{0, 0, 0, 0};
+  longint owed_first[int];
+  longint owed_last[int];
+
+  // Longest run of cycles with requests outstanding and no transfer on any port
+  longint quiet_cycles = 0;
+  longint longest_quiet = 0;
 
   // Segment runner controls
   int run_order = SPREAD;
@@ -546,6 +560,8 @@ module swb_tb;
   bit run_long_stall = 1'b0;
   bit run_bubbles = 1'b0;
   bit run_sparse = 1'b0;                 // a long random gap before each request
+  bit run_stalls = 1'b0;                 // rd_rec_ready drops of 1 to 40 cycles on every port
+  bit run_gaps = 1'b0;                   // figure gaps of one cycle and of 20 to 40 cycles
   bit run_send_figures = 1'b1;
   bit run_errors = 1'b0;
   int run_hold_swath = -1;
@@ -643,10 +659,13 @@ module swb_tb;
     data = rd_rec_data[q * 64 +: 64];
     last = rd_rec_last[q];
     empty = rd_rec_empty[q];
+    if (k == 0)
+      first_latency[q] = int'(cycle - port_accept_cycle[q][i]);
     if (k == 0 && latency_measure) begin
       if (cycle - port_accept_cycle[q][i] > worst_latency)
         worst_latency = int'(cycle - port_accept_cycle[q][i]);
     end
+    last_take_cycle[q] = cycle;
     if (n == 0) begin
       if (!empty || !last || data != '0)
         fail($sformatf("port %0d, %s: expected one empty beat, got empty %0b last %0b data %h",
@@ -665,9 +684,11 @@ module swb_tb;
       if (!out_first.exists(key)) begin
         out_first[key] = cycle;
         out_beats[key] = 0;
+        owed_first[key] = ready_owed[q] - 1;
       end
       out_last[key] = cycle;
       out_beats[key]++;
+      owed_last[key] = ready_owed[q];
     end
     if (last) begin
       port_answered[q]++;
@@ -712,6 +733,20 @@ module swb_tb;
 
   task automatic core_monitor();
     int answered_before;
+    bit moved;
+    bit owed;
+    moved = (fig_tvalid && fig_tready) || (rd_req_valid & rd_req_ready) != 0 || (rd_rec_valid & rd_rec_ready) != 0;
+    owed = 1'b0;
+    for (int q = 0; q < 4; q++)
+      if (port_answered[q] < port_accepted[q]) begin
+        owed = 1'b1;
+        if (rd_rec_ready[q])
+          ready_owed[q]++;
+      end
+    quiet_cycles = owed && !moved ? quiet_cycles + 1 : 0;
+    if (quiet_cycles > longest_quiet)
+      longest_quiet = quiet_cycles;
+
     // figures
     if (fig_tvalid && fig_tready) begin
       if (!core_cfg_valid)
@@ -1121,6 +1156,10 @@ module swb_tb;
           if (run_abort)
             return;
         end
+        if (run_gaps && $urandom_range(7) == 0) begin
+          idle_figure();
+          core_cycles($urandom_range(15) == 0 ? $urandom_range(20, 40) : 1);
+        end
         target = figs_accepted + 1;
         offer_figure(f);
         do begin
@@ -1231,6 +1270,38 @@ module swb_tb;
     swath_left_open = 1'b1;
   endfunction
 
+  // Owner of a column under the even map of a width
+  function automatic int even_owner(int width, int c);
+    int start;
+    start = 0;
+    for (int p = 0; p < 8; p++) begin
+      start += width / 8 + (p < width % 8 ? 1 : 0);
+      if (c < start)
+        return p;
+    end
+    return 7;
+  endfunction
+
+  // Tiles of partitions p and p + 4 under the even map, in turn
+  function automatic void add_row_pairs(int p, int gs, int n);
+    int north[$];
+    int south[$];
+    int width;
+    width = swath_width[gs];
+    for (int r = 0; r < 8; r++)
+      for (int c = 0; c < width; c++)
+        if (even_owner(width, c) == p)
+          north.push_back(r * 64 + c);
+        else if (even_owner(width, c) == p + 4)
+          south.push_back(r * 64 + c);
+    for (int i = 0; i < north.size() || i < south.size(); i++) begin
+      if (i < north.size())
+        add_request(p, gs, n, north[i] >> 6, north[i] & 63, 1'b0);
+      if (i < south.size())
+        add_request(p, gs, n, south[i] >> 6, south[i] & 63, 1'b0);
+    end
+  endfunction
+
   task automatic build_requests(int seg, int base);
     int gs;
     int n;
@@ -1246,6 +1317,7 @@ module swb_tb;
       req_counted[p].delete();
       port_accept_cycle[p].delete();
       port_next[p] = 0;
+      port_stop[p] = 1 << 30;
       port_accepted[p] = 0;
       port_answered[p] = 0;
       port_beat[p] = 0;
@@ -1267,6 +1339,9 @@ module swb_tb;
               q = 2;
             add_request(q, gs, n, r, c, 1'b0);
           end
+      end else if (run_order == ROWS) begin
+        for (int p = 0; p < 4; p++)
+          add_row_pairs(p, gs, n);
       end else if (run_order == SPREAD) begin
         for (int p = 0; p < 4; p++)
           for (int r = 0; r < 8; r++)
@@ -1294,7 +1369,7 @@ module swb_tb;
 
   task automatic port_driver(int q);
     int i;
-    while (port_next[q] < req_word[q].size()) begin
+    while (port_next[q] < req_word[q].size() && port_next[q] < port_stop[q]) begin
       i = port_next[q];
       // Sparse requests keep each port's queue one to three deep, so that
       // requests join it in the cycles that its head leaves.
@@ -1330,10 +1405,29 @@ module swb_tb;
   // gates close while record credits are still out in the crossbar.
   task automatic ready_driver();
     int cycle;
+    int hold[4];
     cycle = 0;
+    hold = '{0, 0, 0, 0};
     while (!ports_done && !run_abort) begin
       if (run_backpressure)
         rd_rec_ready = 4'($urandom) | 4'($urandom);
+      // Each port stays ready for 1 to 16 cycles, then drops for one cycle
+      // in half the cases, for 2 to 8 in a third and for 10 to 40 in the rest.
+      if (run_stalls)
+        for (int q = 0; q < 4; q++) begin
+          if (hold[q] == 0) begin
+            rd_rec_ready[q] = ~rd_rec_ready[q];
+            if (rd_rec_ready[q])
+              hold[q] = $urandom_range(1, 16);
+            else
+              case ($urandom_range(5))
+                0, 1, 2: hold[q] = 1;
+                3, 4: hold[q] = $urandom_range(2, 8);
+                default: hold[q] = $urandom_range(10, 40);
+              endcase
+          end
+          hold[q]--;
+        end
       if (run_long_stall && cycle >= 200 && cycle < 600)
         rd_rec_ready[0] = 1'b0;
       cycle++;
@@ -1358,9 +1452,14 @@ module swb_tb;
   // Called one skew after a core edge. Returns when every figure has been
   // taken and every request answered, or at a core reset.
   task automatic run_segment(int seg, int base);
+    build_requests(seg, base);
+    run_built(seg, base);
+  endtask
+
+  // The same with the request lists already built
+  task automatic run_built(int seg, int base);
     run_active = 1'b1;
     ports_done = 1'b0;
-    build_requests(seg, base);
     fork
       begin
         fork
@@ -1451,6 +1550,8 @@ module swb_tb;
     run_hold_swath = -1;
     run_long_stall = 1'b0;
     run_sparse = 1'b0;
+    run_stalls = 1'b0;
+    run_gaps = 1'b0;
   endtask
 
   function automatic int segment_requests(int seg);
@@ -1541,50 +1642,317 @@ module swb_tb;
     end
   endtask
 
+  // Offers port q's next request after the given number of idle cycles and
+  // returns one skew after the edge that takes its last beat.
+  task automatic single_request(int q, int gap);
+    int i;
+    if (gap > 0)
+      core_cycles(gap);
+    i = port_next[q];
+    rd_req_tile[q * 10 +: 10] = 10'(req_word[q][i]);
+    rd_req_valid[q] = 1'b1;
+    do
+      sync_core();
+    while (port_accepted[q] <= i);
+    rd_req_valid[q] = 1'b0;
+    while (port_answered[q] <= i)
+      sync_core();
+    port_next[q]++;
+  endtask
+
+  // Tile of partition p under the even map with the most records, other than skip
+  function automatic int fullest_tile(int gs, int p, int skip);
+    int best;
+    int t;
+    best = -1;
+    for (int r = 0; r < 8; r++)
+      for (int c = 0; c < swath_width[gs]; c++) begin
+        t = r * 64 + c;
+        if (even_owner(swath_width[gs], c) == p && t != skip
+            && (best < 0 || tile_count[gs * 512 + t] > tile_count[gs * 512 + best]))
+          best = t;
+      end
+    return best;
+  endfunction
+
   task automatic test_latency();
     int first;
     int count;
     int base;
     int gs;
+    int n;
     int q;
-    int i;
+    int p;
+    int t;
+    int k;
+    int wake_tile[8];
+    int follow_tile[8];
+    int part_latency[8];
+    int wake_latency[8];
+    bit taken[512];
+    int seq_port[$];
+    int seq_gap[$];
+    int seq_part[$];
+    int seq_wake[$];
     load_cases("latency", first, count);
     reset_all();
     set_run(RASTER, 1'b0, 1'b0);
+    part_latency = '{default: 0};
+    wake_latency = '{default: 0};
     for (int seg = first; seg < first + count; seg++) begin
       base = swaths_sent;
       build_requests(seg, base);
       for (int s = 0; s < segment_swaths[seg]; s++) begin
         gs = segment_first_swath[seg] + s;
+        n = base + s;
         if (s == 0 || swath_new_config[gs])
           ensure_config(gs);
         sync_core();
         for (int f = swath_first_fig[gs]; f < swath_first_fig[gs] + swath_figs[gs]; f++)
           send_figure(f);
-        wait_swath_ready(base + s);
-        core_cycles(20);
-        latency_measure = 1'b1;
-        for (int k = 0; k < 8 * swath_width[gs]; k++) begin
-          q = k % 4;
-          i = port_next[q];
-          rd_req_tile[q * 10 +: 10] = 10'(req_word[q][i]);
-          rd_req_valid[q] = 1'b1;
-          do
-            sync_core();
-          while (port_accepted[q] <= i);
-          rd_req_valid[q] = 1'b0;
-          while (port_answered[q] <= i)
-            sync_core();
-          port_next[q]++;
-          core_cycles(2);
+        wait_swath_ready(n);
+
+        // Request order: for each partition after 120 idle cycles, its
+        // fullest tile on port p mod 4, then at once on the same port a tile
+        // of the partition in the other row; then every other tile in raster
+        // order over the four ports, two cycles apart.
+        for (int j = 0; j < 4; j++) begin
+          req_word[j].delete();
+          req_gs[j].delete();
+          req_core[j].delete();
+          req_first[j].delete();
+          req_count[j].delete();
+          req_counted[j].delete();
+          port_accept_cycle[j].delete();
+          port_next[j] = 0;
+          port_accepted[j] = 0;
+          port_answered[j] = 0;
         end
+        seq_port.delete();
+        seq_gap.delete();
+        seq_part.delete();
+        seq_wake.delete();
+        taken = '{default: 1'b0};
+        for (p = 0; p < 8; p++)
+          wake_tile[p] = fullest_tile(gs, p, -1);
+        for (p = 0; p < 8; p++) begin
+          follow_tile[p] = fullest_tile(gs, (p + 4) % 8, wake_tile[(p + 4) % 8]);
+          taken[follow_tile[p]] = 1'b1;
+        end
+        for (p = 0; p < 8; p++)
+          if (taken[wake_tile[p]] || wake_tile[p] < 0 || follow_tile[p] < 0)
+            fail("latency case: a partition's band has too few tiles for the wake requests");
+        for (p = 0; p < 8; p++) begin
+          taken[wake_tile[p]] = 1'b1;
+          add_request(p % 4, gs, n, wake_tile[p] >> 6, wake_tile[p] & 63, 1'b0);
+          seq_port.push_back(p % 4);
+          seq_gap.push_back(120);
+          seq_part.push_back(p);
+          seq_wake.push_back(1);
+          add_request(p % 4, gs, n, follow_tile[p] >> 6, follow_tile[p] & 63, 1'b0);
+          seq_port.push_back(p % 4);
+          seq_gap.push_back(0);
+          seq_part.push_back((p + 4) % 8);
+          seq_wake.push_back(0);
+        end
+        k = 0;
+        for (int r = 0; r < 8; r++)
+          for (int c = 0; c < swath_width[gs]; c++) begin
+            t = r * 64 + c;
+            if (taken[t])
+              continue;
+            add_request(k % 4, gs, n, r, c, 1'b0);
+            seq_port.push_back(k % 4);
+            seq_gap.push_back(2);
+            seq_part.push_back(even_owner(swath_width[gs], c));
+            seq_wake.push_back(0);
+            k++;
+          end
+        if (seq_port.size() != 8 * swath_width[gs])
+          fail("latency case: request list does not cover the swath");
+
+        latency_measure = 1'b1;
+        foreach (seq_port[j]) begin
+          q = seq_port[j];
+          single_request(q, seq_gap[j]);
+          p = seq_part[j];
+          if (first_latency[q] > part_latency[p])
+            part_latency[p] = first_latency[q];
+          if (seq_wake[j] != 0) begin
+            wake_latency[p] = first_latency[q];
+            if (req_count[q][port_next[q] - 1] == 0)
+              fail($sformatf("latency case: the wake tile of partition %0d has no record", p));
+          end
+        end
+        core_cycles(2);
         latency_measure = 1'b0;
       end
       check_counters($sformatf("latency segment %0d", seg - first));
     end
+    for (p = 0; p < 8; p++)
+      $display("FIGURE first_record_cycles_part%0d %0d", p, part_latency[p]);
+    for (p = 0; p < 8; p++)
+      $display("FIGURE wake_first_record_cycles_part%0d %0d", p, wake_latency[p]);
     $display("FIGURE first_record_cycles %0d", worst_latency);
+    for (p = 0; p < 8; p++) begin
+      if (part_latency[p] > 11)
+        fail($sformatf("first record of a tile of partition %0d after %0d cycles, limit 11", p, part_latency[p]));
+      if (wake_latency[p] > 11)
+        fail($sformatf("first record after 120 idle cycles, partition %0d, after %0d cycles, limit 11", p, wake_latency[p]));
+    end
     if (worst_latency > 11)
       fail($sformatf("first record after %0d cycles, limit 11", worst_latency));
+  endtask
+
+  // Beats over cycles with rd_rec_ready high and a beat owed, inside the
+  // port's windows of the swaths from first to last
+  function automatic real owed_rate(int q, int first, int last);
+    longint cycles;
+    longint beats;
+    int key;
+    cycles = 0;
+    beats = 0;
+    for (int gs = first; gs <= last; gs++) begin
+      key = q * 65536 + gs;
+      if (out_first.exists(key)) begin
+        cycles += owed_last[key] - owed_first[key];
+        beats += out_beats[key];
+      end
+    end
+    return cycles == 0 ? 0.0 : 100.0 * beats / cycles;
+  endfunction
+
+  // Beats over all cycles of the port's windows, as out_rate_pct
+  function automatic real window_rate(int q, int first, int last);
+    longint cycles;
+    longint beats;
+    int key;
+    cycles = 0;
+    beats = 0;
+    for (int gs = first; gs <= last; gs++) begin
+      key = q * 65536 + gs;
+      if (out_first.exists(key)) begin
+        cycles += out_last[key] - out_first[key] + 1;
+        beats += out_beats[key];
+      end
+    end
+    return cycles == 0 ? 0.0 : 100.0 * beats / cycles;
+  endfunction
+
+  task automatic test_stall();
+    int first;
+    int count;
+    int wfirst;
+    int wcount;
+    int seg;
+    int gs;
+    int base;
+    longint accepted_at;
+    real rate[4];
+    load_cases("stall", first, count);
+    load_cases("workload", wfirst, wcount);
+    if (count != 2)
+      fail("stall case needs two segments");
+    reset_all();
+
+    // A four-record tile after an idle period, with rd_rec_ready low from
+    // the 10th to the 39th edge after the one that accepts its request
+    seg = first;
+    gs = segment_first_swath[seg];
+    base = swaths_sent;
+    set_run(SPREAD, 1'b0, 1'b0);
+    ensure_config(gs);
+    sync_core();
+    for (int f = swath_first_fig[gs]; f < swath_first_fig[gs] + swath_figs[gs]; f++)
+      send_figure(f);
+    wait_swath_ready(base);
+    build_requests(seg, base);
+    if (req_count[0][0] != 4)
+      fail("stall case: the first tile of port 0 does not hold four records");
+    core_cycles(120);
+    rd_req_tile[9:0] = 10'(req_word[0][0]);
+    rd_req_valid[0] = 1'b1;
+    do
+      sync_core();
+    while (port_accepted[0] == 0);
+    rd_req_valid[0] = 1'b0;
+    accepted_at = port_accept_cycle[0][0];
+    core_cycles(9);
+    rd_rec_ready[0] = 1'b0;
+    core_cycles(30);
+    rd_rec_ready[0] = 1'b1;
+    while (port_answered[0] == 0)
+      sync_core();
+    port_next[0] = 1;
+    $display("stall: four-record tile held from edge 10 to 39, last beat taken at edge %0d after the request",
+             last_take_cycle[0] - accepted_at);
+    if (last_take_cycle[0] - accepted_at > 43)
+      fail($sformatf("four beats held by a stall took until edge %0d, not 43", last_take_cycle[0] - accepted_at));
+
+    // the rest of the swath under random stalls
+    set_run(SPREAD, 1'b0, 1'b0);
+    run_stalls = 1'b1;
+    run_send_figures = 1'b0;
+    sync_core();
+    run_built(seg, base);
+    check_counters("stall, four-record tiles");
+
+    // drain of pool pages while the next swath's pool pair writes run
+    set_run(SPREAD, 1'b0, 1'b0);
+    run_stalls = 1'b1;
+    run_plain(first + 1);
+    check_counters("stall, pool pages");
+
+    // Workload over both rows. The reset gives the workload's first swath
+    // the even map, since the occupancy of the swaths above would move
+    // columns and put two ports on one partition.
+    reset_all();
+    for (seg = wfirst; seg < wfirst + wcount; seg++) begin
+      set_run(ROWS, 1'b0, 1'b0);
+      run_stalls = 1'b1;
+      run_gaps = 1'b1;
+      ensure_config(segment_first_swath[seg]);
+      out_measure = 1'b1;
+      run_plain(seg);
+      out_measure = 1'b0;
+      check_counters($sformatf("stall, workload segment %0d", seg - wfirst));
+    end
+    for (int q = 0; q < 4; q++) begin
+      rate[q] = owed_rate(q, segment_first_swath[wfirst], swath_width.size() - 1);
+      $display("stall: port %0d took beats in %0.2f%% of the cycles with rd_rec_ready high and a beat owed", q, rate[q]);
+      $display("FIGURE stall_out_rate_pct_port%0d %0.2f", q, rate[q]);
+    end
+    for (int q = 0; q < 4; q++)
+      if (rate[q] < 75.0)
+        fail($sformatf("port %0d under stalls took beats in %0.2f%% of its ready cycles, below 75%%", q, rate[q]));
+  endtask
+
+  task automatic test_rows();
+    int first;
+    int count;
+    int last_full;
+    real rate;
+    real empty_rate;
+    load_cases("rows", first, count);
+    reset_all();
+    set_run(ROWS, 1'b0, 1'b0);
+    ensure_config(segment_first_swath[first]);
+    out_measure = 1'b1;
+    for (int seg = first; seg < first + count; seg++)
+      run_plain(seg);
+    out_measure = 1'b0;
+    check_counters("rows");
+
+    // The last swath is the empty one.
+    last_full = swath_width.size() - 2;
+    for (int q = 0; q < 4; q++) begin
+      rate = window_rate(q, segment_first_swath[first], last_full);
+      empty_rate = window_rate(q, last_full + 1, last_full + 1);
+      $display("FIGURE rows_out_rate_pct_port%0d %0.2f", q, rate);
+      $display("FIGURE rows_empty_out_rate_pct_port%0d %0.2f", q, empty_rate);
+      if (rate < 100.0)
+        fail($sformatf("port %0d alternating rows on one- and two-record tiles reached %0.2f%%, not 100%%", q, rate));
+    end
   endtask
 
   task automatic test_idle();
@@ -2168,10 +2536,56 @@ module swb_tb;
     check_counters("pool reuse");
   endtask
 
+  // Every swath of the segment is binned alone, and port 3 offers the
+  // swath's last request only after the given number of cycles with no
+  // traffic.
+  task automatic run_late_last(int seg, int gap);
+    int base;
+    int n;
+    int gs;
+    base = swaths_sent;
+    set_run(SPREAD, 1'b0, 1'b0);
+    build_requests(seg, base);
+    for (int s = 0; s < segment_swaths[seg]; s++) begin
+      gs = segment_first_swath[seg] + s;
+      n = base + s;
+      if (s == 0)
+        ensure_config(gs);
+      sync_core();
+      for (int f = swath_first_fig[gs]; f < swath_first_fig[gs] + swath_figs[gs]; f++)
+        send_figure(f);
+      for (int q = 0; q < 4; q++) begin
+        port_stop[q] = port_next[q];
+        while (port_stop[q] < req_word[q].size() && req_core[q][port_stop[q]] == n)
+          port_stop[q]++;
+      end
+      port_stop[3]--;
+      fork
+        port_driver(0);
+        port_driver(1);
+        port_driver(2);
+        port_driver(3);
+      join
+      for (int q = 0; q < 4; q++)
+        while (port_answered[q] < port_stop[q])
+          sync_core();
+      core_cycles(gap);
+      port_stop[3]++;
+      port_driver(3);
+      while (port_answered[3] < port_stop[3])
+        sync_core();
+    end
+  endtask
+
   task automatic test_boundary();
     int first;
     int count;
+    int wake_first;
+    int wake_count;
     load_cases("boundary", first, count);
+    load_cases("wake", wake_first, wake_count);
+    if (wake_count != 4)
+      fail("wake case needs four segments");
     reset_all();
     for (int seg = first; seg < first + count; seg++) begin
       set_run(UNEVEN, 1'b1, 1'b1);
@@ -2179,6 +2593,34 @@ module swb_tb;
       run_plain(seg);
       check_counters($sformatf("boundary segment %0d", seg - first));
     end
+
+    // Twelve requests a port wait for a swath that partition 7 bins long
+    // after the others have loaded it and drained the one before.
+    set_run(SPREAD, 1'b0, 1'b0);
+    longest_quiet = 0;
+    run_plain(wake_first);
+    $display("boundary: requests outstanding with no transfer for %0d cycles", longest_quiet);
+    if (longest_quiet < 30)
+      fail($sformatf("late partition case: the ports waited only %0d cycles", longest_quiet));
+    check_counters("late partition");
+
+    // the last request of each of six swaths after an idle period
+    run_late_last(wake_first + 1, 20);
+    check_counters("late last requests");
+
+    // a width committed while idle, with beats at once
+    core_cycles(120);
+    set_run(SPREAD, 1'b0, 1'b0);
+    run_plain(wake_first + 2);
+    check_counters("width committed while idle");
+
+    // a width committed while idle, with beats 120 idle cycles later
+    core_cycles(120);
+    ensure_config(segment_first_swath[wake_first + 3]);
+    core_cycles(120);
+    set_run(SPREAD, 1'b0, 1'b0);
+    run_plain(wake_first + 3);
+    check_counters("width committed while idle, beats later");
   endtask
 
   task automatic test_errors();
@@ -2231,30 +2673,116 @@ module swb_tb;
   endtask
 
   // MAIN
+  string test = "";
+  bit test_chosen = 1'b0;
+  bit test_over = 1'b0;
+
   initial begin
-    string test;
     void'($value$plusargs("cases=%s", case_dir));
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    case (test)
-      "workload": test_stream(1'b0);
-      "raster": test_stream(1'b1);
-      "latency": test_latency();
-      "idle": test_idle();
-      "resets": test_resets();
-      "regs": test_regs();
-      "capacity": test_capacity();
-      "boundary": test_boundary();
-      "errors": test_errors();
-      "protocol": test_protocol();
-      default: fail({"unknown test ", test});
-    endcase
+    if (!(test inside {"workload", "raster", "latency", "idle", "resets", "regs", "capacity", "boundary", "errors",
+                       "protocol", "stall", "rows"}))
+      fail({"unknown test ", test});
+    test_chosen = 1'b1;
+    wait (test_over);
     core_cycles(20);
     if (rd_rec_valid != 0)
       fail("record beat left after the run");
     if (!failed)
       $display("BENCH PASS");
     $finish;
+  end
+
+  // Each test runs from a block of its own. Verilator inlines every task
+  // call, and one block for all tests made a simulation function too large
+  // to compile in reasonable time.
+  initial begin
+    wait (test_chosen);
+    if (test == "workload" || test == "raster") begin
+      test_stream(test == "raster");
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "latency") begin
+      test_latency();
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "idle") begin
+      test_idle();
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "resets") begin
+      test_resets();
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "regs") begin
+      test_regs();
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "capacity") begin
+      test_capacity();
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "boundary") begin
+      test_boundary();
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "errors") begin
+      test_errors();
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "protocol") begin
+      test_protocol();
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "stall") begin
+      test_stall();
+      test_over = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test == "rows") begin
+      test_rows();
+      test_over = 1'b1;
+    end
   end
 
 endmodule
