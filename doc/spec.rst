@@ -845,8 +845,9 @@ cycle at SS with 5% OCV has not been measured by hop.
 Revision of the top
 -------------------
 
-The RTL and the layout do not implement this section yet, and the RTL and
-flow changes of the top start from it. It follows the second pass of the
+The RTL implements this section: the record path by row, the 27 root gates
+with the wake, and the 218 scan bits. The top's layout of it is being built,
+and the section Open items lists what no run has measured yet. It follows the second pass of the
 top, which ended with 24,013 tracks of global route overflow (top-grt-24),
 374.6 ps of flat core skew (flat-4), and setup of -264.2 ps into a crossbar
 clock gate enable from a render ready input and -538.5 ps on outputs
@@ -1299,13 +1300,23 @@ so do these registers of the gated units:
 
 These 27 root gates take the place of the 171 clock gates of today's top
 besides the partition gates, which are the broadcast and crossbar gates and
-those that synthesis put on the top's enable groups. Synthesis inserts no
-clock gate at the top, on either clock, and every register of a unit clocks
-while its root gate is open. Full gating measured
+those that synthesis put on the top's enable groups. Full gating measured
 5.85% of full load against the limit of 15% (checks-3). The idle check on
 the new netlists decides, with the 650 or so flops listed above clocked in
-idle, and if it misses, synthesis gating comes back for the largest enable
-groups whose enables come from registers beside their gates.
+idle.
+
+Below the root gates, synthesis gates the enable groups of 8 bits or more
+in the record data places, the row result registers, the partition queues,
+the row FIFOs' places and the router, whose enables all come from registers
+of the record path. Without these local gates every enabled register takes
+a hold multiplexer, and the top's cells grew from 5,379 um2 before the
+revision to 7,759 um2, with the row result regions at 92% of their rows on
+the synthesized netlist. With them the top has 6,818 um2 of cells and 157
+gates, 27 of them root gates. The port outputs, port registers, figure
+input, band map allocation, broadcast credits and fabric side keep their
+multiplexers, so no input port reaches a gate enable and ``rd_rec_ready``
+still drives only the output register's hold and the read pointers. Each
+local gate sits in its unit's region, below its unit's root gate.
 
 Top clock by channel
 ~~~~~~~~~~~~~~~~~~~~
@@ -1443,10 +1454,10 @@ level.
 Open items
 ~~~~~~~~~~
 
-* The interface description and the top's RTL scan ports give ``scan_in``
-  and ``scan_out`` as 218 bits in the order above. The integration notes'
-  chain numbers (214 bits, the top's chains at 192 to 213) and the flow's
-  count of top ``core_clk`` chains (24) have not changed yet.
+* The interface description, the integration notes, the top's RTL scan
+  ports and the flow give ``scan_in`` and ``scan_out`` as 218 bits in the
+  order above, with 24 top ``core_clk`` chains. No chain of the revised top
+  has been traced or shifted yet.
 * The band is the partition's free M6. A partition change that adds M6
   wires there, the kit update's ECO included, needs the band's tracks
   checked again. The top's wires over the partition are not in the
@@ -1469,9 +1480,11 @@ Open items
   window comes from placement parasitics. Flat timing of the revised top at
   SS and FF, between the registers of partitions 0 and 3 and between the
   west and east strips and the partitions, decides.
-* The idle power of the root gates per unit, the latency run on tiles of
-  partitions 0 and 4, the bench with random ``rd_rec_ready`` stalls and the
-  tests of rows U1 to U8 of the design review need the new RTL.
+* The bench runs the latency of every partition, from busy and from idle,
+  the random ``rd_rec_ready`` stalls and the alternating rows on the revised
+  RTL (tests latency, stall and rows), with the review rows that each test
+  covers listed in the design review. The idle power of the root gates and
+  the gate-level runs of these tests need the revised top's netlists.
 
 RTL freeze
 ----------
