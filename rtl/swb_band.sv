@@ -164,10 +164,30 @@ module swb_band
   end
 
   // SLOT WRITE
+  // The map is written into its slot one edge after the first beat is
+  // accepted, so that the accepting handshake, which arrives from the west
+  // strip late in the cycle, drives a few flops here instead of every slot's
+  // enable. The slot is read first when that beat leaves the input stage,
+  // several edges later.
+  logic                         write_valid;
+  logic [SLOT_W-1:0]            write_slot;
+  logic [PARTS-1:0][BAND_W-1:0] write_band;
+  logic [6:0]                   write_width;
+
   always_ff @(posedge core_clk) begin
-    if (fig_take_first) begin
-      slot_band[alloc_slot] <= next_band;
-      slot_width[alloc_slot] <= next_width;
+    if (rst)
+      write_valid <= 1'b0;
+    else
+      write_valid <= fig_take_first;
+    write_slot <= alloc_slot;
+    write_band <= next_band;
+    write_width <= next_width;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_valid) begin
+      slot_band[write_slot] <= write_band;
+      slot_width[write_slot] <= write_width;
     end
   end
 

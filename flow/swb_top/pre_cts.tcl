@@ -174,5 +174,7 @@ set ::clock_segment_nets {}
 foreach net $build_nets {
   lappend ::clock_segment_nets [$net getName]
 }
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $::clock_segment_nets]]
+# The builder splits -clk_nets at spaces and takes each name as the database
+# spells it, so the names are joined without list quoting.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [join $::clock_segment_nets " "]]]
 utl::info FLW 975 "The builder gets [llength $::clock_segment_nets] nets: $::clock_segment_nets"
