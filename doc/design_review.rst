@@ -198,8 +198,8 @@ Review of the top-closure revision
 
 One reader had only the requirements and the revised plan. The fixes of T1
 to T3 change the RTL, which the freeze allows with this review as the reason,
-and T4 changes the top's floorplan and routing. None of the four is in the RTL
-or the layout yet, so their tests have not run.
+and T4 changes the top's floorplan and routing. The RTL has the fixes of T1
+to T3, and the top's layout of the revision has reached global route.
 
 .. list-table::
    :header-rows: 1
@@ -221,9 +221,10 @@ or the layout yet, so their tests have not run.
        0 and 4. The dispatch register moves toward the middle of the spine, or
        a hop that misses gets a register stage in its channel. The latency
        counts every stage and stays at most 11 cycles.
-     - ``latency`` (FIGURE first_record_cycles) on tiles of partitions 0 and
-       4, and STA at SS with OCV reported by hop (dispatch, record, result):
-       not yet run
+     - ``latency`` measures first_record_cycles on tiles of every
+       partition, 11 on each on the revised RTL (bench-rev-1). STA at SS
+       with OCV reported by hop: not run (the revised top has reached global
+       route only, top-grt-25)
    * - T2
      - A request arrives for partition 0 while its root gate is closed. The
        wake-up starts at the registered band lookup at the east end and runs
@@ -235,10 +236,11 @@ or the layout yet, so their tests have not run.
      - Each root gate's enable is launched a cycle ahead from a register beside
        the gate. An accepted request wakes every partition that may serve it,
        before the band lookup narrows it down.
-     - STA at SS with OCV to the eight root gates' enables, and a gate-level
-       bench case with every partition idle and gated, then one request for a
-       tile of partition 0 whose records arrive correct within 11 cycles: not
-       yet run
+     - ``latency``: after 120 idle cycles, one request for a tile of each
+       partition in turn, records checked and first_record_cycles 11 for
+       every partition on the revised RTL (bench-rev-1). The case checks
+       ports only, so that sign-off's gate-level run can take it, which has
+       not run on the revised top. STA to the root gates' enables: not run
    * - T3
      - The record buffers and 4-to-1 selects sit in the row channels, up to
        280 um from the port register, and ``rd_rec_ready`` is registered, so a
@@ -250,10 +252,10 @@ or the layout yet, so their tests have not run.
      - A FIFO of three or four entries per port and row beside the port
        register, filled by the row selects under credit. The partition-id
        queue, the 2-to-1 merge and the registered ready work locally.
-     - a bench run with a scoreboard and random ``rd_rec_ready`` stalls,
-       one-cycle drops included, and ``workload`` in a spread order that
-       alternates rows with one- and two-record tiles (out_rate_pct per
-       port): not yet run
+     - ``stall`` (random ``rd_rec_ready`` drops of 1 to 40 cycles, a 30-cycle
+       stall on a four-record tile, scoreboard on every beat, at least 75% per
+       port) and ``rows`` (ports alternating rows with one- and two-record
+       tiles, 100% per port) on the revised RTL (bench-rev-1)
    * - T4
      - The revision counted about 1,500 M7 tracks over the fourth column for
        the row results. M7 is vertical only, so each result wire has to turn
@@ -264,9 +266,10 @@ or the layout yet, so their tests have not run.
      - The wire budget is written against the spine window at the east end
        and the strip's M3, M5 and M7, with routing guides or pin placement
        where needed.
-     - top global route on the revised placement, with congestion reports for
-       the spine window (x 437 to 461 um, y 171 to 183 um) and the strip and
-       zero overflow before detailed routing: not yet run
+     - top global route on the revised placement (top-grt-25): the east
+       strip and the spine window route without overflow, but 3,979 tracks
+       of overflow remain elsewhere (gap 2's crossing and gap 3's ends), so
+       the row is not closed
    * - T5
      - The plan's 16 chains a partition cannot hold 9,700 flops at 500 a chain
        (606 each).
@@ -321,9 +324,9 @@ and the fabric clock were not worked through with figures.
        with no request, is unchanged.
        Now in the specification, Revision of the top, section Root gate
        enables.
-     - ``boundary`` with twelve requests a port of the next swath issued while
-       one partition bins 50 cycles longer than the others, root gates
-       modelled, every tile checked: not yet run
+     - ``boundary``: twelve requests a port wait for a swath that partition 7
+       bins long after the others, every tile checked, on the revised RTL
+       with its root gates (bench-rev-1)
    * - U2
      - The crossbar row's gate follows the wake, the row's record credits out
        and the hold, so it closes 8 cycles after the row holds no record while
@@ -344,9 +347,10 @@ and the fabric clock were not worked through with figures.
        return. The row's enable also takes its port FIFO credits out.
        Now in the specification, Revision of the top, section Root gate
        enables.
-     - ``protocol`` with random ``rd_rec_ready`` drops of 1 to 40 cycles on
-       four-record tiles, and requests while the partition bins with pool pages
-       in use, scoreboard on every beat: not yet run
+     - ``stall``: a four-record tile with ``rd_rec_ready`` low from edge 10
+       to 39 (last beat taken at edge 43), and pool-page tiles drained while
+       the next swath's pool pair writes run, with drops of 1 to 40 cycles and
+       a scoreboard on every beat (bench-rev-1)
    * - U3
      - Beats A and B are accepted at edges 0 and 1 after an idle cycle. The
        ungated input register takes B at edge 1. The input stage's enable
@@ -362,8 +366,9 @@ and the fabric clock were not worked through with figures.
        the registers from edge 2 on.
        Now in the specification, Revision of the top, section Root gate
        enables.
-     - ``workload`` and ``errors`` with a figure source that leaves random
-       one-cycle gaps, scoreboard on every record: not yet run
+     - ``stall`` with one-cycle and 20- to 40-cycle figure gaps, and the
+       first beats after 120 idle cycles in ``boundary``, scoreboard on every
+       record (bench-rev-1)
    * - U4
      - The trunk runs from the west pin along the spine and taps the columns
        in turn, and the delay buffers bring a segment only to the partitions
@@ -383,8 +388,9 @@ and the fabric clock were not worked through with figures.
        (1,111 less 450 less 33 ps).
        Now in the specification, Revision of the top, section Top clock by
        channel (a balanced trunk).
-     - flat timing at SS and FF on the revised top, skew between the registers
-       of partitions 0 and 3 and between the west and east strips: not yet run
+     - flat timing at SS and FF on the revised top: not run (global route
+       only). On placement parasitics the trunk brings the eight partition
+       clock pins to 378.5 to 380.8 ps at SS (top-cts-16)
    * - U5
      - After an idle period a request accepted at edge 0 sets the wake
        register at edge 1 and the partitions' enable registers at edge 2. The
@@ -401,7 +407,7 @@ and the fabric clock were not worked through with figures.
        Now in the specification, Revision of the top, section Root gate
        enables.
      - ``boundary`` with the last request of each of six swaths issued 20
-       cycles after the block went idle: not yet run
+       cycles after the block went idle (bench-rev-1)
    * - U6
      - The final netlist of top-final-3 has 9,202 flops, 4,588 of them in the
        crossbar and at most 435 on ``fab_clk`` or in the reset synchronizers,
@@ -417,10 +423,10 @@ and the fabric clock were not worked through with figures.
        interface's scan ports and the section Clocks and test changed to
        match.
        Now in the specification, Revision of the top, section Scan chains
-       (24 chains, 218 scan bits). The interface description has not changed
-       yet.
-     - ``make check-scan`` and the scan shift simulation on the revised top:
-       not yet run
+       (24 chains, 218 scan bits), and in the interface description.
+     - the chain script on the revised top's placement (top-place-29: 24
+       core chains of 458 or 459 flops, two fabric chains); ``make
+       check-scan`` and the scan shift simulation: not run
    * - U7
      - Rerun on top-final-3 and top-grt-24, the record path budget gives the
        spine over the third column 411 wires against 345 adjusted tracks
@@ -432,9 +438,9 @@ and the fabric clock were not worked through with figures.
        item that needs a budget of its own, and the top's route stays open
        until it has one.
        Now in the specification, Revision of the top, section Open items.
-     - top global route on the revised placement, with a congestion report
-       for the spine over the third column and zero overflow before detailed
-       routing: not yet run
+     - top global route on the revised placement (top-grt-25): about 2,400
+       tracks of overflow at gap 2's crossing of the spine, so the row stays
+       open
    * - U8
      - With ``core_rst_n`` low from power-on, the synchronizer asserts at the
        first edge. The reset reaches the port output gate only through its
@@ -447,5 +453,5 @@ and the fabric clock were not worked through with figures.
        so ``rd_rec_valid`` is defined from the second edge.
        Now in the specification, Revision of the top, section Root gate
        enables.
-     - four-state simulation with ``core_rst_n`` low from time zero and
-       ``rd_rec_valid`` checked at the second edge: not yet run
+     - ``make reset-check`` on the revised RTL: 232 control output bits
+       known from the second edge of each reset (bench-rev-1's commit)
