@@ -273,8 +273,13 @@ Swath and drain protocol
 Request routing and order
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port accepts a request while it has fewer than 12 outstanding (accepted and
-not yet answered with its last beat). The head of each port's queue is looked up
+Each port accepts a request while it has fewer than 13 outstanding (accepted and
+not yet answered with its last beat). A request whose tile gives one beat holds
+its place for 13 cycles, 11 until its first beat is taken and two more until
+the ready flag sees the release, so 13 places keep one beat a cycle on
+one-record and empty tiles. With 12 places such tiles give 12 beats in 13
+cycles (the bench's rows test on the RTL with 12: 98.11% over its swaths,
+92.75% on empty tiles). The head of each port's queue is looked up
 in the band map of its swath and dispatched to the partition that owns the
 column, with the port number. A partition takes at most one request per cycle
 and has a 16-entry request queue with credits. When two port heads target one
@@ -355,7 +360,7 @@ were both high, with the source always valid. ``out_rate_pct`` counts, per port 
 per swath, the cycles from that port's first beat of the swath to its last
 one, sums the beats and the cycles over the swaths, takes the share of cycles
 with a beat, and averages the shares over the four ports. The render side keeps
-twelve requests in flight on every port, in spread order, with
+as many requests in flight as each port accepts, in spread order, with
 ``rd_rec_ready`` always high. Waiting for a swath to be binned lies outside
 every window.
 
@@ -367,10 +372,10 @@ over the same windows.
   changes the row. The tiles hold one or two records, and ``rd_rec_ready`` is
   always high. It must be 100%, since the requirements ask for one record a
   cycle on every port and the section Record path by row makes a change of row
-  cost no cycle. Twelve requests of one or two records cover the 11-cycle
-  latency with room. A swath of empty tiles read the same way is reported as
-  ``rows_empty_out_rate_pct`` but not judged, because twelve one-beat requests
-  only just cover the latency and the outstanding count.
+  cost no cycle. The run ends with a swath of one-record tiles, which the
+  13 outstanding requests of a port just cover (section Request routing and
+  order). A swath of empty tiles read the same way is reported as
+  ``rows_empty_out_rate_pct`` but not judged.
 * ``stall_out_rate_pct`` takes the beats of a port's windows over those of
   their cycles in which ``rd_rec_ready`` was high and the port owed a beat,
   that is had a request accepted whose last beat had not been taken. The
@@ -858,12 +863,14 @@ The revision splits the record path by partition row, lists every stage of
 the request and record paths, launches every root gate enable from a
 register beside the gate, balances the clock trunk and builds the rest of the
 top's clock channel by channel. The partition, the outline, the partitions'
-places and their pins stay as they are. No functional port changes its
-behaviour as seen from outside. The scan ports do change: the top needs 24
-chains of its own on ``core_clk`` instead of 20, so ``scan_in`` and
-``scan_out`` widen from 214 to 218 bits (section Scan chains below), and the
-interface description must follow. The render record pins move along the
-east edge, each port's pins beside its output logic. Once implemented, this
+places and their pins stay as they are. The one functional port that
+changes is ``rd_req_ready``, which now stays high up to 13 outstanding
+requests instead of 12, since the added stage lengthens each request's hold
+on its place (section Stages and latency). The scan ports change as well:
+the top needs 24 chains of its own on ``core_clk`` instead of 20, so
+``scan_in`` and ``scan_out`` widen from 214 to 218 bits (section Scan chains
+below). The interface description must follow both. The render record pins
+move along the east edge, each port's pins beside its output logic. Once implemented, this
 section replaces the crossbar parts of the section Request routing and
 order, the table of the section Latency, the gating rules and the top's chain
 count of the section Clocks and test, and the render pin placement of the
@@ -941,12 +948,12 @@ record data          8       6 places of 65 bits, filled copy (6), shift (5),   
 row select           2       per partition: port and last of each place (30),    outer channel over the fourth
                              filled (6), shift (5), pop, front port and last     column
                              (5); per port: pull select (4), FIFO credits (2)
-partition queue      8       12 places of the partition within the row, two      north or south end of gap 3
+partition queue      8       13 places of the partition within the row, two      north or south end of gap 3
                              pointers, count, one a port and row
 row result register  8       valid, data, last, empty (67 bits), one a port and  end of the east strip on the row's
                              row                                                 side
 port output          4       two row FIFOs of 3 places (66 bits), valid bits     east strip, beside the port's pins
-                             and pointers, row-order queue (12 places of row
+                             and pointers, row-order queue (13 places of row
                              and range), output register, credit returns, ready
 port register        4       request valid and tile, ready flag, outstanding     east strip at the spine
                              count, placed in the strip instead of the router
@@ -1079,6 +1086,13 @@ output logic and port registers of four ports    east strip, y 34.56 to   1,303 
 (both rows)                                      319.68, spine window
 ===============================================  =======================  ======  ======  ===========
 
+The cell figures count 12 places in each partition queue and row-order
+queue, as the netlist of top-final-3 has them. The thirteenth place adds two
+flops to each queue, at these rates about 5 um2 in each gap 3 region (51%)
+and 5 um2 in the strip, and one place of 10 bits to each of the router's
+four request queues in gap 2. It adds no wire, since the pushes keep their
+widths.
+
 The flow fences each unit in its region, in place of today's crossbar
 slices. Each row's gates of the crossbar go with the units of their segment.
 Ports 0 and 3 take the outer halves of the strip on their side of the spine
@@ -1137,6 +1151,16 @@ third cycle after the pull, so three places keep one beat a cycle. After a stall
 the loop is a cycle longer, and the port runs at three beats in four cycles
 until its FIFO is empty again. The partition's six record credits keep
 today's loop, since the record hop takes no added stage.
+
+The added stage also holds each request one cycle longer on its port's
+outstanding count. The last beat of a tile taken at edge T releases the
+request's place through the registered ``tile_done`` and ready flag, so a
+new request is accepted at edge T + 2 at the earliest. A one-beat tile
+therefore holds its place from edge 0 to edge 13, and a port keeps one beat
+a cycle on one-beat tiles only with 13 places, where 12 covered the
+10-cycle path before the revision. The limit is 13 (section Request routing
+and order). ``rd_rec_ready`` stays out of the release, as the section
+Record path by row requires.
 
 No spare cycle is left. A hop that misses at SS with 5% OCV must be closed
 within its cycle by placement, layer and repeaters, since a stage on any
@@ -1480,6 +1504,10 @@ Open items
   window comes from placement parasitics. Flat timing of the revised top at
   SS and FF, between the registers of partitions 0 and 3 and between the
   west and east strips and the partitions, decides.
+* The interface description gives 12 outstanding requests a port, and the
+  bench's ready check holds ``rd_req_ready`` to that limit, so it fails on
+  the RTL's 13 (``rd_req_ready[0] is 1 with 12 requests outstanding``).
+  Both must follow the section Request routing and order.
 * The bench runs the latency of every partition, from busy and from idle,
   the random ``rd_rec_ready`` stalls and the alternating rows on the revised
   RTL (tests latency, stall and rows), with the review rows that each test

@@ -213,7 +213,9 @@ swb_port_reg
 The render request inputs arrive 560 ps into the cycle, so they only load
 the port register and the ready flag. The outstanding count holds the
 requests past the port register and drops on ``tile_done`` from the port
-output. ``busy`` is the register's valid or a nonzero count.
+output. ``busy`` is the register's valid or a nonzero count. The ready
+flag falls at 13 requests, one more than the 12 before the revision, because
+a one-beat request now holds its place for 13 cycles.
 
 swb_rec_data and swb_row_sel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,9 +241,9 @@ inside the row select. It is kept short in two ways:
   partition queue's head, which is a read of a small register file.
 
 swb_xbar_part_queue and swb_row_result
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A partition queue is a 12-place ring of two-bit partition numbers, pushed by
+A partition queue is a 13-place ring of two-bit partition numbers, pushed by
 the router and advanced when the row select loads its pull select. The row
 result register takes every port's pulled beat in every cycle, and its
 valid flag only on a pull.
@@ -249,7 +251,7 @@ valid flag only on a pull.
 swb_port_out
 ~~~~~~~~~~~~
 
-Two FIFOs of three beats, one a row, and a 12-place row-order queue of row
+Two FIFOs of three beats, one a row, and a 13-place row-order queue of row
 and range flag. The merge takes beats of the head row's FIFO, or straight
 from its row result register when that FIFO is empty, until the last beat
 of the tile, and then pops the queue. A range entry gives one empty beat

@@ -56,7 +56,10 @@ package swb_pkg;
   localparam int REC_CREDITS = 6;         // crossbar record buffer per partition
 
   // TOP QUEUES
-  localparam int PORT_OUTSTANDING = 12;
+  // A one-beat request holds its place for 13 cycles, 11 to its first beat
+  // and two more until the ready flag sees the release. Twelve places would
+  // give 12 beats in 13 cycles.
+  localparam int PORT_OUTSTANDING = 13;
   localparam int MAP_SLOTS = 4;
 
   // BROADCAST BAND FIELD
