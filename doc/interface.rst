@@ -59,10 +59,10 @@ rd_rec_last     out  4      last beat of the tile
 rd_rec_empty    out  4      empty beat (empty tile, duplicate or out-of-range request)
 ==============  ===  =====  =============================================================
 
-``rd_req_ready[q]`` is high while port ``q`` has fewer than 12 requests
+``rd_req_ready[q]`` is high while port ``q`` has fewer than 13 requests
 outstanding, the configuration is valid and the core is out of reset. A request
 is outstanding from the cycle it is accepted until the cycle after its last beat
-is taken, so ``rd_req_ready`` can fall for one cycle when a twelfth request and a
+is taken, so ``rd_req_ready`` can fall for one cycle when a thirteenth request and a
 last beat meet on one edge.
 ``rd_req_ready`` rises within three cycles of ``fig_tready`` after the first
 configuration. ``rd_rec_valid`` stays high, with data held, until the beat is

@@ -869,7 +869,7 @@ requests instead of 12, since the added stage lengthens each request's hold
 on its place (section Stages and latency). The scan ports change as well:
 the top needs 24 chains of its own on ``core_clk`` instead of 20, so
 ``scan_in`` and ``scan_out`` widen from 214 to 218 bits (section Scan chains
-below). The interface description must follow both. The render record pins
+below). The interface description follows both. The render record pins
 move along the east edge, each port's pins beside its output logic. Once implemented, this
 section replaces the crossbar parts of the section Request routing and
 order, the table of the section Latency, the gating rules and the top's chain
@@ -1504,10 +1504,6 @@ Open items
   window comes from placement parasitics. Flat timing of the revised top at
   SS and FF, between the registers of partitions 0 and 3 and between the
   west and east strips and the partitions, decides.
-* The interface description gives 12 outstanding requests a port, and the
-  bench's ready check holds ``rd_req_ready`` to that limit, so it fails on
-  the RTL's 13 (``rd_req_ready[0] is 1 with 12 requests outstanding``).
-  Both must follow the section Request routing and order.
 * The bench runs the latency of every partition, from busy and from idle,
   the random ``rd_rec_ready`` stalls and the alternating rows on the revised
   RTL (tests latency, stall and rows), with the review rows that each test

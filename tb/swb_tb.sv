@@ -34,7 +34,7 @@ module swb_tb;
   localparam int SHARED = 3;
   localparam int ROWS = 4;                 // port q alternates partitions q and q + 4
 
-  localparam int OUTSTANDING = 12;
+  localparam int OUTSTANDING = 13;
   localparam int STALL_CYCLES = 20000;
   localparam longint MAX_CYCLES = 64'd1500000;
 
