@@ -12,7 +12,6 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 source $::env(SET_RC_TCL)
@@ -88,7 +87,12 @@ global_route -start_incremental
 # REPAIR
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# The delay cells serve hold repair only. As repair_design's buffers they
+# drove long wires at 0.39 ns of slew against 0.32 (part-eco-signoff-2).
+set delay_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $delay_cells
 report_state "After repair, before routing"
 
 # PLACEMENT

@@ -1038,6 +1038,46 @@ standard-cell and macro area of the level.
      - 0
      - 7,196 cells + 2,809 macros
      - `kit_update_eco_1.rst`
+   * - eco-part-3
+     - swb_part (part-final-6, 62042b4)
+     - kit update ECO: repair, incremental route, final report, GDS
+     - +56.0 (flow)
+     - 0
+     - +10.0
+     - --
+     - 0 markers
+     - 149 cells added (0.379%)
+     - `kit_update_eco_2.rst`
+   * - part-eco-signoff-2
+     - swb_part (eco-part-3)
+     - SIGNOFF FAIL swb_part_eco: electrical, 2 slew pins on a scan link buffered with delay cells
+     - +45.5
+     - --
+     - +10.0 (FF), +26.1 (SS)
+     - --
+     - 0
+     - 39,465 placed cells
+     - `kit_update_eco_2.rst`
+   * - eco-part-4
+     - swb_part (part-final-6)
+     - kit update ECO with delay cells kept from the slew repair
+     - +56.0 (flow)
+     - 0
+     - +10.0
+     - --
+     - 0 markers
+     - 149 cells added (0.379%, eco-changes-2)
+     - `kit_update_eco_2.rst`
+   * - part-eco-signoff-3
+     - swb_part (eco-part-4)
+     - SIGNOFF PASS swb_part_eco, 29 passed, updated RC at every corner
+     - +45.5
+     - --
+     - +10.0 (FF), +26.1 (SS)
+     - --
+     - 0
+     - 39,465 placed cells
+     - `kit_update_eco_2.rst`
    * - checks-6
      - swb_part (part-final-5), swb_top (top-final-3)
      - idle power on the second pass's final netlists (make check-idle-power)

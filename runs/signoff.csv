@@ -25,18 +25,18 @@ swb_part_eco,bench_idle_start_ns,423.037
 swb_part_eco,bench_in_rate_pct,100
 swb_part_eco,bench_out_rate_pct,100
 swb_part_eco,bench_raster_out_rate_pct,92.02
-swb_part_eco,cell_area_um2,7196.13
+swb_part_eco,cell_area_um2,6633.58
 swb_part_eco,core_area_um2,15443.7
 swb_part_eco,die_area_um2,16000.1
 swb_part_eco,excepted_endpoints,0
 swb_part_eco,exceptions,2
-swb_part_eco,hold_slack_ns,0.010052
+swb_part_eco,hold_slack_ns,0.010006
 swb_part_eco,period_ns,1.111
-swb_part_eco,power_mw,31.2614
-swb_part_eco,setup_slack_ns,0.050427
+swb_part_eco,power_mw,31.2606
+swb_part_eco,setup_slack_ns,0.045466
 swb_part_eco,synth_cells,38592
 swb_part_eco,timed_endpoints,39566
-swb_part_eco,wire_length_um,243611
+swb_part_eco,wire_length_um,248869
 swb_top,bench_cycles,1966
 swb_top,bench_first_record_cycles,10
 swb_top,bench_idle_end_ns,2647.04
