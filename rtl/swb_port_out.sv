@@ -236,7 +236,9 @@ module swb_port_out
   // The output register's flags are on the gated clock, which first passes
   // an edge one after the reset reaches the ungated flops, so they are
   // masked with the valid flop to be known from the second edge of a reset.
-  assign rd_rec_valid = out_valid & ~rst;
+  // The valid output comes straight from its flop: the synchronized reset
+  // is a die-wide net and reached this pin 1.4 ns after the edge.
+  assign rd_rec_valid = out_valid;
   assign rd_rec_data = out_beat.data;
   assign rd_rec_last = out_beat.last & out_valid;
   assign rd_rec_empty = out_beat.empty & out_valid;
