@@ -28,8 +28,11 @@ estimate_parasitics -placement
 # against the limit of 320 ps, and repair_timing does not fix slew.
 repair_design_helper
 detailed_placement
+# Setup only here: hold waits for the second tap round. Repaired here too,
+# hold took 6,241 delay cells on scan links before the taps were measured
+# again, and setup fell to -309 ps (top-cts-17).
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent 30
+repair_timing_helper -setup -max_buffer_percent 30
 detailed_placement
 
 # SECOND TAP ROUND
