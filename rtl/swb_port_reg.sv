@@ -38,8 +38,11 @@ module swb_port_reg
   logic ready_flag;
   logic accept;
 
+  // The reset term stays on the output only. Inside, the port register's
+  // own reset covers a request taken while the reset rises, and the die-wide
+  // reset net stays out of the request's enable (top-place-31, -634 ps).
   assign rd_req_ready = ready_flag & ~rst;
-  assign accept = rd_req_valid & rd_req_ready;
+  assign accept = rd_req_valid & ready_flag;
 
   always_ff @(posedge core_clk) begin
     if (rst)
