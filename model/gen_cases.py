@@ -20,8 +20,11 @@ class Case:
         self.segments = []
         self.next_id = 1
 
-    def segment(self, width, halo, rebalance):
-        self.segments.append(({"width": width, "halo": halo, "rebalance": rebalance}, []))
+    def segment(self, width, halo, rebalance, held=False):
+        # A held segment sends each swath only after the one before has been
+        # answered, so its map follows from the occupancy of that swath alone.
+        config = {"width": width, "halo": halo, "rebalance": rebalance, "held": held}
+        self.segments.append((config, []))
 
     def send(self, figure, last=False):
         figure = figure._replace(id=self.next_id)
@@ -159,6 +162,19 @@ def capacity():
         Figure(70, 134, 8 * 64 * PX, 12 * 64 * PX, -64, -32),
     ] + [small_figure(case.rng, (64 * c + 2, 64 * c + 62), (140, 500), (2, 20), (2, 20))
          for c in range(8)])
+
+    # Occupancy at the threshold: partition 0 holds 4 records and partition 7
+    # holds 2, so no column moves. Partition 7's next band, columns 14 and
+    # 15, needs 49 pages, and with a column moved to it, 89.
+    case.segment(16, 0, 1, held=True)
+    counts = [4, 3, 3, 3, 3, 3, 3, 2]
+    case.swath([small_figure(case.rng, (64 * (2 * p + k % 2) + 2, 64 * (2 * p + k % 2) + 62),
+                             (64 * k + 2, 64 * k + 62), (2, 20), (2, 20))
+                for p in range(8) for k in range(counts[p])])
+    figures = [strip(case.rng, column, (0, 7)) for _ in range(40) for column in (13, 14)]
+    figures += [strip(case.rng, 15, (0, 7))]
+    figures += [small_figure(case.rng, (64 * 15 + 2, 64 * 15 + 62), (2, 62), (2, 20), (2, 20)) for _ in range(8)]
+    case.swath(figures)
     return case
 
 
@@ -297,6 +313,8 @@ def stall():
     figures = [strip(rng, column, (0, 7)) for _ in range(4) for column in (0, 1)]
     figures += [small_figure(rng, (64 * c + 2, 64 * c + 62), (64 * r + 2, 64 * r + 62), (2, 20), (2, 20))
                 for r, c in ((1, 5), (6, 9), (2, 14), (7, 3))]
+    # twelve records in tile (0, 6), of partition 3
+    figures += [strip(rng, 6, (0, 0)) for _ in range(12)]
     case.swath(figures)
 
     # Four records in each tile of columns 0 to 4, 16 of them on pool pages.
@@ -379,7 +397,7 @@ def pages_by_column(swath, width):
 def check_segment(name, config, swaths, intent):
     width = config["width"]
     for swath in swaths:
-        if config["rebalance"]:
+        if config["rebalance"] and not config["held"]:
             # the map depends on timing here, so no band of up to eight
             # columns may be able to run out of pages
             pages = pages_by_column(swath, width)
@@ -397,6 +415,27 @@ def check_segment(name, config, swaths, intent):
     if intent == "rebalance":
         maps = {tuple(swath.starts) for swath in swaths}
         assert len(maps) > 1, name
+    if config["held"]:
+        check_threshold(name, width, swaths)
+
+
+# Each swath of a held segment follows one whose occupancy sits exactly at the
+# move threshold, and a column moved from its most to its least occupied
+# partition would make a partition run out of pages.
+def check_threshold(name, width, swaths):
+    for previous, swath in zip(swaths, swaths[1:]):
+        occupancy = previous.stored
+        most = occupancy.index(max(occupancy))
+        least = occupancy.index(min(occupancy))
+        assert occupancy[most] == 2 * occupancy[least], name
+        assert sum(swath.dropped) == 0, name
+        widths = [swath.starts[p + 1] - swath.starts[p] for p in range(model.PARTS)]
+        widths[most] -= 1
+        widths[least] += 1
+        starts = model.band_starts(widths)
+        pages = pages_by_column(swath, width)
+        worst = max(sum(pages[starts[p]:starts[p + 1]]) for p in range(model.PARTS))
+        assert worst > model.BANK_PAGES + model.POOL_PAGES, name
 
 
 # OUTPUT

@@ -562,6 +562,7 @@ module swb_tb;
   bit run_sparse = 1'b0;                 // a long random gap before each request
   bit run_stalls = 1'b0;                 // rd_rec_ready drops of 1 to 40 cycles on every port
   bit run_gaps = 1'b0;                   // figure gaps of one cycle and of 20 to 40 cycles
+  bit run_swath_wait = 1'b0;             // each swath sent once the one before is answered
   bit run_send_figures = 1'b1;
   bit run_errors = 1'b0;
   int run_hold_swath = -1;
@@ -1149,6 +1150,14 @@ module swb_tb;
         if (port_answered[3] != 0 || port_beat[3] != 0)
           fail("port 3 got records of a swath that was not ready");
       end
+      if (run_swath_wait && s > 0) begin
+        idle_figure();
+        while (cs_answered[base + s - 1] < cs_requests[base + s - 1]) begin
+          sync_core();
+          if (run_abort)
+            return;
+        end
+      end
       for (int f = swath_first_fig[gs]; f < swath_first_fig[gs] + swath_figs[gs]; f++) begin
         while (run_bubbles && $urandom_range(3) == 0) begin
           idle_figure();
@@ -1552,6 +1561,7 @@ module swb_tb;
     run_sparse = 1'b0;
     run_stalls = 1'b0;
     run_gaps = 1'b0;
+    run_swath_wait = 1'b0;
   endtask
 
   function automatic int segment_requests(int seg);
@@ -1839,6 +1849,57 @@ module swb_tb;
     return cycles == 0 ? 0.0 : 100.0 * beats / cycles;
   endfunction
 
+  // Moves a port's request for a tile of row 0 to the head of its list.
+  task automatic request_to_front(int q, int c);
+    int i;
+    i = 0;
+    while (i < req_word[q].size() && (req_word[q][i] & 511) != c)
+      i++;
+    if (i == req_word[q].size()) begin
+      fail($sformatf("port %0d has no request for tile (0, %0d)", q, c));
+      return;
+    end
+    req_word[q].insert(0, req_word[q][i]);
+    req_word[q].delete(i + 1);
+    req_gs[q].insert(0, req_gs[q][i]);
+    req_gs[q].delete(i + 1);
+    req_core[q].insert(0, req_core[q][i]);
+    req_core[q].delete(i + 1);
+    req_first[q].insert(0, req_first[q][i]);
+    req_first[q].delete(i + 1);
+    req_count[q].insert(0, req_count[q][i]);
+    req_count[q].delete(i + 1);
+    req_counted[q].insert(0, req_counted[q][i]);
+    req_counted[q].delete(i + 1);
+  endtask
+
+  // The first tile of port q's list alone after an idle period, with
+  // rd_rec_ready low for the given cycles from the given edge after the one
+  // that accepts its request
+  task automatic stalled_tile(int q, int from, int cycles, int limit);
+    longint accepted_at;
+    core_cycles(120);
+    rd_req_tile[q * 10 +: 10] = 10'(req_word[q][0]);
+    rd_req_valid[q] = 1'b1;
+    do
+      sync_core();
+    while (port_accepted[q] == 0);
+    rd_req_valid[q] = 1'b0;
+    accepted_at = port_accept_cycle[q][0];
+    core_cycles(from - 1);
+    rd_rec_ready[q] = 1'b0;
+    core_cycles(cycles);
+    rd_rec_ready[q] = 1'b1;
+    while (port_answered[q] == 0)
+      sync_core();
+    port_next[q] = 1;
+    $display("stall: %0d-record tile on port %0d held from edge %0d to %0d, last beat taken at edge %0d after the request",
+             req_count[q][0], q, from, from + cycles - 1, last_take_cycle[q] - accepted_at);
+    if (last_take_cycle[q] - accepted_at > limit)
+      fail($sformatf("%0d beats on port %0d held by a stall took until edge %0d, not %0d",
+                     req_count[q][0], q, last_take_cycle[q] - accepted_at, limit));
+  endtask
+
   task automatic test_stall();
     int first;
     int count;
@@ -1847,7 +1908,6 @@ module swb_tb;
     int seg;
     int gs;
     int base;
-    longint accepted_at;
     real rate[4];
     load_cases("stall", first, count);
     load_cases("workload", wfirst, wcount);
@@ -1855,8 +1915,7 @@ module swb_tb;
       fail("stall case needs two segments");
     reset_all();
 
-    // A four-record tile after an idle period, with rd_rec_ready low from
-    // the 10th to the 39th edge after the one that accepts its request
+    // a four-record tile with rd_rec_ready low from edge 10 to 39
     seg = first;
     gs = segment_first_swath[seg];
     base = swaths_sent;
@@ -1869,25 +1928,17 @@ module swb_tb;
     build_requests(seg, base);
     if (req_count[0][0] != 4)
       fail("stall case: the first tile of port 0 does not hold four records");
-    core_cycles(120);
-    rd_req_tile[9:0] = 10'(req_word[0][0]);
-    rd_req_valid[0] = 1'b1;
-    do
-      sync_core();
-    while (port_accepted[0] == 0);
-    rd_req_valid[0] = 1'b0;
-    accepted_at = port_accept_cycle[0][0];
-    core_cycles(9);
-    rd_rec_ready[0] = 1'b0;
-    core_cycles(30);
-    rd_rec_ready[0] = 1'b1;
-    while (port_answered[0] == 0)
-      sync_core();
-    port_next[0] = 1;
-    $display("stall: four-record tile held from edge 10 to 39, last beat taken at edge %0d after the request",
-             last_take_cycle[0] - accepted_at);
-    if (last_take_cycle[0] - accepted_at > 43)
-      fail($sformatf("four beats held by a stall took until edge %0d, not 43", last_take_cycle[0] - accepted_at));
+    stalled_tile(0, 10, 30, 43);
+
+    // Twelve records of partition 3 on port 1, with rd_rec_ready low at edge
+    // 14 alone. The beat held there goes through the FIFO, whose longer
+    // credit loop leaves the select one cycle without a credit while the next
+    // record waits behind the head. That beat in the FIFO covers the missing
+    // pull, so the stall costs one cycle: beats from edge 11 to 23.
+    request_to_front(1, 6);
+    if (req_count[1][0] != 12)
+      fail("stall case: tile (0, 6) does not hold twelve records");
+    stalled_tile(1, 14, 1, 23);
 
     // the rest of the swath under random stalls
     set_run(SPREAD, 1'b0, 1'b0);
@@ -2460,7 +2511,8 @@ module swb_tb;
   endfunction
 
   // One piece in every band whose right edge leaves the record range, so it
-  // goes row by row.
+  // goes row by row. It waits in the corner stage behind a piece over four
+  // columns, while a piece with another left slope follows it.
   function automatic int split_segment();
     int seg;
     int gs;
@@ -2469,7 +2521,9 @@ module swb_tb;
     gs = new_swath(seg, 64, 0, 0, 1'b1);
     for (int p = 0; p < 8; p++) begin
       c = 8 * p + 1;
-      own_figure(gs, make_figure(64 * p, 64 * p + 64, 512 * c, 512 * c + 2000, 0, 4, p[0], 32'(300 + p)), p == 7);
+      own_figure(gs, make_figure(64 * p + 4, 64 * p + 12, 512 * (c - 1) + 16, 512 * (c + 2) + 100, 0, 0, 1'b0, 32'(310 + p)), 1'b0);
+      own_figure(gs, make_figure(64 * p, 64 * p + 64, 512 * c, 512 * c + 2000, 0, 4, p[0], 32'(300 + p)), 1'b0);
+      own_figure(gs, make_figure(64 * p + 20, 64 * p + 40, 512 * (c + 5) + 40, 512 * (c + 5) + 200, 3, 3, 1'b1, 32'(320 + p)), p == 7);
     end
     seal_swath(gs);
     return seg;
@@ -2497,17 +2551,50 @@ module swb_tb;
     return seg;
   endfunction
 
+  // Partition 7 holds 320 records of the first 8-column swath, so the one
+  // record of the third waits for that bank's drain with the third's end
+  // marker right behind it. The fourth swath, 16 columns wide, reaches the
+  // partition meanwhile with a band of two columns, and the fifth needs the
+  // bank of the third.
+  function automatic int width_change_segment();
+    int seg;
+    int gs;
+    seg = new_segment();
+    gs = new_swath(seg, 8, 0, 0, 1'b1);
+    for (int k = 0; k < 40; k++)
+      own_figure(gs, make_figure(0, 512, 512 * 7 + 8 * k, 512 * 7 + 8 * k + 40, 0, 0, k[0], 32'(400 + k)), k == 39);
+    seal_swath(gs);
+    gs = new_swath(seg, 8, 0, 0, 1'b0);
+    own_figure(gs, make_figure(70, 90, 100, 300, 0, 0, 1'b0, 32'd450), 1'b1);
+    seal_swath(gs);
+    gs = new_swath(seg, 8, 0, 0, 1'b0);
+    own_figure(gs, make_figure(200, 220, 512 * 7 + 100, 512 * 7 + 300, 0, 0, 1'b1, 32'd451), 1'b1);
+    seal_swath(gs);
+    gs = new_swath(seg, 16, 0, 0, 1'b1);
+    for (int c = 0; c < 16; c++)
+      own_figure(gs, make_figure(64 * (c % 8) + 10, 64 * (c % 8) + 30, 512 * c + 60, 512 * c + 200, 0, 0, c[0], 32'(460 + c)), c == 15);
+    seal_swath(gs);
+    gs = new_swath(seg, 16, 0, 0, 1'b0);
+    own_figure(gs, make_figure(300, 320, 512 * 15 + 60, 512 * 15 + 200, 0, 0, 1'b0, 32'd480), 1'b1);
+    seal_swath(gs);
+    return seg;
+  endfunction
+
   task automatic test_capacity();
     int first;
     int count;
     int seg;
     load_cases("capacity", first, count);
-    if (count < 2)
-      fail("capacity case needs two segments");
+    if (count != 4)
+      fail("capacity case needs four segments");
     for (int seg = first; seg < first + count; seg++) begin
       reset_all();
       write_model(IRQ_EN_ADDR, 32'h1);
       set_run(SPREAD, seg > first, 1'b0);
+
+      // The fourth segment's first swath sits at the move threshold, and a
+      // column moved on its occupancy would drop records of the second.
+      run_swath_wait = seg == first + 3;
       run_plain(seg);
       if (seg == first + 1 && exp_dropped == 0)
         fail("capacity segment 2 drops no record");
@@ -2534,6 +2621,13 @@ module swb_tb;
     set_run(SPREAD, 1'b0, 1'b0);
     run_plain(seg);
     check_counters("pool reuse");
+
+    // a new width behind a swath that waits for its bank
+    seg = width_change_segment();
+    reset_all();
+    set_run(SPREAD, 1'b0, 1'b0);
+    run_plain(seg);
+    check_counters("new width behind a waiting swath");
   endtask
 
   // Every swath of the segment is binned alone, and port 3 offers the
