@@ -1335,8 +1335,8 @@ the row FIFOs' places and the router, whose enables all come from registers
 of the record path. Without these local gates every enabled register takes
 a hold multiplexer, and the top's cells grew from 5,379 um2 before the
 revision to 7,759 um2, with the row result regions at 92% of their rows on
-the synthesized netlist. With them the top has 6,818 um2 of cells and 157
-gates, 27 of them root gates. The port outputs, port registers, figure
+the synthesized netlist. With them the top has 6,906 um2 of cells and 161
+gates, 27 of them root gates (the synthesis of top-grt-26). The port outputs, port registers, figure
 input, band map allocation, broadcast credits and fabric side keep their
 multiplexers, so no input port reaches a gate enable and ``rd_rec_ready``
 still drives only the output register's hold and the read pointers. Each

@@ -858,6 +858,56 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_final_2.rst`
+   * - top-synth-7
+     - swb_top (30c2e89, revised RTL)
+     - synthesis failed: the partition queue file matched the partition pattern
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_revision_1.rst`
+   * - top-floorplan-29
+     - swb_top (b06bdee, no synthesis gating)
+     - floorplan stopped: record data fence 56% full (FLW-0962)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 7,759 um2 top cells (synthesis)
+     - `swb_top_revision_1.rst`
+   * - top-grt-25
+     - swb_top (e294d51, local gates on register enables)
+     - placement, tree by channel, global route (top-place-29, top-cts-16)
+     - -471.5 (place), -0.4 (tree)
+     - -153,774 (place)
+     - +14.5 (tree)
+     - 3,979 (M7 2,214)
+     - --
+     - 6,818 um2 top cells (synthesis)
+     - `swb_top_revision_1.rst`
+   * - top-grt-26
+     - swb_top (a8989dd, 13 outstanding, band slot write a cycle later)
+     - placement, tree, global route (top-place-30, top-cts-17)
+     - -800.2 (place), -309.2 (tree)
+     - -97,141 (place)
+     - +15.0 (tree, 6,241 hold buffers)
+     - 3,958
+     - --
+     - 6,906 um2 top cells (synthesis)
+     - `swb_top_revision_1.rst`
+   * - top-grt-27
+     - swb_top (698b392, setup repaired before hold, rd_rec_valid from its flop, 10 threads)
+     - placement, tree, global route (top-place-31, top-cts-18)
+     - -858.1 (place), -439.3 (tree)
+     - -110,550 (place)
+     - +14.8 (tree, 6,201 hold buffers)
+     - 4,241 (M7 2,342)
+     - --
+     - 50,165 top cells (synthesis)
+     - `swb_top_revision_1.rst`
    * - top-route-3
      - swb_top (0ea4ee0, 12 threads)
      - detailed route to iteration 12, 2 h 36 min
@@ -1111,6 +1161,17 @@ standard-cell and macro area of the level.
 
 Bench and mutants
 -----------------
+
+``bench-rev-1`` at commit a8989dd, the revised RTL (``signoff run
+signoff/swb_top.toml -j 3 --only lock,design,bench,mutants,coverage``): all
+twelve runs pass; first_record_cycles 11 on every partition from busy and
+from idle, out_rate_pct 100, rows_out_rate_pct and stall_out_rate_pct 100 on
+every port, raster 92.02; mutants 27 of 30 and 18 of 20 (survivors:
+``u_regs.cfg_drop``, ``u_band.loaded_count``, a row select's front port
+copy, and the lane's corner register enable); 99.67% of lines and 99.27% of
+branches. With 12 outstanding requests a port the rows test reached 98.11%
+(a request holds its place 13 cycles), which set the limit at 13.
+
 
 ``bench-1`` at commit 93538a5: all ten runs pass; in_rate_pct 100,
 out_rate_pct 100, raster_out_rate_pct 92.02, first_record_cycles 9. The run

@@ -1,5 +1,5 @@
-Top revision, first pass to global route
-========================================
+Top revision, passes to global route
+====================================
 
 Runs: ``top-synth-7`` to ``top-synth-10`` and ``top-floorplan-29`` (failed or
 probes), then ``top-grt-25`` (``make top-grt NUM_CORES=8``, synthesis
@@ -8,7 +8,8 @@ as its stages), on the integration of the record path by row, the 27 root
 gates, the 218 scan bits and the top's clock by channel (commits up to
 ``e294d51`` with the tree stage's fix of ``1aed81f``; the band map's slot
 write of ``1aed81f`` was not in this run's netlist). The partition views
-are those of ``part-final-6``.
+are those of ``part-final-6``. Two more runs followed, ``top-grt-26`` and
+``top-grt-27`` (below).
 
 What stopped the first attempts
 -------------------------------
@@ -86,6 +87,42 @@ third and fourth columns, which carried 14,800 tracks of M7 overflow in the
 second pass, are clear.
 
 .. image:: swb_top_place_29.png
+
+Second and third runs
+---------------------
+
+``top-grt-26`` (commit ``a8989dd``: 13 outstanding requests a port, the
+band map's slot write one edge later) kept the route about where it was,
+3,958 tracks of overflow, but lost the tree stage: its first repair after
+the tree fixed setup and hold together, before the taps were measured again,
+and put 6,241 delay cells on scan links (``RSZ-0032``), after which setup
+stood at -309.2 ps (``top-cts-17``). Top-grt-25 had met the same 6,773 hold
+checks there and inserted 12 buffers before giving up (``RSZ-0064``), and
+its second round, after the taps, found 25. The stage now repairs setup
+first and hold only after the second tap round. Its placement
+(``top-place-30``) also showed the render outputs timed from the
+synchronized reset, a die-wide net: ``rd_rec_valid[2]`` at -800.2 ps and
+``rd_req_ready`` at -765.6 ps. ``rd_rec_valid`` now comes straight from its
+flop, which the reset clears at the first edge. ``rd_req_ready`` keeps its
+reset term, since the interface holds it low from the moment the reset
+asserts, and the bench's ready check fails without it.
+
+``top-grt-27`` (commit ``698b392``: ``rd_rec_valid`` from its flop, the stage repairing setup
+first, 10 threads) placed at -858.1 ps, now led by ``rd_req_ready`` from
+the same reset (-858.1 ps) and the port registers' request enables behind
+it (-634.0 ps, ``top-place-31``); the request accept no longer takes the
+reset term since commit ``43721b7``, which no layout run has used yet. Its
+tree (``top-cts-18``) added 156 delay buffers at the taps, and hold repair
+after the second tap round still met 6,914 failing hold checks and put
+6,201 delay cells on them, the worst a scan input of a broadcast stage
+register in the spine (-276.2 ps before repair), leaving setup at
+-439.3 ps and hold at +14.8 ps. So the hold cells of top-cts-17 were not
+an effect of the repair order. Top-cts-16 had the same number of failing
+hold checks before its first repair, but its second round found 25; the
+cause of the difference between the runs has not been found. The top's
+registers lie at 575.4 to 716.4 ps and the partitions' at 614.9 to
+679.0 ps. Its global route left 4,241 tracks of overflow (M7 2,342), in
+the same two places as top-grt-25's.
 
 Not run
 -------

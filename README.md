@@ -14,60 +14,64 @@ around a top spine.
 
 The design is **not signed off**, and this is not a release. What stands:
 
-- The specification, the protocol models, the RTL (frozen at commit
-  `c9cd747`, with the outlines of the specification's RTL freeze section) and
-  the testbench.
+- The specification, the protocol models and the testbench. The RTL was
+  frozen at commit `c9cd747` for the first two passes. The top's RTL has
+  since been revised for closure, with the design review's rows T1 to T3
+  and U1 to U8 as its reason (the specification's section Revision of the
+  top): the record path by partition row with row FIFOs at each port, 27
+  root clock gates with enable registers beside them, 13 outstanding
+  requests a port where the added stage made 12 too few, and 218 scan bits.
+  The partition's RTL is unchanged since `872431e`.
 - The partition is placed, routed, finished and signed off (`SIGNOFF PASS`,
-  part-signoff-5 on part-final-6, runs/swb_part_scan_order.rst). Its scan
-  chains now follow the clock tree, which cut its hold delay cells from 6,702
-  to 1,115 and its utilization from 58.7% to 54.1%. The top's second pass
-  and the kit update's ECO below were built on the earlier signed-off
-  partition (part-final-5, part-signoff-3 and -4); the top has not been
-  placed again on the new partition's views.
-- The kit update (xp33 inverters and SLVT clock gates banned, M1 to M7
-  capacitance up 10%) is applied by `scripts/kit_update.py`, and the
-  partition's ECO on part-final-5 is signed off with the updated extraction
-  (`SIGNOFF PASS swb_part_eco`, part-eco-signoff-1, 0.145% of its cells
-  changed, runs/kit_update_eco_1.rst).
-- The top has had two full passes and fails sign-off (top-signoff-3: setup,
-  hold, clocks, slew, 161 router markers, 7 LVS shorts; DRC not run on the
-  second pass). Its ECO therefore starts from the best routed database
-  (top-final-3), not from a signed-off one. Its repair ran (about 4% of its cells changed, runs/kit_update_eco_1.rst), but its incremental global route did not finish in the session, so the top's ECO has no routed database and no sign-off.
-- The top's revision for closure is written into the specification (record
-  path by row, root gates with early enables, a balanced clock trunk) and has
-  had its design review (rows U1 to U8, fixes folded in), but neither RTL nor
-  layout implements it yet. Its east end wire budget closes at 75% only with
-  a 40 um M6 band reserved over the fourth column.
+  part-signoff-5 on part-final-6, runs/swb_part_scan_order.rst). Its kit
+  update ECO from that database is signed off too (`SIGNOFF PASS
+  swb_part_eco`, part-eco-signoff-3, 149 cells added, 0.379%,
+  runs/kit_update_eco_2.rst).
+- The revised top has been taken through placement, its clock tree by
+  channel and global route on part-final-6's views (runs/swb_top_revision_1.rst).
+  Its last global route (top-grt-27) left 4,241 tracks of overflow (3,979 in
+  top-grt-25), against 24,013
+  in the second pass, so it has not been routed in detail, finished or signed
+  off. The top's sign-off figures in the table below are those of the second
+  pass (top-signoff-3), on the RTL before the revision, and say nothing yet
+  about the revised top.
+- The kit update is applied by `scripts/kit_update.py`. The top's ECO has no
+  routed top to start from: its last attempt (eco-top-3) ran on the second
+  pass's database and did not finish.
 
-Partition figures come from runs on the RTL of commit `872431e` (unchanged
-since) and the flow of commit `f63b83a` (part-final-6, part-signoff-5), or of
-commit `559d2dc` where they name part-final-5. The top's second pass ran on commits `b25ffef` and
-`0ea4ee0`. The kit update and ECO ran on commits `d98c1c6` to `63ea8e0`. Run
-records in `runs/` name their own commits.
+Figures name their runs. The revised top's runs are on commits `e294d51` to
+`43721b7` (runs/swb_top_revision_1.rst). Partition figures come from
+runs on the partition RTL of commit `872431e` and the flow of commit
+`f63b83a` (part-final-6, part-signoff-5), the partition's ECO from commit
+`24cfdc3`, and older figures from the commits their records name.
 
 ## Targets
 
-| Target | Required | Frozen design | After the kit update ECO | Run |
+The partition's figures are of its signed-off database. The top's are marked
+"revised" for the revised RTL and layout, and "second pass" for the RTL before
+the revision, whose sign-off no longer describes the current top.
+
+| Target | Required | Design | After the kit update ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (sign-off, part-signoff-5; +64.7 ps on part-final-5). Top, second pass, routed and extracted: **-264.2 ps** on registers and -538.5 ps on outputs in sign-off (func, SS; 802 of 19,796 endpoints; worst a render ready input into a crossbar clock gate enable, and `rd_rec_data[4]` through one 627 ps route), -566.6 ps in flat timing. First pass: -260.3 ps (sign-off), -307.5 ps (flat). Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -355.5 ps at the second pass's placement, -216.9 ps after its tree (flow, placement parasitics) | partition **+50.4 ps** (sign-off with the updated extraction). Top: repair on placement estimates and the updated RC took the flow's -616.1 ps to -261.1 ps; not routed, not signed off | part-signoff-4, top-signoff-3 and flat-4 (runs/swb_top_final_2.rst), top-signoff-2, flat-3, top-place-9, top-place-28, top-cts-15; part-eco-signoff-1 |
-| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5; +5.0 ps on part-final-5); top, second pass: **-236.5 ps** at FF and -185.3 ps at SS in sign-off (2,016 and 465 of 19,782 endpoints; worst a scan link from a crossbar skid register to a port register, whose routed clock is among the latest), -241.4 ps at FF in flat timing; first pass -491.6 ps (SS); +14.9 ps after the second pass's tree on placement parasitics (352 hold buffers) | partition +10.1 ps at FF, +22.0 ps at SS. Top: -156.6 ps at FF after repair (flow); not routed, not signed off | part-signoff-3, top-signoff-3, flat-4, top-signoff-2, top-cts-15 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (sign-off, part-signoff-5; +64.7 ps on part-final-5). Revised top: -439.3 ps after its tree on placement parasitics (flow, top-cts-18, after 6,201 hold buffers; -0.4 ps in top-cts-16 on the RTL before the 13-request limit and the band map's slot stage), not routed. Top, second pass (RTL before the revision), routed and extracted: **-264.2 ps** on registers and -538.5 ps on outputs in sign-off (func, SS; 802 of 19,796 endpoints; worst a render ready input into a crossbar clock gate enable, and `rd_rec_data[4]` through one 627 ps route), -566.6 ps in flat timing. First pass: -260.3 ps (sign-off), -307.5 ps (flat). Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -355.5 ps at the second pass's placement, -216.9 ps after its tree (flow, placement parasitics) | partition **+45.5 ps** from part-final-6 (part-eco-signoff-3; +50.4 ps from part-final-5, part-eco-signoff-1). Top: no routed top to start from; on the second pass the repair took the flow's -616.1 ps to -261.1 ps, not routed | top-cts-18, top-cts-16, part-signoff-4, top-signoff-3 and flat-4 (runs/swb_top_final_2.rst), top-signoff-2, flat-3, top-place-9, top-place-28, top-cts-15; part-eco-signoff-1, part-eco-signoff-3 |
+| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5; +5.0 ps on part-final-5); revised top: +14.8 ps after its tree (flow, top-cts-18, 6,201 hold buffers; 39 in top-cts-16), not routed; top, second pass: **-236.5 ps** at FF and -185.3 ps at SS in sign-off (2,016 and 465 of 19,782 endpoints; worst a scan link from a crossbar skid register to a port register, whose routed clock is among the latest), -241.4 ps at FF in flat timing; first pass -491.6 ps (SS); +14.9 ps after the second pass's tree on placement parasitics (352 hold buffers) | partition +10.0 ps at FF, +26.1 ps at SS (part-eco-signoff-3; 147 hold buffers). Top: not run | top-cts-18, top-cts-16, part-signoff-3, top-signoff-3, flat-4, top-signoff-2, top-cts-15, part-eco-signoff-3 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | same SDC | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); top: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain; the two reset synchronizers' 4 flops (`DFFASRHQNx1`, no scan twin) stay off the chains behind the `test_mode` reset bypass, as the specification states, and both the chain script and check-scan allow exactly those; the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges) | partition shift mode passes sign-off (+3,784 ps). Scan shift of the ECO netlists not run | part-signoff-3, part-final-5, scan-top-1, scan-top-2, scan-top-3 (1,334 s), checks-5 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); revised top: 218 scan bits, 24 core chains of 458 or 459 flops and two fabric chains of 117 and 118 by the chain script at placement (top-place-29), no shift simulation yet; second pass: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain; the two reset synchronizers' 4 flops (`DFFASRHQNx1`, no scan twin) stay off the chains behind the `test_mode` reset bypass, as the specification states, and both the chain script and check-scan allow exactly those; the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges) | partition shift mode passes sign-off (+3,784 ps). Scan shift of the ECO netlists not run | part-signoff-3, part-final-5, scan-top-1, scan-top-2, scan-top-3 (1,334 s), checks-5 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | same SDCs | CI run of 81f7668 |
 | Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 58.7%, die 1.586 (check-floorplan on the ECO partition) | part-final-6, part-final-5, checks-5, checks-2 |
 | Top channels | <= 12 um | 11.664 to 11.880 um on the finished top (`make checks`), both passes | same floorplan; not measured on an ECO database | checks-2, checks-4 |
 | SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`): partition 4.22% of logic cells, top 5.38%, whole design 4.38% (second pass; first pass top 4.69%, whole 4.29%) | not measured (the top ECO is unfinished) | checks-4, checks-2 |
-| Core skew across the hierarchy | <= 100 ps | partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **374.6 ps** at SS (core_clk latency 722.2 to 1,096.8 ps) and 334.0 ps at FF, in the second pass (first pass 613.3 and 547.7 ps). The tree balanced all core registers within 70 ps on placement parasitics (`top-cts-15`); after routing, the crossbar gates' local trees zig-zag across the columns, because legalization moved their buffers off the partitions into channels up to about 100 um away | partition alone 50.3 ps at its flops. Flat timing not run (the top ECO is unfinished) | part-signoff-1, flat-4, flat-3, top-cts-15 |
-| Idle power | <= 15% of full load | 5.85% over the whole design on the second pass's final netlists (5.688 of 97.260 mW, top-final-3 with part-final-5, checks-6); the same share on the first pass's (5.688 of 97.160 mW, standard cells, typical; partitions 0.81%, top 26.27% from its ungated registers); 4.01% earlier with the placed top | not measured on the ECO netlists | checks-6, checks-3, checks-1 |
+| Core skew across the hierarchy | <= 100 ps | revised top: the balanced trunk brings the eight partition clock pins to 378.7 to 381.5 ps at SS and the top's registers lie at 575.4 to 716.4 ps against the partitions' 614.9 to 679.0 ps, on placement parasitics (top-cts-18); not routed, no flat timing. partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **374.6 ps** at SS (core_clk latency 722.2 to 1,096.8 ps) and 334.0 ps at FF, in the second pass (first pass 613.3 and 547.7 ps). The tree balanced all core registers within 70 ps on placement parasitics (`top-cts-15`); after routing, the crossbar gates' local trees zig-zag across the columns, because legalization moved their buffers off the partitions into channels up to about 100 um away | partition alone 50.3 ps at its flops. Flat timing not run (the top ECO is unfinished) | part-signoff-1, flat-4, flat-3, top-cts-15 |
+| Idle power | <= 15% of full load | not measured on the revised top (27 root gates and 134 local gates, not routed). 5.85% over the whole design on the second pass's final netlists (5.688 of 97.260 mW, top-final-3 with part-final-5, checks-6); the same share on the first pass's (5.688 of 97.160 mW, standard cells, typical; partitions 0.81%, top 26.27% from its ungated registers); 4.01% earlier with the placed top | not measured on the ECO netlists | checks-6, checks-3, checks-1 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%); top 1.90% on the worse rail in the second pass (first pass 1.50% VDD, 1.94% VSS), sign-off's static analysis fed at the 21 M9 pin shapes of each rail | partition 0.37%. Top not measured | part-signoff-3, top-signoff-3, top-signoff-2 |
-| Request to first record | <= 11 cycles | 10 (the request router's port register took one spare cycle) | same RTL; the partition ECO's gate-level bench gives 10 | bench at c9cd747 |
-| Input rate | one figure per cycle | in_rate_pct 100 | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
-| Output rate | one record per cycle per port | out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
-| Testbench strength | 26 of 30 and 14 of 20 mutants | top 29 of 30, 18 of 20 (mutants-3); partition 100% and 85% | same RTL and bench; partition mutants 100% and 90% in part-eco-signoff-1 | mutants-3 at c9cd747, part-signoff-1 |
-| Coverage | 90% of lines and branches | whole design from the top bench 99.6% of lines, 99.2% of branches (repeated by cov-top-2, 144 s; CI runs it from commit `57b382b` on); partition run 99.4% and 98.9% | same RTL; partition 99.4% and 99.0% in part-eco-signoff-1 | cov-top-1 at f03a3ba, cov-top-2 at 80c8901, part-signoff-1 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing in part-final-6 (44,854 in part-final-5; plan 27,000, corrected plan 39,000); top 72,142 placed after routing in the second pass (13,430 taps; 101,970 fill cells not counted; plan 14,000; first pass 72,789); whole design 430,974 placed cells with taps; 24 SRAMs | partition 44,918 placed (64 added). Top: about 919 added by the repair (log count) | part-signoff-3, top-final-3 |
-| Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition: 0 banned, 65 of 44,854 cells changed (0.145%), macros, outline and ports unchanged, `SIGNOFF PASS`. Top: 0 banned in the frozen database; the repair changed about 2,430 of 58,712 cells (about 4%, counted from the log); the database is unfinished, so the script has no figure | eco-changes-1, part-eco-signoff-1, eco-top-3 |
+| Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles (bench-rev-1); before the revision 10 (the request router's port register took one spare cycle) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-1, bench at c9cd747 |
+| Input rate | one figure per cycle | in_rate_pct 100 (bench-rev-1 on the revised RTL, and before it) | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
+| Output rate | one record per cycle per port | revised RTL: out_rate_pct 100, rows_out_rate_pct 100 on every port (ports alternating rows on one- and two-record tiles), stall_out_rate_pct 100 on every port under random rd_rec_ready drops, raster 92.02, with 13 outstanding requests a port (bench-rev-1; 98.11% with 12). Before the revision out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench-rev-1, bench at c9cd747 |
+| Testbench strength | 26 of 30 and 14 of 20 mutants | revised RTL: top 29 of 30, 20 of 20 (ci-7; 27 and 18 in bench-rev-1 before the mutant cases); before the revision top 29 of 30, 18 of 20 (mutants-3); partition 100% and 85% | same RTL and bench; partition mutants 100% and 90% in part-eco-signoff-1 | ci-7, bench-rev-1, mutants-3 at c9cd747, part-signoff-1 |
+| Coverage | 90% of lines and branches | revised RTL: 99.67% of lines, 99.27% of branches (bench-rev-1, ci-7); before the revision whole design from the top bench 99.6% of lines, 99.2% of branches (repeated by cov-top-2, 144 s; CI runs it from commit `57b382b` on); partition run 99.4% and 98.9% | same RTL; partition 99.4% and 99.0% in part-eco-signoff-1 | bench-rev-1, cov-top-1 at f03a3ba, cov-top-2 at 80c8901, part-signoff-1 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing in part-final-6 (44,854 in part-final-5; plan 27,000, corrected plan 39,000); revised top 50,165 synthesized cells (6,906 um2) and 66,286 placed with taps (top-place-30); top 72,142 placed after routing in the second pass (13,430 taps; 101,970 fill cells not counted; plan 14,000; first pass 72,789); whole design 430,974 placed cells with taps; 24 SRAMs | partition 44,918 placed (64 added). Top: about 919 added by the repair (log count) | part-signoff-3, top-final-3 |
+| Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition from part-final-6: 0 banned, 149 of 39,316 cells changed (0.379%, all added), macros, outline and ports unchanged, `SIGNOFF PASS swb_part_eco` (eco-changes-2, part-eco-signoff-3). Top: no routed top; the second pass's attempt (eco-top-3) did not finish | eco-changes-2, part-eco-signoff-3, eco-top-3 |
 
 The cell counts are above the plan's estimates because the partition holds
 about 9,700 flops where the plan counted 5,200, and the crossbar's record
@@ -127,44 +131,48 @@ inputs changes.
 
 ## Open items
 
-- Top routing (runs/swb_top_final_2.rst, and the specification's east end
-  wire budget, run budget-1): the second pass's global route left 24,013
-  tracks of overflow, and the detailed route 160 markers; sign-off finds 161
-  markers and 7 LVS shorts. The crossbar as fenced needs 111 to 135% of the
-  adjusted tracks in the channels over the fourth column and in the third
-  gap. The specification's revision (record path by row) closes at 75% only
-  with a 40 um M6 band reserved in the partition over the fourth column, and
-  is not yet in RTL or layout.
-- Top clock: flat skew 374.6 ps at SS and 334.0 ps at FF (flat-4), port skew
-  270 ps and clock slew 181 ps in sign-off. The revision's balanced trunk
-  and per-segment gates replace the local trees; not implemented.
-- Top setup -264.2 ps on registers and -538.5 ps on outputs, hold -236.5 ps
-  at FF (top-signoff-3). The revision registers the render inputs before any
-  gate enable and launches root gate enables from beside each gate; not
-  implemented.
-- Sign-off's DRC of the top GDS has not run on the second pass. On the first
-  pass it found 41,401 V6 spacing faults in the top grid's via arrays, whose
-  M2 to M7 connection now has a 0.078 um cut pitch.
-- Idle power was measured on the second pass's netlists (5.85%, checks-6),
-  not yet on the ECO's or on part-final-6.
-- The top's kit update ECO (eco-top-3, from top-final-3) did not finish in the
-  session: its repair ran, but the incremental global route of 11,635 nets
-  in the congested top was still running after an hour. Its change count,
-  flat skew and sign-off have no figure. An earlier attempt (eco-top-1) failed
-  at the placement check because the legalization locked the resized cells,
-  which is fixed. The repair figures are in runs/kit_update_eco_1.rst.
-- The kit update's ECO ran on part-final-5, the partition signed off before
-  part-final-6, and the top's second pass uses part-final-5's views. Both
-  need to run again on part-final-6.
-- The partition's ECO ran with the stage script of commit `d98c1c6`; the
-  script has since changed its locking of resized cells and its global route
-  settings, and the partition's ECO has not been run again with them.
-- The partition's ECO added 22 M6 obstruction shapes to the partition's view
-  (13 removed), and the top's ECO routes over the partitions against the
-  frozen view. The top's flat DRC of the ECO GDS would show any conflict; it
+- Top routing: the revised top's global route (top-grt-27) left
+  4,241 tracks of overflow, at gap 2's crossing of the spine (the
+  router's and the band map's own logic in regions 9.9 um wide, the
+  specification's open item on the spine over the third column) and at the
+  ends of gap 3, where three partitions' record buses turn in. The channels
+  over the third and fourth columns, which held most of the second pass's
+  24,013 tracks, are clear. No detailed route of the revised top has run.
+- Top clock: the balanced trunk brings the eight partition clock pins
+  within 2.8 ps of each other at SS (top-cts-18, placement parasitics), but
+  the top's registers spread over 141.0 ps, most of it inside the crossbar
+  rows' column 3 segments below their local gates. Flat timing, port skew
+  and clock slew have not run on the revised top (second pass: flat skew
+  374.6 ps at SS, flat-4).
+- Top timing: after the tree, setup -439.3 ps and hold +14.8 ps in the flow
+  on placement parasitics (top-cts-18), after hold repair put 6,201 delay
+  cells on paths whose worst was a scan input of a broadcast stage register
+  in the spine (-276 ps before repair). The first revised run (top-cts-16)
+  needed 39 and reached -0.4 ps; the cause of the difference has not been
+  found. Nothing is routed or extracted. The second
+  pass's sign-off figures (setup -264.2 ps, outputs -538.5 ps, hold
+  -236.5 ps at FF) are of the RTL before the revision.
+- Top DRC, LVS, IR drop, idle power, SLVT share, scan shift and the flat
+  checks have not run on the revised top. Idle power was 5.85% on the second
+  pass (checks-6); the revision's 27 root gates and its local gates change
+  it.
+- The top's kit update ECO waits for a routed top. Its last attempt
+  (eco-top-3, on the second pass's database) did not finish its incremental
+  global route of 11,635 nets (runs/kit_update_eco_1.rst). `make views-eco`,
+  `make eco-changes` at the top, `make eco-checks` and `make eco-sim-checks`
+  have not run, and the release run (`make signoff` from a clean checkout)
   has not run.
-- Partition: two control mutants survive that the top bench cannot reach (a
-  partition-internal busy term, and a staging-word write that nothing reads).
+- The partition's ECO added M6 shapes to the partition's view, and the top
+  routes over the partitions; the top's flat DRC of an ECO GDS would show a
+  conflict, and has not run.
+- Mutants: the bench kills 29 of 30 and 20 of 20 on the revised RTL, with
+  99.67% of lines and 99.27% of branches covered (ci-7, the clean-clone CI
+  rehearsal of `44e3ac2`). The survivor, the fabric side's
+  `cfg_drop` clear, cannot be observed at any port: a transfer never starts
+  while `cfg_drop` is set. A hand-applied mutant of a root gate's hold
+  counter passes every run, since its only effect is an earlier STATUS idle,
+  which no test times.
 - The requirements' cell estimates (27,000 a partition, 14,000 at the top)
   are far below what the RTL needs; the specification carries the corrected
   plan (about 39,000 and 37,000) and the locked size settings are twice it.
+  The revised top synthesizes to 50,165 cells (top-grt-26).
