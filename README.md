@@ -12,6 +12,8 @@ around a top spine.
 
 ![Finished top of the second pass, run top-final-3](runs/swb_top_final_2.png)
 
+![Placement of the revised top, run top-place-29](runs/swb_top_place_29.png)
+
 The design is **not signed off**, and this is not a release. What stands:
 
 - The specification, the protocol models and the testbench. The RTL was
@@ -30,17 +32,19 @@ The design is **not signed off**, and this is not a release. What stands:
 - The revised top has been taken through placement, its clock tree by
   channel and global route on part-final-6's views (runs/swb_top_revision_1.rst).
   Its last global route (top-grt-27) left 4,241 tracks of overflow (3,979 in
-  top-grt-25), against 24,013
-  in the second pass, so it has not been routed in detail, finished or signed
-  off. The top's sign-off figures in the table below are those of the second
+  top-grt-25), against 24,013 in the second pass, so it has not been routed
+  in detail, finished or signed off. The top's sign-off figures in the table below are those of the second
   pass (top-signoff-3), on the RTL before the revision, and say nothing yet
   about the revised top.
 - The kit update is applied by `scripts/kit_update.py`. The top's ECO has no
   routed top to start from: its last attempt (eco-top-3) ran on the second
   pass's database and did not finish.
 
-Figures name their runs. The revised top's runs are on commits `e294d51` to
-`43721b7` (runs/swb_top_revision_1.rst). Partition figures come from
+Figures name their runs. The revised top's layout runs are on commits
+`e294d51` (top-grt-25), `a8989dd` (top-grt-26) and `698b392` (top-grt-27),
+its bench figures on `a8989dd` (bench-rev-1) and `44e3ac2` (ci-7, the
+clean-clone CI rehearsal; the later commits change only documents and
+records). Partition figures come from
 runs on the partition RTL of commit `872431e` and the flow of commit
 `f63b83a` (part-final-6, part-signoff-5), the partition's ECO from commit
 `24cfdc3`, and older figures from the commits their records name.
