@@ -68,7 +68,8 @@ Outline and pins
 ----------------
 
 The die is 460.728 um by 354.240 um, with the core 1.08 um inside each edge.
-Pin positions below are those of the database of top-final-3.
+Pin positions below are those of the revised top's placed database (top-place-31);
+the west pins did not move from top-final-3.
 Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply
 grid. The LEF obstructs M1 to M8 over the whole outline and gives M9 as the
 block's own supply straps, so the chip routes nothing across the block below
@@ -83,7 +84,10 @@ resets, scan_en,
 test_mode
 ahb_*                 west   M4     y 182.0 to 198.5
 rd_req_*              east   M4     y 172.6 to 181.6
-rd_rec_*              east   M4     y 146.5 to 207.8
+rd_rec_* port 0       east   M4     y 279.1 to 291.9
+rd_rec_* port 1       east   M4     y 210.8 to 223.6
+rd_rec_* port 2       east   M4     y 130.6 to 143.4
+rd_rec_* port 3       east   M4     y 62.3 to 75.1
 scan_in, scan_out     north  M5     chains 0 to 95 and 192 to 217, x 0.1 to 384.5
 scan_in, scan_out     south  M5     chains 96 to 191, x 18.0 to 384.5
 VDD, VSS              core   M9     21 straps each, 1.6 um wide on a 21.6 um pitch,
