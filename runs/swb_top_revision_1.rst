@@ -119,7 +119,14 @@ register in the spine (-276.2 ps before repair), leaving setup at
 -439.3 ps and hold at +14.8 ps. So the hold cells of top-cts-17 were not
 an effect of the repair order. Top-cts-16 had the same number of failing
 hold checks before its first repair, but its second round found 25; the
-cause of the difference between the runs has not been found. The top's
+cause of the difference between the runs has not been found. Of the loads
+behind top-cts-18's hold cells, 5,261 are scan inputs (``SI``), 206 data
+inputs and the rest logic, spread over the record data (1,825), the port
+outputs (1,590), the router, the figure input and the band map: the top's
+chains are stitched by location at placement and link flops of different
+clock segments and local gates. The partition cured the same fault by
+restitching its chains in clock tree order after the tree; the top has not
+had that yet. The top's
 registers lie at 575.4 to 716.4 ps and the partitions' at 614.9 to
 679.0 ps. Its global route left 4,241 tracks of overflow (M7 2,342), in
 the same two places as top-grt-25's.

@@ -151,9 +151,13 @@ inputs changes.
 - Top timing: after the tree, setup -439.3 ps and hold +14.8 ps in the flow
   on placement parasitics (top-cts-18), after hold repair put 6,201 delay
   cells on paths whose worst was a scan input of a broadcast stage register
-  in the spine (-276 ps before repair). The first revised run (top-cts-16)
-  needed 39 and reached -0.4 ps; the cause of the difference has not been
-  found. Nothing is routed or extracted. The second
+  in the spine (-276 ps before repair). 5,261 of the loads behind those
+  cells are scan inputs, so the links of the top's chains, stitched by
+  location at placement, cross between clock segments and local gates. The
+  partition's cure, chains restitched in clock tree order after the tree,
+  has not been applied to the top. The first revised run (top-cts-16)
+  needed 39 and reached -0.4 ps; why its chains fared so differently has not
+  been found. Nothing is routed or extracted. The second
   pass's sign-off figures (setup -264.2 ps, outputs -538.5 ps, hold
   -236.5 ps at FF) are of the RTL before the revision.
 - Top DRC, LVS, IR drop, idle power, SLVT share, scan shift and the flat
