@@ -1172,6 +1172,12 @@ copy, and the lane's corner register enable); 99.67% of lines and 99.27% of
 branches. With 12 outstanding requests a port the rows test reached 98.11%
 (a request holds its place 13 cycles), which set the limit at 13.
 
+``ci-7``: ``.ci/run`` in a clean clone of commit 44e3ac2 with an empty HOME
+(8 passed, 0 failed, about 40 minutes): mutants 29 of 30 and 20 of 20 after
+the bench cases for the survivors, 99.67% of lines and 99.27% of branches;
+the last survivor, the fabric side's ``cfg_drop`` clear, cannot be observed
+at any port.
+
 
 ``bench-1`` at commit 93538a5: all ten runs pass; in_rate_pct 100,
 out_rate_pct 100, raster_out_rate_pct 92.02, first_record_cycles 9. The run
