@@ -253,7 +253,12 @@ foreach inst [$block getInsts] {
 }
 
 # Synthesis flattens the top, so the logic is found by tracing back from the
-# registers. A cell joins a group when every register it feeds is in that group.
+# registers. A cell joins a group when every register it feeds that belongs
+# to a fenced unit is in that group; registers of no fenced unit (the
+# broadcast stages, a few registers that synthesis left without a name) do
+# not count. When they did, 989 cells of the request router that also feed
+# such registers stayed outside every fence and gathered in the spine at the
+# second gap, whose vertical tracks then overflowed by 979 (top-grt-27).
 # The port selects in front of the row result registers belong to the row
 # select, so that only the selected results run to the strip.
 proc logic_group {group} {
@@ -300,8 +305,9 @@ foreach register $registers {
   }
 }
 dict for {name groups} $feeds {
+  set groups [lsort -unique [lsearch -all -inline -not -exact $groups ""]]
   set group [lindex $groups 0]
-  if {[llength $groups] == 1 && $group ne ""} {
+  if {[llength $groups] == 1} {
     dict lappend members $group [$block findInst $name]
   }
 }

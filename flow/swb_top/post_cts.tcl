@@ -4,6 +4,12 @@ set_propagated_clock [all_clocks]
 segment_buffers_home
 detailed_placement
 
+# SCAN CHAINS
+# Placement stitched the chains by location; with the tree built they are
+# stitched again in clock tree order (see the script).
+set ::scan_tree_order 1
+source [file join [file dirname [info script]] stitch_scan_chains.tcl]
+
 # TAP DELAYS
 # The taps measure propagated arrivals. The SDC is sourced only after them,
 # because its port budgets take their reference pin from the registers'

@@ -1,6 +1,11 @@
 # The top's flops sit in narrow channels, so a serpentine over the die would
-# cross the partitions at every band. Each clock's flops are instead walked
-# nearest first from the scan pins, and the walk is cut into that clock's chains.
+# cross the partitions at every band. After global placement each clock's
+# flops are walked nearest first from the scan pins, and the walk is cut into
+# that clock's chains. Once the clock tree is built (::scan_tree_order set by
+# the tree stage), the chains are stitched again in a depth-first walk of
+# each clock's tree, so that neighbours in a chain share the deepest clock
+# buffer they can: stitched by location, links crossed clock segments and
+# local gates, and the tree stage put 6,201 delay cells on them (top-cts-18).
 set block [ord::get_db_block]
 set chain_limit $::env(SCAN_CHAIN_LIMIT)
 
@@ -63,6 +68,115 @@ foreach clock [dict keys $flops] {
   if {![dict exists $domains $clock]} {
     utl::error FLW 923 "[llength [dict get $flops $clock]] scan flops are clocked from '$clock'"
   }
+}
+
+# CLOCK TREE WALK
+# Flops and clock nets fed by a clock net, through buffers and clock gates.
+proc clock_children {net} {
+  set flops {}
+  set nets {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    set pin_name [[$pin getMTerm] getName]
+    if {[string match SDFH* $master] && $pin_name eq "CLK"} {
+      lappend flops [list {*}[$inst getLocation] $inst]
+    } elseif {[string match BUF* $master] || ([string match ICG* $master] && $pin_name eq "CLK")} {
+      set output [[$inst findITerm [expr {[string match BUF* $master] ? "Y" : "GCLK"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return [list $flops $nets]
+}
+
+proc centroid {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc nearest_item {items} {
+  lassign $::walk_position px py
+  set best 0
+  set best_distance -1
+  set k 0
+  foreach item $items {
+    set distance [expr {abs([lindex $item 0] - $px) + abs([lindex $item 1] - $py)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $k
+      set best_distance $distance
+    }
+    incr k
+  }
+  return $best
+}
+
+proc flops_below {net} {
+  lassign [clock_children $net] flops nets
+  foreach child $nets {
+    lappend flops {*}[flops_below $child]
+  }
+  return $flops
+}
+
+# Below each net the walk takes the part (its own flops, or the subtree of a
+# child net) whose centre is nearest to the last flop taken, and a net's own
+# flops nearest first.
+proc take_below {net} {
+  lassign [clock_children $net] flops nets
+  set parts {}
+  if {[llength $flops] > 0} {
+    lappend parts [list {*}[centroid $flops] [list flops $flops]]
+  }
+  foreach child $nets {
+    set below [flops_below $child]
+    if {[llength $below] > 0} {
+      lappend parts [list {*}[centroid $below] [list net $child]]
+    }
+  }
+  while {[llength $parts] > 0} {
+    set k [nearest_item $parts]
+    lassign [lindex [lindex $parts $k] 2] kind content
+    set parts [lreplace $parts $k $k]
+    if {$kind eq "net"} {
+      take_below $content
+      continue
+    }
+    while {[llength $content] > 0} {
+      set k [nearest_item $content]
+      set item [lindex $content $k]
+      set content [lreplace $content $k $k]
+      if {[dict exists $::walk_members [lindex $item 2]]} {
+        lappend ::walk_order [lindex $item 2]
+      }
+      set ::walk_position [lrange $item 0 1]
+    }
+  }
+}
+
+# The members in tree order, starting nearest to the given point. Every
+# member must be reached from the clock port.
+proc tree_walk {block clock insts start_x start_y} {
+  set ::walk_members [dict create]
+  foreach inst $insts {
+    dict set ::walk_members $inst 1
+  }
+  set ::walk_order {}
+  set ::walk_position [list $start_x $start_y]
+  take_below [[$block findBTerm $clock] getNet]
+  if {[llength $::walk_order] != [llength $insts]} {
+    utl::error FLW 912 "The $clock tree reaches [llength $::walk_order] of [llength $insts] scan flops."
+  }
+  return $::walk_order
 }
 
 # WALK
@@ -178,8 +292,16 @@ proc remove_dead_driver {net} {
 }
 
 # The RTL ties every scan_out low. That driver goes, and a buffer next to the
-# port takes the last flop of the chain.
+# port takes the last flop of the chain. When the chains are stitched again,
+# the buffer stays and only its input moves.
 proc chain_sink {block name last_net} {
+  set buffer [$block findInst [string map {[ _ ] {}} "scan_out_buffer_$name"]]
+  if {$buffer ne "NULL"} {
+    set input_pin [$buffer findITerm A]
+    $input_pin disconnect
+    $input_pin connect $last_net
+    return
+  }
   set port [$block findBTerm $name]
   set old_net [$port getNet]
   if {$old_net ne "NULL"} {
@@ -222,6 +344,28 @@ proc nearest {insts x y} {
   return $best
 }
 
+# OLD LINKS
+# When the chains are stitched again, the nets that fed them are kept by name,
+# so that repair buffers left on them can go afterwards.
+set tree_order [expr {[info exists ::scan_tree_order] && $::scan_tree_order}]
+set old_links {}
+if {$tree_order} {
+  dict for {clock insts} $flops {
+    foreach inst $insts {
+      set net [[$inst findITerm SI] getNet]
+      if {$net ne "NULL"} {
+        lappend old_links [$net getName]
+      }
+    }
+  }
+  for {set k $first_chain} {$k < $ports} {incr k} {
+    set buffer [$block findInst [string map {[ _ ] {}} "scan_out_buffer_scan_out\[$k\]"]]
+    if {$buffer ne "NULL" && [[$buffer findITerm A] getNet] ne "NULL"} {
+      lappend old_links [[[$buffer findITerm A] getNet] getName]
+    }
+  }
+}
+
 # STITCH
 set chain $first_chain
 foreach {clock count} $domains {
@@ -246,7 +390,11 @@ foreach {clock count} $domains {
   }
   set total [llength $members]
   set start [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-  set order [walk $members [$start xMin] [$start yMin] $bin]
+  if {$tree_order} {
+    set order [tree_walk $block $clock $members [$start xMin] [$start yMin]]
+  } else {
+    set order [walk $members [$start xMin] [$start yMin] $bin]
+  }
   for {set k 0} {$k < $count} {incr k} {
     set slice [concat [lindex $heads $k] \
       [lrange $order [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]] [lindex $tails $k]]
@@ -254,7 +402,14 @@ foreach {clock count} $domains {
       utl::error FLW 925 "Chain $chain ends on synchronizer stage [[lindex $slice end] getName]"
     }
     set previous [chain_source $block "scan_in\[$chain\]"]
+    set crossings 0
+    set previous_leaf ""
     foreach inst $slice {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr crossings
+      }
+      set previous_leaf $leaf
       set scan_pin [$inst findITerm SI]
       if {[$scan_pin getNet] ne "NULL"} {
         $scan_pin disconnect
@@ -263,8 +418,45 @@ foreach {clock count} $domains {
       set previous [output_net $block $inst]
     }
     chain_sink $block "scan_out\[$chain\]" $previous
-    utl::info FLW 920 "Chain $chain ($clock): [llength $slice] flops,\
+    utl::info FLW 920 "Chain $chain ($clock): [llength $slice] flops, $crossings links between clock nets,\
       [[lindex $slice 0] getName] to [[lindex $slice end] getName]"
     incr chain
   }
+}
+
+# DEAD LINKS
+# Placement's repair buffered some long links. Once the old links are gone
+# those buffers feed nothing, and the resizer removes them, since it keeps
+# its own list of drivers after the tree and a cell deleted behind its back
+# crashed the next repair in the partition.
+if {$tree_order} {
+  set dead {}
+  foreach name [lsort -unique $old_links] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set driver ""
+      set loaded 0
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        } elseif {[[$pin getInst] getName] ni $dead} {
+          set loaded 1
+        }
+      }
+      if {$loaded || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend dead [$driver getName]
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {[llength $dead] > 0} {
+    set cells [get_cells $dead]
+    if {[llength $cells] != [llength $dead]} {
+      utl::error FLW 913 "Found [llength $cells] of the [llength $dead] buffers on old scan links."
+    }
+    estimate_parasitics -placement
+    remove_buffers {*}$cells
+  }
+  utl::info FLW 914 "Removed [llength $dead] buffers from old scan links."
 }
