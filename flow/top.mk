@@ -95,7 +95,8 @@ TOP_BACK_ORFS = $(TOP_ORFS) SKIP_REPORT_METRICS=1
 TOP_BACK_SETTINGS = $(PART_DONT_USE) SKIP_REPORT_METRICS=1
 
 TOP_CTS_INPUTS = $(TOP_WORK)/stamps/place flow/swb_top/pre_cts.tcl flow/swb_top/post_cts.tcl flow/swb_top/clock_sites.tcl \
-  flow/swb_top/clock_trunk.tcl flow/swb_top/clock_taps.tcl flow/swb_top/clock_segments.tcl flow/sdc/swb_top.sdc \
+  flow/swb_top/clock_trunk.tcl flow/swb_top/clock_taps.tcl flow/swb_top/clock_segments.tcl \
+  flow/swb_top/stitch_scan_chains.tcl flow/sdc/swb_top.sdc \
   '$(TOP_CONFIG)@CLOCK TREE$(comma)REPAIR'
 TOP_GRT_INPUTS = $(TOP_WORK)/stamps/cts flow/swb_top/fastroute.tcl flow/swb_top/pre_global_route.tcl \
   flow/swb_top/report_channels.tcl \

@@ -107,6 +107,9 @@ set die_top [$die yMax]
 lassign $::env(TOP_RECORD_DATA_EDGES) data_west data_split
 set spine_y0 [row_above [expr {$south_top + $halo_y}]]
 set spine_y1 [row_below [expr {$north_bottom - $halo_y}]]
+# The partition queues stop at the channel: where they filled the channel's
+# rows at gap 3, the record buses running east to the row select crossed
+# them, and that corner overflowed by 327 horizontal tracks (top-grt-28).
 set queue_y0 [expr {$die_top - [um $::env(TOP_QUEUE_DEPTH)]}]
 set result_y0 [expr {$die_top - [um $::env(TOP_RESULT_DEPTH)]}]
 set output_y0 [expr {[$die yMin] + [um $::env(TOP_RESULT_DEPTH)]}]
@@ -114,7 +117,7 @@ set output_y0 [expr {[$die yMin] + [um $::env(TOP_RESULT_DEPTH)]}]
 set north [dict create \
   record_data_0 [list [um $data_west] $channel_y0 [um $data_split] $die_top] \
   record_data_1 [list [um $data_split] $channel_y0 [lindex $column_edges 5] $die_top] \
-  partition_queues_0 [list [lindex $gap_3 0] $queue_y0 [lindex $gap_3 1] $die_top] \
+  partition_queues_0 [list [lindex $gap_3 0] $queue_y0 [lindex $gap_3 1] $channel_y0] \
   row_select_0 [list [lindex $column_4 0] $channel_y0 [lindex $column_4 1] $die_top] \
   row_results_0 [list [lindex $strip 0] $result_y0 [lindex $strip 1] $die_top]]
 set boxes [dict create]

@@ -294,6 +294,107 @@ proc segment_delays {} {
   }
 }
 
+# LEAF DELAYS
+# Within a segment, registers behind the synthesis gates and deep leaves
+# come later than those on short branches: top-cts-19 had the record data
+# segments over the third column at 573 to 705 ps, against the partitions'
+# 615 to 678 ps. Each leaf driver (a buffer or gate whose net feeds
+# registers) whose earliest register lies below the floor gets delay buffers
+# in front of its input, in whole buffers, over a few rounds. The floor is
+# the partitions' window low edge, or the top's latest register less
+# TOP_LEAF_SPREAD where that is higher, so that the die's spread stays
+# within it where only early leaves set it.
+#
+# The walk takes the drivers below NET top-down. A driver whose earliest register
+# lies half a step or more below the floor gets delay buffers, as many as
+# keep its latest register at or under the ceiling, and the walk does not
+# go below it in this round; otherwise the walk goes on to its children.
+proc leaf_walk {net floor ceiling step} {
+  set added 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_clock_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$pin getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$output eq "NULL"} {
+      continue
+    }
+    set arrivals [lsort -real [segment_arrivals $output]]
+    if {$arrivals eq {}} {
+      continue
+    }
+    set count [expr {min(int(floor(($floor - [lindex $arrivals 0]) / $step + 0.5)),
+                         int(floor(($ceiling - [lindex $arrivals end]) / $step)))}]
+    if {$count > 0} {
+      leaf_delay $pin $count
+      incr added $count
+    } else {
+      incr added [leaf_walk $output $floor $ceiling $step]
+    }
+  }
+  return $added
+}
+
+proc leaf_delay {pin count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TOP_TAP_DELAY_BUFFER)]
+  set inst [$pin getInst]
+  set net [$pin getNet]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $pin disconnect
+  lassign [box_center [$inst getBBox]] x y
+  for {set step 0} {$step < $count} {incr step} {
+    incr ::leaf_delay_count
+    set net [clock_buffer clk_leaf_delay_$::leaf_delay_count $master $x $y $net]
+    set_dont_touch [get_cells clk_leaf_delay_$::leaf_delay_count]
+  }
+  $pin connect $net
+  $inst setDoNotTouch $held
+}
+
+proc leaf_delays {} {
+  if {![info exists ::leaf_delay_count]} {
+    set ::leaf_delay_count 0
+  }
+  set step $::env(TOP_TAP_DELAY_STEP)
+  set ceiling ""
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    lassign [partition_window] low high
+    set top_high $high
+    dict for {label segment} $::tap_segments {
+      lassign $segment tap net
+      foreach arrival [segment_arrivals $net] {
+        set top_high [expr {max($top_high, $arrival)}]
+      }
+    }
+    if {$ceiling eq ""} {
+      set ceiling $top_high
+    }
+    set floor [expr {max($low, $ceiling - $::env(TOP_LEAF_SPREAD))}]
+    set added 0
+    dict for {label segment} $::tap_segments {
+      lassign $segment tap net
+      incr added [leaf_walk $net $floor $ceiling $step]
+    }
+    utl::info FLW 915 [format "Leaf round %d: registers up to %.1f ps, floor %.1f ps, ceiling %.1f ps, %d delay buffers added" \
+      $round $top_high $floor $ceiling $added]
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+  }
+}
+
 # Each segment's register latency against the partitions' window.
 proc segment_report {} {
   segment_buffers_home 0

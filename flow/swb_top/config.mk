@@ -66,11 +66,13 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/swb_top/post_floorplan.tcl
 # mirrors them about the spine. The record data of partitions 0 and 1 share
 # the channel over the third column from the first edge, split at the
 # second. The partition queues and partition 2's record data take the gap
-# east of the third column within TOP_QUEUE_DEPTH of the die edge, and the
+# east of the third column, from the channel down to TOP_QUEUE_DEPTH from the
+# die edge (56% of the region at 70.2 um once the channel's rows are left
+# out, 37% at 100.44 um), and the
 # row result registers the east strip within TOP_RESULT_DEPTH. The port
 # registers take the spine from TOP_PORT_WINDOW_WEST to the east strip.
 export TOP_RECORD_DATA_EDGES = 235.33 286.04
-export TOP_QUEUE_DEPTH = 70.2
+export TOP_QUEUE_DEPTH = 100.44
 export TOP_RESULT_DEPTH = 34.56
 export TOP_PORT_WINDOW_WEST = 437.00
 # The row select takes its ports' selects in front of the row result
@@ -134,6 +136,9 @@ export TOP_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_TAP_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export TOP_TAP_DELAY_STEP = 20
 export TOP_TAP_TOLERANCE = 15
+# Leaves whose registers lie early within their segment get delay buffers in
+# front of them, up to this spread below the top's latest register.
+export TOP_LEAF_SPREAD = 90
 export TOP_GATE_FANOUT = 8
 
 # ROUTING

@@ -16,6 +16,7 @@ source [file join [file dirname [info script]] stitch_scan_chains.tcl]
 # mean arrival, and OpenSTA cannot replace an input delay that has a
 # reference pin.
 segment_delays
+leaf_delays
 global_connect
 
 # CONSTRAINTS
@@ -45,6 +46,7 @@ detailed_placement
 # Repair and legalization move registers and leaf buffers, so the taps are
 # measured again before hold is repaired.
 segment_delays
+leaf_delays
 global_connect
 estimate_parasitics -placement
 repair_timing_helper -hold -max_buffer_percent 30
