@@ -908,6 +908,36 @@ standard-cell and macro area of the level.
      - --
      - 50,165 top cells (synthesis)
      - `swb_top_revision_1.rst`
+   * - top-grt-28
+     - swb_top (97dd15c, chains restitched in clock tree order, router logic fenced)
+     - placement, tree, global route (top-place-32, top-cts-19)
+     - -402.0 (place), -24.2 (tree)
+     - -45,485 (place)
+     - -44.1 (tree, 1,522 delay cells)
+     - 1,749 (M7 913)
+     - --
+     - 50,177 top cells (synthesis)
+     - `swb_top_revision_1.rst`
+   * - top-grt-29
+     - swb_top (97dd15c with the queue region 100.44 um deep, 7 threads)
+     - placement, tree, global route
+     - -442.3 (place), -0.9 (tree)
+     - -95,814 (place)
+     - -53.9 (tree, 1,521 delay cells)
+     - 1,869 (M7 933)
+     - --
+     - 50,177 top cells (synthesis)
+     - `swb_top_revision_1.rst`
+   * - top-grt-30
+     - swb_top (fence change of 7f4461d: queues in gap 3 below the channel)
+     - placement, tree, global route
+     - -356.4 (place), -12.0 (tree)
+     - -67,316 (place)
+     - -39.4 (tree, 1,535 delay cells)
+     - 1,692 (M7 891)
+     - --
+     - 50,177 top cells (synthesis)
+     - `swb_top_revision_1.rst`
    * - top-route-3
      - swb_top (0ea4ee0, 12 threads)
      - detailed route to iteration 12, 2 h 36 min

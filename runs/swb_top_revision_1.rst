@@ -131,6 +131,83 @@ registers lie at 575.4 to 716.4 ps and the partitions' at 614.9 to
 679.0 ps. Its global route left 4,241 tracks of overflow (M7 2,342), in
 the same two places as top-grt-25's.
 
+Runs 28 to 30: the chains in clock tree order, the router's logic fenced
+-----------------------------------------------------------------------
+
+``top-grt-28`` (commit ``97dd15c``, 8 threads; stages ``top-place-32``,
+``top-cts-19``) made two changes, each from a cause read in ``top-grt-27``:
+
+- The top's chains are stitched again once the tree is built, in a
+  depth-first walk of each clock's tree from its port, so that neighbours in
+  a chain share the deepest clock buffer they can
+  (``flow/swb_top/stitch_scan_chains.tcl``, called from the tree stage). The
+  24 core chains then cross between clock nets 22 to 95 times each, and the
+  restitch removed 421 buffers left on the old links.
+- A cell joins a fence when every register it feeds *that belongs to a
+  fenced unit* is in that fence. Before, registers of no fenced unit (the
+  broadcast stages, and 16 registers of the router that synthesis left
+  without a name) counted too: 989 cells of the request router that fed one
+  of them stayed outside every fence, and global placement put them in the
+  spine at gap 2 (2,011 unfenced logic cells between x 200 and 260 um, 47% of
+  the spine's area there), where the vertical tracks overflowed by 979 in one
+  20 um square. The router's fence now holds 4,742 cells (3,602 before) and
+  reaches down to y 28.6 um.
+
+``top-grt-29`` (the same commit with the partition queues' region 100.44 um
+deep, in ``wt-flow``'s build, 7 threads) tested whether a thinner queue
+region relieves gap 3's ends. ``top-grt-30`` (the fence change of commit ``7f4461d``, run before that commit's leaf
+delays were written: the partition queues fenced in gap 3 from the channel down to
+100.44 um from the die edge, no longer in the channel's rows) tested whether
+clearing the channel at gap 3 does.
+
+=================================  ============  ============  ============
+Figure                             top-grt-28    top-grt-29    top-grt-30
+=================================  ============  ============  ============
+Setup at placement (flow, SS)      -402.0 ps     -442.3 ps     -356.4 ps
+Setup after the tree (flow)        -24.2 ps      -0.9 ps       -12.0 ps
+Hold after the tree (flow, FF)     -44.1 ps      -53.9 ps      -39.4 ps
+Delay cells from the tree's repair 1,522         1,521         1,535
+Global route overflow (tracks)     1,749         1,869         1,692
+Of it on M7                        913           933           891
+Top registers (SS, placement RC)   573.0-714.7   573.9-715.8   572.7-718.8
+=================================  ============  ============  ============
+
+The delay cells are counted in the databases: the stage's own ``RSZ-0032``
+line (2 and 7 hold buffers) counts only the last pass of the repair. Of the
+loads behind top-grt-28's delay cells, 638 are scan inputs (5,261 in
+top-grt-27), 191 data inputs and the rest logic. Hold repair stopped with
+``RSZ-0064`` on a scan input of the broadcast credit counter fed by a
+partition gate's register (-174.9 ps before repair, -44.8 ps after); a timing
+run on top-grt-28's tree database (fast corner, placement parasitics) then
+left 156 endpoints under 0 ps, 93 of them ``u_fig_in`` registers behind the
+``fig_tdata`` and ``fig_tvalid`` inputs (-36.7 ps at worst), 24 behind the
+scan inputs and 30 scan links.
+
+The worst setup path at placement is now the figure handshake:
+``fig_tvalid`` arrives 500 ps into the cycle (its budget) and runs, as
+``fig_take_first``, from the west pins to every ``current_band`` register of
+the band map in gap 2, through a chain of eight slew buffers placed in
+series (-402.0 ps). The repair after the tree brings it to within 24.2 ps.
+
+Overflow: the crossing of gap 2 with the spine fell from about 2,400 tracks
+to under 250. What is left lies at the ends of gap 3 (x 340 to 360 um): 230
+horizontal tracks in one 10 um square at the north end in top-grt-30. The
+nets there are the record buses of partitions 0, 1 and 2 and the partition
+queues' outputs, about 520 nets, entering the row select at the west end of
+the channel over the fourth column. Between the corners of partitions 2 and
+3 the only horizontal tracks are the channel's 9.7 um of M2, M4 and M6, since
+the partitions block M1 to M6 and M7 runs vertically; a thinner queue region
+(top-grt-29) and a queue region clear of the channel (top-grt-30) did not
+change that. The specification's wire budget gives the north channel over the fourth
+column 344 horizontal tracks after the router's adjustments (M2 136, M4 134,
+M6 74), of which the grid's M2 to M7 via stacks under the M7 straps take 69
+M4 and 87 M6 tracks before adjustment; the budget's demand table was made
+for the second pass's netlist and has not been rerun on this one.
+
+.. image:: swb_top_grt_30.png
+
+.. image:: swb_top_place_30.png
+
 Not run
 -------
 
