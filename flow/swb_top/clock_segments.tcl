@@ -295,70 +295,91 @@ proc segment_delays {} {
 }
 
 # LEAF DELAYS
-# Within a segment, registers behind the synthesis gates and deep leaves
-# come later than those on short branches: top-cts-19 had the record data
-# segments over the third column at 573 to 705 ps, against the partitions'
-# 615 to 678 ps. Each leaf driver (a buffer or gate whose net feeds
-# registers) whose earliest register lies below the floor gets delay buffers
-# in front of its input, in whole buffers, over a few rounds. The floor is
-# the partitions' window low edge, or the top's latest register less
-# TOP_LEAF_SPREAD where that is higher, so that the die's spread stays
-# within it where only early leaves set it.
-#
-# The walk takes the drivers below NET top-down. A driver whose earliest register
-# lies half a step or more below the floor gets delay buffers, as many as
-# keep its latest register at or under the ceiling, and the walk does not
-# go below it in this round; otherwise the walk goes on to its children.
+# Within a segment, registers on short branches come earlier than those
+# behind the synthesis gates below the same leaf: top-cts-19 had the record
+# data segments over the third column at 573 to 705 ps, against the
+# partitions' 615 to 678 ps. Delaying a whole leaf driver would move its
+# gates' registers too (top-cts-21 found only 11 buffers to add that way),
+# so on every clock net of a segment the registers it drives directly whose
+# earliest lies half a step or more below the floor move behind a chain of
+# delay buffers of their own, as many as keep the latest of them at or under
+# the ceiling. The floor is the partitions' window low edge, or the top's
+# latest register less TOP_LEAF_SPREAD where that is higher; the ceiling is
+# the top's latest register when the first round starts.
+proc register_loads {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "CLK"
+        && ![string match ICG* [[[$pin getInst] getMaster] getName]]
+        && ![is_clock_buffer [$pin getInst]]} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
 proc leaf_walk {net floor ceiling step} {
   set added 0
+  set loads [register_loads $net]
+  if {$loads ne {}} {
+    set arrivals {}
+    foreach pin $loads {
+      lappend arrivals [get_property [get_pins "[[$pin getInst] getName]/CLK"] arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    set count [expr {min(int(floor(($floor - [lindex $arrivals 0]) / $step + 0.5)),
+                         int(floor(($ceiling - [lindex $arrivals end]) / $step)))}]
+    if {$count > 0} {
+      leaf_delay $net $loads $count
+      incr added $count
+    }
+  }
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} {
       continue
     }
     set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
     if {[is_clock_buffer $inst]} {
       set output [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $master] && [[$pin getMTerm] getName] eq "CLK"} {
+    } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq "CLK"} {
       set output [[$inst findITerm GCLK] getNet]
     } else {
       continue
     }
-    if {$output eq "NULL"} {
-      continue
-    }
-    set arrivals [lsort -real [segment_arrivals $output]]
-    if {$arrivals eq {}} {
-      continue
-    }
-    set count [expr {min(int(floor(($floor - [lindex $arrivals 0]) / $step + 0.5)),
-                         int(floor(($ceiling - [lindex $arrivals end]) / $step)))}]
-    if {$count > 0} {
-      leaf_delay $pin $count
-      incr added $count
-    } else {
+    if {$output ne "NULL" && ![string match clk_leaf_delay_* [$inst getName]]} {
       incr added [leaf_walk $output $floor $ceiling $step]
     }
   }
   return $added
 }
 
-proc leaf_delay {pin count} {
-  set block [ord::get_db_block]
+# The chain starts at the centre of the registers that it takes.
+proc leaf_delay {net loads count} {
   set master [[ord::get_db] findMaster $::env(TOP_TAP_DELAY_BUFFER)]
-  set inst [$pin getInst]
-  set net [$pin getNet]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $pin disconnect
-  lassign [box_center [$inst getBBox]] x y
+  set x 0
+  set y 0
+  foreach pin $loads {
+    lassign [box_center [[$pin getInst] getBBox]] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  foreach pin $loads {
+    $pin disconnect
+  }
+  # The last stage drives the registers, so it is the tap's stronger cell.
   for {set step 0} {$step < $count} {incr step} {
     incr ::leaf_delay_count
+    if {$step == $count - 1} {
+      set master [[ord::get_db] findMaster $::env(TOP_TAP_BUFFER)]
+    }
     set net [clock_buffer clk_leaf_delay_$::leaf_delay_count $master $x $y $net]
     set_dont_touch [get_cells clk_leaf_delay_$::leaf_delay_count]
   }
-  $pin connect $net
-  $inst setDoNotTouch $held
+  foreach pin $loads {
+    $pin connect $net
+  }
 }
 
 proc leaf_delays {} {
