@@ -938,6 +938,26 @@ standard-cell and macro area of the level.
      - --
      - 50,177 top cells (synthesis)
      - `swb_top_revision_1.rst`
+   * - top-grt-31
+     - swb_top (7f4461d, whole leaf drivers delayed)
+     - stopped in its tree stage (top-cts-21): 11 delay buffers found
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_revision_1.rst`
+   * - top-grt-32
+     - swb_top (435e01e, early registers behind delay chains of their own)
+     - placement (as top-grt-30), tree, global route (top-cts-22)
+     - -12.6 (tree)
+     - -115 (tree)
+     - -39.4 (tree, 1,497 delay cells)
+     - 1,730 (M7 895)
+     - --
+     - 50,177 top cells (synthesis)
+     - `swb_top_revision_1.rst`
    * - top-route-3
      - swb_top (0ea4ee0, 12 threads)
      - detailed route to iteration 12, 2 h 36 min

@@ -208,6 +208,41 @@ for the second pass's netlist and has not been rerun on this one.
 
 .. image:: swb_top_place_30.png
 
+Runs 31 and 32: early registers delayed within their segments
+--------------------------------------------------------------
+
+In top-grt-30 the top's registers lay at 572.7 to 718.8 ps (slow corner,
+placement parasitics), against the partitions' 614.1 to 678.7 ps. The
+earliest sat in the record data segments over the third column, the router's
+segment and the port outputs, each segment 60 to 125 ps wide inside: its tap
+brings the segment's middle to the partitions' window, and the registers on
+short branches stay early.
+
+``top-grt-31`` (commit ``7f4461d``, stage ``top-cts-21``) delayed whole leaf
+drivers whose earliest register lay below a floor (the partitions' window low
+edge, or the top's latest register less 90 ps), as far as the driver's latest
+register allowed. It found only 11 buffers to add, since the synthesis gates'
+late registers hang off the same leaves as the early ones, and was stopped in
+its tree stage. ``top-grt-32`` (commit ``435e01e``, stage ``top-cts-22``)
+moves the early registers that a clock net drives directly behind a delay
+chain of their own: 23 delay buffers in one round.
+
+=================================  ==============
+Figure                             top-grt-32
+=================================  ==============
+Top registers (SS, placement RC)   614.1-718.8 ps
+Setup after the tree (flow)        -12.6 ps
+Hold after the tree (flow, FF)     -39.4 ps
+Delay cells from the tree's repair 1,497
+Global route overflow (tracks)     1,730 (M7 895)
+=================================  ==============
+
+The top's earliest register now lies at the partitions' earliest, so the
+spread across both levels is set by the top's latest: the record data
+segments of the channels over the fourth column (657.9 to 718.8 ps), whose
+taps lie 40 to 44 ps later than the partitions' window middle before any
+delay, and which no added delay can make earlier.
+
 Not run
 -------
 
