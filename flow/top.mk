@@ -103,6 +103,7 @@ TOP_GRT_INPUTS = $(TOP_WORK)/stamps/cts flow/swb_top/fastroute.tcl flow/swb_top/
   $(TOP_CONFIG)@ROUTING$(comma)REPAIR
 TOP_ROUTE_INPUTS = $(TOP_WORK)/stamps/grt flow/route/clear_markers.tcl '$(TOP_CONFIG)@DETAILED ROUTE'
 TOP_FINAL_INPUTS = $(TOP_WORK)/stamps/route flow/swb_top/pre_final_report.tcl flow/route/final_corners.tcl \
+  flow/route/final_extract.tcl flow/route/final_eco.tcl flow/sdc/swb_top.sdc \
   $(PART_RESULTS)/6_final.gds \
   $(TOP_CONFIG)@FINISHING
 
@@ -122,9 +123,19 @@ top-route: top-grt
 	$(call top_stage,$(TOP_WORK)/stamps/route,$(TOP_RESULTS)/5_route.odb,$(TOP_ROUTE_INPUTS),$(TOP_BACK_SETTINGS),\
 	  $(TOP_BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# As in the partition, the finishing stage extracts the filled database and
+# repairs on it by a scripted ECO (flow/route/final_eco.tcl, which reads the
+# level's SDC under SWB_PART_SDC): hold with delay cells, the scan enable's
+# slow leaves, scan input paths left short, and the nets of the router's
+# markers, which the top's route leaves for want of a marker repair round.
 top-final: top-route
 	$(call top_stage,$(TOP_WORK)/stamps/final,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds,$(TOP_FINAL_INPUTS),$(TOP_BACK_SETTINGS),\
-	  $(TOP_BACK_ORFS) clean_finish && $(TOP_BACK_ORFS) do-finish && $(TOP_BACK_ORFS) do-gds)
+	  $(TOP_BACK_ORFS) clean_finish && $(TOP_BACK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  rm -f $(TOP_RESULTS)/6_1_fill_eco.odb && \
+	  $(TOP_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route/final_extract.tcl RUN_LOG_NAME_STEM=6_0_extract && \
+	  $(TOP_BACK_ORFS) SWB_PART_SDC=$(CURDIR)/flow/sdc/swb_top.sdc run RUN_SCRIPT=$(CURDIR)/flow/route/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	  mv $(TOP_RESULTS)/6_1_fill_eco.odb $(TOP_RESULTS)/6_1_fill.odb && \
+	  $(TOP_BACK_ORFS) do-6_report && $(TOP_BACK_ORFS) do-gds)
 
 clean-top:
 	rm -rf $(TOP_WORK) $(ABSTRACT_WORK)
