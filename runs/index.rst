@@ -958,6 +958,16 @@ standard-cell and macro area of the level.
      - --
      - 50,177 top cells (synthesis)
      - `swb_top_revision_1.rst`
+   * - top-route-4
+     - swb_top (top-grt-29, 7 threads)
+     - detailed route ended by the kernel at iteration 12 (out of memory, 32.1 GB peak beside another route)
+     - --
+     - --
+     - --
+     - --
+     - 58 violations after iteration 11
+     - --
+     - `swb_top_revision_1.rst`
    * - top-route-3
      - swb_top (0ea4ee0, 12 threads)
      - detailed route to iteration 12, 2 h 36 min

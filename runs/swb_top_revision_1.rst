@@ -243,6 +243,22 @@ segments of the channels over the fourth column (657.9 to 718.8 ps), whose
 taps lie 40 to 44 ps later than the partitions' window middle before any
 delay, and which no added delay can make earlier.
 
+Detailed route of top-grt-29 (top-route-4)
+------------------------------------------
+
+Top-grt-29's global route (1,869 tracks of overflow) was routed in detail
+in its own build at 7 threads, beside top-grt-32's route at 8, to learn the
+router's behaviour on a global route with overflow at gap 3's ends. Its
+iterations left 24,214, 4,099, 527 (after the third) and 95 (after the
+seventh) violations, then 58, and the twelfth, the router's stubborn-tiles
+pass, grew its memory from 15 to 30.7 GB in eight minutes. With the other
+route at 16.8 GB the machine ran out of memory, and the kernel ended it::
+
+   Command terminated by signal 9
+   Elapsed time: 2:10:09[h:]min:sec. ... Peak memory: 32111656KB.
+
+No database was written. The top's routes now run one at a time.
+
 Not run
 -------
 
