@@ -82,10 +82,33 @@ proc clock_place_fixed {inst x y {reach 40000}} {
   dict lappend ::clock_site_blocked $sy [list $sx [expr {$sx + [[$inst getMaster] getWidth]}]]
 }
 
+# The tree's own cells are dont_touch, and global_connect skips dont_touch
+# cells (ODB-0383): the routed top of top-final-5 had 305 of them with both
+# supply pins on no net, which sign-off's grid check failed. Each cell is
+# therefore put on the supply nets when it is made.
+proc clock_supplies {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND} || [$iterm getNet] ne "NULL"} {
+      continue
+    }
+    set net [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    if {$net eq "NULL"} {
+      utl::error FLW 916 "No [expr {$type eq "POWER" ? "VDD" : "VSS"}] net for [$inst getName]"
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $held
+  }
+}
+
 # A buffer of MASTER fixed near X Y, its input on NET. Returns its output net.
 proc clock_buffer {name master x y net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
+  clock_supplies $inst
   clock_place_fixed $inst $x $y
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK

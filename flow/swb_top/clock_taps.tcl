@@ -173,6 +173,7 @@ foreach level {{leaf_west leaf_east} {column_0 column_1 column_2 column_3}} {
     set count [expr {[dict exists $taps $node] ? [dict get $taps $node] : 0}]
     for {set k $count} {$k < $most} {incr k} {
       set inst [odb::dbInst_create $block $tap_master clk_tap_balance_${node}_$k]
+      clock_supplies $inst
       clock_place_fixed $inst $x $y
       [$inst findITerm A] connect $net
       lappend ::clock_fixed_cells $inst
