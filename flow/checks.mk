@@ -73,8 +73,9 @@ $(POWER_WORK)/fakeram_%.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_%.v
 	sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' $< > $@
 	grep -q 'mem\[addr_in\] <= (wd_in);' $@
 
+# The bench sizes its scan ports from the package, so the package comes first.
 $(POWER_SIM): $(POWER_WORK)/cells.v $(POWER_RAMS) $(POWER_WORK)/swb_part.v $(POWER_WORK)/swb_top.v \
-  tb/swb_tb.sv flow/power/swb_power_dump.sv
+  rtl/swb_pkg.sv tb/swb_tb.sv flow/power/swb_power_dump.sv
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --trace --trace-underscore --top-module swb_tb \
 	  -j $(NUM_CORES) --Mdir $(POWER_WORK)/obj -o sim $^ > $(POWER_WORK)/build.log 2>&1
