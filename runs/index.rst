@@ -968,6 +968,56 @@ standard-cell and macro area of the level.
      - 58 violations after iteration 11
      - --
      - `swb_top_revision_1.rst`
+   * - top-route-5
+     - swb_top (top-grt-32, 8 threads)
+     - detailed route to iteration 12, 1 h 45 min, peak 17.7 GB
+     - --
+     - --
+     - --
+     - 1,730 (global route)
+     - 73 violations
+     - --
+     - `swb_top_revision_2.rst`
+   * - top-final-4
+     - swb_top (77ee95e, finishing stage with the repair ECO)
+     - stopped in the ECO's detailed route (1,099 violations after its first iteration)
+     - -132.2 (flow)
+     - --
+     - -42.3 before, +5.1 after 60 hold buffers
+     - --
+     - --
+     - --
+     - `swb_top_revision_2.rst`
+   * - top-final-5
+     - swb_top (top-route-5, the flow's plain finishing steps; supplies mended by 6b0b2cb's script)
+     - finished, GDS
+     - -132.2 (flow, SS)
+     - -9,719
+     - -42.3 (FF)
+     - --
+     - 73
+     - 56,705 top cells placed, 9,425 um2
+     - `swb_top_revision_2.rst`
+   * - top-signoff-4
+     - swb_top (top-final-5 before the mend)
+     - sign-off without drc, bench, gatesim, equiv, rtl (--only): SIGNOFF FAIL (grid, ir, goals), open routing, lvs, slack, clocks, electrical
+     - -132.2 (registers), -39.8 (outputs)
+     - -9,334
+     - -42.3 (FF), -23.5 (SS)
+     - --
+     - 73 router violations, 2 LVS shorts
+     - 9,425 um2 top cells
+     - `swb_top_revision_2.rst`
+   * - flat-5
+     - swb_top flat (top-final-5), eight copies of part-final-6
+     - flat timing; skew 401.0 ps (SS), 231.5 ps (FF)
+     - -132.2
+     - -9,504
+     - -42.3
+     - --
+     - --
+     - --
+     - `swb_top_revision_2.rst`
    * - top-route-3
      - swb_top (0ea4ee0, 12 threads)
      - detailed route to iteration 12, 2 h 36 min

@@ -69,3 +69,90 @@ The placement parasitics of the tree stage put the top's registers at 614.1
 to 718.8 ps; on the routed parasitics the partition queue of row 0 is clocked
 at 566 ps and the row select at 723 ps, so the tree's balance does not hold
 once the congested ends of gap 3 are routed.
+
+Supply pins of the tree's cells
+-------------------------------
+
+Sign-off's grid check (``top-signoff-4``) failed one item::
+
+   610 supply pins are on no net of their kind (global_connect ties cells
+   that were added late): clk_leaf_delay_23/VDD, clk_leaf_delay_23/VSS, ...
+
+and its ``ir`` check could not count those cells' current. The tree
+stage's own cells (trunk, taps, tap and leaf delays, balancing loads, 305 in
+all) are dont_touch, and ``global_connect`` skips dont_touch cells
+(``ODB-0383`` in every tree log since the revision). The tree stage now puts
+each such cell on VDD and VSS when it makes it (commit ``6b0b2cb``), and
+``flow/swb_top/connect_clock_supplies.tcl`` mended top-final-5's database
+(``[INFO FLW-0918] 610 supply pins put on VDD and VSS.``); the GDS needs no
+change, since the cells sit on the rails. The grid and ir checks were run
+again on the mended database (``top-signoff-5``, below).
+
+Sign-off (top-signoff-4)
+------------------------
+
+``signoff run signoff/swb_top.toml --only lock,size,structure,crossings,
+placement,macros,grid,routing,antenna,lvs,corners,parasitics,slack,clocks,
+electrical,sdc,constrained,exceptions,power,ir,goals`` on top-final-5 (before
+the mend), in 19 minutes at 6 cores. Verdict ``SIGNOFF FAIL``: passed lock,
+size, structure, crossings, placement, macros, corners, parasitics, power,
+sdc, constrained, exceptions; failed grid (above), ir (could not run, above)
+and goals (the bench figures, which this run left out with the bench);
+open on their pending rows routing, lvs, slack, clocks and electrical. DRC,
+the bench, gate-level simulation, equivalence and the RTL match did not run.
+
+=============================  ============================  ====================
+Figure                         top-signoff-4 (revised top)   top-signoff-3 (second
+                                                             pass)
+=============================  ============================  ====================
+Setup, SS, func                -132.2 ps (258 of 24,136)     -264.2 ps
+Outputs, SS, func              -39.8 ps (4 of 526,           -538.5 ps
+                               ``rd_req_ready`` from the
+                               reset synchronizer)
+Hold, FF / SS                  -42.3 ps (6) / -23.5 ps (3)   -236.5 / -185.3 ps
+Shift mode, setup / hold       +701.5 / -23.5 ps at SS       --
+Clock slew, TT                 100.5 ps (58 pins over 60)    181 ps
+Port skew                      41.6 ps                       270 ps
+Slew over the limit, SS        1,304 pins (worst 0.774 ns)   1,373 pins
+Router violations              73; 35 shorts to the rails    160 markers
+                               on M3 and M6
+LVS                            2 shorts (VDD, VSS)           7 shorts
+Top power, workload            22.49 mW (clock 10.97 mW)     --
+Wire length                    709,179 um                    --
+=============================  ============================  ====================
+
+The hold misses are scan links (``u_clk_ctrl.u_part_gate_1.hold[3]`` to
+``u_bcast.credit_count[8]``'s scan input): the partition gates' registers
+are clocked on the trunk before their gates, at 330 ps, and their chain
+neighbours behind the broadcast gates at about 650 ps.
+
+Flat timing (flat-5)
+--------------------
+
+``make flat-timing`` on top-final-5 with eight copies of part-final-6, both
+levels' SPEFs::
+
+   FAIL  flat setup (slow, func, SPEF parasitics): worst slack -132.2 ps, total negative slack -9503.7 ps
+   FAIL  flat skew (slow, SPEF parasitics): 401.0 ps, limit 100 ps, over 88464 core_clk registers,
+         latency 329.7 ps (u_clk_ctrl.u_part_gate_3.hold[2]$_SDFFE_PP0P_/CLK) to 730.7 ps
+         (u_xbar.u_rec_data_3.place[1][1]$_DFFE_PP_/CLK)
+   FAIL  flat hold (fast, func, SPEF parasitics): worst slack -42.3 ps, total negative slack -468.4 ps
+   FAIL  flat skew (fast, SPEF parasitics): 231.5 ps, limit 100 ps, ...
+
+The earliest registers are the root gates' enable registers, which the
+specification clocks before their gates so that each enable is launched a
+cycle ahead; the tree stage's segment report does not include them, which
+is why it read 104.7 ps where flat timing reads 401.0 ps. Against the
+second pass (flat-4): setup -566.6 ps, hold -241.4 ps, skew 374.6 ps at SS.
+
+Project checks (checks-7, scan-top-4)
+-------------------------------------
+
+``make checks`` on top-final-5 and part-final-6: SLVT share passes (top
+4.25% of logic cells, whole design 4.68%), the partition's floorplan passes
+(54.1%), the top's channels pass (11.664 to 11.880 um), scan passes (218
+chains, 11,377 top scan flops all on a chain, longest 465 flops). The idle
+power check could not build its bench: the bench's scan ports take their
+width from the package since the revision, and the check did not compile
+the package (fixed in commit ``e7388a2``). ``make scan-top`` on top-final-5
+traced 218 chains, longest 465 flops.
