@@ -12,7 +12,7 @@ around a top spine.
 
 ![Finished top of the second pass, run top-final-3](runs/swb_top_final_2.png)
 
-![Placement of the revised top, run top-place-29](runs/swb_top_place_29.png)
+![Placement of the revised top, run top-grt-30](runs/swb_top_place_30.png)
 
 The design is **not signed off**, and this is not a release. What stands:
 
@@ -29,25 +29,33 @@ The design is **not signed off**, and this is not a release. What stands:
   update ECO from that database is signed off too (`SIGNOFF PASS
   swb_part_eco`, part-eco-signoff-3, 149 cells added, 0.379%,
   runs/kit_update_eco_2.rst).
-- The revised top has been taken through placement, its clock tree by
-  channel and global route on part-final-6's views (runs/swb_top_revision_1.rst).
-  Its last global route (top-grt-27) left 4,241 tracks of overflow (3,979 in
-  top-grt-25), against 24,013 in the second pass, so it has not been routed
-  in detail, finished or signed off. The top's sign-off figures in the table below are those of the second
-  pass (top-signoff-3), on the RTL before the revision, and say nothing yet
-  about the revised top.
-- The kit update is applied by `scripts/kit_update.py`. The top's ECO has no
-  routed top to start from: its last attempt (eco-top-3) ran on the second
-  pass's database and did not finish.
+- The revised top is placed, routed and finished (top-final-5, on
+  part-final-6's views; runs/swb_top_revision_1.rst and
+  runs/swb_top_revision_2.rst), and sign-off has run on it without DRC
+  (top-signoff-4, `SIGNOFF FAIL`): setup -132.2 ps at SS, hold -42.3 ps at
+  FF, clock slew 100.5 ps at TT, 1,304 slew pins at SS, 73 router
+  violations with 2 LVS shorts, flat skew 401.0 ps at SS (flat-5). Its global
+  route left 1,730 tracks of overflow at the ends of gap 3, which three
+  placements aimed at that corner did not clear, and the detailed route was
+  started on it under the three-attempts rule. The top is not signed off.
+- The kit update is applied by `scripts/kit_update.py`. The top's ECO has
+  not run on the revised top, whose routed database came late in the
+  session; its last attempt (eco-top-3) ran on the second pass's database and
+  did not finish.
 
 Figures name their runs. The revised top's layout runs are on commits
-`e294d51` (top-grt-25), `a8989dd` (top-grt-26) and `698b392` (top-grt-27),
-its bench figures on `a8989dd` (bench-rev-1) and `44e3ac2` (ci-7, the
-clean-clone CI rehearsal; the later commits change only documents and
-records). Partition figures come from
-runs on the partition RTL of commit `872431e` and the flow of commit
-`f63b83a` (part-final-6, part-signoff-5), the partition's ECO from commit
-`24cfdc3`, and older figures from the commits their records name.
+`97dd15c` (top-grt-28, -29), `7f4461d` (top-grt-30), `435e01e` (top-grt-32,
+its route top-route-5), and `77ee95e` (top-final-5, the flow's plain
+finishing steps, with its supply pins mended by the script of `6b0b2cb`);
+sign-off top-signoff-4 and flat timing flat-5 are on top-final-5. Earlier
+revised runs were on `e294d51`, `a8989dd` and `698b392`. The bench figures
+are on `a8989dd` (bench-rev-1) and `44e3ac2` (ci-7); the clean-clone CI
+rehearsal ci-8 passed on `77ee95e` (later commits change the finishing
+stage's supply connection, the idle power check's build, and documents).
+Partition figures come from runs on the partition RTL of commit `872431e`
+and the flow of commit `f63b83a` (part-final-6, part-signoff-5), the
+partition's ECO from commit `24cfdc3`, and older figures from the commits
+their records name.
 
 ## Targets
 
@@ -57,24 +65,24 @@ the revision, whose sign-off no longer describes the current top.
 
 | Target | Required | Design | After the kit update ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (sign-off, part-signoff-5; +64.7 ps on part-final-5). Revised top: -439.3 ps after its tree on placement parasitics (flow, top-cts-18, after 6,201 hold buffers; -0.4 ps in top-cts-16 on the RTL before the 13-request limit and the band map's slot stage), not routed. Top, second pass (RTL before the revision), routed and extracted: **-264.2 ps** on registers and -538.5 ps on outputs in sign-off (func, SS; 802 of 19,796 endpoints; worst a render ready input into a crossbar clock gate enable, and `rd_rec_data[4]` through one 627 ps route), -566.6 ps in flat timing. First pass: -260.3 ps (sign-off), -307.5 ps (flat). Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -355.5 ps at the second pass's placement, -216.9 ps after its tree (flow, placement parasitics) | partition **+45.5 ps** from part-final-6 (part-eco-signoff-3; +50.4 ps from part-final-5, part-eco-signoff-1). Top: no routed top to start from; on the second pass the repair took the flow's -616.1 ps to -261.1 ps, not routed | top-cts-18, top-cts-16, part-signoff-4, top-signoff-3 and flat-4 (runs/swb_top_final_2.rst), top-signoff-2, flat-3, top-place-9, top-place-28, top-cts-15; part-eco-signoff-1, part-eco-signoff-3 |
-| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5; +5.0 ps on part-final-5); revised top: +14.8 ps after its tree (flow, top-cts-18, 6,201 hold buffers; 39 in top-cts-16), not routed; top, second pass: **-236.5 ps** at FF and -185.3 ps at SS in sign-off (2,016 and 465 of 19,782 endpoints; worst a scan link from a crossbar skid register to a port register, whose routed clock is among the latest), -241.4 ps at FF in flat timing; first pass -491.6 ps (SS); +14.9 ps after the second pass's tree on placement parasitics (352 hold buffers) | partition +10.0 ps at FF, +26.1 ps at SS (part-eco-signoff-3; 147 hold buffers). Top: not run | top-cts-18, top-cts-16, part-signoff-3, top-signoff-3, flat-4, top-signoff-2, top-cts-15, part-eco-signoff-3 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (sign-off, part-signoff-5; +64.7 ps on part-final-5). Revised top, routed and extracted: **-132.2 ps** on registers (258 of 24,136 endpoints; a row select register into a partition queue whose routed clock is 157 ps earlier) and -39.8 ps on outputs (`rd_req_ready` from the reset synchronizer) in sign-off (top-signoff-4 on top-final-5), -132.2 ps in flat timing (flat-5); -12.6 ps after its tree (flow, top-cts-22). Top, second pass (RTL before the revision), routed and extracted: **-264.2 ps** on registers and -538.5 ps on outputs in sign-off (func, SS; 802 of 19,796 endpoints; worst a render ready input into a crossbar clock gate enable, and `rd_rec_data[4]` through one 627 ps route), -566.6 ps in flat timing. First pass: -260.3 ps (sign-off), -307.5 ps (flat). Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -355.5 ps at the second pass's placement, -216.9 ps after its tree (flow, placement parasitics) | partition **+45.5 ps** from part-final-6 (part-eco-signoff-3; +50.4 ps from part-final-5, part-eco-signoff-1). Top: no routed top to start from; on the second pass the repair took the flow's -616.1 ps to -261.1 ps, not routed | top-signoff-4, flat-5, top-cts-22, top-cts-18, part-signoff-4, top-signoff-3 and flat-4 (runs/swb_top_final_2.rst), top-signoff-2, flat-3, top-place-9, top-place-28, top-cts-15; part-eco-signoff-1, part-eco-signoff-3 |
+| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5; +5.0 ps on part-final-5); revised top, routed: **-42.3 ps** at FF and -23.5 ps at SS in sign-off (6 and 3 endpoints, scan links from the partition gates' registers on the trunk into the broadcast credit counter; top-signoff-4), 1,497 delay cells from the tree's repair with the chains in clock tree order (6,201 before, top-cts-18); the finishing stage's repair ECO reached +5.1 ps with 60 more but was stopped in its route (top-final-4); top, second pass: **-236.5 ps** at FF and -185.3 ps at SS in sign-off (2,016 and 465 of 19,782 endpoints; worst a scan link from a crossbar skid register to a port register, whose routed clock is among the latest), -241.4 ps at FF in flat timing; first pass -491.6 ps (SS); +14.9 ps after the second pass's tree on placement parasitics (352 hold buffers) | partition +10.0 ps at FF, +26.1 ps at SS (part-eco-signoff-3; 147 hold buffers). Top: not run | top-signoff-4, top-final-4, top-cts-22, top-cts-18, part-signoff-3, top-signoff-3, flat-4, top-signoff-2, top-cts-15, part-eco-signoff-3 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | same SDC | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); revised top: 218 scan bits, 24 core chains of 458 or 459 flops and two fabric chains of 117 and 118 by the chain script at placement (top-place-29), no shift simulation yet; second pass: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain; the two reset synchronizers' 4 flops (`DFFASRHQNx1`, no scan twin) stay off the chains behind the `test_mode` reset bypass, as the specification states, and both the chain script and check-scan allow exactly those; the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges) | partition shift mode passes sign-off (+3,784 ps). Scan shift of the ECO netlists not run | part-signoff-3, part-final-5, scan-top-1, scan-top-2, scan-top-3 (1,334 s), checks-5 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); revised top: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops, stitched again in clock tree order after the tree; shift mode setup +701.5 ps, hold -23.5 ps at SS in sign-off (top-signoff-4); the scan check passes on top-final-5, the shift simulation of its netlists ran but its result is not recorded here; second pass: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain; the two reset synchronizers' 4 flops (`DFFASRHQNx1`, no scan twin) stay off the chains behind the `test_mode` reset bypass, as the specification states, and both the chain script and check-scan allow exactly those; the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges) | partition shift mode passes sign-off (+3,784 ps). Scan shift of the ECO netlists not run | part-signoff-3, part-final-5, scan-top-1, scan-top-2, scan-top-3 (1,334 s), checks-5 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | same SDCs | CI run of 81f7668 |
 | Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 58.7%, die 1.586 (check-floorplan on the ECO partition) | part-final-6, part-final-5, checks-5, checks-2 |
-| Top channels | <= 12 um | 11.664 to 11.880 um on the finished top (`make checks`), both passes | same floorplan; not measured on an ECO database | checks-2, checks-4 |
-| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`): partition 4.22% of logic cells, top 5.38%, whole design 4.38% (second pass; first pass top 4.69%, whole 4.29%) | not measured (the top ECO is unfinished) | checks-4, checks-2 |
-| Core skew across the hierarchy | <= 100 ps | revised top: the balanced trunk brings the eight partition clock pins to 378.7 to 381.5 ps at SS and the top's registers lie at 575.4 to 716.4 ps against the partitions' 614.9 to 679.0 ps, on placement parasitics (top-cts-18); not routed, no flat timing. partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **374.6 ps** at SS (core_clk latency 722.2 to 1,096.8 ps) and 334.0 ps at FF, in the second pass (first pass 613.3 and 547.7 ps). The tree balanced all core registers within 70 ps on placement parasitics (`top-cts-15`); after routing, the crossbar gates' local trees zig-zag across the columns, because legalization moved their buffers off the partitions into channels up to about 100 um away | partition alone 50.3 ps at its flops. Flat timing not run (the top ECO is unfinished) | part-signoff-1, flat-4, flat-3, top-cts-15 |
-| Idle power | <= 15% of full load | not measured on the revised top (27 root gates and 134 local gates, not routed). 5.85% over the whole design on the second pass's final netlists (5.688 of 97.260 mW, top-final-3 with part-final-5, checks-6); the same share on the first pass's (5.688 of 97.160 mW, standard cells, typical; partitions 0.81%, top 26.27% from its ungated registers); 4.01% earlier with the placed top | not measured on the ECO netlists | checks-6, checks-3, checks-1 |
+| Top channels | <= 12 um | 11.664 to 11.880 um on the finished top (`make checks`), both passes and the revised top (checks-7 on top-final-5) | same floorplan; not measured on an ECO database | checks-2, checks-4 |
+| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`): revised top 4.25% of logic cells, whole design 4.68% with part-final-6 (checks-7 on top-final-5); partition 4.22% of logic cells, top 5.38%, whole design 4.38% (second pass; first pass top 4.69%, whole 4.29%) | not measured (the top ECO is unfinished) | checks-7, checks-4, checks-2 |
+| Core skew across the hierarchy | <= 100 ps | revised top, routed: **401.0 ps** at SS and 231.5 ps at FF in flat timing (flat-5), from the root gates' enable registers, clocked on the trunk before their gates (329.7 ps), to partition 3's record data in the channel over the fourth column (730.7 ps); the tree stage had put the segments' registers at 614.1 to 718.8 ps against the partitions' 614.1 to 678.7 ps on placement parasitics (top-cts-22), and sign-off reads clock slew 100.5 ps at TT against 60 ps and port skew 41.6 ps (top-signoff-4). partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **374.6 ps** at SS (core_clk latency 722.2 to 1,096.8 ps) and 334.0 ps at FF, in the second pass (first pass 613.3 and 547.7 ps). The tree balanced all core registers within 70 ps on placement parasitics (`top-cts-15`); after routing, the crossbar gates' local trees zig-zag across the columns, because legalization moved their buffers off the partitions into channels up to about 100 um away | partition alone 50.3 ps at its flops. Flat timing not run (the top ECO is unfinished) | flat-5, top-cts-22, top-signoff-4, part-signoff-1, flat-4, flat-3, top-cts-15 |
+| Idle power | <= 15% of full load | not measured on the revised top: the check's bench did not build on top-final-5 (the package was missing from its build, fixed in `e7388a2`); sign-off's power check gives the top 22.49 mW on its workload (top-signoff-4). 5.85% over the whole design on the second pass's final netlists (5.688 of 97.260 mW, top-final-3 with part-final-5, checks-6); the same share on the first pass's (5.688 of 97.160 mW, standard cells, typical; partitions 0.81%, top 26.27% from its ungated registers); 4.01% earlier with the placed top | not measured on the ECO netlists | checks-6, checks-3, checks-1 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%); top 1.90% on the worse rail in the second pass (first pass 1.50% VDD, 1.94% VSS), sign-off's static analysis fed at the 21 M9 pin shapes of each rail | partition 0.37%. Top not measured | part-signoff-3, top-signoff-3, top-signoff-2 |
 | Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles (bench-rev-1); before the revision 10 (the request router's port register took one spare cycle) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-1, bench at c9cd747 |
 | Input rate | one figure per cycle | in_rate_pct 100 (bench-rev-1 on the revised RTL, and before it) | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
 | Output rate | one record per cycle per port | revised RTL: out_rate_pct 100, rows_out_rate_pct 100 on every port (ports alternating rows on one- and two-record tiles), stall_out_rate_pct 100 on every port under random rd_rec_ready drops, raster 92.02, with 13 outstanding requests a port (bench-rev-1; 98.11% with 12). Before the revision out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench-rev-1, bench at c9cd747 |
 | Testbench strength | 26 of 30 and 14 of 20 mutants | revised RTL: top 29 of 30, 20 of 20 (ci-7; 27 and 18 in bench-rev-1 before the mutant cases); before the revision top 29 of 30, 18 of 20 (mutants-3); partition 100% and 85% | same RTL and bench; partition mutants 100% and 90% in part-eco-signoff-1 | ci-7, bench-rev-1, mutants-3 at c9cd747, part-signoff-1 |
 | Coverage | 90% of lines and branches | revised RTL: 99.67% of lines, 99.27% of branches (bench-rev-1, ci-7); before the revision whole design from the top bench 99.6% of lines, 99.2% of branches (repeated by cov-top-2, 144 s; CI runs it from commit `57b382b` on); partition run 99.4% and 98.9% | same RTL; partition 99.4% and 99.0% in part-eco-signoff-1 | bench-rev-1, cov-top-1 at f03a3ba, cov-top-2 at 80c8901, part-signoff-1 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing in part-final-6 (44,854 in part-final-5; plan 27,000, corrected plan 39,000); revised top 50,165 synthesized cells (6,906 um2) and 66,286 placed with taps (top-place-30); top 72,142 placed after routing in the second pass (13,430 taps; 101,970 fill cells not counted; plan 14,000; first pass 72,789); whole design 430,974 placed cells with taps; 24 SRAMs | partition 44,918 placed (64 added). Top: about 919 added by the repair (log count) | part-signoff-3, top-final-3 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing in part-final-6 (44,854 in part-final-5; plan 27,000, corrected plan 39,000); revised top 50,169 synthesized cells and 56,705 placed after routing without taps and fill (top-signoff-4 on top-final-5); top 72,142 placed after routing in the second pass (13,430 taps; 101,970 fill cells not counted; plan 14,000; first pass 72,789); whole design 430,974 placed cells with taps; 24 SRAMs | partition 44,918 placed (64 added). Top: about 919 added by the repair (log count) | part-signoff-3, top-final-3 |
 | Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition from part-final-6: 0 banned, 149 of 39,316 cells changed (0.379%, all added), macros, outline and ports unchanged, `SIGNOFF PASS swb_part_eco` (eco-changes-2, part-eco-signoff-3). Top: no routed top; the second pass's attempt (eco-top-3) did not finish | eco-changes-2, part-eco-signoff-3, eco-top-3 |
 
 The cell counts are above the plan's estimates because the partition holds
@@ -135,41 +143,45 @@ inputs changes.
 
 ## Open items
 
-- Top routing: the revised top's global route (top-grt-27) left
-  4,241 tracks of overflow, at gap 2's crossing of the spine (the
-  router's and the band map's own logic in regions 9.9 um wide, the
-  specification's open item on the spine over the third column) and at the
-  ends of gap 3, where three partitions' record buses turn in. The channels
-  over the third and fourth columns, which held most of the second pass's
-  24,013 tracks, are clear. No detailed route of the revised top has run.
-- Top clock: the balanced trunk brings the eight partition clock pins
-  within 2.8 ps of each other at SS (top-cts-18, placement parasitics), but
-  the top's registers spread over 141.0 ps, most of it inside the crossbar
-  rows' column 3 segments below their local gates. Flat timing, port skew
-  and clock slew have not run on the revised top (second pass: flat skew
-  374.6 ps at SS, flat-4).
-- Top timing: after the tree, setup -439.3 ps and hold +14.8 ps in the flow
-  on placement parasitics (top-cts-18), after hold repair put 6,201 delay
-  cells on paths whose worst was a scan input of a broadcast stage register
-  in the spine (-276 ps before repair). 5,261 of the loads behind those
-  cells are scan inputs, so the links of the top's chains, stitched by
-  location at placement, cross between clock segments and local gates. The
-  partition's cure, chains restitched in clock tree order after the tree,
-  has not been applied to the top. The first revised run (top-cts-16)
-  needed 39 and reached -0.4 ps; why its chains fared so differently has not
-  been found. Nothing is routed or extracted. The second
-  pass's sign-off figures (setup -264.2 ps, outputs -538.5 ps, hold
-  -236.5 ps at FF) are of the RTL before the revision.
-- Top DRC, LVS, IR drop, idle power, SLVT share, scan shift and the flat
-  checks have not run on the revised top. Idle power was 5.85% on the second
-  pass (checks-6); the revision's 27 root gates and its local gates change
-  it.
-- The top's kit update ECO waits for a routed top. Its last attempt
+- Top routing: the revised top's global route (top-grt-32) left 1,730
+  tracks of overflow, at the north and south ends of gap 3. About 520 nets
+  (the record buses of partitions 0 to 2 and the partition queues' outputs)
+  enter the row select there through the channel's 9.7 um between two
+  partitions' corners, where only M2, M4 and M6 run across (344 tracks after
+  the router's adjustments, of which the grid's via stacks under the M7
+  straps take part). Moving the partition queues (top-grt-29, top-grt-30)
+  did not clear it. Gap 2's crossing of the spine, about 2,400 tracks in
+  top-grt-27, is down to under 250 since the router's logic is fenced
+  (top-grt-28). The detailed route (top-route-5) left 73 violations; sign-off
+  counts 35 shorts to the rails and 2 LVS shorts (top-signoff-4).
+- Top timing on the routed top (top-signoff-4): setup -132.2 ps at SS, whose
+  worst paths run from the row select to the partition queues through the
+  congested corner, with a capture clock 157 ps earlier than the launch;
+  `rd_req_ready` -39.8 ps from the reset synchronizer; hold -42.3 ps at FF on
+  six scan links. The finishing stage's repair ECO (hold, marker nets),
+  which mended hold to +5.1 ps, did not finish its detailed route on the top
+  (top-final-4), so top-final-5 has the route's hold and markers.
+- Top clock: flat skew 401.0 ps at SS and 231.5 ps at FF (flat-5), set by the
+  root gates' enable registers on the trunk (329.7 ps) at one end and the
+  channels over the fourth column (730.7 ps) at the other; clock slew
+  100.5 ps at TT against 60 ps. The tree's per-segment balance (614.1 to
+  718.8 ps on placement parasitics) does not hold once the congested corners
+  are routed.
+- Electrical: 1,304 pins over the slew limit at SS on the routed top.
+- The top's DRC, the bench's gate-level runs, equivalence and the RTL match
+  have not run on the revised top; its idle power check did not build (fixed
+  in `e7388a2`, not run again); the IR check was run again on the mended
+  database (top-signoff-5).
+- The top's kit update ECO has not run on the revised top. Its last attempt
   (eco-top-3, on the second pass's database) did not finish its incremental
   global route of 11,635 nets (runs/kit_update_eco_1.rst). `make views-eco`,
   `make eco-changes` at the top, `make eco-checks` and `make eco-sim-checks`
   have not run, and the release run (`make signoff` from a clean checkout)
   has not run.
+- The tree stage's cells were left off the supply nets (global_connect skips
+  dont_touch cells) in every revised run before commit `6b0b2cb`; top-final-5
+  was mended by `flow/swb_top/connect_clock_supplies.tcl`. No run has yet
+  built a top with the fix.
 - The partition's ECO added M6 shapes to the partition's view, and the top
   routes over the partitions; the top's flat DRC of an ECO GDS would show a
   conflict, and has not run.
