@@ -1076,8 +1076,8 @@ record data of partition 0                       x 235.33 to 286.04,      246   
                                                  north channel
 record data of partition 1                       x 286.04 to 336.74,      246     493     50%
                                                  north channel
-record data of partition 2, partition queues     gap 3, y 284.04 to       349     699     50%
-                                                 354.24
+record data of partition 2, partition queues     gap 3, y 253.80 to       349     885     39%
+                                                 343.44
 row select, record data of partition 3           north channel over the   455     976     47%
                                                  fourth column
 row result registers                             east strip, y 319.68     164     330     50%
@@ -1085,6 +1085,14 @@ row result registers                             east strip, y 319.68     164   
 output logic and port registers of four ports    east strip, y 34.56 to   1,303   2,852   46%
 (both rows)                                      319.68, spine window
 ===============================================  =======================  ======  ======  ===========
+
+The gap 3 region stops at the channel's rows: with the partition queues in
+the channel's rows at gap 3, the record buses running east to the row select
+crossed them and that corner overflowed by 327 horizontal tracks
+(top-grt-28); it was made deeper at the same time. That region's row comes
+from the floorplan settings of top-grt-30; its cell figure is still that of
+the earlier netlist, so its utilization here is an estimate (the floorplan
+of top-grt-30 reported 37% for the synthesized netlist of that run).
 
 The cell figures count 12 places in each partition queue and row-order
 queue, as the netlist of top-final-3 has them. The thirteenth place adds two
