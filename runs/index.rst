@@ -1018,6 +1018,26 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_revision_2.rst`
+   * - top-signoff-5
+     - swb_top (top-final-5 after the supply mend)
+     - sign-off of grid and ir only (--only): both pass; drop 1.90% VDD, 1.41% VSS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_revision_2.rst`
+   * - scan-top-4
+     - swb_top (top-final-5 with part-final-6)
+     - scan shift of the routed netlists: 218 chains, 88,673 flops, 34,715 bits matched
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_revision_2.rst`
    * - top-route-3
      - swb_top (0ea4ee0, 12 threads)
      - detailed route to iteration 12, 2 h 36 min

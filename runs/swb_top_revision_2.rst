@@ -155,4 +155,19 @@ chains, 11,377 top scan flops all on a chain, longest 465 flops). The idle
 power check could not build its bench: the bench's scan ports take their
 width from the package since the revision, and the check did not compile
 the package (fixed in commit ``e7388a2``). ``make scan-top`` on top-final-5
-traced 218 chains, longest 465 flops.
+shifts through all 218 chains (below).
+
+Grid and IR on the mended database (top-signoff-5)
+--------------------------------------------------
+
+``signoff run signoff/swb_top.toml --only grid,ir`` on top-final-5 after the
+mend: grid passes (7 of 7), and the static drop is 1.90% on VDD (13.3 mV)
+and 1.41% on VSS against 2.2%, fed at each rail's 21 M9 pin shapes.
+
+Scan shift (scan-top-4)
+-----------------------
+
+``make scan-top`` on top-final-5 and part-final-6::
+
+   PASS  scan_shift: 218 chains, 88673 flops, longest 465; each output unknown
+         until its length, then 34715 bits matched over 565 edges

@@ -68,7 +68,7 @@ the revision, whose sign-off no longer describes the current top.
 | Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (sign-off, part-signoff-5; +64.7 ps on part-final-5). Revised top, routed and extracted: **-132.2 ps** on registers (258 of 24,136 endpoints; a row select register into a partition queue whose routed clock is 157 ps earlier) and -39.8 ps on outputs (`rd_req_ready` from the reset synchronizer) in sign-off (top-signoff-4 on top-final-5), -132.2 ps in flat timing (flat-5); -12.6 ps after its tree (flow, top-cts-22). Top, second pass (RTL before the revision), routed and extracted: **-264.2 ps** on registers and -538.5 ps on outputs in sign-off (func, SS; 802 of 19,796 endpoints; worst a render ready input into a crossbar clock gate enable, and `rd_rec_data[4]` through one 627 ps route), -566.6 ps in flat timing. First pass: -260.3 ps (sign-off), -307.5 ps (flat). Earlier top stages: -80.7 ps at placement (goal -56 ps, missed), -355.5 ps at the second pass's placement, -216.9 ps after its tree (flow, placement parasitics) | partition **+45.5 ps** from part-final-6 (part-eco-signoff-3; +50.4 ps from part-final-5, part-eco-signoff-1). Top: no routed top to start from; on the second pass the repair took the flow's -616.1 ps to -261.1 ps, not routed | top-signoff-4, flat-5, top-cts-22, top-cts-18, part-signoff-4, top-signoff-3 and flat-4 (runs/swb_top_final_2.rst), top-signoff-2, flat-3, top-place-9, top-place-28, top-cts-15; part-eco-signoff-1, part-eco-signoff-3 |
 | Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5; +5.0 ps on part-final-5); revised top, routed: **-42.3 ps** at FF and -23.5 ps at SS in sign-off (6 and 3 endpoints, scan links from the partition gates' registers on the trunk into the broadcast credit counter; top-signoff-4), 1,497 delay cells from the tree's repair with the chains in clock tree order (6,201 before, top-cts-18); the finishing stage's repair ECO reached +5.1 ps with 60 more but was stopped in its route (top-final-4); top, second pass: **-236.5 ps** at FF and -185.3 ps at SS in sign-off (2,016 and 465 of 19,782 endpoints; worst a scan link from a crossbar skid register to a port register, whose routed clock is among the latest), -241.4 ps at FF in flat timing; first pass -491.6 ps (SS); +14.9 ps after the second pass's tree on placement parasitics (352 hold buffers) | partition +10.0 ps at FF, +26.1 ps at SS (part-eco-signoff-3; 147 hold buffers). Top: not run | top-signoff-4, top-final-4, top-cts-22, top-cts-18, part-signoff-3, top-signoff-3, flat-4, top-signoff-2, top-cts-15, part-eco-signoff-3 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | same SDC | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); revised top: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops, stitched again in clock tree order after the tree; shift mode setup +701.5 ps, hold -23.5 ps at SS in sign-off (top-signoff-4); the scan check passes on top-final-5, the shift simulation of its netlists ran but its result is not recorded here; second pass: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain; the two reset synchronizers' 4 flops (`DFFASRHQNx1`, no scan twin) stay off the chains behind the `test_mode` reset bypass, as the specification states, and both the chain script and check-scan allow exactly those; the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges) | partition shift mode passes sign-off (+3,784 ps). Scan shift of the ECO netlists not run | part-signoff-3, part-final-5, scan-top-1, scan-top-2, scan-top-3 (1,334 s), checks-5 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: shift mode passes sign-off, 24 chains, longest 403 flops, every chain shifts in simulation of the final netlist (`make scan-part`); revised top: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops, stitched again in clock tree order after the tree; shift mode setup +701.5 ps, hold -23.5 ps at SS in sign-off (top-signoff-4); the scan check passes on top-final-5, and every chain of its routed netlists shifts in simulation (218 chains, 88,673 flops, 34,715 bits matched, scan-top-4); second pass: 214 chains through the top and the partitions, longest 449 flops, every one of the top's 9,198 scan flops on a chain; the two reset synchronizers' 4 flops (`DFFASRHQNx1`, no scan twin) stay off the chains behind the `test_mode` reset bypass, as the specification states, and both the chain script and check-scan allow exactly those; the shift simulation of the routed netlists passes (214 chains, 86,494 flops, 31,206 bits matched over 549 edges) | partition shift mode passes sign-off (+3,784 ps). Scan shift of the ECO netlists not run | scan-top-4, top-signoff-4, checks-7, part-signoff-3, part-final-5, scan-top-1, scan-top-2, scan-top-3 (1,334 s), checks-5 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | same SDCs | CI run of 81f7668 |
 | Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 58.7%, die 1.586 (check-floorplan on the ECO partition) | part-final-6, part-final-5, checks-5, checks-2 |
@@ -76,7 +76,7 @@ the revision, whose sign-off no longer describes the current top.
 | SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`): revised top 4.25% of logic cells, whole design 4.68% with part-final-6 (checks-7 on top-final-5); partition 4.22% of logic cells, top 5.38%, whole design 4.38% (second pass; first pass top 4.69%, whole 4.29%) | not measured (the top ECO is unfinished) | checks-7, checks-4, checks-2 |
 | Core skew across the hierarchy | <= 100 ps | revised top, routed: **401.0 ps** at SS and 231.5 ps at FF in flat timing (flat-5), from the root gates' enable registers, clocked on the trunk before their gates (329.7 ps), to partition 3's record data in the channel over the fourth column (730.7 ps); the tree stage had put the segments' registers at 614.1 to 718.8 ps against the partitions' 614.1 to 678.7 ps on placement parasitics (top-cts-22), and sign-off reads clock slew 100.5 ps at TT against 60 ps and port skew 41.6 ps (top-signoff-4). partition alone 55.6 ps at its flops; flat timing of the routed top and eight partition copies with both levels' SPEFs: **374.6 ps** at SS (core_clk latency 722.2 to 1,096.8 ps) and 334.0 ps at FF, in the second pass (first pass 613.3 and 547.7 ps). The tree balanced all core registers within 70 ps on placement parasitics (`top-cts-15`); after routing, the crossbar gates' local trees zig-zag across the columns, because legalization moved their buffers off the partitions into channels up to about 100 um away | partition alone 50.3 ps at its flops. Flat timing not run (the top ECO is unfinished) | flat-5, top-cts-22, top-signoff-4, part-signoff-1, flat-4, flat-3, top-cts-15 |
 | Idle power | <= 15% of full load | not measured on the revised top: the check's bench did not build on top-final-5 (the package was missing from its build, fixed in `e7388a2`); sign-off's power check gives the top 22.49 mW on its workload (top-signoff-4). 5.85% over the whole design on the second pass's final netlists (5.688 of 97.260 mW, top-final-3 with part-final-5, checks-6); the same share on the first pass's (5.688 of 97.160 mW, standard cells, typical; partitions 0.81%, top 26.27% from its ungated registers); 4.01% earlier with the placed top | not measured on the ECO netlists | checks-6, checks-3, checks-1 |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%); top 1.90% on the worse rail in the second pass (first pass 1.50% VDD, 1.94% VSS), sign-off's static analysis fed at the 21 M9 pin shapes of each rail | partition 0.37%. Top not measured | part-signoff-3, top-signoff-3, top-signoff-2 |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (VDD 0.366%, VSS 0.362%); revised top **1.90%** on VDD, 1.41% on VSS (top-signoff-5 on top-final-5); top 1.90% on the worse rail in the second pass (first pass 1.50% VDD, 1.94% VSS), sign-off's static analysis fed at the 21 M9 pin shapes of each rail | partition 0.37%. Top not measured | top-signoff-5, part-signoff-3, top-signoff-3, top-signoff-2 |
 | Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles (bench-rev-1); before the revision 10 (the request router's port register took one spare cycle) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-1, bench at c9cd747 |
 | Input rate | one figure per cycle | in_rate_pct 100 (bench-rev-1 on the revised RTL, and before it) | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
 | Output rate | one record per cycle per port | revised RTL: out_rate_pct 100, rows_out_rate_pct 100 on every port (ports alternating rows on one- and two-record tiles), stall_out_rate_pct 100 on every port under random rd_rec_ready drops, raster 92.02, with 13 outstanding requests a port (bench-rev-1; 98.11% with 12). Before the revision out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench-rev-1, bench at c9cd747 |
@@ -170,8 +170,8 @@ inputs changes.
 - Electrical: 1,304 pins over the slew limit at SS on the routed top.
 - The top's DRC, the bench's gate-level runs, equivalence and the RTL match
   have not run on the revised top; its idle power check did not build (fixed
-  in `e7388a2`, not run again); the IR check was run again on the mended
-  database (top-signoff-5).
+  in `e7388a2`, not run again). On the mended database the grid check and
+  the IR check pass (1.90% on VDD, top-signoff-5).
 - The top's kit update ECO has not run on the revised top. Its last attempt
   (eco-top-3, on the second pass's database) did not finish its incremental
   global route of 11,635 nets (runs/kit_update_eco_1.rst). `make views-eco`,
