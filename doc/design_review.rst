@@ -439,7 +439,11 @@ and the fabric clock were not worked through with figures.
        until it has one.
        Now in the specification, Revision of the top, section Open items.
      - top global route on the revised placement (top-grt-25): about 2,400
-       tracks of overflow at gap 2's crossing of the spine, so the row stays
+       tracks of overflow at gap 2's crossing of the spine. Most of it came
+       from 989 router cells that no fence held and that gathered in the
+       spine there; fenced with the router, the crossing kept under 250
+       tracks (top-grt-28 to top-grt-32), and the route's overflow moved to
+       gap 3's ends. No budget of its own has been written, so the row stays
        open
    * - U8
      - With ``core_rst_n`` low from power-on, the synchronizer asserts at the
