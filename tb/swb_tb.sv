@@ -465,6 +465,8 @@ module swb_tb;
 
   // BENCH STATE
   int core_reset_edges = 0;
+  int core_release_edges = 4;     // edges with the core reset pin high, up to 4
+  int core_reset_length = 0;      // edges of the last core reset
   int fab_reset_edges = 0;
   bit core_checks_on = 1'b0;
   bit fab_checks_on = 1'b0;
@@ -709,6 +711,23 @@ module swb_tb;
       core_reset_edges++;
     else
       core_reset_edges = 0;
+    // RESET RELEASE
+    // The synchronizer releases the core reset at the second edge with the
+    // pin high, and each port's ready flag is cleared at every edge of the
+    // reset, so rd_req_ready stays low on both sides of the releasing edge.
+    // The top's constraints take the synchronizer's output out of the
+    // timing of rd_req_ready on that ground. This monitor reads the values
+    // from before the edge, so the first three edges with the pin high
+    // cover the cycle after the release.
+    if (!core_rst_n) begin
+      core_release_edges = 0;
+      core_reset_length = core_reset_edges;
+    end else if (core_release_edges < 4) begin
+      core_release_edges++;
+    end
+    if (core_release_edges >= 1 && core_release_edges <= 3 && core_reset_length >= 2 && !test_mode &&
+        rd_req_ready != 4'b0)
+      fail($sformatf("rd_req_ready high at edge %0d after the core reset pin rose", core_release_edges));
     // The synchronizer asserts at the first edge with the pin low when the
     // pin was already low at power-on, and the outputs take their reset
     // values at the second. This monitor reads the values from before the

@@ -90,6 +90,16 @@ set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 set resets [get_ports {core_rst_n fab_rst_n}]
 set_max_delay $crossing_bound -from $resets
 set_false_path -hold -from $resets
+# The core reset synchronizer's output reaches rd_req_ready only through
+# ready_flag & ~rst in each port register (swb_port_reg). Its only clocked
+# transition is the release, and ready_flag, cleared at every edge of the
+# reset, is low on both sides of the releasing edge, so the release never
+# reaches the pins; the assertion comes from core_rst_n through the
+# synchronizer's asynchronous pins and keeps the bound above. The bench
+# checks rd_req_ready low in the cycle after every core reset release
+# (swb_tb, RESET RELEASE). Timed, the path crossed the die from the west
+# edge and missed by 39.8 ps (top-signoff-4).
+set_false_path -from [get_cells u_core_rst_sync.release_out*] -to [get_ports rd_req_ready*]
 
 # SCAN
 # The last two chains hold fab_clk flops, every other chain core_clk flops.
