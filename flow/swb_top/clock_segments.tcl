@@ -382,6 +382,54 @@ proc leaf_delay {net loads count} {
   }
 }
 
+# ENABLE REGISTERS
+# A root gate's enable register hangs on the gate's own clock net, ahead of
+# the gate, so it is clocked as early as the gate: flat-5 read it at 329.7
+# ps against 614.1 to 730.7 ps for the rest, which made the core skew 401.0
+# ps and broke hold on the scan links that start there. Its register only
+# launches the enable a cycle ahead, and the gate's latch takes it at the
+# next edge of its own early clock, so the register goes behind a chain of
+# delay buffers of its own to the same floor as the leaves. The gate's
+# enable path then runs from about the floor to a clock pin one period after
+# the gate's edge, and its hold from the floor to the gate's edge.
+proc enable_walk {floor ceiling step} {
+  set added 0
+  dict for {name pins} $::gate_registers {
+    set by_net [dict create]
+    foreach pin $pins {
+      set net [$pin getNet]
+      if {$net ne "NULL"} {
+        dict lappend by_net [$net getName] $pin
+      }
+    }
+    dict for {net_name loads} $by_net {
+      set arrivals {}
+      foreach pin $loads {
+        lappend arrivals [get_property [get_pins "[[$pin getInst] getName]/CLK"] arrival_max_rise]
+      }
+      set arrivals [lsort -real $arrivals]
+      set count [expr {min(int(floor(($floor - [lindex $arrivals 0]) / $step + 0.5)),
+                           int(floor(($ceiling - [lindex $arrivals end]) / $step)))}]
+      if {$count > 0} {
+        leaf_delay [[ord::get_db_block] findNet $net_name] $loads $count
+        incr added $count
+      }
+    }
+  }
+  return $added
+}
+
+# The enable registers' clock arrivals, for the reports.
+proc enable_arrivals {} {
+  set arrivals {}
+  dict for {name pins} $::gate_registers {
+    foreach pin $pins {
+      lappend arrivals [get_property [get_pins "[[$pin getInst] getName]/CLK"] arrival_max_rise]
+    }
+  }
+  return [lsort -real $arrivals]
+}
+
 proc leaf_delays {} {
   if {![info exists ::leaf_delay_count]} {
     set ::leaf_delay_count 0
@@ -407,6 +455,9 @@ proc leaf_delays {} {
       lassign $segment tap net
       incr added [leaf_walk $net $floor $ceiling $step]
     }
+    set enable_added [enable_walk $floor $ceiling $step]
+    incr added $enable_added
+    utl::info FLW 919 [format "Leaf round %d: %d delay buffers ahead of root gate enable registers" $round $enable_added]
     utl::info FLW 915 [format "Leaf round %d: registers up to %.1f ps, floor %.1f ps, ceiling %.1f ps, %d delay buffers added" \
       $round $top_high $floor $ceiling $added]
     if {$added == 0} {
@@ -436,6 +487,12 @@ proc segment_report {} {
     set all_low [expr {min($all_low, [lindex $arrivals 0])}]
     set all_high [expr {max($all_high, [lindex $arrivals end])}]
     puts $report [format "%-40s %-12s %7d %9.1f %9.1f" $label $node [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+  }
+  set enables [enable_arrivals]
+  if {$enables ne {}} {
+    set all_low [expr {min($all_low, [lindex $enables 0])}]
+    set all_high [expr {max($all_high, [lindex $enables end])}]
+    puts $report [format "%-40s %-12s %7d %9.1f %9.1f" root_gate_enable_registers gates [llength $enables] [lindex $enables 0] [lindex $enables end]]
   }
   puts $report [format "core registers %.1f to %.1f ps, spread %.1f ps (slow, placement parasitics)" $all_low $all_high [expr {$all_high - $all_low}]]
   close $report

@@ -126,6 +126,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/swb_top/post_cts.tcl
 export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_SEGMENT = 80
 export TOP_PARTITION_GATE = ICGx4_ASAP7_75t_R
+# Every other root gate stands in its segment as TOP_SEGMENT_GATE.
+export TOP_SEGMENT_GATE = ICGx4_ASAP7_75t_R
 # Every segment gate, and every group of ungated registers by channel, takes
 # one TOP_TAP_BUFFER on the nearest node. Delay buffers behind it bring the
 # segment's registers to within TOP_TAP_TOLERANCE ps of the middle of the
@@ -140,6 +142,12 @@ export TOP_TAP_TOLERANCE = 15
 # front of them, up to this spread below the top's latest register.
 export TOP_LEAF_SPREAD = 90
 export TOP_GATE_FANOUT = 8
+# The repair after the tree works on placement parasitics, and aims this
+# far inside the slew and capacitance limits (percent) and the setup
+# requirement (ps), for what routing adds.
+export TOP_CTS_SLEW_MARGIN = 20
+export TOP_CTS_CAP_MARGIN = 10
+export TOP_CTS_SETUP_MARGIN = 25
 
 # ROUTING
 # The floorplan stage stores these layer settings in the database, and the
@@ -151,10 +159,14 @@ export TOP_GATE_FANOUT = 8
 # only from 13,380 to 11,671 tracks between the 10th and the 15th, at up to
 # four minutes an iteration, so the route stops after 10.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The stage's repair after the route is skipped in this first pass: in
-# top-grt-21 its setup repair ran 40 minutes on 977 endpoints without
-# moving the worst slack (-287.7 ps), and was stopped.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The stage's repair after the route was skipped while the top missed
+# setup by far: in top-grt-21 its setup repair ran 40 minutes on 977
+# endpoints without moving the worst slack (-287.7 ps), and was stopped.
+# The revised top came out of its tree within 13 ps (top-cts-22) but its
+# routed database missed setup by 132.2 ps and the slew limit on 1,304 pins
+# (top-signoff-4), so the stage repairs again on the global route's
+# parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
 # The kit has no antenna diode cell (GRT-0246), and with overflow left the
 # stage's antenna repair left no global route behind it, so the parasitic
 # estimate after it stopped the stage (EST-0005, top-grt-22).

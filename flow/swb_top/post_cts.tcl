@@ -33,13 +33,34 @@ estimate_parasitics -placement
 
 # In top-cts-6 clock gate enable and test nets reached 560 ps of slew
 # against the limit of 320 ps, and repair_timing does not fix slew.
-repair_design_helper
+# The routed top read 1,304 pins over the slew limit at SS (top-signoff-4
+# on top-final-5), 1,184 of them within 25% of it, where placement
+# parasitics had read them under it, so the repair here aims below the
+# limit by TOP_CTS_SLEW_MARGIN and TOP_CTS_CAP_MARGIN percent. test_mode is
+# held at 0 by case analysis in the flow's mode, which leaves its net
+# without slews, and it reached 0.77 ns: the repair sees it free.
+unset_case_analysis [get_ports test_mode]
+set margins {}
+foreach {flag name} {-slew_margin TOP_CTS_SLEW_MARGIN -cap_margin TOP_CTS_CAP_MARGIN} {
+  lappend margins $flag $::env($name)
+}
+if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
+  lappend margins -match_cell_footprint
+}
+repair_design -verbose {*}$margins
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 # Setup only here: hold waits for the second tap round. Repaired here too,
 # hold took 6,241 delay cells on scan links before the taps were measured
 # again, and setup fell to -309 ps (top-cts-17).
+# The routed top's setup came out worse than the tree's on placement
+# parasitics (-132.2 against -12.6 ps, top-signoff-4), so setup is repaired
+# here to TOP_CTS_SETUP_MARGIN ps.
 estimate_parasitics -placement
+set stage_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_CTS_SETUP_MARGIN)
 repair_timing_helper -setup -max_buffer_percent 30
+set ::env(SETUP_SLACK_MARGIN) $stage_margin
 detailed_placement
 
 # SECOND TAP ROUND

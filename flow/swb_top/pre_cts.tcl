@@ -132,6 +132,24 @@ dict for {index gate} $::trunk_gates {
   }
 }
 
+# SEGMENT GATES
+# Synthesis gives each segment gate the smallest ICG. In flat-5 the gate
+# over the fourth column drove its first tree buffers through 15.9 fF of
+# routed wire at 245 ps of slew and 154 ps of delay, 80 ps more than its
+# neighbour's, and the worst setup path (-132.2 ps) ran between the two
+# segments. The segment gates take TOP_SEGMENT_GATE, as the partition gates
+# take TOP_PARTITION_GATE.
+set segment_master [[ord::get_db] findMaster $::env(TOP_SEGMENT_GATE)]
+if {$segment_master eq "NULL"} {
+  utl::error FLW 932 "No segment gate master $::env(TOP_SEGMENT_GATE)"
+}
+dict for {name gate} $::segment_gates {
+  if {![$gate swapMaster $segment_master]} {
+    utl::error FLW 933 "Cannot make [$gate getName] a $::env(TOP_SEGMENT_GATE)"
+  }
+}
+utl::info FLW 934 "[dict size $::segment_gates] segment gates are $::env(TOP_SEGMENT_GATE)"
+
 # SEGMENT TAPS
 source [file join [file dirname [info script]] clock_taps.tcl]
 
