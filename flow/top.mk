@@ -128,13 +128,28 @@ top-route: top-grt
 # level's SDC under SWB_PART_SDC): hold with delay cells, the scan enable's
 # slow leaves, scan input paths left short, and the nets of the router's
 # markers, which the top's route leaves for want of a marker repair round.
+#
+# On the top that ECO's detailed route works over the whole die: in
+# top-final-4 its first iteration took 21 minutes and found 1,099
+# violations for 87 rerouted nets, and would have taken longer than the
+# route itself. The top therefore takes the flow's own finishing steps
+# (fill, report, GDS) unless TOP_FINAL_ECO=1, and its hold rests on the
+# global route stage's repair, with the router's markers as the route left
+# them.
+TOP_FINAL_ECO ?= 0
+ifeq ($(TOP_FINAL_ECO),1)
+top_final_repair = rm -f $(TOP_RESULTS)/6_1_fill_eco.odb && \
+  $(TOP_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route/final_extract.tcl RUN_LOG_NAME_STEM=6_0_extract && \
+  $(TOP_BACK_ORFS) SWB_PART_SDC=$(CURDIR)/flow/sdc/swb_top.sdc run RUN_SCRIPT=$(CURDIR)/flow/route/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+  mv $(TOP_RESULTS)/6_1_fill_eco.odb $(TOP_RESULTS)/6_1_fill.odb &&
+else
+top_final_repair =
+endif
+
 top-final: top-route
-	$(call top_stage,$(TOP_WORK)/stamps/final,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds,$(TOP_FINAL_INPUTS),$(TOP_BACK_SETTINGS),\
+	$(call top_stage,$(TOP_WORK)/stamps/final,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds,$(TOP_FINAL_INPUTS),$(TOP_BACK_SETTINGS) TOP_FINAL_ECO=$(TOP_FINAL_ECO),\
 	  $(TOP_BACK_ORFS) clean_finish && $(TOP_BACK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
-	  rm -f $(TOP_RESULTS)/6_1_fill_eco.odb && \
-	  $(TOP_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route/final_extract.tcl RUN_LOG_NAME_STEM=6_0_extract && \
-	  $(TOP_BACK_ORFS) SWB_PART_SDC=$(CURDIR)/flow/sdc/swb_top.sdc run RUN_SCRIPT=$(CURDIR)/flow/route/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	  mv $(TOP_RESULTS)/6_1_fill_eco.odb $(TOP_RESULTS)/6_1_fill.odb && \
+	  $(top_final_repair) \
 	  $(TOP_BACK_ORFS) do-6_report && $(TOP_BACK_ORFS) do-gds)
 
 clean-top:
