@@ -96,15 +96,29 @@ set_dont_use $delay_cells
 report_state "After repair, before routing"
 
 # PLACEMENT
-# Every cell that was there before with its master is locked, so only new
-# and resized cells move.
-foreach inst [$block getInsts] {
+# A cell that keeps its function and drive keeps its layout: the kit's
+# threshold flavours share one footprint and one set of pin shapes, so a
+# threshold swap neither moves the cell nor touches its wires.
+proc layout_key {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]
+}
+
+proc same_layout {place_before inst} {
   set name [$inst getName]
-  if {[dict exists $place_before $name] && ![$inst isFixed] &&
-      [lindex [dict get $place_before $name] 4] eq [[$inst getMaster] getName]} {
+  return [expr {[dict exists $place_before $name] &&
+    [layout_key [lindex [dict get $place_before $name] 4]] eq [layout_key [[$inst getMaster] getName]]}]
+}
+
+# Every cell that was there before with its layout is locked, so only new
+# and resized cells move.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] && [same_layout $place_before $inst]} {
     $inst setPlacementStatus LOCKED
+    incr kept
   }
 }
+utl::info FLW 977 "$kept cells keep their place and layout."
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -122,10 +136,12 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  # A pin whose cell moved, or changed drive or function, has new shapes.
   foreach iterm [$net getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    if {![dict exists $place_before $inst_name] ||
-        [lrange [dict get $place_before $inst_name] 0 2] ne [list {*}[[$iterm getInst] getLocation] [[$iterm getInst] getOrient]]} {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {![same_layout $place_before $inst] ||
+        [lrange [dict get $place_before $inst_name] 0 2] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
       set changed 1
     }
   }
