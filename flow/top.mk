@@ -103,7 +103,7 @@ TOP_GRT_INPUTS = $(TOP_WORK)/stamps/cts flow/swb_top/fastroute.tcl flow/swb_top/
   $(TOP_CONFIG)@ROUTING$(comma)REPAIR
 TOP_ROUTE_INPUTS = $(TOP_WORK)/stamps/grt flow/route/clear_markers.tcl '$(TOP_CONFIG)@DETAILED ROUTE'
 TOP_FINAL_INPUTS = $(TOP_WORK)/stamps/route flow/swb_top/pre_final_report.tcl flow/route/final_corners.tcl \
-  flow/route/final_extract.tcl flow/route/final_eco.tcl flow/sdc/swb_top.sdc \
+  flow/route/final_extract.tcl flow/route/final_eco.tcl flow/route/final_vt_swap.tcl flow/sdc/swb_top.sdc \
   $(PART_RESULTS)/6_final.gds \
   $(TOP_CONFIG)@FINISHING
 
@@ -132,10 +132,10 @@ top-route: top-grt
 # On the top that ECO's detailed route works over the whole die: in
 # top-final-4 its first iteration took 21 minutes and found 1,099
 # violations for 87 rerouted nets, and would have taken longer than the
-# route itself. The top therefore takes the flow's own finishing steps
-# (fill, report, GDS) unless TOP_FINAL_ECO=1, and its hold rests on the
-# global route stage's repair, with the router's markers as the route left
-# them.
+# route itself. Unless TOP_FINAL_ECO=1 the top's finishing stage repairs by
+# threshold swaps alone (flow/route/final_vt_swap.tcl), which keep every
+# cell's place and wires, so its hold rests on the global route stage's
+# repair and its markers are as the route left them.
 TOP_FINAL_ECO ?= 0
 ifeq ($(TOP_FINAL_ECO),1)
 top_final_repair = rm -f $(TOP_RESULTS)/6_1_fill_eco.odb && \
@@ -143,7 +143,10 @@ top_final_repair = rm -f $(TOP_RESULTS)/6_1_fill_eco.odb && \
   $(TOP_BACK_ORFS) SWB_PART_SDC=$(CURDIR)/flow/sdc/swb_top.sdc run RUN_SCRIPT=$(CURDIR)/flow/route/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
   mv $(TOP_RESULTS)/6_1_fill_eco.odb $(TOP_RESULTS)/6_1_fill.odb &&
 else
-top_final_repair =
+top_final_repair = rm -f $(TOP_RESULTS)/6_1_fill_vt.odb && \
+  $(TOP_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route/final_extract.tcl RUN_LOG_NAME_STEM=6_0_extract && \
+  $(TOP_BACK_ORFS) SWB_PART_SDC=$(CURDIR)/flow/sdc/swb_top.sdc run RUN_SCRIPT=$(CURDIR)/flow/route/final_vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt_swap && \
+  mv $(TOP_RESULTS)/6_1_fill_vt.odb $(TOP_RESULTS)/6_1_fill.odb &&
 endif
 
 top-final: top-route
