@@ -42,6 +42,23 @@ $(1) do-6_report && $(1) do-gds && \
 for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def; do cp $(2)/$$file $(6)/$$file || exit 1; done
 endef
 
+# $(call eco_level_vt,ORFS,RESULTS,START_DB,START_SDC,SDC,OUT)
+# The same without new cells: the frozen database's cells take faster
+# threshold flavours and banned clock gates their LVT twins
+# (flow/route/final_vt_swap.tcl), which keeps every place and wire, so the
+# level needs no new route.
+define eco_level_vt
+mkdir -p $(2) $(6) $(subst /results/,/logs/,$(2)) $(subst /results/,/objects/,$(2)) $(subst /results/,/reports/,$(2)) && \
+$(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
+  ECO_EXTRACT_DB=$(abspath $(3)) ECO_EXTRACT_SPEF=$(abspath $(6))/frozen_eco_rc.spef && \
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/route/final_vt_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_swap \
+  VT_SWAP_DB=$(abspath $(3)) VT_SWAP_SPEF=$(abspath $(6))/frozen_eco_rc.spef \
+  VT_SWAP_DB_OUT=$(abspath $(2))/6_1_fill.odb SWB_PART_SDC=$(CURDIR)/$(5) && \
+cp $(4) $(2)/6_1_fill.sdc && cp $(4) $(2)/6_final.sdc && \
+$(1) do-6_report && $(1) do-gds && \
+for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def; do cp $(2)/$$file $(6)/$$file || exit 1; done
+endef
+
 ECO_PART_WORK = $(ECO_WORK)/swb_part
 ECO_PART_RESULTS = $(ECO_PART_WORK)/orfs/results/asap7/swb_part/base
 ECO_PART_ORFS = $(MAKE) --no-print-directory -C $(ECO_PART_WORK)/orfs -f $(FLOW_HOME)/Makefile \
@@ -72,14 +89,19 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(ECO_TOP_WORK)/orfs -f $(FLOW_HO
   DONT_USE_CELLS='$(ECO_DONT_USE)' PART_VIEWS=$(abspath $(ECO_ABSTRACT_WORK)) \
   PART_GDS=$(abspath $(ECO_PART_WORK)/6_final.gds) $(ECO_KIT_ARGS) \
   ECO_ROUTE_ITERATIONS=$(ECO_TOP_ROUTE_ITERATIONS)
+# The top's ECO repairs by threshold swaps unless ECO_TOP_REPAIR=place: the
+# placing repair of eco/eco_repair.tcl added 746 buffers to top-final-5, and
+# its detailed route, which covers the whole die, left 664 violations where
+# the frozen route had left 73 (eco-top-4).
+ECO_TOP_REPAIR ?= vt_swap
 ECO_TOP_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(KIT_FILES) $(ECO_ABSTRACT_VIEWS) \
-  $(ECO_PART_WORK)/6_final.gds eco/eco_extract.tcl eco/eco_repair.tcl flow/sdc/swb_top.sdc \
+  $(ECO_PART_WORK)/6_final.gds eco/eco_extract.tcl eco/eco_repair.tcl flow/route/final_vt_swap.tcl flow/sdc/swb_top.sdc \
   flow/swb_top/pre_final_report.tcl flow/route/final_corners.tcl $(TOP_CONFIG)@FINISHING$(comma)REPAIR
 
 eco-top: eco-part-abstract
 	@mkdir -p $(ECO_TOP_WORK)/orfs
-	$(call top_stage,$(ECO_WORK)/stamps/top,$(ECO_TOP_WORK)/6_final.odb $(ECO_TOP_WORK)/6_final.gds,$(ECO_TOP_INPUTS),$(ECO_DONT_USE) $(ECO_TOP_ROUTE_ITERATIONS),\
-	  $(call eco_level,$(ECO_TOP_ORFS),$(ECO_TOP_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.sdc,flow/sdc/swb_top.sdc,$(ECO_TOP_WORK)))
+	$(call top_stage,$(ECO_WORK)/stamps/top,$(ECO_TOP_WORK)/6_final.odb $(ECO_TOP_WORK)/6_final.gds,$(ECO_TOP_INPUTS),$(ECO_DONT_USE) $(ECO_TOP_ROUTE_ITERATIONS) $(ECO_TOP_REPAIR),\
+	  $(call $(if $(filter place,$(ECO_TOP_REPAIR)),eco_level,eco_level_vt),$(ECO_TOP_ORFS),$(ECO_TOP_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.sdc,flow/sdc/swb_top.sdc,$(ECO_TOP_WORK)))
 
 # CHANGES AGAINST THE FROZEN DATABASES
 ECO_CHANGES = $(OPENROAD) -no_init -exit -python scripts/eco_changes.py \

@@ -12,7 +12,8 @@
 # - a round's swaps on any path that then misses hold are taken back.
 # Clock gates and the kit's banned xp33 inverters never change, nor does a
 # dont_touch cell (the hand-built trunk and taps). The stage reads the
-# extracted SPEF of the same database (flow/route/final_extract.tcl).
+# extracted SPEF of the same database (flow/route/final_extract.tcl, or the
+# kit update's extraction in the ECO).
 
 # LIBRARIES
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -115,6 +116,28 @@ proc path_insts {path} {
     }
   }
   return $insts
+}
+
+# BANNED CELLS
+# For the kit update ECO (ECO_BANNED names the release's banned cells): an
+# SLVT clock gate becomes its LVT twin, which has the same layout. A banned
+# xp33 inverter would need INVx1, another footprint, and so the placing ECO
+# (eco/eco_repair.tcl): the stage stops on one.
+set banned_swaps 0
+if {[info exists ::env(ECO_BANNED)]} {
+  set banned [split [string trim [read [open $::env(ECO_BANNED)]]] "\n"]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $banned} {
+      continue
+    }
+    if {![regexp {^(ICG\w+)_ASAP7_75t_SL$} $master -> cell]} {
+      utl::error FLW 937 "Banned [$inst getName] ($master) has no twin of the same layout."
+    }
+    replace_cell [$inst getName] ${cell}_ASAP7_75t_L
+    incr banned_swaps
+  }
+  utl::info FLW 938 "Swapped $banned_swaps banned instances for their LVT twins."
 }
 
 lassign [state "Routed database"] setup_start hold_start
