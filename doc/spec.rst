@@ -1185,7 +1185,13 @@ A root gate's clock pin is early against the registers it serves by their
 tree below it, 216 to 287 ps for a partition from its pin to its registers
 on placement parasitics (top-cts-15). No gate enable therefore comes from an
 input port or a long wire. Each root gate's enable is a register beside the
-gate, clocked from the same tap as the gate. An enable register that takes a
+gate, clocked from the same tap as the gate, behind a chain of delay buffers
+of its own that brings its clock to the floor of the top's register window,
+so that it is not a core register hundreds of picoseconds earlier than the
+rest (flat-5 read 329.7 ps for them on the trunk against 614.1 ps and up for
+every other register). Its path to the gate then runs from about that floor
+to the gate's clock pin one period after the gate's edge, and its hold from
+the floor to the gate's own edge. An enable register that takes a
 term at edge k lets its gate pass edge k + 1, and every later edge while the
 term stays. A term must therefore be known a cycle before the first edge
 that its unit needs, and a register that must capture at the edge that
@@ -1437,7 +1443,9 @@ The flow builds the trunk and the taps ahead of the tree builder, each
 buffer on the free legal site nearest its planned point, placed FIXED. The
 partition gates are ``ICGx4`` cells of the same threshold in place of the
 RTL's ``ICGx1``, which gave a partition's clock pin about 150 ps of slew at
-SS. The ungated top registers are grouped by channel and by the node that
+SS, and so are the segment gates: the column 4 gate's ``ICGx1`` drove its
+routed first branch at 245 ps of slew and 154 ps of delay in the first
+routed top, 80 ps more than its neighbour's. The ungated top registers are grouped by channel and by the node that
 serves the channel, and each group takes a tap and a segment buffer at its
 centre in place of a gate. The tree builder gets only the segments' nets
 and the nets behind any further clock gate. The trunk takes the default

@@ -1038,6 +1038,176 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_revision_2.rst`
+   * - bench-rr-1
+     - swb_top RTL with the reset release check (5bc705a)
+     - bench: 16 of 16; the same check fails at edge 3 on a copy whose ready flag is not cleared by the reset
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_revision_3.rst`
+   * - top-grt-33
+     - swb_top (a61cb62's flow, SDC before 5bc705a; placement of top-grt-32)
+     - tree (top-cts-23: enable registers 619.0-635.9 ps, core registers 599.7-702.6 ps) and global route with its own repair
+     - +0.8 (after the stage's repair; -37.5 after the tree)
+     - --
+     - +15.0 (1,514 delay cells)
+     - 1,760 (M7 923)
+     - --
+     - 50,169 top cells (synthesis)
+     - `swb_top_revision_3.rst`
+   * - top-route-6
+     - swb_top (top-grt-33, 8 threads)
+     - detailed route to iteration 12, 1 h 36 min, peak 17.1 GB
+     - --
+     - --
+     - --
+     - 1,760 (global route)
+     - 73 violations
+     - --
+     - `swb_top_revision_3.rst`
+   * - top-final-6
+     - swb_top (top-route-6, c2f1e86: the flow's plain finishing steps)
+     - finished, GDS
+     - -10.3 (sign-off, SS)
+     - -28.7 (flat)
+     - +6.8 (FF)
+     - --
+     - 73
+     - 58,344 top cells placed, 9,657 um2
+     - `swb_top_revision_3.rst`
+   * - top-signoff-6
+     - swb_top (top-final-6)
+     - sign-off without drc, bench, gatesim, equiv, rtl (--only): SIGNOFF FAIL (goals: bench figures left out), open routing, lvs, slack, clocks, electrical; grid and ir pass (1.87%)
+     - -10.3
+     - -37.5 ps over 4 endpoints
+     - +6.8 (FF), +25.8 (SS)
+     - --
+     - 73 router violations, 2 LVS shorts; 152 slew pins
+     - 9,657 um2
+     - `swb_top_revision_3.rst`
+   * - top-signoff-7
+     - swb_top (top-final-6)
+     - sign-off of drc, gatesim, equiv, rtl (--only): equiv, gatesim (24 of 24), rtl pass; drc passes on 339 of 1,692 windows (74 min); fails only on the stale pending row
+     - --
+     - --
+     - --
+     - --
+     - 0 DRC markers in the sampled windows
+     - --
+     - `swb_top_revision_3.rst`
+   * - flat-6
+     - swb_top flat (top-final-6), eight copies of part-final-6
+     - flat timing; skew 117.9 ps (SS), 83.0 ps (FF)
+     - -10.3
+     - -28.7
+     - -11.2
+     - --
+     - --
+     - --
+     - `swb_top_revision_3.rst`
+   * - scan-top-5
+     - swb_top (top-final-6 with part-final-6)
+     - scan shift of the routed netlists: 218 chains, 88,673 flops, 34,715 bits matched
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_revision_3.rst`
+   * - top-final-7
+     - swb_top (top-route-6, 0cc715a's finishing stage by hand: threshold swaps)
+     - finished, GDS; 227 cells swapped
+     - +10.2 (flow)
+     - --
+     - -6.1 (flow, one SPEF)
+     - --
+     - 73
+     - 58,344 top cells placed
+     - `swb_top_revision_3.rst`
+   * - top-signoff-8
+     - swb_top (top-final-7)
+     - sign-off without drc, bench, gatesim, equiv, rtl (--only): SIGNOFF FAIL (goals), open routing, lvs, slack, clocks, electrical; ir passes (1.87%)
+     - -8.8 (one input path)
+     - -8.8
+     - +6.8 (FF), +20.6 (SS)
+     - --
+     - 73 router violations, 2 LVS shorts; 16 slew pins
+     - 9,657 um2
+     - `swb_top_revision_3.rst`
+   * - flat-7
+     - swb_top flat (top-final-7), eight copies of part-final-6
+     - flat timing; skew 117.9 ps (SS), 83.0 ps (FF)
+     - +10.2
+     - 0
+     - -11.2
+     - --
+     - --
+     - --
+     - `swb_top_revision_3.rst`
+   * - checks-8
+     - swb_top (top-final-7) and part-final-6
+     - make checks: SLVT (top 4.82%), floorplan, channels, scan pass; idle power 6.34% of full load
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_revision_3.rst`
+   * - scan-top-6
+     - swb_top (top-final-7 with part-final-6)
+     - scan shift of the routed netlists: 218 chains pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_revision_3.rst`
+   * - eco-top-4
+     - swb_top ECO (70e0c8e, placing repair on top-final-5)
+     - ECO database and GDS; 746 buffers, 1,292 nets rerouted, whole-die detailed route with one DRT-1231 retry
+     - +0.4 (flow, before routing)
+     - --
+     - +14.4 (flow, before routing)
+     - --
+     - 664 router violations
+     - 1,390 cells changed (2.451%)
+     - `kit_update_eco_3.rst`
+   * - eco-top-signoff-1
+     - swb_top_eco (eco-top-4)
+     - sign-off without drc, bench, gatesim, equiv, rtl: SIGNOFF FAIL (power and ir could not read the partition's ECO report in that build)
+     - -226.6
+     - --
+     - --
+     - --
+     - 2 LVS shorts; 209 slew pins
+     - --
+     - `kit_update_eco_3.rst`
+   * - eco-top-5
+     - swb_top ECO (5c23e38, threshold swaps on top-final-7)
+     - ECO database and GDS, no route; 488 swaps, 0 banned
+     - +10.7 (flow; -38.4 before)
+     - --
+     - -3.8 (flow, one SPEF)
+     - --
+     - 73 (frozen wires)
+     - 488 cells resized in place (0.836%)
+     - `kit_update_eco_3.rst`
+   * - eco-top-signoff-2
+     - swb_top_eco (eco-top-5)
+     - sign-off without drc, bench, gatesim, equiv, rtl: SIGNOFF FAIL (macros: partition LEF against the top's abstract; goals); frozen passes; ir 1.90%
+     - -6.4 (7 endpoints)
+     - -36.9
+     - +5.3 (FF)
+     - --
+     - 73 router violations, 2 LVS shorts; 79 slew pins
+     - --
+     - `kit_update_eco_3.rst`
    * - top-route-3
      - swb_top (0ea4ee0, 12 threads)
      - detailed route to iteration 12, 2 h 36 min

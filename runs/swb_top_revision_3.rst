@@ -1,8 +1,9 @@
 Revised top, second route: enable registers, segment gates, repair margins and threshold swaps
 =============================================================================================
 
-Runs: ``top-cts-23`` and ``top-grt-33`` (tree and global route, commit
-``eb6021d``'s flow on the placement of ``top-grt-32``), ``top-route-6``
+Runs: ``top-cts-23`` and ``top-grt-33`` (tree and global route, the flow of
+commit ``a61cb62`` with the SDC as it was before ``5bc705a``, on the
+placement of ``top-grt-32``), ``top-route-6``
 (detailed route, 8 threads), ``top-final-6`` (the flow's plain finishing
 steps), ``top-final-7`` (the finishing stage of commit ``0cc715a``:
 threshold swaps on the routed database, run by hand in a copy of the work
@@ -140,7 +141,7 @@ Sign-off (top-signoff-6 on top-final-6, top-signoff-8 on top-final-7)
 placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,
 slack,clocks,electrical,sdc,constrained,exceptions,goals`` at 6 cores, 19
 minutes each, from a checkout of commit ``c2f1e86`` (top-final-6) and
-``0cc715a`` (top-final-7). Both say ``SIGNOFF FAIL``: goals failed because
+``0cc715a`` (top-final-7) with their build pointing at the runs' results. Both say ``SIGNOFF FAIL``: goals failed because
 the bench's figures were left out of these runs (the bench passes in CI);
 routing, lvs, slack, clocks and electrical are open on their pending rows.
 Every other check passed, grid and ir included.
@@ -196,3 +197,51 @@ record data segments: the enable registers no longer set it. Flat hold
 misses by 11.2 ps from ``scan_in[45]`` into partition 1's chain, where
 sign-off reads the partition's timing view and +6.8 ps: the view's hold at
 that pin is 18 ps kinder than the flat netlist's.
+
+DRC (top-signoff-7 on top-final-6)
+----------------------------------
+
+``signoff run signoff/swb_top.toml --only drc,gatesim,equiv,rtl`` took 74
+minutes for its DRC::
+
+   FAIL  drc          3 of 4 items passed, 4413 s
+           fail pending/*: nothing fails under the pending row swb_top:drc: remove the row
+           note: the deck ran on 339 of the die's 1692 windows; --seed draws others
+           note: 279544 markers lie in 21 rules that stock blocks break too, and are not judged
+
+The GDS holds every wire, via and pin of the database and the same cells,
+and the deck's 258 judged rules find nothing in the sampled windows, the top
+grid's V6 arrays included (41,401 V6 spacing faults on top-final-2 before
+their cut pitch). The stale pending row is removed. The other 1,353 windows
+and top-final-7's GDS, which differs in 227 cells' threshold flavours, were
+not run.
+
+Project checks and scan (checks-8, scan-top-5, scan-top-6)
+----------------------------------------------------------
+
+``make checks`` on top-final-7 and part-final-6 (all pass): SLVT share top
+4.82% of logic cells, partition 4.76%, whole design 4.77% (limit 28%);
+partition utilization 54.1% and aspect 1.586; channels 11.664 to 11.880 um;
+218 top chains, 11,377 scan flops, longest 465; idle power::
+
+   PASS  idle share: 6.34% of full load (6.369 of 100.430 mW), standard cells of swb_top and 8 x swb_part, SRAMs excluded, typical corner; limit 15%
+
+The top has 161 clock gates: the 27 root gates (ICGx4) and 134 that
+synthesis made (ICGx1). ``make scan-top`` shifts every chain of the routed
+netlists of top-final-6 and of top-final-7 (218 chains, 88,673 flops, 34,715
+bits matched over 565 edges).
+
+What is still open on the top
+-----------------------------
+
+- Routing and LVS: the 73 violations of both routes (above) and the 2 LVS
+  shorts among them. The M3 shorts sit where the top grid's M2-to-M7 via
+  stacks under each M7 strap cross every rail of the outer channels; the
+  M6 shorts where top wires cross the north row's M6 supply shapes. Neither
+  thinning the channels' stacks nor keeping top M6 off those shapes has been
+  tried. Global route overflow 1,760 tracks.
+- Setup -8.8 ps on one input path and 16 slew pins at SS (top-signoff-8),
+  clock slew 62.2 ps on one pin at TT.
+- Flat skew 117.9 ps at SS within the crossbar's record data segments, and
+  flat hold -11.2 ps at FF on a scan input into a partition, which sign-off
+  reads through the partition's view as +6.8 ps.
