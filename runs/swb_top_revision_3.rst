@@ -144,7 +144,10 @@ minutes each, from a checkout of commit ``c2f1e86`` (top-final-6) and
 ``0cc715a`` (top-final-7) with their build pointing at the runs' results. Both say ``SIGNOFF FAIL``: goals failed because
 the bench's figures were left out of these runs (the bench passes in CI);
 routing, lvs, slack, clocks and electrical are open on their pending rows.
-Every other check passed, grid and ir included.
+Every other check passed, grid and ir included. The power figure is of the
+top's own cells on the bench's workload at TT: this configuration reads no
+sign-off report of the partition, so the partitions count only what their
+timing views state (sign-off's own note).
 
 =============================  =====================  =====================  =====================
 Figure                         top-signoff-4          top-signoff-6          top-signoff-8
@@ -167,7 +170,7 @@ Router violations              73                     73                     73
 LVS shorts                     2                      2                      2
 IR drop, VDD / VSS             1.90 / 1.41%           1.87 / 1.58%           1.87%
                                (mended database)
-Top power                      22.49 mW               24.32 mW               24.33 mW
+Power of the top's own cells   22.49 mW               24.32 mW               24.33 mW
 Placed top cells               56,705                 58,344                 58,344
 =============================  =====================  =====================  =====================
 
