@@ -16,7 +16,15 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5
 add_pdn_connect -grid top -layers {M1 M2}
 # Its V6 arrays take the same cut pitch as the partition grid's below: the
 # default arrays left 41,401 V6 spacing faults in sign-off (top-signoff-2).
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# Each stack from a rail to a strap is at most two cuts wide. Full-width
+# stacks put an M3 to M6 pad as wide as the M7 strap (0.544 um, 15 M3
+# tracks) on every rail under every strap, and in the outer channels over the
+# fourth column and the east strip, where the crossbar's vertical wires run,
+# the routes of top-route-5 and top-route-6 ended with 31 M3 shorts and 11 M3
+# spacing faults against those pads. A rail carries the current of one row
+# of cells between two straps (about 5.4 um of row), which two cuts a layer
+# carry.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 # The default V8 arrays break the deck's cut spacing, so the cut pitch is set.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -199,6 +199,14 @@ PART_GDS ?= $(PROJECT_DIR)/build/flow/swb_part/results/asap7/swb_part/base/6_fin
 export ADDITIONAL_GDS = $(PART_GDS)
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/swb_top/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/route/final_corners.tcl
+# The finishing stage's threshold swaps (flow/route/final_vt_swap.tcl) read
+# the flow's own extraction, one SPEF for both corners. On top-final-7 that
+# read the worst input path at +10.2 ps where sign-off read -8.8 ps
+# (top-signoff-8), and left 9 nets over the slew limit where sign-off counted
+# 16 pins at SS, so the swaps aim 30 ps inside setup and at 80% of the slew
+# limit (10 ps and 90% in top-final-7).
+export VT_SWAP_SETUP_MARGIN = 30
+export VT_SWAP_SLEW_PCT = 80
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15
