@@ -1,11 +1,27 @@
 name,figure,value
 swb_part,bench_cycles,1966
-swb_part,bench_first_record_cycles,10
-swb_part,bench_idle_end_ns,2647.04
-swb_part,bench_idle_start_ns,423.037
+swb_part,bench_first_record_cycles,11
+swb_part,bench_first_record_cycles_part0,11
+swb_part,bench_first_record_cycles_part1,11
+swb_part,bench_first_record_cycles_part2,11
+swb_part,bench_first_record_cycles_part3,11
+swb_part,bench_first_record_cycles_part4,11
+swb_part,bench_first_record_cycles_part5,11
+swb_part,bench_first_record_cycles_part6,11
+swb_part,bench_first_record_cycles_part7,11
+swb_part,bench_idle_end_ns,2650.37
+swb_part,bench_idle_start_ns,426.373
 swb_part,bench_in_rate_pct,100
 swb_part,bench_out_rate_pct,100
 swb_part,bench_raster_out_rate_pct,92.02
+swb_part,bench_wake_first_record_cycles_part0,11
+swb_part,bench_wake_first_record_cycles_part1,11
+swb_part,bench_wake_first_record_cycles_part2,11
+swb_part,bench_wake_first_record_cycles_part3,11
+swb_part,bench_wake_first_record_cycles_part4,11
+swb_part,bench_wake_first_record_cycles_part5,11
+swb_part,bench_wake_first_record_cycles_part6,11
+swb_part,bench_wake_first_record_cycles_part7,11
 swb_part,cell_area_um2,6618.43
 swb_part,core_area_um2,15443.7
 swb_part,die_area_um2,16000.1
@@ -13,7 +29,7 @@ swb_part,excepted_endpoints,0
 swb_part,exceptions,2
 swb_part,hold_slack_ns,0.005734
 swb_part,period_ns,1.111
-swb_part,power_mw,31.1757
+swb_part,power_mw,31.1828
 swb_part,setup_slack_ns,0.055218
 swb_part,synth_cells,38592
 swb_part,timed_endpoints,39566

@@ -1,0 +1,92 @@
+Revised top, third route: partition rows on the M6 tracks and narrow rail stacks
+================================================================================
+
+The machine that held every database of the earlier runs was replaced, so
+this record starts from an empty build folder: the partition was rebuilt
+from committed files (``part-final-7``), signed off again, and the top was
+built on its views with the changes below.
+
+Partition rebuilt (part-final-7, part-signoff-6)
+------------------------------------------------
+
+``make part-final NUM_CORES=12`` at commit ``5f11d45`` into an empty build
+folder, 1 h 15 min from synthesis to GDS (detailed route 41 min 53 s). The
+partition's RTL and flow are those of part-final-6 (flow of ``f63b83a``;
+``rtl/swb_pkg.sv`` has changed since only in top parameters), which ran at
+six threads. The tree and repair steps gave the same counts as part-final-6
+(1,071 hold buffers after the tree, 184 at the global route, 44 hold buffers
+and 5 scan enable buffers in the finishing ECO), and the router ended at 0 violations. The flow's final
+report reads setup +64.65 ps and hold +5.03 ps (part-final-6's record gives
++54.7 ps and +5.7 ps).
+
+``signoff run signoff/swb_part.toml --record -j 3`` on it (part-signoff-6,
+beside the top's flow): ``SIGNOFF PASS swb_part: 28 passed``. Its figures
+are those of part-signoff-5 to the last digit (setup +55.2 ps at SS, hold
++5.7 ps at FF and +23.8 ps at SS, skew 44.4 ps, clock slew 35.7 ps, 39,316
+cells, 6,618.43 um2 of cells, IR drop 0.366%, 0 router violations, mutants
+100% and 90%, lines 99.37% and branches 98.80%), except power, 31.1828 mW
+against 31.1757 mW.
+
+Causes taken from the second route (runs/swb_top_revision_3.rst)
+-----------------------------------------------------------------
+
+- 30 of top-route-6's 73 violations were M6 shorts where top wires cross the
+  north row and meet the partitions' M6 shapes. The top routes M6 over the
+  partitions in the tracks that the partitions' own M6 wiring leaves free
+  (the view obstructs M1 to M5 only). The rows stood on the 0.27 um row grid,
+  which does not step in M6 pitches (0.064 um): by the floorplan's
+  arithmetic the north row's M6 tracks fell 20 nm off the top's and the south
+  row's 12 nm, so each partition wire took two top tracks and left gaps the
+  router could not use.
+- 31 M3 shorts and 11 M3 spacings lay in the outer channels over the fourth
+  column and the east strip, against the grid's stacks from the M2 rails to
+  the M7 straps. pdngen made each stack seven cuts wide, nearly the strap's
+  width, so every rail under every strap carried an M3 pad of 0.496 um
+  across 14 M3 tracks, and an M5 pad of 0.514 um across 11 M5 tracks (read
+  from the database of grtprobe-fp2, below).
+
+Changes (commit ``9500011``)
+----------------------------
+
+- ``flow/floorplan/swb_top_partitions.tcl``: each row sits at the position
+  nearest to the old one where its partitions' M6 tracks coincide with the
+  top's: the north row (R0) at 183.04 um, the south row (MX) at 11.868 um.
+  The channels are 11.868 (south), 11.872 (spine) and 11.900 um (north),
+  under the 12 um limit; FLW-0943 now checks the M6 alignment.
+- ``flow/floorplan/swb_top_pdn.tcl``: ``add_pdn_connect -layers {M2 M7}``
+  with ``-max_columns 2``: the stacks are two cuts wide. The floorplans'
+  stack vias, counted in the databases of the two probes below::
+
+     count   two cuts (grtprobe-fp)          seven cuts (grtprobe-fp2)
+     10747   VIA23_1_2  0.106 x 0.028 um     VIA23_1_7  0.496 x 0.028 um
+     10747   VIA34_1_2  0.118 x 0.034 um     VIA34_1_7  0.508 x 0.034 um
+     10747   VIA45_1_2  0.124 x 0.046 um     VIA45_1_7  0.514 x 0.046 um
+     10747   via5_6 1x1 0.046 x 0.054 um     via5_6 1x1 0.046 x 0.054 um
+     10747   via6_7_1_2 0.544 x 0.054 um     via6_7_1_7 0.544 x 0.054 um
+
+- ``flow/swb_top/config.mk``: the finishing stage's threshold swaps aim 30 ps
+  inside setup and at 80% of the slew limit (10 ps and 90% before), since
+  the flow's extraction read the worst input path of top-final-7 19 ps kinder
+  than sign-off did.
+
+Probe at placement (grtprobe-fp, grtprobe-fp2)
+----------------------------------------------
+
+Two scratch tops from the same partition views (written from the rebuilt
+partition's tree database, 4_cts, whose M6 is obstructed, since it is not
+routed), the same rows on the M6 tracks, placed by the flow at two threads,
+then globally routed without timing by the top's layer settings
+(``global_route -congestion_iterations 10 -allow_congestion``). Only the
+stacks differ::
+
+                 full-width stacks (grtprobe-fp2)   two-cut stacks (grtprobe-fp)
+   M3 resource        940,842   overflow 636           1,016,861   overflow 495
+   M4 resource        939,001   overflow 1,064           938,881   overflow 978
+   M5 resource        843,582   overflow 171             902,909   overflow 103
+   Total overflow     3,601                            3,233
+
+The overflow is where it was in top-grt-33, at the north and south ends of
+gap 3 (x 346 to 352 um). A first pair of probes with views written from the
+partition's floorplan database stopped in the placer's timing-driven
+buffering (RSZ-2008, ``wire step options empty`` on an input buffer) with
+either stack, and was dropped.
