@@ -584,7 +584,9 @@ channels. The partition's view therefore obstructs M1 to M5 over its whole
 outline but gives M6 only as the routed partition's own shapes, its supply
 straps and signal wires. The finished partition that part-signoff-4 signed
 off leaves 1,179 of its 2,489 M6 tracks (47%) free from edge to edge, and the
-top routes horizontal wires over the partitions in them. A partition change that adds M6 wires then needs a new
+top routes horizontal wires over the partitions in them, which is why each
+row of partitions sits on the top's M6 track grid (section Floorplan, the
+outline table): off it, each partition wire takes two top tracks. A partition change that adds M6 wires then needs a new
 view and the top's routes over it checked again; the flat DRC of the top's GDS
 covers both levels' shapes together.
 
@@ -692,7 +694,12 @@ Spine window, across      M7     371     331         248         72      0
 
 The grid's M2 to M7 via stacks stand under every M7 strap on every rail, so
 along a channel they take 69 of the 247 M4 tracks and 87 of the 185 M6
-tracks, and the M7 straps take 20 of the 185 M7 tracks of a gap.
+tracks, and the M7 straps take 20 of the 185 M7 tracks of a gap. The table
+counts the stacks as the floorplans up to top-final-7 drew them, seven cuts
+wide (M3 to M5 pads of about 0.5 um). Since the third route of the revised
+top each stack is two cuts wide (pads of 0.106 to 0.124 um), which gives the
+global router 8% more M3 and 7% more M5 capacity over the die; the budget
+table has not been computed again for it.
 
 Demand by net group at each region's busiest cut, current placement
 (top-final-3), against the supply after adjustment:
@@ -1548,7 +1555,13 @@ swb_top     460.728 x 354.240    x 1.08 to 459.648, y 1.08 to 353.160
 The partition is larger than the plan's 88 um by 141 um because it holds
 about 9,700 flops where the plan counted 5,200; its aspect is 1.586 to 1.
 The top's die follows from the partition's outline and channels of at most
-12 um (columns in whole sites and M5 tracks, rows in whole rows).
+12 um (columns in whole sites and M5 tracks). Each row of partitions sits
+where its partitions' M6 tracks fall on the top's: the north row (R0) a
+whole number of M6 pitches (0.064 um) from the die's origin, at y 183.04 um,
+and the south row (MX), whose tracks run downward from its top edge, at
+y 11.868 um. These are the M6 positions nearest to where whole rows of
+0.27 um would put them, and leave channels of 11.868 (south), 11.872
+(spine) and 11.900 um (north).
 
 Budgets
 -------

@@ -1208,6 +1208,66 @@ standard-cell and macro area of the level.
      - 73 router violations, 2 LVS shorts; 79 slew pins
      - --
      - `kit_update_eco_3.rst`
+   * - part-final-7
+     - swb_part (5f11d45, empty build folder, 12 threads)
+     - synthesis to GDS, 1 h 15 min
+     - +64.65 (flow)
+     - 0
+     - +5.03 (flow)
+     - 0
+     - 0 router violations
+     - 39,316 cells
+     - `swb_top_revision_4.rst`
+   * - part-signoff-6
+     - swb_part (part-final-7)
+     - SIGNOFF PASS, 28 checks passed; figures as part-signoff-5 but power 31.1828 mW
+     - +55.2
+     - --
+     - +5.7 (FF), +23.8 (SS)
+     - --
+     - 0
+     - 6,618 (cells); 54.1%
+     - `swb_top_revision_4.rst`
+   * - grtprobe-fp2
+     - swb_top scratch (rows on M6 tracks, seven-cut rail stacks, partition tree views)
+     - placement, then global route without timing
+     - --
+     - --
+     - --
+     - 3,601
+     - --
+     - --
+     - `swb_top_revision_4.rst`
+   * - grtprobe-fp
+     - swb_top scratch (as grtprobe-fp2, two-cut rail stacks)
+     - placement, then global route without timing
+     - --
+     - --
+     - --
+     - 3,233
+     - --
+     - --
+     - `swb_top_revision_4.rst`
+   * - top-cts-24
+     - swb_top (9500011, part-final-7 views, 12 threads)
+     - synthesis to clock tree
+     - -78.96 (flow)
+     - --
+     - +14.95 (flow)
+     - --
+     - --
+     - core registers 614.0 to 708.8 ps
+     - `swb_top_revision_4.rst`
+   * - top-grt-34
+     - swb_top (top-cts-24)
+     - global route and its repair
+     - -24.3 (4 endpoints; -98.5 before repair)
+     - -74.7
+     - +15.0 (250 hold buffers)
+     - 1,661 (M7 818, M6 390, M4 217, M2 171)
+     - --
+     - --
+     - `swb_top_revision_4.rst`
    * - top-route-3
      - swb_top (0ea4ee0, 12 threads)
      - detailed route to iteration 12, 2 h 36 min
@@ -1471,6 +1531,12 @@ every port, raster 92.02; mutants 27 of 30 and 18 of 20 (survivors:
 copy, and the lane's corner register enable); 99.67% of lines and 99.27% of
 branches. With 12 outstanding requests a port the rows test reached 98.11%
 (a request holds its place 13 cycles), which set the limit at 13.
+
+``ci-10``: ``.ci/run`` in a clean clone of commit 3af387c with an empty
+HOME (8 passed, 0 failed, about 32 minutes, beside the top's global route):
+lock, design, bench, coverage and mutants, the partition's placement and
+flow logs, its placed database, floorplan targets and scan chains, and both
+early sign-offs.
 
 ``ci-7``: ``.ci/run`` in a clean clone of commit 44e3ac2 with an empty HOME
 (8 passed, 0 failed, about 40 minutes): mutants 29 of 30 and 20 of 20 after

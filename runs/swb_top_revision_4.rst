@@ -90,3 +90,44 @@ gap 3 (x 346 to 352 um). A first pair of probes with views written from the
 partition's floorplan database stopped in the placer's timing-driven
 buffering (RSZ-2008, ``wire step options empty`` on an input buffer) with
 either stack, and was dropped.
+
+Tree and global route (top-cts-24, top-grt-34)
+----------------------------------------------
+
+``make top-grt NUM_CORES=12`` at commit ``9500011`` on the views of
+part-final-7, from synthesis (45 minutes in all). The tree stage's log::
+
+   [INFO FLW-0989] Tap round 1: partition pins 380.2 to 382.5 ps, their registers 616.4 to 680.0 ps, target 648.2 ps, 195 delay buffers added
+   [INFO FLW-0919] Leaf round 1: 297 delay buffers ahead of root gate enable registers
+   [INFO RSZ-0038] Inserted 1494 buffers in 538 nets.
+   [INFO RSZ-0046] Found 1639 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   [INFO FLW-0991] core_clk registers 614.0 to 708.8 ps, spread 94.8 ps, by segment in 4_cts_segments.txt
+   worst slack max -78.96
+   worst slack min 14.95
+
+The segment report's widest spreads are inside the crossbar's record data
+segments over the third column (``u_xbar_u_gate_0_col3`` 622.2 to 702.5 ps,
+``u_xbar_u_gate_1_col3`` 625.3 to 708.8 ps, 804 sinks each), as in top-cts-23;
+every other segment lies within 626 to 690 ps. The global route::
+
+   M2              610319        214346           35.12%             3 /  0 / 171
+   M3             1016861        335582           33.00%             0 /  4 / 26
+   M4              938881        270889           28.85%             6 /  1 / 217
+   M5              902909        219783           24.34%             1 /  4 / 39
+   M6             1386171        144988           10.46%             3 /  1 / 390
+   M7             2061302         54422            2.64%             0 /  6 / 818
+   Total          6916443       1240010           17.93%            13 / 16 / 1661
+
+against 1,760 tracks in top-grt-33 (M7 923, M6 361, M4 214, M2 197). The
+stage's repair took setup from -98.5 to -24.3 ps (4 endpoints left, the
+band map's ``swath_binned`` register; endpoint TNS -21.6 to -0.07 ns) and
+inserted 250 hold buffers for +15.0 ps. The overflow stays at the north and
+south ends of gap 3 (``swb_top_grt_34.png``: horizontal layers left,
+vertical right), where three placements did not clear it
+(runs/swb_top_revision_1.rst). With setup 2.2% of the period short on 4
+endpoints, the detailed route was started.
+
+.. image:: swb_top_place_34.png
+
+.. image:: swb_top_grt_34.png
