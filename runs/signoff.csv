@@ -35,12 +35,28 @@ swb_part,synth_cells,38592
 swb_part,timed_endpoints,39566
 swb_part,wire_length_um,248656
 swb_part_eco,bench_cycles,1966
-swb_part_eco,bench_first_record_cycles,10
-swb_part_eco,bench_idle_end_ns,2647.04
-swb_part_eco,bench_idle_start_ns,423.037
+swb_part_eco,bench_first_record_cycles,11
+swb_part_eco,bench_first_record_cycles_part0,11
+swb_part_eco,bench_first_record_cycles_part1,11
+swb_part_eco,bench_first_record_cycles_part2,11
+swb_part_eco,bench_first_record_cycles_part3,11
+swb_part_eco,bench_first_record_cycles_part4,11
+swb_part_eco,bench_first_record_cycles_part5,11
+swb_part_eco,bench_first_record_cycles_part6,11
+swb_part_eco,bench_first_record_cycles_part7,11
+swb_part_eco,bench_idle_end_ns,2650.37
+swb_part_eco,bench_idle_start_ns,426.373
 swb_part_eco,bench_in_rate_pct,100
 swb_part_eco,bench_out_rate_pct,100
 swb_part_eco,bench_raster_out_rate_pct,92.02
+swb_part_eco,bench_wake_first_record_cycles_part0,11
+swb_part_eco,bench_wake_first_record_cycles_part1,11
+swb_part_eco,bench_wake_first_record_cycles_part2,11
+swb_part_eco,bench_wake_first_record_cycles_part3,11
+swb_part_eco,bench_wake_first_record_cycles_part4,11
+swb_part_eco,bench_wake_first_record_cycles_part5,11
+swb_part_eco,bench_wake_first_record_cycles_part6,11
+swb_part_eco,bench_wake_first_record_cycles_part7,11
 swb_part_eco,cell_area_um2,6633.58
 swb_part_eco,core_area_um2,15443.7
 swb_part_eco,die_area_um2,16000.1
@@ -48,7 +64,7 @@ swb_part_eco,excepted_endpoints,0
 swb_part_eco,exceptions,2
 swb_part_eco,hold_slack_ns,0.010006
 swb_part_eco,period_ns,1.111
-swb_part_eco,power_mw,31.2606
+swb_part_eco,power_mw,31.2678
 swb_part_eco,setup_slack_ns,0.045466
 swb_part_eco,synth_cells,38592
 swb_part_eco,timed_endpoints,39566

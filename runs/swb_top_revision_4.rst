@@ -131,3 +131,42 @@ endpoints, the detailed route was started.
 .. image:: swb_top_place_34.png
 
 .. image:: swb_top_grt_34.png
+
+Detailed route (top-route-7)
+----------------------------
+
+``make top-route NUM_CORES=11``, beside CI and the partition's ECO.
+Violations after each iteration::
+
+   18275 1973 1229 147 101 65 64 64 21 21 21 19 19
+
+(top-route-6: 22751 4167 3393 512 263 190 127 98 84 84 77 73 73), 57 min,
+peak 18.4 GB, 710,776 um of wire and 657,003 vias. No M3 violation is left.
+The 19 are 18 M6 shorts at five places where a top net's M6 segment, 1.3 to
+1.9 um long, lies on a north-row partition's VDD strap (partitions 0 to 3, at
+y 271.5 and 293.0 um), and one M2 spacing at the east end of the north
+channel (x 348.6 um).
+
+Finishing stage (top-final-8)
+-----------------------------
+
+``make top-final NUM_CORES=11``. Its first try stopped in the threshold
+swap script: with the margin at 30 ps, input paths came into the candidate
+list, and the script took the top instance that ``get_cells`` gives for a
+port as a cell (``TypeError in method 'sta_to_db_inst'``). The script now
+skips ports (commit below), and the second try ran::
+
+   [INFO FLW-0935] Routed database: setup -26.2 ps, hold -0.2 ps, 45 nets over the slew limit
+   [INFO FLW-0935] Round 1: 367 slew drivers and setup cells, 789 swapped, 0 taken back for hold: setup 0.4 ps, hold -0.2 ps, 10 nets over the slew limit
+   [INFO FLW-0935] Round 2: 123 slew drivers and setup cells, 61 swapped, 0 taken back for hold: setup 0.4 ps, hold -0.2 ps, 9 nets over the slew limit
+   [INFO FLW-0935] Round 3: 90 slew drivers and setup cells, 3 swapped, 0 taken back for hold: setup 0.4 ps, hold -0.2 ps, 9 nets over the slew limit
+   [INFO FLW-0935] Round 4: 90 slew drivers and setup cells, 3 swapped, 0 taken back for hold: setup 0.4 ps, hold -0.2 ps, 9 nets over the slew limit
+   [INFO FLW-0936] Threshold swaps: 856 kept, 0 taken back; setup -26.2 to 0.4 ps, hold -0.2 to -0.2 ps
+
+Setup stops at +0.4 ps in the flow's reading because the worst path, the
+``fig_tvalid`` input into the band map's ``swath_binned`` register, has no
+cell left that a faster flavour of the same footprint could speed.
+
+.. image:: swb_top_final_8.png
+
+M6 (blue) and M7 (red) of top-final-8's GDS (``scripts/gds_image.py``).

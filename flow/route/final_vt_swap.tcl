@@ -107,6 +107,12 @@ proc path_insts {path} {
   set insts {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
+    # A port has no cell of its own: get_cells gives the top instance,
+    # which has no database instance (the stage stopped on an input path
+    # of the third revised route with TypeError in sta_to_db_inst).
+    if {[get_property $pin is_port]} {
+      continue
+    }
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell ne ""} {
       set inst [sta::sta_to_db_inst $cell]
