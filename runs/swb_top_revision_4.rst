@@ -170,3 +170,73 @@ cell left that a faster flavour of the same footprint could speed.
 .. image:: swb_top_final_8.png
 
 M6 (blue) and M7 (red) of top-final-8's GDS (``scripts/gds_image.py``).
+
+Sign-off (top-signoff-9, top-signoff-10 on top-final-8)
+-------------------------------------------------------
+
+``signoff run signoff/swb_top.toml --only lock,size,structure,crossings,
+placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,
+slack,clocks,electrical,sdc,constrained,exceptions,goals --out
+build/signoff/top-9 -j 5`` (17 minutes): ``SIGNOFF FAIL swb_top (not signed
+off): 14 passed; failed: goals; open: routing, lvs, slack, clocks,
+electrical``. Goals fail because the bench's figures are not in this run.
+``--only drc,gatesim,equiv,rtl --out build/signoff/top-10 -j 3``
+(top-signoff-10): equiv passes (6 of 6), gatesim passes (24 of 24, the bench
+on the final netlists), rtl passes (7 of 7); its DRC had not ended when this was written.
+
+=============================  =====================  =====================
+Figure                         top-signoff-8          top-signoff-9
+                               (top-final-7)          (top-final-8)
+=============================  =====================  =====================
+Setup, SS, func                -8.8 ps (1;            -1.1 ps (1; the
+                               ``rd_rec_ready[1]``    ``fig_tvalid`` input
+                               input)                 to ``swath_binned``)
+Outputs, SS, func              +50.9 ps               +57.5 ps
+Hold, FF / SS                  +6.8 / +20.6 ps        +0.5 / +6.6 ps
+Shift setup / hold, SS         +694.4 / +20.6 ps      +720.0 / +6.6 ps
+Clock slew, TT                 62.2 ps (1 pin)        63.6 ps (1 pin,
+                                                      ``u_bcast.stage[0]
+                                                      .valid``)
+Port skew                      40.0 ps                30.8 ps
+Slew over the limit, SS        16 (0.393 ns)          19 (0.341 ns)
+Slew over the limit, TT / FF   3 / 7                  0 / 0
+Router violations              73                     19
+LVS shorts                     2                      1
+IR drop                        1.87%                  1.88%
+Placed top cells               58,344                 58,476
+=============================  =====================  =====================
+
+The LVS short joins VDD to three of the five nets of the M6 markers; sign-off
+lists five V6 and M6 shorts to VDD at those places, at the partitions' VDD
+straps. Sign-off reports 273.8 mW for the top with the partitions counted at
+their own sign-off's figure (macro power 249.5 mW), against 274.8 mW in
+eco-top-signoff-2.
+
+Flat timing (flat-8)
+--------------------
+
+``make flat-timing NUM_CORES=2`` with eight copies of part-final-7::
+
+   PASS  flat setup (slow, func, SPEF parasitics): worst slack 7.8 ps, total negative slack 0.0 ps
+   FAIL  flat skew (slow, SPEF parasitics): 110.6 ps, limit 100 ps, over 88464 core_clk registers, latency 577.4 ps (u_xbar.u_rec_data_1.shift[1]$_SDFF_PP0_/CLK) to 688.0 ps (u_part_0/u_mem.u_bank_0.u_ram/clk)
+   FAIL  flat hold (fast, func, SPEF parasitics): worst slack -2.4 ps, total negative slack -8.3 ps
+   PASS  flat skew (fast, SPEF parasitics): 81.7 ps, limit 100 ps, over 88464 core_clk registers, latency 361.2 ps (u_xbar.u_rec_data_1.shift[1]$_SDFF_PP0_/CLK) to 442.9 ps (u_part_0/u_mem.u_bank_0.u_ram/clk)
+
+against flat-7's 117.9 ps, 83.0 ps and -11.2 ps. The five hold misses run
+from ``scan_in`` ports into the partitions' first chain flops (partitions 0
+and 4 by 2.4 ps, 1, 5 and 6 by 1.6 ps or less), where sign-off of the top
+reads the partitions' timing views.
+
+Project checks and scan (checks-9, scan-top-7)
+----------------------------------------------
+
+``make checks`` on top-final-8 and part-final-7 (checks-9): SLVT share top
+5.71% of logic cells (4.82% on top-final-7; the finishing stage swapped 856
+cells one flavour faster), partition 4.76%, whole design 4.91% (limit 28%);
+partition utilization 54.1% and aspect 1.586; channels 11.664 to 11.900 um
+(limit 12); 218 top chains, 11,377 scan flops, longest 465. The idle power check was still building its gate-level bench when this was written.
+
+``make scan-top`` on top-final-8 (scan-top-7)::
+
+   PASS  scan_shift: 218 chains, 88673 flops, longest 465; each output unknown until its length, then 34715 bits matched over 565 edges
+

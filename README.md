@@ -23,46 +23,56 @@ The design is **not signed off**, and this is not a release. What stands:
   requests a port where the added stage made 12 too few, and 218 scan bits.
   The partition's RTL is unchanged since `872431e`.
 - The partition is placed, routed, finished and signed off (`SIGNOFF PASS`,
-  part-signoff-5 on part-final-6, runs/swb_part_scan_order.rst). Its kit
-  update ECO from that database is signed off too (`SIGNOFF PASS
-  swb_part_eco`, part-eco-signoff-3, 149 cells added, 0.379%,
-  runs/kit_update_eco_2.rst).
-- The revised top is placed, routed and finished twice. The second route
-  (top-final-6, then top-final-7 after threshold swaps on its routed
-  database; runs/swb_top_revision_3.rst) is the best: in sign-off
-  (top-signoff-8, `SIGNOFF FAIL` without the bench figures) every register
-  path, output, hold and shift item passes, and what fails is setup -8.8 ps
-  on one input path, clock slew 62.2 ps on one pin against 60 ps, 16 pins
-  over the slew limit at SS, the route's 73 violations with 2 LVS shorts,
-  and nothing else: DRC passes on the windows that sign-off samples (339 of
-  1,692, top-signoff-7 on top-final-6). Equivalence, the RTL match and the bench on the final
-  netlists pass (top-signoff-7, on top-final-6). Flat timing reads setup
-  +10.2 ps, hold -11.2 ps at FF on a scan input into a partition, and skew
-  117.9 ps at SS against 100 ps (flat-7). The global route's 1,760 tracks of
-  overflow at the ends of gap 3 stay open under the three-attempts rule. The
-  top is not signed off.
-- The kit update is applied by `scripts/kit_update.py`. The top's ECO now
-  repairs by threshold swaps alone, which keep every place and wire: on
-  top-final-7 it changed 0.836% of cells with no banned instance, and its
-  sign-off fails on the frozen top's faults and on 79 slew pins under the
-  higher capacitance (eco-top-signoff-2, runs/kit_update_eco_3.rst). The
-  release run (`make signoff` from a clean checkout) has not run.
+  part-signoff-5 on part-final-6, runs/swb_part_scan_order.rst). The
+  machine that held the earlier databases was replaced, and the partition
+  was rebuilt from committed files into an empty build folder
+  (part-final-7, 1 h 15 min at 12 threads) and signed off again with the
+  same figures (part-signoff-6, runs/swb_top_revision_4.rst). Its kit
+  update ECO is signed off on both databases (`SIGNOFF PASS swb_part_eco`,
+  part-eco-signoff-3 and -4, 149 cells added, 0.379%).
+- The revised top is placed, routed and finished three times. The third
+  route (top-final-8, runs/swb_top_revision_4.rst), with the partition rows
+  on the top's M6 tracks and two-cut rail stacks, is the best: in sign-off
+  (top-signoff-9, `SIGNOFF FAIL` without the bench figures) every register
+  path, output, hold and shift item passes, and what fails is setup
+  -1.1 ps on one input path (`fig_tvalid` into the band map), clock slew
+  63.6 ps on one pin against 60 ps, 19 pins over the slew limit at SS, and
+  the route's 19 violations (18 M6 shorts on the north row's partition
+  supply straps, one M2 spacing) with 1 LVS short; the second route had 73
+  violations and 2 LVS shorts (top-final-7, top-signoff-8). Equivalence,
+  the RTL match and the bench on the final netlists pass (top-signoff-10).
+  DRC of top-final-8's GDS is running (top-signoff-10). Flat timing reads setup +7.8 ps, hold -2.4 ps at FF on scan
+  inputs into partitions, and skew 110.6 ps at SS against 100 ps (flat-8).
+  The global route's 1,661 tracks of overflow at the ends of gap 3 stay open
+  under the three-attempts rule. The top is not signed off.
+- The kit update is applied by `scripts/kit_update.py`, and the top's ECO
+  repairs by threshold swaps alone, which keep every place and wire. On
+  top-final-8 it changed 1.093% of cells (639 resized, 0 banned;
+  eco-changes-5) its sign-off fails on the frozen top's faults, on setup -20.4 ps and 61
+  slew pins at SS under the higher capacitance, and on the partition's ECO
+  LEF against the abstract in the top's database (eco-top-signoff-3). The
+  partition's ECO passes (part-eco-signoff-4). The release run (`make signoff` from a clean
+  checkout) has not run: its stages, which this session rebuilt one by one
+  from an empty build folder, add up to about nine hours in series, more
+  than one session.
 
-Figures name their runs. The second revised route's runs are on the flow
-of commit `a61cb62` (top-cts-23, top-grt-33, top-route-6), with the SDC
-as it was before `5bc705a`, `c2f1e86` (top-final-6, the flow's plain finishing steps) and
-`0cc715a` (top-final-7, the finishing stage's threshold swaps, run by hand
-in a copy of the work folder); their sign-off runs (top-signoff-6 to -8) and
-flat timing (flat-6, flat-7) read the SDC of `5bc705a` on. The top's ECO
-runs are on `70e0c8e` (eco-top-4) and `5c23e38` (eco-top-5). The first
-revised route is on `435e01e` and `77ee95e` (top-final-5). The bench
-figures are on `a8989dd` (bench-rev-1), `44e3ac2` (ci-7) and `5bc705a`
-(bench-rr-1); the clean-clone CI rehearsal ci-9 on `869eb9d` passed lock,
-design, bench, mutants (29 of 30, 20 of 20) and coverage (99.67%, 99.27%)
-and was stopped in its partition flow when the machine stopped.
-Partition figures come from runs on the partition RTL of commit `872431e`
-and the flow of commit `f63b83a` (part-final-6, part-signoff-5), the
-partition's ECO from commit `24cfdc3`, and older figures from the commits
+Figures name their runs. The third revised route's runs are on commit
+`9500011` (top-cts-24, top-grt-34, top-route-7) and `958980f` (top-final-8,
+whose finishing stage's first try stopped on a port in the threshold swap
+script, fixed there); their sign-off runs (top-signoff-9, -10), flat timing
+(flat-8), checks (checks-9), scan (scan-top-7) and the ECO runs (eco-top-6,
+eco-top-signoff-3, eco-changes-5) are on that database. The second revised
+route's runs are on the flow of commit `a61cb62` (top-cts-23, top-grt-33,
+top-route-6), `c2f1e86` (top-final-6) and `0cc715a` (top-final-7, run by
+hand in a copy of the work folder), with sign-off and flat timing on the SDC
+of `5bc705a` on; its ECO runs on `70e0c8e` (eco-top-4) and `5c23e38`
+(eco-top-5). The bench figures are on `a8989dd` (bench-rev-1), `44e3ac2`
+(ci-7) and `5bc705a` (bench-rr-1); the clean-clone CI rehearsal ci-10 passed
+on `3af387c` (8 of 8, about 32 minutes). Partition figures come from runs on
+the partition RTL of commit `872431e` and the flow of commit `f63b83a`
+(part-final-6, part-signoff-5; part-final-7 and part-signoff-6 from
+`5f11d45`), the partition's ECO from commit `24cfdc3` (part-eco-signoff-3)
+and `5f11d45` (part-eco-signoff-4), and older figures from the commits
 their records name.
 
 ## Targets
@@ -73,25 +83,25 @@ the revision, whose sign-off no longer describes the current top.
 
 | Target | Required | Design | After the kit update ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (sign-off, part-signoff-5). Revised top, routed, extracted and finished with threshold swaps: **-8.8 ps** on one endpoint, the `rd_rec_ready[1]` input into a port's order count (top-signoff-8 on top-final-7; the flow read +10.2 ps); every register-to-register and output path met; flat timing +10.2 ps (flat-7). Before the swaps -10.3 ps on 4 endpoints (top-signoff-6 on top-final-6); the first revised route -132.2 ps (top-signoff-4 on top-final-5); the second pass -264.2 ps (top-signoff-3) | partition **+45.5 ps** (part-eco-signoff-3). Top, swap-only ECO of top-final-7: **-6.4 ps** on 7 endpoints, the `fig_tvalid` input (eco-top-signoff-2; the flow read -38.4 ps before the swaps and +10.7 after) | top-signoff-8, top-signoff-6, flat-7, top-signoff-4, part-signoff-5, eco-top-signoff-2, part-eco-signoff-3 |
-| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5); revised top **+6.8 ps** at FF and +20.6 ps at SS in sign-off (top-signoff-8), with 1,514 delay cells after the global route stage's repair (top-grt-33); flat timing **-11.2 ps** at FF from `scan_in[45]` into partition 1's chain, where sign-off reads the partition's timing view (flat-7); the first revised route -42.3 ps (top-signoff-4) | partition +10.0 ps at FF (part-eco-signoff-3); top +5.3 ps at FF (eco-top-signoff-2) | top-signoff-8, flat-7, top-grt-33, part-signoff-5, part-eco-signoff-3, eco-top-signoff-2 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (sign-off, part-signoff-5 and -6). Revised top, third route, finished with threshold swaps: **-1.1 ps** on one endpoint, the `fig_tvalid` input into the band map's `swath_binned` register (top-signoff-9 on top-final-8; the flow read +0.4 ps, and no cell of that path has a faster flavour left); every register-to-register path met; outputs +57.5 ps; flat timing +7.8 ps (flat-8). Second route -8.8 ps on one input (top-signoff-8 on top-final-7); first revised route -132.2 ps (top-signoff-4); second pass -264.2 ps (top-signoff-3) | partition **+45.5 ps** (part-eco-signoff-3 and -4). Top, swap-only ECO of top-final-8: **-20.4 ps** on 12 endpoints, worst the same `fig_tvalid` input, under the 10% higher wire capacitance; 683 swaps (eco-top-signoff-3 on eco-top-6; the flow read -17.6 ps before and after the swaps) | top-signoff-9, flat-8, top-signoff-8, top-signoff-4, part-signoff-6, part-eco-signoff-4, eco-top-signoff-3 |
+| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5 and -6); revised top, third route, **+0.5 ps** at FF and +6.6 ps at SS in sign-off (top-signoff-9), with 250 hold buffers in the global route stage's repair and 22 after the tree (top-cts-24, top-grt-34); flat timing **-2.4 ps** at FF from `scan_in[21]` and `scan_in[117]` into the chains of partitions 0 and 4, where sign-off reads the partitions' timing views (flat-8; -11.2 ps in flat-7); second route +6.8 ps (top-signoff-8) | partition +10.0 ps at FF (part-eco-signoff-3 and -4); top -0.4 ps at TT on one endpoint, +0.2 ps at FF (eco-top-signoff-3) | top-signoff-9, flat-8, top-grt-34, part-signoff-6, part-eco-signoff-4, eco-top-signoff-3 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | same SDC | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition: 24 chains, longest 403 flops, shift mode passes sign-off, every chain shifts in simulation (`make scan-part`); revised top: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops, stitched in clock tree order; shift mode setup +694.4 ps, hold +20.6 ps at SS (top-signoff-8); every chain of the routed netlists shifts in simulation (218 chains, 88,673 flops, 34,715 bits matched; scan-top-5 on top-final-6, scan-top-6 on top-final-7); the 4 reset synchronizer flops stay off the chains behind the `test_mode` reset bypass, as the specification states | partition shift mode passes sign-off; every chain of the ECO netlists of both levels shifts in simulation (eco-sim-checks-1, on eco-top-5, stopped before its flat timing) | scan-top-6, scan-top-5, top-signoff-8, checks-8, part-signoff-3 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: 24 chains, longest 403 flops, shift mode passes sign-off, every chain shifts in simulation (`make scan-part`); revised top: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops, stitched in clock tree order; shift mode setup +720.0 ps, hold +6.6 ps at SS (top-signoff-9); the scan checks pass on top-final-8 (checks-9); every chain of the routed netlists shifts in simulation (218 chains, 88,673 flops, 34,715 bits matched over 565 edges; scan-top-7 on top-final-8, as scan-top-6 on top-final-7); the 4 reset synchronizer flops stay off the chains behind the `test_mode` reset bypass, as the specification states | partition shift mode passes sign-off; every chain of the ECO netlists of both levels of eco-top-5 shifts in simulation (eco-sim-checks-1); not run on eco-top-6 | scan-top-7, checks-9, top-signoff-9, scan-top-6, part-signoff-6 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | same SDCs | CI run of 81f7668 |
 | Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 58.7%, die 1.586 (check-floorplan on the ECO partition) | part-final-6, part-final-5, checks-5, checks-2 |
-| Top channels | <= 12 um | 11.664 to 11.880 um on the finished top (`make checks`), both passes and the revised top (checks-7 on top-final-5) | same floorplan; not measured on an ECO database | checks-2, checks-4 |
-| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-8 on top-final-7 and part-final-6): revised top 4.82% of logic cells, partition 4.76%, whole design 4.77% | not measured on the ECO databases | checks-8 |
-| Core skew across the hierarchy | <= 100 ps | revised top, routed, in flat timing with both levels' SPEFs: **117.9 ps** at SS (the crossbar's record data segments, 563.9 to 681.7 ps) and 83.0 ps at FF (flat-7; the root gates' enable registers, which set 401.0 ps in flat-5, now sit behind delay chains at 619.0 to 635.9 ps, top-cts-23); sign-off's clock slew 62.2 ps at TT against 60 ps on one pin, port skew 40.0 ps (top-signoff-8); partition alone 55.6 ps at its flops | partition alone 50.3 ps; top ECO: flat timing not run (eco-sim-checks-1 stopped before it); clock slew 67.8 ps at TT (eco-top-signoff-2) | flat-7, flat-5, top-cts-23, top-signoff-8, eco-top-signoff-2 |
+| Top channels | <= 12 um | 11.664 to 11.900 um on the third revised top, whose rows sit on the M6 tracks (checks-9 on top-final-8); 11.664 to 11.880 um before (checks-7) | same floorplan; not measured on an ECO database | checks-9, checks-7 |
+| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-9 on top-final-8 and part-final-7): revised top 5.71% of logic cells, partition 4.76%, whole design 4.91% | not measured on the ECO databases | checks-9, checks-8 |
+| Core skew across the hierarchy | <= 100 ps | revised top, third route, in flat timing with both levels' SPEFs: **110.6 ps** at SS (from `u_xbar.u_rec_data_1.shift[1]` at 577.4 ps to partition 0's RAM clock at 688.0 ps) and 81.7 ps at FF (flat-8; the tree stage put the record data segments over the third column at 622.2 to 708.8 ps on placement parasitics, top-cts-24); 117.9 ps at SS on the second route (flat-7); sign-off's clock slew 63.6 ps at TT against 60 ps on one pin, port skew 30.8 ps (top-signoff-9); partition alone 44.4 ps at its flops | partition alone 45.1 ps; top ECO: flat timing not run on eco-top-6; clock slew 69.3 ps at TT (eco-top-signoff-3) | flat-8, flat-7, top-cts-24, top-signoff-9, eco-top-signoff-3 |
 | Idle power | <= 15% of full load | revised top: **6.34%** over the whole design (6.369 of 100.430 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-8 on top-final-7 with part-final-6), with 161 clock gates at the top (27 root gates, ICGx4, and 134 synthesis gates, ICGx1); sign-off gives the top 24.33 mW on its workload (top-signoff-8); 5.85% on the second pass's netlists (checks-6) | not measured on the ECO netlists | checks-8, top-signoff-8, checks-6 |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37%; revised top **1.87%** on VDD, 1.58% on VSS (top-signoff-6 on top-final-6; 1.87% on top-final-7, top-signoff-8), the first top built with the tree cells on the supplies | partition 0.37%; top 1.90% (eco-top-signoff-2) | top-signoff-8, top-signoff-6, part-signoff-3, eco-top-signoff-2 |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37%; revised top **1.88%** (top-signoff-9 on top-final-8, with two-cut rail stacks); 1.87% on top-final-7 (top-signoff-8) | partition 0.37%; top 1.90% (eco-top-signoff-3) | top-signoff-9, top-signoff-8, part-signoff-6, eco-top-signoff-3 |
 | Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles (bench-rev-1); before the revision 10 (the request router's port register took one spare cycle) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-1, bench at c9cd747 |
 | Input rate | one figure per cycle | in_rate_pct 100 (bench-rev-1 on the revised RTL, and before it) | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
 | Output rate | one record per cycle per port | revised RTL: out_rate_pct 100, rows_out_rate_pct 100 on every port (ports alternating rows on one- and two-record tiles), stall_out_rate_pct 100 on every port under random rd_rec_ready drops, raster 92.02, with 13 outstanding requests a port (bench-rev-1; 98.11% with 12). Before the revision out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench-rev-1, bench at c9cd747 |
 | Testbench strength | 26 of 30 and 14 of 20 mutants | revised RTL: top 29 of 30, 20 of 20 (ci-7; 27 and 18 in bench-rev-1 before the mutant cases); before the revision top 29 of 30, 18 of 20 (mutants-3); partition 100% and 85% | same RTL and bench; partition mutants 100% and 90% in part-eco-signoff-1 | ci-7, bench-rev-1, mutants-3 at c9cd747, part-signoff-1 |
 | Coverage | 90% of lines and branches | revised RTL: 99.67% of lines, 99.27% of branches (bench-rev-1, ci-7); before the revision whole design from the top bench 99.6% of lines, 99.2% of branches (repeated by cov-top-2, 144 s; CI runs it from commit `57b382b` on); partition run 99.4% and 98.9% | same RTL; partition 99.4% and 99.0% in part-eco-signoff-1 | bench-rev-1, cov-top-1 at f03a3ba, cov-top-2 at 80c8901, part-signoff-1 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing in part-final-6 (plan 27,000, corrected plan 39,000); revised top 50,169 synthesized cells and 58,344 placed after routing without taps and fill (top-signoff-8 on top-final-7; plan 14,000, corrected plan 37,000); whole design 372,872 logic cells with eight partitions (checks-8); 24 SRAMs | partition 39,465 placed; top 58,344 (no cell added) | top-signoff-8, checks-8, part-signoff-3 |
-| Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition from part-final-6: 0 banned, 149 of 39,316 cells changed (0.379%, all added), `SIGNOFF PASS swb_part_eco` (eco-changes-2, part-eco-signoff-3). Top from top-final-7 by threshold swaps alone: 0 banned, 488 of 58,344 cells changed (0.836%, all resized in place), macros, die, core and ports unchanged, frozen check passes; sign-off `SIGNOFF FAIL` (eco-top-signoff-2: setup -6.4 ps, 79 slew pins, clock slew 67.8 ps, the frozen route's 73 violations and 2 LVS shorts, the partition's LEF against the top's abstract). The placing ECO on top-final-5 changed 2.451% but left 664 router violations (eco-top-4) | eco-changes-4, eco-top-signoff-2, eco-changes-3, eco-top-4, part-eco-signoff-3 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing (part-final-6 and -7; plan 27,000, corrected plan 39,000); revised top 50,169 synthesized cells and 58,476 placed after routing without taps and fill (top-signoff-9 on top-final-8; plan 14,000, corrected plan 37,000); whole design 373,004 logic cells with eight partitions (checks-9); 24 SRAMs | partition 39,465 placed; top 58,476 (no cell added) | top-signoff-9, checks-9, part-signoff-6 |
+| Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition from part-final-7: 0 banned, 149 of 39,316 cells changed (0.379%, all added), `SIGNOFF PASS swb_part_eco` (eco-changes-5, part-eco-signoff-4; the same on part-final-6, part-eco-signoff-3). Top from top-final-8 by threshold swaps alone: 0 banned, 639 of 58,476 cells changed (1.093%, all resized in place), macros, die, core and ports unchanged, frozen check passes; sign-off `SIGNOFF FAIL` (eco-top-signoff-3: setup -20.4 ps, hold -0.4 ps at TT, 61 slew pins at SS, clock slew 69.3 ps, the frozen route's 19 violations and 1 LVS short, the partition's ECO LEF against the top's abstract). On top-final-7: 0.836% changed, setup -6.4 ps (eco-top-signoff-2); the placing ECO on top-final-5 changed 2.451% and left 664 router violations (eco-top-4) | eco-changes-5, eco-top-signoff-3, part-eco-signoff-4, eco-top-signoff-2, eco-top-4 |
 
 The cell counts are above the plan's estimates because the partition holds
 about 9,700 flops where the plan counted 5,200, and the crossbar's record
@@ -152,46 +162,51 @@ inputs changes.
 
 ## Open items
 
-- Top routing: the global route of the revised top leaves about 1,760
-  tracks of overflow at the north and south ends of gap 3 (top-grt-33, as
-  top-grt-32), where about 520 nets enter the row select through the
-  channel's 9.7 um between two partitions' corners on M2, M4 and M6; three
-  placements aimed there did not clear it. Both detailed routes left 73
-  violations (top-route-5, top-route-6): 31 M3 shorts to the supply in the
-  outer channels over the fourth column and the east strip, whose only
-  supply shapes on M3 are the grid's M2-to-M7 via stacks under the M7
-  straps; 30 M6 shorts where top wires over the north row meet the
-  partitions' M6 supply shapes; 12 spacings. Sign-off counts 2 LVS shorts
-  among them. Thinning the channels' via stacks and keeping top M6 wires
-  off the partitions' supply shapes are the next steps, neither tried.
-- Top timing on top-final-7 (top-signoff-8): setup -8.8 ps on the
-  `rd_rec_ready[1]` input path (the flow's extraction read +10.2 ps); 16
-  pins over the slew limit at SS whose drivers the threshold swaps cannot
-  speed further; clock slew 62.2 ps at TT on one pin against 60 ps.
-- Flat timing (flat-7): skew 117.9 ps at SS against 100 ps, between the
-  crossbar's record data segments (563.9 to 681.7 ps), whose tree the flow
-  balanced to 599.7 to 702.6 ps on placement parasitics (top-cts-23); hold
-  -11.2 ps at FF from `scan_in[45]` into partition 1's chain, which the
-  partition's timing view reads 18 ps kinder than the flat netlist.
-- DRC of the revised top ran on top-final-6's GDS only, on the 339 of 1,692
-  windows that sign-off draws (top-signoff-7, 74 minutes), and passes there;
-  top-final-7's GDS differs only in the threshold flavours of 227 cells and
-  was not run, nor were the other windows (`--seed` draws them).
-- The finishing stage's threshold swaps (top-final-7) ran by hand in a copy
-  of top-route-6's work folder, with the recipe of `flow/top.mk` at
-  `0cc715a`, so that sign-off of top-final-6 could go on reading the
-  original; `make top-final` at that commit runs the same steps.
-- Kit update ECO: the top's swap-only ECO (eco-top-5) fails sign-off on the
-  frozen top's routing, LVS and timing faults, 79 slew pins under the
-  higher capacitance, clock slew 67.8 ps, and the partition's LEF against
-  the abstract in the top's database (eco-top-signoff-2). The partition's
-  ECO was not run again with this session's `eco/eco_repair.tcl` (its change
-  touches no cell of that ECO). DRC of the ECO GDS, `make eco-checks`, `make
-  views-eco` and the release run (`make signoff` from a clean checkout) have
-  not run.
+- Top routing: the global route of the third revised top leaves 1,661
+  tracks of overflow at the north and south ends of gap 3 (top-grt-34;
+  1,760 in top-grt-33), where about 520 nets enter the row select through
+  the channel's 9.7 um between two partitions' corners; three placements
+  aimed there did not clear it. Its detailed route (top-route-7) left 19
+  violations, against 73 in the second route: with two-cut rail stacks no
+  M3 violation is left, and with the partition rows on the M6 tracks 18 M6
+  shorts remain at five places where a top net's short M6 segment lies on a
+  north-row partition's VDD strap, plus one M2 spacing. Sign-off counts 1
+  LVS short among them (top-signoff-9). A marker repair on the routed
+  database (the finishing ECO's marker nets, `TOP_FINAL_ECO=1`) has not
+  been tried on this route.
+- Top timing on top-final-8 (top-signoff-9): setup -1.1 ps on the
+  `fig_tvalid` input into the band map, whose path has no faster flavour
+  left; 19 pins over the slew limit at SS (worst 0.341 ns) whose drivers
+  the threshold swaps cannot speed further; clock slew 63.6 ps at TT on one
+  pin of the broadcast stage 0 registers against 60 ps (62.2 ps on a pin
+  of the same registers in top-final-7). Hold passes with +0.5 ps at FF.
+  These need sizing or buffering on the routed database, which means a
+  detailed route of the whole die.
+- Flat timing (flat-8): skew 110.6 ps at SS against 100 ps, from a record
+  data register over the third column to partition 0's RAM clock; the tree
+  stage put the record data segments over the third column at 622.2 to
+  708.8 ps on placement parasitics, the widest spread of any segment
+  (top-cts-24). Hold -2.4 ps at FF on five scan inputs into partitions,
+  which the partitions' timing views read kinder than the flat netlist.
+- DRC: sign-off's DRC of top-final-8's GDS (top-signoff-10) had not ended
+  when this was written; it passed on the sampled windows of top-final-6
+  (top-signoff-7).
+- Kit update ECO: the top's swap-only ECO (eco-top-6) fails sign-off on the
+  frozen top's routing, LVS and timing faults, setup -20.4 ps and hold
+  -0.4 ps at TT, 61 slew pins at SS and clock slew 69.3 ps under the higher
+  capacitance, and the partition's ECO LEF against the abstract in the
+  top's database (eco-top-signoff-3). DRC of the ECO GDS, flat timing and
+  scan of the ECO netlists of eco-top-6, `make eco-checks`, `make
+  views-eco` and the release run (`make signoff` from a clean checkout)
+  have not run.
 - The partition's ECO added M6 shapes to the partition's view, and the top
   routes over the partitions; the top's DRC of an ECO GDS would show a
   conflict, and has not run.
+- The comment above the rail stacks in `flow/floorplan/swb_top_pdn.tcl`
+  gives the old stacks' pads as 0.544 um and 15 M3 tracks; the databases
+  of the probes give 0.496 um and 14 (runs/swb_top_revision_4.rst). It is
+  left as it is so that the stage stamps of the databases built from it
+  stay valid.
 - Mutants: the bench kills 29 of 30 and 20 of 20 on the revised RTL, with
   99.67% of lines and 99.27% of branches covered (ci-7, the clean-clone CI
   rehearsal of `44e3ac2`). The survivor, the fabric side's
@@ -202,5 +217,5 @@ inputs changes.
 - The requirements' cell estimates (27,000 a partition, 14,000 at the top)
   are far below what the RTL needs; the specification carries the corrected
   plan (about 39,000 and 37,000) and the locked size settings are twice it.
-  The revised top synthesizes to 50,169 cells and places 58,344 after
-  routing (top-signoff-8).
+  The revised top synthesizes to 50,169 cells and places 58,476 after
+  routing (top-signoff-9).
