@@ -1268,6 +1268,106 @@ standard-cell and macro area of the level.
      - --
      - --
      - `swb_top_revision_4.rst`
+   * - top-route-7
+     - swb_top (top-grt-34, 11 threads)
+     - detailed route to iteration 12, 57 min, peak 18.4 GB
+     - --
+     - --
+     - --
+     - --
+     - 19 router violations (18 M6 shorts, 1 M2 spacing)
+     - --
+     - `swb_top_revision_4.rst`
+   * - top-final-8
+     - swb_top (958980f, top-route-7)
+     - finishing stage: extraction, 856 threshold swaps, report, GDS
+     - +0.4 (flow; -26.2 before the swaps)
+     - --
+     - -0.2 (flow, one SPEF)
+     - --
+     - 19
+     - 58,476 cells
+     - `swb_top_revision_4.rst`
+   * - top-signoff-9
+     - swb_top (top-final-8)
+     - sign-off without drc, bench, gatesim, equiv, rtl: SIGNOFF FAIL (goals; open routing, lvs, slack, clocks, electrical)
+     - -1.1 (1 endpoint)
+     - -1.1
+     - +0.5 (FF), +6.6 (SS)
+     - --
+     - 19 router violations, 1 LVS short; 19 slew pins at SS; clock slew 63.6 ps
+     - --
+     - `swb_top_revision_4.rst`
+   * - top-signoff-10
+     - swb_top (top-final-8)
+     - --only drc,gatesim,equiv,rtl: equiv, gatesim (24 of 24), rtl pass
+     - --
+     - --
+     - --
+     - --
+     - see the record
+     - --
+     - `swb_top_revision_4.rst`
+   * - flat-8
+     - swb_top flat (top-final-8), eight copies of part-final-7
+     - flat timing: setup passes; skew 110.6 ps at SS, 81.7 ps at FF; hold fails on scan inputs
+     - +7.8
+     - 0
+     - -2.4 (FF)
+     - --
+     - --
+     - --
+     - `swb_top_revision_4.rst`
+   * - checks-9
+     - swb_top (top-final-8) and part-final-7
+     - make checks: SLVT (top 5.71%), floorplan, channels (11.664 to 11.900 um), scan
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_revision_4.rst`
+   * - scan-top-7
+     - swb_top (top-final-8 with part-final-7)
+     - scan shift of the routed netlists: 218 chains pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_revision_4.rst`
+   * - part-eco-signoff-4
+     - swb_part_eco (ECO of part-final-7)
+     - SIGNOFF PASS swb_part_eco, 29 passed; 149 cells added
+     - +45.5
+     - --
+     - +10.0 (FF), +26.1 (SS)
+     - --
+     - 0
+     - 39,465 cells
+     - `swb_top_revision_4.rst`
+   * - eco-top-6
+     - swb_top ECO (958980f, threshold swaps on top-final-8)
+     - ECO database and GDS, no route; 683 swaps, 0 banned
+     - -17.6 (flow, before and after)
+     - --
+     - +0.2 (flow, one SPEF)
+     - --
+     - 19 (frozen wires)
+     - 639 cells resized in place (1.093%, eco-changes-5)
+     - `swb_top_revision_4.rst`
+   * - eco-top-signoff-3
+     - swb_top_eco (eco-top-6)
+     - sign-off without drc, bench, gatesim, equiv, rtl: SIGNOFF FAIL (goals; open macros, routing, lvs, slack, clocks, electrical); frozen passes; ir 1.90%
+     - -20.4 (12 endpoints)
+     - -90.8
+     - -0.4 (TT), +0.2 (FF)
+     - --
+     - 19 router violations, 1 LVS short; 61 slew pins at SS
+     - --
+     - `swb_top_revision_4.rst`
    * - top-route-3
      - swb_top (0ea4ee0, 12 threads)
      - detailed route to iteration 12, 2 h 36 min
