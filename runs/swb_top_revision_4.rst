@@ -240,3 +240,51 @@ partition utilization 54.1% and aspect 1.586; channels 11.664 to 11.900 um
 
    PASS  scan_shift: 218 chains, 88673 flops, longest 465; each output unknown until its length, then 34715 bits matched over 565 edges
 
+
+Kit update ECO on the third route (eco-top-6, eco-top-signoff-3)
+----------------------------------------------------------------
+
+``make eco-top NUM_CORES=3`` on top-final-8 and the ECO partition's views
+(eco-part from part-final-7, 149 buffers added as before), threshold swaps
+alone::
+
+   [INFO FLW-0938] Swapped 0 banned instances for their LVT twins.
+   [INFO FLW-0935] Routed database: setup -17.6 ps, hold 0.4 ps, 21 nets over the slew limit
+   [INFO FLW-0935] Round 1: 383 slew drivers and setup cells, 626 swapped, 0 taken back for hold: setup -17.6 ps, hold 0.2 ps, 21 nets over the slew limit
+   [INFO FLW-0936] Threshold swaps: 683 kept, 0 taken back; setup -17.6 to -17.6 ps, hold 0.4 to 0.2 ps
+
+``make eco-changes`` (eco-changes-5): partition 0 banned, 149 of 39,316
+cells changed (0.379%, all added); top 0 banned, 639 of 58,476 changed
+(1.093%, all resized in place); macros, die, core and ports unchanged at
+both levels. Sign-off of the top's ECO (``--only`` as top-signoff-9 plus
+frozen, ``--out build/signoff/eco-top-3``): ``SIGNOFF FAIL swb_top_eco``,
+frozen passes, IR 1.90%, and the open classes are setup -20.4 ps on 12
+endpoints (worst the same ``fig_tvalid`` input), hold -0.4 ps at TT on one
+endpoint and +0.2 ps at FF, 61 slew pins at SS (12 at TT, 16 at FF), clock
+slew 69.3 ps on the same broadcast register, the frozen route's 19
+violations and 1 LVS short, and the ECO partition's LEF against the frozen
+abstract in the top's database. The swaps cannot recover what the 10%
+higher capacitance costs where the frozen top's paths already use the
+fastest flavour; a sizing ECO needs a detailed route of the whole die
+(eco-top-4 left 664 violations that way).
+
+What is still open on the top
+-----------------------------
+
+- The 18 M6 shorts at five places on the north row's partition VDD straps,
+  with the one LVS short among them, and one M2 spacing. A marker repair of
+  those six nets on the routed database was not tried: the finishing ECO's
+  whole-die detailed route took 21 minutes for its first iteration on
+  top-final-4.
+- Setup -1.1 ps on the ``fig_tvalid`` input path and 19 slew pins at SS:
+  both need sizing or buffers, not threshold swaps.
+- Clock slew 63.6 ps at TT on a broadcast stage 0 register, as on
+  top-final-7 (62.2 ps on another register of the same stage): the leaf net
+  of that stage needs another leaf buffer.
+- Flat skew 110.6 ps at SS: the record data segments over the third column
+  spread 80 ps inside each segment after the tree (622.2 to 702.5 and 625.3
+  to 708.8 ps), against at most 63 ps for every other segment.
+- Flat hold -2.4 ps on five scan inputs into partitions, which sign-off
+  reads through the partitions' timing views with margin. A swap of those
+  inputs' buffers to a slower flavour, which keeps the wires, would add the
+  delay; it was not tried.
