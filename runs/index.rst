@@ -1320,7 +1320,7 @@ standard-cell and macro area of the level.
      - `swb_top_revision_4.rst`
    * - checks-9
      - swb_top (top-final-8) and part-final-7
-     - make checks: SLVT (top 5.71%), floorplan, channels (11.664 to 11.900 um), scan
+     - make checks, all pass: SLVT (top 5.71%), floorplan, channels (11.664 to 11.900 um), scan; idle power 6.38% of full load
      - --
      - --
      - --

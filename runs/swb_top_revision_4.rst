@@ -234,7 +234,11 @@ Project checks and scan (checks-9, scan-top-7)
 5.71% of logic cells (4.82% on top-final-7; the finishing stage swapped 856
 cells one flavour faster), partition 4.76%, whole design 4.91% (limit 28%);
 partition utilization 54.1% and aspect 1.586; channels 11.664 to 11.900 um
-(limit 12); 218 top chains, 11,377 scan flops, longest 465. The idle power check was still building its gate-level bench when this was written.
+(limit 12); 218 top chains, 11,377 scan flops, longest 465. Idle power::
+
+   PASS  idle share: 6.38% of full load (6.409 of 100.460 mW), standard cells of swb_top and 8 x swb_part, SRAMs excluded, typical corner; limit 15%
+
+``checks: all passed``.
 
 ``make scan-top`` on top-final-8 (scan-top-7)::
 

@@ -93,7 +93,7 @@ the revision, whose sign-off no longer describes the current top.
 | Top channels | <= 12 um | 11.664 to 11.900 um on the third revised top, whose rows sit on the M6 tracks (checks-9 on top-final-8); 11.664 to 11.880 um before (checks-7) | same floorplan; not measured on an ECO database | checks-9, checks-7 |
 | SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-9 on top-final-8 and part-final-7): revised top 5.71% of logic cells, partition 4.76%, whole design 4.91% | not measured on the ECO databases | checks-9, checks-8 |
 | Core skew across the hierarchy | <= 100 ps | revised top, third route, in flat timing with both levels' SPEFs: **110.6 ps** at SS (from `u_xbar.u_rec_data_1.shift[1]` at 577.4 ps to partition 0's RAM clock at 688.0 ps) and 81.7 ps at FF (flat-8; the tree stage put the record data segments over the third column at 622.2 to 708.8 ps on placement parasitics, top-cts-24); 117.9 ps at SS on the second route (flat-7); sign-off's clock slew 63.6 ps at TT against 60 ps on one pin, port skew 30.8 ps (top-signoff-9); partition alone 44.4 ps at its flops | partition alone 45.1 ps; top ECO: flat timing not run on eco-top-6; clock slew 69.3 ps at TT (eco-top-signoff-3) | flat-8, flat-7, top-cts-24, top-signoff-9, eco-top-signoff-3 |
-| Idle power | <= 15% of full load | revised top: **6.34%** over the whole design (6.369 of 100.430 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-8 on top-final-7 with part-final-6), with 161 clock gates at the top (27 root gates, ICGx4, and 134 synthesis gates, ICGx1); sign-off gives the top 24.33 mW on its workload (top-signoff-8); 5.85% on the second pass's netlists (checks-6) | not measured on the ECO netlists | checks-8, top-signoff-8, checks-6 |
+| Idle power | <= 15% of full load | third revised top: **6.38%** over the whole design (6.409 of 100.460 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-9 on top-final-8 with part-final-7); 6.34% on top-final-7 (checks-8), with 161 clock gates at the top (27 root gates, ICGx4, and 134 synthesis gates, ICGx1); sign-off gives the top 273.8 mW on its workload with the partitions at their sign-off figure (top-signoff-9) | not measured on the ECO netlists | checks-9, checks-8, top-signoff-9 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37%; revised top **1.88%** (top-signoff-9 on top-final-8, with two-cut rail stacks); 1.87% on top-final-7 (top-signoff-8) | partition 0.37%; top 1.90% (eco-top-signoff-3) | top-signoff-9, top-signoff-8, part-signoff-6, eco-top-signoff-3 |
 | Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles (bench-rev-1); before the revision 10 (the request router's port register took one spare cycle) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-1, bench at c9cd747 |
 | Input rate | one figure per cycle | in_rate_pct 100 (bench-rev-1 on the revised RTL, and before it) | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
