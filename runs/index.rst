@@ -1368,6 +1368,16 @@ standard-cell and macro area of the level.
      - 19 router violations, 1 LVS short; 61 slew pins at SS
      - --
      - `swb_top_revision_4.rst`
+   * - eco-sim-checks-2
+     - ECO of both levels (eco-top-6, ECO of part-final-7)
+     - scan shift of both ECO netlists passes; flat timing fails on setup and skew at SS (112.7 ps; 84.5 ps at FF)
+     - -11.0 (flat)
+     - -50.8
+     - 0.0 (FF, flat)
+     - --
+     - --
+     - --
+     - `swb_top_revision_4.rst`
    * - top-route-3
      - swb_top (0ea4ee0, 12 threads)
      - detailed route to iteration 12, 2 h 36 min

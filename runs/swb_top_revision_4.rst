@@ -272,6 +272,16 @@ higher capacitance costs where the frozen top's paths already use the
 fastest flavour; a sizing ECO needs a detailed route of the whole die
 (eco-top-4 left 664 violations that way).
 
+``make eco-sim-checks NUM_CORES=3`` (eco-sim-checks-2) on eco-top-6 and the
+partition's ECO::
+
+   PASS  scan_shift: 24 chains, 9662 flops, longest 403; each output unknown until its length, then 2434 bits matched over 503 edges
+   PASS  scan_shift: 218 chains, 88673 flops, longest 465; each output unknown until its length, then 34715 bits matched over 565 edges
+   FAIL  flat setup (slow, func, SPEF parasitics): worst slack -11.0 ps, total negative slack -50.8 ps
+   FAIL  flat skew (slow, SPEF parasitics): 112.7 ps, limit 100 ps, over 88464 core_clk registers, latency 594.4 ps (u_xbar.u_rec_data_1.shift[1]$_SDFF_PP0_/CLK) to 707.1 ps (u_xbar.u_rec_data_5.place[0][29]$_DFFE_PP_/CLK)
+   PASS  flat hold (fast, func, SPEF parasitics): worst slack 0.0 ps, total negative slack 0.0 ps
+   PASS  flat skew (fast, SPEF parasitics): 84.5 ps, limit 100 ps, over 88464 core_clk registers, latency 370.3 ps (u_band.u_gate.hold[0]$_SDFFE_PP0P_/CLK) to 454.8 ps (u_part_0/u_mem.u_bank_0.u_ram/clk)
+
 What is still open on the top
 -----------------------------
 

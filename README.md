@@ -83,16 +83,16 @@ the revision, whose sign-off no longer describes the current top.
 
 | Target | Required | Design | After the kit update ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (sign-off, part-signoff-5 and -6). Revised top, third route, finished with threshold swaps: **-1.1 ps** on one endpoint, the `fig_tvalid` input into the band map's `swath_binned` register (top-signoff-9 on top-final-8; the flow read +0.4 ps, and no cell of that path has a faster flavour left); every register-to-register path met; outputs +57.5 ps; flat timing +7.8 ps (flat-8). Second route -8.8 ps on one input (top-signoff-8 on top-final-7); first revised route -132.2 ps (top-signoff-4); second pass -264.2 ps (top-signoff-3) | partition **+45.5 ps** (part-eco-signoff-3 and -4). Top, swap-only ECO of top-final-8: **-20.4 ps** on 12 endpoints, worst the same `fig_tvalid` input, under the 10% higher wire capacitance; 683 swaps (eco-top-signoff-3 on eco-top-6; the flow read -17.6 ps before and after the swaps) | top-signoff-9, flat-8, top-signoff-8, top-signoff-4, part-signoff-6, part-eco-signoff-4, eco-top-signoff-3 |
-| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5 and -6); revised top, third route, **+0.5 ps** at FF and +6.6 ps at SS in sign-off (top-signoff-9), with 250 hold buffers in the global route stage's repair and 22 after the tree (top-cts-24, top-grt-34); flat timing **-2.4 ps** at FF from `scan_in[21]` and `scan_in[117]` into the chains of partitions 0 and 4, where sign-off reads the partitions' timing views (flat-8; -11.2 ps in flat-7); second route +6.8 ps (top-signoff-8) | partition +10.0 ps at FF (part-eco-signoff-3 and -4); top -0.4 ps at TT on one endpoint, +0.2 ps at FF (eco-top-signoff-3) | top-signoff-9, flat-8, top-grt-34, part-signoff-6, part-eco-signoff-4, eco-top-signoff-3 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (sign-off, part-signoff-5 and -6). Revised top, third route, finished with threshold swaps: **-1.1 ps** on one endpoint, the `fig_tvalid` input into the band map's `swath_binned` register (top-signoff-9 on top-final-8; the flow read +0.4 ps, and no cell of that path has a faster flavour left); every register-to-register path met; outputs +57.5 ps; flat timing +7.8 ps (flat-8). Second route -8.8 ps on one input (top-signoff-8 on top-final-7); first revised route -132.2 ps (top-signoff-4); second pass -264.2 ps (top-signoff-3) | partition **+45.5 ps** (part-eco-signoff-3 and -4). Top, swap-only ECO of top-final-8: **-20.4 ps** on 12 endpoints, worst the same `fig_tvalid` input, under the 10% higher wire capacitance; 683 swaps (eco-top-signoff-3 on eco-top-6; the flow read -17.6 ps before and after the swaps); flat timing -11.0 ps (eco-sim-checks-2) | top-signoff-9, flat-8, top-signoff-8, top-signoff-4, part-signoff-6, part-eco-signoff-4, eco-top-signoff-3 |
+| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5 and -6); revised top, third route, **+0.5 ps** at FF and +6.6 ps at SS in sign-off (top-signoff-9), with 250 hold buffers in the global route stage's repair and 22 after the tree (top-cts-24, top-grt-34); flat timing **-2.4 ps** at FF from `scan_in[21]` and `scan_in[117]` into the chains of partitions 0 and 4, where sign-off reads the partitions' timing views (flat-8; -11.2 ps in flat-7); second route +6.8 ps (top-signoff-8) | partition +10.0 ps at FF (part-eco-signoff-3 and -4); top -0.4 ps at TT on one endpoint, +0.2 ps at FF (eco-top-signoff-3); flat timing of the ECO 0.0 ps at FF, passing (eco-sim-checks-2) | top-signoff-9, flat-8, top-grt-34, part-signoff-6, part-eco-signoff-4, eco-top-signoff-3 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | same SDC | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition: 24 chains, longest 403 flops, shift mode passes sign-off, every chain shifts in simulation (`make scan-part`); revised top: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops, stitched in clock tree order; shift mode setup +720.0 ps, hold +6.6 ps at SS (top-signoff-9); the scan checks pass on top-final-8 (checks-9); every chain of the routed netlists shifts in simulation (218 chains, 88,673 flops, 34,715 bits matched over 565 edges; scan-top-7 on top-final-8, as scan-top-6 on top-final-7); the 4 reset synchronizer flops stay off the chains behind the `test_mode` reset bypass, as the specification states | partition shift mode passes sign-off; every chain of the ECO netlists of both levels of eco-top-5 shifts in simulation (eco-sim-checks-1); not run on eco-top-6 | scan-top-7, checks-9, top-signoff-9, scan-top-6, part-signoff-6 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: 24 chains, longest 403 flops, shift mode passes sign-off, every chain shifts in simulation (`make scan-part`); revised top: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops, stitched in clock tree order; shift mode setup +720.0 ps, hold +6.6 ps at SS (top-signoff-9); the scan checks pass on top-final-8 (checks-9); every chain of the routed netlists shifts in simulation (218 chains, 88,673 flops, 34,715 bits matched over 565 edges; scan-top-7 on top-final-8, as scan-top-6 on top-final-7); the 4 reset synchronizer flops stay off the chains behind the `test_mode` reset bypass, as the specification states | partition shift mode passes sign-off; every chain of the ECO netlists of both levels shifts in simulation (eco-sim-checks-2 on eco-top-6 and the partition's ECO of part-final-7; eco-sim-checks-1 on eco-top-5) | scan-top-7, checks-9, top-signoff-9, scan-top-6, part-signoff-6 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | same SDCs | CI run of 81f7668 |
 | Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 58.7%, die 1.586 (check-floorplan on the ECO partition) | part-final-6, part-final-5, checks-5, checks-2 |
 | Top channels | <= 12 um | 11.664 to 11.900 um on the third revised top, whose rows sit on the M6 tracks (checks-9 on top-final-8); 11.664 to 11.880 um before (checks-7) | same floorplan; not measured on an ECO database | checks-9, checks-7 |
 | SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-9 on top-final-8 and part-final-7): revised top 5.71% of logic cells, partition 4.76%, whole design 4.91% | not measured on the ECO databases | checks-9, checks-8 |
-| Core skew across the hierarchy | <= 100 ps | revised top, third route, in flat timing with both levels' SPEFs: **110.6 ps** at SS (from `u_xbar.u_rec_data_1.shift[1]` at 577.4 ps to partition 0's RAM clock at 688.0 ps) and 81.7 ps at FF (flat-8; the tree stage put the record data segments over the third column at 622.2 to 708.8 ps on placement parasitics, top-cts-24); 117.9 ps at SS on the second route (flat-7); sign-off's clock slew 63.6 ps at TT against 60 ps on one pin, port skew 30.8 ps (top-signoff-9); partition alone 44.4 ps at its flops | partition alone 45.1 ps; top ECO: flat timing not run on eco-top-6; clock slew 69.3 ps at TT (eco-top-signoff-3) | flat-8, flat-7, top-cts-24, top-signoff-9, eco-top-signoff-3 |
+| Core skew across the hierarchy | <= 100 ps | revised top, third route, in flat timing with both levels' SPEFs: **110.6 ps** at SS (from `u_xbar.u_rec_data_1.shift[1]` at 577.4 ps to partition 0's RAM clock at 688.0 ps) and 81.7 ps at FF (flat-8; the tree stage put the record data segments over the third column at 622.2 to 708.8 ps on placement parasitics, top-cts-24); 117.9 ps at SS on the second route (flat-7); sign-off's clock slew 63.6 ps at TT against 60 ps on one pin, port skew 30.8 ps (top-signoff-9); partition alone 44.4 ps at its flops | partition alone 45.1 ps; top ECO: **112.7 ps** at SS and 84.5 ps at FF in flat timing (eco-sim-checks-2 on eco-top-6); clock slew 69.3 ps at TT (eco-top-signoff-3) | flat-8, flat-7, top-cts-24, top-signoff-9, eco-top-signoff-3 |
 | Idle power | <= 15% of full load | third revised top: **6.38%** over the whole design (6.409 of 100.460 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-9 on top-final-8 with part-final-7); 6.34% on top-final-7 (checks-8), with 161 clock gates at the top (27 root gates, ICGx4, and 134 synthesis gates, ICGx1); sign-off gives the top 273.8 mW on its workload with the partitions at their sign-off figure (top-signoff-9) | not measured on the ECO netlists | checks-9, checks-8, top-signoff-9 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37%; revised top **1.88%** (top-signoff-9 on top-final-8, with two-cut rail stacks); 1.87% on top-final-7 (top-signoff-8) | partition 0.37%; top 1.90% (eco-top-signoff-3) | top-signoff-9, top-signoff-8, part-signoff-6, eco-top-signoff-3 |
 | Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles (bench-rev-1); before the revision 10 (the request router's port register took one spare cycle) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-1, bench at c9cd747 |
@@ -195,10 +195,11 @@ inputs changes.
   frozen top's routing, LVS and timing faults, setup -20.4 ps and hold
   -0.4 ps at TT, 61 slew pins at SS and clock slew 69.3 ps under the higher
   capacitance, and the partition's ECO LEF against the abstract in the
-  top's database (eco-top-signoff-3). DRC of the ECO GDS, flat timing and
-  scan of the ECO netlists of eco-top-6, `make eco-checks`, `make
-  views-eco` and the release run (`make signoff` from a clean checkout)
-  have not run.
+  top's database (eco-top-signoff-3). Flat timing of the ECO
+  (eco-sim-checks-2) fails on setup -11.0 ps and skew 112.7 ps at SS; hold
+  passes, and every chain of both ECO netlists shifts. DRC of the ECO GDS,
+  `make eco-checks` and the release run (`make signoff` from a clean
+  checkout) have not run.
 - The partition's ECO added M6 shapes to the partition's view, and the top
   routes over the partitions; the top's DRC of an ECO GDS would show a
   conflict, and has not run.
