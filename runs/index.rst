@@ -1300,12 +1300,12 @@ standard-cell and macro area of the level.
      - `swb_top_revision_4.rst`
    * - top-signoff-10
      - swb_top (top-final-8)
-     - --only drc,gatesim,equiv,rtl: equiv, gatesim (24 of 24), rtl pass
+     - --only drc,gatesim,equiv,rtl: drc (339 of 1,692 windows, 89 min), equiv, gatesim (24 of 24), rtl pass
      - --
      - --
      - --
      - --
-     - see the record
+     - 0 in the sampled windows
      - --
      - `swb_top_revision_4.rst`
    * - flat-8

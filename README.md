@@ -41,7 +41,8 @@ The design is **not signed off**, and this is not a release. What stands:
   supply straps, one M2 spacing) with 1 LVS short; the second route had 73
   violations and 2 LVS shorts (top-final-7, top-signoff-8). Equivalence,
   the RTL match and the bench on the final netlists pass (top-signoff-10).
-  DRC of top-final-8's GDS is running (top-signoff-10). Flat timing reads setup +7.8 ps, hold -2.4 ps at FF on scan
+  DRC passes on the 339 of 1,692 windows that sign-off samples in
+  top-final-8's GDS (top-signoff-10, 89 minutes). Flat timing reads setup +7.8 ps, hold -2.4 ps at FF on scan
   inputs into partitions, and skew 110.6 ps at SS against 100 ps (flat-8).
   The global route's 1,661 tracks of overflow at the ends of gap 3 stay open
   under the three-attempts rule. The top is not signed off.
@@ -188,9 +189,9 @@ inputs changes.
   708.8 ps on placement parasitics, the widest spread of any segment
   (top-cts-24). Hold -2.4 ps at FF on five scan inputs into partitions,
   which the partitions' timing views read kinder than the flat netlist.
-- DRC: sign-off's DRC of top-final-8's GDS (top-signoff-10) had not ended
-  when this was written; it passed on the sampled windows of top-final-6
-  (top-signoff-7).
+- DRC: sign-off's DRC of top-final-8's GDS passes on the 339 of 1,692
+  windows that it samples (top-signoff-10); the other windows (`--seed`
+  draws them) and the ECO GDS were not run.
 - Kit update ECO: the top's swap-only ECO (eco-top-6) fails sign-off on the
   frozen top's routing, LVS and timing faults, setup -20.4 ps and hold
   -0.4 ps at TT, 61 slew pins at SS and clock slew 69.3 ps under the higher
