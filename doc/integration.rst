@@ -10,16 +10,18 @@ render ports on the east edge. Port functions and the register map are in the
 interface description, and the behaviour is in the specification.
 
 The design is **not signed off**. The partition passes sign-off (``SIGNOFF
-PASS`` in part-signoff-3, repeated by part-signoff-4 and -5). The top's best
-database, top-final-7, fails sign-off (top-signoff-8, without DRC, which
-passed on the sampled windows of top-final-6 in top-signoff-7) on one input
-path 8.8 ps short of its budget, 16 pins over the slew limit, one clock pin
-at 62.2 ps of slew against 60 ps, the route's 73 violations and 2 LVS
-shorts; flat timing reads 117.9 ps of core skew at SS and -11.2 ps of hold
-at FF on a scan input (flat-7). The kit update's ECO of the top fails too
-(eco-top-signoff-2). Each miss stands in the sign-off pending list with its
-figure. The views below are written from these databases as they stand, so
-they serve floorplanning and early chip timing.
+PASS`` in part-signoff-3 to -6; part-signoff-6 on part-final-7, rebuilt from
+an empty build folder). The top's best database, top-final-8, fails sign-off
+(top-signoff-9; DRC passes on the sampled windows, top-signoff-10) on one
+input path 1.1 ps short of its budget, 19 pins over the slew limit at SS,
+one clock pin at 63.6 ps of slew against 60 ps, and the route's 19
+violations with 1 LVS short; flat timing reads 110.6 ps of core skew at SS
+and -2.4 ps of hold at FF on scan inputs (flat-8). The kit update's ECO of
+the top fails too (eco-top-signoff-3). Each miss stands in the sign-off
+pending list with its figure. The views below are written from these
+databases as they stand (``make views``, run views-3 on top-final-8,
+part-final-7 and their ECOs), so they serve floorplanning and early chip
+timing.
 
 Hand-off views
 --------------
@@ -122,16 +124,16 @@ both       10 ns          the tester, on the same two pins, in scan shift
   bounds.
 * Port budgets count from the mean arrival of the clock at the block's
   registers, not from the clock pin. Flat timing of the routed top with eight
-  partitions gave ``core_clk`` latencies of 563.9 to 681.7 ps at SS and
-  356.6 to 439.6 ps at FF (run flat-7, top-final-7), so the chip's tree must
+  partitions gave ``core_clk`` latencies of 577.4 to 688.0 ps at SS and
+  361.2 to 442.9 ps at FF (run flat-8, top-final-8), so the chip's tree must
   put its neighbouring registers' clock near that mean, or take the
   difference from the budgets.
 * The Liberty views give each clock pin its insertion delay as clock tree
   path arcs. In the frozen top's views as last written (``make
   views-frozen`` on the database of top-final-3, the second pass)
   ``core_clk`` spans 605 to 1,069 ps at SS and 389 to 837 ps at FF, and
-  ``fab_clk`` 85 to 121 ps at SS; the views of top-final-7 have not been
-  written.
+  ``fab_clk`` 85 to 121 ps at SS. The views of top-final-8 are written
+  (views-3); their clock arcs have not been read for this note.
 
 Resets
 ------
@@ -189,11 +191,11 @@ with the clock's insertion delay included. A chip-level run that uses the
 Liberty views has no ``-reference_pin`` inside the block, and must apply the
 budgets against the clock pin plus the mean latency above.
 
-The block does not meet its port budgets yet. In top-signoff-8 every
-output meets its budget (worst +50.9 ps, ``fig_tready``) and every input but
-one: ``rd_rec_ready[1]`` into a port's order count misses by 8.8 ps at SS.
-Hold is met at every corner (worst +6.8 ps at FF), and registers on port
-paths spread 40.0 ps in clock arrival.
+The block does not meet its port budgets yet. In top-signoff-9 every
+output meets its budget (worst +57.5 ps, ``fig_tready``) and every input but
+one: ``fig_tvalid`` into the band map's ``swath_binned`` register misses by
+1.1 ps at SS. Hold is met at every corner (worst +0.5 ps at FF), and
+registers on port paths spread 30.8 ps in clock arrival.
 
 Power and IR drop
 -----------------
@@ -202,13 +204,13 @@ The block has one supply, VDD and VSS, fed at its M9 straps. Sign-off feeds
 each rail at all 21 of its straps, so the chip grid must connect every one.
 
 * Power is about 274 mW per instance at the typical corner over the
-  testbench's workload: 274.8 mW in the ECO top's sign-off, which counts each
-  partition at its ECO sign-off's figure (eco-top-signoff-2), of which the
-  top's own cells take 24.33 mW on top-final-7 (top-signoff-8) and each
-  partition 31.18 mW (part-signoff-3). Two instances take about 550 mW.
-* Idle standard-cell power is 6.34% of full load (6.369 of 100.430 mW, typical
-  corner, SRAMs left out), measured on top-final-7 with part-final-6
-  (checks-8).
+  testbench's workload: 273.8 mW in the top's sign-off, which counts each
+  partition at its own sign-off's figure (top-signoff-9; 31.18 mW a
+  partition, part-signoff-6), and 274.8 mW for the ECO (eco-top-signoff-3).
+  Two instances take about 550 mW.
+* Idle standard-cell power is 6.38% of full load (6.409 of 100.460 mW, typical
+  corner, SRAMs left out), measured on top-final-8 with part-final-7
+  (checks-9).
 
 The specification's static IR drop limit of 3% per rail is shared between the
 levels, since their drops add. The chip grid's drop to the straps comes on top
@@ -217,8 +219,8 @@ of these figures.
 ==========  ======  =============================  ===============
 Level       Share   Measured, worse rail           Run
 ==========  ======  =============================  ===============
-swb_part    0.8%    0.37%                          part-signoff-3
-swb_top     2.2%    1.87%                          top-signoff-8
+swb_part    0.8%    0.37%                          part-signoff-6
+swb_top     2.2%    1.88%                          top-signoff-9
 ==========  ======  =============================  ===============
 
 Scan and test

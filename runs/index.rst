@@ -1368,6 +1368,16 @@ standard-cell and macro area of the level.
      - 19 router violations, 1 LVS short; 61 slew pins at SS
      - --
      - `swb_top_revision_4.rst`
+   * - views-3
+     - both levels, frozen (top-final-8, part-final-7) and ECO (eco-top-6, ECO of part-final-7)
+     - make views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for func and shift
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `swb_top_revision_4.rst`
    * - eco-sim-checks-2
      - ECO of both levels (eco-top-6, ECO of part-final-7)
      - scan shift of both ECO netlists passes; flat timing fails on setup and skew at SS (112.7 ps; 84.5 ps at FF)

@@ -290,6 +290,15 @@ partition's ECO::
    PASS  flat hold (fast, func, SPEF parasitics): worst slack 0.0 ps, total negative slack 0.0 ps
    PASS  flat skew (fast, SPEF parasitics): 84.5 ps, limit 100 ps, over 88464 core_clk registers, latency 370.3 ps (u_band.u_gate.hold[0]$_SDFFE_PP0P_/CLK) to 454.8 ps (u_part_0/u_mem.u_bank_0.u_ram/clk)
 
+Hand-off views (views-3)
+------------------------
+
+``make views NUM_CORES=3`` wrote, for both levels and both the frozen
+databases (top-final-8, part-final-7) and their ECOs, the GDS, LEF, Liberty
+at slow, typical and fast (one session each), the netlist, the SPEF of each
+corner and the SDC of each mode under ``build/views``; a second ``make
+views`` found every stage's inputs unchanged and ended with status 0.
+
 What is still open on the top
 -----------------------------
 

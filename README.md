@@ -52,7 +52,9 @@ The design is **not signed off**, and this is not a release. What stands:
   eco-changes-5) its sign-off fails on the frozen top's faults, on setup -20.4 ps and 61
   slew pins at SS under the higher capacitance, and on the partition's ECO
   LEF against the abstract in the top's database (eco-top-signoff-3). The
-  partition's ECO passes (part-eco-signoff-4). The release run (`make signoff` from a clean
+  partition's ECO passes (part-eco-signoff-4). `make views` builds the
+  hand-off views of both levels, frozen and ECO (views-3, on top-final-8,
+  part-final-7 and their ECOs). The release run (`make signoff` from a clean
   checkout) has not run: its stages, which this session rebuilt one by one
   from an empty build folder, add up to about nine hours in series, more
   than one session.
