@@ -10,7 +10,7 @@ AHB-Lite on a 400 MHz fabric clock. The target is ASAP7 at 900 MHz: eight
 copies of one partition (three SRAMs each, 24 in all) in two rows of four
 around a top spine.
 
-![Routed revised top, M6 and M7, run top-final-6](runs/swb_top_final_6.png)
+![Routed third revised top, M6 and M7, run top-final-8](runs/swb_top_final_8.png)
 
 The design is **not signed off**, and this is not a release. What stands:
 
@@ -42,14 +42,15 @@ The design is **not signed off**, and this is not a release. What stands:
   violations and 2 LVS shorts (top-final-7, top-signoff-8). Equivalence,
   the RTL match and the bench on the final netlists pass (top-signoff-10).
   DRC passes on the 339 of 1,692 windows that sign-off samples in
-  top-final-8's GDS (top-signoff-10, 89 minutes). Flat timing reads setup +7.8 ps, hold -2.4 ps at FF on scan
-  inputs into partitions, and skew 110.6 ps at SS against 100 ps (flat-8).
+  top-final-8's GDS (top-signoff-10, 89 minutes). Flat timing reads setup
+  +7.8 ps, hold -2.4 ps at FF on scan inputs into partitions, and skew
+  110.6 ps at SS against 100 ps (flat-8).
   The global route's 1,661 tracks of overflow at the ends of gap 3 stay open
   under the three-attempts rule. The top is not signed off.
 - The kit update is applied by `scripts/kit_update.py`, and the top's ECO
   repairs by threshold swaps alone, which keep every place and wire. On
   top-final-8 it changed 1.093% of cells (639 resized, 0 banned;
-  eco-changes-5) its sign-off fails on the frozen top's faults, on setup -20.4 ps and 61
+  eco-changes-5), and its sign-off fails on the frozen top's faults, on setup -20.4 ps and 61
   slew pins at SS under the higher capacitance, and on the partition's ECO
   LEF against the abstract in the top's database (eco-top-signoff-3). The
   partition's ECO passes (part-eco-signoff-4). `make views` builds the
@@ -75,7 +76,7 @@ on `3af387c` (8 of 8, about 32 minutes). Partition figures come from runs on
 the partition RTL of commit `872431e` and the flow of commit `f63b83a`
 (part-final-6, part-signoff-5; part-final-7 and part-signoff-6 from
 `5f11d45`), the partition's ECO from commit `24cfdc3` (part-eco-signoff-3)
-and `5f11d45` (part-eco-signoff-4), and older figures from the commits
+and from the ECO stage of `5c23e38`, unchanged since (part-eco-signoff-4), and older figures from the commits
 their records name.
 
 ## Targets
