@@ -1652,6 +1652,9 @@ copy, and the lane's corner register enable); 99.67% of lines and 99.27% of
 branches. With 12 outstanding requests a port the rows test reached 98.11%
 (a request holds its place 13 cycles), which set the limit at 13.
 
+``ci-11``: ``.ci/run`` in a clean clone of commit 425e428 with an empty
+HOME: 8 passed, 0 failed, about 23 minutes.
+
 ``ci-10``: ``.ci/run`` in a clean clone of commit 3af387c with an empty
 HOME (8 passed, 0 failed, about 32 minutes, beside the top's global route):
 lock, design, bench, coverage and mutants, the partition's placement and

@@ -71,8 +71,9 @@ top-route-6), `c2f1e86` (top-final-6) and `0cc715a` (top-final-7, run by
 hand in a copy of the work folder), with sign-off and flat timing on the SDC
 of `5bc705a` on; its ECO runs on `70e0c8e` (eco-top-4) and `5c23e38`
 (eco-top-5). The bench figures are on `a8989dd` (bench-rev-1), `44e3ac2`
-(ci-7) and `5bc705a` (bench-rr-1); the clean-clone CI rehearsal ci-10 passed
-on `3af387c` (8 of 8, about 32 minutes). Partition figures come from runs on
+(ci-7) and `5bc705a` (bench-rr-1); the clean-clone CI rehearsals ci-10 on
+`3af387c` and ci-11 on `425e428` passed (8 of 8, about 32 and 23 minutes;
+later commits change the README only). Partition figures come from runs on
 the partition RTL of commit `872431e` and the flow of commit `f63b83a`
 (part-final-6, part-signoff-5; part-final-7 and part-signoff-6 from
 `5f11d45`), the partition's ECO from commit `24cfdc3` (part-eco-signoff-3)
