@@ -56,6 +56,7 @@ top-abstract:
 TOP_WORK = build/flow/swb_top
 TOP_CONFIG = flow/swb_top/config.mk
 TOP_RESULTS = $(TOP_WORK)/results/asap7/swb_top/base
+TOP_OBJECTS = $(TOP_WORK)/objects/asap7/swb_top/base
 TOP_RTL = rtl/swb_pkg.sv $(filter-out rtl/swb_pkg.sv rtl/swb_part% rtl/swb_sram_%,$(sort $(wildcard rtl/swb_*.sv)))
 TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=. NUM_CORES=$(NUM_CORES) \
@@ -103,8 +104,8 @@ TOP_GRT_INPUTS = $(TOP_WORK)/stamps/cts flow/swb_top/fastroute.tcl flow/swb_top/
   $(TOP_CONFIG)@ROUTING$(comma)REPAIR
 TOP_ROUTE_INPUTS = $(TOP_WORK)/stamps/grt flow/route/clear_markers.tcl '$(TOP_CONFIG)@DETAILED ROUTE'
 TOP_FINAL_INPUTS = $(TOP_WORK)/stamps/route flow/swb_top/pre_final_report.tcl flow/route/final_corners.tcl \
-  flow/route/final_extract.tcl flow/route/final_eco.tcl flow/route/final_vt_swap.tcl flow/sdc/swb_top.sdc \
-  $(PART_RESULTS)/6_final.gds \
+  flow/route/final_extract.tcl flow/route/final_eco.tcl flow/route/final_vt_swap.tcl flow/route/fix_eco.tcl \
+  flow/sdc/swb_top.sdc $(PART_RESULTS)/6_final.gds \
   $(TOP_CONFIG)@FINISHING
 
 top-cts: top-place
@@ -133,9 +134,12 @@ top-route: top-grt
 # top-final-4 its first iteration took 21 minutes and found 1,099
 # violations for 87 rerouted nets, and would have taken longer than the
 # route itself. Unless TOP_FINAL_ECO=1 the top's finishing stage repairs by
-# threshold swaps alone (flow/route/final_vt_swap.tcl), which keep every
-# cell's place and wires, so its hold rests on the global route stage's
-# repair and its markers are as the route left them.
+# threshold swaps (flow/route/final_vt_swap.tcl), which keep every cell's
+# place and wires, and then repairs what sign-off and flat timing of
+# top-final-8 left by a small ECO of its own (flow/route/fix_eco.tcl): delay
+# buffers ahead of early leaves, a stronger clock driver, slew buffers,
+# sizing on the one input path, hold and scan input delay cells, and the
+# markers' nets, with every other cell locked and an incremental route.
 TOP_FINAL_ECO ?= 0
 ifeq ($(TOP_FINAL_ECO),1)
 top_final_repair = rm -f $(TOP_RESULTS)/6_1_fill_eco.odb && \
@@ -143,10 +147,12 @@ top_final_repair = rm -f $(TOP_RESULTS)/6_1_fill_eco.odb && \
   $(TOP_BACK_ORFS) SWB_PART_SDC=$(CURDIR)/flow/sdc/swb_top.sdc run RUN_SCRIPT=$(CURDIR)/flow/route/final_eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
   mv $(TOP_RESULTS)/6_1_fill_eco.odb $(TOP_RESULTS)/6_1_fill.odb &&
 else
-top_final_repair = rm -f $(TOP_RESULTS)/6_1_fill_vt.odb && \
+top_final_repair = rm -f $(TOP_RESULTS)/6_1_fill_vt.odb $(TOP_RESULTS)/6_1_fill_fix.odb && \
   $(TOP_BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route/final_extract.tcl RUN_LOG_NAME_STEM=6_0_extract && \
   $(TOP_BACK_ORFS) SWB_PART_SDC=$(CURDIR)/flow/sdc/swb_top.sdc run RUN_SCRIPT=$(CURDIR)/flow/route/final_vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt_swap && \
-  mv $(TOP_RESULTS)/6_1_fill_vt.odb $(TOP_RESULTS)/6_1_fill.odb &&
+  mv $(TOP_RESULTS)/6_1_fill_vt.odb $(TOP_RESULTS)/6_1_fill.odb && \
+  $(TOP_BACK_ORFS) SWB_PART_SDC=$(CURDIR)/flow/sdc/swb_top.sdc run RUN_SCRIPT=$(CURDIR)/flow/route/fix_eco.tcl RUN_LOG_NAME_STEM=6_0_fix && \
+  mv $(TOP_RESULTS)/6_1_fill_fix.odb $(TOP_RESULTS)/6_1_fill.odb &&
 endif
 
 top-final: top-route

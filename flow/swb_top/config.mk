@@ -207,6 +207,18 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/route/final_corners.tcl
 # limit (10 ps and 90% in top-final-7).
 export VT_SWAP_SETUP_MARGIN = 30
 export VT_SWAP_SLEW_PCT = 80
+# The finishing ECO after the swaps (flow/route/fix_eco.tcl) brings the
+# top's early registers to within FIX_SKEW_TARGET (94 ps) of the
+# partitions' latest register at the slow corner. That register lies
+# TOP_PART_LATENCY ps behind the partition's clock pin: in flat-8 (part-final-7
+# in top-final-8) partition 0's latest register arrived at 688.0 ps and its
+# clock pin at 389.0 ps, both midway between early and late. Sign-off bounds
+# clock slew at 60 ps at the typical corner; the one pin over it in
+# top-signoff-9 (63.6 ps) read 66.2 ps at the slow corner, and every other
+# clock pin 59.7 ps or less, so a clock net whose slow-corner slew is over
+# TOP_FIX_CLOCK_SLEW ps gets a stronger driver.
+export TOP_PART_LATENCY = 299.0
+export TOP_FIX_CLOCK_SLEW = 60
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,642 @@
+# FINISHING ECO ON THE ROUTED TOP
+# The last violations of the routed top, each repaired at its cause on the
+# routed and filled database after the threshold swaps
+# (flow/route/final_vt_swap.tcl), by a scripted round of few cells:
+# - clock slew: a clock net whose worst sink slew at the slow corner is over
+#   FIX_CLOCK_SLEW ps gets a stronger driver of the same family or, where
+#   the driver is the strongest, a buffer of its own for the loads over it;
+# - flat skew: top registers that the tree clocks earlier than the latest
+#   register (the partitions' latest lies TOP_PART_LATENCY ps behind their
+#   clock pins) by more than FIX_SKEW_TARGET ps at the slow corner get one
+#   delay buffer ahead of their leaf, up to three;
+# - slew and capacitance: repair_design inside FIX_SLEW_MARGIN percent;
+# - setup: sizing of the cells of each path under FIX_SETUP_MARGIN ps;
+# - hold: repair_timing to FIX_HOLD_MARGIN ps, and FIX_SCAN_HOLD_MARGIN ps
+#   at the partitions' scan inputs, since hold inside a partition reads 3 to
+#   5 ps worse in flat timing than through its timing view (flat-8: -2.4 ps
+#   where the view gave +0.5 ps);
+# - the nets of the route's markers lose their wires.
+# Every cell that was there before is locked while the new and resized cells
+# are legalized. Nets whose pins changed or moved lose their wires and are
+# routed again: global route incrementally, with the partitions' M6
+# obstructions closed to it, and then the detailed route; nets that still
+# have a marker take new guides and are routed once more.
+#
+# The SDC is read after the SPEF. Its port budgets count from the registers'
+# mean clock arrival, which the tree's wires set: read before the parasitics,
+# the arrival came out 13 ps early at the fast corner, so input paths read
+# 1.6 ps better in setup (final_vt_swap.tcl on top-final-8: +0.4 ps where
+# sign-off read -1.1 ps) and 13 ps worse in hold than sign-off.
+
+# LIBRARIES
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+# SETTINGS
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set db_in [setting FIX_DB $::env(RESULTS_DIR)/6_1_fill.odb]
+set db_out [setting FIX_DB_OUT $::env(RESULTS_DIR)/6_1_fill_fix.odb]
+set spef [setting FIX_SPEF $::env(OBJECTS_DIR)/eco_before.spef]
+set marker_report [setting FIX_MARKERS $::env(REPORTS_DIR)/5_route_drc.rpt]
+set work [setting FIX_WORK $::env(OBJECTS_DIR)]
+set dry [setting FIX_DRY 0]
+set skew_target [setting FIX_SKEW_TARGET 94]
+set part_latency [setting FIX_PART_LATENCY $::env(TOP_PART_LATENCY)]
+set skew_buffer [setting FIX_SKEW_BUFFER BUFx4f_ASAP7_75t_L]
+set ::clock_slew_buffer [setting FIX_CLOCK_BUFFER BUFx12f_ASAP7_75t_L]
+set clock_slew_bound [setting FIX_CLOCK_SLEW $::env(TOP_FIX_CLOCK_SLEW)]
+set slew_margin [setting FIX_SLEW_MARGIN 10]
+set setup_margin [setting FIX_SETUP_MARGIN 8]
+set hold_margin [setting FIX_HOLD_MARGIN 3]
+set scan_hold_margin [setting FIX_SCAN_HOLD_MARGIN 8]
+set route_iterations [setting FIX_ROUTE_ITERATIONS 12]
+set fill_cells [setting FIX_FILL_CELLS $::env(FILL_CELLS)]
+
+# DESIGN
+read_db $db_in
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SET_RC_TCL)
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source $::env(SWB_PART_SDC)
+
+# The slew limit of the kit's Liberty.
+set slew_limit 320.0
+
+proc state {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 970 [format "%s: setup %.1f ps, hold %.1f ps" $label $setup $hold]
+}
+state "Routed database"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# STATE BEFORE
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+set pins_before [dict create]
+set masters_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+if {!$dry} {
+  remove_fillers
+}
+set place_before [dict create]
+foreach inst [$block getInsts] {
+  dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+# The partitions' abstract obstructs M6 wherever the partition routes on
+# it, in blobs up to 25 um tall (the view's M6 obstructions). The global
+# route counts them as a share of each gcell's tracks, so its guides can
+# cross a blob that no M6 track passes, and the detailed route then left a
+# jog to the next M7 track on a partition's VDD strap: the 18 M6 shorts of
+# top-route-7, made again at the same five places by the first try of this
+# ECO (top-final-9). The nets that this ECO routes again see no M6 over any
+# partition obstruction.
+proc block_partition_m6 {} {
+  set block [ord::get_db_block]
+  set units [[$block getTech] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] ox oy
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach obs [$master getObstructions] {
+      if {[[$obs getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      switch $orient {
+        R0 {
+          set box [list [expr {$ox + [$obs xMin]}] [expr {$oy + [$obs yMin]}] \
+            [expr {$ox + [$obs xMax]}] [expr {$oy + [$obs yMax]}]]
+        }
+        MX {
+          set box [list [expr {$ox + [$obs xMin]}] [expr {$oy + $height - [$obs yMax]}] \
+            [expr {$ox + [$obs xMax]}] [expr {$oy + $height - [$obs yMin]}]]
+        }
+        default {
+          utl::error FLW 969 "[$inst getName] has orientation $orient, which the M6 blockage does not handle."
+        }
+      }
+      set_global_routing_region_adjustment [lmap value $box {expr {double($value) / $units}}] \
+        -layer M6 -adjustment 1.0
+      incr count
+    }
+  }
+  utl::info FLW 968 "$count partition M6 obstructions closed to the ECO's global route."
+}
+if {!$dry} {
+  source $::env(FASTROUTE_TCL)
+  block_partition_m6
+  global_route -start_incremental
+}
+
+# An instance that is dont_touch (the hand-built tree) is released for one
+# command and held again.
+proc with_touch {insts script} {
+  set held {}
+  foreach inst $insts {
+    lappend held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+  }
+  set result [uplevel 1 $script]
+  foreach inst $insts state $held {
+    $inst setDoNotTouch $state
+  }
+  return $result
+}
+
+proc net_driver {db_net} {
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# CLOCK SLEW
+# Sign-off bounds clock pins at 60 ps at the typical corner; the session has
+# the slow and fast corners, and FIX_CLOCK_SLEW is the slow corner's slew
+# that stands for that bound (TOP_FIX_CLOCK_SLEW in the level's settings).
+proc stronger {master} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  if {![regexp {^(BUFx\w+?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+    return ""
+  }
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0} {
+    return ""
+  }
+  foreach next [lrange $sizes [expr {$index + 1}] end] {
+    if {[[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour] ne "NULL"} {
+      return ${next}_ASAP7_75t_$flavour
+    }
+  }
+  return ""
+}
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  lappend clock_pins [list [get_full_name $pin] [get_property $pin slew_max]]
+}
+foreach item [lrange [lsort -real -decreasing -index 1 $clock_pins] 0 4] {
+  utl::info FLW 987 [format "Clock slew at the slow corner: %s %.1f ps" {*}$item]
+}
+set clock_resized 0
+set clock_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  sta::worst_slack_cmd max
+  set over [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_bound} {
+      set db_pin [sta::sta_to_db_pin $pin]
+      dict lappend over [$db_pin getNet] [list $pin $slew]
+    }
+  }
+  if {[dict size $over] == 0} {
+    break
+  }
+  dict for {db_net loads} $over {
+    set driver_inst [[net_driver $db_net] getInst]
+    set master [[$driver_inst getMaster] getName]
+    set next [stronger $master]
+    set worst [tcl::mathfunc::max {*}[lmap item $loads {lindex $item 1}]]
+    if {$next ne ""} {
+      utl::info FLW 975 [format "Clock slew: net %s at %.1f ps, driver %s (%s) becomes %s." \
+        [$db_net getName] $worst [$driver_inst getName] $master $next]
+      with_touch [list $driver_inst] {
+        replace_cell [$driver_inst getName] $next
+      }
+      incr clock_resized
+      continue
+    }
+    # The driver is the strongest of its family: the loads over the bound
+    # get a buffer of their own at their centre.
+    set pins [lmap item $loads {lindex $item 0}]
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set units [[$block getTech] getDbUnitsPerMicron]
+    set x [expr {$sx / [llength $pins] / $units}]
+    set y [expr {$sy / [llength $pins] / $units}]
+    utl::info FLW 990 [format "Clock slew: net %s at %.1f ps, driver %s (%s): %d loads take %s at (%.2f, %.2f)." \
+      [$db_net getName] $worst [$driver_inst getName] $master [llength $pins] $::clock_slew_buffer $x $y]
+    set first_load [sta::sta_to_db_pin [lindex $pins 0]]
+    with_touch [list $driver_inst] {
+      insert_buffer -buffer_cell $::clock_slew_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name fix_clock_buffer_$clock_buffers -net_name fix_clock_net_$clock_buffers
+    }
+    set new_buffer [[net_driver [$first_load getNet]] getInst]
+    if {[[$new_buffer getMaster] getName] ne $::clock_slew_buffer} {
+      utl::error FLW 991 "Clock buffer ahead of [$first_load getName] not found."
+    }
+    $new_buffer setDoNotTouch 1
+    incr clock_buffers
+  }
+}
+utl::info FLW 976 "Resized $clock_resized clock drivers and added $clock_buffers clock buffers."
+state "After clock drivers"
+
+# SKEW
+# Latency as flat timing measures it: midway between the early and the late
+# arrival of the rising edge at the slow corner, as the SDC's port budgets
+# take it from sign-off's clock arrival procedures. A partition's latest
+# register lies TOP_PART_LATENCY ps behind its clock pin at the slow corner.
+if {[info commands ::clock_arrival::at_vertex] eq ""} {
+  utl::error FLW 984 "The SDC did not load the clock arrival procedures."
+}
+proc slow_latency {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times core_clk slow]} {
+    utl::error FLW 985 "No slow-corner arrival of core_clk at [get_full_name $pin]."
+  }
+  return [sta::time_sta_ui [dict get $times core_clk slow]]
+}
+proc top_leaves {} {
+  # The arrival procedures read the timing graph as it stands.
+  sta::worst_slack_cmd max
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set name [get_full_name $pin]
+    if {[string match u_part_* $name]} {
+      continue
+    }
+    set latency [slow_latency $pin]
+    set db_net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $leaves $db_net] || $latency < [dict get $leaves $db_net]} {
+      dict set leaves $db_net $latency
+    }
+  }
+  return $leaves
+}
+sta::worst_slack_cmd max
+set part_latest 0
+foreach pin [get_pins u_part_*/core_clk] {
+  set part_latest [expr {max($part_latest, [slow_latency $pin] + $part_latency)}]
+}
+set latest_top 0
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  if {![string match u_part_* [get_full_name $pin]]} {
+    set latest_top [expr {max($latest_top, [slow_latency $pin])}]
+  }
+}
+# Under the kit update's capacitance a top register was the latest
+# (eco-sim-checks-2: 707.1 ps against 706.8 ps in partition 0).
+set skew_floor [expr {max($part_latest, $latest_top) - $skew_target}]
+utl::info FLW 971 [format "Skew: partitions' latest register %.1f ps, top's latest %.1f ps, floor %.1f ps." \
+  $part_latest $latest_top $skew_floor]
+set skew_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set early {}
+  dict for {db_net latency} [top_leaves] {
+    if {$latency < $skew_floor} {
+      lappend early [list $db_net $latency]
+    }
+  }
+  utl::info FLW 972 "Skew round $round: [llength $early] leaf nets below the floor."
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach item [lsort -real -index 1 $early] {
+    lassign $item db_net latency
+    set driver [net_driver $db_net]
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    # A buffer's leaf is delayed at the buffer's input, which moves one short
+    # wire; a clock gate's leaf gets the buffer between gate and registers.
+    if {[regexp {^(BUF|HB)} $driver_master]} {
+      set input [$driver_inst findITerm A]
+      set load [get_pins "[$driver_inst getName]/A"]
+      set touched [list $driver_inst [[net_driver [$input getNet]] getInst]]
+    } else {
+      set load [get_pins -of_objects [get_nets [$db_net getName]] -filter "direction == input"]
+      set touched [list $driver_inst]
+    }
+    utl::info FLW 973 [format "Skew: leaf %s (%s) at %.1f ps takes %s." [$db_net getName] $driver_master $latency $skew_buffer]
+    set first_load [sta::sta_to_db_pin [lindex $load 0]]
+    with_touch $touched {
+      insert_buffer -buffer_cell $skew_buffer -load_pins $load \
+        -buffer_name fix_skew_buffer_$skew_buffers -net_name fix_skew_net_$skew_buffers
+    }
+    # insert_buffer may add a number to the names it is given, so the new
+    # buffer is found as the driver of the load's net.
+    set new_buffer [[net_driver [$first_load getNet]] getInst]
+    if {[[$new_buffer getMaster] getName] ne $skew_buffer} {
+      utl::error FLW 986 "Skew buffer ahead of [$first_load getName] not found."
+    }
+    $new_buffer setDoNotTouch 1
+    incr skew_buffers
+  }
+}
+utl::info FLW 974 "Added $skew_buffers skew buffers."
+state "After skew buffers"
+
+# SLEW AND CAPACITANCE
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+state "After repair_design"
+
+# SETUP
+# Sizing keeps each net and so its extracted wire. repair_timing found no
+# move on the one input path that misses (fix dry run on top-final-8: its
+# cells are SLVT already), so each cell of a path under the margin tries
+# every drive of its own function and flavour, and keeps the one that gives
+# the best worst setup slack while the worst hold slack does not fall below
+# its start or the hold margin.
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc drives {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\w+)_ASAP7_75t_(\w+)$} $master -> base size flavour]} {
+    return {}
+  }
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {$name ne $master && [regexp "^${base}x\\w+_ASAP7_75t_${flavour}\$" $name] && ![dont_use $name]} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+proc path_insts {path} {
+  set insts {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [$inst isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+      continue
+    }
+    if {$inst ni $insts} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+set sized 0
+set hold_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd min]], $hold_margin)}]
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$setup >= $setup_margin} {
+    break
+  }
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set changed 0
+  foreach inst [path_insts $path] {
+    set name [$inst getName]
+    set start [[$inst getMaster] getName]
+    set best $start
+    set best_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    foreach candidate [drives $start] {
+      replace_cell $name $candidate
+      set candidate_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set candidate_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$candidate_setup > $best_setup + 0.05 && $candidate_hold >= $hold_floor} {
+        set best $candidate
+        set best_setup $candidate_setup
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $start} {
+      utl::info FLW 988 [format "Setup: %s %s becomes %s, worst setup %.1f ps." $name $start $best $best_setup]
+      incr sized
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+utl::info FLW 989 "Sized $sized cells for setup."
+state "After setup sizing"
+
+# HOLD
+# The delay cells are free for hold repair alone: with them free from the
+# start, repair_design took HB1xp67 as a slew buffer on a long net (the
+# first try, top-final-9: 181.6 ps through one of them, setup -98.3 ps).
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+repair_timing -hold -hold_margin $hold_margin
+set scan_cells 0
+foreach load [get_pins u_part_*/scan_in*] {
+  for {set round 0} {$round < 3 && [get_property $load slack_min] < $scan_hold_margin} {incr round} {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $load \
+      -buffer_name fix_scan_hold_$scan_cells -net_name fix_scan_hold_net_$scan_cells
+    incr scan_cells
+  }
+}
+utl::info FLW 977 "Added $scan_cells delay cells at the partitions' scan inputs."
+state "After hold repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# CHANGES
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set earliest [tcl::mathfunc::min {*}[dict values [top_leaves]]]
+utl::info FLW 978 [format "Cells added %d, resized %d; the top's earliest register at %.1f ps against the floor of %.1f ps." \
+  $added $resized $earliest $skew_floor]
+if {$dry} {
+  utl::info FLW 979 "Dry run: no placement or route."
+  exit
+}
+
+# PLACEMENT
+foreach inst [$block getInsts] {
+  if {[dict exists $place_before [$inst getName]] && ![$inst isFixed] &&
+      [dict get $masters_before [$inst getName]] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $place_before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $place_before $name] 3]
+  }
+}
+check_placement
+
+# WIRES
+proc marker_nets {report} {
+  set names {}
+  set handle [open $report]
+  foreach token [regexp -all -inline {net:\S+} [read $handle]] {
+    set name [string range $token 4 end]
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  close $handle
+  return $names
+}
+set eco_nets [marker_nets $marker_report]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {![dict exists $place_before $inst_name] ||
+        [lrange [dict get $place_before $inst_name] 0 2] ne [list {*}[$inst getLocation] [$inst getOrient]] ||
+        [dict get $masters_before $inst_name] ne [[$inst getMaster] getName]} {
+      set changed 1
+    }
+  }
+  if {$name in $eco_nets} {
+    set changed 1
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 980 "$rerouted nets lose their wires."
+global_route -end_incremental
+
+# DETAILED ROUTE
+# As in flow/route/final_eco.tcl: a pin without an access point (DRT-1231)
+# costs its net's wires and another try, and the clock nets' non-default
+# rules are off for the route.
+proc route_with_retry {report iterations} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {tee -variable output [list detailed_route -output_drc $report -drc_report_iter_step 1 \
+        -droute_end_iter $iterations -verbose 1]} message]} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      utl::warn FLW 981 "Attempt $attempt: no access point on $pin, so net [$net getName] loses its wires."
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed_route stopped with DRT-1231 three times"
+}
+set rules [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set rules [$net getName] [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+set drc_report $work/fix_drc.rpt
+route_with_retry $drc_report $route_iterations
+# Nets with a marker left lose their wires and take new guides from the
+# global route, with the partitions' M6 still closed, once.
+set signal_names {}
+foreach name [marker_nets $drc_report] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    lappend signal_names $name
+  }
+}
+if {[llength $signal_names] > 0} {
+  utl::info FLW 982 "[llength $signal_names] marker nets are routed again: $signal_names"
+  global_route -start_incremental
+  foreach name $signal_names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_with_retry $drc_report $route_iterations
+}
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+set left [llength [marker_nets $drc_report]]
+utl::info FLW 983 "$left nets have router markers after the ECO's route."
+
+# FILL
+# global_connect skips dont_touch cells, so the ECO's clock buffers, which
+# are dont_touch like the rest of the tree, are released for it: in the
+# first try (top-final-9) their 34 supply pins stayed on no net.
+filler_placement $fill_cells
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  utl::error FLW 967 "$floating supply pins are on no net after global_connect."
+}
+check_placement
+write_db $db_out
