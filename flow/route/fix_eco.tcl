@@ -113,13 +113,16 @@ foreach inst [$block getInsts] {
   dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 # The partitions' abstract obstructs M6 wherever the partition routes on
-# it, in blobs up to 25 um tall (the view's M6 obstructions). The global
-# route counts them as a share of each gcell's tracks, so its guides can
-# cross a blob that no M6 track passes, and the detailed route then left a
-# jog to the next M7 track on a partition's VDD strap: the 18 M6 shorts of
-# top-route-7, made again at the same five places by the first try of this
-# ECO (top-final-9). The nets that this ECO routes again see no M6 over any
-# partition obstruction.
+# it, in blobs up to 25 um tall (the view's 258 M6 obstructions). The
+# global route counts them as a share of each gcell's tracks, so its guides
+# can cross a band that no M6 track passes, and the detailed route then
+# left a jog to the next M7 track on a partition's VDD strap: the 18 M6
+# shorts of top-route-7. The nets that this ECO changes see no M6 over a
+# partition obstruction in its global route. A net that only loses its
+# wires keeps its old guides (three probes on top-route-7's database: the
+# guides after global_route -end_incremental were the old ones, with the
+# obstructions closed, the net's pin reconnected or its cell moved), so the
+# markers' nets get new guides below.
 proc block_partition_m6 {} {
   set block [ord::get_db_block]
   set units [[$block getTech] getDbUnitsPerMicron]
@@ -550,6 +553,154 @@ foreach net [$block getNets] {
 utl::info FLW 980 "$rerouted nets lose their wires."
 global_route -end_incremental
 
+# DETOUR GUIDES
+# A marker net whose M6 guides cross a partition is given new M6 and M7
+# guides: up on M7 at the gcell column where it reaches M6 at each end, and
+# across on M6 in the nearest band where no M6 obstruction of the crossed
+# partitions lies (two gcell rows at least); its guides on M1 to M5 stay.
+# The route then has a track all the way across.
+proc free_bands {inst} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] ox oy
+  set height [$master getHeight]
+  set spans {}
+  foreach obs [$master getObstructions] {
+    if {[[$obs getTechLayer] getName] ne "M6"} {
+      continue
+    }
+    switch [$inst getOrient] {
+      R0 { lappend spans [list [expr {$oy + [$obs yMin]}] [expr {$oy + [$obs yMax]}]] }
+      MX { lappend spans [list [expr {$oy + $height - [$obs yMax]}] [expr {$oy + $height - [$obs yMin]}]] }
+      default { utl::error FLW 966 "[$inst getName] has orientation [$inst getOrient], which the detour does not handle." }
+    }
+  }
+  set bands {}
+  set edge $oy
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $edge} {
+      lappend bands [list $edge $low]
+    }
+    set edge [expr {max($edge, $high)}]
+  }
+  if {$edge < $oy + $height} {
+    lappend bands [list $edge [expr {$oy + $height}]]
+  }
+  return $bands
+}
+proc guide {net layer via box} {
+  set tech [[ord::get_db] getTech]
+  odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect {*}$box] 0
+}
+proc detour_guides {net} {
+  set block [ord::get_db_block]
+  set m6 {}
+  set m5_ends {}
+  foreach g [$net getGuides] {
+    set b [$g getBox]
+    set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    set layer [[$g getLayer] getName]
+    set via [[$g getViaLayer] getName]
+    if {$layer eq "M6"} {
+      lappend m6 $box
+    } elseif {$layer eq "M5" && $via eq "M6"} {
+      lappend m5_ends $box
+    }
+  }
+  if {[llength $m5_ends] != 2 || [llength $m6] == 0} {
+    return 0
+  }
+  # The partitions that the M6 guides cross.
+  set crossed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bb [$inst getBBox]
+    foreach box $m6 {
+      lassign $box x1 y1 x2 y2
+      if {$x1 < [$bb xMax] && $x2 > [$bb xMin] && $y1 < [$bb yMax] && $y2 > [$bb yMin] && $inst ni $crossed} {
+        lappend crossed $inst
+      }
+    }
+  }
+  if {[llength $crossed] == 0} {
+    return 0
+  }
+  # Bands free in every crossed partition, and gcell rows inside them.
+  lassign [lindex $m5_ends 0] ax1 ay1 ax2 ay2
+  lassign [lindex $m5_ends 1] bx1 by1 bx2 by2
+  set pitch [expr {$ay2 - $ay1}]
+  set origin [expr {$ay1 % $pitch}]
+  set row_y $ay1
+  set best ""
+  set best_distance 1e12
+  set bands [free_bands [lindex $crossed 0]]
+  foreach inst [lrange $crossed 1 end] {
+    set next {}
+    foreach band $bands {
+      foreach other [free_bands $inst] {
+        set low [expr {max([lindex $band 0], [lindex $other 0])}]
+        set high [expr {min([lindex $band 1], [lindex $other 1])}]
+        if {$high > $low} {
+          lappend next [list $low $high]
+        }
+      }
+    }
+    set bands $next
+  }
+  foreach band $bands {
+    lassign $band low high
+    set first [expr {(($low - $origin + $pitch - 1) / $pitch) * $pitch + $origin}]
+    set last [expr {(($high - $origin) / $pitch) * $pitch + $origin}]
+    if {$last - $first < 2 * $pitch} {
+      continue
+    }
+    set rows [list $first [expr {$first + 2 * $pitch}]]
+    set distance [expr {abs($first - $row_y)}]
+    if {$distance < $best_distance} {
+      set best $rows
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  lassign $best cy1 cy2
+  foreach g [$net getGuides] {
+    if {[[$g getLayer] getName] in {M6 M7}} {
+      odb::dbGuide_destroy $g
+    }
+  }
+  set west [expr {min($ax1, $bx1)}]
+  set east [expr {max($ax2, $bx2)}]
+  foreach end [list [list $ax1 $ay1 $ax2 $ay2] [list $bx1 $by1 $bx2 $by2]] {
+    lassign $end x1 y1 x2 y2
+    guide $net M6 M7 [list $x1 $y1 $x2 $y2]
+    guide $net M7 M7 [list $x1 [expr {min($y1, $cy1)}] $x2 [expr {max($y2, $cy2)}]]
+    guide $net M6 M7 [list $x1 $cy1 $x2 $cy2]
+  }
+  guide $net M6 M6 [list $west $cy1 $east $cy2]
+  utl::info FLW 965 [format "Detour: %s crosses %s on M6 in %.3f to %.3f um." [$net getName] \
+    [join [lmap inst $crossed {$inst getName}] ", "] [expr {$cy1 / 1000.0}] [expr {$cy2 / 1000.0}]]
+  return 1
+}
+proc detour_nets {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count [detour_guides $net]
+  }
+  return $count
+}
+
 # DETAILED ROUTE
 # As in flow/route/final_eco.tcl: a pin without an access point (DRT-1231)
 # costs its net's wires and another try, and the clock nets' non-default
@@ -582,10 +733,11 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+utl::info FLW 964 "[detour_nets $eco_nets] marker nets take detour guides."
 set drc_report $work/fix_drc.rpt
 route_with_retry $drc_report $route_iterations
-# Nets with a marker left lose their wires and take new guides from the
-# global route, with the partitions' M6 still closed, once.
+# Nets with a marker left lose their wires, take detour guides where they
+# cross a partition on M6, and are routed once more.
 set signal_names {}
 foreach name [marker_nets $drc_report] {
   set net [$block findNet $name]
@@ -595,14 +747,7 @@ foreach name [marker_nets $drc_report] {
 }
 if {[llength $signal_names] > 0} {
   utl::info FLW 982 "[llength $signal_names] marker nets are routed again: $signal_names"
-  global_route -start_incremental
-  foreach name $signal_names {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
+  utl::info FLW 964 "[detour_nets $signal_names] marker nets take detour guides."
   route_with_retry $drc_report $route_iterations
 }
 dict for {name rule} $rules {
