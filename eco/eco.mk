@@ -43,17 +43,34 @@ for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.d
 endef
 
 # $(call eco_level_vt,ORFS,RESULTS,START_DB,START_SDC,SDC,OUT)
-# The same without new cells: the frozen database's cells take faster
-# threshold flavours and banned clock gates their LVT twins
-# (flow/route/final_vt_swap.tcl), which keeps every place and wire, so the
-# level needs no new route.
+# The top's: its eight partitions take the ECO partition's abstract
+# (eco/eco_macros.tcl), the frozen database's cells take faster threshold flavours and
+# banned clock gates their LVT twins (flow/route/final_vt_swap.tcl), which
+# keeps every place and wire. The top's finishing ECO (flow/route/fix_eco.tcl)
+# then repairs what is left under the updated RC, with every other cell
+# locked and an incremental route of the nets it changes; its marker nets
+# are those that the frozen top's finishing ECO left. Its clock slew bound
+# at the slow corner is ECO_TOP_CLOCK_SLEW: in eco-top-signoff-3 every clock
+# pin but the broadcast register that the frozen top's ECO now buffers
+# passed 60 ps at the typical corner (1 of 11,381 pins over), and under the
+# updated RC those pins read up to 63.6 ps at the slow corner (eco-top-7),
+# where the frozen top's bound of 60 ps buffered the eight partition clock
+# pins (61.1 to 61.9 ps).
+ECO_TOP_CLOCK_SLEW ?= 64
 define eco_level_vt
 mkdir -p $(2) $(6) $(subst /results/,/logs/,$(2)) $(subst /results/,/objects/,$(2)) $(subst /results/,/reports/,$(2)) && \
+$(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_macros.tcl RUN_LOG_NAME_STEM=6_0_eco_macros \
+  ECO_MACRO_DB=$(abspath $(3)) ECO_MACRO_DB_OUT=$(abspath $(2))/6_0_macros.odb ECO_MACRO_NAME=swb_part \
+  ECO_MACRO_LEF=$(abspath $(ECO_ABSTRACT_WORK))/swb_part.lef ECO_MACRO_COUNT=8 ECO_MACRO_WORK=$(abspath $(6)) && \
 $(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
-  ECO_EXTRACT_DB=$(abspath $(3)) ECO_EXTRACT_SPEF=$(abspath $(6))/frozen_eco_rc.spef && \
+  ECO_EXTRACT_DB=$(abspath $(2))/6_0_macros.odb ECO_EXTRACT_SPEF=$(abspath $(6))/frozen_eco_rc.spef && \
 $(1) run RUN_SCRIPT=$(CURDIR)/flow/route/final_vt_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_swap \
-  VT_SWAP_DB=$(abspath $(3)) VT_SWAP_SPEF=$(abspath $(6))/frozen_eco_rc.spef \
-  VT_SWAP_DB_OUT=$(abspath $(2))/6_1_fill.odb SWB_PART_SDC=$(CURDIR)/$(5) && \
+  VT_SWAP_DB=$(abspath $(2))/6_0_macros.odb VT_SWAP_SPEF=$(abspath $(6))/frozen_eco_rc.spef \
+  VT_SWAP_DB_OUT=$(abspath $(2))/6_1_fill_vt.odb SWB_PART_SDC=$(CURDIR)/$(5) && \
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/route/fix_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
+  FIX_DB=$(abspath $(2))/6_1_fill_vt.odb FIX_DB_OUT=$(abspath $(2))/6_1_fill.odb \
+  FIX_SPEF=$(abspath $(6))/frozen_eco_rc.spef FIX_MARKERS=$(abspath $(TOP_OBJECTS))/fix_drc.rpt \
+  FIX_WORK=$(abspath $(6)) FIX_CLOCK_SLEW=$(ECO_TOP_CLOCK_SLEW) SWB_PART_SDC=$(CURDIR)/$(5) && \
 cp $(4) $(2)/6_1_fill.sdc && cp $(4) $(2)/6_final.sdc && \
 $(1) do-6_report && $(1) do-gds && \
 for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def; do cp $(2)/$$file $(6)/$$file || exit 1; done
@@ -89,18 +106,19 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(ECO_TOP_WORK)/orfs -f $(FLOW_HO
   DONT_USE_CELLS='$(ECO_DONT_USE)' PART_VIEWS=$(abspath $(ECO_ABSTRACT_WORK)) \
   PART_GDS=$(abspath $(ECO_PART_WORK)/6_final.gds) $(ECO_KIT_ARGS) \
   ECO_ROUTE_ITERATIONS=$(ECO_TOP_ROUTE_ITERATIONS)
-# The top's ECO repairs by threshold swaps unless ECO_TOP_REPAIR=place: the
-# placing repair of eco/eco_repair.tcl added 746 buffers to top-final-5, and
-# its detailed route, which covers the whole die, left 664 violations where
-# the frozen route had left 73 (eco-top-4).
+# The top's ECO repairs by threshold swaps and the top's finishing ECO
+# (eco_level_vt) unless ECO_TOP_REPAIR=place: the placing repair of
+# eco/eco_repair.tcl added 746 buffers to top-final-5, and its detailed
+# route, which covers the whole die, left 664 violations where the frozen
+# route had left 73 (eco-top-4).
 ECO_TOP_REPAIR ?= vt_swap
 ECO_TOP_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(KIT_FILES) $(ECO_ABSTRACT_VIEWS) \
-  $(ECO_PART_WORK)/6_final.gds eco/eco_extract.tcl eco/eco_repair.tcl flow/route/final_vt_swap.tcl flow/sdc/swb_top.sdc \
-  flow/swb_top/pre_final_report.tcl flow/route/final_corners.tcl $(TOP_CONFIG)@FINISHING$(comma)REPAIR
+  $(ECO_PART_WORK)/6_final.gds eco/eco_extract.tcl eco/eco_repair.tcl eco/eco_macros.tcl flow/route/final_vt_swap.tcl \
+  flow/route/fix_eco.tcl flow/sdc/swb_top.sdc flow/swb_top/pre_final_report.tcl flow/route/final_corners.tcl $(TOP_CONFIG)@FINISHING$(comma)REPAIR
 
 eco-top: eco-part-abstract
 	@mkdir -p $(ECO_TOP_WORK)/orfs
-	$(call top_stage,$(ECO_WORK)/stamps/top,$(ECO_TOP_WORK)/6_final.odb $(ECO_TOP_WORK)/6_final.gds,$(ECO_TOP_INPUTS),$(ECO_DONT_USE) $(ECO_TOP_ROUTE_ITERATIONS) $(ECO_TOP_REPAIR),\
+	$(call top_stage,$(ECO_WORK)/stamps/top,$(ECO_TOP_WORK)/6_final.odb $(ECO_TOP_WORK)/6_final.gds,$(ECO_TOP_INPUTS),$(ECO_DONT_USE) $(ECO_TOP_ROUTE_ITERATIONS) $(ECO_TOP_REPAIR) $(ECO_TOP_CLOCK_SLEW),\
 	  $(call $(if $(filter place,$(ECO_TOP_REPAIR)),eco_level,eco_level_vt),$(ECO_TOP_ORFS),$(ECO_TOP_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.sdc,flow/sdc/swb_top.sdc,$(ECO_TOP_WORK)))
 
 # CHANGES AGAINST THE FROZEN DATABASES

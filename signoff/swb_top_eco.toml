@@ -25,7 +25,8 @@ rcx = "build/kit/asap7/rcx_patterns.rules"
 [frozen]
 start = "build/flow/swb_top/results/asap7/swb_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-reason = "the ECO may only swap banned cells, size cells and add buffers; the chip places the block by its frozen outline and pins, and the partitions stay where the frozen floorplan put them"
+except = ["fix_skew_buffer_*"]
+reason = "the ECO may only swap banned cells, size cells and add buffers; the chip places the block by its frozen outline and pins, and the partitions stay where the frozen floorplan put them. The clock tree keeps its cells, places and sinks except for the delay buffers that the ECO's finishing round (flow/route/fix_eco.tcl) puts ahead of leaves that the higher wire capacitance left too early for the flat skew target (eight in eco-top-8)"
 
 # The partitions are the ECO partition, signed off by its own configuration.
 [[macro]]

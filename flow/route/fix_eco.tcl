@@ -251,7 +251,11 @@ for {set round 1} {$round <= 3} {incr round} {
     set sx 0.0
     set sy 0.0
     foreach pin $pins {
-      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      # A macro's centre is no legal site (a partition clock pin in the
+      # kit update's ECO, eco-top-7, stopped detailed_placement), so a
+      # macro load counts at its pin.
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set box [expr {[[$inst getMaster] isBlock] ? [[sta::sta_to_db_pin $pin] getBBox] : [$inst getBBox]}]
       set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
       set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
     }
@@ -458,6 +462,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 }
 utl::info FLW 989 "Sized $sized cells for setup."
 state "After setup sizing"
+report_checks -path_delay max -group_path_count 2 -fields {slew capacitance fanout}
 
 # HOLD
 # The delay cells are free for hold repair alone: with them free from the
