@@ -70,22 +70,50 @@ swb_part_eco,synth_cells,38592
 swb_part_eco,timed_endpoints,39566
 swb_part_eco,wire_length_um,248869
 swb_top,bench_cycles,1966
-swb_top,bench_first_record_cycles,10
-swb_top,bench_idle_end_ns,2647.04
-swb_top,bench_idle_start_ns,423.037
+swb_top,bench_first_record_cycles,11
+swb_top,bench_first_record_cycles_part0,11
+swb_top,bench_first_record_cycles_part1,11
+swb_top,bench_first_record_cycles_part2,11
+swb_top,bench_first_record_cycles_part3,11
+swb_top,bench_first_record_cycles_part4,11
+swb_top,bench_first_record_cycles_part5,11
+swb_top,bench_first_record_cycles_part6,11
+swb_top,bench_first_record_cycles_part7,11
+swb_top,bench_idle_end_ns,2650.37
+swb_top,bench_idle_start_ns,426.373
 swb_top,bench_in_rate_pct,100
 swb_top,bench_out_rate_pct,100
 swb_top,bench_raster_out_rate_pct,92.02
-swb_top,cell_area_um2,9589.51
+swb_top,bench_rows_empty_out_rate_pct_port0,100
+swb_top,bench_rows_empty_out_rate_pct_port1,100
+swb_top,bench_rows_empty_out_rate_pct_port2,100
+swb_top,bench_rows_empty_out_rate_pct_port3,100
+swb_top,bench_rows_out_rate_pct_port0,100
+swb_top,bench_rows_out_rate_pct_port1,100
+swb_top,bench_rows_out_rate_pct_port2,100
+swb_top,bench_rows_out_rate_pct_port3,100
+swb_top,bench_stall_out_rate_pct_port0,100
+swb_top,bench_stall_out_rate_pct_port1,100
+swb_top,bench_stall_out_rate_pct_port2,100
+swb_top,bench_stall_out_rate_pct_port3,100
+swb_top,bench_wake_first_record_cycles_part0,11
+swb_top,bench_wake_first_record_cycles_part1,11
+swb_top,bench_wake_first_record_cycles_part2,11
+swb_top,bench_wake_first_record_cycles_part3,11
+swb_top,bench_wake_first_record_cycles_part4,11
+swb_top,bench_wake_first_record_cycles_part5,11
+swb_top,bench_wake_first_record_cycles_part6,11
+swb_top,bench_wake_first_record_cycles_part7,11
+swb_top,cell_area_um2,9668.95
 swb_top,core_area_um2,161453
 swb_top,die_area_um2,163208
-swb_top,excepted_endpoints,800
-swb_top,exceptions,8
-swb_top,hold_slack_ns,-0.491553
+swb_top,excepted_endpoints,820
+swb_top,exceptions,9
+swb_top,hold_slack_ns,0.003551
 swb_top,max_delays_ns,1.111
 swb_top,period_ns,1.111
-swb_top,power_mw,273.413
-swb_top,setup_slack_ns,-0.260297
-swb_top,synth_cells,39061
-swb_top,timed_endpoints,40637
-swb_top,wire_length_um,896949
+swb_top,power_mw,273.812
+swb_top,setup_slack_ns,0.007932
+swb_top,synth_cells,50169
+swb_top,timed_endpoints,49324
+swb_top,wire_length_um,710785
