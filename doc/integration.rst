@@ -9,19 +9,17 @@ is configured over AHB-Lite, and feeds four rasterizer pipes from its four
 render ports on the east edge. Port functions and the register map are in the
 interface description, and the behaviour is in the specification.
 
-The design is **not signed off**. The partition passes sign-off (``SIGNOFF
-PASS`` in part-signoff-3 to -6; part-signoff-6 on part-final-7, rebuilt from
-an empty build folder). The top's best database, top-final-8, fails sign-off
-(top-signoff-9; DRC passes on the sampled windows, top-signoff-10) on one
-input path 1.1 ps short of its budget, 19 pins over the slew limit at SS,
-one clock pin at 63.6 ps of slew against 60 ps, and the route's 19
-violations with 1 LVS short; flat timing reads 110.6 ps of core skew at SS
-and -2.4 ps of hold at FF on scan inputs (flat-8). The kit update's ECO of
-the top fails too (eco-top-signoff-3). Each miss stands in the sign-off
-pending list with its figure. The views below are written from these
-databases as they stand (``make views``, run views-3 on top-final-8,
-part-final-7 and their ECOs), so they serve floorplanning and early chip
-timing.
+Both levels pass sign-off. The partition passes (``SIGNOFF PASS`` in
+part-signoff-3 to -6; part-signoff-6 on part-final-7, rebuilt from an empty
+build folder), and so does the top (``SIGNOFF PASS swb_top``, top-signoff-14
+on top-final-11, DRC on the windows that sign-off samples); flat timing of
+the top with eight partitions passes too (flat-10). The kit update's ECO of
+the top is not signed off; its misses stand in the sign-off pending list
+with their figures. The views below were last written by ``make views``
+(run views-3) on top-final-8, part-final-7 and their ECOs, before the top's
+finishing ECO; they have not been written again from top-final-11, so
+they serve floorplanning and early chip timing, and ``make views`` writes
+the signed-off set.
 
 Hand-off views
 --------------
@@ -124,8 +122,8 @@ both       10 ns          the tester, on the same two pins, in scan shift
   bounds.
 * Port budgets count from the mean arrival of the clock at the block's
   registers, not from the clock pin. Flat timing of the routed top with eight
-  partitions gave ``core_clk`` latencies of 577.4 to 688.0 ps at SS and
-  361.2 to 442.9 ps at FF (run flat-8, top-final-8), so the chip's tree must
+  partitions gave ``core_clk`` latencies of 594.8 to 689.5 ps at SS and
+  362.7 to 444.6 ps at FF (run flat-10, top-final-11), so the chip's tree must
   put its neighbouring registers' clock near that mean, or take the
   difference from the budgets.
 * The Liberty views give each clock pin its insertion delay as clock tree
@@ -191,11 +189,11 @@ with the clock's insertion delay included. A chip-level run that uses the
 Liberty views has no ``-reference_pin`` inside the block, and must apply the
 budgets against the clock pin plus the mean latency above.
 
-The block does not meet its port budgets yet. In top-signoff-9 every
-output meets its budget (worst +57.5 ps, ``fig_tready``) and every input but
-one: ``fig_tvalid`` into the band map's ``swath_binned`` register misses by
-1.1 ps at SS. Hold is met at every corner (worst +0.5 ps at FF), and
-registers on port paths spread 30.8 ps in clock arrival.
+The block meets its port budgets. In top-signoff-14 every output meets its
+budget (worst +59.2 ps, ``fig_tready``) and every input (worst +7.9 ps,
+``fig_tvalid`` into the band map's ``swath_binned`` register, at SS). Hold
+is met at every corner (worst +3.6 ps at FF), and registers on port paths
+spread 30.8 ps in clock arrival.
 
 Power and IR drop
 -----------------
@@ -205,12 +203,12 @@ each rail at all 21 of its straps, so the chip grid must connect every one.
 
 * Power is about 274 mW per instance at the typical corner over the
   testbench's workload: 273.8 mW in the top's sign-off, which counts each
-  partition at its own sign-off's figure (top-signoff-9; 31.18 mW a
+  partition at its own sign-off's figure (top-signoff-14; 31.18 mW a
   partition, part-signoff-6), and 274.8 mW for the ECO (eco-top-signoff-3).
   Two instances take about 550 mW.
-* Idle standard-cell power is 6.38% of full load (6.409 of 100.460 mW, typical
-  corner, SRAMs left out), measured on top-final-8 with part-final-7
-  (checks-9).
+* Idle standard-cell power is 6.39% of full load (6.419 of 100.460 mW, typical
+  corner, SRAMs left out), measured on top-final-11 with part-final-7
+  (checks-10).
 
 The specification's static IR drop limit of 3% per rail is shared between the
 levels, since their drops add. The chip grid's drop to the straps comes on top
@@ -220,7 +218,7 @@ of these figures.
 Level       Share   Measured, worse rail           Run
 ==========  ======  =============================  ===============
 swb_part    0.8%    0.37%                          part-signoff-6
-swb_top     2.2%    1.88%                          top-signoff-9
+swb_top     2.2%    1.88%                          top-signoff-14
 ==========  ======  =============================  ===============
 
 Scan and test

@@ -249,3 +249,64 @@ sign-off draws by default; the other 1,353 windows were not run.
 .. image:: swb_top_final_11.png
 
 M6 (blue) and M7 (red) of top-final-11's GDS (``scripts/gds_image.py``).
+
+Hand-off views (views-4)
+------------------------
+
+``make views-frozen NUM_CORES=2`` after top-final-11: the partition's views
+were unchanged (every stage's inputs unchanged), and the top's GDS,
+netlist, LEF, SPEF of each corner and Liberty at slow, typical and fast
+(one session each) were written again from top-final-11 (14:27 to 14:31 by
+the files' times). The ECO views were not written again (views-3 holds
+those of eco-top-6).
+
+Kit update ECO of top-final-11 (eco-top-7, eco-top-8)
+-----------------------------------------------------
+
+``make eco-top NUM_CORES=8`` at ``aef3239`` with the ECO changes of
+``001617b`` in the work tree (eco-top-7): ``eco/eco_macros.tcl`` gave the
+eight partitions the ECO abstract::
+
+   [INFO FLW-0993] 8 instances of swb_part take the ECO abstract from /work/main/build/eco/swb_part_abstract/swb_part.lef.
+
+The threshold swaps then left setup -11.3 ps (flow, SPEF before SDC in the
+finishing ECO). At the frozen top's clock slew bound (60 ps at the slow
+corner) the finishing ECO buffered the eight partition clock pins (61.1 to
+61.9 ps under the updated RC), and ``detailed_placement`` stopped on one of
+those buffers, placed at its partition's centre (DPL-0033). Read by hand in
+a scratch session on the swapped database, the worst setup paths were the
+core reset synchronizer's release through 16 BUFx16f repair buffers into
+``u_xbar.u_part_queue_1_0.write[0]`` (-11.3 ps) and the ``fig_tvalid``
+input into ``swath_binned`` (-10.3 ps), with five more endpoints under 0.
+
+eco-top-8 at ``001617b`` (a macro load counts at its pin; the ECO's clock
+slew bound is 64 ps at the slow corner, from eco-top-signoff-3, where 1 of
+11,381 clock pins was over 60 ps at the typical corner)::
+
+   [INFO FLW-0976] Resized 0 clock drivers and added 0 clock buffers.
+   [INFO FLW-0971] Skew: partitions' latest register 703.0 ps, top's latest 711.1 ps, floor 617.1 ps.
+   [INFO FLW-0974] Added 8 skew buffers.
+   [INFO RSZ-0038] Inserted 26 buffers in 26 nets.
+   [INFO FLW-0989] Sized 3 cells for setup.
+   [INFO FLW-0970] After setup sizing: setup -10.3 ps, hold 3.6 ps
+   [INFO FLW-0978] Cells added 34, resized 3; the top's earliest register at 617.6 ps against the floor of 617.1 ps.
+   [INFO FLW-0980] 39 nets lose their wires.
+
+Its detailed route at 8 threads stopped in its first try on DRT-1231 (no
+access point on a scan input pin of ``u_xbar.u_part_queue_0_2``), and its
+second try left 1,064 violations after the first iteration and 25 after
+the twelfth; the marker round of 30 nets was running when this record was
+written. The ECO's sign-off, ``make eco-changes``, ``make eco-checks`` and
+``make eco-sim-checks`` on it have not run. Setup under the updated
+capacitance has now missed with three repairs (threshold swaps, eco-top-6;
+the placing repair, eco-top-4; sizing and buffers, eco-top-8) and stays
+pending.
+
+What is still open
+------------------
+
+- The kit update ECO of the top (above).
+- The release run, ``make signoff`` from a clean checkout, has not run.
+- DRC has run on the windows that sign-off samples (339 of 1,692) only.
+- The threshold swap stage reads the SDC before the SPEF; the finishing ECO
+  after it reads them in the right order.
