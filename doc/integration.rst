@@ -15,11 +15,11 @@ build folder), and so does the top (``SIGNOFF PASS swb_top``, top-signoff-14
 on top-final-11, DRC on the windows that sign-off samples); flat timing of
 the top with eight partitions passes too (flat-10). The kit update's ECO of
 the top is not signed off; its misses stand in the sign-off pending list
-with their figures. The views below were last written by ``make views``
-(run views-3) on top-final-8, part-final-7 and their ECOs, before the top's
-finishing ECO; they have not been written again from top-final-11, so
-they serve floorplanning and early chip timing, and ``make views`` writes
-the signed-off set.
+with their figures. The frozen views below were written by ``make
+views-frozen`` from the signed-off databases (run views-4: the top's from
+top-final-11, the partition's unchanged since views-3 on part-final-7). The
+ECO views are still those of views-3 (eco-top-6 and the partition's ECO),
+which serve floorplanning and early chip timing only.
 
 Hand-off views
 --------------

@@ -62,7 +62,8 @@ Both levels are signed off (`SIGNOFF PASS swb_part`, `SIGNOFF PASS swb_top`); th
   (eco-top-signoff-3: setup -20.4 ps, 61 slew pins, clock slew 69.3 ps;
   `make eco-checks` passes on it, eco-checks-1). `make views` builds the hand-off views of
   both levels, frozen and ECO (views-3, on top-final-8, part-final-7 and
-  their ECOs; not rebuilt on top-final-11). The release run (`make signoff`
+  their ECOs); views-4 wrote the frozen top's views again from
+  top-final-11, and the ECO views are still those of eco-top-6. The release run (`make signoff`
   from a clean checkout) has not run: its stages add up to about nine
   hours in series, more than one session.
 
@@ -70,8 +71,8 @@ Figures name their runs. The signed-off top is top-final-11, built by
 `make top-final NUM_CORES=11` at commit `aef3239` on top-route-7 (commit
 `9500011`, with top-cts-24 and top-grt-34); its sign-off (top-signoff-14),
 flat timing (flat-10), checks (checks-10) and scan (scan-top-8) ran on that
-database from commit `aef3239` with the README and records of later
-commits. `001617b` changed `flow/route/fix_eco.tcl` after that run in its
+database from the work tree of `aef3239`, top-signoff-14 with the pending
+rows that `ebf7838` committed and the ECO files of `001617b` beside it. `001617b` changed `flow/route/fix_eco.tcl` after that run in its
 branch for a macro load of the clock slew step, which the frozen top does
 not take (its one buffered load is a register), and added a path report
 to the stage's log; `make top-final` would run the stage again for it.
