@@ -86,8 +86,10 @@ eco-top-6. The second revised route's runs are on the flow of commit
 `a61cb62` (top-cts-23, top-grt-33, top-route-6), `c2f1e86` (top-final-6)
 and `0cc715a` (top-final-7). The bench figures are on `a8989dd`
 (bench-rev-1), `44e3ac2` (ci-7) and `5bc705a` (bench-rr-1), and again in
-top-signoff-14; the clean-clone CI rehearsals ci-11 on `425e428` and ci-12
-on `1f20ee6` passed (8 of 8, about 23 and 24 minutes). Partition figures
+top-signoff-14; the clean-clone CI rehearsals ci-11 on `425e428`, ci-12
+on `1f20ee6` and ci-13 on `7887e53` passed (8 of 8, about 23, 24 and 27
+minutes; later commits change the README, the integration notes and the
+run index only). Partition figures
 come from runs on the partition RTL of commit `872431e` and the flow of
 commit `f63b83a` (part-final-6, part-signoff-5; part-final-7 and
 part-signoff-6 from `5f11d45`), the partition's ECO from commit `24cfdc3`
