@@ -22,8 +22,10 @@ if {$mode eq "func"} {
   # Mission mode: no shift, resets and clock gates as in operation.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$mode eq "shift"} {
-  # Shift mode: every flop takes its scan input and every clock gate is open.
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # Shift mode: scan_en is free, so that the mode times its change between
+  # shift and capture to every scan flop and clock gate test pin at the 10 ns
+  # period, as well as the shift and capture paths behind it.
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # BOUNDARY
@@ -60,11 +62,11 @@ set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_in* sc
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
 if {$mode eq "flow"} {
   # The flow's own mode timed scan_en at the mission period, so setup repair
-  # buffered its tree to every scan flop and clock gate for 1.1 ns. No sign-off
-  # mode has that path: func holds scan_en at 0 by case analysis, and shift
-  # holds it at 1 and times the links against the 10 ns period, 60% of which
-  # is left after the 40% input budget. This bound gives the flow that shift
-  # requirement; hold is unchanged, so shift paths still get hold repair.
+  # buffered its tree to every scan flop and clock gate for 1.1 ns. func holds
+  # scan_en at 0 by case analysis, and shift times it against the 10 ns
+  # period, 60% of which is left after the 40% input budget. This bound gives
+  # the flow that shift requirement; hold is unchanged, so shift paths still
+  # get hold repair.
   # test_mode drives nothing inside the partition and is bounded alike.
   set_max_delay [expr {0.60 * 10000.0}] -from [get_ports {scan_en test_mode}]
 }

@@ -40,9 +40,11 @@ if {$mode eq "func"} {
   # Mission mode: no shift, and the reset synchronizers are in the path.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$mode eq "shift"} {
-  # Shift mode: every flop takes its scan input, every clock gate is open, and
-  # the tester holds both resets released while it shifts.
-  set_case_analysis 1 [get_ports {scan_en test_mode core_rst_n fab_rst_n}]
+  # Shift mode: the tester holds both resets released, and scan_en is free,
+  # so that the mode times its change between shift and capture to every
+  # scan flop and clock gate test pin, the partitions' scan_en pins by their
+  # views, at the 10 ns period, as well as the shift and capture paths.
+  set_case_analysis 1 [get_ports {test_mode core_rst_n fab_rst_n}]
 } else {
   # Flow: mission reset paths, shift and capture paths together.
   set_case_analysis 0 [get_ports test_mode]
@@ -124,10 +126,10 @@ if {$mode eq "flow"} {
   # scan_en, which reaches every scan flop and clock gate through a tree of
   # about 15 buffers, failed by 776.7 ps there (top-cts-12) and drew the
   # setup repair. Its paths exist in no sign-off mode at that period: func
-  # holds scan_en at 0 by case analysis, and shift times it against the
-  # 10 ns period with the same 40% input budget, which leaves 6 ns. This
-  # bound gives the flow the shift mode's setup requirement; hold is
-  # unchanged, so shift paths still get hold repair.
+  # holds scan_en at 0 by case analysis, and shift leaves it free and times
+  # it against the 10 ns period with the same 40% input budget, which leaves
+  # 6 ns. This bound gives the flow the shift mode's setup requirement; hold
+  # is unchanged, so shift paths still get hold repair.
   set_max_delay [expr {0.60 * 10000.0}] -from [get_ports scan_en]
 }
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_outputs
