@@ -113,6 +113,10 @@ fab_clk    2.5 ns         the configuration fabric's AHB clock, asynchronous to
 both       10 ns          the tester, on the same two pins, in scan shift
 =========  =============  ======================================================
 
+* The two clocks may have any phase and ratio, and either may run slower than
+  its period above. The handshakes and synchronizers between them need no
+  particular ratio, and the minimum reset lengths are given in cycles of each
+  clock.
 * Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Timing
   uses 5% OCV, early and late.
 * Every path between the two clocks ends on a two-flop synchronizer or is a
@@ -177,7 +181,7 @@ Figure stream             ``fig_*``                                 500 ps      
 Render ports              ``rd_req_*``, ``rd_rec_*``                560 ps      450 ps
 AHB-Lite                  ``ahb_*`` (on ``fab_clk``)                1.25 ns     1.25 ns
 Core scan and test        ``scan_en``, ``test_mode``, chains 0      444 ps      444 ps
-                          to 211
+                          to 215
 Fabric scan               chains 216 and 217 (on ``fab_clk``)       1.0 ns      1.0 ns
 Scan shift mode           every port, 40% of 10 ns                  4.0 ns      4.0 ns
 ========================  ========================================  ==========  ==========

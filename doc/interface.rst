@@ -114,8 +114,11 @@ Offset   Name        Access  Reset       Fields
 0x008    WIDTH       RW      64          [6:0] swath width in tile columns, 8 to 64
 0x00C    HALO        RW      0           [3:0] halo in pixels
 0x010    COMMIT      RW      0           write [0]=1: send CTRL, WIDTH, HALO to the core;
-                                         read [0] BUSY (transfer in flight), [1] VALID
-                                         (a committed set exists since the fabric reset)
+                                         read [0] BUSY (a transfer in flight, the
+                                         automatic resend after a core reset, or the drop
+                                         of a transfer that a core reset cut off), [1]
+                                         VALID (a committed set exists since the fabric
+                                         reset)
 0x014    IRQ_EN      RW      0           [3:0] interrupt enable per ERROR bit
 0x018    ERROR       W1C     0           [0] DROP, [1] DUP, [2] RANGE, [3] REJECT
 0x020    STATUS      RO      --          [0] CFG_VALID, [1] IDLE (every root clock gate
@@ -134,48 +137,50 @@ Offset   Name        Access  Reset       Fields
 =======  ==========  ======  ==========  ======================================================
 
 Reserved bits read 0. Before the first configuration, STATUS shows the reset
-values of WIDTH and HALO (64 and 0) with CFG_VALID low. A core reset alone
-leaves the ERROR bits as they are. A read whose address phase falls in the data phase of a
-write to the same register returns the new value.
+values of WIDTH and HALO (64 and 0) with CFG_VALID low. The same holds after a
+core reset until a set is applied. A core reset alone leaves the ERROR bits as
+they are. A read whose address phase falls in the data phase of a write to the
+same register returns the new value.
 
 Registers from 0x020 on are core status. The core sends a snapshot of them to the
 fabric side continuously, through a four-phase handshake, so a read returns a
-value at most about 12 ``fab_clk`` cycles old. A core reset clears the core's
-counters. ``ERROR`` bits are set on the fabric side when a snapshot shows that
-the matching counter has changed, and are cleared by writing 1. The first
-snapshot after a core or fabric reset is not compared, so a reset never sets an
-``ERROR`` bit.
+value at most 6 ``core_clk`` and 9 ``fab_clk`` cycles old, counted from the
+``core_clk`` edge that took the snapshot to the end of the read's data phase. A
+core reset clears the core's counters and ``REJECT_ID``. ``ERROR`` bits are set
+on the fabric side when a snapshot shows that the matching counter has changed,
+and are cleared by writing 1. The first snapshot after a core or fabric reset is
+not compared, so a reset never sets an ``ERROR`` bit.
 
 Where requests meet
 -------------------
 
-=========================================  =================================================
-Case                                       Outcome
-=========================================  =================================================
-Back-to-back appends to one tile           both appended, in order; the second sees the
-                                           first's tail and count in the next cycle
-Two port heads to one partition in a cycle lower port number dispatched first, the other
-                                           one cycle later
-Two ports streaming from one partition     the partition serves in arrival order; each port
-                                           gets its own tiles in its own order
-Duplicate tile request                     one empty beat, DUP set, counts toward 8W
-Column at or beyond WIDTH                  one empty beat, RANGE set, not counted
-Request for a swath that is not ready      waits at the head of its port, blocks only that
-                                           port
-Append while the pool is read by a drain   the pool write goes first, the drain read waits
-                                           while pair writes come back to back
-AHB status read during core reset          ERROR response, no wait
-Register write without commit              no effect on the core
-Commit during a transfer                   ERROR response, nothing changes
-Commit mid-swath                           applied at the next swath start
-Core reset mid-swath                       both swaths and all queues emptied; outstanding
-                                           requests are dropped and never answered
-Fabric reset mid-transfer                  the core keeps its applied configuration and
-                                           takes the committed set that was in flight; a
-                                           reset in the cycle right after the COMMIT write
-                                           may also cancel the transfer, so the core keeps
-                                           its old set; it never mixes the two
-=========================================  =================================================
+==================================================  =================================================
+Case                                                Outcome
+==================================================  =================================================
+Back-to-back appends to one tile                    both appended, in order; the second sees the
+                                                    first's tail and count in the next cycle
+Two port heads to one partition in a cycle          lower port number dispatched first, the other
+                                                    one cycle later
+Two ports streaming from one partition              the partition serves in arrival order; each port
+                                                    gets its own tiles in its own order
+Duplicate tile request                              one empty beat, DUP set, counts toward 8W
+Column at or beyond the W of the request's swath    one empty beat, RANGE set, not counted
+Request for a swath that is not ready               waits at the head of its port, blocks only that
+                                                    port
+Append while the pool is read by a drain            the pool write goes first, the drain read waits
+                                                    while pair writes come back to back
+AHB status read during core reset                   ERROR response, no wait
+Register write without commit                       no effect on the core
+Commit during a transfer                            ERROR response, nothing changes
+Commit mid-swath                                    applied at the next swath start
+Core reset mid-swath                                both swaths and all queues emptied; outstanding
+                                                    requests are dropped and never answered
+Fabric reset mid-transfer                           the core keeps its applied configuration and
+                                                    takes the committed set that was in flight; a
+                                                    reset in the cycle right after the COMMIT write
+                                                    may also cancel the transfer, so the core keeps
+                                                    its old set; it never mixes the two
+==================================================  =================================================
 
 Partition ports (swb_part)
 --------------------------

@@ -235,6 +235,8 @@ write stage when the tile matches.
 Swath and drain protocol
 ------------------------
 
+The first swath after a core reset is swath 0 (parity 0).
+
 * Binning of swath ``s`` ends in a partition when the beat with ``fig_tlast``
   has been appended there. The partition then copies head and count of all 64
   tiles into drain directory ``s mod 2`` in one cycle, clears the bucket table,
@@ -267,7 +269,8 @@ Swath and drain protocol
 * A second request for a tile gives one empty beat and sets error bit ``DUP``.
   It still counts toward the ``8W`` requests of its swath, so a duplicate is a
   render-side fault after which the swath boundary is lost until a core reset.
-* A column at or beyond ``W`` gives one empty beat and sets error bit ``RANGE``.
+* A column at or beyond the ``W`` of the request's swath (the swath that the
+  parity rule assigns it to) gives one empty beat and sets error bit ``RANGE``.
   It does not count toward the ``8W``.
 
 Request routing and order
@@ -310,15 +313,24 @@ in partition order: partition ``p`` owns columns ``start[p]`` to
 or a change of ``W``, the widths are even: ``W div 8`` each, plus one for the
 first ``W mod 8`` partitions.
 
-At each swath start the top takes the next map. With ``CTRL.REBALANCE`` set, the
-next map moves one column from the most occupied partition to the least
+A swath's map is fixed at the edge that accepts its first beat. It is the next
+map as it stands at that edge, which the top forms continuously from the
+current map, the map of the last swath started. With ``CTRL.REBALANCE`` set,
+the next map moves one column from the most occupied partition to the least
 occupied one (ties go to the lower partition number) when the most occupied
-holds more than twice the records of the least occupied. Occupancy is the
-record count that each partition reported for the last swath that all eight
-have loaded. A partition keeps at least one column and at most eight. The
-threshold keeps the map still under an even load, so that a spread request
-order stays spread. The map
-changes only where records are stored, never what a tile returns.
+holds more than twice the records of the least occupied. No column moves when
+the most occupied partition has one column or the least occupied has eight.
+Occupancy is the record count that each partition reported for the last swath
+whose ``st_loaded`` pulse had come from all eight partitions 9 or more cycles
+before that edge. The threshold keeps the map still under an even load, so
+that a spread request order stays spread. The map changes only where records
+are stored, never what a tile returns.
+
+After a first beat, the band map forms the next map from the new current map
+only at the second edge of its own clock, at most four cycles later (two while
+its clock gate stays open). A swath whose first beat is accepted by then gets a
+map formed from the same current map as the previous swath's, normally the
+previous swath's map itself.
 
 The top keeps the map of every swath from its first beat until its last request
 has been dispatched, in a queue of four. A first beat that finds the queue full
@@ -364,6 +376,20 @@ as many requests in flight as each port accepts, in spread order, with
 ``rd_rec_ready`` always high. Waiting for a swath to be binned lies outside
 every window.
 
+The workload run sets ``W`` to 32, ``H`` to 15 and ``REBALANCE`` on, and sends
+four swaths of random figures 2 to 16 pixels wide and tall (15% of them up to
+60), each swath with at least 1,000 records, at most 140 of them in any band of
+the even map and at most seven in any tile. ``in_rate_pct`` holds for that
+workload. A partition takes no record from the end of a swath until its append
+pipeline has emptied and its directory has loaded, which leaves three cycles
+without an append after the swath's last record, or up to five while a pool
+pair write is pending. A hit's FIFO credit for a partition in column ``k``
+(section Figure flow) can be taken again ``13 + k`` cycles after its beat, which
+leaves ``3 - k`` of the 16 credits spare at one hit a cycle. When one partition
+takes nearly every figure of two swaths in a row, one record each, and the
+swath before them has drained, ``fig_tready`` therefore falls at the swath
+change for up to ``2 + k`` cycles (2 in the first column, 5 in the fourth).
+
 Two more runs measure the output under other render-side behaviour, per port,
 over the same windows.
 
@@ -396,13 +422,20 @@ holds the received set as pending and applies it at the next swath start. The
 block is at a swath start after a reset and from the acceptance of a
 ``fig_tlast`` beat until the next beat is accepted, and a pending set is applied
 as soon as the block is there, so ``STATUS`` shows the new width right after the
-last beat of a swath when the set was already pending. ``fig_tready`` is low for
-the two cycles of the apply. A write to
-``WIDTH``, ``HALO`` or ``CTRL`` without a commit changes nothing in the core. A
-commit while a transfer is still in flight is taken after it.
+last beat of a swath when the set was already pending.
 
-A commit with ``WIDTH`` outside 8 to 64 is refused with an AHB ERROR response and
-changes nothing.
+``fig_tready`` is low from the apply until the band map holds a map of the
+applied width. That is the apply cycle and the hold cycle after it, and, when
+the width changes, three more cycles while the map full flag is set. The band
+map forms the map of the new width at the third edge after the apply cycle, and
+the flag falls at the fourth. With the set already pending, the next swath's
+first beat is accepted at the sixth edge after the last beat at the earliest,
+or at the third when the width stays the same.
+
+A write to ``WIDTH``, ``HALO`` or ``CTRL`` without a commit changes nothing in
+the core. A commit while a transfer is in flight (``COMMIT.BUSY`` set) or with
+``WIDTH`` outside 8 to 64 is refused with an AHB ERROR response and changes
+nothing.
 
 Resets
 ------
@@ -442,10 +475,13 @@ at the next. Before that the outputs are undefined.
 A reset ends for its logic two rising edges of its clock after the pin rises,
 when the synchronizer releases. The AHB slave takes transfers from the third
 rising ``fab_clk`` edge after ``fab_rst_n`` rises, and ignores one made earlier
-(OKAY, read data 0). The fabric side sees a core reset through a synchronizer,
-so a core status read gets ERROR from about two ``fab_clk`` cycles after
-``core_rst_n`` falls until about three core and three fabric cycles after it
-rises.
+(OKAY, read data 0). The fabric side sees a core reset through a core ready
+flag and a two-flop synchronizer on ``fab_clk``. The flag falls at the first
+``core_clk`` edge of the reset and rises three ``core_clk`` edges after the
+core synchronizer releases. A core status read therefore gets ERROR from at
+most 1 ``core_clk`` and 3 ``fab_clk`` cycles after ``core_rst_n`` falls until
+at most 5 ``core_clk`` and 2 ``fab_clk`` cycles after it rises, counted to the
+read's address phase.
 
 Each reset must be held low for at least 8 cycles of ``core_clk`` and 8 cycles
 of ``fab_clk`` with both clocks running. That covers the synchronizer (2), the
@@ -462,6 +498,10 @@ core_clk   1.111 ns    everything but the register file
 fab_clk    2.5 ns      AHB-Lite slave, registers, fabric side of CDC
 both       10 ns       scan shift (mode ``shift``)
 =========  ==========  ==============================================
+
+The two clocks may have any phase and ratio, and either may run slower than its
+period in the table. The handshakes and synchronizers between them need no
+particular ratio, and the minimum reset length is given in cycles of each clock.
 
 Root clock gates in the top stop each partition, the broadcast pipeline and the
 crossbar when they have nothing to do. A partition's gate is open while the
@@ -1293,7 +1333,8 @@ follows.
   enable register takes the pending configuration, so its gate passes the
   edge after the apply and stays open until the next map has the applied
   width. The ungated map full flag holds ``fig_tready`` low at the swath
-  start until then. Without that term a first beat could pass with a map of
+  start until then, for three cycles after the apply's hold cycle (section
+  Configuration). Without that term a first beat could pass with a map of
   the old width.
 * Reset (row U8). With ``core_rst_n`` low from power-on, the enable registers
   take the reset at the second edge, so a gated register first sees it at
