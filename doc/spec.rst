@@ -264,8 +264,10 @@ The first swath after a core reset is swath 0 (parity 0).
   answered (its last beat taken). Swath ``s + 2`` cannot be binned before swath
   ``s`` has drained anyway, so the rule costs no rate, and it keeps a request of
   swath ``s + 2`` from being counted into swath ``s``, which has the same parity.
-* Within the last four requests of a swath, requests of that parity are
-  dispatched one per cycle, lowest port first, so the ``8W``-th is exact.
+* No more requests of a parity are dispatched in one cycle than its swath
+  has left, so the ``8W``-th is exact: of the requests of that parity at the
+  ports' heads that count, those of the lowest ``k`` ports may go while ``k``
+  remain. A request out of range does not count and is not held back.
 * A second request for a tile gives one empty beat and sets error bit ``DUP``.
   It still counts toward the ``8W`` requests of its swath, so a duplicate is a
   render-side fault after which the swath boundary is lost until a core reset.

@@ -166,7 +166,10 @@ row-order queue (``order_push[q]``, ``order_row[q]``, ``order_range[q]``).
 The dispatch of one cycle changes the request counts that the next cycle's
 arbitration reads. So that the arbitration starts from registers, each parity
 keeps registered flags of its remaining count being at least 1 to 8, and the
-pending dispatches of the last cycle (at most four) only select among them.
+pending dispatches of the last cycle (at most four) only select among them,
+giving whether at least 1 to 4 requests remain. The heads of a parity that
+are in range are ranked from the lowest port, and the head of rank ``k`` may
+go while at least ``k`` remain; a head out of range is not counted.
 
 The queue heads (valid and tile) are on ``core_clk``, and everything else is
 behind the unit's root gate ``u_gate``. Its enable takes requests busy, and

@@ -63,8 +63,7 @@ module swb_req_route
   logic [PORTS-1:0]            counted_parity;
 
   logic [1:0]                  active;
-  logic [1:0]                  plenty;
-  logic [1:0]                  some;
+  logic [1:0][3:0]             room;            // bit k: more than k counted requests remain
   logic [1:0][PARTS-1:0][5:0]  starts;
   logic [1:0][6:0]             width;
   logic [PARTS-1:0]            credit_ok;
@@ -266,24 +265,18 @@ module swb_req_route
     assign width[p] = width_copy;
     assign remaining_next = active_flag ? left : start ? {req_width[p], 3'b000} : remaining;
 
-    // The arbitration reads plenty and some early in the cycle, so they come
-    // from registered comparisons of remaining, picked by the pending count
-    // (at most four), and not from left.
-    logic plenty_left;
-    logic some_left;
-
+    // The arbitration reads room early in the cycle, so it comes from
+    // registered comparisons of remaining, picked by the pending count (at
+    // most four), and not from left.
     always_comb begin
       case (pending)
-        3'd0: {plenty_left, some_left} = {at_least[4], at_least[1]};
-        3'd1: {plenty_left, some_left} = {at_least[5], at_least[2]};
-        3'd2: {plenty_left, some_left} = {at_least[6], at_least[3]};
-        3'd3: {plenty_left, some_left} = {at_least[7], at_least[4]};
-        default: {plenty_left, some_left} = {at_least[8], at_least[5]};
+        3'd0: room[p] = at_least[4:1];
+        3'd1: room[p] = at_least[5:2];
+        3'd2: room[p] = at_least[6:3];
+        3'd3: room[p] = at_least[7:4];
+        default: room[p] = at_least[8:5];
       endcase
     end
-
-    assign plenty[p] = plenty_left;
-    assign some[p] = some_left;
 
     always_ff @(posedge route_clk) begin
       if (rst) begin
@@ -331,20 +324,23 @@ module swb_req_route
   end
 
   // ARBITRATION
-  // Near the end of a swath only one request of its parity is dispatched per
-  // cycle, the lowest port first, so that the 8W-th request is exact.
+  // So that the 8W-th request of a swath is exact, no more counted requests
+  // of its parity are dispatched in a cycle than remain: the live heads of a
+  // parity that are in range are ranked from the lowest port, and the head of
+  // rank k (from 1) may go while at least k requests remain. A head out of
+  // range is not counted, so it neither needs room nor holds one back.
   always_comb begin
     for (int q = 0; q < PORTS; q++)
-      live[q] = head_valid[q] & active[head_parity[q]] & some[head_parity[q]];
+      live[q] = head_valid[q] & active[head_parity[q]] & room[head_parity[q]][0];
 
     for (int q = 0; q < PORTS; q++) begin
-      logic first;
+      logic [1:0] rank;
 
-      first = 1'b1;
+      rank = '0;
       for (int lower = 0; lower < PORTS; lower++)
         if (lower < q)
-          first &= ~(live[lower] & (head_parity[lower] == head_parity[q]));
-      eligible[q] = live[q] & (plenty[head_parity[q]] | first);
+          rank += 2'(live[lower] & ~out_of_range[lower] & (head_parity[lower] == head_parity[q]));
+      eligible[q] = live[q] & (out_of_range[q] | room[head_parity[q]][rank]);
       want[q] = (eligible[q] & ~out_of_range[q]) ? target[q] : '0;
     end
 

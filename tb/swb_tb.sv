@@ -1704,6 +1704,106 @@ module swb_tb;
     return best;
   endfunction
 
+  // One record in every tile of an 8-column swath, so that each partition
+  // owns one column
+  function automatic int one_record_segment();
+    int seg;
+    int gs;
+    seg = new_segment();
+    gs = new_swath(seg, 8, 0, 0, 1'b1);
+    for (int r = 0; r < 8; r++)
+      for (int c = 0; c < 8; c++)
+        own_figure(gs, make_figure(64 * r + 8, 64 * r + 24, 512 * c + 64, 512 * c + 256, 0, 0, 1'b0, 32'(400 + 8 * r + c)),
+                   r == 7 && c == 7);
+    seal_swath(gs);
+    return seg;
+  endfunction
+
+  task automatic clear_requests();
+    for (int j = 0; j < 4; j++) begin
+      req_word[j].delete();
+      req_gs[j].delete();
+      req_core[j].delete();
+      req_first[j].delete();
+      req_count[j].delete();
+      req_counted[j].delete();
+      port_accept_cycle[j].delete();
+      port_next[j] = 0;
+      port_accepted[j] = 0;
+      port_answered[j] = 0;
+    end
+  endtask
+
+  // The port's listed requests, back to back from the current edge
+  task automatic present_requests(int q);
+    int i;
+    while (port_next[q] < req_word[q].size()) begin
+      i = port_next[q];
+      rd_req_tile[q * 10 +: 10] = 10'(req_word[q][i]);
+      rd_req_valid[q] = 1'b1;
+      do
+        sync_core();
+      while (port_accepted[q] <= i);
+      port_next[q]++;
+    end
+    rd_req_valid[q] = 1'b0;
+  endtask
+
+  // The last three requests of a swath meet. Port 0 requests every tile of
+  // the one-record swath but three, one after another, and takes every beat.
+  // Then the ports a, b and c present the requests for the three tiles left,
+  // row 7 in the columns of partitions 1, 2 and 3, the first of each port in
+  // one cycle; a port named twice presents its second request once its first
+  // is accepted. No two of the three share a partition, and no request
+  // shares a port with another in flight, so the first record of each comes
+  // within 11 cycles. Returns the worst first-record latency of the three.
+  task automatic swath_end_meeting(int seg, int port_a, int port_b, int port_c, output int worst);
+    int base;
+    int gs;
+    int n;
+    int edge_cycle;
+    int earlier_worst;
+    int last_port[3];
+    last_port = '{port_a, port_b, port_c};
+    base = swaths_sent;
+    gs = segment_first_swath[seg];
+    n = base;
+    ensure_config(gs);
+    sync_core();
+    for (int f = swath_first_fig[gs]; f < swath_first_fig[gs] + swath_figs[gs]; f++)
+      send_figure(f);
+    wait_swath_ready(n);
+    clear_requests();
+    for (int r = 0; r < 8; r++)
+      for (int c = 0; c < 8; c++)
+        if (!(r == 7 && c >= 1 && c <= 3))
+          add_request(0, gs, n, r, c, 1'b0);
+    for (int j = 0; j < 3; j++)
+      add_request(last_port[j], gs, n, 7, j + 1, 1'b0);
+    for (int j = 0; j < 61; j++)
+      single_request(0, 0);
+    core_cycles(4);
+    earlier_worst = worst_latency;
+    worst_latency = 0;
+    latency_measure = 1'b1;
+    fork
+      present_requests(1);
+      present_requests(2);
+      present_requests(3);
+    join
+    wait_answers();
+    core_cycles(2);
+    latency_measure = 1'b0;
+    worst = worst_latency;
+    if (earlier_worst > worst_latency)
+      worst_latency = earlier_worst;
+    edge_cycle = port_accept_cycle[port_a][0];
+    for (int j = 0; j < 3; j++)
+      if (port_accept_cycle[last_port[j]][0] != edge_cycle)
+        fail($sformatf("swath end case: port %0d's first request was not accepted at the edge of port %0d's", last_port[j], port_a));
+    check_counters($sformatf("swath end, last requests on ports %0d, %0d and %0d", port_a, port_b, port_c));
+  endtask
+
   task automatic test_latency();
     int first;
     int count;
@@ -1723,6 +1823,8 @@ module swb_tb;
     int seq_gap[$];
     int seq_part[$];
     int seq_wake[$];
+    int seg_end;
+    int end_latency[2];
     load_cases("latency", first, count);
     reset_all();
     set_run(RASTER, 1'b0, 1'b0);
@@ -1818,11 +1920,24 @@ module swb_tb;
       end
       check_counters($sformatf("latency segment %0d", seg - first));
     end
+
+    // The last three requests of a swath on three ports, then on two
+    seg_end = one_record_segment();
+    swath_end_meeting(seg_end, 1, 2, 3, end_latency[0]);
+    seg_end = one_record_segment();
+    swath_end_meeting(seg_end, 1, 1, 3, end_latency[1]);
+
     for (p = 0; p < 8; p++)
       $display("FIGURE first_record_cycles_part%0d %0d", p, part_latency[p]);
     for (p = 0; p < 8; p++)
       $display("FIGURE wake_first_record_cycles_part%0d %0d", p, wake_latency[p]);
+    $display("FIGURE swath_end_first_record_cycles_three_ports %0d", end_latency[0]);
+    $display("FIGURE swath_end_first_record_cycles_two_ports %0d", end_latency[1]);
     $display("FIGURE first_record_cycles %0d", worst_latency);
+    if (end_latency[0] > 11)
+      fail($sformatf("last three requests of a swath on ports 1, 2 and 3: a first record after %0d cycles, limit 11", end_latency[0]));
+    if (end_latency[1] > 11)
+      fail($sformatf("last three requests of a swath on ports 1, 1 and 3: a first record after %0d cycles, limit 11", end_latency[1]));
     for (p = 0; p < 8; p++) begin
       if (part_latency[p] > 11)
         fail($sformatf("first record of a tile of partition %0d after %0d cycles, limit 11", p, part_latency[p]));
