@@ -769,7 +769,7 @@ module swb_tb;
 
     // figures
     if (fig_tvalid && fig_tready) begin
-      if (!core_cfg_valid)
+      if (core_rst_n && !core_cfg_valid)
         fail("figure beat taken before a configuration was committed");
       if (in_measure) begin
         if (in_beats == 0)
@@ -792,7 +792,10 @@ module swb_tb;
       answered_before = port_answered[q];
       if (config_edges >= 3 && rd_req_ready[q] != (out_prev[q] < OUTSTANDING))
         fail($sformatf("rd_req_ready[%0d] is %0b with %0d requests outstanding", q, rd_req_ready[q], out_prev[q]));
-      if (!core_cfg_valid && rd_req_ready[q])
+      // At the edge where the pin falls, the outputs read are still those
+      // from before the reset, while the model's configuration is already
+      // cleared.
+      if (core_rst_n && !core_cfg_valid && rd_req_ready[q])
         fail($sformatf("rd_req_ready[%0d] high with no configuration", q));
       if (rd_req_valid[q] && rd_req_ready[q]) begin
         if (out_prev[q] >= OUTSTANDING)
