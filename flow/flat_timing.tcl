@@ -85,6 +85,25 @@ report_checks -path_delay $side -group_path_count 5 -sort_by_slack -fields {slew
   > $::env(FLAT_REPORTS)/${corner}_paths.rpt
 report_clock_latency -clock core_clk > $::env(FLAT_REPORTS)/${corner}_latency.rpt
 
+# SCAN ENABLE
+# Shift mode leaves scan_en free, so its paths reach every scan enable and
+# clock gate test pin, at the top and in every copy.
+if {$::env(FLAT_MODE) eq "shift"} {
+  set scan_paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1]
+  # A constant scan_en leaves no path, or one of unbounded slack.
+  if {[llength $scan_paths] == 1} {
+    set scan_path [lindex $scan_paths 0]
+    set scan_slack [get_property $scan_path slack]
+    set scan_end [lindex [get_property $scan_path points] end]
+    if {[string is double -strict $scan_slack] && abs($scan_slack) < 1e9} {
+      puts "flat_timing: scan_en_slack $side [format %.1f $scan_slack]\
+        [format %.1f [get_property $scan_end arrival]] [get_full_name [get_property $scan_end pin]]"
+    }
+  }
+  report_checks -from [get_ports scan_en] -path_delay $side -group_path_count 3 -digits 1 \
+    > $::env(FLAT_REPORTS)/${corner}_scan_en.rpt
+}
+
 # SKEW
 # Arrival of the rising clock edge at every core_clk register pin, flops and
 # RAMs, at the top and in every copy. Midway between the early and the late
@@ -99,7 +118,10 @@ set outside 0
 foreach pin $pins {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
+  # A register behind a clock gate whose enable is held at 1 gets no rising
+  # edge in the timer, and an unbounded arrival.
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e9 || abs($late) > 1e9} {
     incr outside
     continue
   }

@@ -32,6 +32,13 @@ FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_PART_SPEF ?= $(PART_RESULTS)/6_final.spef
 FLAT_WORK ?= $(SIM_WORK)/flat
 
+# Mission mode first, then shift mode, which also times scan_en to every scan
+# enable and clock gate test pin.
 flat-timing:
+	@failed=0; \
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --block-netlist $(FLAT_PART_NETLIST) \
-	  --top-spef $(FLAT_TOP_SPEF) --block-spef $(FLAT_PART_SPEF) --threads $(NUM_CORES) --work $(FLAT_WORK)
+	  --top-spef $(FLAT_TOP_SPEF) --block-spef $(FLAT_PART_SPEF) --threads $(NUM_CORES) --work $(FLAT_WORK) || failed=1; \
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --block-netlist $(FLAT_PART_NETLIST) \
+	  --top-spef $(FLAT_TOP_SPEF) --block-spef $(FLAT_PART_SPEF) --threads $(NUM_CORES) --work $(FLAT_WORK)/shift \
+	  --mode shift || failed=1; \
+	exit $$failed

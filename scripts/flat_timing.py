@@ -129,6 +129,18 @@ def main():
             print(f"{'PASS' if good else 'FAIL'}  flat {check} ({corner}, {args.mode}, {parasitics}): "
                   f"worst slack {slack:.1f} ps, total negative slack {tns:.1f} ps")
 
+        if args.mode == "shift":
+            scan = figures.get("scan_en_slack", "").split()
+            if len(scan) != 4:
+                print(f"FAIL  flat scan_en {check} ({corner}): no path from scan_en in {detail}")
+                failed += 1
+            else:
+                scan_slack = float(scan[1])
+                good = scan_slack >= 0
+                failed += not good
+                print(f"{'PASS' if good else 'FAIL'}  flat scan_en {check} ({corner}, {parasitics}): "
+                      f"worst slack {scan_slack:.1f} ps, arrival {float(scan[2]):.1f} ps at {scan[3]}")
+
         # Every copy and the top must hold core_clk registers, or the clock did
         # not reach them and the spread below means nothing.
         counted = dict((level, int(count)) for level, count in levels)
