@@ -14,6 +14,8 @@ swb_part,bench_idle_start_ns,426.373
 swb_part,bench_in_rate_pct,100
 swb_part,bench_out_rate_pct,100
 swb_part,bench_raster_out_rate_pct,92.02
+swb_part,bench_swath_end_first_record_cycles_three_ports,11
+swb_part,bench_swath_end_first_record_cycles_two_ports,11
 swb_part,bench_wake_first_record_cycles_part0,11
 swb_part,bench_wake_first_record_cycles_part1,11
 swb_part,bench_wake_first_record_cycles_part2,11
@@ -32,7 +34,7 @@ swb_part,period_ns,1.111
 swb_part,power_mw,31.1828
 swb_part,setup_slack_ns,0.055218
 swb_part,synth_cells,38592
-swb_part,timed_endpoints,39566
+swb_part,timed_endpoints,49290
 swb_part,wire_length_um,248656
 swb_part_eco,bench_cycles,1966
 swb_part_eco,bench_first_record_cycles,11
