@@ -89,8 +89,9 @@ registers at 611.0 to 700.6 ps (89.7 ps; top-cts-24 94.8 ps), and setup read
 The overflow lies at the north and south ends of gap 3, as in top-grt-34
 (1,661 tracks), where the detailed route cleared it before. The stage's
 repair took setup from -221.2 to +1.0 ps in the flow's reading (676
-endpoints to none) and inserted 16 hold buffers, leaving -7.5 ps of hold on
-a port's ``tile_done`` register within the repair's 15 ps margin, so the
-detailed route was started.
+endpoints to none) and inserted 16 hold buffers. Its hold table ends at
+-7.5 ps on a port's ``tile_done`` register with RSZ-0064 (not every hold
+check repaired within the 15 ps margin), which the finishing stage's hold
+cells address. With setup met, the detailed route was started.
 
 .. image:: swb_top_grt_35.png
