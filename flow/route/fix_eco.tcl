@@ -502,17 +502,29 @@ if {$dry} {
 }
 
 # PLACEMENT
+# A resized cell must move if it grew, and the tree's buffers are FIXED, so a
+# resized FIXED cell is PLACED for the legalizer and FIXED again after it.
 foreach inst [$block getInsts] {
-  if {[dict exists $place_before [$inst getName]] && ![$inst isFixed] &&
-      [dict get $masters_before [$inst getName]] eq [[$inst getMaster] getName]} {
+  set name [$inst getName]
+  if {![dict exists $place_before $name]} {
+    continue
+  }
+  set same [expr {[dict get $masters_before $name] eq [[$inst getMaster] getName]}]
+  if {$same && ![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
+  } elseif {!$same && [$inst isFixed]} {
+    $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $place_before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex [dict get $place_before $name] 3]
+  if {![dict exists $place_before $name]} {
+    continue
+  }
+  set status [lindex [dict get $place_before $name] 3]
+  if {[$inst getPlacementStatus] eq "LOCKED" || ($status eq "FIXED" && ![$inst isFixed])} {
+    $inst setPlacementStatus $status
   }
 }
 check_placement
