@@ -121,6 +121,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+if {$mode eq "shift"} {
+  # The tester's scan_en also reaches the fabric chains' flops and clock
+  # gates, so it has an input delay on fab_clk too, and its paths into the
+  # flops of either clock are bounded by the 10 ns shift period instead of
+  # the crossing bound between the two clocks. Each clock's own launch keeps
+  # its hold check.
+  set_input_delay {*}$fab_outside -max [expr {0.40 * $fab_period}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_en]
+  set_max_delay 10000.0 -from [get_ports scan_en]
+}
 if {$mode eq "flow"} {
   # The flow's own mode times the shift paths at the mission period, so
   # scan_en, which reaches every scan flop and clock gate through a tree of
