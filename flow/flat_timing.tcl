@@ -89,9 +89,10 @@ report_clock_latency -clock core_clk > $::env(FLAT_REPORTS)/${corner}_latency.rp
 # Shift mode leaves scan_en free, so its paths reach every scan enable and
 # clock gate test pin, at the top and in every copy.
 if {$::env(FLAT_MODE) eq "shift"} {
-  set scan_paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1]
-  # A constant scan_en leaves no path, or one of unbounded slack.
-  if {[llength $scan_paths] == 1} {
+  # One path a path group, worst first. A constant scan_en leaves no path,
+  # or one of unbounded slack.
+  set scan_paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $scan_paths] >= 1} {
     set scan_path [lindex $scan_paths 0]
     set scan_slack [get_property $scan_path slack]
     set scan_end [lindex [get_property $scan_path points] end]
