@@ -240,23 +240,27 @@ Chains         Flops                                      Clock
 216, 217       top logic, fabric side                     fab_clk
 =============  =========================================  ==========
 
-=========  =========  ===========  ==================================================
-Mode       scan_en    test_mode    Conditions
-=========  =========  ===========  ==================================================
-func       0          0            mission clocks, synchronized resets
-shift      1          1            both clocks at 10 ns, both resets held released,
-                                   every clock gate open
-=========  =========  ===========  ==================================================
+=========  ==================  ===========  ==========================================
+Mode       scan_en             test_mode    Conditions
+=========  ==================  ===========  ==========================================
+func       0                   0            mission clocks, synchronized resets
+shift      1, 0 for capture    1            both clocks at 10 ns, both resets held
+                                            released
+=========  ==================  ===========  ==========================================
 
 ``scan_en`` is no at-speed signal. It reaches every scan flop and clock gate
-through a buffer tree, and the frozen top's slow view asks for it 4.16 ns
-ahead of the ``core_clk`` edge. The 10 ns shift period leaves room for that,
-and the tester must leave as much between a change of ``scan_en`` and the
-next capture edge.
+test pin through a buffer tree, and timing in shift mode leaves it free, so
+its change between shift and capture is timed at the 10 ns period from an
+input budget of 4.0 ns. In flat timing of the final databases (flat-11: top-final-12 with
+eight copies of part-final-8 and their parasitics) its latest arrival at SS
+is 9.87 ns after the launching ``core_clk`` edge, at a crossbar flop's SE
+pin, which leaves 345.5 ps. The tester must therefore change ``scan_en`` at
+least 5.65 ns ahead of the next capture edge. Its earliest arrival at FF
+leaves 56.1 ps of hold.
 
-The longest chain has 449 flops, within the 500 of the specification, and the
-shift simulation of the routed netlists passes through every chain (scan-top-1
-and scan-top-2). The four flops of the two reset synchronizers have an
+The longest chain has 465 flops, within the 500 of the specification, and the
+shift simulation of the routed netlists passes through every chain
+(scan-top-9 on top-final-12). The four flops of the two reset synchronizers have an
 asynchronous clear and no scan twin, so they are on no chain and scan
 patterns cover none of their faults.
 
