@@ -255,8 +255,9 @@ input budget of 4.0 ns. In flat timing of the final databases (flat-11: top-fina
 eight copies of part-final-8 and their parasitics) its latest arrival at SS
 is 9.87 ns after the launching ``core_clk`` edge, at a crossbar flop's SE
 pin, which leaves 345.5 ps. The tester must therefore change ``scan_en`` at
-least 5.65 ns ahead of the next capture edge. Its earliest arrival at FF
-leaves 56.1 ps of hold.
+least 5.65 ns ahead of the next capture edge, counted like the port budgets
+from the registers' mean clock arrival. Its earliest arrival at FF leaves
+56.1 ps of hold.
 
 The longest chain has 465 flops, within the 500 of the specification, and the
 shift simulation of the routed netlists passes through every chain

@@ -46,7 +46,7 @@ The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top o
   `be16dbe`) passes every check read so far except `electrical`: setup
   +3.4 ps at SS in func mode (the `fig_tdata[30]` input), hold +3.9 ps at
   FF and +11.8 ps at SS, shift mode with `scan_en` free passes on the SDC of `be16dbe` (top-signoff-16; `scan_en` +319.8 ps at SS), 0 router
-  violations, clocks, gatesim and the bench; LVS, IR drop, equivalence, crossings, mutants and coverage pass <<SO15>>. `electrical` fails on
+  violations, clocks, gatesim and the bench; LVS, IR drop, equivalence, crossings, mutants and coverage pass; its DRC had not finished when this was written. `electrical` fails on
   3 pins at SS of one net, 0.3426 ns against 0.32 ns, which the flow's
   extraction read under the limit. In top-signoff-15 the shift mode failed
   by -4.98 ns on 235 fabric flops, where `scan_en`, an input on `core_clk`,
@@ -56,7 +56,7 @@ The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top o
   `scan_in[29]` into partition 1 (four endpoints, up to -3.7 ps), where
   the finishing ECO's scan-input step, which reads the partition's timing
   view, added no delay cell; in shift mode the `scan_en` tree passes with
-  +345.5 ps at SS (arrival 9,869.2 ps) and hold +56.1 ps at FF; every chain shifts in simulation (scan-top-9: 218 chains, 88,673 flops, longest 465). <<CHECKS>>
+  +345.5 ps at SS (arrival 9,869.2 ps) and hold +56.1 ps at FF; every chain shifts in simulation (scan-top-9: 218 chains, 88,673 flops, longest 465). The project's checks on top-final-12 and part-final-8 (checks-11): SLVT share 5.47% at the top, 4.76% in the partition and 4.87% over the whole design, channels 11.664 to 11.900 um, partition utilization 54.1%, every scan flop on a chain; its idle power check had not finished when this was written.
 - The kit update is applied by `scripts/kit_update.py`. The partition's
   ECO is signed off on part-final-7 (`SIGNOFF PASS swb_part_eco`,
   part-eco-signoff-3 and -4, 149 cells added, 0.379%) and has not run on
@@ -108,8 +108,8 @@ the revision, whose sign-off no longer describes the current top.
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | same SDCs | CI run of 81f7668 |
 | Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 58.7%, die 1.586 (check-floorplan on the ECO partition) | part-final-6, part-final-5, checks-5, checks-2 |
-| Top channels | <= 12 um | 11.664 to 11.900 um on the third revised top, whose rows sit on the M6 tracks (checks-10 on top-final-11, as checks-9) | same floorplan: 11.664 to 11.900 um (eco-checks-1 on eco-top-6) | checks-10, eco-checks-1 |
-| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-10 on top-final-11 and part-final-7): revised top 5.70% of logic cells, partition 4.76%, whole design 4.91% | top 6.43%, partition 4.74%, whole design 5.00% (eco-checks-1 on eco-top-6 and the partition's ECO) | checks-10, eco-checks-1 |
+| Top channels | <= 12 um | 11.664 to 11.900 um on the top of the fourth build, whose rows sit on the M6 tracks (checks-11 on top-final-12, as checks-10) | eco-checks-1 on eco-top-6: 11.664 to 11.900 um; not run on top-final-12 | checks-11, eco-checks-1 |
+| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-11 on top-final-12 and part-final-8): top 5.47% of logic cells, partition 4.76%, whole design 4.87% | top 6.43%, partition 4.74%, whole design 5.00% (eco-checks-1 on eco-top-6 and the partition's ECO); not run on top-final-12 | checks-11, eco-checks-1 |
 | Core skew across the hierarchy | <= 100 ps | top-final-12 in flat timing with both levels' SPEFs: **92.6 ps** at SS (589.6 to 682.2 ps) and 83.7 ps at FF (flat-11); top-final-11 94.7 ps (flat-10); partition alone 44.4 ps at its flops | partition alone 45.1 ps; top: not run on top-final-12 (112.7 ps on the ECO of top-final-8, eco-sim-checks-2) | flat-11, flat-10, part-signoff-7, eco-sim-checks-2 |
 | Idle power | <= 15% of full load | third revised top: **6.39%** over the whole design (6.419 of 100.460 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-10 on top-final-11 with part-final-7), with 161 clock gates at the top (27 root gates, ICGx4, and 134 synthesis gates, ICGx1); sign-off gives the top 273.8 mW on its workload with the partitions at their sign-off figure (top-signoff-14) | 6.40% (6.429 of 100.500 mW; eco-checks-1 on eco-top-6 and the partition's ECO) | checks-10, eco-checks-1, top-signoff-14 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37%; revised top **1.88%** (top-signoff-14 on top-final-11, as top-signoff-9) | partition 0.37%; top 1.90% (eco-top-signoff-3) | top-signoff-14, top-signoff-9, part-signoff-6, eco-top-signoff-3 |
