@@ -159,7 +159,12 @@ Sign-off (top-signoff-15, top-signoff-16)
 -----------------------------------------
 
 ``signoff run signoff/swb_top.toml --record -j 8`` on top-final-12
-(top-signoff-15, from the work tree of ``5f7ab65``). Func mode passes:
+(top-signoff-15, from the work tree of ``5f7ab65``, 49 minutes):
+``SIGNOFF FAIL swb_top (not signed off): 27 passed; failed: slack,
+electrical``. DRC passed on the 339 of 1,692 windows that sign-off samples
+(2,859 s), with routing (0 router violations), LVS, IR drop (1.90%), power
+(274.0 mW), clocks (clock slew 50.5 ps), gatesim, equivalence, crossings,
+the bench, coverage and mutants. Func mode passes:
 setup +3.4 ps at SS (the ``fig_tdata[30]`` input into ``u_fig_in.in_fig``),
 hold +3.9 ps at FF and +11.8 ps at SS. Two checks failed::
 
@@ -224,3 +229,25 @@ Scan (scan-top-9)
 
 ``make scan-top`` on top-final-12: every chain shifts (218 chains, 88,673
 flops, longest 465, 34,715 bits matched over 565 edges).
+
+Checks (checks-11) and the recorded figures
+-------------------------------------------
+
+``make checks`` on top-final-12 and part-final-8: every check passes. SLVT
+share 5.47% of the top's logic cells, 4.76% of the partition's and 4.87%
+over the whole design; channels 11.664 to 11.900 um; partition utilization
+54.1%; every scan flop on a chain (longest 465); idle power 6.59% of full
+load (6.349 of 96.380 mW).
+
+top-signoff-15 wrote runs/signoff.csv with its shift-mode slack (-4.977 ns)
+as the top's setup figure, so ``signoff run signoff/swb_top.toml --only
+slack --record`` (top-signoff-17, on the SDC of ``be16dbe``) wrote the slack
+figures again: setup +3.4 ps, hold +3.9 ps.
+
+What was not run
+----------------
+
+The kit update's ECO of either level on this build, ``make views``, the
+partition's ``make scan-part`` and ``make reset-check``, and a sign-off run
+of the top with every check on the SDC of ``be16dbe``. The slew pins and the
+flat hold miss need a new finishing run.

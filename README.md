@@ -46,7 +46,7 @@ The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top o
   `be16dbe`) passes every check read so far except `electrical`: setup
   +3.4 ps at SS in func mode (the `fig_tdata[30]` input), hold +3.9 ps at
   FF and +11.8 ps at SS, shift mode with `scan_en` free passes on the SDC of `be16dbe` (top-signoff-16; `scan_en` +319.8 ps at SS), 0 router
-  violations, clocks, gatesim and the bench; LVS, IR drop, equivalence, crossings, mutants and coverage pass; its DRC had not finished when this was written. `electrical` fails on
+  violations, clocks, gatesim and the bench; LVS, IR drop, equivalence, crossings, mutants and coverage pass, and DRC on the 339 of 1,692 windows that sign-off samples (top-signoff-15: `SIGNOFF FAIL swb_top: 27 passed; failed: slack, electrical`). `electrical` fails on
   3 pins at SS of one net, 0.3426 ns against 0.32 ns, which the flow's
   extraction read under the limit. In top-signoff-15 the shift mode failed
   by -4.98 ns on 235 fabric flops, where `scan_en`, an input on `core_clk`,
@@ -56,7 +56,7 @@ The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top o
   `scan_in[29]` into partition 1 (four endpoints, up to -3.7 ps), where
   the finishing ECO's scan-input step, which reads the partition's timing
   view, added no delay cell; in shift mode the `scan_en` tree passes with
-  +345.5 ps at SS (arrival 9,869.2 ps) and hold +56.1 ps at FF; every chain shifts in simulation (scan-top-9: 218 chains, 88,673 flops, longest 465). The project's checks on top-final-12 and part-final-8 (checks-11): SLVT share 5.47% at the top, 4.76% in the partition and 4.87% over the whole design, channels 11.664 to 11.900 um, partition utilization 54.1%, every scan flop on a chain; its idle power check had not finished when this was written.
+  +345.5 ps at SS (arrival 9,869.2 ps) and hold +56.1 ps at FF; every chain shifts in simulation (scan-top-9: 218 chains, 88,673 flops, longest 465). The project's checks on top-final-12 and part-final-8 (checks-11): SLVT share 5.47% at the top, 4.76% in the partition and 4.87% over the whole design, channels 11.664 to 11.900 um, partition utilization 54.1%, every scan flop on a chain; idle power 6.59% of full load (6.349 of 96.380 mW).
 - The kit update is applied by `scripts/kit_update.py`. The partition's
   ECO is signed off on part-final-7 (`SIGNOFF PASS swb_part_eco`,
   part-eco-signoff-3 and -4, 149 cells added, 0.379%) and has not run on
@@ -111,14 +111,14 @@ the revision, whose sign-off no longer describes the current top.
 | Top channels | <= 12 um | 11.664 to 11.900 um on the top of the fourth build, whose rows sit on the M6 tracks (checks-11 on top-final-12, as checks-10) | eco-checks-1 on eco-top-6: 11.664 to 11.900 um; not run on top-final-12 | checks-11, eco-checks-1 |
 | SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-11 on top-final-12 and part-final-8): top 5.47% of logic cells, partition 4.76%, whole design 4.87% | top 6.43%, partition 4.74%, whole design 5.00% (eco-checks-1 on eco-top-6 and the partition's ECO); not run on top-final-12 | checks-11, eco-checks-1 |
 | Core skew across the hierarchy | <= 100 ps | top-final-12 in flat timing with both levels' SPEFs: **92.6 ps** at SS (589.6 to 682.2 ps) and 83.7 ps at FF (flat-11); top-final-11 94.7 ps (flat-10); partition alone 44.4 ps at its flops | partition alone 45.1 ps; top: not run on top-final-12 (112.7 ps on the ECO of top-final-8, eco-sim-checks-2) | flat-11, flat-10, part-signoff-7, eco-sim-checks-2 |
-| Idle power | <= 15% of full load | third revised top: **6.39%** over the whole design (6.419 of 100.460 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-10 on top-final-11 with part-final-7), with 161 clock gates at the top (27 root gates, ICGx4, and 134 synthesis gates, ICGx1); sign-off gives the top 273.8 mW on its workload with the partitions at their sign-off figure (top-signoff-14) | 6.40% (6.429 of 100.500 mW; eco-checks-1 on eco-top-6 and the partition's ECO) | checks-10, eco-checks-1, top-signoff-14 |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37%; revised top **1.88%** (top-signoff-14 on top-final-11, as top-signoff-9) | partition 0.37%; top 1.90% (eco-top-signoff-3) | top-signoff-14, top-signoff-9, part-signoff-6, eco-top-signoff-3 |
+| Idle power | <= 15% of full load | top of the fourth build: **6.59%** over the whole design (6.349 of 96.380 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-11 on top-final-12 with part-final-8); top-final-11 6.39% (checks-10); sign-off gives the top 274.0 mW on its workload with the partitions at their sign-off figure (top-signoff-15) | 6.40% (6.429 of 100.500 mW; eco-checks-1 on eco-top-6 and the partition's ECO); not run on top-final-12 | checks-11, eco-checks-1, top-signoff-15 |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (part-signoff-7); top-final-12 **1.90%** (top-signoff-15; top-final-11 1.88%) | partition 0.37%; top 1.90% on the ECO of top-final-8 (eco-top-signoff-3); not run on top-final-12 | top-signoff-15, part-signoff-7, eco-top-signoff-3 |
 | Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles, and for the last three requests of a swath met on three ports or on two (bench-rev-3, after `e574346`; 13 before it) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-3, top-signoff-15 |
 | Input rate | one figure per cycle | in_rate_pct 100 (bench-rev-1 on the revised RTL, and before it) | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
 | Output rate | one record per cycle per port | revised RTL: out_rate_pct 100, rows_out_rate_pct 100 on every port (ports alternating rows on one- and two-record tiles), stall_out_rate_pct 100 on every port under random rd_rec_ready drops, raster 92.02, with 13 outstanding requests a port (bench-rev-1; 98.11% with 12). Before the revision out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench-rev-1, bench at c9cd747 |
 | Testbench strength | 26 of 30 and 14 of 20 mutants | revised RTL with the request router of `e574346`: top 29 of 30, 20 of 20 (bench-rev-3, ci-14); partition 100% and 90% (part-signoff-7) | same RTL and bench; partition mutants 100% and 90% in part-eco-signoff-1 | bench-rev-3, ci-14, part-signoff-7 |
 | Coverage | 90% of lines and branches | revised RTL: 99.67% of lines, 99.27% of branches (bench-rev-3); partition run 99.37% and 98.80% (part-signoff-7) | same RTL; partition 99.4% and 99.0% in part-eco-signoff-1 | bench-rev-3, part-signoff-7 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing (part-final-6 and -7; plan 27,000, corrected plan 39,000); revised top 50,169 synthesized cells and 58,534 placed after routing without taps and fill (top-signoff-14 on top-final-11; plan 14,000, corrected plan 37,000); whole design 373,062 logic cells with eight partitions (checks-10); 24 SRAMs | partition 39,465 placed; top 58,476 in the swap-only ECO of top-final-8 (no cell added); 34 cells added by the ECO of top-final-11 (eco-top-8, flow) | top-signoff-14, checks-10, part-signoff-6 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing (part-final-6 to -8; plan 27,000, corrected plan 39,000); top of the fourth build 50,178 synthesized cells and 58,773 placed after routing without taps and fill (top-signoff-15 on top-final-12; plan 14,000, corrected plan 37,000); whole design 373,301 logic cells with eight partitions (checks-11); 24 SRAMs | partition 39,465 placed (part-eco-signoff-4); top: not run on top-final-12 | top-signoff-15, checks-11, part-signoff-7 |
 | Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition from part-final-7: 0 banned, 149 of 39,316 cells changed (0.379%, all added), `SIGNOFF PASS swb_part_eco` (eco-changes-5, part-eco-signoff-4). Top: the swap-only ECO of top-final-8 changed 639 of 58,476 cells (1.093%, 0 banned; eco-changes-5) and failed sign-off (eco-top-signoff-3: setup -20.4 ps, 61 slew pins, clock slew 69.3 ps); the ECO of the signed-off top-final-11 with the ECO abstract and the finishing ECO (eco-top-8: 34 cells added, 3 sized) reads setup -10.3 ps in the flow and had not finished its route at this commit; not signed off | eco-changes-5, part-eco-signoff-4, eco-top-signoff-3, eco-top-8 |
 
 The cell counts are above the plan's estimates because the partition holds
@@ -154,7 +154,7 @@ off. `make model` also needs Debian's `rumur`.
 | `make model` | the Murphi protocol models, outside CI |
 | `make reset-check` | four-state simulation of the RTL in Icarus: no control output unknown from the second edge of each reset to 100 cycles after release |
 | `make scan-part`, `make scan-top` | chains traced in the final database and shifted through every one at once in Icarus (`SCAN_PART_DB`, `SCAN_TOP_DB` name others) |
-| `make flat-timing` | the top and eight partition copies timed flat with their SPEFs: setup at SS, hold at FF, core_clk skew at both |
+| `make flat-timing` | the top and eight partition copies timed flat with their SPEFs, in func and then shift mode: setup at SS, hold at FF, core_clk skew at both, and in shift mode the worst `scan_en` path at both |
 | `scripts/check_slvt.py`, `scripts/check_floorplan.py`, `scripts/check_scan.py` | SLVT share, floorplan targets, scan chains on a database (run under `openroad -python`) |
 | `klayout -zz -r scripts/gds_image.py -rd gds=FILE -rd png=FILE` | a picture of chosen metal layers of a GDS, for run records |
 | `python3 model/test_swb_model.py` | the reference model's self-checks |
@@ -222,5 +222,5 @@ inputs changes.
 - The requirements' cell estimates (27,000 a partition, 14,000 at the top)
   are far below what the RTL needs; the specification carries the corrected
   plan (about 39,000 and 37,000) and the locked size settings are twice it.
-  The revised top synthesizes to 50,169 cells and places 58,476 after
-  routing (top-signoff-9).
+  The top of the fourth build synthesizes to 50,178 cells and places
+  58,773 after routing (top-signoff-15).
