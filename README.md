@@ -43,7 +43,7 @@ The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top o
   the finishing ECO (48 cells added, 6 resized, 73 nets routed again)
   ended with 0. Sign-off (top-signoff-15, full run with `--record` on the
   SDC of `5f7ab65`; top-signoff-16, the timing checks again on the SDC of
-  `be16dbe`) passes every check read so far except `electrical`: setup
+  `be16dbe`) passes every check except `electrical`: setup
   +3.4 ps at SS in func mode (the `fig_tdata[30]` input), hold +3.9 ps at
   FF and +11.8 ps at SS, shift mode with `scan_en` free passes on the SDC of `be16dbe` (top-signoff-16; `scan_en` +319.8 ps at SS), 0 router
   violations, clocks, gatesim and the bench; LVS, IR drop, equivalence, crossings, mutants and coverage pass, and DRC on the 339 of 1,692 windows that sign-off samples (top-signoff-15: `SIGNOFF FAIL swb_top: 27 passed; failed: slack, electrical`). `electrical` fails on
@@ -81,8 +81,8 @@ rehearsal ci-14 on `807b05b` passed 8 of 8 in about 27 minutes (later
 commits change the finishing ECO, the README, the documents and the run
 records). The previous top (top-final-11 on top-route-7, `aef3239`, signed
 off as top-signoff-14 with flat-10, checks-10 and scan-top-8) and its ECO
-runs are described in runs/swb_top_revision_5.rst; its databases are gone
-with the replaced machine's build folder. The placing repair ECO of the
+runs are described in runs/swb_top_revision_5.rst; its databases are not
+in this build folder. The placing repair ECO of the
 finishing stage (`TOP_FINAL_ECO=1`, `flow/route/final_eco.tcl`) stays in
 the tree outside the default build; it last ran on the top at commit
 `77ee95e` (top-final-4, stopped in its detailed route). Partition figures come from the partition RTL of commit
