@@ -244,6 +244,13 @@ as the top's setup figure, so ``signoff run signoff/swb_top.toml --only
 slack --record`` (top-signoff-17, on the SDC of ``be16dbe``) wrote the slack
 figures again: setup +3.4 ps, hold +3.9 ps.
 
+CI rehearsals
+-------------
+
+``.ci/run`` in clean clones with an empty HOME: ci-14 on ``807b05b`` (8
+passed, about 27 minutes beside the top's route) and ci-15 on ``3b1cd40``,
+with the shift-mode SDC of ``be16dbe`` (8 passed, about 18 minutes).
+
 What was not run
 ----------------
 
