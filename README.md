@@ -78,7 +78,8 @@ whose finishing ECO differs from the stage of top-final-11 only in
 legalizing resized FIXED cells. Its sign-off runs (top-signoff-15 from the work tree of `5f7ab65`, top-signoff-16 at `be16dbe`), flat timing (flat-11: func at `5f7ab65`, shift at `20a8e5a`), scan (scan-top-9) and checks (checks-11) ran on top-final-12 with part-final-8. The bench figures are those
 of bench-rev-3 (`6f0433b`) and of the sign-off runs; the clean-clone CI
 rehearsals ci-14 on `807b05b` and ci-15 on `3b1cd40` passed 8 of 8 in
-about 27 and 18 minutes (later commits change the README alone). The previous top (top-final-11 on top-route-7, `aef3239`, signed
+about 27 and 18 minutes (later commits change the README and the run
+records alone). The previous top (top-final-11 on top-route-7, `aef3239`, signed
 off as top-signoff-14 with flat-10, checks-10 and scan-top-8) and its ECO
 runs are described in runs/swb_top_revision_5.rst; its databases are not
 in this build folder. The placing repair ECO of the
