@@ -12,9 +12,13 @@
 # - slew and capacitance: repair_design inside FIX_SLEW_MARGIN percent;
 # - setup: sizing of the cells of each path under FIX_SETUP_MARGIN ps;
 # - hold: repair_timing to FIX_HOLD_MARGIN ps, and FIX_SCAN_HOLD_MARGIN ps
-#   at the partitions' scan inputs, since hold inside a partition reads 3 to
-#   5 ps worse in flat timing than through its timing view (flat-8: -2.4 ps
-#   where the view gave +0.5 ps);
+#   at the partitions' scan inputs, since hold inside a partition reads
+#   worse in flat timing than through its timing view. On top-final-12,
+#   flat-11 read -3.7 ps behind u_part_1/scan_in[5], where the view that
+#   now stands (no driving cell, flow/abstract/swb_part_views.sdc) gives
+#   about +6.8 ps in this two-corner session and +8.3 ps at the fast corner alone:
+#   the partition's clock tree reads about 5 ps later in flat timing than in
+#   the partition alone, and its input wires about 2 ps slower;
 # - the nets of the route's markers lose their wires.
 # Every cell that was there before is locked while the new and resized cells
 # are legalized. Nets whose pins changed or moved lose their wires and are
@@ -56,7 +60,7 @@ set clock_slew_bound [setting FIX_CLOCK_SLEW $::env(TOP_FIX_CLOCK_SLEW)]
 set slew_margin [setting FIX_SLEW_MARGIN 10]
 set setup_margin [setting FIX_SETUP_MARGIN 8]
 set hold_margin [setting FIX_HOLD_MARGIN 3]
-set scan_hold_margin [setting FIX_SCAN_HOLD_MARGIN 8]
+set scan_hold_margin [setting FIX_SCAN_HOLD_MARGIN 15]
 set route_iterations [setting FIX_ROUTE_ITERATIONS 12]
 set fill_cells [setting FIX_FILL_CELLS $::env(FILL_CELLS)]
 
@@ -65,6 +69,13 @@ read_db $db_in
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(SET_RC_TCL)
+# Every net first gets the placement estimate, and the routed ones then their
+# extracted wires. The resizer estimates each net that it changes or makes
+# again from placement; without the estimate here a new net had no wire in
+# this session. On top-final-12 a slew buffer that repair_design added 130 um
+# from its loads read no wire, and sign-off read 0.3426 ns at its three loads
+# (top-signoff-15), as did this session on the final extraction.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
