@@ -15,6 +15,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 source $::env(SET_RC_TCL)
+# Placement estimates first, so that nets that the repair makes or changes
+# are estimated again and not left without wires (as in
+# flow/route/fix_eco.tcl); the routed nets then take the extracted ones.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
