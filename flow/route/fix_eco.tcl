@@ -69,13 +69,6 @@ read_db $db_in
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(SET_RC_TCL)
-# Every net first gets the placement estimate, and the routed ones then their
-# extracted wires. The resizer estimates each net that it changes or makes
-# again from placement; without the estimate here a new net had no wire in
-# this session. On top-final-12 a slew buffer that repair_design added 130 um
-# from its loads read no wire, and sign-off read 0.3426 ns at its three loads
-# (top-signoff-15), as did this session on the final extraction.
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -386,6 +379,20 @@ utl::info FLW 974 "Added $skew_buffers skew buffers."
 state "After skew buffers"
 
 # SLEW AND CAPACITANCE
+# From here on every net first gets the placement estimate and the routed
+# ones then their extracted wires again, so that the resizer estimates each
+# net that it changes or makes. Without the estimate a new net had no wire in
+# this session: on top-final-12 a slew buffer that repair_design added 130 um
+# from its loads read no wire, and sign-off read 0.3426 ns at its three loads
+# (top-signoff-15), as did this session on the final extraction. With the
+# estimate from the start, the clock slew step's insert_buffer stopped with
+# EST-0104 (inconsistent parasitics state), so the clock steps above run on
+# the extraction alone.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+state "Placement estimates under the extraction"
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 state "After repair_design"
 
