@@ -18,7 +18,9 @@
 #   now stands (no driving cell, flow/abstract/swb_part_views.sdc) gives
 #   about +6.8 ps in this two-corner session and +8.3 ps at the fast corner alone:
 #   the partition's clock tree reads about 5 ps later in flat timing than in
-#   the partition alone, and its input wires about 2 ps slower;
+#   the partition alone, and its input wires about 2 ps slower; and
+#   FIX_PART_OUT_HOLD_MARGIN ps behind the partitions' outputs, whose view
+#   gives the latest path's delay alone;
 # - the nets of the route's markers lose their wires.
 # Every cell that was there before is locked while the new and resized cells
 # are legalized. Nets whose pins changed or moved lose their wires and are
@@ -61,6 +63,8 @@ set slew_margin [setting FIX_SLEW_MARGIN 10]
 set setup_margin [setting FIX_SETUP_MARGIN 8]
 set hold_margin [setting FIX_HOLD_MARGIN 3]
 set scan_hold_margin [setting FIX_SCAN_HOLD_MARGIN 15]
+set part_out_hold_margin [setting FIX_PART_OUT_HOLD_MARGIN 18]
+set part_out_setup_floor [setting FIX_PART_OUT_SETUP_FLOOR 100]
 set route_iterations [setting FIX_ROUTE_ITERATIONS 12]
 set fill_cells [setting FIX_FILL_CELLS $::env(FILL_CELLS)]
 
@@ -497,6 +501,37 @@ foreach load [get_pins u_part_*/scan_in*] {
   }
 }
 utl::info FLW 977 "Added $scan_cells delay cells at the partitions' scan inputs."
+# A partition's timing view carries one clock-to-output delay for each output
+# and edge, that of its latest path, and the top times hold with it as well.
+# Behind u_part_7/rec_data[27] of top-final-13 the view gave 224.0 ps at the
+# fast corner where flat timing's earliest path took 208.6 ps, so the top
+# read hold +11.8 ps at u_xbar.u_rec_data_7.place[5][27] and flat-12 read
+# -2.7 ps. A top register whose hold path starts in a partition and reads
+# under FIX_PART_OUT_HOLD_MARGIN ps gets a delay cell ahead of it, up to
+# three, while its setup slack stays over FIX_PART_OUT_SETUP_FLOOR ps.
+# The endpoints are named before the first edit, since an edit leaves the
+# path objects stale (a dry run on top-final-13 crashed on the second one).
+set out_cells 0
+set out_loads {}
+foreach path [find_timing_paths -path_delay min -from [get_cells u_part_*] -group_path_count 200 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  set load [get_property $path endpoint]
+  if {[get_property $path slack] < $part_out_hold_margin && ![get_property $load is_port]} {
+    lappend out_loads [get_full_name $load]
+  }
+}
+foreach name $out_loads {
+  set load [get_pins $name]
+  for {set round 0} {$round < 3 && [get_property $load slack_min] < $part_out_hold_margin
+      && [get_property $load slack_max] > $part_out_setup_floor} {incr round} {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $load \
+      -buffer_name fix_out_hold_$out_cells -net_name fix_out_hold_net_$out_cells
+    incr out_cells
+  }
+  utl::info FLW 994 [format "Partition output hold: %s at %.1f ps of hold, %.1f ps of setup." \
+    [get_full_name $load] [get_property $load slack_min] [get_property $load slack_max]]
+}
+utl::info FLW 995 "Added $out_cells delay cells behind the partitions' outputs."
 state "After hold repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
