@@ -10,14 +10,15 @@ render ports on the east edge. Port functions and the register map are in the
 interface description, and the behaviour is in the specification.
 
 Both levels pass sign-off. The partition passes (``SIGNOFF PASS`` in
-part-signoff-3 to -6; part-signoff-6 on part-final-7, rebuilt from an empty
-build folder), and so does the top (``SIGNOFF PASS swb_top``, top-signoff-14
-on top-final-11, DRC on the windows that sign-off samples); flat timing of
-the top with eight partitions passes too (flat-10). The kit update's ECO of
-the top is not signed off; its misses stand in the sign-off pending list
-with their figures. The frozen views below were written by ``make
-views-frozen`` from the signed-off databases (run views-4: the top's from
-top-final-11, the partition's unchanged since views-3 on part-final-7). The
+part-signoff-3 to -7; part-signoff-7 on part-final-8, rebuilt from an empty
+build folder), and so does the top (``SIGNOFF PASS swb_top``, top-signoff-19
+on top-final-14, DRC on the windows that sign-off samples); flat timing of
+the top with eight partitions passes too (flat-13). The kit update's ECO of
+the top has not run on this top; its misses on earlier tops stand in the
+sign-off pending list with their figures. The frozen views below were
+written by ``make views-frozen`` from earlier signed-off databases (run
+views-4: the top's from top-final-11, the partition's unchanged since
+views-3 on part-final-7) and have not been written from top-final-14. The
 ECO views are still those of views-3 (eco-top-6 and the partition's ECO),
 which serve floorplanning and early chip timing only.
 
@@ -61,7 +62,7 @@ File                                  Contents
   clock arrival is nearest the mean at every corner (``-reference_pin``), a pin
   inside the block.
 
-We read the frozen views back. Each Liberty view parses in OpenSTA and each
+The frozen views were read back. Each Liberty view parses in OpenSTA and each
 LEF in OpenROAD, both GDS files load in KLayout, and each level's netlist
 loads in OpenSTA with its SS and FF SPEFs and the SDC of each mode, with no
 warning about the views. The TT SPEFs were compared with the SS ones and not
@@ -126,8 +127,8 @@ both       10 ns          the tester, on the same two pins, in scan shift
   bounds.
 * Port budgets count from the mean arrival of the clock at the block's
   registers, not from the clock pin. Flat timing of the routed top with eight
-  partitions gave ``core_clk`` latencies of 594.8 to 689.5 ps at SS and
-  362.7 to 444.6 ps at FF (run flat-10, top-final-11), so the chip's tree must
+  partitions gave ``core_clk`` latencies of 607.5 to 701.3 ps at SS and
+  371.2 to 454.6 ps at FF (run flat-13, top-final-14), so the chip's tree must
   put its neighbouring registers' clock near that mean, or take the
   difference from the budgets.
 * The Liberty views give each clock pin its insertion delay as clock tree
@@ -193,11 +194,20 @@ with the clock's insertion delay included. A chip-level run that uses the
 Liberty views has no ``-reference_pin`` inside the block, and must apply the
 budgets against the clock pin plus the mean latency above.
 
-The block meets its port budgets. In top-signoff-14 every output meets its
-budget (worst +59.2 ps, ``fig_tready``) and every input (worst +7.9 ps,
-``fig_tvalid`` into the band map's ``swath_binned`` register, at SS). Hold
-is met at every corner (worst +3.6 ps at FF), and registers on port paths
-spread 30.8 ps in clock arrival.
+Each output's clock-to-output arc in a Liberty view is that of the latest
+path to the output, and a hold check through the view uses it too. Where an
+output has an earlier path, the view reads hold better than the netlist
+does: inside a partition, ``rec_data[27]`` reads 224.0 ps in the fast view
+and 208.6 ps by its earliest path in flat timing (flat-12). A chip-level
+hold check at the block's outputs through the views needs a margin of that
+order, or flat timing with the netlist and SPEF.
+
+The block meets its port budgets. In top-signoff-19 (top-final-14) every
+output meets its budget (worst +71.0 ps, ``fig_tready``) and every input
+(worst +23.7 ps, ``fig_tvalid`` into the band map's ``current_band``
+registers, at SS). Hold is met at every corner (worst +2.0 ps at FF, the
+``fig_tdata[116]`` input), and registers on port paths spread 39.8 ps in
+clock arrival at SS.
 
 Power and IR drop
 -----------------
@@ -206,13 +216,14 @@ The block has one supply, VDD and VSS, fed at its M9 straps. Sign-off feeds
 each rail at all 21 of its straps, so the chip grid must connect every one.
 
 * Power is about 274 mW per instance at the typical corner over the
-  testbench's workload: 273.8 mW in the top's sign-off, which counts each
-  partition at its own sign-off's figure (top-signoff-14; 31.18 mW a
-  partition, part-signoff-6), and 274.8 mW for the ECO (eco-top-signoff-3).
+  testbench's workload: 274.2 mW in the top's sign-off, which counts each
+  partition at its own sign-off's figure (top-signoff-19; 31.18 mW a
+  partition, part-signoff-7), and 274.8 mW for the ECO of an earlier top
+  (eco-top-signoff-3).
   Two instances take about 550 mW.
-* Idle standard-cell power is 6.39% of full load (6.419 of 100.460 mW, typical
-  corner, SRAMs left out), measured on top-final-11 with part-final-7
-  (checks-10).
+* Idle standard-cell power is 6.44% of full load (6.469 of 100.490 mW, typical
+  corner, SRAMs left out), measured on top-final-14 with part-final-8
+  (checks-13).
 
 The specification's static IR drop limit of 3% per rail is shared between the
 levels, since their drops add. The chip grid's drop to the straps comes on top
@@ -221,8 +232,8 @@ of these figures.
 ==========  ======  =============================  ===============
 Level       Share   Measured, worse rail           Run
 ==========  ======  =============================  ===============
-swb_part    0.8%    0.37%                          part-signoff-6
-swb_top     2.2%    1.88%                          top-signoff-14
+swb_part    0.8%    0.37%                          part-signoff-7
+swb_top     2.2%    1.96%                          top-signoff-19
 ==========  ======  =============================  ===============
 
 Scan and test
@@ -251,17 +262,17 @@ shift      1, 0 for capture    1            both clocks at 10 ns, both resets he
 ``scan_en`` is no at-speed signal. It reaches every scan flop and clock gate
 test pin through a buffer tree, and timing in shift mode leaves it free, so
 its change between shift and capture is timed at the 10 ns period from an
-input budget of 4.0 ns. In flat timing of the final databases (flat-11: top-final-12 with
+input budget of 4.0 ns. In flat timing of the final databases (flat-13: top-final-14 with
 eight copies of part-final-8 and their parasitics) its latest arrival at SS
-is 9.87 ns after the launching ``core_clk`` edge, at a crossbar flop's SE
-pin, which leaves 345.5 ps. The tester must therefore change ``scan_en`` at
-least 5.65 ns ahead of the next capture edge, counted like the port budgets
+is 9.86 ns after the launching ``core_clk`` edge, at a crossbar flop's SE
+pin, which leaves 370.4 ps. The tester must therefore change ``scan_en`` at
+least 5.63 ns ahead of the next capture edge, counted like the port budgets
 from the registers' mean clock arrival. Its earliest arrival at FF leaves
-56.1 ps of hold.
+46.5 ps of hold.
 
 The longest chain has 465 flops, within the 500 of the specification, and the
 shift simulation of the routed netlists passes through every chain
-(scan-top-9 on top-final-12). The four flops of the two reset synchronizers have an
+(scan-top-11 on top-final-14). The four flops of the two reset synchronizers have an
 asynchronous clear and no scan twin, so they are on no chain and scan
 patterns cover none of their faults.
 

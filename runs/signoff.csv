@@ -108,16 +108,16 @@ swb_top,bench_wake_first_record_cycles_part4,11
 swb_top,bench_wake_first_record_cycles_part5,11
 swb_top,bench_wake_first_record_cycles_part6,11
 swb_top,bench_wake_first_record_cycles_part7,11
-swb_top,cell_area_um2,9681.6
+swb_top,cell_area_um2,9696.14
 swb_top,core_area_um2,161453
 swb_top,die_area_um2,163208
-swb_top,excepted_endpoints,1290
-swb_top,exceptions,9
-swb_top,hold_slack_ns,0.00395
-swb_top,max_delays_ns,1.111
+swb_top,excepted_endpoints,35458
+swb_top,exceptions,10
+swb_top,hold_slack_ns,0.002
+swb_top,max_delays_ns,11.111
 swb_top,period_ns,1.111
-swb_top,power_mw,273.988
-swb_top,setup_slack_ns,0.003366
+swb_top,power_mw,274.183
+swb_top,setup_slack_ns,0.023704
 swb_top,synth_cells,50178
 swb_top,timed_endpoints,60870
-swb_top,wire_length_um,712631
+swb_top,wire_length_um,713072

@@ -10,9 +10,9 @@ AHB-Lite on a 400 MHz fabric clock. The target is ASAP7 at 900 MHz: eight
 copies of one partition (three SRAMs each, 24 in all) in two rows of four
 around a top spine.
 
-![Routed and finished top of the fourth build, M6 and M7, run top-final-12](runs/swb_top_final_12.png)
+![Routed and finished top, M6 and M7, run top-final-14](runs/swb_top_final_14.png)
 
-The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top of the fourth build, with the request router's swath-end change and `scan_en` timed in shift mode, is routed and finished but not signed off: sign-off counts 3 pins over the slew limit at SS, and flat timing misses hold by 3.7 ps on partition scan inputs. The kit update's ECO has not run on it, and this is not a release: the release run has not run. What stands:
+The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, laid out a fifth time on the same RTL and partition (top-final-14), is signed off: `SIGNOFF PASS swb_top` (top-signoff-19), and flat timing across the hierarchy passes (flat-13). The kit update's ECO has not run on it, and this is not a release: the release run has not run. What stands:
 
 - The specification, the protocol models and the testbench. The RTL was
   frozen at commit `c9cd747` for the first two passes. The top's RTL has
@@ -26,70 +26,80 @@ The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top o
   requests for three partitions at the end of a swath took 11, 12 and 13
   cycles to their first records, and the latency test now checks 11 for
   that case. The partition's RTL is unchanged since `872431e`.
-- Shift mode leaves `scan_en` free at both levels (`55b7e62`), so sign-off
-  times its change to every scan flop and clock gate test pin at the 10 ns
-  period, and `make flat-timing` also runs in shift mode and reports the
-  `scan_en` paths.
-- The build folder was empty at the start of the fourth build, so both
-  levels were built again from committed files (runs/swb_top_revision_6.rst).
-  The partition (part-final-8) gave part-final-7's counts and signs off with
-  part-signoff-6's figures: `SIGNOFF PASS swb_part` (part-signoff-7), with
-  the `scan_en` paths now timed in shift mode (+4.63 ns of setup at SS and
-  +48.7 ps of hold at FF).
-- The top of the fourth build (top-cts-25, top-grt-35, top-route-8,
-  top-final-12; runs/swb_top_revision_6.rst) was built with the same flow
-  as top-final-11 and one change to the finishing ECO, which now legalizes
-  a resized FIXED tree buffer (`5f7ab65`). The route left 23 violations;
-  the finishing ECO (48 cells added, 6 resized, 73 nets routed again)
-  ended with 0. Sign-off (top-signoff-15, full run with `--record` on the
-  SDC of `5f7ab65`; top-signoff-16, the timing checks again on the SDC of
-  `be16dbe`) passes every check except `electrical`: setup
-  +3.4 ps at SS in func mode (the `fig_tdata[30]` input), hold +3.9 ps at
-  FF and +11.8 ps at SS, shift mode with `scan_en` free passes on the SDC of `be16dbe` (top-signoff-16; `scan_en` +319.8 ps at SS), 0 router
-  violations, clocks, gatesim and the bench; LVS, IR drop, equivalence, crossings, mutants and coverage pass, and DRC on the 339 of 1,692 windows that sign-off samples (top-signoff-15: `SIGNOFF FAIL swb_top: 27 passed; failed: slack, electrical`). `electrical` fails on
-  3 pins at SS of one net, 0.3426 ns against 0.32 ns, which the flow's
-  extraction read under the limit. In top-signoff-15 the shift mode failed
-  by -4.98 ns on 235 fabric flops, where `scan_en`, an input on `core_clk`,
-  took the crossing bound between the clocks; `be16dbe` bounds it by the
-  shift period (top-signoff-16 passes it). Flat timing (flat-11): setup
-  +22.9 ps, skew 92.6 ps at SS and 83.7 ps at FF, hold -3.7 ps at FF on
-  `scan_in[29]` into partition 1 (four endpoints, up to -3.7 ps), where
-  the finishing ECO's scan-input step, which reads the partition's timing
-  view, added no delay cell; in shift mode the `scan_en` tree passes with
-  +345.5 ps at SS (arrival 9,869.2 ps) and hold +56.1 ps at FF; every chain shifts in simulation (scan-top-9: 218 chains, 88,673 flops, longest 465). The project's checks on top-final-12 and part-final-8 (checks-11): SLVT share 5.47% at the top, 4.76% in the partition and 4.87% over the whole design, channels 11.664 to 11.900 um, partition utilization 54.1%, every scan flop on a chain; idle power 6.59% of full load (6.349 of 96.380 mW).
+- Shift mode leaves `scan_en` free at both levels (`55b7e62`, with the
+  top's bound of `be16dbe`), so sign-off times its change to every scan
+  flop and clock gate test pin at the 10 ns period, and `make flat-timing`
+  also runs in shift mode and reports the `scan_en` paths.
+- The partition (part-final-8, built from an empty build folder at
+  `55b7e62`) signs off: `SIGNOFF PASS swb_part` (part-signoff-7), with the
+  `scan_en` paths timed in shift mode (+4.63 ns of setup at SS and +48.7 ps
+  of hold at FF). Its timing views were written again at `cc68ed2` without
+  a driving cell on any port, since `write_timing_model` folded the
+  driving cell's delay into the views' setup and hold values while the top
+  times its own driver as well (12.5 ps of hold at `scan_in[5]`), and with
+  the input transition that the top gives the partitions' clock pins at
+  each corner (runs/swb_top_revision_7.rst).
+- The top of the fifth layout (top-grt-36, top-route-9, top-final-13 and
+  -14; runs/swb_top_revision_7.rst) was built from synthesis on those
+  views. Its finishing ECO now gives every net placement estimates under
+  the extraction before its slew repair (`116e036`): the three slew pins of
+  top-final-12 were the loads of a net that the ECO had made and read
+  without wires. It also holds 15 ps of hold margin at the partitions'
+  scan inputs and 18 ps behind the partitions' outputs (`49a9df0`), where
+  the partition's view reads hold better than flat timing (the view's
+  clock-to-output delay is that of an output's latest path).
+- Sign-off of top-final-14 (top-signoff-19, full run with `--record` at
+  `49a9df0`, 43 minutes): `SIGNOFF PASS swb_top: 29 passed`. Setup
+  +23.7 ps at SS in func mode (the `fig_tvalid` input into the band map's
+  `current_band[35]`), outputs +71.0 ps (`fig_tready`); hold +2.0 ps at FF
+  (the `fig_tdata[116]` input) and +20.3 ps at SS; shift mode with
+  `scan_en` free +378.5 ps at SS. Every pin within the slew and capacitance
+  limits (worst 0.2932 ns at SS against 0.32), clock slew 57.985 ps at TT
+  (limit 60), port skew 39.8 ps at SS, 0 router violations, LVS, IR drop
+  1.96%, power 274.18 mW, equivalence, gatesim, crossings, bench, coverage
+  and mutants, and DRC on the 339 of 1,692 windows that sign-off samples.
+- Flat timing of top-final-14 with eight copies of part-final-8 and both
+  SPEFs (flat-13): setup +1.7 ps at SS, hold +2.1 ps at FF, core skew
+  93.8 ps at SS and 83.4 ps at FF; in shift mode the `scan_en` tree leaves
+  +370.4 ps of setup at SS (arrival 9,859.1 ps) and +46.5 ps of hold at FF.
+  Every chain shifts in simulation (scan-top-11: 218 chains, 88,673 flops,
+  longest 465). The project's checks (checks-13): every check passes; SLVT share 5.68% of
+  the top's logic cells, 4.76% in the partition and 4.90% over the whole
+  design, channels 11.664 to 11.900 um, partition utilization 54.1%, every
+  scan flop on a chain; idle power 6.44% of full load (6.469 of 100.490 mW).
 - The kit update is applied by `scripts/kit_update.py`. The partition's
   ECO is signed off on part-final-7 (`SIGNOFF PASS swb_part_eco`,
   part-eco-signoff-3 and -4, 149 cells added, 0.379%) and has not run on
   part-final-8. The top's ECO runs (eco-top-4 to -8, runs/kit_update_eco_3.rst
   and runs/swb_top_revision_5.rst) were on the earlier tops top-final-8 and
-  top-final-11, which the RTL and SDC changes above have replaced; the ECO
-  of top-final-12 has not run. On top-final-11 its flow read setup -10.3 ps
-  at SS (eco-top-8, not signed off), and the last ECO sign-off, on
-  top-final-8, failed with setup -20.4 ps (eco-top-signoff-3). `make views`
-  has not run on the fourth build; views-3 and views-4 were written from the
+  top-final-11; the ECO of the current top has not run. On top-final-11 its
+  flow read setup -10.3 ps at SS (eco-top-8, not signed off), and the last
+  ECO sign-off, on top-final-8, failed with setup -20.4 ps
+  (eco-top-signoff-3). Its repair script has read placement estimates
+  before its SPEF since `8759cf1`, which has not run. `make views` has not
+  run on the current build; views-3 and views-4 were written from the
   earlier tops. The release run (`make signoff` from a clean checkout) has
   not run: its stages add up to about nine hours in series, more than one
   session.
 
-Figures name their runs. The fourth build ran stage by stage from an empty
-build folder: part-final-8 at commit `55b7e62`, top-grt-35 (with top-cts-25)
-at `1811d6b`, top-route-8 at `807b05b`, and top-final-12 at `5f7ab65`,
-whose finishing ECO differs from the stage of top-final-11 only in
-legalizing resized FIXED cells. Its sign-off runs (top-signoff-15 from the work tree of `5f7ab65`, top-signoff-16 at `be16dbe`), flat timing (flat-11: func at `5f7ab65`, shift at `20a8e5a`), scan (scan-top-9) and checks (checks-11) ran on top-final-12 with part-final-8. The bench figures are those
-of bench-rev-3 (`6f0433b`) and of the sign-off runs; the clean-clone CI
-rehearsals ci-14 on `807b05b` and ci-15 on `3b1cd40` passed 8 of 8 in
-about 27 and 18 minutes (later commits change the README and the run
-records alone). The previous top (top-final-11 on top-route-7, `aef3239`, signed
-off as top-signoff-14 with flat-10, checks-10 and scan-top-8) and its ECO
-runs are described in runs/swb_top_revision_5.rst; its databases are not
-in this build folder. The placing repair ECO of the
+Figures name their runs. The partition's layout is part-final-8 at
+`55b7e62`, its views those of `cc68ed2`. The top's fifth layout ran stage
+by stage: top-grt-36 at `cc68ed2`, top-route-9 at `8759cf1`, top-final-13
+at `116e036` and top-final-14 at `49a9df0`, which differs from top-final-13
+only in the finishing ECO's step behind the partitions' outputs. Its sign-off (top-signoff-19), flat timing (flat-13), scan (scan-top-11) and checks (checks-13) ran on top-final-14 with part-final-8; top-final-13's (top-signoff-18, flat-12, checks-12) are in the same record.
+The bench figures are those of bench-rev-3 (`6f0433b`) and of the sign-off
+runs; the clean-clone CI rehearsal ci-16 on `8759cf1` passed 8 of 8 in about
+18 minutes (later commits change the finishing ECO, which CI does not run,
+and the records). Earlier tops (top-final-11 and -12) and their ECO runs are
+described in runs/swb_top_revision_5.rst and runs/swb_top_revision_6.rst;
+their databases are not in this build folder. The placing repair ECO of the
 finishing stage (`TOP_FINAL_ECO=1`, `flow/route/final_eco.tcl`) stays in
 the tree outside the default build; it last ran on the top at commit
-`77ee95e` (top-final-4, stopped in its detailed route). Partition figures come from the partition RTL of commit
-`872431e` and the flow of commit `f63b83a`, rebuilt at `5f11d45`
-(part-final-7, part-signoff-6) and `55b7e62` (part-final-8,
-part-signoff-7), the partition's ECO from commit `24cfdc3`
-(part-eco-signoff-3) and from the ECO stage of `5c23e38`
+`77ee95e` (top-final-4, stopped in its detailed route). Partition figures
+come from the partition RTL of commit `872431e` and the flow of commit
+`f63b83a`, rebuilt at `5f11d45` (part-final-7, part-signoff-6) and
+`55b7e62` (part-final-8, part-signoff-7), the partition's ECO from commit
+`24cfdc3` (part-eco-signoff-3) and from the ECO stage of `5c23e38`
 (part-eco-signoff-4), and older figures from the commits their records
 name.
 
@@ -101,25 +111,25 @@ the revision, whose sign-off no longer describes the current top.
 
 | Target | Required | Design | After the kit update ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (part-signoff-5 to -7). Top of the fourth build (top-final-12): **+3.4 ps** in sign-off (top-signoff-15 and -16, the `fig_tdata[30]` input); flat timing +22.9 ps (flat-11). Previous top top-final-11 +7.9 ps (top-signoff-14); earlier routes -1.1, -8.8, -132.2 ps, second pass -264.2 ps | partition **+45.5 ps** (part-eco-signoff-3 and -4 on part-final-7). Top: not run on top-final-12; the swap-only ECO of top-final-8 read **-20.4 ps** (eco-top-signoff-3) and the ECO of top-final-11 -10.3 ps in the flow (eco-top-8) | top-signoff-15, top-signoff-16, flat-11, part-signoff-7, part-eco-signoff-4, eco-top-signoff-3 |
-| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5 to -7); top-final-12 **+3.9 ps** at FF and +11.8 ps at SS in sign-off (top-signoff-15); flat timing **-3.7 ps** at FF on four partition scan inputs, open (flat-11; top-final-11 passed with +1.3 ps, flat-10) | partition +10.0 ps at FF (part-eco-signoff-3 and -4); top: not run on top-final-12 (eco-top-signoff-3 on top-final-8: -0.4 ps at TT) | top-signoff-15, flat-11, part-signoff-7, part-eco-signoff-4, eco-top-signoff-3 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (part-signoff-5 to -7). Top (top-final-14): **+23.7 ps** in sign-off (top-signoff-19, the `fig_tvalid` input); flat timing +1.7 ps (flat-13). Earlier tops +3.4 ps (top-final-12), +7.9 ps (top-final-11); second pass -264.2 ps | partition **+45.5 ps** (part-eco-signoff-3 and -4 on part-final-7). Top: not run on top-final-14; the swap-only ECO of top-final-8 read **-20.4 ps** (eco-top-signoff-3) and the ECO of top-final-11 -10.3 ps in the flow (eco-top-8) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-4, eco-top-signoff-3 |
+| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5 to -7); top-final-14 **+2.0 ps** at FF and +20.3 ps at SS in sign-off (top-signoff-19); flat timing **+2.1 ps** at FF (flat-13; top-final-13 read -2.7 ps behind a partition output in flat-12, and top-final-12 -3.7 ps on partition scan inputs in flat-11) | partition +10.0 ps at FF (part-eco-signoff-3 and -4); top: not run on top-final-14 (eco-top-signoff-3 on top-final-8: -0.4 ps at TT) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-4, eco-top-signoff-3 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | same SDC | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition: 24 chains, longest 403 flops, every chain shifts in simulation (`make scan-part`); shift mode passes sign-off with `scan_en` free, its paths +4.63 ns of setup at SS and +48.7 ps of hold at FF (part-signoff-7). Top-final-12: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops; every chain of the routed netlists shifts (218 chains, 88,673 flops, 34,715 bits over 565 edges; scan-top-9); shift mode passes sign-off with `scan_en` free on the SDC of `be16dbe` (top-signoff-16); in flat timing the `scan_en` tree leaves +345.5 ps of setup at SS (latest arrival 9.87 ns) and +56.1 ps of hold at FF (flat-11); the 4 reset synchronizer flops stay off the chains behind the `test_mode` reset bypass | partition shift mode passes sign-off; the ECO netlists of top-final-8 and part-final-7 shift (eco-sim-checks-2); not run on top-final-12 | scan-top-9, flat-11, top-signoff-16, part-signoff-7 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: 24 chains, longest 403 flops, every chain shifts in simulation (`make scan-part`); shift mode passes sign-off with `scan_en` free, its paths +4.63 ns of setup at SS and +48.7 ps of hold at FF (part-signoff-7). Top-final-14: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops; every chain of the routed netlists shifts (218 chains, 88,673 flops, 34,715 bits over 565 edges; scan-top-11); shift mode passes sign-off with `scan_en` free (+378.5 ps at SS, top-signoff-19); in flat timing the `scan_en` tree leaves +370.4 ps of setup at SS (latest arrival 9.86 ns) and +46.5 ps of hold at FF (flat-13); the 4 reset synchronizer flops stay off the chains behind the `test_mode` reset bypass | partition shift mode passes sign-off; the ECO netlists of top-final-8 and part-final-7 shift (eco-sim-checks-2); not run on top-final-14 | scan-top-11, flat-13, top-signoff-19, part-signoff-7 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | same SDCs | CI run of 81f7668 |
 | Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 58.7%, die 1.586 (check-floorplan on the ECO partition) | part-final-6, part-final-5, checks-5, checks-2 |
-| Top channels | <= 12 um | 11.664 to 11.900 um on the top of the fourth build, whose rows sit on the M6 tracks (checks-11 on top-final-12, as checks-10) | eco-checks-1 on eco-top-6: 11.664 to 11.900 um; not run on top-final-12 | checks-11, eco-checks-1 |
-| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-11 on top-final-12 and part-final-8): top 5.47% of logic cells, partition 4.76%, whole design 4.87% | top 6.43%, partition 4.74%, whole design 5.00% (eco-checks-1 on eco-top-6 and the partition's ECO); not run on top-final-12 | checks-11, eco-checks-1 |
-| Core skew across the hierarchy | <= 100 ps | top-final-12 in flat timing with both levels' SPEFs: **92.6 ps** at SS (589.6 to 682.2 ps) and 83.7 ps at FF (flat-11); top-final-11 94.7 ps (flat-10); partition alone 44.4 ps at its flops | partition alone 45.1 ps; top: not run on top-final-12 (112.7 ps on the ECO of top-final-8, eco-sim-checks-2) | flat-11, flat-10, part-signoff-7, eco-sim-checks-2 |
-| Idle power | <= 15% of full load | top of the fourth build: **6.59%** over the whole design (6.349 of 96.380 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-11 on top-final-12 with part-final-8); top-final-11 6.39% (checks-10); sign-off gives the top 274.0 mW on its workload with the partitions at their sign-off figure (top-signoff-15) | 6.40% (6.429 of 100.500 mW; eco-checks-1 on eco-top-6 and the partition's ECO); not run on top-final-12 | checks-11, eco-checks-1, top-signoff-15 |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (part-signoff-7); top-final-12 **1.90%** (top-signoff-15; top-final-11 1.88%) | partition 0.37%; top 1.90% on the ECO of top-final-8 (eco-top-signoff-3); not run on top-final-12 | top-signoff-15, part-signoff-7, eco-top-signoff-3 |
-| Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles, and for the last three requests of a swath met on three ports or on two (bench-rev-3, after `e574346`; 13 before it) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-3, top-signoff-15 |
+| Top channels | <= 12 um | 11.664 to 11.900 um, the top's rows on the M6 tracks (checks-13 on top-final-14, as checks-10 to -12) | eco-checks-1 on eco-top-6: 11.664 to 11.900 um; not run on top-final-14 | checks-13, eco-checks-1 |
+| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-13 on top-final-14 and part-final-8): top 5.68% of logic cells, partition 4.76%, whole design 4.90% | top 6.43%, partition 4.74%, whole design 5.00% (eco-checks-1 on eco-top-6 and the partition's ECO); not run on top-final-14 | checks-13, eco-checks-1 |
+| Core skew across the hierarchy | <= 100 ps | top-final-14 in flat timing with both levels' SPEFs: **93.8 ps** at SS (607.5 to 701.3 ps) and 83.4 ps at FF (flat-13); top-final-12 92.6 ps (flat-11); partition alone 44.4 ps at its flops | partition alone 45.1 ps; top: not run on top-final-14 (112.7 ps on the ECO of top-final-8, eco-sim-checks-2) | flat-13, flat-11, part-signoff-7, eco-sim-checks-2 |
+| Idle power | <= 15% of full load | **6.44%** over the whole design (6.469 of 100.490 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-13 on top-final-14 with part-final-8); top-final-12 6.59% (checks-11); sign-off gives the top 274.18 mW on its workload with the partitions at their sign-off figure (top-signoff-19) | 6.40% (6.429 of 100.500 mW; eco-checks-1 on eco-top-6 and the partition's ECO); not run on top-final-14 | checks-13, eco-checks-1, top-signoff-19 |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (part-signoff-7); top-final-14 **1.96%** on VDD, 1.50% on VSS (top-signoff-19; top-final-12 1.90%) | partition 0.37%; top 1.90% on the ECO of top-final-8 (eco-top-signoff-3); not run on top-final-14 | top-signoff-19, part-signoff-7, eco-top-signoff-3 |
+| Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles, and for the last three requests of a swath met on three ports or on two (bench-rev-3, after `e574346`; 13 before it) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-3, top-signoff-19 |
 | Input rate | one figure per cycle | in_rate_pct 100 (bench-rev-1 on the revised RTL, and before it) | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
 | Output rate | one record per cycle per port | revised RTL: out_rate_pct 100, rows_out_rate_pct 100 on every port (ports alternating rows on one- and two-record tiles), stall_out_rate_pct 100 on every port under random rd_rec_ready drops, raster 92.02, with 13 outstanding requests a port (bench-rev-1; 98.11% with 12). Before the revision out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench-rev-1, bench at c9cd747 |
 | Testbench strength | 26 of 30 and 14 of 20 mutants | revised RTL with the request router of `e574346`: top 29 of 30, 20 of 20 (bench-rev-3, ci-14); partition 100% and 90% (part-signoff-7) | same RTL and bench; partition mutants 100% and 90% in part-eco-signoff-1 | bench-rev-3, ci-14, part-signoff-7 |
 | Coverage | 90% of lines and branches | revised RTL: 99.67% of lines, 99.27% of branches (bench-rev-3); partition run 99.37% and 98.80% (part-signoff-7) | same RTL; partition 99.4% and 99.0% in part-eco-signoff-1 | bench-rev-3, part-signoff-7 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing (part-final-6 to -8; plan 27,000, corrected plan 39,000); top of the fourth build 50,178 synthesized cells and 58,773 placed after routing without taps and fill (top-signoff-15 on top-final-12; plan 14,000, corrected plan 37,000); whole design 373,301 logic cells with eight partitions (checks-11); 24 SRAMs | partition 39,465 placed (part-eco-signoff-4); top: not run on top-final-12 | top-signoff-15, checks-11, part-signoff-7 |
-| Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition from part-final-7: 0 banned, 149 of 39,316 cells changed (0.379%, all added), `SIGNOFF PASS swb_part_eco` (eco-changes-5, part-eco-signoff-4). Top: the swap-only ECO of top-final-8 changed 639 of 58,476 cells (1.093%, 0 banned; eco-changes-5) and failed sign-off (eco-top-signoff-3: setup -20.4 ps, 61 slew pins, clock slew 69.3 ps); the ECO of the signed-off top-final-11 with the ECO abstract and the finishing ECO (eco-top-8: 34 cells added, 3 sized) reads setup -10.3 ps in the flow and had not finished its route at this commit; not signed off | eco-changes-5, part-eco-signoff-4, eco-top-signoff-3, eco-top-8 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing (part-final-6 to -8; plan 27,000, corrected plan 39,000); top 50,178 synthesized cells and 58,806 placed after routing without taps and fill (top-signoff-19 on top-final-14; plan 14,000, corrected plan 37,000); whole design 373,334 logic cells with eight partitions (checks-13); 24 SRAMs | partition 39,465 placed (part-eco-signoff-4); top: not run on top-final-14 | top-signoff-19, checks-13, part-signoff-7 |
+| Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition from part-final-7: 0 banned, 149 of 39,316 cells changed (0.379%, all added), `SIGNOFF PASS swb_part_eco` (eco-changes-5, part-eco-signoff-4). Top: the swap-only ECO of top-final-8 changed 639 of 58,476 cells (1.093%, 0 banned; eco-changes-5) and failed sign-off (eco-top-signoff-3: setup -20.4 ps, 61 slew pins, clock slew 69.3 ps); the ECO of the signed-off top-final-11 with the ECO abstract and the finishing ECO (eco-top-8: 34 cells added, 3 sized) reads setup -10.3 ps in the flow and did not finish its route; not signed off; the ECO of top-final-14 has not run | eco-changes-5, part-eco-signoff-4, eco-top-signoff-3, eco-top-8 |
 
 The cell counts are above the plan's estimates because the partition holds
 about 9,700 flops where the plan counted 5,200, and the crossbar's record
@@ -180,41 +190,42 @@ inputs changes.
 
 ## Open items
 
-- Top slew: 3 pins of one net at SS over the 0.32 ns limit on top-final-12
-  (0.3426 ns, top-signoff-15 and -16). The finishing ECO's slew repair reads
-  the flow's own extraction, which put them under the limit; a new
-  finishing run with a slew margin in that step is the next repair.
-- Flat hold: -3.7 ps at FF on four partition scan inputs in flat-11. The
-  finishing ECO's scan-input step reads the partition's timing view, where
-  these paths pass; flat timing reads hold inside a partition a few ps
-  worse. The step needs that margin in the next finishing run.
-- The shift-mode SDC of `be16dbe` bounds `scan_en` by the shift period
-  into the flops of both clocks. top-final-12 was built on the SDC before
-  it, which the flow's own mode reads alike, and top-signoff-16 timed the
-  new SDC on it; `make top-final` would still rebuild the top from
-  synthesis, since the SDC is an input of every top stage.
-- Top routing: the global route of the fourth build leaves 1,797 tracks of
-  overflow at the north and south ends of gap 3 (top-grt-35; 1,661 in
-  top-grt-34), where three placements aimed there did not clear it. The
-  detailed route (top-route-8) left 23 violations and the finishing ECO's
-  route cleared them.
+- Hold margins at the top: sign-off reads the partitions through their
+  timing views, whose clock-to-output arc for each output is that of the
+  latest path, and whose hold values at inputs read a few ps better than
+  flat timing. The finishing ECO therefore holds 15 ps at the partitions'
+  scan inputs and 18 ps behind their outputs, and flat timing (flat-13)
+  passes with +2.1 ps of hold. The margins are measured on one layout, not
+  derived per pin; a top whose flat hold misses needs them again.
+- The partition's own finishing ECO (`flow/route/final_eco.tcl`) reads its
+  SPEF without placement estimates, as the top's did, so a net that it
+  makes has no wire in its session. Its sign-off found no slew violation
+  (part-signoff-7), and it was not changed, since the partition was not
+  laid out again.
+- Top routing: the global route leaves 1,832 tracks of overflow at the
+  north and south ends of gap 3 (top-grt-36; 1,797 in top-grt-35), where
+  three placements aimed there did not clear it. The detailed route
+  (top-route-9) left 6 violations and the finishing ECO's route cleared
+  them.
 - The threshold swap stage (`flow/route/final_vt_swap.tcl`) still reads the
   SDC before the SPEF, so its port budgets count from a clock arrival about
   13 ps early at the fast corner; the finishing ECO after it reads them in
   the right order (runs/swb_top_revision_5.rst).
-- Kit update ECO: not run on the fourth build at either level; the earlier
-  ECO results above are of part-final-7, top-final-8 and top-final-11.
+- Kit update ECO: not run on the current build at either level; the
+  earlier ECO results above are of part-final-7, top-final-8 and
+  top-final-11.
 - Release 1.0: the release run (`make signoff` from a clean checkout with
   build/ empty) has not run; its stages take about nine hours in series.
-  The fourth build ran the same stages one by one from an empty build
-  folder, up to the top's sign-off, flat timing and checks.
-- Views: `make views` has not run on the fourth build.
+  The partition (part-final-8) was built from an empty build folder, and
+  the top was later laid out again from synthesis on it (top-grt-36 to
+  top-final-14), stage by stage.
+- Views: `make views` has not run on the current build.
 - The comment above the rail stacks in `flow/floorplan/swb_top_pdn.tcl`
   gives the old stacks' pads as 0.544 um and 15 M3 tracks; the databases
   of the probes give 0.496 um and 14 (runs/swb_top_revision_4.rst).
 - Mutants: the bench kills 29 of 30 and 20 of 20 on the revised RTL, with
   99.67% of lines and 99.27% of branches covered (bench-rev-3 and ci-14, on
-  the request router of `e574346`). The survivor, the fabric side's
+  the request router of `e574346`; top-signoff-19 again 29 of 30). The survivor, the fabric side's
   `cfg_drop` clear, cannot be observed at any port: a transfer never starts
   while `cfg_drop` is set. A hand-applied mutant of a root gate's hold
   counter passes every run, since its only effect is an earlier STATUS idle,
@@ -222,5 +233,5 @@ inputs changes.
 - The requirements' cell estimates (27,000 a partition, 14,000 at the top)
   are far below what the RTL needs; the specification carries the corrected
   plan (about 39,000 and 37,000) and the locked size settings are twice it.
-  The top of the fourth build synthesizes to 50,178 cells and places
-  58,773 after routing (top-signoff-15).
+  The top synthesizes to 50,178 cells and places 58,806 after routing
+  (top-signoff-19).
