@@ -254,9 +254,9 @@ in the partition and 4.90% over the whole design; channels 11.664 to
 CI rehearsal
 ------------
 
-``.ci/run`` in a clean clone of ``8759cf1`` with an empty HOME (ci-16): 8
-passed, 0 failed, about 18 minutes. Later commits change the finishing ECO,
-which CI does not run, and the documents.
+``.ci/run`` in clean clones with an empty HOME: ci-16 on ``8759cf1`` and
+ci-17 on ``4806dec``, the commit of these records with the finishing ECO of
+top-final-14, 8 passed, 0 failed, about 18 minutes each.
 
 What was not run
 ----------------
