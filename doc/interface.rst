@@ -145,8 +145,20 @@ same register returns the new value.
 Registers from 0x020 on are core status. The core sends a snapshot of them to the
 fabric side continuously, through a four-phase handshake, so a read returns a
 value at most 6 ``core_clk`` and 9 ``fab_clk`` cycles old, counted from the
-``core_clk`` edge that took the snapshot to the end of the read's data phase. A
-core reset clears the core's counters and ``REJECT_ID``. ``ERROR`` bits are set
+``core_clk`` edge that took the snapshot to the end of the read's data phase.
+The counters take their events later than the ports show them. ``FIGURES``
+counts a beat at the second ``core_clk`` edge after the edge that accepts it.
+``REJECT_ID`` takes a rejected figure at the sixth edge after the edge that
+accepts it, and ``REJECTS`` counts it at the seventh. ``RANGES`` counts an
+out-of-range request at most one edge after the edge at which its empty beat
+is first valid; ``DUPS`` counts a duplicate request before its empty beat is
+valid. ``SWATHS`` counts a swath at the 23rd edge after the edge that accepts
+its last figure, or later while the partitions still append it. A read
+therefore counts every beat accepted at least 8 ``core_clk`` and 9 ``fab_clk``
+cycles before the end of its data phase, and every figure rejected at least 13
+``core_clk`` and 9 ``fab_clk`` cycles before it (12 for ``REJECT_ID``).
+``DROPPED`` and ``ROW_SPLITS`` count events inside the partitions. A core
+reset clears the core's counters and ``REJECT_ID``. ``ERROR`` bits are set
 on the fabric side when a snapshot shows that the matching counter has changed,
 and are cleared by writing 1. The first snapshot after a core or fabric reset is
 not compared, so a reset never sets an ``ERROR`` bit.

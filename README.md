@@ -20,12 +20,9 @@ The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, 
   and U1 to U8 as its reason (the specification's section Revision of the
   top): the record path by partition row with row FIFOs at each port, 27
   root clock gates with enable registers beside them, 13 outstanding
-  requests a port where the added stage made 12 too few, and 218 scan bits.
-  At `e574346` the request router lets the last requests of a swath
-  dispatch together while they fit in the remaining count; before, three
-  requests for three partitions at the end of a swath took 11, 12 and 13
-  cycles to their first records, and the latency test now checks 11 for
-  that case. The partition's RTL is unchanged since `872431e`.
+  requests a port, and 218 scan bits. The request router lets the last
+  requests of a swath dispatch together while they fit in the remaining
+  count. The partition's RTL is unchanged since `872431e`.
 - Shift mode leaves `scan_en` free at both levels (`55b7e62`, with the
   top's bound of `be16dbe`), so sign-off times its change to every scan
   flop and clock gate test pin at the 10 ns period, and `make flat-timing`
@@ -33,19 +30,16 @@ The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, 
 - The partition (part-final-8, built from an empty build folder at
   `55b7e62`) signs off: `SIGNOFF PASS swb_part` (part-signoff-7), with the
   `scan_en` paths timed in shift mode (+4.63 ns of setup at SS and +48.7 ps
-  of hold at FF). Its timing views were written again at `cc68ed2` without
-  a driving cell on any port, since `write_timing_model` folded the
-  driving cell's delay into the views' setup and hold values while the top
-  times its own driver as well (12.5 ps of hold at `scan_in[5]`), and with
-  the input transition that the top gives the partitions' clock pins at
-  each corner (runs/swb_top_revision_7.rst).
+  of hold at FF). Its timing views (`cc68ed2`, one session a corner) give
+  no port a driving cell, since the top times its own driver of every pin,
+  and give every port the input transition that the top gives the
+  partitions' clock pins at that corner.
 - The top of the fifth layout (top-grt-36, top-route-9, top-final-13 and
   -14; runs/swb_top_revision_7.rst) was built from synthesis on those
-  views. Its finishing ECO now gives every net placement estimates under
-  the extraction before its slew repair (`116e036`): the three slew pins of
-  top-final-12 were the loads of a net that the ECO had made and read
-  without wires. It also holds 15 ps of hold margin at the partitions'
-  scan inputs and 18 ps behind the partitions' outputs (`49a9df0`), where
+  views. Its finishing ECO gives every net placement estimates under the
+  extraction before its slew repair, so that the nets that it makes have
+  wires. It holds 15 ps of hold margin at the partitions' scan inputs and
+  18 ps behind the partitions' outputs, where
   the partition's view reads hold better than flat timing (the view's
   clock-to-output delay is that of an output's latest path).
 - Sign-off of top-final-14 (top-signoff-19, full run with `--record` at
@@ -112,7 +106,7 @@ the revision, whose sign-off no longer describes the current top.
 | Target | Required | Design | After the kit update ECO | Run |
 |---|---|---|---|---|
 | Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (part-signoff-5 to -7). Top (top-final-14): **+23.7 ps** in sign-off (top-signoff-19, the `fig_tvalid` input); flat timing +1.7 ps (flat-13). Earlier tops +3.4 ps (top-final-12), +7.9 ps (top-final-11); second pass -264.2 ps | partition **+45.5 ps** (part-eco-signoff-3 and -4 on part-final-7). Top: not run on top-final-14; the swap-only ECO of top-final-8 read **-20.4 ps** (eco-top-signoff-3) and the ECO of top-final-11 -10.3 ps in the flow (eco-top-8) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-4, eco-top-signoff-3 |
-| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5 to -7); top-final-14 **+2.0 ps** at FF and +20.3 ps at SS in sign-off (top-signoff-19); flat timing **+2.1 ps** at FF (flat-13; top-final-13 read -2.7 ps behind a partition output in flat-12, and top-final-12 -3.7 ps on partition scan inputs in flat-11) | partition +10.0 ps at FF (part-eco-signoff-3 and -4); top: not run on top-final-14 (eco-top-signoff-3 on top-final-8: -0.4 ps at TT) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-4, eco-top-signoff-3 |
+| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5 to -7); top-final-14 **+2.0 ps** at FF and +20.3 ps at SS in sign-off (top-signoff-19); flat timing **+2.1 ps** at FF (flat-13) | partition +10.0 ps at FF (part-eco-signoff-3 and -4); top: not run on top-final-14 (eco-top-signoff-3 on top-final-8: -0.4 ps at TT) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-4, eco-top-signoff-3 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | same SDC | top-place-3 |
 | Scan shift | 10 ns, chains <= 500 flops | partition: 24 chains, longest 403 flops, every chain shifts in simulation (`make scan-part`); shift mode passes sign-off with `scan_en` free, its paths +4.63 ns of setup at SS and +48.7 ps of hold at FF (part-signoff-7). Top-final-14: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops; every chain of the routed netlists shifts (218 chains, 88,673 flops, 34,715 bits over 565 edges; scan-top-11); shift mode passes sign-off with `scan_en` free (+378.5 ps at SS, top-signoff-19); in flat timing the `scan_en` tree leaves +370.4 ps of setup at SS (latest arrival 9.86 ns) and +46.5 ps of hold at FF (flat-13); the 4 reset synchronizer flops stay off the chains behind the `test_mode` reset bypass | partition shift mode passes sign-off; the ECO netlists of top-final-8 and part-final-7 shift (eco-sim-checks-2); not run on top-final-14 | scan-top-11, flat-13, top-signoff-19, part-signoff-7 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
@@ -123,7 +117,7 @@ the revision, whose sign-off no longer describes the current top.
 | Core skew across the hierarchy | <= 100 ps | top-final-14 in flat timing with both levels' SPEFs: **93.8 ps** at SS (607.5 to 701.3 ps) and 83.4 ps at FF (flat-13); top-final-12 92.6 ps (flat-11); partition alone 44.4 ps at its flops | partition alone 45.1 ps; top: not run on top-final-14 (112.7 ps on the ECO of top-final-8, eco-sim-checks-2) | flat-13, flat-11, part-signoff-7, eco-sim-checks-2 |
 | Idle power | <= 15% of full load | **6.44%** over the whole design (6.469 of 100.490 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-13 on top-final-14 with part-final-8); top-final-12 6.59% (checks-11); sign-off gives the top 274.18 mW on its workload with the partitions at their sign-off figure (top-signoff-19) | 6.40% (6.429 of 100.500 mW; eco-checks-1 on eco-top-6 and the partition's ECO); not run on top-final-14 | checks-13, eco-checks-1, top-signoff-19 |
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (part-signoff-7); top-final-14 **1.96%** on VDD, 1.50% on VSS (top-signoff-19; top-final-12 1.90%) | partition 0.37%; top 1.90% on the ECO of top-final-8 (eco-top-signoff-3); not run on top-final-14 | top-signoff-19, part-signoff-7, eco-top-signoff-3 |
-| Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles, and for the last three requests of a swath met on three ports or on two (bench-rev-3, after `e574346`; 13 before it) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-3, top-signoff-19 |
+| Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles, and for the last three requests of a swath met on three ports or on two (bench-rev-3) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-3, top-signoff-19 |
 | Input rate | one figure per cycle | in_rate_pct 100 (bench-rev-1 on the revised RTL, and before it) | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
 | Output rate | one record per cycle per port | revised RTL: out_rate_pct 100, rows_out_rate_pct 100 on every port (ports alternating rows on one- and two-record tiles), stall_out_rate_pct 100 on every port under random rd_rec_ready drops, raster 92.02, with 13 outstanding requests a port (bench-rev-1; 98.11% with 12). Before the revision out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench-rev-1, bench at c9cd747 |
 | Testbench strength | 26 of 30 and 14 of 20 mutants | revised RTL with the request router of `e574346`: top 29 of 30, 20 of 20 (bench-rev-3, ci-14); partition 100% and 90% (part-signoff-7) | same RTL and bench; partition mutants 100% and 90% in part-eco-signoff-1 | bench-rev-3, ci-14, part-signoff-7 |
