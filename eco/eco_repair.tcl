@@ -15,10 +15,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 source $::env(SET_RC_TCL)
-# Placement estimates first, so that nets that the repair makes or changes
-# are estimated again and not left without wires (as in
-# flow/route/fix_eco.tcl); the routed nets then take the extracted ones.
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -89,6 +85,15 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # REPAIR
+# Every net first gets the placement estimate and the routed ones then their
+# extracted wires again, so that the resizer estimates each net that it makes
+# or changes (as in flow/route/fix_eco.tcl). The estimate comes after the
+# incremental route starts: before it, repair_design stopped with EST-0104
+# (inconsistent parasitics state).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 # The delay cells serve hold repair only. As repair_design's buffers they
