@@ -131,10 +131,10 @@ foreach inst [$block getInsts] {
 # guides after global_route -end_incremental were the old ones, with the
 # obstructions closed, the net's pin reconnected or its cell moved), so the
 # markers' nets get new guides below.
-proc block_partition_m6 {} {
+# Each partition M6 obstruction in die coordinates: {x1 y1 x2 y2 inst}.
+proc partition_m6_boxes {} {
   set block [ord::get_db_block]
-  set units [[$block getTech] getDbUnitsPerMicron]
-  set count 0
+  set boxes {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -149,23 +149,105 @@ proc block_partition_m6 {} {
       }
       switch $orient {
         R0 {
-          set box [list [expr {$ox + [$obs xMin]}] [expr {$oy + [$obs yMin]}] \
-            [expr {$ox + [$obs xMax]}] [expr {$oy + [$obs yMax]}]]
+          lappend boxes [list [expr {$ox + [$obs xMin]}] [expr {$oy + [$obs yMin]}] \
+            [expr {$ox + [$obs xMax]}] [expr {$oy + [$obs yMax]}] $inst]
         }
         MX {
-          set box [list [expr {$ox + [$obs xMin]}] [expr {$oy + $height - [$obs yMax]}] \
-            [expr {$ox + [$obs xMax]}] [expr {$oy + $height - [$obs yMin]}]]
+          lappend boxes [list [expr {$ox + [$obs xMin]}] [expr {$oy + $height - [$obs yMax]}] \
+            [expr {$ox + [$obs xMax]}] [expr {$oy + $height - [$obs yMin]}] $inst]
         }
         default {
           utl::error FLW 969 "[$inst getName] has orientation $orient, which the M6 blockage does not handle."
         }
       }
-      set_global_routing_region_adjustment [lmap value $box {expr {double($value) / $units}}] \
-        -layer M6 -adjustment 1.0
-      incr count
     }
   }
+  return $boxes
+}
+proc block_partition_m6 {} {
+  set block [ord::get_db_block]
+  set units [[$block getTech] getDbUnitsPerMicron]
+  set count 0
+  foreach box [partition_m6_boxes] {
+    set_global_routing_region_adjustment [lmap value [lrange $box 0 3] {expr {double($value) / $units}}] \
+      -layer M6 -adjustment 1.0
+    incr count
+  }
   utl::info FLW 968 "$count partition M6 obstructions closed to the ECO's global route."
+}
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $ax2 > $bx1 && $ay1 < $by2 && $ay2 > $by1}]
+}
+# The M6 wire shapes of a net that lie on one of the boxes.
+proc m6_wire_hits {net boxes} {
+  set hits {}
+  if {[$net getWire] eq "NULL"} {
+    return $hits
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set s [odb::dbWirePathShape_shape_get $shape]
+      if {[$s isVia] || [[odb::dbWirePathShape_layer_get $shape] getName] ne "M6"} {
+        continue
+      }
+      set sbox [list [$s xMin] [$s yMin] [$s xMax] [$s yMax]]
+      foreach box $boxes {
+        if {[overlaps $sbox $box]} {
+          lappend hits $sbox
+          break
+        }
+      }
+    }
+  }
+  return $hits
+}
+# Nets whose M6 wires lie on a partition M6 obstruction. The kit update's
+# ECO gives the partitions the ECO partition's abstract, whose M6
+# obstructions follow the partition's own ECO route, so a top wire that was
+# clean over the frozen partition can short the new one. Only nets with an M6
+# guide over an obstruction have their wires read.
+set ::m6_hits [dict create]
+proc obstructed_m6_nets {} {
+  set block [ord::get_db_block]
+  set boxes [partition_m6_boxes]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set suspect 0
+    foreach g [$net getGuides] {
+      if {[[$g getLayer] getName] ne "M6"} {
+        continue
+      }
+      set b [$g getBox]
+      set gbox [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      foreach box $boxes {
+        if {[overlaps $gbox $box]} {
+          set suspect 1
+          break
+        }
+      }
+      if {$suspect} {
+        break
+      }
+    }
+    if {!$suspect} {
+      continue
+    }
+    set hits [m6_wire_hits $net $boxes]
+    if {[llength $hits] > 0} {
+      lappend names [$net getName]
+      dict set ::m6_hits [$net getName] $hits
+    }
+  }
+  return $names
 }
 if {!$dry} {
   source $::env(FASTROUTE_TCL)
@@ -596,6 +678,13 @@ proc marker_nets {report} {
   return $names
 }
 set eco_nets [marker_nets $marker_report]
+set obstructed [obstructed_m6_nets]
+utl::info FLW 945 "[llength $obstructed] nets run on M6 over a partition M6 obstruction: $obstructed"
+foreach name $obstructed {
+  if {$name ni $eco_nets} {
+    lappend eco_nets $name
+  }
+}
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -662,49 +751,26 @@ proc guide {net layer via box} {
   set tech [[ord::get_db] getTech]
   odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect {*}$box] 0
 }
-proc detour_guides {net} {
-  set block [ord::get_db_block]
-  set m6 {}
-  set m5_ends {}
-  foreach g [$net getGuides] {
-    set b [$g getBox]
-    set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-    set layer [[$g getLayer] getName]
-    set via [[$g getViaLayer] getName]
-    if {$layer eq "M6"} {
-      lappend m6 $box
-    } elseif {$layer eq "M5" && $via eq "M6"} {
-      lappend m5_ends $box
-    }
-  }
-  if {[llength $m5_ends] != 2 || [llength $m6] == 0} {
-    return 0
-  }
-  # The partitions that the M6 guides cross.
+proc crossed_partitions {boxes} {
   set crossed {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set bb [$inst getBBox]
-    foreach box $m6 {
-      lassign $box x1 y1 x2 y2
-      if {$x1 < [$bb xMax] && $x2 > [$bb xMin] && $y1 < [$bb yMax] && $y2 > [$bb yMin] && $inst ni $crossed} {
+    set bbox [list [$bb xMin] [$bb yMin] [$bb xMax] [$bb yMax]]
+    foreach box $boxes {
+      if {[overlaps $box $bbox] && $inst ni $crossed} {
         lappend crossed $inst
       }
     }
   }
-  if {[llength $crossed] == 0} {
-    return 0
-  }
-  # Bands free in every crossed partition, and gcell rows inside them.
-  lassign [lindex $m5_ends 0] ax1 ay1 ax2 ay2
-  lassign [lindex $m5_ends 1] bx1 by1 bx2 by2
-  set pitch [expr {$ay2 - $ay1}]
-  set origin [expr {$ay1 % $pitch}]
-  set row_y $ay1
-  set best ""
-  set best_distance 1e12
+  return $crossed
+}
+# Two gcell rows, on the grid of the row at row_y, inside a band that is
+# free in every crossed partition, nearest to row_y; empty if none.
+proc nearest_band {crossed row_y pitch} {
+  set origin [expr {$row_y % $pitch}]
   set bands [free_bands [lindex $crossed 0]]
   foreach inst [lrange $crossed 1 end] {
     set next {}
@@ -719,6 +785,8 @@ proc detour_guides {net} {
     }
     set bands $next
   }
+  set best ""
+  set best_distance 1e12
   foreach band $bands {
     lassign $band low high
     set first [expr {(($low - $origin + $pitch - 1) / $pitch) * $pitch + $origin}]
@@ -726,13 +794,54 @@ proc detour_guides {net} {
     if {$last - $first < 2 * $pitch} {
       continue
     }
-    set rows [list $first [expr {$first + 2 * $pitch}]]
     set distance [expr {abs($first - $row_y)}]
     if {$distance < $best_distance} {
-      set best $rows
+      set best [list $first [expr {$first + 2 * $pitch}]]
       set best_distance $distance
     }
   }
+  return $best
+}
+# Guides up on M7 at two end cells and across on M6 in the band cy1 to cy2.
+proc detour_path {net ends cy1 cy2} {
+  set west 1e12
+  set east -1e12
+  foreach end $ends {
+    lassign $end x1 y1 x2 y2
+    guide $net M6 M7 [list $x1 $y1 $x2 $y2]
+    guide $net M7 M7 [list $x1 [expr {min($y1, $cy1)}] $x2 [expr {max($y2, $cy2)}]]
+    guide $net M6 M7 [list $x1 $cy1 $x2 $cy2]
+    set west [expr {min($west, $x1)}]
+    set east [expr {max($east, $x2)}]
+  }
+  guide $net M6 M6 [list $west $cy1 $east $cy2]
+}
+proc detour_guides {net hits} {
+  set m6 {}
+  set m5_ends {}
+  foreach g [$net getGuides] {
+    set b [$g getBox]
+    set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    set layer [[$g getLayer] getName]
+    set via [[$g getViaLayer] getName]
+    if {$layer eq "M6"} {
+      lappend m6 $box
+    } elseif {$layer eq "M5" && $via eq "M6"} {
+      lappend m5_ends $box
+    }
+  }
+  if {[llength $m6] == 0} {
+    return 0
+  }
+  if {[llength $m5_ends] != 2} {
+    return [detour_segments $net $hits]
+  }
+  set crossed [crossed_partitions $m6]
+  if {[llength $crossed] == 0} {
+    return 0
+  }
+  lassign [lindex $m5_ends 0] ax1 ay1 ax2 ay2
+  set best [nearest_band $crossed $ay1 [expr {$ay2 - $ay1}]]
   if {$best eq ""} {
     return 0
   }
@@ -742,31 +851,71 @@ proc detour_guides {net} {
       odb::dbGuide_destroy $g
     }
   }
-  set west [expr {min($ax1, $bx1)}]
-  set east [expr {max($ax2, $bx2)}]
-  foreach end [list [list $ax1 $ay1 $ax2 $ay2] [list $bx1 $by1 $bx2 $by2]] {
-    lassign $end x1 y1 x2 y2
-    guide $net M6 M7 [list $x1 $y1 $x2 $y2]
-    guide $net M7 M7 [list $x1 [expr {min($y1, $cy1)}] $x2 [expr {max($y2, $cy2)}]]
-    guide $net M6 M7 [list $x1 $cy1 $x2 $cy2]
-  }
-  guide $net M6 M6 [list $west $cy1 $east $cy2]
+  detour_path $net $m5_ends $cy1 $cy2
   utl::info FLW 965 [format "Detour: %s crosses %s on M6 in %.3f to %.3f um." [$net getName] \
     [join [lmap inst $crossed {$inst getName}] ", "] [expr {$cy1 / 1000.0}] [expr {$cy2 / 1000.0}]]
   return 1
 }
+# A net with more than two M5 to M6 ends (one with jogs between M6 runs) has
+# each planar M6 guide that holds one of its hits (its M6 wire shapes on a
+# partition M6 obstruction) replaced: the guide keeps its end cells, goes up
+# on M7 there and across on M6 in the nearest free band.
+proc detour_segments {net hits} {
+  set moved 0
+  foreach g [$net getGuides] {
+    if {[[$g getLayer] getName] ne "M6" || [[$g getViaLayer] getName] ne "M6"} {
+      continue
+    }
+    set b [$g getBox]
+    lassign [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] x1 y1 x2 y2
+    set hit 0
+    foreach box $hits {
+      if {[overlaps [list $x1 $y1 $x2 $y2] $box]} {
+        set hit 1
+        break
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    set pitch [expr {$y2 - $y1}]
+    set ends [list [list $x1 $y1 [expr {$x1 + $pitch}] $y2] [list [expr {$x2 - $pitch}] $y1 $x2 $y2]]
+    set crossed [crossed_partitions [list [list $x1 $y1 $x2 $y2]]]
+    set best [expr {[llength $crossed] == 0 ? "" : [nearest_band $crossed $y1 $pitch]}]
+    if {$best eq ""} {
+      utl::warn FLW 946 [format "No detour for %s on M6 from %.3f to %.3f um at %.3f um." [$net getName] \
+        [expr {$x1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y1 / 1000.0}]]
+      continue
+    }
+    lassign $best cy1 cy2
+    odb::dbGuide_destroy $g
+    detour_path $net $ends $cy1 $cy2
+    utl::info FLW 965 [format "Detour: %s leaves M6 from %.3f to %.3f um at %.3f um for %.3f to %.3f um (%s)." \
+      [$net getName] [expr {$x1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y1 / 1000.0}] \
+      [expr {$cy1 / 1000.0}] [expr {$cy2 / 1000.0}] [join [lmap inst $crossed {$inst getName}] ", "]]
+    incr moved
+  }
+  return [expr {$moved > 0}]
+}
+# A net's hits are read from its wire before the wire goes, or else are
+# those that obstructed_m6_nets found.
 proc detour_nets {names} {
   set block [ord::get_db_block]
+  set boxes [partition_m6_boxes]
   set count 0
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set hits {}
     if {[$net getWire] ne "NULL"} {
+      set hits [m6_wire_hits $net $boxes]
       odb::dbWire_destroy [$net getWire]
+    } elseif {[dict exists $::m6_hits $name]} {
+      set hits [dict get $::m6_hits $name]
     }
-    incr count [detour_guides $net]
+    incr count [detour_guides $net $hits]
   }
   return $count
 }
