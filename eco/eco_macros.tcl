@@ -45,4 +45,13 @@ if {$swapped != $::env(ECO_MACRO_COUNT)} {
   utl::error FLW 994 "$swapped instances of $name took the ECO abstract, wanted $::env(ECO_MACRO_COUNT)."
 }
 utl::info FLW 993 "$swapped instances of $name take the ECO abstract from $::env(ECO_MACRO_LEF)."
+# The frozen abstract goes, so that the database holds one master of the
+# name: a lookup by name (sign-off's macros check) found the frozen one
+# first and compared its obstructions with the ECO LEF (eco-top-signoff-4).
+set frozen_lib [$frozen getLib]
+odb::dbMaster_destroy $frozen
+if {[$db findMaster $name] ne $eco} {
+  utl::error FLW 939 "The database still finds another master $name than the ECO abstract."
+}
+utl::info FLW 948 "The frozen abstract of $name left the database (library [$frozen_lib getName])."
 write_db $::env(ECO_MACRO_DB_OUT)

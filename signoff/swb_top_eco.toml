@@ -25,8 +25,8 @@ rcx = "build/kit/asap7/rcx_patterns.rules"
 [frozen]
 start = "build/flow/swb_top/results/asap7/swb_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-except = ["fix_skew_buffer_*"]
-reason = "the ECO may only swap banned cells, size cells and add buffers; the chip places the block by its frozen outline and pins, and the partitions stay where the frozen floorplan put them. The clock tree keeps its cells, places and sinks except for the delay buffers that the ECO's finishing round (flow/route/fix_eco.tcl) puts ahead of leaves that the higher wire capacitance left too early for the flat skew target (eight in eco-top-8)"
+except = ["fix_skew_buffer_*", "fix_clock_buffer_*", "clk_leaf_delay_23", "clk_leaf_delay_24", "clk_leaf_delay_25", "clk_leaf_delay_26", "clk_leaf_delay_27", "clk_leaf_delay_28", "clk_leaf_delay_29", "clk_leaf_delay_43", "clk_leaf_delay_45", "clk_leaf_delay_46", "clk_leaf_delay_47", "clk_leaf_delay_483", "clk_leaf_delay_512", "clk_leaf_delay_515", "u_req_route.g_port[1].body_write[0]$_SDFFE_PP0P_", "u_req_route.g_port[1].body_write[1]$_SDFFE_PP0P_"]
+reason = "the ECO may only swap banned cells, size cells and add buffers; the chip places the block by its frozen outline and pins, and the partitions stay where the frozen floorplan put them. The clock tree keeps its cells, places and sinks except for the buffers that the ECO's finishing round (flow/route/fix_eco.tcl) adds: delay buffers ahead of leaf buffers that the higher wire capacitance left too early for the flat skew target, and a clock buffer that takes register clock pins off a leaf net over the ECO's clock slew bound. The 14 leaf buffers and the two registers named here keep their masters and places and change only their clock driver (eco-top-10)"
 
 # The partitions are the ECO partition, signed off by its own configuration.
 [[macro]]
