@@ -51,6 +51,8 @@ swb_part_eco,bench_idle_start_ns,426.373
 swb_part_eco,bench_in_rate_pct,100
 swb_part_eco,bench_out_rate_pct,100
 swb_part_eco,bench_raster_out_rate_pct,92.02
+swb_part_eco,bench_swath_end_first_record_cycles_three_ports,11
+swb_part_eco,bench_swath_end_first_record_cycles_two_ports,11
 swb_part_eco,bench_wake_first_record_cycles_part0,11
 swb_part_eco,bench_wake_first_record_cycles_part1,11
 swb_part_eco,bench_wake_first_record_cycles_part2,11
@@ -59,18 +61,18 @@ swb_part_eco,bench_wake_first_record_cycles_part4,11
 swb_part_eco,bench_wake_first_record_cycles_part5,11
 swb_part_eco,bench_wake_first_record_cycles_part6,11
 swb_part_eco,bench_wake_first_record_cycles_part7,11
-swb_part_eco,cell_area_um2,6633.58
+swb_part_eco,cell_area_um2,6633.86
 swb_part_eco,core_area_um2,15443.7
 swb_part_eco,die_area_um2,16000.1
 swb_part_eco,excepted_endpoints,0
 swb_part_eco,exceptions,2
-swb_part_eco,hold_slack_ns,0.010006
+swb_part_eco,hold_slack_ns,0.008824
 swb_part_eco,period_ns,1.111
 swb_part_eco,power_mw,31.2678
-swb_part_eco,setup_slack_ns,0.045466
+swb_part_eco,setup_slack_ns,0.046527
 swb_part_eco,synth_cells,38592
-swb_part_eco,timed_endpoints,39566
-swb_part_eco,wire_length_um,248869
+swb_part_eco,timed_endpoints,49290
+swb_part_eco,wire_length_um,248871
 swb_top,bench_cycles,1966
 swb_top,bench_first_record_cycles,11
 swb_top,bench_first_record_cycles_part0,11
@@ -121,3 +123,53 @@ swb_top,setup_slack_ns,0.023704
 swb_top,synth_cells,50178
 swb_top,timed_endpoints,60870
 swb_top,wire_length_um,713072
+swb_top_eco,bench_cycles,1966
+swb_top_eco,bench_first_record_cycles,11
+swb_top_eco,bench_first_record_cycles_part0,11
+swb_top_eco,bench_first_record_cycles_part1,11
+swb_top_eco,bench_first_record_cycles_part2,11
+swb_top_eco,bench_first_record_cycles_part3,11
+swb_top_eco,bench_first_record_cycles_part4,11
+swb_top_eco,bench_first_record_cycles_part5,11
+swb_top_eco,bench_first_record_cycles_part6,11
+swb_top_eco,bench_first_record_cycles_part7,11
+swb_top_eco,bench_idle_end_ns,2650.37
+swb_top_eco,bench_idle_start_ns,426.373
+swb_top_eco,bench_in_rate_pct,100
+swb_top_eco,bench_out_rate_pct,100
+swb_top_eco,bench_raster_out_rate_pct,92.02
+swb_top_eco,bench_rows_empty_out_rate_pct_port0,100
+swb_top_eco,bench_rows_empty_out_rate_pct_port1,100
+swb_top_eco,bench_rows_empty_out_rate_pct_port2,100
+swb_top_eco,bench_rows_empty_out_rate_pct_port3,100
+swb_top_eco,bench_rows_out_rate_pct_port0,100
+swb_top_eco,bench_rows_out_rate_pct_port1,100
+swb_top_eco,bench_rows_out_rate_pct_port2,100
+swb_top_eco,bench_rows_out_rate_pct_port3,100
+swb_top_eco,bench_stall_out_rate_pct_port0,100
+swb_top_eco,bench_stall_out_rate_pct_port1,100
+swb_top_eco,bench_stall_out_rate_pct_port2,100
+swb_top_eco,bench_stall_out_rate_pct_port3,100
+swb_top_eco,bench_swath_end_first_record_cycles_three_ports,11
+swb_top_eco,bench_swath_end_first_record_cycles_two_ports,11
+swb_top_eco,bench_wake_first_record_cycles_part0,11
+swb_top_eco,bench_wake_first_record_cycles_part1,11
+swb_top_eco,bench_wake_first_record_cycles_part2,11
+swb_top_eco,bench_wake_first_record_cycles_part3,11
+swb_top_eco,bench_wake_first_record_cycles_part4,11
+swb_top_eco,bench_wake_first_record_cycles_part5,11
+swb_top_eco,bench_wake_first_record_cycles_part6,11
+swb_top_eco,bench_wake_first_record_cycles_part7,11
+swb_top_eco,cell_area_um2,9706.17
+swb_top_eco,core_area_um2,161453
+swb_top_eco,die_area_um2,163208
+swb_top_eco,excepted_endpoints,35458
+swb_top_eco,exceptions,10
+swb_top_eco,hold_slack_ns,0.001601
+swb_top_eco,max_delays_ns,11.111
+swb_top_eco,period_ns,1.111
+swb_top_eco,power_mw,275.29
+swb_top_eco,setup_slack_ns,0.008291
+swb_top_eco,synth_cells,50178
+swb_top_eco,timed_endpoints,60870
+swb_top_eco,wire_length_um,712979

@@ -12,7 +12,7 @@ around a top spine.
 
 ![Routed and finished top, M6 and M7, run top-final-14](runs/swb_top_final_14.png)
 
-The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, laid out a fifth time on the same RTL and partition (top-final-14), is signed off: `SIGNOFF PASS swb_top` (top-signoff-19), and flat timing across the hierarchy passes (flat-13). The kit update's ECO has not run on it, and this is not a release: the release run has not run. What stands:
+The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, laid out a fifth time on the same RTL and partition (top-final-14), is signed off: `SIGNOFF PASS swb_top` (top-signoff-19), and flat timing across the hierarchy passes (flat-13). The kit update's ECO of both levels ran on this build: the partition's ECO is signed off (`SIGNOFF PASS swb_part_eco`, part-eco-signoff-5) and the top's is too (`SIGNOFF PASS swb_top_eco`, eco-top-signoff-5). This is not a release: the release run has not run. What stands:
 
 - The specification, the protocol models and the testbench. The RTL was
   frozen at commit `c9cd747` for the first two passes. The top's RTL has
@@ -61,20 +61,23 @@ The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, 
   the top's logic cells, 4.76% in the partition and 4.90% over the whole
   design, channels 11.664 to 11.900 um, partition utilization 54.1%, every
   scan flop on a chain; idle power 6.44% of full load (6.469 of 100.490 mW).
-- The kit update is applied by `scripts/kit_update.py`. The partition's
-  ECO is signed off on part-final-7 (`SIGNOFF PASS swb_part_eco`,
-  part-eco-signoff-3 and -4, 149 cells added, 0.379%) and has not run on
-  part-final-8. The top's ECO runs (eco-top-4 to -8, runs/kit_update_eco_3.rst
-  and runs/swb_top_revision_5.rst) were on the earlier tops top-final-8 and
-  top-final-11; the ECO of the current top has not run. On top-final-11 its
-  flow read setup -10.3 ps at SS (eco-top-8, not signed off), and the last
-  ECO sign-off, on top-final-8, failed with setup -20.4 ps
-  (eco-top-signoff-3). Its repair script has read placement estimates
-  before its SPEF since `8759cf1`, which has not run. `make views` has not
-  run on the current build; views-3 and views-4 were written from the
-  earlier tops. The release run (`make signoff` from a clean checkout) has
-  not run: its stages add up to about nine hours in series, more than one
-  session.
+- The kit update (M1 to M7 capacitance 10% higher, xp33 inverters and SLVT
+  clock gates banned) is applied by `scripts/kit_update.py`, and its ECO
+  ran on both levels of this build (runs/kit_update_eco_4.rst). The
+  partition's ECO (eco-part-10 from part-final-8) added 148 cells (0.376%)
+  and signs off: `SIGNOFF PASS swb_part_eco` (part-eco-signoff-5; setup
+  +46.5 ps, hold +8.8 ps). The top's ECO (eco-top-11 from top-final-14)
+  gives the eight partitions the ECO partition's abstract, swaps 322
+  cells' threshold flavours and adds 60 cells (0.650%, 0 banned), and
+  routes the nets whose M6 wires lie on the ECO partition's new M6
+  obstructions again (one net). Sign-off (eco-top-signoff-5): `SIGNOFF PASS swb_top_eco`, setup
+  +8.3 ps at SS, hold +1.6 ps at FF and +25.5 ps at SS, worst slew
+  0.3183 ns, clock slew 59.704 ps at TT, IR drop 1.98%. Flat timing
+  (eco-sim-checks-3): hold +1.6 ps at FF, skew 94.6 ps at SS and 84.9 ps at FF, shift mode passes, but setup **-14.0 ps** at SS on the clock gate enable behind `u_part_6/bc_valid` (open, below). Checks (eco-checks-2): every check passes; SLVT 6.03% of the top's logic cells, 4.94% over the whole design; idle power 6.45% of full load.
+- `make views-frozen` wrote the hand-off views of the current build
+  (views-5); the ECO's views (`make views-eco`) were written from the ECO databases of eco-part-10 and eco-top-11 (views-6). The release run (`make signoff` from a clean
+  checkout) has not run: its stages add up to about nine hours in series,
+  more than one session.
 
 Figures name their runs. The partition's layout is part-final-8 at
 `55b7e62`, its views those of `cc68ed2`. The top's fifth layout ran stage
@@ -95,7 +98,11 @@ come from the partition RTL of commit `872431e` and the flow of commit
 `55b7e62` (part-final-8, part-signoff-7), the partition's ECO from commit
 `24cfdc3` (part-eco-signoff-3) and from the ECO stage of `5c23e38`
 (part-eco-signoff-4), and older figures from the commits their records
-name.
+name. The kit update's ECO ran on part-final-8 (eco-part-10 at `64703b9`)
+and top-final-14 (eco-top-11 at `67c0a8d`); its sign-off runs
+(part-eco-signoff-5, eco-top-signoff-5), checks (eco-checks-2), change
+counts (eco-changes-7), scan and flat timing (eco-sim-checks-3) and views
+(views-6) ran on those databases (runs/kit_update_eco_4.rst).
 
 ## Targets
 
@@ -105,25 +112,25 @@ the revision, whose sign-off no longer describes the current top.
 
 | Target | Required | Design | After the kit update ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (part-signoff-5 to -7). Top (top-final-14): **+23.7 ps** in sign-off (top-signoff-19, the `fig_tvalid` input); flat timing +1.7 ps (flat-13). Earlier tops +3.4 ps (top-final-12), +7.9 ps (top-final-11); second pass -264.2 ps | partition **+45.5 ps** (part-eco-signoff-3 and -4 on part-final-7). Top: not run on top-final-14; the swap-only ECO of top-final-8 read **-20.4 ps** (eco-top-signoff-3) and the ECO of top-final-11 -10.3 ps in the flow (eco-top-8) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-4, eco-top-signoff-3 |
-| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5 to -7); top-final-14 **+2.0 ps** at FF and +20.3 ps at SS in sign-off (top-signoff-19); flat timing **+2.1 ps** at FF (flat-13) | partition +10.0 ps at FF (part-eco-signoff-3 and -4); top: not run on top-final-14 (eco-top-signoff-3 on top-final-8: -0.4 ps at TT) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-4, eco-top-signoff-3 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (part-signoff-5 to -7). Top (top-final-14): **+23.7 ps** in sign-off (top-signoff-19, the `fig_tvalid` input); flat timing +1.7 ps (flat-13). Earlier tops +3.4 ps (top-final-12), +7.9 ps (top-final-11); second pass -264.2 ps | partition **+46.5 ps** (part-eco-signoff-5 on part-final-8). Top (eco-top-11): **+8.3 ps** in sign-off (eco-top-signoff-5, the `fig_tvalid` input); flat timing **-14.0 ps** (eco-sim-checks-3: the clock gate enable behind `u_part_6/bc_valid`, which the partition's view does not time; open) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-5, eco-top-signoff-5, eco-sim-checks-3 |
+| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5 to -7); top-final-14 **+2.0 ps** at FF and +20.3 ps at SS in sign-off (top-signoff-19); flat timing **+2.1 ps** at FF (flat-13) | partition +8.8 ps at FF (part-eco-signoff-5); top **+1.6 ps** at FF and +25.5 ps at SS (eco-top-signoff-5); flat timing +1.6 ps at FF (eco-sim-checks-3) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-5, eco-top-signoff-5, eco-sim-checks-3 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | same SDC | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition: 24 chains, longest 403 flops, every chain shifts in simulation (`make scan-part`); shift mode passes sign-off with `scan_en` free, its paths +4.63 ns of setup at SS and +48.7 ps of hold at FF (part-signoff-7). Top-final-14: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops; every chain of the routed netlists shifts (218 chains, 88,673 flops, 34,715 bits over 565 edges; scan-top-11); shift mode passes sign-off with `scan_en` free (+378.5 ps at SS, top-signoff-19); in flat timing the `scan_en` tree leaves +370.4 ps of setup at SS (latest arrival 9.86 ns) and +46.5 ps of hold at FF (flat-13); the 4 reset synchronizer flops stay off the chains behind the `test_mode` reset bypass | partition shift mode passes sign-off; the ECO netlists of top-final-8 and part-final-7 shift (eco-sim-checks-2); not run on top-final-14 | scan-top-11, flat-13, top-signoff-19, part-signoff-7 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: 24 chains, longest 403 flops, every chain shifts in simulation (`make scan-part`); shift mode passes sign-off with `scan_en` free, its paths +4.63 ns of setup at SS and +48.7 ps of hold at FF (part-signoff-7). Top-final-14: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops; every chain of the routed netlists shifts (218 chains, 88,673 flops, 34,715 bits over 565 edges; scan-top-11); shift mode passes sign-off with `scan_en` free (+378.5 ps at SS, top-signoff-19); in flat timing the `scan_en` tree leaves +370.4 ps of setup at SS (latest arrival 9.86 ns) and +46.5 ps of hold at FF (flat-13); the 4 reset synchronizer flops stay off the chains behind the `test_mode` reset bypass | both ECO netlists shift (eco-sim-checks-3: 218 chains, 88,673 flops, longest 465); shift mode passes sign-off at both levels (+322.7 ps at SS at the top, eco-top-signoff-5); flat `scan_en` +313.4 ps of setup at SS, +44.1 ps of hold at FF (eco-sim-checks-3) | scan-top-11, flat-13, top-signoff-19, part-signoff-7, eco-sim-checks-3 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | same SDCs | CI run of 81f7668 |
-| Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 58.7%, die 1.586 (check-floorplan on the ECO partition) | part-final-6, part-final-5, checks-5, checks-2 |
-| Top channels | <= 12 um | 11.664 to 11.900 um, the top's rows on the M6 tracks (checks-13 on top-final-14, as checks-10 to -12) | eco-checks-1 on eco-top-6: 11.664 to 11.900 um; not run on top-final-14 | checks-13, eco-checks-1 |
-| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-13 on top-final-14 and part-final-8): top 5.68% of logic cells, partition 4.76%, whole design 4.90% | top 6.43%, partition 4.74%, whole design 5.00% (eco-checks-1 on eco-top-6 and the partition's ECO); not run on top-final-14 | checks-13, eco-checks-1 |
-| Core skew across the hierarchy | <= 100 ps | top-final-14 in flat timing with both levels' SPEFs: **93.8 ps** at SS (607.5 to 701.3 ps) and 83.4 ps at FF (flat-13); top-final-12 92.6 ps (flat-11); partition alone 44.4 ps at its flops | partition alone 45.1 ps; top: not run on top-final-14 (112.7 ps on the ECO of top-final-8, eco-sim-checks-2) | flat-13, flat-11, part-signoff-7, eco-sim-checks-2 |
-| Idle power | <= 15% of full load | **6.44%** over the whole design (6.469 of 100.490 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-13 on top-final-14 with part-final-8); top-final-12 6.59% (checks-11); sign-off gives the top 274.18 mW on its workload with the partitions at their sign-off figure (top-signoff-19) | 6.40% (6.429 of 100.500 mW; eco-checks-1 on eco-top-6 and the partition's ECO); not run on top-final-14 | checks-13, eco-checks-1, top-signoff-19 |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (part-signoff-7); top-final-14 **1.96%** on VDD, 1.50% on VSS (top-signoff-19; top-final-12 1.90%) | partition 0.37%; top 1.90% on the ECO of top-final-8 (eco-top-signoff-3); not run on top-final-14 | top-signoff-19, part-signoff-7, eco-top-signoff-3 |
+| Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 54.2%, die 1.586 (eco-checks-2 on the partition's ECO) | part-final-6, part-final-5, checks-5, checks-2, eco-checks-2 |
+| Top channels | <= 12 um | 11.664 to 11.900 um, the top's rows on the M6 tracks (checks-13 on top-final-14, as checks-10 to -12) | 11.664 to 11.900 um (eco-checks-2 on eco-top-11) | checks-13, eco-checks-2 |
+| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-13 on top-final-14 and part-final-8): top 5.68% of logic cells, partition 4.76%, whole design 4.90% | top 6.03%, partition 4.74%, whole design 4.94% (eco-checks-2) | checks-13, eco-checks-2 |
+| Core skew across the hierarchy | <= 100 ps | top-final-14 in flat timing with both levels' SPEFs: **93.8 ps** at SS (607.5 to 701.3 ps) and 83.4 ps at FF (flat-13); top-final-12 92.6 ps (flat-11); partition alone 44.4 ps at its flops | flat timing of eco-top-11 with eight copies of the ECO partition: 94.6 ps at SS (626.3 to 720.9 ps) and 84.9 ps at FF (eco-sim-checks-3) | flat-13, flat-11, part-signoff-7, eco-sim-checks-3 |
+| Idle power | <= 15% of full load | **6.44%** over the whole design (6.469 of 100.490 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-13 on top-final-14 with part-final-8); top-final-12 6.59% (checks-11); sign-off gives the top 274.18 mW on its workload with the partitions at their sign-off figure (top-signoff-19) | 6.45% (6.489 of 100.610 mW; eco-checks-2 on eco-top-11 and eco-part-10); sign-off gives the top 275.3 mW (eco-top-signoff-5) | checks-13, eco-checks-2, top-signoff-19 |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (part-signoff-7); top-final-14 **1.96%** on VDD, 1.50% on VSS (top-signoff-19; top-final-12 1.90%) | partition 0.37% (part-eco-signoff-5); top 1.98% on VDD, 1.52% on VSS (eco-top-signoff-5) | top-signoff-19, part-signoff-7, eco-top-signoff-5 |
 | Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles, and for the last three requests of a swath met on three ports or on two (bench-rev-3) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-3, top-signoff-19 |
 | Input rate | one figure per cycle | in_rate_pct 100 (bench-rev-1 on the revised RTL, and before it) | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
 | Output rate | one record per cycle per port | revised RTL: out_rate_pct 100, rows_out_rate_pct 100 on every port (ports alternating rows on one- and two-record tiles), stall_out_rate_pct 100 on every port under random rd_rec_ready drops, raster 92.02, with 13 outstanding requests a port (bench-rev-1; 98.11% with 12). Before the revision out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench-rev-1, bench at c9cd747 |
 | Testbench strength | 26 of 30 and 14 of 20 mutants | revised RTL with the request router of `e574346`: top 29 of 30, 20 of 20 (bench-rev-3, ci-14); partition 100% and 90% (part-signoff-7) | same RTL and bench; partition mutants 100% and 90% in part-eco-signoff-1 | bench-rev-3, ci-14, part-signoff-7 |
 | Coverage | 90% of lines and branches | revised RTL: 99.67% of lines, 99.27% of branches (bench-rev-3); partition run 99.37% and 98.80% (part-signoff-7) | same RTL; partition 99.4% and 99.0% in part-eco-signoff-1 | bench-rev-3, part-signoff-7 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing (part-final-6 to -8; plan 27,000, corrected plan 39,000); top 50,178 synthesized cells and 58,806 placed after routing without taps and fill (top-signoff-19 on top-final-14; plan 14,000, corrected plan 37,000); whole design 373,334 logic cells with eight partitions (checks-13); 24 SRAMs | partition 39,465 placed (part-eco-signoff-4); top: not run on top-final-14 | top-signoff-19, checks-13, part-signoff-7 |
-| Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition from part-final-7: 0 banned, 149 of 39,316 cells changed (0.379%, all added), `SIGNOFF PASS swb_part_eco` (eco-changes-5, part-eco-signoff-4). Top: the swap-only ECO of top-final-8 changed 639 of 58,476 cells (1.093%, 0 banned; eco-changes-5) and failed sign-off (eco-top-signoff-3: setup -20.4 ps, 61 slew pins, clock slew 69.3 ps); the ECO of the signed-off top-final-11 with the ECO abstract and the finishing ECO (eco-top-8: 34 cells added, 3 sized) reads setup -10.3 ps in the flow and did not finish its route; not signed off; the ECO of top-final-14 has not run | eco-changes-5, part-eco-signoff-4, eco-top-signoff-3, eco-top-8 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing (part-final-6 to -8; plan 27,000, corrected plan 39,000); top 50,178 synthesized cells and 58,806 placed after routing without taps and fill (top-signoff-19 on top-final-14; plan 14,000, corrected plan 37,000); whole design 373,334 logic cells with eight partitions (checks-13); 24 SRAMs | partition 39,464 placed (part-eco-signoff-5); top 58,866 placed (eco-changes-7) | top-signoff-19, checks-13, part-signoff-7, eco-changes-7 |
+| Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition from part-final-8: 0 banned, 148 of 39,316 cells changed (0.376%, all added), `SIGNOFF PASS swb_part_eco` (part-eco-signoff-5). Top from top-final-14: 0 banned, 382 of 58,806 cells changed (0.650%: 60 added, 322 resized in place), macros, die, core and ports unchanged (eco-changes-7), `SIGNOFF PASS swb_top_eco` (eco-top-signoff-5 on eco-top-11); flat timing misses setup by 14.0 ps (eco-sim-checks-3; open) | eco-changes-7, part-eco-signoff-5, eco-top-signoff-5, eco-sim-checks-3 |
 
 The cell counts are above the plan's estimates because the partition holds
 about 9,700 flops where the plan counted 5,200, and the crossbar's record
@@ -205,15 +212,21 @@ inputs changes.
   SDC before the SPEF, so its port budgets count from a clock arrival about
   13 ps early at the fast corner; the finishing ECO after it reads them in
   the right order (runs/swb_top_revision_5.rst).
-- Kit update ECO: not run on the current build at either level; the
-  earlier ECO results above are of part-final-7, top-final-8 and
-  top-final-11.
+- Kit update ECO, flat timing: the ECO top eco-top-11 signs off, but flat timing
+  (eco-sim-checks-3) reads setup -14.0 ps at SS from
+  `u_bcast.stage[2].valid` to the clock gate enable behind
+  `u_part_6/bc_valid` (-13.5 ps at `u_part_2`), +1.7 ps on the frozen top.
+  The partition's timing view has no clock gating check, so the top's own
+  session reads +36.6 ps at that pin. The finishing ECO's step for paths
+  into the partitions (sizing under 60 ps at a partition input) was tried
+  in a dry run (36.0 to 69.1 ps at the pin) and is not in this commit.
 - Release 1.0: the release run (`make signoff` from a clean checkout with
   build/ empty) has not run; its stages take about nine hours in series.
   The partition (part-final-8) was built from an empty build folder, and
   the top was later laid out again from synthesis on it (top-grt-36 to
   top-final-14), stage by stage.
-- Views: `make views` has not run on the current build.
+- Views: the frozen views (views-5) and the ECO's (views-6) are of the
+  current build.
 - The comment above the rail stacks in `flow/floorplan/swb_top_pdn.tcl`
   gives the old stacks' pads as 0.544 um and 15 M3 tracks; the databases
   of the probes give 0.496 um and 14 (runs/swb_top_revision_4.rst).
