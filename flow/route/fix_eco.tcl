@@ -65,7 +65,6 @@ set hold_margin [setting FIX_HOLD_MARGIN 3]
 set scan_hold_margin [setting FIX_SCAN_HOLD_MARGIN 15]
 set part_out_hold_margin [setting FIX_PART_OUT_HOLD_MARGIN 18]
 set part_out_setup_floor [setting FIX_PART_OUT_SETUP_FLOOR 100]
-set part_in_setup_margin [setting FIX_PART_IN_SETUP_MARGIN 60]
 set route_iterations [setting FIX_ROUTE_ITERATIONS 12]
 set fill_cells [setting FIX_FILL_CELLS $::env(FILL_CELLS)]
 
@@ -567,68 +566,6 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 }
 utl::info FLW 989 "Sized $sized cells for setup."
 state "After setup sizing"
-
-# SETUP INTO THE PARTITIONS
-# A partition's timing view has no clock gating check: at bc_valid, which
-# drives a clock gate's enable inside the partition, the view's setup value
-# is that of its registers. Behind u_part_6/bc_valid the kit update's ECO of
-# top-final-14 read +36.6 ps here and -14.0 ps in flat timing
-# (eco-sim-checks-3). Each top path that ends at a partition's data input
-# under FIX_PART_IN_SETUP_MARGIN ps has its cells sized as above, each to the
-# drive that gives the best slack at that pin, while the worst setup slack
-# and the worst hold slack do not fall. The pins are named before the first
-# edit.
-proc worst_setup {} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
-}
-set in_pins {}
-foreach pin [get_pins -of_objects [get_cells u_part_*] -filter "direction == input"] {
-  if {![regexp {/(scan_in|scan_en|test_mode|core_clk)} [get_full_name $pin]]} {
-    lappend in_pins $pin
-  }
-}
-set in_names {}
-foreach path [find_timing_paths -path_delay max -to $in_pins -group_path_count 100 \
-    -endpoint_path_count 1 -sort_by_slack] {
-  if {[get_property $path slack] < $part_in_setup_margin} {
-    lappend in_names [get_full_name [get_property $path endpoint]]
-  }
-}
-set in_sized 0
-foreach name $in_names {
-  set pin [get_pins $name]
-  set before [get_property $pin slack_max]
-  set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
-  foreach inst [path_insts $path] {
-    if {[get_property $pin slack_max] >= $part_in_setup_margin} {
-      break
-    }
-    set inst_name [$inst getName]
-    set start [[$inst getMaster] getName]
-    set best $start
-    set best_slack [get_property $pin slack_max]
-    set worst_floor [expr {[worst_setup] - 0.05}]
-    foreach candidate [drives $start] {
-      replace_cell $inst_name $candidate
-      set slack [get_property $pin slack_max]
-      if {$slack > $best_slack + 0.05 && [worst_setup] >= $worst_floor
-          && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor} {
-        set best $candidate
-        set best_slack $slack
-      }
-    }
-    replace_cell $inst_name $best
-    if {$best ne $start} {
-      utl::info FLW 903 [format "Partition input setup: %s %s becomes %s, %.1f ps at %s." \
-        $inst_name $start $best $best_slack $name]
-      incr in_sized
-    }
-  }
-  utl::info FLW 949 [format "Partition input setup: %s from %.1f to %.1f ps." $name $before \
-    [get_property $pin slack_max]]
-}
-utl::info FLW 902 "Sized $in_sized cells on paths into the partitions."
-state "After setup into the partitions"
 report_checks -path_delay max -group_path_count 2 -fields {slew capacitance fanout}
 
 # HOLD
