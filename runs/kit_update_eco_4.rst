@@ -2,11 +2,11 @@ Kit update ECO on the signed-off build
 ======================================
 
 Runs: ``eco-part-9`` and ``eco-part-10`` (the partition's ECO from
-part-final-8), ``part-eco-signoff-5``, ``eco-top-9`` to ``eco-top-11`` (the
-top's ECO from top-final-14), ``eco-top-signoff-4`` and ``-5``,
-``eco-changes-6`` and ``-7``, ``eco-checks-2``, ``eco-sim-checks-3``,
-``views-5``, ``views-6``,
-``reset-check-1``, ``scan-part-1``, ``status-probe-1`` and ``ci-18``. The
+part-final-8), ``part-eco-signoff-5``, ``eco-top-9`` to ``eco-top-12`` (the
+top's ECO from top-final-14), ``eco-top-signoff-4`` to ``-6``,
+``eco-changes-6`` to ``-8``, ``eco-checks-2`` and ``-3``,
+``eco-sim-checks-3`` and ``-4``, ``views-5`` to ``views-7``,
+``reset-check-1``, ``scan-part-1``, ``status-probe-1``, ``ci-18`` and ``ci-19``. The
 kit release is that of ``scripts/kit_update.py``: M1 to M7 capacitance
 10% higher in the layer RC and the extraction rules, and the xp33
 inverters and SLVT clock gates banned.
@@ -159,17 +159,46 @@ whole design; partition utilization 54.2%, die 1.586; channels 11.664 to
 11.900 um; every scan flop on a chain; idle power 6.45% of full load (6.489
 of 100.610 mW).
 
-A step for paths into the partitions
-------------------------------------
+Top, fourth try (eco-top-12)
+----------------------------
 
-A step of the finishing ECO for paths into the partitions was tried in a
-dry run (``FIX_DRY=1``) on eco-top-11's swapped database: each top path that
-ends at a partition data input under 60 ps in the top's own view has its
-cells sized for the slack at that pin, while the worst setup and hold slack
-do not fall. It sized four buffers on the ``bc_valid`` path of ``u_part_6``
+The finishing ECO gained a step for paths into the partitions (``2c402b5``):
+each top path that ends at a partition data input under 60 ps in the top's
+own view has its cells sized for the slack at that pin, while the worst
+setup and hold slack do not fall. A dry run (``FIX_DRY=1``) on eco-top-11's
+swapped database, and then ``make eco-top NUM_CORES=12`` (eco-top-12, 45
+minutes), sized four buffers on the ``bc_valid`` path of ``u_part_6``
 (``BUFx4f``, ``BUFx4f``, ``BUFx6f`` and ``BUFx3`` to ``BUFx12f``) and raised
 that pin's slack from 36.0 to 69.1 ps; ``u_part_2/bc_valid`` read 69.6 ps,
-and no other pin was under 60 ps. The step is not in the ECO of this record.
+and no other pin was under 60 ps. The rest of the log is eco-top-11's; 64
+nets lost their wires, and the route went 1259 28 10 2 2 0 with 0 markers.
+``make eco-changes`` (eco-changes-8): top 386 of 58,806 cells changed
+(0.656%: 60 added, 326 resized, 2 of them moved), 0 banned; the partition's
+figures as before.
+
+``signoff run signoff/swb_top_eco.toml --record -j 9`` (eco-top-signoff-6):
+``SIGNOFF FAIL swb_top_eco``, 29 passed, electrical failed: one pin over the
+slew limit at FF, ``clone26802/A`` at 0.3212 ns against 0.32 (0.3183 ns on
+eco-top-11). Setup +7.3 ps at SS, hold +1.6 ps at FF and +25.5 ps at SS,
+clock slew 59.704 ps at TT, IR drop 1.98%, the other checks as
+eco-top-signoff-5.
+
+``make eco-sim-checks NUM_CORES=3`` (eco-sim-checks-4): every chain shifts;
+flat setup at SS **-1.0 ps** (TNS -2.7 ps) from the ``fig_tvalid`` input
+into ``u_band.current_band[35]``, [26], [44] and [62]; the clock gate paths
+behind ``bc_valid`` are no longer among the five worst (the fifth reads
++0.3 ps). Hold, skew and shift mode as in eco-sim-checks-3. Sign-off reads
++8.3 ps on the ``fig_tvalid`` path: the SDC counts the input budget from
+the registers' mean clock arrival, 720.9 ps in sign-off's session and
+729.2 ps in flat timing's, which averages over all 88,464 registers with
+the partitions' later ones. ``make eco-checks`` (eco-checks-3): every check
+passes, with eco-checks-2's figures. ``make views-eco`` (views-7) wrote the
+ECO views again from eco-top-12.
+
+The step is reverted (``0bce0a3``), so that the committed flow rebuilds the
+signed-off eco-top-11; the build folder holds eco-top-12. A step that keeps
+the slew of every load while it sizes, or that sizes only cells whose
+loads keep their slew, is the next try.
 
 Other runs
 ----------
@@ -203,13 +232,15 @@ Other runs
   ns).
 - ci-18: ``.ci/run`` on a clean clone of ``64703b9`` with an empty HOME: 8
   passed, 0 failed, about 26 minutes beside the top's ECO.
+- ci-19: the same on ``2c402b5``: 8 passed, 0 failed, about 22 minutes
+  beside the ECO's sign-off.
 
 Not run
 -------
 
 - The release run (``make signoff`` from an empty build folder).
 - The frozen top's finishing stage with the step for paths into the
-  partitions, and the ECO with it to the end.
+  partitions.
 - The partition's own finishing ECO (``flow/route/final_eco.tcl``) still
   reads its SPEF without placement estimates; the partition was not laid
   out again.

@@ -75,7 +75,7 @@ The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, 
   0.3183 ns, clock slew 59.704 ps at TT, IR drop 1.98%. Flat timing
   (eco-sim-checks-3): hold +1.6 ps at FF, skew 94.6 ps at SS and 84.9 ps at FF, shift mode passes, but setup **-14.0 ps** at SS on the clock gate enable behind `u_part_6/bc_valid` (open, below). Checks (eco-checks-2): every check passes; SLVT 6.03% of the top's logic cells, 4.94% over the whole design; idle power 6.45% of full load.
 - `make views-frozen` wrote the hand-off views of the current build
-  (views-5); the ECO's views (`make views-eco`) were written from the ECO databases of eco-part-10 and eco-top-11 (views-6). The release run (`make signoff` from a clean
+  (views-5); the ECO's views (`make views-eco`) were written from the ECO databases of eco-part-10 and eco-top-11 (views-6), and again from eco-top-12 (views-7). The release run (`make signoff` from a clean
   checkout) has not run: its stages add up to about nine hours in series,
   more than one session.
 
@@ -85,9 +85,10 @@ by stage: top-grt-36 at `cc68ed2`, top-route-9 at `8759cf1`, top-final-13
 at `116e036` and top-final-14 at `49a9df0`, which differs from top-final-13
 only in the finishing ECO's step behind the partitions' outputs. Its sign-off (top-signoff-19), flat timing (flat-13), scan (scan-top-11) and checks (checks-13) ran on top-final-14 with part-final-8; top-final-13's (top-signoff-18, flat-12, checks-12) are in the same record.
 The bench figures are those of bench-rev-3 (`6f0433b`) and of the sign-off
-runs; the clean-clone CI rehearsals ci-16 on `8759cf1` and ci-17 on
-`4806dec` passed 8 of 8 in about 18 minutes each (later commits change the
-records alone). Earlier tops (top-final-11 and -12) and their ECO runs are
+runs; the clean-clone CI rehearsals ci-18 on `64703b9` and ci-19 on
+`2c402b5` passed 8 of 8 in about 26 and 22 minutes beside other runs (later
+commits change the ECO's finishing script, which CI does not run, and the
+records). Earlier tops (top-final-11 and -12) and their ECO runs are
 described in runs/swb_top_revision_5.rst and runs/swb_top_revision_6.rst;
 their databases are not in this build folder. The placing repair ECO of the
 finishing stage (`TOP_FINAL_ECO=1`, `flow/route/final_eco.tcl`) stays in
@@ -217,9 +218,15 @@ inputs changes.
   `u_bcast.stage[2].valid` to the clock gate enable behind
   `u_part_6/bc_valid` (-13.5 ps at `u_part_2`), +1.7 ps on the frozen top.
   The partition's timing view has no clock gating check, so the top's own
-  session reads +36.6 ps at that pin. The finishing ECO's step for paths
-  into the partitions (sizing under 60 ps at a partition input) was tried
-  in a dry run (36.0 to 69.1 ps at the pin) and is not in this commit.
+  session reads +36.6 ps at that pin. A finishing ECO step that sized the
+  top's paths into partition inputs under 60 ps (commit `2c402b5`, reverted
+  in `0bce0a3`) ran as eco-top-12: four buffers ahead of
+  `u_part_6/bc_valid` (36.0 to 69.1 ps there), and flat setup rose to
+  -1.0 ps, on the `fig_tvalid` input, whose budget flat timing counts from a
+  mean clock arrival 8.3 ps later than sign-off's (eco-sim-checks-4). Its
+  sign-off failed on one pin over the slew limit at FF, `clone26802/A` at
+  0.3212 ns against 0.32 (eco-top-signoff-6). The build folder holds
+  eco-top-12; `make eco-top` rebuilds eco-top-11 from the committed flow.
 - Release 1.0: the release run (`make signoff` from a clean checkout with
   build/ empty) has not run; its stages take about nine hours in series.
   The partition (part-final-8) was built from an empty build folder, and
