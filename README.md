@@ -12,7 +12,7 @@ around a top spine.
 
 ![Routed and finished top, M6 and M7, run top-final-14](runs/swb_top_final_14.png)
 
-The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, laid out a fifth time on the same RTL and partition (top-final-14), is signed off: `SIGNOFF PASS swb_top` (top-signoff-19), and flat timing across the hierarchy passes (flat-13). The kit update's ECO of both levels ran on this build: the partition's ECO is signed off (`SIGNOFF PASS swb_part_eco`, part-eco-signoff-5) and the top's is too (`SIGNOFF PASS swb_top_eco`, eco-top-signoff-5). This is not a release: the release run has not run. What stands:
+The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, laid out a fifth time on the same RTL and partition (top-final-14), is signed off: `SIGNOFF PASS swb_top` (top-signoff-19), and flat timing across the hierarchy passes (flat-13). The kit update's ECO of both levels ran on this build: the partition's ECO is signed off (`SIGNOFF PASS swb_part_eco`, part-eco-signoff-5); the top's passes the sign-off command (`SIGNOFF PASS swb_top_eco`, eco-top-signoff-5), but flat timing misses setup by 14.0 ps at SS (eco-sim-checks-3), so the top's ECO is not signed off. This is not a release: the release run has not run. What stands:
 
 - The specification, the protocol models and the testbench. The RTL was
   frozen at commit `c9cd747` for the first two passes. The top's RTL has
