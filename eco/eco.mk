@@ -57,6 +57,14 @@ endef
 # where the frozen top's bound of 60 ps buffered the eight partition clock
 # pins (61.1 to 61.9 ps).
 ECO_TOP_CLOCK_SLEW ?= 64
+# Two more steps of the finishing ECO are set for the kit update alone.
+# eco-top-11 passed sign-off but flat timing read setup -14.0 ps at the
+# clock gate enable behind u_part_6/bc_valid, where this session read
+# +36.0 ps (eco-sim-checks-3), and once that path was faster, -1.0 ps on the
+# fig_tvalid input, where sign-off read +8.3 ps (eco-top-12).
+ECO_TOP_PART_IN_SETUP ?= 60
+ECO_TOP_INPUT_SKEW ?= 20
+ECO_TOP_FIX_ARGS = FIX_PART_IN_SETUP_MARGIN=$(ECO_TOP_PART_IN_SETUP) FIX_INPUT_SKEW_MARGIN=$(ECO_TOP_INPUT_SKEW)
 define eco_level_vt
 mkdir -p $(2) $(6) $(subst /results/,/logs/,$(2)) $(subst /results/,/objects/,$(2)) $(subst /results/,/reports/,$(2)) && \
 $(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_macros.tcl RUN_LOG_NAME_STEM=6_0_eco_macros \
@@ -70,7 +78,7 @@ $(1) run RUN_SCRIPT=$(CURDIR)/flow/route/final_vt_swap.tcl RUN_LOG_NAME_STEM=6_0
 $(1) run RUN_SCRIPT=$(CURDIR)/flow/route/fix_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_fix \
   FIX_DB=$(abspath $(2))/6_1_fill_vt.odb FIX_DB_OUT=$(abspath $(2))/6_1_fill.odb \
   FIX_SPEF=$(abspath $(6))/frozen_eco_rc.spef FIX_MARKERS=$(abspath $(TOP_OBJECTS))/fix_drc.rpt \
-  FIX_WORK=$(abspath $(6)) FIX_CLOCK_SLEW=$(ECO_TOP_CLOCK_SLEW) SWB_PART_SDC=$(CURDIR)/$(5) && \
+  FIX_WORK=$(abspath $(6)) FIX_CLOCK_SLEW=$(ECO_TOP_CLOCK_SLEW) $(ECO_TOP_FIX_ARGS) SWB_PART_SDC=$(CURDIR)/$(5) && \
 cp $(4) $(2)/6_1_fill.sdc && cp $(4) $(2)/6_final.sdc && \
 $(1) do-6_report && $(1) do-gds && \
 for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def; do cp $(2)/$$file $(6)/$$file || exit 1; done
@@ -118,7 +126,7 @@ ECO_TOP_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(KIT_FIL
 
 eco-top: eco-part-abstract
 	@mkdir -p $(ECO_TOP_WORK)/orfs
-	$(call top_stage,$(ECO_WORK)/stamps/top,$(ECO_TOP_WORK)/6_final.odb $(ECO_TOP_WORK)/6_final.gds,$(ECO_TOP_INPUTS),$(ECO_DONT_USE) $(ECO_TOP_ROUTE_ITERATIONS) $(ECO_TOP_REPAIR) $(ECO_TOP_CLOCK_SLEW),\
+	$(call top_stage,$(ECO_WORK)/stamps/top,$(ECO_TOP_WORK)/6_final.odb $(ECO_TOP_WORK)/6_final.gds,$(ECO_TOP_INPUTS),$(ECO_DONT_USE) $(ECO_TOP_ROUTE_ITERATIONS) $(ECO_TOP_REPAIR) $(ECO_TOP_CLOCK_SLEW) $(ECO_TOP_FIX_ARGS),\
 	  $(call $(if $(filter place,$(ECO_TOP_REPAIR)),eco_level,eco_level_vt),$(ECO_TOP_ORFS),$(ECO_TOP_RESULTS),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.sdc,flow/sdc/swb_top.sdc,$(ECO_TOP_WORK)))
 
 # CHANGES AGAINST THE FROZEN DATABASES

@@ -9,8 +9,15 @@
 #   register (the partitions' latest lies TOP_PART_LATENCY ps behind their
 #   clock pins) by more than FIX_SKEW_TARGET ps at the slow corner get one
 #   delay buffer ahead of their leaf, up to three;
+# - input path skew (FIX_INPUT_SKEW_MARGIN, off unless set): one more skew
+#   buffer ahead of a top leaf whose registers end input paths under the
+#   margin, since flat timing counts the port budgets from a later mean
+#   clock arrival than the top does;
 # - slew and capacitance: repair_design inside FIX_SLEW_MARGIN percent;
-# - setup: sizing of the cells of each path under FIX_SETUP_MARGIN ps;
+# - setup: sizing of the cells of each path under FIX_SETUP_MARGIN ps, and
+#   (FIX_PART_IN_SETUP_MARGIN, off unless set) faster flavours, then other
+#   drives, on each path into a partition input under that margin, since a
+#   partition's timing view has no clock gating check;
 # - hold: repair_timing to FIX_HOLD_MARGIN ps, and FIX_SCAN_HOLD_MARGIN ps
 #   at the partitions' scan inputs, since hold inside a partition reads
 #   worse in flat timing than through its timing view. On top-final-12,
@@ -270,6 +277,9 @@ proc with_touch {insts script} {
   return $result
 }
 
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
 proc net_driver {db_net} {
   foreach iterm [$db_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -464,6 +474,117 @@ for {set round 1} {$round <= 3} {incr round} {
 utl::info FLW 974 "Added $skew_buffers skew buffers."
 state "After skew buffers"
 
+# INPUT PATH SKEW
+# The top's port budgets count from the registers' mean clock arrival, and
+# flat timing takes that mean over the partitions' registers too: on
+# eco-top-12 it read the fig_tvalid input's budget from 729.2 ps where
+# sign-off took 720.9 ps, and its paths, +8.3 ps in sign-off, missed by
+# 1.0 ps. With FIX_INPUT_SKEW_MARGIN set, the registers of a top leaf net
+# that end a setup path from an input port under that many ps here take their
+# clock through one more skew buffer, at their centre, if each keeps
+# FIX_INPUT_SKEW_FROM ps of setup slack on the paths that start at it and
+# FIX_INPUT_SKEW_HOLD ps of hold slack at its inputs, and the leaf's latency
+# lies FIX_INPUT_SKEW_ROOM ps under the latest register's. The leaf's other
+# registers keep their clock: on the leaves of eco-top-11's fig_tvalid
+# registers some had 12.4 ps of hold. A BUFx4f buffer for a few registers
+# added about 12 ps at the slow corner in a dry run of eco-top-11's start,
+# and the scan inputs of those registers read 14.0 to 18.5 ps of hold.
+set input_skew_margin [setting FIX_INPUT_SKEW_MARGIN 0]
+set input_skew_from [setting FIX_INPUT_SKEW_FROM 100]
+set input_skew_hold [setting FIX_INPUT_SKEW_HOLD 12]
+set input_skew_room [setting FIX_INPUT_SKEW_ROOM 30]
+set input_skew_buffers 0
+set input_groups [dict create]
+set input_ends {}
+if {$input_skew_margin > 0} {
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(core_clk|fab_clk)$}]
+  foreach path [find_timing_paths -path_delay max -from [get_ports $inputs] -group_path_count 400 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_property $path slack] >= $input_skew_margin} {
+      break
+    }
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port] || [string match u_part_* [get_full_name $end]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend input_ends [get_full_name $end]
+    set leaf [$clock_iterm getNet]
+    if {![dict exists $input_groups $leaf] || $clock_iterm ni [dict get $input_groups $leaf]} {
+      dict lappend input_groups $leaf $clock_iterm
+    }
+  }
+}
+set latest_register [expr {max($part_latest, $latest_top)}]
+set leaf_latency [top_leaves]
+set units [[$block getTech] getDbUnitsPerMicron]
+dict for {db_net clock_iterms} $input_groups {
+  set latency [expr {[dict exists $leaf_latency $db_net] ? [dict get $leaf_latency $db_net] : 1e9}]
+  set driver_inst [[net_driver $db_net] getInst]
+  if {$latency > $latest_register - $input_skew_room} {
+    utl::warn FLW 809 [format "Input skew: leaf %s at %.1f ps is within %.0f ps of the latest register." \
+      [$db_net getName] $latency $input_skew_room]
+    continue
+  }
+  set loads {}
+  set sx 0.0
+  set sy 0.0
+  foreach clock_iterm $clock_iterms {
+    set inst [$clock_iterm getInst]
+    set from_slack 1e9
+    set hold_slack 1e9
+    foreach other [$inst getITerms] {
+      if {$other eq $clock_iterm || [$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [sta_pin $other]
+      if {[$other isOutputSignal]} {
+        set from_slack [expr {min($from_slack, [get_property $pin slack_max])}]
+      } else {
+        set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
+      }
+    }
+    if {$from_slack < $input_skew_from || $hold_slack < $input_skew_hold} {
+      utl::warn FLW 814 [format "Input skew: %s keeps its clock: %.1f ps of setup from it, %.1f ps of hold." \
+        [$inst getName] $from_slack $hold_slack]
+      continue
+    }
+    lappend loads [sta_pin $clock_iterm]
+    set box [$inst getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set x [expr {$sx / [llength $loads] / $units}]
+  set y [expr {$sy / [llength $loads] / $units}]
+  set first_load [sta::sta_to_db_pin [lindex $loads 0]]
+  with_touch [list $driver_inst] {
+    insert_buffer -buffer_cell $skew_buffer -load_pins $loads -location [list $x $y] \
+      -buffer_name fix_input_skew_buffer_$input_skew_buffers -net_name fix_input_skew_net_$input_skew_buffers
+  }
+  set new_buffer [[net_driver [$first_load getNet]] getInst]
+  if {[[$new_buffer getMaster] getName] ne $skew_buffer} {
+    utl::error FLW 810 "Input skew buffer ahead of [$first_load getName] not found."
+  }
+  $new_buffer setDoNotTouch 1
+  incr input_skew_buffers
+  utl::info FLW 811 [format "Input skew: leaf %s at %.1f ps: %d registers take %s at (%.2f, %.2f)." \
+    [$db_net getName] $latency [llength $loads] $skew_buffer $x $y]
+}
+sta::worst_slack_cmd max
+foreach name $input_ends {
+  utl::info FLW 812 [format "Input skew: %s at %.1f ps of setup, %.1f ps of hold." $name \
+    [get_property [get_pins $name] slack_max] [get_property [get_pins $name] slack_min]]
+}
+utl::info FLW 813 "Added $input_skew_buffers input skew buffers."
+state "After input skew"
+
 # SLEW AND CAPACITANCE
 # From here on every net first gets the placement estimate and the routed
 # ones then their extracted wires again, so that the resizer estimates each
@@ -566,6 +687,117 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 }
 utl::info FLW 989 "Sized $sized cells for setup."
 state "After setup sizing"
+
+# SETUP INTO THE PARTITIONS
+# A partition's timing view has no clock gating check. bc_valid drives a
+# clock gate's enable inside the partition, and the view's setup value there
+# is that of its registers: on the kit update's ECO of top-final-14
+# (eco-top-11) this session read +36.0 ps at u_part_6/bc_valid and flat
+# timing -14.0 ps at the gate (eco-sim-checks-3). With
+# FIX_PART_IN_SETUP_MARGIN set, each cell of the worst path to each
+# partition data input under that many ps (scan, test and clock pins aside),
+# from the partition back, first takes a faster threshold flavour of the same
+# cell, which keeps its footprint, pins and wires; a path still short then
+# tries the other drives of its cells, while no pin of the nets that they
+# load rises over the slew that repair_design keeps (FIX_SLEW_MARGIN percent
+# under the limit) or its slew before. Each change must
+# raise the pin's slack, keep the worst setup slack and keep the worst hold
+# slack above its floor. The pins are named before the first edit, since an
+# edit leaves the path objects stale.
+set part_in_margin [setting FIX_PART_IN_SETUP_MARGIN 0]
+proc worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+proc worst_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+# Faster flavours of a cell, slowest first.
+proc faster_flavours {master} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $master -> stem flavour]} {
+    return {}
+  }
+  set names {}
+  foreach other [lrange {L R SL} [expr {[lsearch {L R SL} $flavour] + 1}] end] {
+    set name ${stem}_ASAP7_75t_$other
+    if {[[ord::get_db] findMaster $name] ne "NULL" && ![dont_use $name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+# The worst slew over the input pins of the nets that drive the cell.
+proc input_net_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal] && ![[$other getInst] isBlock]} {
+        set worst [expr {max($worst, [get_property [sta_pin $other] slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+set in_names {}
+if {$part_in_margin > 0} {
+  set in_pins {}
+  foreach pin [get_pins -of_objects [get_cells u_part_*] -filter "direction == input"] {
+    if {![regexp {/(scan_in|scan_en|test_mode|core_clk)} [get_full_name $pin]]} {
+      lappend in_pins $pin
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -to $in_pins -group_path_count 100 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_property $path slack] < $part_in_margin} {
+      lappend in_names [get_full_name [get_property $path endpoint]]
+    }
+  }
+}
+set in_swapped 0
+set in_sized 0
+foreach name $in_names {
+  set pin [get_pins $name]
+  set before [get_property $pin slack_max]
+  foreach kind {flavour drive} {
+    if {[get_property $pin slack_max] >= $part_in_margin} {
+      break
+    }
+    set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    foreach inst [lreverse [path_insts $path]] {
+      if {[get_property $pin slack_max] >= $part_in_margin} {
+        break
+      }
+      set inst_name [$inst getName]
+      set start [[$inst getMaster] getName]
+      set best $start
+      set best_slack [get_property $pin slack_max]
+      set setup_floor [expr {min([worst_setup], $setup_margin)}]
+      set slew_floor [expr {max([input_net_slew $inst], $slew_limit * (1 - $slew_margin / 100.0))}]
+      set candidates [expr {$kind eq "flavour" ? [faster_flavours $start] : [drives $start]}]
+      foreach candidate $candidates {
+        replace_cell $inst_name $candidate
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack + 0.05 && [worst_setup] >= $setup_floor && [worst_hold] >= $hold_floor
+            && ($kind eq "flavour" || [input_net_slew $inst] <= $slew_floor)} {
+          set best $candidate
+          set best_slack $slack
+        }
+      }
+      replace_cell $inst_name $best
+      if {$best ne $start} {
+        utl::info FLW 806 [format "Partition input setup: %s %s becomes %s, %.1f ps at %s." \
+          $inst_name $start $best $best_slack $name]
+        incr [expr {$kind eq "flavour" ? "in_swapped" : "in_sized"}]
+      }
+    }
+  }
+  utl::info FLW 807 [format "Partition input setup: %s from %.1f to %.1f ps." $name $before \
+    [get_property $pin slack_max]]
+}
+utl::info FLW 808 "Cells on paths into the partitions: $in_swapped take a faster flavour, $in_sized another drive."
+state "After setup into the partitions"
 report_checks -path_delay max -group_path_count 2 -fields {slew capacitance fanout}
 
 # HOLD
@@ -639,12 +871,19 @@ if {$dry} {
 # PLACEMENT
 # A resized cell must move if it grew, and the tree's buffers are FIXED, so a
 # resized FIXED cell is PLACED for the legalizer and FIXED again after it.
+# A cell that only took another threshold flavour keeps its footprint and
+# pins: it stays locked, and its nets keep their wires.
+proc same_footprint {a b} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $a {} a
+  regsub {_ASAP7_75t_(L|R|SL)$} $b {} b
+  return [expr {$a eq $b}]
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $place_before $name]} {
     continue
   }
-  set same [expr {[dict get $masters_before $name] eq [[$inst getMaster] getName]}]
+  set same [same_footprint [dict get $masters_before $name] [[$inst getMaster] getName]]
   if {$same && ![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
   } elseif {!$same && [$inst isFixed]} {
@@ -697,7 +936,7 @@ foreach net [$block getNets] {
     set inst_name [$inst getName]
     if {![dict exists $place_before $inst_name] ||
         [lrange [dict get $place_before $inst_name] 0 2] ne [list {*}[$inst getLocation] [$inst getOrient]] ||
-        [dict get $masters_before $inst_name] ne [[$inst getMaster] getName]} {
+        ![same_footprint [dict get $masters_before $inst_name] [[$inst getMaster] getName]]} {
       set changed 1
     }
   }
