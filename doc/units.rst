@@ -184,24 +184,24 @@ The record path by row, as a wrapper of named units and their root gates.
 Partitions 0 to 3 form the north row (row 0) and 4 to 7 the south row (row
 1). The flow fences each unit by its instance name.
 
-=====================  ==============  ===================================================
-Instances              Module          Contents
-=====================  ==============  ===================================================
-u_port_reg_0 to 3      swb_port_reg    request register, ready flag, outstanding count
-u_rec_data_0 to 7      swb_rec_data    six record places (data and empty), fill state,
-                                       record credit
-u_row_sel_0, 1         swb_row_sel     fill and port state of the row's four buffers, the
-                                       four port selects, the FIFO credit counters
-u_part_queue_R_Q       swb_xbar_part_queue  partitions within row R of port Q's requests
-u_row_result_R_Q       swb_row_result  row result register of port Q and row R
-u_port_out_0 to 3      swb_port_out    row FIFOs, row-order queue, merge, output register
-u_gate_R_col3          swb_root_gate   record data of the row's first two partitions
-u_gate_R_gap3          swb_root_gate   record data of the row's third partition, the
-                                       row's partition queues
-u_gate_R_col4          swb_root_gate   row select, record data of the row's fourth
-                                       partition
-u_gate_R_strip         swb_root_gate   row result registers
-=====================  ==============  ===================================================
+=====================  ====================  ===================================================
+Instances              Module                Contents
+=====================  ====================  ===================================================
+u_port_reg_0 to 3      swb_port_reg          request register, ready flag, outstanding count
+u_rec_data_0 to 7      swb_rec_data          six record places (data and empty), fill state,
+                                             record credit
+u_row_sel_0, 1         swb_row_sel           fill and port state of the row's four buffers, the
+                                             four port selects, the FIFO credit counters
+u_part_queue_R_Q       swb_xbar_part_queue   partitions within row R of port Q's requests
+u_row_result_R_Q       swb_row_result        row result register of port Q and row R
+u_port_out_0 to 3      swb_port_out          row FIFOs, row-order queue, merge, output register
+u_gate_R_col3          swb_root_gate         record data of the row's first two partitions
+u_gate_R_gap3          swb_root_gate         record data of the row's third partition, the
+                                             row's partition queues
+u_gate_R_col4          swb_root_gate         row select, record data of the row's fourth
+                                             partition
+u_gate_R_strip         swb_root_gate         row result registers
+=====================  ====================  ===================================================
 
 The wrapper forms ``requests_busy``, the OR of the four ports' busy flags.
 The gates of the outer segments take ``wake`` and the strip's gate takes

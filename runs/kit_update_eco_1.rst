@@ -72,23 +72,23 @@ step does not write. ``eco-part-2`` ran the stage again from the start, in
 the [frozen] table (ports, pins, pin order, outline, logic, clock tree)
 passing and every corner extracted with the updated rules.
 
-============================  ======================  ======================
+============================  =======================  ========================
 Figure                        frozen (part-signoff-3)  ECO (part-eco-signoff-1)
-============================  ======================  ======================
-Wire capacitance, SS          39.83 pF                43.83 pF
-Setup, func, SS               +64.7 ps                +50.4 ps
-Hold, func, FF                +5.0 ps                 +10.1 ps
-Hold, func, SS                +22.8 ps                +22.0 ps
-Setup, shift, SS              +3,798 ps               +3,784 ps
-Clock skew at flops           49.9 ps                 50.3 ps
-Port skew                     25.4 ps                 26.3 ps
-Clock slew, TT                35.8 ps                 36.0 ps
-Clock latency, SS             310.5 ps                317.2 ps
-Power (workload)              31.18 mW                31.26 mW
-Static IR drop                0.37%                   0.37%
-Router markers, DRC           0, 0                    0, 0
-Placed cells                  44,854                  44,918
-============================  ======================  ======================
+============================  =======================  ========================
+Wire capacitance, SS          39.83 pF                 43.83 pF
+Setup, func, SS               +64.7 ps                 +50.4 ps
+Hold, func, FF                +5.0 ps                  +10.1 ps
+Hold, func, SS                +22.8 ps                 +22.0 ps
+Setup, shift, SS              +3,798 ps                +3,784 ps
+Clock skew at flops           49.9 ps                  50.3 ps
+Port skew                     25.4 ps                  26.3 ps
+Clock slew, TT                35.8 ps                  36.0 ps
+Clock latency, SS             310.5 ps                 317.2 ps
+Power (workload)              31.18 mW                 31.26 mW
+Static IR drop                0.37%                    0.37%
+Router markers, DRC           0, 0                     0, 0
+Placed cells                  44,854                   44,918
+============================  =======================  ========================
 
 ``eco-changes-1`` on the partition: 0 banned instances, 65 of 44,854
 standard cells changed (0.145%: 64 added, 1 resized), macros, die, core and

@@ -71,23 +71,23 @@ Sign-off of ``signoff/swb_top_eco.toml`` (eco-top-signoff-2, the same
 checks as eco-top-signoff-1, 20 minutes at 6 cores), against top-final-7's
 own sign-off (top-signoff-8):
 
-===============================  ====================  ====================
-Figure                           top-signoff-8         eco-top-signoff-2
+===============================  =================================  =======================
+Figure                           top-signoff-8                      eco-top-signoff-2
                                  (frozen, top-final-7) (eco-top-5)
-===============================  ====================  ====================
-Setup, SS                        -8.8 ps (1)           -6.4 ps (7; the
-                                                       ``fig_tvalid`` input)
-Hold, FF                         +6.8 ps               +5.3 ps
-Clock slew, TT                   62.2 ps               67.8 ps
-Port skew                        40.0 ps               39.0 ps
-Slew over the limit, SS          16 (0.393 ns)         79 (0.428 ns)
-Router violations, LVS shorts    73, 2                 73, 2 (unchanged wires)
-IR drop                          1.87%                 1.90%
-Frozen check                     --                    pass (ports, pins, pin
-                                                       order, outline, logic,
-                                                       clock tree)
-Banned instances, cells changed  --                    0, 0.836%
-===============================  ====================  ====================
+===============================  =================================  =======================
+Setup, SS                        -8.8 ps (1)                        -6.4 ps (7; the
+                                                                    ``fig_tvalid`` input)
+Hold, FF                         +6.8 ps                            +5.3 ps
+Clock slew, TT                   62.2 ps                            67.8 ps
+Port skew                        40.0 ps                            39.0 ps
+Slew over the limit, SS          16 (0.393 ns)                      79 (0.428 ns)
+Router violations, LVS shorts    73, 2                              73, 2 (unchanged wires)
+IR drop                          1.87%                              1.90%
+Frozen check                     --                                 pass (ports, pins, pin
+                                                                    order, outline, logic,
+                                                                    clock tree)
+Banned instances, cells changed  --                                 0, 0.836%
+===============================  =================================  =======================
 
 Verdict ``SIGNOFF FAIL``: macros failed on the partition's LEF (the top's
 database keeps the frozen partition's abstract, and the ECO partition's LEF

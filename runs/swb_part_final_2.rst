@@ -153,16 +153,16 @@ leaves +64.7 ps of the port's 0.611 ns budget.
 Time and memory
 ---------------
 
-=====================  ======================  ======================
-Step                   Before                  This run
-=====================  ======================  ======================
+=====================  ================================  ======================
+Step                   Before                            This run
+=====================  ================================  ======================
 Floorplan, placement   15.4 min (part-route-3) 10.6 min
-Tree                   4.4 min                 3.2 min
-Global route           9.6 min                 8.3 min
-Detailed route         124.5 min               98.8 min
+Tree                   4.4 min                           3.2 min
+Global route           9.6 min                           8.3 min
+Detailed route         124.5 min                         98.8 min
 Finishing stage        74.6 min (part-final-4) 27.3 min
-Peak memory            17.6 GB                 17.8 GB
-=====================  ======================  ======================
+Peak memory            17.6 GB                           17.8 GB
+=====================  ================================  ======================
 
 Times are the stage logs' own, or ``/usr/bin/time -v`` on each make. The
 machine also ran a top-level job at the same time.

@@ -51,17 +51,17 @@ spine from the west strip to the gap instead. The overflow moved there
 The congestion reports list at most 20,000 gcells, so the sums below are
 lower bounds. Each run was stopped once its trend was clear.
 
-==============  ========  ==========  ========  =========  =================  ===================
-Run             Setup at  Top cells   Tree      Hold       Report, extra      Overflow (H / V),
-                placement             latency   buffers    iterations         lower bound
-==============  ========  ==========  ========  =========  =================  ===================
-top-grt-3       -162.3    55,801      1,089     8,779      15 of 30           16,222 / 20,321
+==============  =========  ==========  ========  =========  =================  ===================
+Run             Setup at   Top cells   Tree      Hold       Report, extra      Overflow (H / V),
+                placement              latency   buffers    iterations         lower bound
+==============  =========  ==========  ========  =========  =================  ===================
+top-grt-3       -162.3     55,801      1,089     8,779      15 of 30           16,222 / 20,321
 (top-place-12)
-top-grt-4       -121.0    55,378      850       1,989      25 of 30           89,824 / 44,383
+top-grt-4       -121.0     55,378      850       1,989      25 of 30           89,824 / 44,383
 (top-place-13)
-top-grt-5       -482.6    56,267      918       9,493      25 of 30           45,998 / 23,342
+top-grt-5       -482.6     56,267      918       9,493      25 of 30           45,998 / 23,342
 (top-place-14)
-==============  ========  ==========  ========  =========  =================  ===================
+==============  =========  ==========  ========  =========  =================  ===================
 
 Setup is the worst slack at placement in ps (slow corner, estimated
 parasitics, ideal clocks). Latency is the latest top register after the trim

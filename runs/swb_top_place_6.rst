@@ -86,16 +86,16 @@ the thread count is fixed::
 
 The 19 failing endpoints:
 
-=============================================  =========  ============================
-Endpoints                                      Worst (ps)  Path
-=============================================  =========  ============================
-``u_xbar.g_part[7].entry[1][9]``, ``[18]``     -80.7      partition 7's ``rec_valid``
-                                                          to the buffer's write enables
-``u_req_route.g_port[3].tile``, ``body_write``  -51.9      port 3's dispatch loop
-``_65878_/ENA`` (register clock gate)          -38.0
-``u_clk_ctrl.part_enable[3]``                  -16.4
-``u_xbar.g_port[1].body_read[3]``              -4.1
-=============================================  =========  ============================
+==============================================  ==========  =============================
+Endpoints                                       Worst (ps)  Path
+==============================================  ==========  =============================
+``u_xbar.g_part[7].entry[1][9]``, ``[18]``      -80.7       partition 7's ``rec_valid``
+                                                            to the buffer's write enables
+``u_req_route.g_port[3].tile``, ``body_write``  -51.9       port 3's dispatch loop
+``_65878_/ENA`` (register clock gate)           -38.0
+``u_clk_ctrl.part_enable[3]``                   -16.4
+``u_xbar.g_port[1].body_read[3]``               -4.1
+==============================================  ==========  =============================
 
 The worst path starts at partition 7's record pin on its outer (south) edge,
 at y = 11.9 um. Its first repair buffer stands in the east strip at

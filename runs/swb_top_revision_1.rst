@@ -160,17 +160,17 @@ delays were written: the partition queues fenced in gap 3 from the channel down 
 100.44 um from the die edge, no longer in the channel's rows) tested whether
 clearing the channel at gap 3 does.
 
-=================================  ============  ============  ============
-Figure                             top-grt-28    top-grt-29    top-grt-30
-=================================  ============  ============  ============
-Setup at placement (flow, SS)      -402.0 ps     -442.3 ps     -356.4 ps
-Setup after the tree (flow)        -24.2 ps      -0.9 ps       -12.0 ps
-Hold after the tree (flow, FF)     -44.1 ps      -53.9 ps      -39.4 ps
-Delay cells from the tree's repair 1,522         1,521         1,535
-Global route overflow (tracks)     1,749         1,869         1,692
-Of it on M7                        913           933           891
-Top registers (SS, placement RC)   573.0-714.7   573.9-715.8   572.7-718.8
-=================================  ============  ============  ============
+========================================  ============  ============  ============
+Figure                                    top-grt-28    top-grt-29    top-grt-30
+========================================  ============  ============  ============
+Setup at placement (flow, SS)             -402.0 ps     -442.3 ps     -356.4 ps
+Setup after the tree (flow)               -24.2 ps      -0.9 ps       -12.0 ps
+Hold after the tree (flow, FF)            -44.1 ps      -53.9 ps      -39.4 ps
+Delay cells from the tree's repair        1,522         1,521         1,535
+Global route overflow (tracks)            1,749         1,869         1,692
+Of it on M7                               913           933           891
+Top registers (SS, placement RC)          573.0-714.7   573.9-715.8   572.7-718.8
+========================================  ============  ============  ============
 
 The delay cells are counted in the databases: the stage's own ``RSZ-0032``
 line (2 and 7 hold buffers) counts only the last pass of the repair. Of the
@@ -227,15 +227,15 @@ its tree stage. ``top-grt-32`` (commit ``435e01e``, stage ``top-cts-22``)
 moves the early registers that a clock net drives directly behind a delay
 chain of their own: 23 delay buffers in one round.
 
-=================================  ==============
-Figure                             top-grt-32
-=================================  ==============
-Top registers (SS, placement RC)   614.1-718.8 ps
-Setup after the tree (flow)        -12.6 ps
-Hold after the tree (flow, FF)     -39.4 ps
-Delay cells from the tree's repair 1,497
-Global route overflow (tracks)     1,730 (M7 895)
-=================================  ==============
+========================================  ==============
+Figure                                    top-grt-32
+========================================  ==============
+Top registers (SS, placement RC)          614.1-718.8 ps
+Setup after the tree (flow)               -12.6 ps
+Hold after the tree (flow, FF)            -39.4 ps
+Delay cells from the tree's repair        1,497
+Global route overflow (tracks)            1,730 (M7 895)
+========================================  ==============
 
 The top's earliest register now lies at the partitions' earliest, so the
 spread across both levels is set by the top's latest: the record data

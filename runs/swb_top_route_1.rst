@@ -25,12 +25,12 @@ same placement (``top-place-22``'s flow, the new view) was probed as before,
 by a global route of the placed database alone with the flow's layer settings
 and 10 extra iterations:
 
-==========  ====================  ==========  ==========  =====================
-Probe       View                  M6 capacity  Overflow   Spine M2 / M4 / M6
-==========  ====================  ==========  ==========  =====================
-top-grt-13  M1 to M6 obstructed   640,037     43,404      94.3 / 91.4 / 85.6%
-top-grt-17  M6 as routed          1,419,380   6,179       90.9 / 87.3 / 79.5%
-==========  ====================  ==========  ==========  =====================
+==========  ====================  ===========  ==========  =====================
+Probe       View                  M6 capacity  Overflow    Spine M2 / M4 / M6
+==========  ====================  ===========  ==========  =====================
+top-grt-13  M1 to M6 obstructed   640,037      43,404      94.3 / 91.4 / 85.6%
+top-grt-17  M6 as routed          1,419,380    6,179       90.9 / 87.3 / 79.5%
+==========  ====================  ===========  ==========  =====================
 
 The probe's final report::
 
