@@ -57,14 +57,19 @@ endef
 # where the frozen top's bound of 60 ps buffered the eight partition clock
 # pins (61.1 to 61.9 ps).
 ECO_TOP_CLOCK_SLEW ?= 64
-# Two more steps of the finishing ECO are set for the kit update alone.
+# Three more steps of the finishing ECO are set for the kit update alone.
 # eco-top-11 passed sign-off but flat timing read setup -14.0 ps at the
 # clock gate enable behind u_part_6/bc_valid, where this session read
 # +36.0 ps (eco-sim-checks-3), and once that path was faster, -1.0 ps on the
-# fig_tvalid input, where sign-off read +8.3 ps (eco-top-12).
+# fig_tvalid input, where sign-off read +8.3 ps (eco-top-12). The loads of
+# one net, clone26802/A the worst, stood at 0.3183 ns of slew at FF
+# (eco-top-signoff-5) and went over 0.32 ns after routes that differed
+# elsewhere (eco-top-signoff-6 and -7).
 ECO_TOP_PART_IN_SETUP ?= 60
 ECO_TOP_INPUT_SKEW ?= 20
-ECO_TOP_FIX_ARGS = FIX_PART_IN_SETUP_MARGIN=$(ECO_TOP_PART_IN_SETUP) FIX_INPUT_SKEW_MARGIN=$(ECO_TOP_INPUT_SKEW)
+ECO_TOP_DATA_SLEW ?= 300
+ECO_TOP_FIX_ARGS = FIX_PART_IN_SETUP_MARGIN=$(ECO_TOP_PART_IN_SETUP) FIX_INPUT_SKEW_MARGIN=$(ECO_TOP_INPUT_SKEW) \
+  FIX_DATA_SLEW=$(ECO_TOP_DATA_SLEW)
 define eco_level_vt
 mkdir -p $(2) $(6) $(subst /results/,/logs/,$(2)) $(subst /results/,/objects/,$(2)) $(subst /results/,/reports/,$(2)) && \
 $(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_macros.tcl RUN_LOG_NAME_STEM=6_0_eco_macros \

@@ -13,7 +13,9 @@
 #   buffer ahead of a top leaf whose registers end input paths under the
 #   margin, since flat timing counts the port budgets from a later mean
 #   clock arrival than the top does;
-# - slew and capacitance: repair_design inside FIX_SLEW_MARGIN percent;
+# - slew and capacitance: (FIX_DATA_SLEW, off unless set) a buffer for the
+#   far loads of each net that the extraction reads over that slew, and then
+#   repair_design inside FIX_SLEW_MARGIN percent;
 # - setup: sizing of the cells of each path under FIX_SETUP_MARGIN ps, and
 #   (FIX_PART_IN_SETUP_MARGIN, off unless set) faster flavours, then other
 #   drives, on each path into a partition input under that margin, since a
@@ -600,7 +602,130 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 state "Placement estimates under the extraction"
+
+# DATA SLEW
+# repair_design judges a net by its own placement estimate. On the kit
+# update's ECO of top-final-14 the extraction read 318.1 ps at the fast
+# corner on clone26802/A, a load of a net with 32 loads over 92 um whose
+# slew is mostly its wire's; repair_design put a buffer beside the net's
+# driver, its estimate then read 199.2 ps, and sign-off read 0.3183 ns
+# (eco-top-signoff-5), 0.3212 ns (eco-top-signoff-6) and 0.3328 ns with
+# five more loads of the net over 0.32 ns (eco-top-signoff-7) after routes
+# that differed elsewhere. With FIX_DATA_SLEW set, each net that the
+# extraction reads over that many ps at a standard cell load, at either
+# corner, first gets a buffer at the centre of its loads within
+# FIX_DATA_SLEW_SPAN ps of the worst that have FIX_DATA_SLEW_SETUP ps of
+# setup slack, if other loads stay behind on the net: where every load
+# qualifies, the slew is that of the wire from the driver to all of them,
+# which a buffer at the loads does not shorten, and the net is left to
+# repair_design (24 of the 25 nets over 300 ps in a dry run of eco-top-13's
+# start, each with 2 to 6 loads). Loads of a partition and clock nets are
+# left alone. The nets and cells of each such repair are dont_touch for
+# repair_design.
+set data_slew [setting FIX_DATA_SLEW 0]
+set data_slew_span [setting FIX_DATA_SLEW_SPAN 50]
+set data_slew_setup [setting FIX_DATA_SLEW_SETUP 30]
+set data_slew_buffer [setting FIX_DATA_SLEW_BUFFER BUFx12f_ASAP7_75t_SL]
+set data_buffers 0
+set data_held {}
+proc data_slew_over {bound} {
+  set over [dict create]
+  sta::worst_slack_cmd max
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $bound} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [[$db_pin getInst] isBlock]} {
+      continue
+    }
+    set db_net [$db_pin getNet]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [get_property $pin is_clock]} {
+      continue
+    }
+    dict lappend over $db_net [list $pin $slew]
+  }
+  return $over
+}
+proc net_worst_slew {db_net} {
+  set worst 0.0
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+if {$data_slew > 0} {
+  set over [data_slew_over $data_slew]
+  utl::info FLW 801 "Data slew: [dict size $over] nets over $data_slew ps in the extraction."
+  dict for {db_net items} $over {
+    set worst [tcl::mathfunc::max {*}[lmap item $items {lindex $item 1}]]
+    set driver [net_driver $db_net]
+    if {$driver eq "" || [[$driver getInst] isDoNotTouch]} {
+      utl::warn FLW 802 [format "Data slew: net %s at %.1f ps has no driver that may change." [$db_net getName] $worst]
+      continue
+    }
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      if {[get_property $pin slew_max] < $worst - $data_slew_span ||
+          [get_property $pin slack_max] < $data_slew_setup} {
+        continue
+      }
+      lappend pins $pin
+      set box [[$iterm getInst] getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set loads_before [llength [$db_net getITerms]]
+    if {[llength $pins] == 0 || [llength $pins] >= $loads_before - 1} {
+      utl::info FLW 803 [format "Data slew: net %s at %.1f ps left to repair_design: %d of %d loads qualify." \
+        [$db_net getName] $worst [llength $pins] [expr {$loads_before - 1}]]
+      continue
+    }
+    set units [[$block getTech] getDbUnitsPerMicron]
+    set x [expr {$sx / [llength $pins] / $units}]
+    set y [expr {$sy / [llength $pins] / $units}]
+    set first_load [sta::sta_to_db_pin [lindex $pins 0]]
+    insert_buffer -buffer_cell $data_slew_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name fix_slew_buffer_$data_buffers -net_name fix_slew_net_$data_buffers
+    set new_net [$first_load getNet]
+    set new_buffer [[net_driver $new_net] getInst]
+    if {[[$new_buffer getMaster] getName] ne $data_slew_buffer} {
+      utl::error FLW 804 "Data slew buffer ahead of [$first_load getName] not found."
+    }
+    incr data_buffers
+    lappend data_held [list $db_net $new_net [$driver getInst] $new_buffer]
+    utl::info FLW 805 [format "Data slew: net %s at %.1f ps, %d of %d loads take %s at (%.2f, %.2f); estimate %.1f ps before it, %.1f ps behind it." \
+      [$db_net getName] $worst [llength $pins] [expr {$loads_before - 1}] $data_slew_buffer $x $y \
+      [net_worst_slew $db_net] [net_worst_slew $new_net]]
+  }
+}
+utl::info FLW 806 "Added $data_buffers data slew buffers."
+foreach item $data_held {
+  lassign $item net new_net driver_inst new_buffer
+  foreach object [list $net $new_net $driver_inst $new_buffer] {
+    $object setDoNotTouch 1
+  }
+}
+state "After data slew"
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+foreach item $data_held {
+  lassign $item net new_net driver_inst new_buffer
+  foreach object [list $net $new_net $driver_inst $new_buffer] {
+    $object setDoNotTouch 0
+  }
+}
 state "After repair_design"
 
 # SETUP
@@ -787,16 +912,16 @@ foreach name $in_names {
       }
       replace_cell $inst_name $best
       if {$best ne $start} {
-        utl::info FLW 806 [format "Partition input setup: %s %s becomes %s, %.1f ps at %s." \
+        utl::info FLW 815 [format "Partition input setup: %s %s becomes %s, %.1f ps at %s." \
           $inst_name $start $best $best_slack $name]
         incr [expr {$kind eq "flavour" ? "in_swapped" : "in_sized"}]
       }
     }
   }
-  utl::info FLW 807 [format "Partition input setup: %s from %.1f to %.1f ps." $name $before \
+  utl::info FLW 816 [format "Partition input setup: %s from %.1f to %.1f ps." $name $before \
     [get_property $pin slack_max]]
 }
-utl::info FLW 808 "Cells on paths into the partitions: $in_swapped take a faster flavour, $in_sized another drive."
+utl::info FLW 817 "Cells on paths into the partitions: $in_swapped take a faster flavour, $in_sized another drive."
 state "After setup into the partitions"
 report_checks -path_delay max -group_path_count 2 -fields {slew capacitance fanout}
 
