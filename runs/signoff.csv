@@ -160,16 +160,16 @@ swb_top_eco,bench_wake_first_record_cycles_part4,11
 swb_top_eco,bench_wake_first_record_cycles_part5,11
 swb_top_eco,bench_wake_first_record_cycles_part6,11
 swb_top_eco,bench_wake_first_record_cycles_part7,11
-swb_top_eco,cell_area_um2,9706.75
+swb_top_eco,cell_area_um2,9706.46
 swb_top_eco,core_area_um2,161453
 swb_top_eco,die_area_um2,163208
 swb_top_eco,excepted_endpoints,35458
 swb_top_eco,exceptions,10
-swb_top_eco,hold_slack_ns,0.001601
+swb_top_eco,hold_slack_ns,0.001612
 swb_top_eco,max_delays_ns,11.111
 swb_top_eco,period_ns,1.111
-swb_top_eco,power_mw,275.29
-swb_top_eco,setup_slack_ns,0.007326
+swb_top_eco,power_mw,275.297
+swb_top_eco,setup_slack_ns,0.0094
 swb_top_eco,synth_cells,50178
 swb_top_eco,timed_endpoints,60870
-swb_top_eco,wire_length_um,712982
+swb_top_eco,wire_length_um,713040

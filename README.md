@@ -12,7 +12,7 @@ around a top spine.
 
 ![Routed and finished top, M6 and M7, run top-final-14](runs/swb_top_final_14.png)
 
-The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, laid out a fifth time on the same RTL and partition (top-final-14), is signed off: `SIGNOFF PASS swb_top` (top-signoff-19), and flat timing across the hierarchy passes (flat-13). The kit update's ECO of both levels ran on this build: the partition's ECO is signed off (`SIGNOFF PASS swb_part_eco`, part-eco-signoff-5); the top's passes the sign-off command (`SIGNOFF PASS swb_top_eco`, eco-top-signoff-5), but flat timing misses setup by 14.0 ps at SS (eco-sim-checks-3), so the top's ECO is not signed off. This is not a release: the release run has not run. What stands:
+The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, laid out a fifth time on the same RTL and partition (top-final-14), is signed off: `SIGNOFF PASS swb_top` (top-signoff-19), and flat timing across the hierarchy passes (flat-13). The kit update's ECO of both levels ran on this build and is signed off: the partition's (`SIGNOFF PASS swb_part_eco`, part-eco-signoff-5) and the top's (`SIGNOFF PASS swb_top_eco`, eco-top-signoff-8, on eco-top-14), with flat timing across the hierarchy passing on the ECO databases (eco-sim-checks-6). This is not a release: the release run has not run. What stands:
 
 - The specification, the protocol models and the testbench. The RTL was
   frozen at commit `c9cd747` for the first two passes. The top's RTL has
@@ -66,16 +66,26 @@ The partition is signed off (`SIGNOFF PASS swb_part`, part-signoff-7). The top, 
   ran on both levels of this build (runs/kit_update_eco_4.rst). The
   partition's ECO (eco-part-10 from part-final-8) added 148 cells (0.376%)
   and signs off: `SIGNOFF PASS swb_part_eco` (part-eco-signoff-5; setup
-  +46.5 ps, hold +8.8 ps). The top's ECO (eco-top-11 from top-final-14)
-  gives the eight partitions the ECO partition's abstract, swaps 322
-  cells' threshold flavours and adds 60 cells (0.650%, 0 banned), and
-  routes the nets whose M6 wires lie on the ECO partition's new M6
-  obstructions again (one net). Sign-off (eco-top-signoff-5): `SIGNOFF PASS swb_top_eco`, setup
-  +8.3 ps at SS, hold +1.6 ps at FF and +25.5 ps at SS, worst slew
-  0.3183 ns, clock slew 59.704 ps at TT, IR drop 1.98%. Flat timing
-  (eco-sim-checks-3): hold +1.6 ps at FF, skew 94.6 ps at SS and 84.9 ps at FF, shift mode passes, but setup **-14.0 ps** at SS on the clock gate enable behind `u_part_6/bc_valid` (open, below). Checks (eco-checks-2): every check passes; SLVT 6.03% of the top's logic cells, 4.94% over the whole design; idle power 6.45% of full load.
+  +46.5 ps, hold +8.8 ps). The top's ECO (eco-top-14 from top-final-14,
+  runs/kit_update_eco_5.rst) gives the eight partitions the ECO
+  partition's abstract, swaps 322 cells' threshold flavours, and routes
+  the nets whose M6 wires lie on the ECO partition's new M6 obstructions
+  again (one net). Its finishing ECO also gives two cells on the path into
+  `u_part_6/bc_valid` a faster threshold flavour (a partition's timing
+  view has no clock gating check, and flat timing read that path 50 ps
+  worse than the view), clocks the 11 registers at the end of the
+  `fig_tvalid` paths about 12 ps later through three skew buffers (flat timing
+  counts the input budget from a mean clock arrival 8.3 ps later than
+  sign-off), and splits off the far loads of the one net that the
+  extraction read over 300 ps of slew with loads nearer its driver: 63
+  cells added and 324 resized (0.658%, 0 banned; eco-changes-10).
+  Sign-off (eco-top-signoff-8): `SIGNOFF PASS swb_top_eco`, setup
+  +9.4 ps at SS, hold +1.6 ps at FF and +13.0 ps at SS, worst slew
+  0.2935 ns, clock slew 59.659 ps at TT, IR drop 1.98%. Flat timing (eco-sim-checks-6):
+  setup +9.4 ps at SS, hold +1.6 ps at FF, skew 94.5 ps at SS and 84.9 ps
+  at FF, shift mode passes. Checks (eco-checks-5): every check passes; SLVT 6.03% of the top's logic cells, 4.94% over the whole design; idle power 6.46% of full load.
 - `make views-frozen` wrote the hand-off views of the current build
-  (views-5); the ECO's views (`make views-eco`) were written from the ECO databases of eco-part-10 and eco-top-11 (views-6), and again from eco-top-12 (views-7). The release run (`make signoff` from a clean
+  (views-5); the ECO's views (`make views-eco`) were written from the ECO databases of eco-part-10 and eco-top-14 (views-9). The release run (`make signoff` from a clean
   checkout) has not run: its stages add up to about nine hours in series,
   more than one session.
 
@@ -85,9 +95,9 @@ by stage: top-grt-36 at `cc68ed2`, top-route-9 at `8759cf1`, top-final-13
 at `116e036` and top-final-14 at `49a9df0`, which differs from top-final-13
 only in the finishing ECO's step behind the partitions' outputs. Its sign-off (top-signoff-19), flat timing (flat-13), scan (scan-top-11) and checks (checks-13) ran on top-final-14 with part-final-8; top-final-13's (top-signoff-18, flat-12, checks-12) are in the same record.
 The bench figures are those of bench-rev-3 (`6f0433b`) and of the sign-off
-runs; the clean-clone CI rehearsals ci-18 on `64703b9` and ci-19 on
-`2c402b5` passed 8 of 8 in about 26 and 22 minutes beside other runs (later
-commits change the ECO's finishing script, which CI does not run, and the
+runs; the clean-clone CI rehearsal ci-20 on `fda8fe6` passed 8 of 8 in about
+20 minutes beside the top's ECO (later commits change the ECO's finishing
+script and sign-off configuration, which CI does not run, and the
 records). Earlier tops (top-final-11 and -12) and their ECO runs are
 described in runs/swb_top_revision_5.rst and runs/swb_top_revision_6.rst;
 their databases are not in this build folder. The placing repair ECO of the
@@ -99,11 +109,12 @@ come from the partition RTL of commit `872431e` and the flow of commit
 `55b7e62` (part-final-8, part-signoff-7), the partition's ECO from commit
 `24cfdc3` (part-eco-signoff-3) and from the ECO stage of `5c23e38`
 (part-eco-signoff-4), and older figures from the commits their records
-name. The kit update's ECO ran on part-final-8 (eco-part-10 at `64703b9`)
-and top-final-14 (eco-top-11 at `67c0a8d`); its sign-off runs
-(part-eco-signoff-5, eco-top-signoff-5), checks (eco-checks-2), change
-counts (eco-changes-7), scan and flat timing (eco-sim-checks-3) and views
-(views-6) ran on those databases (runs/kit_update_eco_4.rst).
+name. The kit update's ECO ran on part-final-8 (eco-part-10 at `64703b9`,
+runs/kit_update_eco_4.rst) and top-final-14 (eco-top-14 at `f34b586`);
+its sign-off runs (part-eco-signoff-5, eco-top-signoff-8), checks
+(eco-checks-5), change counts (eco-changes-10), scan and flat timing
+(eco-sim-checks-6) and views (views-9) ran on those databases
+(runs/kit_update_eco_5.rst).
 
 ## Targets
 
@@ -113,25 +124,25 @@ the revision, whose sign-off no longer describes the current top.
 
 | Target | Required | Design | After the kit update ECO | Run |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (part-signoff-5 to -7). Top (top-final-14): **+23.7 ps** in sign-off (top-signoff-19, the `fig_tvalid` input); flat timing +1.7 ps (flat-13). Earlier tops +3.4 ps (top-final-12), +7.9 ps (top-final-11); second pass -264.2 ps | partition **+46.5 ps** (part-eco-signoff-5 on part-final-8). Top (eco-top-11): **+8.3 ps** in sign-off (eco-top-signoff-5, the `fig_tvalid` input); flat timing **-14.0 ps** (eco-sim-checks-3: the clock gate enable behind `u_part_6/bc_valid`, which the partition's view does not time; open) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-5, eco-top-signoff-5, eco-sim-checks-3 |
-| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5 to -7); top-final-14 **+2.0 ps** at FF and +20.3 ps at SS in sign-off (top-signoff-19); flat timing **+2.1 ps** at FF (flat-13) | partition +8.8 ps at FF (part-eco-signoff-5); top **+1.6 ps** at FF and +25.5 ps at SS (eco-top-signoff-5); flat timing +1.6 ps at FF (eco-sim-checks-3) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-5, eco-top-signoff-5, eco-sim-checks-3 |
+| Core clock at SS, 5% OCV | 1.111 ns, slack >= 0 | partition +55.2 ps routed and extracted (part-signoff-5 to -7). Top (top-final-14): **+23.7 ps** in sign-off (top-signoff-19, the `fig_tvalid` input); flat timing +1.7 ps (flat-13). Earlier tops +3.4 ps (top-final-12), +7.9 ps (top-final-11); second pass -264.2 ps | partition **+46.5 ps** (part-eco-signoff-5 on part-final-8). Top (eco-top-14): **+9.4 ps** in sign-off (eco-top-signoff-8); flat timing **+9.4 ps** (eco-sim-checks-6, `u_fig_in.accepted` to `u_bcast.credit_ok`) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-5, eco-top-signoff-8, eco-sim-checks-6 |
+| Hold at FF and SS | slack >= 0 | partition +5.7 ps at FF, +23.8 ps at SS (part-signoff-5 to -7); top-final-14 **+2.0 ps** at FF and +20.3 ps at SS in sign-off (top-signoff-19); flat timing **+2.1 ps** at FF (flat-13) | partition +8.8 ps at FF (part-eco-signoff-5); top **+1.6 ps** at FF and +13.0 ps at SS (eco-top-signoff-8); flat timing +1.6 ps at FF (eco-sim-checks-6) | top-signoff-19, flat-13, part-signoff-7, part-eco-signoff-5, eco-top-signoff-8, eco-sim-checks-6 |
 | Fabric clock | 2.5 ns, asynchronous | constrained; no fabric path failing at placement | same SDC | top-place-3 |
-| Scan shift | 10 ns, chains <= 500 flops | partition: 24 chains, longest 403 flops, every chain shifts in simulation (`make scan-part`); shift mode passes sign-off with `scan_en` free, its paths +4.63 ns of setup at SS and +48.7 ps of hold at FF (part-signoff-7). Top-final-14: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops; every chain of the routed netlists shifts (218 chains, 88,673 flops, 34,715 bits over 565 edges; scan-top-11); shift mode passes sign-off with `scan_en` free (+378.5 ps at SS, top-signoff-19); in flat timing the `scan_en` tree leaves +370.4 ps of setup at SS (latest arrival 9.86 ns) and +46.5 ps of hold at FF (flat-13); the 4 reset synchronizer flops stay off the chains behind the `test_mode` reset bypass | both ECO netlists shift (eco-sim-checks-3: 218 chains, 88,673 flops, longest 465); shift mode passes sign-off at both levels (+322.7 ps at SS at the top, eco-top-signoff-5); flat `scan_en` +313.4 ps of setup at SS, +44.1 ps of hold at FF (eco-sim-checks-3) | scan-top-11, flat-13, top-signoff-19, part-signoff-7, eco-sim-checks-3 |
+| Scan shift | 10 ns, chains <= 500 flops | partition: 24 chains, longest 403 flops, every chain shifts in simulation (`make scan-part`); shift mode passes sign-off with `scan_en` free, its paths +4.63 ns of setup at SS and +48.7 ps of hold at FF (part-signoff-7). Top-final-14: 218 chains, 11,377 top scan flops all on a chain, longest 465 flops; every chain of the routed netlists shifts (218 chains, 88,673 flops, 34,715 bits over 565 edges; scan-top-11); shift mode passes sign-off with `scan_en` free (+378.5 ps at SS, top-signoff-19); in flat timing the `scan_en` tree leaves +370.4 ps of setup at SS (latest arrival 9.86 ns) and +46.5 ps of hold at FF (flat-13); the 4 reset synchronizer flops stay off the chains behind the `test_mode` reset bypass | both ECO netlists shift (eco-sim-checks-6: 218 chains, 88,673 flops, longest 465); shift mode passes sign-off at both levels (+321.9 ps at SS at the top, eco-top-signoff-8); flat `scan_en` +313.6 ps of setup at SS, +44.1 ps of hold at FF (eco-sim-checks-6) | scan-top-11, flat-13, top-signoff-19, part-signoff-7, eco-sim-checks-6 |
 | Setup / hold uncertainty | 3% / 8 ps | in both SDCs; the partition's sdc check passes | same SDCs; the ECO sdc check passes (part-eco-signoff-1) | part-signoff-3 |
 | Port budgets | fig 500 ps, rd 560/450 ps, ahb 1.25 ns | in the top SDC; early sign-off sdc and constrained checks pass | same SDCs | CI run of 81f7668 |
-| Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 54.2%, die 1.586 (eco-checks-2 on the partition's ECO) | part-final-6, part-final-5, checks-5, checks-2, eco-checks-2 |
-| Top channels | <= 12 um | 11.664 to 11.900 um, the top's rows on the M6 tracks (checks-13 on top-final-14, as checks-10 to -12) | 11.664 to 11.900 um (eco-checks-2 on eco-top-11) | checks-13, eco-checks-2 |
-| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-13 on top-final-14 and part-final-8): top 5.68% of logic cells, partition 4.76%, whole design 4.90% | top 6.03%, partition 4.74%, whole design 4.94% (eco-checks-2) | checks-13, eco-checks-2 |
-| Core skew across the hierarchy | <= 100 ps | top-final-14 in flat timing with both levels' SPEFs: **93.8 ps** at SS (607.5 to 701.3 ps) and 83.4 ps at FF (flat-13); top-final-12 92.6 ps (flat-11); partition alone 44.4 ps at its flops | flat timing of eco-top-11 with eight copies of the ECO partition: 94.6 ps at SS (626.3 to 720.9 ps) and 84.9 ps at FF (eco-sim-checks-3) | flat-13, flat-11, part-signoff-7, eco-sim-checks-3 |
-| Idle power | <= 15% of full load | **6.44%** over the whole design (6.469 of 100.490 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-13 on top-final-14 with part-final-8); top-final-12 6.59% (checks-11); sign-off gives the top 274.18 mW on its workload with the partitions at their sign-off figure (top-signoff-19) | 6.45% (6.489 of 100.610 mW; eco-checks-2 on eco-top-11 and eco-part-10); sign-off gives the top 275.3 mW (eco-top-signoff-5) | checks-13, eco-checks-2, top-signoff-19 |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (part-signoff-7); top-final-14 **1.96%** on VDD, 1.50% on VSS (top-signoff-19; top-final-12 1.90%) | partition 0.37% (part-eco-signoff-5); top 1.98% on VDD, 1.52% on VSS (eco-top-signoff-5) | top-signoff-19, part-signoff-7, eco-top-signoff-5 |
+| Partition utilization, aspect | 54%, 1.6:1 | **54.1%** on the final database of part-final-6 by the specification's rule (standard cells with taps over the core less the SRAMs and their 1 um row-cut halos, fill left out; CI holds the placed database to the band's top); 58.7% on part-final-5, whose cells the earlier measure (all cells and SRAMs over the whole core) read as 64.7%; die 1.586 (core 1.599) | 54.2%, die 1.586 (eco-checks-5 on the partition's ECO) | part-final-6, part-final-5, checks-5, checks-2, eco-checks-5 |
+| Top channels | <= 12 um | 11.664 to 11.900 um, the top's rows on the M6 tracks (checks-13 on top-final-14, as checks-10 to -12) | 11.664 to 11.900 um (eco-checks-5 on eco-top-14) | checks-13, eco-checks-5 |
+| SLVT share | <= 28% of cells | on the final databases (`scripts/check_slvt.py`, checks-13 on top-final-14 and part-final-8): top 5.68% of logic cells, partition 4.76%, whole design 4.90% | top 6.03%, partition 4.74%, whole design 4.94% (eco-checks-5) | checks-13, eco-checks-5 |
+| Core skew across the hierarchy | <= 100 ps | top-final-14 in flat timing with both levels' SPEFs: **93.8 ps** at SS (607.5 to 701.3 ps) and 83.4 ps at FF (flat-13); top-final-12 92.6 ps (flat-11); partition alone 44.4 ps at its flops | flat timing of eco-top-14 with eight copies of the ECO partition: 94.5 ps at SS (626.5 to 720.9 ps) and 84.9 ps at FF (eco-sim-checks-6) | flat-13, flat-11, part-signoff-7, eco-sim-checks-6 |
+| Idle power | <= 15% of full load | **6.44%** over the whole design (6.469 of 100.490 mW, standard cells of the top and eight partitions, typical, SRAMs excluded; checks-13 on top-final-14 with part-final-8); top-final-12 6.59% (checks-11); sign-off gives the top 274.18 mW on its workload with the partitions at their sign-off figure (top-signoff-19) | 6.46% (6.499 of 100.610 mW; eco-checks-5 on eco-top-14 and eco-part-10); sign-off gives the top 275.3 mW (eco-top-signoff-8) | checks-13, eco-checks-5, top-signoff-19, eco-top-signoff-8 |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.37% (part-signoff-7); top-final-14 **1.96%** on VDD, 1.50% on VSS (top-signoff-19; top-final-12 1.90%) | partition 0.37% (part-eco-signoff-5); top 1.98% on VDD, 1.52% on VSS (eco-top-signoff-8) | top-signoff-19, part-signoff-7, eco-top-signoff-8 |
 | Request to first record | <= 11 cycles | revised RTL: **11** on tiles of every partition, from busy and after 120 idle cycles, and for the last three requests of a swath met on three ports or on two (bench-rev-3) | same RTL; the partition ECO's gate-level bench gives 10 | bench-rev-3, top-signoff-19 |
 | Input rate | one figure per cycle | in_rate_pct 100 (bench-rev-1 on the revised RTL, and before it) | same RTL; 100 in the partition ECO's bench | bench at c9cd747 |
 | Output rate | one record per cycle per port | revised RTL: out_rate_pct 100, rows_out_rate_pct 100 on every port (ports alternating rows on one- and two-record tiles), stall_out_rate_pct 100 on every port under random rd_rec_ready drops, raster 92.02, with 13 outstanding requests a port (bench-rev-1; 98.11% with 12). Before the revision out_rate_pct 100 (spread order); raster order 92.02 | same RTL; 100 in the partition ECO's bench | bench-rev-1, bench at c9cd747 |
 | Testbench strength | 26 of 30 and 14 of 20 mutants | revised RTL with the request router of `e574346`: top 29 of 30, 20 of 20 (bench-rev-3, ci-14); partition 100% and 90% (part-signoff-7) | same RTL and bench; partition mutants 100% and 90% in part-eco-signoff-1 | bench-rev-3, ci-14, part-signoff-7 |
 | Coverage | 90% of lines and branches | revised RTL: 99.67% of lines, 99.27% of branches (bench-rev-3); partition run 99.37% and 98.80% (part-signoff-7) | same RTL; partition 99.4% and 99.0% in part-eco-signoff-1 | bench-rev-3, part-signoff-7 |
-| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing (part-final-6 to -8; plan 27,000, corrected plan 39,000); top 50,178 synthesized cells and 58,806 placed after routing without taps and fill (top-signoff-19 on top-final-14; plan 14,000, corrected plan 37,000); whole design 373,334 logic cells with eight partitions (checks-13); 24 SRAMs | partition 39,464 placed (part-eco-signoff-5); top 58,866 placed (eco-changes-7) | top-signoff-19, checks-13, part-signoff-7, eco-changes-7 |
-| Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition from part-final-8: 0 banned, 148 of 39,316 cells changed (0.376%, all added), `SIGNOFF PASS swb_part_eco` (part-eco-signoff-5). Top from top-final-14: 0 banned, 382 of 58,806 cells changed (0.650%: 60 added, 322 resized in place), macros, die, core and ports unchanged (eco-changes-7), `SIGNOFF PASS swb_top_eco` (eco-top-signoff-5 on eco-top-11); flat timing misses setup by 14.0 ps (eco-sim-checks-3; open) | eco-changes-7, part-eco-signoff-5, eco-top-signoff-5, eco-sim-checks-3 |
+| Size | about 230,000 placed cells, 24 SRAMs | partition 38,592 synthesized, 39,316 placed after routing (part-final-6 to -8; plan 27,000, corrected plan 39,000); top 50,178 synthesized cells and 58,806 placed after routing without taps and fill (top-signoff-19 on top-final-14; plan 14,000, corrected plan 37,000); whole design 373,334 logic cells with eight partitions (checks-13); 24 SRAMs | partition 39,464 placed (part-eco-signoff-5); top 58,869 placed (eco-top-signoff-8) | top-signoff-19, checks-13, part-signoff-7, eco-top-signoff-8 |
+| Kit update ECO | zero banned instances, <= 10% of cells changed per level, no macro, port or outline moved, every target met | -- | partition from part-final-8: 0 banned, 148 of 39,316 cells changed (0.376%, all added), `SIGNOFF PASS swb_part_eco` (part-eco-signoff-5). Top from top-final-14: 0 banned, 387 of 58,806 cells changed (0.658%: 63 added, 324 resized in place), macros, die, core and ports unchanged (eco-changes-10), `SIGNOFF PASS swb_top_eco` (eco-top-signoff-8 on eco-top-14); flat timing passes (eco-sim-checks-6) | eco-changes-10, part-eco-signoff-5, eco-top-signoff-8, eco-sim-checks-6 |
 
 The cell counts are above the plan's estimates because the partition holds
 about 9,700 flops where the plan counted 5,200, and the crossbar's record
@@ -213,26 +224,26 @@ inputs changes.
   SDC before the SPEF, so its port budgets count from a clock arrival about
   13 ps early at the fast corner; the finishing ECO after it reads them in
   the right order (runs/swb_top_revision_5.rst).
-- Kit update ECO, flat timing: the ECO top eco-top-11 signs off, but flat timing
-  (eco-sim-checks-3) reads setup -14.0 ps at SS from
-  `u_bcast.stage[2].valid` to the clock gate enable behind
-  `u_part_6/bc_valid` (-13.5 ps at `u_part_2`), +1.7 ps on the frozen top.
-  The partition's timing view has no clock gating check, so the top's own
-  session reads +36.6 ps at that pin. A finishing ECO step that sized the
-  top's paths into partition inputs under 60 ps (commit `2c402b5`, reverted
-  in `0bce0a3`) ran as eco-top-12: four buffers ahead of
-  `u_part_6/bc_valid` (36.0 to 69.1 ps there), and flat setup rose to
-  -1.0 ps, on the `fig_tvalid` input, whose budget flat timing counts from a
-  mean clock arrival 8.3 ps later than sign-off's (eco-sim-checks-4). Its
-  sign-off failed on one pin over the slew limit at FF, `clone26802/A` at
-  0.3212 ns against 0.32 (eco-top-signoff-6). The build folder holds
-  eco-top-12; `make eco-top` rebuilds eco-top-11 from the committed flow.
+- Kit update ECO of the top: three steps of its finishing ECO
+  (`flow/route/fix_eco.tcl`, set in `eco/eco.mk`) answer what this one
+  layout showed. The margin of 60 ps at partition inputs stands for the
+  clock gating check that the partition's views lack (flat timing read
+  50.6 ps worse than the view at `u_part_6/bc_valid`), and the skew step's
+  margin of 20 ps for the later input reference of flat timing (8.3 ps);
+  neither is derived per pin. The slew step judges nets by the extraction
+  before the ECO: a net that `repair_design` rebuilds is judged by its
+  placement estimate alone until sign-off (199.2 ps where the routed net
+  read 0.3183 to 0.3328 ns in eco-top-11 to -13); sign-off's worst slew is
+  now 0.2935 ns at SS on `_67974_/A2`.
+- The ECO's frozen check names 14 leaf buffers and 13 registers of this
+  ECO by name (`signoff/swb_top_eco.toml`); another ECO run that picks other
+  leaves or registers must list them again.
 - Release 1.0: the release run (`make signoff` from a clean checkout with
   build/ empty) has not run; its stages take about nine hours in series.
   The partition (part-final-8) was built from an empty build folder, and
   the top was later laid out again from synthesis on it (top-grt-36 to
   top-final-14), stage by stage.
-- Views: the frozen views (views-5) and the ECO's (views-6) are of the
+- Views: the frozen views (views-5) and the ECO's (views-9) are of the
   current build.
 - The comment above the rail stacks in `flow/floorplan/swb_top_pdn.tcl`
   gives the old stacks' pads as 0.544 um and 15 M3 tracks; the databases
