@@ -4,7 +4,7 @@ Kit update ECO of the top: flat timing closed
 Runs: ``eco-fix-dry-1`` to ``-4`` (dry runs of the top's finishing ECO),
 ``eco-top-13`` and ``eco-top-14``, ``eco-top-signoff-7`` and ``-8``,
 ``eco-changes-9`` and ``-10``, ``eco-sim-checks-5`` and ``-6``,
-``eco-checks-5``, ``views-9`` and ``ci-20``; ``eco-checks-4`` and
+``eco-checks-5``, ``views-9``, ``ci-20`` and ``ci-21``; ``eco-checks-4`` and
 ``views-8`` were stopped. The
 partition's ECO is eco-part-10 with its sign-off part-eco-signoff-5
 (runs/kit_update_eco_4.rst); the top's ECO starts again from top-final-14.
@@ -229,6 +229,7 @@ Other runs
 
 - ci-20: ``.ci/run`` on a clean clone of ``fda8fe6`` with an empty HOME:
   8 passed, 0 failed, about 20 minutes beside the top's ECO.
+- ci-21: the same on ``e1528b5``: 8 passed, 0 failed, about 17 minutes.
 
 Not run
 -------

@@ -95,10 +95,9 @@ by stage: top-grt-36 at `cc68ed2`, top-route-9 at `8759cf1`, top-final-13
 at `116e036` and top-final-14 at `49a9df0`, which differs from top-final-13
 only in the finishing ECO's step behind the partitions' outputs. Its sign-off (top-signoff-19), flat timing (flat-13), scan (scan-top-11) and checks (checks-13) ran on top-final-14 with part-final-8; top-final-13's (top-signoff-18, flat-12, checks-12) are in the same record.
 The bench figures are those of bench-rev-3 (`6f0433b`) and of the sign-off
-runs; the clean-clone CI rehearsal ci-20 on `fda8fe6` passed 8 of 8 in about
-20 minutes beside the top's ECO (later commits change the ECO's finishing
-script and sign-off configuration, which CI does not run, and the
-records). Earlier tops (top-final-11 and -12) and their ECO runs are
+runs; the clean-clone CI rehearsal ci-21 on `e1528b5` passed 8 of 8 in
+about 17 minutes (ci-20 on `fda8fe6` in about 20 minutes beside the top's
+ECO; later commits change only the records). Earlier tops (top-final-11 and -12) and their ECO runs are
 described in runs/swb_top_revision_5.rst and runs/swb_top_revision_6.rst;
 their databases are not in this build folder. The placing repair ECO of the
 finishing stage (`TOP_FINAL_ECO=1`, `flow/route/final_eco.tcl`) stays in
